@@ -57,11 +57,17 @@ early-top: build/synth/dqe_top/synth.v
 	signoff run signoff/dqe_top.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/early/dqe_top
 
 # every level from the RTL to GDS and views, then the whole sign-off of each,
-# the slice first because the top is built and judged on its views
-signoff: signoff-slice signoff-top
+# the slice first because the top is built and judged on its views; a failing
+# verdict of one level does not stop the other's run, and the target fails at
+# the end if either failed
+signoff: signoff-build
+	@rc=0; \
+	signoff run signoff/dqe_slice.toml -j $(SIGNOFF_CORES) || rc=1; \
+	signoff run signoff/dqe_top.toml -j $(SIGNOFF_CORES) || rc=1; \
+	exit $$rc
 
 signoff-slice: signoff-build
 	signoff run signoff/dqe_slice.toml -j $(SIGNOFF_CORES)
 
-signoff-top: signoff-build signoff-slice
+signoff-top: signoff-build
 	signoff run signoff/dqe_top.toml -j $(SIGNOFF_CORES)
