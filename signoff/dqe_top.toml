@@ -1,6 +1,94 @@
 include = "signoff/dqe_top.limits.toml"
 design = "design.json"
 
+# feed points of the drop analysis, as the grid stage writes them to
+# feed_points.txt: every second M9 strap of each net, every 43.2 um along it
+[power]
+sources.VDD = [
+  ["M9", 18.360, 23.751],
+  ["M9", 18.360, 66.951],
+  ["M9", 18.360, 110.151],
+  ["M9", 18.360, 153.351],
+  ["M9", 61.560, 23.751],
+  ["M9", 61.560, 66.951],
+  ["M9", 61.560, 110.151],
+  ["M9", 61.560, 153.351],
+  ["M9", 104.760, 23.751],
+  ["M9", 104.760, 66.951],
+  ["M9", 104.760, 110.151],
+  ["M9", 104.760, 153.351],
+  ["M9", 147.960, 23.751],
+  ["M9", 147.960, 66.951],
+  ["M9", 147.960, 110.151],
+  ["M9", 147.960, 153.351],
+  ["M9", 191.160, 23.751],
+  ["M9", 191.160, 66.951],
+  ["M9", 191.160, 110.151],
+  ["M9", 191.160, 153.351],
+  ["M9", 234.360, 23.751],
+  ["M9", 234.360, 66.951],
+  ["M9", 234.360, 110.151],
+  ["M9", 234.360, 153.351],
+  ["M9", 277.560, 23.751],
+  ["M9", 277.560, 66.951],
+  ["M9", 277.560, 110.151],
+  ["M9", 277.560, 153.351],
+  ["M9", 320.760, 23.751],
+  ["M9", 320.760, 66.951],
+  ["M9", 320.760, 110.151],
+  ["M9", 320.760, 153.351],
+  ["M9", 363.960, 23.751],
+  ["M9", 363.960, 66.951],
+  ["M9", 363.960, 110.151],
+  ["M9", 363.960, 153.351],
+  ["M9", 407.160, 23.751],
+  ["M9", 407.160, 66.951],
+  ["M9", 407.160, 110.151],
+  ["M9", 407.160, 153.351],
+]
+sources.VSS = [
+  ["M9", 7.560, 23.751],
+  ["M9", 7.560, 66.951],
+  ["M9", 7.560, 110.151],
+  ["M9", 7.560, 153.351],
+  ["M9", 50.760, 23.751],
+  ["M9", 50.760, 66.951],
+  ["M9", 50.760, 110.151],
+  ["M9", 50.760, 153.351],
+  ["M9", 93.960, 23.751],
+  ["M9", 93.960, 66.951],
+  ["M9", 93.960, 110.151],
+  ["M9", 93.960, 153.351],
+  ["M9", 137.160, 23.751],
+  ["M9", 137.160, 66.951],
+  ["M9", 137.160, 110.151],
+  ["M9", 137.160, 153.351],
+  ["M9", 180.360, 23.751],
+  ["M9", 180.360, 66.951],
+  ["M9", 180.360, 110.151],
+  ["M9", 180.360, 153.351],
+  ["M9", 223.560, 23.751],
+  ["M9", 223.560, 66.951],
+  ["M9", 223.560, 110.151],
+  ["M9", 223.560, 153.351],
+  ["M9", 266.760, 23.751],
+  ["M9", 266.760, 66.951],
+  ["M9", 266.760, 110.151],
+  ["M9", 266.760, 153.351],
+  ["M9", 309.960, 23.751],
+  ["M9", 309.960, 66.951],
+  ["M9", 309.960, 110.151],
+  ["M9", 309.960, 153.351],
+  ["M9", 353.160, 23.751],
+  ["M9", 353.160, 66.951],
+  ["M9", 353.160, 110.151],
+  ["M9", 353.160, 153.351],
+  ["M9", 396.360, 23.751],
+  ["M9", 396.360, 66.951],
+  ["M9", 396.360, 110.151],
+  ["M9", 396.360, 153.351],
+]
+
 [files]
 synth = "build/synth/dqe_top/synth.v"
 def = "build/flow/dqe_top/final.def"
