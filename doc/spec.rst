@@ -85,8 +85,9 @@ package ``dqe_pkg``. Any value from 48 to 64 meets the requirements, and the
 throughput does not depend on it. It is set once, after the first synthesis,
 to the value that brings the slice nearest 26,000 cells. It is a package
 constant and never a port or instance parameter, so the hardened slice and
-the RTL that the top instantiates cannot differ. The chosen value is 64, to
-be confirmed by the first synthesis count.
+the RTL that the top instantiates cannot differ. The first synthesis
+confirmed 64, which leaves the slice 573 cells under 26,000 (run record
+First synthesis of both levels).
 
 Data flow
 ---------
@@ -618,54 +619,161 @@ every cycle. The ``sreg_`` port carries one access at a time and closes it
 with ``sreg_ack``.
 
 The slice has 496 pins on its south edge and 235 on its north edge, all on
-M5. The 92 um south edge has about 1,900 M5 tracks, so the south pins use
-about one track in four. Their order along each edge is given in the
-Floorplan, power grid and pin plan, section Slice.
+M5. The south edge of 100.224 um has 2,088 M5 tracks (0.048 um pitch), so
+the south pins use about one track in four. Their order along each edge is
+given in the Floorplan, power grid and pin plan, section Slice.
 
 Floorplan
 ---------
 
-The die is a rectangle of about 2.5:1 with its long side east-west. The four
-slices sit in one row, separated by channels of at most 12 um, between a
-south band and a north band. Before synthesis the slice was estimated at
-96 x 105 um from 26,000 cells, which gave a die of about 416 x 167 um with
-channels of 10 um and margins of 2 um.
-
-The slice outline is set from the first synthesis count at a starting
-utilization of 52%. The rows that the macros and their keep-outs leave free
-must hold the standard-cell area divided by 0.52, and the width follows from
-the 2.5:1 row of the top. The first count gives a slice of about
-92 x 100 um and a die of about 404 x 163 um (2.48:1), with channels of about
-10 um, a south band of about 38 um and a north band of about 20 um. The
-exact outline, its derivation and the macro positions are given in the
-Floorplan, power grid and pin plan.
+The die is 440.208 x 180.630 um, 2.44:1 with its long side east-west. The
+four slices stand in one row between a south band and a north band, with
+channels of 11.664 um between them. Both outlines are derived in Outlines
+below, and the macro positions, pins and grid are given in the Floorplan,
+power grid and pin plan.
 
 The south band holds the AXI read manager with the two tag table macros at
 its centre, under the AXI pins, the response router and fetch arbiter
 stretching east and west under each slice's south edge, and the register
 port west of centre. The R fan-out and the fetch requests are routed inside
-the band on M4 and M6, which keeps them off M6 over the slices. The north
-band holds the consumer request registers, the four receive buffers and the
-crossbar, with consumer port k above the k-th eighth of the width, and
-carries the crossbar fan-out.
+the band, which keeps them off M6 over the slices. The north band holds the
+consumer request registers, the four receive buffers and the crossbar, with
+consumer port k above the k-th eighth of the width, and carries the crossbar
+fan-out.
 
-Over a 100 um slice M6 (64 nm pitch) has about 1,560 horizontal tracks. The
-packet buffer bus takes 576 of them along the middle of the row, and the
-rest carry the top's power and the crossbar wiring that spills out of the
-north band. M7 carries the vertical drops. The two packet buffer stages sit
-in the channels between slices 0 and 1 and between slices 2 and 3, at the
-height of the bus. Each stage is 576 flip-flops of 0.29 um², about 170 um²
-of a channel of about 1,000 um². The stages lie about 100 um from the west
-and east edges, and the 626 ps that the 520 ps port budget leaves in an
-ft_clk cycle (1,176 - 520 - 30) covers each of those wires. The 200 um
-between the stages has a whole cycle.
+Over a slice M6 (0.064 um pitch) has 111.240 / 0.064 = 1,738 horizontal
+tracks. The power grid takes 110 of them and the packet buffer bus 576 along
+the middle of the row, and the rest carry the crossbar wiring that spills
+out of the north band. M7 carries the vertical drops, with 1,566 tracks
+across a slice. In the global route of the final build M6 carries 206 to 812
+of its tracks across the middle of a slice and M7 5 to 82 (run record Global
+route of the top).
 
-In each slice the eight window macros (8.36 x 33.6 um) sit across the
-middle in two rows of four, in facing pairs that share a pin channel of at
-least 5 um, since the macros have their signal pins on one long edge. The
-response writer lies south of them and the credit arbiter and dequeue output
-north. The two context macros (8.36 x 28.0 um) sit near the south edge
-beside the context pipeline. The macros of a slice cover 2,715 um².
+The two packet buffer stages sit in the channels between slices 0 and 1 and
+between slices 2 and 3, placed by bit at the height of their bus tracks in a
+band of 60 um centred on the slice row. Each stage is 576 scan flip-flops of
+0.36 um² (SDFHx1), about 210 um² of a channel of 11.664 x 111.240 =
+1,297.5 um². The stages lie 102 to 114 um from the west and east edges, and
+the 626 ps that the 520 ps port budget leaves in an ft_clk cycle
+(1,176 - 520 - 30) covers each of those wires. The 224 um between the stages
+has a whole cycle. At sign-off ft_clk meets setup by 11.2 ps at the slow
+corner (run record Sign-off runs on the routed levels).
+
+In each slice the ten macros stand in two rows, 4.32 um inside the south and
+north edges of the core, in facing pairs that share a pin channel of 8.92 um,
+since the macros have their signal pins on one long edge. Each row has a
+pair of window macros (8.36 x 33.6 um) against the west edge of the core and
+one against the east edge, and the south row also has the pair of context
+macros (8.36 x 28.0 um) in its middle. The band between the rows holds the
+logic and its horizontal wiring, and the strips outside them hold the port
+registers and the wires to the pins. The macros of a slice cover
+2,715.3 um².
+
+Outlines
+~~~~~~~~
+
+The slice outline is set from the first synthesis of the slice at full size
+(64 queues), which gave 25,427 cells of 2,767 um² (run record First synthesis
+of both levels). The starting utilization counts the standard cells, the tap
+cells and the macros over the core area, as the floorplan stage and the
+sign-off report count it, and the plan asks for 52%.
+
+.. list-table:: Core area of the slice
+   :header-rows: 1
+
+   * - part
+     - area
+   * - standard cells of the first synthesis
+     - 2,767 um²
+   * - tap cells, as the floorplan stage places them
+     - 107.2 um²
+   * - eight window macros, 8.36 x 33.6 um
+     - 2,247.2 um²
+   * - two context macros, 8.36 x 28.0 um
+     - 468.2 um²
+   * - total
+     - 5,589.5 um²
+   * - core at 52%, 5,589.5 / 0.52
+     - 10,749 um²
+
+The core must be a whole number of rows (0.27 um) high, and the slice a whole
+number of 0.432 um steps wide, the common grid of the 0.054 um sites and the
+0.048 um M5 tracks, so that the pins of every copy stay on the top's tracks.
+The margin of 1.08 um between die and core is four rows, and both margins
+together are five steps. Height and width were chosen together on these
+grids, to give the core the area above while the top stays near 2.5:1.
+
+The height is made of the two macro rows, the strips outside them and the
+band between them:
+
+.. list-table:: Core height of the slice
+   :header-rows: 1
+
+   * - part
+     - height
+   * - south strip, 4.32 um taken up to the M4 track grid of the macros
+     - 4.344 um
+   * - south macro row
+     - 33.600 um
+   * - band, 31.2 um between the keep-outs of the two rows
+     - 33.216 um
+   * - north macro row
+     - 33.600 um
+   * - north strip
+     - 4.320 um
+   * - core, 404 rows
+     - 109.080 um
+
+At that height the area asks for a core 10,749 / 109.08 = 98.5 um wide. The
+core is 98.064 um wide (227 steps, 1,816 sites), and one step more would
+give 52.0%. The south row of macros takes three facing pairs of 25.64 um (two
+macros and their pin channel) with their keep-outs of 1.0 um, 82.9 um in
+all, and leaves gaps of 8.92 um and 6.76 um between the pairs. With its
+margins the slice is 100.224 x 111.240 um (11,148.918 um²). The core of
+10,696.8 um² puts the first synthesis at 52.3% and the netlist of the final
+build (2,760.4 um² of standard cells) at 52.2%, the figure that the
+floorplan stage reports. The stage stops when that figure leaves 49% to 55%.
+
+The die holds the four slices in one row with three channels between them,
+the two bands and a margin on every side:
+
+.. list-table:: Outline of the die
+   :header-rows: 1
+
+   * - part
+     - size
+     - reason
+   * - slices
+     - 4 x 100.224 um wide, 111.240 um high
+     - the slice outline
+   * - channels
+     - 3 x 11.664 um
+     - the widest multiple of 0.432 um within the limit of 12 um, so that the
+       slice pitch of 111.888 um (259 steps) keeps every copy's pins on the
+       top's tracks. The channels carry the packet buffer stages, the
+       repeaters that repair moves off the slices and the vertical wiring
+       between the bands, where the first global route of the top ran out
+       of tracks (run record Global route of the top).
+   * - south band
+     - 38.07 um (141 rows)
+     - the tag table macros, 33.6 um high with their keep-outs of 1.08 um,
+       and the AXI read manager, response router, fetch arbiter and register
+       port beside them
+   * - north band
+     - 27.0 um (100 rows)
+     - the crossbar region of about 20,500 cells at about 41% of its rows.
+       At 20.25 um it would be 58% full.
+   * - margins
+     - 2.16 um on every side
+     - eight rows and five steps of 0.432 um, so that the slices stand on
+       that grid
+   * - die
+     - 440.208 x 180.630 um
+     - 2.16 + 4 x 100.224 + 3 x 11.664 + 2.16 = 440.208 um wide and
+       2.16 + 38.07 + 111.240 + 27.0 + 2.16 = 180.630 um high, 2.44:1
+
+The die area is 440.208 x 180.630 = 79,514.77104 um², the figure that
+sign-off reports as ``die_area_um2``. The slice's own is 11,148.91776 um².
 
 Power grid
 ----------
