@@ -224,20 +224,29 @@ section Results, and the flow runs are recorded in runs/.
        checks that window.
    * - R9
      - met. The slice is 100.224 x 111.240 um at a starting utilization of
-       52.2% counted with its macros, and the three channels between slices
-       are 10.152 um wide (Floorplan, power grid and pin plan). The floorplan
-       check holds them in CI.
+       52.2% counted with its macros. The four slices and three channels of
+       11.664 um take 435.888 um of a die of 440.208 x 180.630 um (2.44:1),
+       which leaves margins of 2.16 um, and the north band is 27.0 um high
+       (Design specification, section Floorplan, and run records Routing the
+       slice on M2 to M5 and Global route of the top). The floorplan check
+       passes on the detailed placement of both levels of the final build
+       and holds these figures in CI.
    * - R10
      - met at the final build. The first global route of the top overflowed
-       by 24,482; after the changes recorded in Global route of the top, the
-       final build's global route leaves every edge with a free track (tracks
-       over the adjusted capacity only) and detailed routing ends with no
-       violation, and M6 carries 234 to 813 of 1,738 tracks across the middle
-       of each slice.
+       by 24,482. After the changes recorded in Global route of the top, the
+       final build's global route ends without overflow, with 2,076 tracks
+       over the adjusted capacity in 2,014 edges that all keep free tracks,
+       and detailed routing ends with no violation. Across the middle of
+       each slice M6 carries 206 to 812 of its 1,738 tracks, 110 of them
+       under the grid, and M7 5 to 82 of 1,566. The sign-off routing check
+       passes at both levels (run record Sign-off runs on the routed
+       levels).
    * - R11
      - confirmed and exceeded. The first synthesis gave the slice 25,427
        cells at 64 queues and the top 34,440 cells with 13,609 flip-flops,
        above both the 19,000 carried and the 32,000 planned in the top's
-       limits. Most of the difference is the four receive buffers (about
-       6,400 flip-flops), which the credit round trip sizes. The sign-off
-       size check (1.5 times the planned cells) passes.
+       limits. Most of the difference is the consumer crossbar, with 8,300
+       of the flip-flops in its four receive buffers, which the credit round
+       trip sizes, and the consumer output registers (run record First
+       synthesis of both levels). The sign-off size check (1.5 times the
+       planned cells) passes.
