@@ -38,7 +38,8 @@ Clocks
 The three clocks are asynchronous to each other, and the block assumes no
 phase or frequency relation between them. The block builds its own clock
 trees from these pins, and the chip balances its trees against their
-insertion delay. In scan shift every clock runs at 100 MHz.
+insertion delay, which the Floorplan, power grid and pin plan gives for the
+final build in section Results. In scan shift every clock runs at 100 MHz.
 
 Resets
 ------
@@ -136,10 +137,13 @@ Packet buffer bus
 -----------------
 
 ``pbuf_in`` enters on the west edge and ``pbuf_out`` leaves on the east edge
-exactly two ft_clk cycles later. The bus crosses the block on M6 along the
-middle of the slice row, and its two register stages lie in the channels
-between the slices. ``pbuf_out`` is zero while ``ft_rst_n`` is low. The bus
-carries no control of its own and is not seen by the engine.
+exactly two ft_clk cycles later. Both are on M6 in bit order, spread
+evenly over y = 65.85 to 125.85 um, and ``ft_clk`` enters on the west edge
+just below them. The bus crosses the block on M6 along the middle of the slice row, and
+its two register stages lie in the channels between slices 0 and 1 and
+between slices 2 and 3, 102 to 114 um from the west and east edges.
+``pbuf_out`` is zero while ``ft_rst_n`` is low. The bus carries no control of
+its own and is not seen by the engine.
 
 Software obligations
 --------------------
@@ -210,12 +214,17 @@ with a load of 5 fF.
      - 10 ns clocks
      - 4 ns
 
+The final build meets these budgets at sign-off on its extracted layout,
+with a worst setup slack at the slow corner of 18.3 ps on core_clk and
+11.2 ps on ft_clk and a worst hold slack of 12.4 ps at the fast corner (run
+record Sign-off runs on the routed levels).
+
 Pins and edges
 --------------
 
-The pins lie on all four edges. Their stretches are given in the Floorplan,
-power grid and pin plan, section Top, and the LEF view gives their exact
-positions.
+The block is 440.208 x 180.630 um, and its pins lie on all four edges.
+Their stretches are given in the Floorplan, power grid and pin plan, section
+Top, and the LEF view gives their exact positions.
 
 .. list-table::
    :header-rows: 1
@@ -277,8 +286,7 @@ Hand-off views
 
 Make builds the views of both levels from the checkout. ``make views-slice``
 writes those of the slice into ``build/views/dqe_slice/``. The paths of the
-top's views, and of the slice's constraints, are placeholders until their
-targets exist.
+top's views are placeholders until their targets exist.
 
 .. list-table::
    :header-rows: 1
@@ -309,12 +317,11 @@ targets exist.
      - ``build/views/dqe_slice/dqe_slice.spef``
    * - constraints (SDC), per mode
      - ``build/views/dqe_top/dqe_top.func.sdc``, ``dqe_top.shift.sdc``
-     - ``build/views/dqe_slice/dqe_slice.func.sdc``, ``dqe_slice.shift.sdc``
+     - ``build/views/dqe_slice/dqe_slice.views.sdc``, functional mode only
 
-The constraints are written from those in ``constraints/``, one file for
-each level and mode. The top's GDS contains the four slices. Its netlist
+The constraints are written from those in ``constraints/``. The top's GDS contains the four slices. Its netlist
 instantiates ``dqe_slice`` four times, so the slice's netlist and SPEF are
 needed for flat timing. The approved cell list comes from
 ``scripts/cell_list.tcl``, and every cell of both levels is on it. The
-timing, IR drop and cell usage figures of the sign-off runs are recorded in
-runs/.
+timing, DRC and LVS figures of the sign-off runs are recorded in runs/. No
+IR drop figure is on record yet.
