@@ -94,23 +94,43 @@ standard-cell area, or the cell count where that is what the run gave.
    * - final build
      - slice
      - GDS and views
-     - +46.2
+     - +42.2
      - 0
-     - +27.8, +13.2
-     - 0
+     - +31.2, +14.2
+     - none, 2,607 tracks over the adjusted capacity
      - 0 (router)
-     - 34,472 cells
+     - 34,472 cells, 3,431.2 um2
      - flow/clock_and_route.rst
    * - final build
      - top
      - GDS
-     - +10.0, ft_clk +0.4
+     - +11.2, ft_clk +8.7
      - 0
-     - +19.7, +10.7
-     - 0
+     - +27.6, +13.0
+     - none, 2,076 tracks over the adjusted capacity
      - 0 (router)
-     - 86,848 cells
+     - 88,708 cells, 10,789.9 um2
      - flow/clock_and_route.rst
+   * - sign-off, layout, deck and timing groups
+     - slice
+     - all judged checks pass
+     - +51.7
+     - 0
+     - +29.7, +14.0
+     -
+     - 0 (deck, 36 of 132 windows)
+     -
+     - flow/signoff_runs.rst
+   * - sign-off, layout, deck and timing groups
+     - top
+     - all judged checks pass
+     - +18.3, ft_clk +11.2
+     - 0
+     - +25.4, +12.4
+     -
+     - 0 (deck, 171 of 855 windows)
+     -
+     - flow/signoff_runs.rst
    * - mutants, first draw
      - top
      - function
@@ -132,4 +152,10 @@ standard-cell area, or the cell count where that is what the run gave.
      - 29 of 30, 27 of 30 caught
      - verification record in doc/verification.rst
 
-The sign-off runs of both levels are recorded in ``signoff.rst``.
+The sign-off runs on the final build, with the placement, macros, grid,
+routing, antenna, LVS, slack, clocks, electrical and DRC checks, are recorded
+in ``flow/signoff_runs.rst``, and an earlier run of the slice in
+``signoff.rst``. Both final runs end PARTIAL because the other groups were
+left out. No whole sign-off run of either level (testbench, equivalence,
+power and static IR drop and the rest) is on record, so neither level has a
+sign-off verdict yet.
