@@ -101,3 +101,9 @@ xcheck-case:
 	  -f tests/cases/bench/xcheck_before_reset.f +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/xcheck/case.log 2>&1; \
 	  then echo "xcheck-case: the check passed on outputs before reset"; exit 1; \
 	  else grep -m 3 'unknown' $(SIM_DIR)/xcheck/case.log; echo "xcheck-case: failed as it must"; fi
+
+# scan shift runs of the routed netlists: four states, no timing, from the
+# file list $(1)
+SCAN_SIM_THREADS ?= 3
+scan_simulate = poppy sim -f $(1) --top scan_tb --timescale 1ns/1ps -nospecify --seed 1 \
+  --threads $(SCAN_SIM_THREADS) --build-threads $(SCAN_SIM_THREADS)
