@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import re
+import sys
+
+DROP_TEXT = re.compile(r"^(\d+(?:\.\d+)?) % \(at most \d+(?:\.\d+)?\), (\d+(?:\.\d+)?) mV\b")
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--limit", type=float, required=True, help="drop of the levels added, percent of the supply")
+parser.add_argument("--rails", default="VDD,VSS")
+parser.add_argument("reports", nargs=2, help="report.json of the slice and of the top")
+arguments = parser.parse_args()
+rails = arguments.rails.split(",")
+faults = []
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_level(path):
+    try:
+        with open(path) as file:
+            report = json.load(file)
+    except (OSError, ValueError) as error:
+        faults.append(f"cannot read {path}: {error}")
+        return None, {}
+    name = report.get("name", path) if isinstance(report, dict) else path
+    check = report.get("checks", {}).get("ir") if isinstance(report, dict) else None
+    if not isinstance(check, dict):
+        faults.append(f"{name}: {path} holds no ir check")
+        return name, {}
+
+    # A report of an older layout would judge cells that are gone, so the
+    # built files that it names must be the current ones.
+    for input_path, digest in report.get("inputs", {}).items():
+        if not input_path.startswith("build/"):
+            continue
+        try:
+            if sha256(input_path) != digest:
+                faults.append(f"{name}: {path} is stale, {input_path} has changed since the run")
+        except OSError:
+            faults.append(f"{name}: {path} is stale, {input_path} is gone")
+
+    drops = {}
+    items = {item.get("name"): item for item in check.get("items", []) if isinstance(item, dict)}
+    for rail in rails:
+        item = items.get(f"drop/{rail}")
+        if item is None:
+            faults.append(f"{name}: {path} has no ir_drop_pct of {rail} (ir check {check.get('status')})")
+            continue
+        match = DROP_TEXT.match(str(item.get("text", "")))
+        if not match:
+            faults.append(f"{name}: {path}: unparsed drop of {rail}: '{item.get('text')}'")
+            continue
+        drops[rail] = (float(match.group(1)), float(match.group(2)))
+
+    # the figure is the worst rail, a cross-check of the items read
+    figure = check.get("figures", {}).get("ir_drop_pct", {})
+    figure = figure.get("value") if isinstance(figure, dict) else None
+    if len(drops) == len(rails):
+        if not isinstance(figure, (int, float)):
+            faults.append(f"{name}: {path} has no ir_drop_pct figure")
+        elif abs(max(pct for pct, _ in drops.values()) - figure) > 1e-3:
+            faults.append(f"{name}: {path}: worst rail {max(drops.values())[0]}% differs from ir_drop_pct {figure}%")
+    return name, drops
+
+
+levels = [read_level(path) for path in arguments.reports]
+names = [name for name, _ in levels]
+if names[0] is not None and names[0] == names[1]:
+    faults.append(f"both reports are of {names[0]}")
+for (name, drops), path in zip(levels, arguments.reports):
+    if drops:
+        figures = ", ".join(f"{rail} {pct:.3f}% ({mv:.2f} mV)" for rail, (pct, mv) in drops.items())
+        print(f"check_ir: {name}: {figures}, from {path}")
+
+verdict = "PASS"
+for rail in rails:
+    if not all(rail in drops for _, drops in levels):
+        verdict = "FAIL"
+        continue
+    pct = [drops[rail][0] for _, drops in levels]
+    mv = [drops[rail][1] for _, drops in levels]
+    rail_verdict = "PASS" if sum(pct) <= arguments.limit else "FAIL"
+    if rail_verdict == "FAIL":
+        verdict = "FAIL"
+    print(f"check_ir: {rail}: {pct[0]:.3f}% + {pct[1]:.3f}% = {sum(pct):.3f}% ({sum(mv):.2f} mV), "
+          f"limit {arguments.limit:g}%: {rail_verdict}")
+
+for fault in faults:
+    print(f"check_ir: {fault}")
+if faults:
+    verdict = "FAIL"
+print(f"check_ir: {verdict}")
+sys.exit(0 if verdict == "PASS" else 1)

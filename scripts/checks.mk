@@ -1,0 +1,141 @@
+CHECK_DIR := build/checks
+EXCLUDED_CELLS := build/cells/excluded.txt
+SLVT_LIMIT_PCT := 32
+IR_LIMIT_PCT := 2.5
+IR_REPORT_dqe_slice ?= build/signoff/dqe_slice/report.json
+IR_REPORT_dqe_top ?= build/signoff/dqe_top/report.json
+
+.PHONY: check-cells-all check-cells-all-bad \
+        check-vt check-vt-bad check-ir check-ir-bad check-feeds check-feeds-bad
+
+# The inputs are read, never made, because they come from the sign-off build
+# and runs; a missing one fails the check instead of starting a rebuild.
+
+# cell list
+# The placed DEFs stand for the placed netlists, which the sign-off build
+# does not write, and the final DEFs also hold the cells that were added
+# after the last netlist was written.
+CELL_FILES_dqe_slice := build/synth/dqe_slice/synth.v build/flow/dqe_slice/3_3_detail_place.def \
+                        build/flow/dqe_slice/final.v build/flow/dqe_slice/final.def build/views/dqe_slice/dqe_slice.v
+CELL_FILES_dqe_top := build/synth/dqe_top/synth.v build/flow/dqe_top/3_3_detail_place.def \
+                      build/flow/dqe_top/final.v build/flow/dqe_top/final.def
+
+# a DEF's components as a netlist, failing unless all of COMPONENTS were read
+DEF_COMPONENTS = awk '/^COMPONENTS [0-9]+ ;/ { expected = $$2; inside = 1; print "module components ();"; next } \
+  /^END COMPONENTS/ { inside = 0; print "endmodule"; next } \
+  inside && $$1 == "-" { print "  " $$3 " \\" $$2 " ();"; found++ } \
+  END { if (expected == 0 || found != expected) { print "read " found + 0 " of " expected + 0 " components" > "/dev/stderr"; exit 1 } }'
+
+# $(1) name, $(2) files; one line a level, the full report in its log
+define check_cells_files
+	mkdir -p $(CHECK_DIR)/cells; \
+	log=$(CHECK_DIR)/cells/$(1).log; : > $$log; \
+	test -r $(EXCLUDED_CELLS) || { echo "check-cells-all: $(1): FAIL, cannot read $(EXCLUDED_CELLS)"; exit 1; }; \
+	status=0; figures=; \
+	for file in $(2); do \
+	  netlist=$$file; \
+	  case $$file in *.def) \
+	    netlist=$(CHECK_DIR)/cells/$(1).$$(basename $$file).v; \
+	    if ! $(DEF_COMPONENTS) $$file > $$netlist 2>> $$log; then \
+	      echo "check_cells: $$file: components unread" >> $$log; \
+	      status=1; figures="$$figures, $$(basename $$file) unread"; continue; \
+	    fi ;; \
+	  esac; \
+	  tclsh scripts/check_cells.tcl $$netlist $(EXCLUDED_CELLS) >> $$log 2>&1 || status=1; \
+	  instances=$$(sed -n "s|^check_cells: $$netlist: \([0-9]*\) instances .*|\1|p" $$log); \
+	  figures="$$figures, $$(basename $$file) $${instances:-unread}"; \
+	done; \
+	excluded=$$(grep -c '^check_cells: excluded cell' $$log); \
+	verdict=PASS; \
+	if [ $$status -ne 0 ]; then verdict=FAIL; grep -v 'instances of\|: PASS' $$log; fi; \
+	echo "check-cells-all: $(1): $$verdict, $$excluded excluded instances in $(words $(2)) files (instances: $${figures#, })"; \
+	exit $$status
+endef
+
+check-cells-all:
+	@status=0; \
+	( $(call check_cells_files,dqe_slice,$(CELL_FILES_dqe_slice)) ) || status=1; \
+	( $(call check_cells_files,dqe_top,$(CELL_FILES_dqe_top)) ) || status=1; \
+	exit $$status
+
+# Both excluded cells of the bad netlist must be named, the majority cell
+# placed after the netlist must be found in its DEF, and a DEF cut short
+# must fail as unread.
+check-cells-all-bad:
+	@mkdir -p $(CHECK_DIR)/cells; status=0; \
+	( $(call check_cells_files,bad,tests/cases/cells/bad_netlist.v tests/cases/vt/excluded_cells.def \
+	  tests/cases/vt/short_components.def) ) > $(CHECK_DIR)/cells/bad.out 2>&1 || status=$$?; \
+	cat $(CHECK_DIR)/cells/bad.out; \
+	test $$status -ne 0 && \
+	grep -q 'excluded cell AOI31xp67_ASAP7_75t_R in instance u_aoi ' $(CHECK_DIR)/cells/bad.out && \
+	grep -q 'excluded cell FAx1_ASAP7_75t_R in instance u_adder ' $(CHECK_DIR)/cells/bad.out && \
+	grep -q 'excluded cell MAJx2_ASAP7_75t_SL in instance \\u_majority ' $(CHECK_DIR)/cells/bad.out && \
+	grep -q 'read 2 of 3 components' $(CHECK_DIR)/cells/bad.out && \
+	grep -q '^check-cells-all: bad: FAIL, 3 excluded instances in 3 files' $(CHECK_DIR)/cells/bad.out
+
+# Vt mix of each level's final netlist; the macros are left out, and the
+# top's own netlist holds the slices as macros
+VT_MACROS_dqe_slice := fakeregfile_64x64 fakeregfile_128x64
+VT_MACROS_dqe_top := fakeregfile_128x64 dqe_slice
+
+check-vt:
+	@status=0; \
+	for level in dqe_slice dqe_top; do \
+	  case $$level in \
+	    dqe_slice) macros="$(VT_MACROS_dqe_slice)" ;; \
+	    dqe_top) macros="$(VT_MACROS_dqe_top)" ;; \
+	  esac; \
+	  tclsh scripts/check_vt.tcl $$level build/flow/$$level/final.v $(SLVT_LIMIT_PCT) $$macros || status=1; \
+	done; \
+	exit $$status
+
+# over the limit among the logic cells though under it with the taps, and
+# a cell that is no ASAP7 cell
+check-vt-bad:
+	@mkdir -p $(CHECK_DIR)/vt; status=0; \
+	tclsh scripts/check_vt.tcl over_limit tests/cases/vt/over_limit.v $(SLVT_LIMIT_PCT) \
+	  > $(CHECK_DIR)/vt/over_limit.out 2>&1 || status=$$?; \
+	cat $(CHECK_DIR)/vt/over_limit.out; \
+	test $$status -eq 1 && \
+	grep -q 'SLVT 30.00% of all and 37.50% of logic cells, limit 32%: FAIL' $(CHECK_DIR)/vt/over_limit.out || exit 1; \
+	status=0; \
+	tclsh scripts/check_vt.tcl unknown_cell tests/cases/vt/unknown_cell.v $(SLVT_LIMIT_PCT) \
+	  > $(CHECK_DIR)/vt/unknown_cell.out 2>&1 || status=$$?; \
+	cat $(CHECK_DIR)/vt/unknown_cell.out; \
+	test $$status -eq 1 && \
+	grep -q 'unrecognised cell sky130_fd_sc_hd__inv_2 ' $(CHECK_DIR)/vt/unknown_cell.out && \
+	grep -q 'unknown_cell: FAIL' $(CHECK_DIR)/vt/unknown_cell.out
+
+# drop of the slice and the top added, per rail
+check-ir:
+	python3 scripts/check_ir.py --limit $(IR_LIMIT_PCT) $(IR_REPORT_dqe_slice) $(IR_REPORT_dqe_top)
+
+check-ir-bad:
+	@mkdir -p $(CHECK_DIR)/ir; status=0; \
+	python3 scripts/check_ir.py --limit $(IR_LIMIT_PCT) tests/cases/ir/slice_report.json tests/cases/ir/top_report.json \
+	  > $(CHECK_DIR)/ir/over_limit.out 2>&1 || status=$$?; \
+	cat $(CHECK_DIR)/ir/over_limit.out; \
+	test $$status -eq 1 && \
+	grep -q 'VSS: 1.000% + 1.600% = 2.600% (18.20 mV), limit 2.5%: FAIL' $(CHECK_DIR)/ir/over_limit.out && \
+	grep -q 'VDD: 0.900% + 1.400% = 2.300% (16.10 mV), limit 2.5%: PASS' $(CHECK_DIR)/ir/over_limit.out || exit 1; \
+	status=0; \
+	python3 scripts/check_ir.py --limit $(IR_LIMIT_PCT) tests/cases/ir/slice_report.json tests/cases/ir/top_no_vss.json \
+	  > $(CHECK_DIR)/ir/no_vss.out 2>&1 || status=$$?; \
+	cat $(CHECK_DIR)/ir/no_vss.out; \
+	test $$status -eq 1 && \
+	grep -q 'no ir_drop_pct of VSS' $(CHECK_DIR)/ir/no_vss.out
+
+# the top's drop analysis fed where the grid stage put the feed points
+check-feeds:
+	@python3 scripts/check_feeds.py signoff/dqe_top.toml build/flow/dqe_top/feed_points.txt
+
+check-feeds-bad:
+	@mkdir -p $(CHECK_DIR)/feeds; status=0; \
+	python3 scripts/check_feeds.py tests/cases/feeds/bad_sources.toml tests/cases/feeds/feed_points.txt \
+	  > $(CHECK_DIR)/feeds/bad.out 2>&1 || status=$$?; \
+	cat $(CHECK_DIR)/feeds/bad.out; \
+	test $$status -eq 1 && \
+	grep -q 'VDD M9 61.560 23.751 written by the grid stage, missing from the sources' $(CHECK_DIR)/feeds/bad.out && \
+	grep -q 'VDD M9 61.650 23.751 in the sources, not written by the grid stage' $(CHECK_DIR)/feeds/bad.out && \
+	grep -q 'VSS M9 50.760 66.951 written by the grid stage, missing from the sources' $(CHECK_DIR)/feeds/bad.out && \
+	grep -q 'FAIL, 3 differences' $(CHECK_DIR)/feeds/bad.out
