@@ -151,3 +151,60 @@ doc/images/%.png: $(call hashed,flow/image.tcl) $(FLOW_DIR)/%/6_1_final.odb
 # the placed netlist of a level, for the cell-list check and equivalence
 $(FLOW_DIR)/%/3_3_detail_place.v: $(call hashed,flow/placed_netlist.tcl $(FLOW_COMMON)) $(FLOW_DIR)/%/3_3_detail_place.odb
 	LEVEL=$* $(PNR) -log $(FLOW_DIR)/$*/placed_netlist.log flow/placed_netlist.tcl
+
+# flat timing of the top with the routed slice netlist in each instance, and
+# the clock trees' insertion delay and skew at each level; laypnr loads one
+# corner a session, since with several the generated clocks and views mix
+# corners. Every session runs, and the target fails at the end if one did.
+STA_DIR := build/sta
+STA_CPUS ?= $(PNR_CPUS)
+STA = STA_DIR=$(STA_DIR) taskset -c $(STA_CPUS) laypnr -exit -no_splash -threads $(PNR_THREADS)
+STA_SCRIPTS := scripts/flat_timing_procs.tcl $(FLOW_COMMON) flow/dqe_slice/settings.tcl flow/dqe_top/settings.tcl
+STA_LAYOUTS := $(FLOW_DIR)/dqe_slice/6_1_final.odb $(FLOW_DIR)/dqe_top/6_1_final.odb
+FLAT_RUNS := SS_func SS_shift FF_func FF_shift
+CLOCK_RUNS := dqe_slice_SS dqe_slice_FF dqe_top_SS dqe_top_FF flat_SS flat_FF
+
+.PHONY: flat-timing flat-timing-bad clock-report clock-report-bad
+
+flat-timing: scripts/flat_timing.tcl $(STA_SCRIPTS) $(STA_LAYOUTS)
+	@mkdir -p $(STA_DIR); status=0; \
+	for run in $(FLAT_RUNS); do \
+	  log=$(STA_DIR)/flat_$$run.log; \
+	  CORNER=$${run%_*} MODE=$${run#*_} $(STA) -log $$log scripts/flat_timing.tcl > /dev/null 2>&1 || status=1; \
+	  grep '^flat' $$log || { echo "flat $$run: no summary, see $$log"; status=1; }; \
+	done; exit $$status
+
+clock-report: scripts/clock_report.tcl $(STA_SCRIPTS) $(STA_LAYOUTS) $(SLICE_VIEWS)
+	@mkdir -p $(STA_DIR); status=0; \
+	for run in $(CLOCK_RUNS); do \
+	  log=$(STA_DIR)/clock_$$run.log; \
+	  LEVEL=$${run%_*} CORNER=$${run##*_} $(STA) -log $$log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
+	  grep '^clock' $$log || { echo "clock $$run: no summary, see $$log"; status=1; }; \
+	done; exit $$status
+
+# each broken input must fail its check with the messages named
+STA_CASES := tests/cases/sta
+expect_failure = status=0; $(1) > /dev/null 2>&1 || status=$$?; \
+	test $$status -ne 0 || { echo "$(strip $(2)): the check passed"; exit 1; }; \
+	for message in $(3); do \
+	  grep -q -- "$$message" $(2) || { echo "$(strip $(2)): no '$$message'"; exit 1; }; \
+	done; echo "$(strip $(2)): failed as expected"
+
+flat-timing-bad: scripts/flat_timing.tcl $(STA_SCRIPTS) $(STA_LAYOUTS) $(STA_CASES)/late_slice_clock.sdc $(STA_CASES)/break_spef.awk
+	@mkdir -p $(STA_DIR)/bad
+	@$(call expect_failure,STA_OVERLAY=$(STA_CASES)/late_slice_clock.sdc CORNER=SS MODE=func \
+	  $(STA) -log $(STA_DIR)/bad/flat_late_slice_clock.log scripts/flat_timing.tcl,\
+	  $(STA_DIR)/bad/flat_late_slice_clock.log,'flat: core_clk setup WNS -' 'flat: core_clk hold WNS -' 'flat SS func: .*FAIL')
+	@awk -f $(STA_CASES)/break_spef.awk $(FLOW_DIR)/dqe_slice/final.spef > $(STA_DIR)/bad/slice.spef
+	@$(call expect_failure,FLAT_SLICE_SPEF=$(STA_DIR)/bad/slice.spef CORNER=SS MODE=func \
+	  $(STA) -log $(STA_DIR)/bad/flat_broken_spef.log scripts/flat_timing.tcl,\
+	  $(STA_DIR)/bad/flat_broken_spef.log,'flat: SPEF: .*has no pin .*NO_SUCH_PIN' 'flat: no parasitics on the net of' 'flat SS func: .*FAIL')
+
+clock-report-bad: scripts/clock_report.tcl $(STA_SCRIPTS) $(STA_LAYOUTS) $(STA_CASES)/late_slice_clock.sdc $(STA_CASES)/late_register_clock.sdc
+	@mkdir -p $(STA_DIR)/bad
+	@$(call expect_failure,STA_OVERLAY=$(STA_CASES)/late_register_clock.sdc LEVEL=dqe_slice CORNER=SS \
+	  $(STA) -log $(STA_DIR)/bad/clock_late_register.log scripts/clock_report.tcl,\
+	  $(STA_DIR)/bad/clock_late_register.log,'clock: core_clk skew .* among flip-flops. over the limit' 'clock dqe_slice SS: .*FAIL')
+	@$(call expect_failure,STA_OVERLAY=$(STA_CASES)/late_slice_clock.sdc LEVEL=flat CORNER=SS \
+	  $(STA) -log $(STA_DIR)/bad/clock_late_slice.log scripts/clock_report.tcl,\
+	  $(STA_DIR)/bad/clock_late_slice.log,'clock: skew .* into u_slice2 .* over the limit' 'clock: skew .* out of u_slice2 .* over the limit' 'clock flat SS: .*FAIL')
