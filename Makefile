@@ -22,6 +22,7 @@ FORCE:
 
 include tools/tools.mk
 include model/model.mk
+include scripts/scan.mk
 include scripts/checks.mk
 
 .PHONY: test ci function-slice function-top early-slice early-top equivalence-place \
