@@ -26,7 +26,7 @@ include scripts/scan.mk
 include scripts/checks.mk
 
 .PHONY: test ci function-slice function-top early-slice early-top equivalence-place \
-        check-cells-place signoff signoff-slice signoff-top
+        check-cells-place signoff signoff-slice signoff-top signoff-scripts
 
 # the continuous-integration suite, which is the project's test command
 test ci: function-top function-slice check-cells-bad synth-slice synth-top ci-place \
@@ -59,13 +59,30 @@ early-top: build/synth/dqe_top/synth.v
 	signoff run signoff/dqe_top.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/early/dqe_top
 
 # every level from the RTL to GDS and views, then the whole sign-off of each,
-# the slice first because the top is built and judged on its views; a failing
-# verdict of one level does not stop the other's run, and the target fails at
-# the end if either failed
+# the slice first because the top is built and judged on its views, then the
+# project's own checks; a failing verdict or check does not stop the others,
+# and the target fails at the end if any failed
+SIGNOFF_SCRIPTS := xcheck xcheck-case check-floorplan check-floorplan-top check-floorplan-bad \
+                   check-cells-all check-cells-all-bad check-vt check-vt-bad check-feeds check-feeds-bad \
+                   scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report clock-report-bad \
+                   check-ir check-ir-bad
+
 signoff: signoff-build
 	@rc=0; \
 	signoff run signoff/dqe_slice.toml -j $(SIGNOFF_CORES) || rc=1; \
 	signoff run signoff/dqe_top.toml -j $(SIGNOFF_CORES) || rc=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts || rc=1; \
+	exit $$rc
+
+# the own checks alone, on the last build and sign-off runs; each line of the
+# summary is one check, and a check that cannot run fails
+signoff-scripts:
+	@rc=0; mkdir -p $(SIGNOFF_OUT); : > $(SIGNOFF_OUT)/scripts.txt; \
+	for check in $(SIGNOFF_SCRIPTS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/script_$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; rc=1; fi; \
+	  printf '%-4s %-20s %4d s  %s\n' $$verdict $$check $$(( $$(date +%s) - start )) $(SIGNOFF_OUT)/script_$$check.log | tee -a $(SIGNOFF_OUT)/scripts.txt; \
+	done; \
 	exit $$rc
 
 signoff-slice: signoff-build
