@@ -429,6 +429,24 @@ is free and posted is ahead of fetched. With n = 16, posted is ahead when
 reserved, fetched is incremented and fetch-outstanding is set, so at most one
 read per queue is outstanding and the global queue number serves as the AXI ID.
 
+A fetch is decided by the event that makes the queue eligible: a block
+arrival, a register access or a slot freed by a grant. A slice sends a decided
+fetch at once when it holds a fetch credit and none of its queues waits for
+one. Otherwise the queue waits, shown by FETCH_PENDING. While any queue of the
+slice waits, every fetch that the slice decides also waits, even when a credit
+has come back. Waiting queues are sent one at a time, in cycles without
+another context event (see Where requests meet), round-robin over local queue
+numbers, starting after the queue whose turn came last. A queue whose turn
+comes while the last credit is being spent can miss it and then waits for the
+next round, so no bound on the wait is given. The reads of one slice leave on
+AR in the order in which the slice sends them.
+
+Slots freed by grants are handled one a cycle in cycles without a block
+arrival or a register access, round-robin over local queue numbers, starting
+after the queue whose freed slot was handled last. A fetch that a freed slot
+makes possible is decided when the slot is handled, unless an earlier event of
+the queue has decided it.
+
 The top issues each read with ``ARID`` = queue, ``ARADDR`` = the queue's next
 address, ``ARLEN`` = 1, ``ARSIZE`` = 5 and ``ARBURST`` = INCR. Responses of
 different IDs may arrive in any order and their beats may interleave. A beat
@@ -712,7 +730,7 @@ then register access, then slot freed, then fetch issue. The other cases:
    * - descriptors of several slices for one port in one cycle
      - one is taken, round-robin over the slices; the order between queues is free
    * - fetch requests of several slices in one cycle
-     - one is granted, round-robin over the slices; the order is free
+     - one is granted, round-robin over the slices
    * - two register accesses
      - cannot meet, the register port has one access open at a time
 

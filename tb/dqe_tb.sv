@@ -179,6 +179,7 @@ module dqe_tb;
   longint delivered_slice[4];
   longint delivered_total = 0;
   longint delivered_queue[256];
+  longint read_cycle[256];
   bit ar_waiting = 0;
   logic [84:0] ar_held = '0;
   bit cons_waiting[8];
@@ -219,6 +220,7 @@ module dqe_tb;
     end
     for (int q = 0; q < 256; q++) begin
       delivered_queue[q] = 0;
+      read_cycle[q] = 0;
       chase_armed[q] = 0;
       chase_complete[q] = 0;
       chase_window[q] = 0;
@@ -371,6 +373,7 @@ module dqe_tb;
           int id;
           id = int'(m_axi_arid);
           reads_accepted++;
+          read_cycle[id] = core_cycle;
           if (trace) $display("trace %0d AR id %0d %s", core_cycle, id, reference.block_text(m_axi_araddr[63:6]));
           reference.read_address(id, m_axi_araddr, int'(m_axi_arlen), int'(m_axi_arsize), int'(m_axi_arburst));
           if (chase_armed[id]) begin
@@ -1653,6 +1656,85 @@ module dqe_tb;
       credit(queues[i], 9);
     end
     idle_check(queues);
+
+    fetch_order_rounds();
+  endtask
+
+  // A fetch decided while another fetch of its slice waits for a credit must
+  // wait behind it, also when a credit has just come back. Each round leaves
+  // queue A waiting with AR held, then lets the held block of queue B arrive
+  // one to three cycles before AR moves again, so that the arrival decides
+  // B's next fetch about when the first credit returns. A lies after the
+  // slice's last waiting queue and B after A, so A must be read first.
+
+  task automatic fetch_order_rounds();
+    int queues[$];
+
+    fresh_start();
+    u_host.latency_min = 4;
+    u_host.latency_max = 4;
+    for (int round = 0; round < 12; round++) begin
+      int first;
+      int waiting;
+      int later;
+      int lead;
+      int waited;
+      logic [63:0] status;
+
+      first = 64 * (round % 4) + 8 * (round / 4);
+      waiting = first + 6;
+      later = first + 7;
+      lead = 3 - round / 4;
+      for (int q = first; q <= later; q++) begin
+        new_ring(q, 0, 16'd0);
+        register_write(queue_register(q, NEXT_ADDR), ring_head(q));
+        register_write(queue_register(q, CONTROL), control_value(1'b1, spread_port(q)));
+        queues.push_back(q);
+      end
+
+      // B's first block is held and its second posted
+      u_host.hold = 1;
+      post(later, 2);
+      waited = 0;
+      while (!reference.queues[later].outstanding && waited < 400) begin
+        wait_core(1);
+        waited++;
+      end
+
+      // six reads fill AR, its skid register and the slice's four credits
+      u_host.arready_low = 1;
+      wait_core(4);
+      for (int q = first; q < waiting; q++) begin
+        post(q, 1);
+      end
+      post(waiting, 1);
+      read_status(waiting, status);
+      if (!status[STATUS_FETCH_PENDING]) begin
+        fail($sformatf("queue %0d does not show FETCH_PENDING with the fetch credits of its slice spent: %s", waiting,
+                       status_text(status)));
+      end
+
+      @(negedge core_clk);
+      u_host.hold = 0;
+      repeat (lead) @(negedge core_clk);
+      u_host.arready_low = 0;
+      waited = 0;
+      while ((reference.queues[waiting].fetched != 1 || reference.queues[later].fetched != 2) && waited < 400) begin
+        wait_core(1);
+        waited++;
+      end
+      if (reference.queues[waiting].fetched != 1 || reference.queues[later].fetched != 2) begin
+        fail($sformatf("fetch order: queues %0d and %0d not read after 400 cycles", waiting, later));
+      end else if (read_cycle[later] < read_cycle[waiting]) begin
+        fail($sformatf("fetch order: queue %0d, decided while queue %0d waited for a fetch credit, was read %0d cycles before it (block %0d cycles ahead of AR)",
+                       later, waiting, read_cycle[waiting] - read_cycle[later], lead));
+      end
+    end
+
+    foreach (queues[i]) begin
+      credit(queues[i], 6);
+    end
+    idle_check(queues);
   endtask
 
   // R3: counts near the wrap, backward and far doorbells
@@ -2272,6 +2354,103 @@ module dqe_tb;
     u_host.latency_max = 16;
     foreach (queues[i]) begin
       credit(queues[i], 16);
+    end
+    idle_check(queues);
+
+    freed_order_rounds();
+  endtask
+
+  // Slots freed while an arrival holds the context pipeline are handled
+  // round-robin from the queue handled last. Each round frees a slot of queue
+  // 8g+5 alone, then slots of 8g+6 and 8g+4 one cycle apart, and lets the held
+  // block of queue 8g+1 go up to two cycles before the first of these. Both
+  // freed slots make a fetch possible, and with credits free the fetches go
+  // out in the order handled, so 8g+6 must be read before 8g+4.
+
+  task automatic freed_order_rounds();
+    int queues[$];
+
+    fresh_start();
+    u_host.latency_min = 4;
+    u_host.latency_max = 4;
+    for (int round = 0; round < 12; round++) begin
+      int base;
+      int blocker;
+      int early;
+      int last;
+      int late;
+      int lead;
+      int waited;
+
+      base = 64 * (round % 4) + 8 * (round / 4);
+      blocker = base + 1;
+      late = base + 4;
+      last = base + 5;
+      early = base + 6;
+      lead = round / 4 - 2;
+      queues.push_back(blocker);
+      queues.push_back(late);
+      queues.push_back(last);
+      queues.push_back(early);
+      for (int i = queues.size() - 4; i < queues.size(); i++) begin
+        new_ring(queues[i], 0, 16'd0);
+        register_write(queue_register(queues[i], NEXT_ADDR), ring_head(queues[i]));
+        register_write(queue_register(queues[i], CONTROL), control_value(1'b1, spread_port(queues[i])));
+      end
+
+      // both slots full with a third block posted, one descriptor left in
+      // the read slot; 8g+5 frees its only slot
+      post(early, 3);
+      post(late, 3);
+      post(last, 1);
+      waited = 0;
+      while ((reference.queues[early].staged() < 6 || reference.queues[late].staged() < 6 || reference.queues[last].staged() < 3)
+             && waited < 400) begin
+        wait_core(1);
+        waited++;
+      end
+      credit(early, 2);
+      credit(late, 2);
+      credit(last, 3);
+      waited = 0;
+      while ((reference.queues[early].staged() > 4 || reference.queues[late].staged() > 4 || reference.queues[last].staged() > 0)
+             && waited < 400) begin
+        wait_core(1);
+        waited++;
+      end
+      wait_core(8);
+
+      u_host.hold = 1;
+      post(blocker, 1);
+      waited = 0;
+      while (!reference.queues[blocker].outstanding && waited < 400) begin
+        wait_core(1);
+        waited++;
+      end
+      wait_core(8);
+
+      @(negedge core_clk);
+      for (int cycle = -2; cycle <= 1; cycle++) begin
+        if (cycle == lead) u_host.hold = 0;
+        if (cycle == 0) credit(early, 1);
+        if (cycle == 1) credit(late, 1);
+        @(negedge core_clk);
+      end
+      waited = 0;
+      while ((reference.queues[early].fetched != 3 || reference.queues[late].fetched != 3) && waited < 400) begin
+        wait_core(1);
+        waited++;
+      end
+      if (reference.queues[early].fetched != 3 || reference.queues[late].fetched != 3) begin
+        fail($sformatf("freed order: queues %0d and %0d not read after 400 cycles", early, late));
+      end else if (read_cycle[late] < read_cycle[early]) begin
+        fail($sformatf("freed order: queue %0d was read %0d cycles before queue %0d, whose slot was freed first after the last handled slot of queue %0d",
+                       late, read_cycle[early] - read_cycle[late], early, last));
+      end
+    end
+
+    foreach (queues[i]) begin
+      credit(queues[i], 9);
     end
     idle_check(queues);
   endtask
