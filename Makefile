@@ -26,7 +26,7 @@ include scripts/scan.mk
 include scripts/checks.mk
 
 .PHONY: test ci function-slice function-top early-slice early-top equivalence-place \
-        check-cells-place signoff signoff-slice signoff-top signoff-scripts
+        check-cells-place signoff signoff-slice signoff-top signoff-scripts feed-sources
 
 # the continuous-integration suite, which is the project's test command
 test ci: function-top function-slice check-cells-bad synth-slice synth-top ci-place \
@@ -90,3 +90,8 @@ signoff-slice: signoff-build
 
 signoff-top: signoff-build
 	signoff run signoff/dqe_top.toml -j $(SIGNOFF_CORES)
+
+# the top's drop-analysis sources in its sign-off configuration, written from
+# the feed points of the grid stage; check-feeds keeps the two equal
+feed-sources: build/flow/dqe_top/2_2_grid.odb
+	python3 scripts/feed_sources.py signoff/dqe_top.toml build/flow/dqe_top/feed_points.txt

@@ -37,7 +37,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 check_supplies
 
-# feed points for the drop analysis: on every second M9 strap of each net, every
+# feed points for the drop analysis: on every M9 strap of each net, every
 # feed_pitch along it, standing for the chip grid's vias from above
 set feeds [open [stage_path feed_points.txt] w]
 foreach net [list $power_net $ground_net] {
@@ -50,10 +50,7 @@ foreach net [list $power_net $ground_net] {
       }
     }
   }
-  foreach strap [lsort -real -index 0 $straps] index [lsearch -all $straps *] {
-    if {$index % 2 != 0} {
-      continue
-    }
+  foreach strap [lsort -real -index 0 $straps] {
     lassign $strap x y0 y1
     for {set y [expr {$y0 + $feed_pitch / 2}]} {$y < $y1} {set y [expr {$y + $feed_pitch}]} {
       puts $feeds [format "%s M9 %.3f %.3f" $net $x $y]

@@ -75,9 +75,9 @@ set m6_strap_pitch 10.8
 set m7_strap_width 0.288
 set m7_strap_pitch 10.8
 set m8_strap_width 1.6
-set m8_strap_pitch 21.6
+set m8_strap_pitch 10.8
 set m9_strap_width 1.6
-set m9_strap_pitch 21.6
+set m9_strap_pitch 10.8
 set feed_pitch 43.2
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
