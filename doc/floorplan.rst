@@ -372,11 +372,11 @@ Power grid
    * - M8
      - straps, supply pins
      - 1.6
-     - 21.6
+     - 10.8
    * - M9
      - straps, supply pins
      - 1.6
-     - 21.6
+     - 10.8
 
 The M6 straps join the slices' M5 straps wherever they cross them, and the
 stack continues M6 to M7, M7 to M8 and M8 to M9. The via arrays between M6
@@ -391,9 +391,19 @@ wiring that spills out of the north band. M7 has 1,566 tracks across a slice,
 of which the grid takes 99 to 104.
 
 The top is fed at points on its M9 straps, which stand for the chip grid's
-vias from above: on every second strap of each net, every 43.2 um along it.
-The grid stage writes them to ``build/flow/dqe_top/feed_points.txt`` (40 a
-net).
+vias from above: on every strap of each net, every 43.2 um along it, 160
+points a net. The grid stage writes them to
+``build/flow/dqe_top/feed_points.txt``, ``make feed-sources`` copies them into
+the sign-off configuration, and ``make check-feeds`` fails if the two differ.
+
+M8 and M9 carry nothing but the supply, and the drop analysis reads them at
+0.401 ohm a square, so they spread current poorly across the die. With the
+straps at 21.6 um a net and a feed point on every second strap, the first
+whole sign-off run read a drop of 22.3% on VDD and 20.9% on VSS. At 10.8 um a
+net, fed on every strap, the same analysis read 8.9% and 13.1%, and the top's
+own cells saw 0.4% and 0.6% on average (run record Whole sign-off runs).
+Both figures are still over the top's 1.5%; the run record gives the cause as
+far as it is known.
 
 Clock trees
 ~~~~~~~~~~~
