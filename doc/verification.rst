@@ -200,7 +200,8 @@ twelve from the project's root with ``+period_ns=1.111`` added last.
    * - ``+test=ar_backpressure,pending_disable +seed=7``
      - 64 queues posted at once, then ``m_axi_arready`` low for 550 cycles,
        then the disable of a queue whose fetch waits for a fetch credit, in
-       every slice
+       every slice, then a waiting fetch against one decided as a credit
+       comes back, three times in every slice
      - R2, R8
    * - ``+test=count_wrap,register_map +seed=8``
      - counts across the 16-bit wrap, a backward doorbell and doorbells beyond
@@ -224,8 +225,9 @@ twelve from the project's root with ``+period_ns=1.111`` added last.
      - R8, S1, R4
    * - ``+test=event_burst,late_link +seed=11``
      - 64 queues of slice 2 with one descriptor left and a read held each,
-       then 64 grants while 64 blocks arrive, and two queues appended one
-       block at a time as the engine catches up
+       then 64 grants while 64 blocks arrive, then two slots freed behind a
+       block arrival, three times in every slice, and two queues appended
+       one block at a time as the engine catches up
      - S3, S2
 
 The random start state is made in the sign-off simulator by its run-time
@@ -276,6 +278,29 @@ FETCH_OUTSTANDING and IN_FLIGHT to read clear at once. It then writes a new
 NEXT_ADDR and COUNTS, expects the enable to be accepted, and raises
 ``m_axi_arready``. The scoreboard fails on any read of the old ring and checks
 that the new ring is delivered in order.
+
+The fetch order phase of ``pending_disable`` starts after a core reset and
+runs three rounds in every slice, each on eight new queues of the slice (local
+queues 8r to 8r+7 in round r). Queue 8r+7 (B) has its first block read and
+held by the host and a second block posted. With ``m_axi_arready`` low, six
+queues get one block each, which fills the AR register, its skid register and
+the slice's four fetch credits. Queue 8r+6 (A) then gets a block and must read
+FETCH_PENDING. The host lets B's block go one, two or three cycles before it
+raises ``m_axi_arready``, so that the arrival decides B's next fetch at about
+the cycle in which the first credit comes back. A lies after the queue of the
+slice whose turn came last, and B after A, so A must be read first.
+
+The freed order phase of ``event_burst`` also starts after a core reset and
+runs three rounds in every slice, in group g of eight local queues in round g.
+Queues 8g+4 and 8g+6 each have both slots full, a third block posted and one
+descriptor left in the read slot. Queue 8g+5 gets the three descriptors of its
+only block, so its freed slot is the last one handled. The host holds a read
+of queue 8g+1. One credit for 8g+6 and, a cycle later, one for 8g+4 free their
+read slots. The held block is let go two cycles before, one cycle before or in
+the same cycle as the first credit, so that its arrival can hold both freed
+slots back. Both slots make a fetch possible, and with the credits free the
+fetches go out in the order in which the slots are handled, so 8g+6 must be
+read before 8g+4.
 
 ``slice_collision`` makes descriptors of two slices reach one port in the
 first arbitration of that port after core reset. Slice 0 and one other slice
@@ -350,62 +375,69 @@ all from ``make bench`` and the four-state runs of tools/sim.mk:
      - four-state (s)
      - result
    * - workload
-     - 2.0
-     - 2
+     - 2.5
+     - 3
      - pass
    * - latency
-     - 0.6
-     - 1
-     - pass
-   * - drain
-     - 2.7
-     - 3
-     - pass
-   * - resets
-     - 0.9
-     - 1
-     - pass
-   * - core_reset_traffic, reg_reset_slice_access
-     - 4.1
-     - 4
-     - pass
-   * - reg_handshake_reset
-     - 2.9
+     - 0.8
      - 2
      - pass
+   * - drain
+     - 2.8
+     - 2
+     - pass
+   * - resets
+     - 0.8
+     - 2
+     - pass
+   * - core_reset_traffic, reg_reset_slice_access
+     - 3.9
+     - 7
+     - pass
+   * - reg_handshake_reset
+     - 3.4
+     - 4
+     - pass
    * - port_binding, stalled_port, slow_port_fairness
-     - 3.0
-     - 3
+     - 3.8
+     - 4
      - pass
    * - ar_backpressure, pending_disable
-     - 2.7
-     - 3
+     - 4.3
+     - 6
      - pass
    * - count_wrap, register_map
      - 0.6
      - 1
      - pass
    * - all_queues, error_response
-     - 8.4
-     - 3
+     - 7.1
+     - 10
      - pass
    * - reinit_outstanding, disable_in_flight, slice_collision
      - 1.3
-     - 2
+     - 4
      - pass
    * - event_burst, late_link
-     - 2.1
-     - 2
+     - 3.4
+     - 4
      - pass
 
-The twelve runs take 31.3 s together in the two-state simulator, compile
+The twelve runs take 34.8 s together in the two-state simulator, compile
 excluded, against the limit of 40 s, measured one after another on a machine
-with a load average of 12. Sign-off's bench check, which runs them side by
-side, reports 36.3 s. ``make xcheck`` passes and ``make xcheck-case`` fails as
-it must. Every run also passed with seeds 2 and 3 from a random start state,
-and latency, resets, port_binding and count_wrap passed from an all-ones
-start. all_queues also passed with seed 4, and slice_collision and
-pending_disable with a core_clk period of 1.0 ns.
+with a load average of 11. The four-state runs shared their two cores with a
+coverage run. Sign-off's bench check (``signoff run signoff/dqe_top.toml
+--only design,bench -j 2``), which runs them side by side, reports 32.7 s.
+Before the order phases it reported 36.3 s on a more loaded machine, and the
+phases add 23 us of simulated time to pending_disable's run and 12 us to
+event_burst's, about 3 s together at the simulator's speed here. ``make
+xcheck`` passes and ``make xcheck-case`` fails as it must. Every run also
+passed with seeds 2 and 3 from a random start state, and latency, resets,
+port_binding and count_wrap passed from an all-ones start. all_queues also
+passed with seed 4, and slice_collision and pending_disable with a core_clk
+period of 1.0 ns. After the order phases were added, the runs of
+pending_disable and event_burst passed again with seeds 2 and 3 from a random
+start state and with a core_clk period of 1.0 ns.
 
 ``reg_handshake_reset`` first failed on an earlier text of the Interface
 specification, which carried out every access opened while the core side is
@@ -426,24 +458,28 @@ logic, at each level, and counts a mutant as caught when a run fails or hangs.
 The slice's draw is made in ``dqe_slice``, which all four slices of the top
 instantiate, so a slice mutant sits in every slice. A top mutant sits in one
 instance, which is why the directed tests cover every slice, every port and
-every queue. The check was run with the same draw before and after those
-tests were added.
+every queue. The check was run with the same draw three times: before the
+directed tests were added, after them, and after the fetch order and freed
+order phases were added.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - draw
-     - caught before
-     - caught now
+     - first
+     - second
+     - third
      - needed
    * - ``dqe_top``
      - all
      - 23 of 30
      - 29 of 30
+     - 29 of 30
      - 26
    * - ``dqe_top``
      - control
+     - 20 of 20
      - 20 of 20
      - 20 of 20
      - 14
@@ -451,19 +487,27 @@ tests were added.
      - all
      - 24 of 30
      - 27 of 30
+     - 28 of 30
      - 26
    * - ``dqe_slice``
      - control
      - 18 of 20
      - 19 of 20
+     - 20 of 20
      - 14
 
-The commands were ``signoff run signoff/dqe_top.toml -j 6 --only mutants``,
-which took 16 minutes, and the same with ``signoff/dqe_slice.toml``, which
-took 9 minutes. Line and branch coverage (``--only coverage``) is 99.8 % and
-99.7 % on the top and 99.6 % and 99.5 % on the slice.
+The first two checks were run with ``signoff run signoff/dqe_top.toml -j 6
+--only mutants``, which took 16 minutes, and the same with
+``signoff/dqe_slice.toml``, which took 9 minutes. Before the order phases,
+``signoff run signoff/dqe_slice.toml --only mutants -j 2`` gave the second
+check's figures again, with the same four survivors, in 19 minutes. The third
+check was ``signoff run signoff/dqe_slice.toml --only mutants -j 2``, which
+took 14 minutes, and the same with ``signoff/dqe_top.toml``, which took 36
+minutes. Top mutant 8 and slice mutants 3 and 11 are the survivors left. Line
+and branch coverage (``signoff run CONFIG --only coverage -j 2``) is still
+99.8 % and 99.7 % on the top and 99.6 % and 99.5 % on the slice.
 
-.. list-table:: Survivors of the first check
+.. list-table:: Survivors of the first and second checks
    :header-rows: 1
    :widths: 10 50 40
 
@@ -510,11 +554,11 @@ took 9 minutes. Line and branch coverage (``--only coverage``) is 99.8 % and
    * - slice 23
      - the picker of slot-freed events may take queue 8g+4 again before its
        turn
-     - not visible, see below
+     - caught by event_burst (freed order)
    * - slice control 100
      - a new fetch decision goes out while other queues of the slice wait for
        a fetch credit
-     - not visible, see below
+     - caught by pending_disable (fetch order)
 
 Top mutant 8 moves the write of ``u_axi_read_manager.u_tag_table0`` to the
 falling edge of core_clk. The write enable, address and data come from
@@ -530,12 +574,21 @@ timing.
 Slice mutants 3 and 11 change ``fch_queue``, ``fch_slot`` and ``fch_addr``
 only in cycles in which ``fch_valid`` is low. The top takes these signals only
 with ``fch_valid``, so nothing changes at the ports of ``dqe_top``, and the
-slice has no bench of its own. Slice mutant 23 and control mutant 100 change
-the order in which a slice serves its slot-freed events and its queues that
-wait for a fetch credit. In every run, every event and every fetch was still
-served, in another order. The Interface specification leaves this order free,
-so the tests do not check it, and the throughput and latency figures stay
-within their limits under both mutants.
+slice has no bench of its own. Both arguments were checked again against the
+register file model and the top's fetch buffer, which captures a request only
+with ``fch_valid``, and no test was found that tells these three mutants from
+the design.
+
+Slice mutant 23 and control mutant 100 change only the order of reads on AR.
+Under both, every event and every fetch was still served in every run of the
+second check, and the throughput and latency figures stayed within their
+limits. The Interface specification then left this order free. It now states
+the order that the slice keeps (section Fetch and response), and the fetch
+order and freed order phases check it. In the bench, in both simulators, with
+each mutant built alone into all four slices, mutant 100 fails the fetch order
+rounds in which B's block leads AR by one or two cycles, eight of twelve, and
+mutant 23 fails the freed order round in which the block leads by one cycle,
+one in each slice.
 
 Not covered
 -----------
@@ -546,8 +599,12 @@ These points are not exercised: a local queue number at or above
 is disabled while its read is out, reserved bits in CONTROL, DOORBELL and
 COUNTS writes, and the window words of a slot whose block ended with an error.
 COUNTS of a queue that stopped on an error is not compared, because the
-specification does not say whether the errored block stays counted as
-fetched. The order in which a slice serves its slot-freed events and its
-queues waiting for a fetch credit is not checked, because the specification
-leaves it free. IN_FLIGHT is compared at the counts that the in-flight rounds
-reach (0 to 4 for the queue that is read), not at every count from 0 to 7.
+specification does not say whether the errored block stays counted as fetched.
+The order of reads within a slice is checked only in the fetch order and freed
+order rounds, and no bound on how long a queue waits for a fetch credit is
+checked, because the specification gives none. A waiting queue can miss its
+turn while credits are short. In ``event_burst`` a temporary monitor inside
+slice 2, which is not part of the bench, saw one waiting queue passed by 120
+reads of its slice over 405 cycles, three of them by the same queue. IN_FLIGHT
+is compared at the counts that the in-flight rounds reach (0 to 4 for the
+queue that is read), not at every count from 0 to 7.
