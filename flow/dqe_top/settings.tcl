@@ -94,7 +94,9 @@ set macro_clock_masters fakeregfile_*
 set macro_clock_pins {rclk wclk}
 set clock_max_skew 30
 set clock_max_slew 60
-set setup_margin 10
+# flat timing counts the port budgets from the mean clock arrival of all
+# registers, the slices' included, about 15 ps after the top's own mean
+set setup_margin 25
 set hold_margin 10
 set eco_rounds 3
 set macro_clock_buffer BUFx8_ASAP7_75t_R
