@@ -416,8 +416,11 @@ view's figure is that of the latest register. The slice's views therefore
 also give the mean arrival at its registers (227.4 ps at the slow corner),
 and each slice pin whose registers would be clocked more than 10 ps before
 the mean of the top's registers gets BUFx2 cells ahead of it, one at a time.
-Flip-flops on both sides of every slice boundary are then clocked within
-about 15 ps of each other at the slow corner.
+The top's setup repair keeps a margin of 25 ps rather than the slice's
+10 ps. Flat timing of the engine counts the port budgets from the mean clock
+arrival of all registers, the slices' included, which lies about 15 ps after
+the mean of the top's own registers, so paths from the ports to the top's
+registers lose that much there (run record Flat timing and clock report).
 
 Routing
 ~~~~~~~

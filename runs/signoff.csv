@@ -15,3 +15,20 @@ dqe_slice,setup_slack_ns,0.051656
 dqe_slice,synth_cells,25339
 dqe_slice,timed_endpoints,15554
 dqe_slice,wire_length_um,296222
+dqe_top,bench_dequeue_latency_cycles,8
+dqe_top,bench_pointer_chase_cycles,8
+dqe_top,bench_r_beats_per_cycle,1
+dqe_top,bench_slice_descriptors_per_cycle,1
+dqe_top,cell_area_um2,10754.3
+dqe_top,core_area_um2,76851.4
+dqe_top,die_area_um2,79514.8
+dqe_top,excepted_endpoints,600
+dqe_top,exceptions,26
+dqe_top,hold_slack_ns,0.012723
+dqe_top,max_delays_ns,11.4995
+dqe_top,period_ns,1.111
+dqe_top,power_mw,381.511
+dqe_top,setup_slack_ns,0.026214
+dqe_top,synth_cells,34440
+dqe_top,timed_endpoints,62212
+dqe_top,wire_length_um,1.27519e+06

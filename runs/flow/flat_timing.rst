@@ -294,3 +294,73 @@ none of them. The register files and blocks have no skew limit in the
 project's documents and are only reported. The broken cases name the tree
 builder's root and leaf buffers, so a build that names them otherwise makes
 the overlay fail on an unmatched name rather than on the expected message.
+
+Later builds
+------------
+
+The figures above are from the build before the top's grid change. The
+denser M8 and M9 grid (run record Whole sign-off runs) moved the top's
+placement and tree, and on that build the flat run missed setup at SS:
+
+.. code-block:: text
+
+   flat: core_clk setup WNS -1.4 ps, TNS -2.7 ps, 3 failing endpoints
+   flat SS func: setup -1.4 ps, hold +27.4 ps, 3 failing endpoints; 226780 cells with 4 slices; 213191 SPEF nets; 18 s: FAIL, 1 faults
+
+The three paths run from ``core_rst_n`` to the top's registers, with the
+port budget counted 15 ps later than in the top's own run, as above. The
+top's setup repair margin was raised from 10 to 25 ps for this, and two
+trial builds gave +4.1 ps flat at 20 ps and +7.9 ps at 25 ps. On the final
+build (margin 25 ps, ``make flat-timing clock-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS
+     - hold WNS
+   * - SS func
+     - +7.9 ps
+     - +28.9 ps
+   * - SS shift
+     - +349.9 ps
+     - +28.9 ps
+   * - FF func
+     - +210.5 ps
+     - +13.3 ps
+   * - FF shift
+     - +684.1 ps
+     - +13.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, clock
+     - skew at SS
+     - skew at FF
+     - limit
+   * - slice, core_clk
+     - 28.8 ps
+     - 27.9 ps
+     - 30 ps
+   * - top, core_clk
+     - 48.4 ps
+     - 40.9 ps
+     - 30 ps, missed
+   * - top, ft_clk
+     - 4.3 ps
+     - 4.8 ps
+     - 30 ps
+   * - top, reg_clk
+     - 2.2 ps
+     - 14.5 ps
+     - 30 ps
+   * - flat, largest boundary register pair
+     - 64.4 ps
+     - 43.9 ps
+     - 150 ps
+
+The top's core_clk skew was 40.6 ps, 64.8 ps, 48.4 ps and 72.3 ps on four
+builds that differed only in the grid and the repair margin, so it follows
+the repair rounds more than the tree. The slices' flip-flops lie 28.5 to
+35.6 ps after the top's mean at SS and 7.5 to 20.2 ps at FF.

@@ -11,68 +11,73 @@ the consumer crossbar, the register port and the packet buffer pipeline.
 
 ![dqe_top, routed](doc/images/dqe_top.png)
 
-The design is **not signed off**: the sign-off command has not yet given
-SIGNOFF PASS at either level. The open items are listed in `signoff/pending`
-and `tb/pending`, and under Status below.
+The design is **not signed off**. The slice passes its whole sign-off run
+(SIGNOFF PASS). The top's run ends SIGNOFF OPEN: every check passes but
+the static IR drop, which stands in `signoff/pending` with the project's own
+checks that miss their targets.
 
 ## Targets and results
 
-Figures from the bench come from sign-off's function checks on the RTL at
-commit `f33790d` (the RTL has not changed since), the layout figures from the
-final build of both levels (`make signoff-build`, run record Clock trees and
-routing of both levels), which is the flow's own timing with extracted
-parasitics, except where a row names the sign-off command's run.
+Figures come from the whole sign-off runs of both levels
+(`signoff run signoff/LEVEL.toml --record`, run record Whole sign-off runs)
+and from the project's own checks (`make signoff-scripts`) on the same
+build, unless a row says otherwise. Timing is at SS with 5% OCV, hold at FF.
 
 | target | limit | result | state |
 |---|---|---|---|
 | pointer chase, R beat to next AR | at most 9 core cycles | 8 | met |
-| staged dequeue, request to descriptor | at most 8 core cycles | 8 | met |
+| staged dequeue, request to descriptor | at most 8 core cycles | 8 | met, no margin |
 | R beats a cycle, workload | at least 1.0 | 1.00 | met |
 | descriptors a cycle, slowest slice | at least 1.0 | 1.00 | met |
-| setup at SS with 5% OCV, slice | WNS at least 0 | +51.7 ps | met in sign-off's slack check (run record Sign-off runs) |
-| setup at SS, top | WNS at least 0 | core_clk +10.0 ps, ft_clk +0.4 ps | met in the flow, sign-off open |
-| hold at SS and FF, slice | at least 0 | +29.7 ps, +14.0 ps | met in sign-off's slack check |
-| hold at SS and FF, top | at least 0 | +19.7 ps, +10.7 ps | met in the flow, sign-off open |
-| slice DRC and LVS | no error | 0 DRC violations, LVS clean | met in sign-off's drc and lvs checks |
+| setup, slice | WNS at least 0 | +51.7 ps | met |
+| setup, top | WNS at least 0 | +26.2 ps (core_clk and ft_clk) | met |
+| hold, slice | at least 0 | +14.0 ps at FF | met |
+| hold, top | at least 0 | +12.7 ps at FF | met |
+| flat timing across the hierarchy (own check) | no negative slack, SS and FF, both modes | setup +7.9 ps at SS, hold +13.3 ps at FF | met |
+| DRC and LVS, both levels | no error | 0 DRC violations on the drawn windows, LVS clean | met |
+| static IR drop | 2.5% a rail: 1.0% slice, 1.5% top | slice 0.62% VDD, 0.70% VSS; top 8.9% VDD, 13.1% VSS | missed at the top |
 | slice starting utilization | 52% | 52.2% (with macros) | met |
-| channels between slices | at most 12 um | 10.152 um | met |
-| excluded cells in any netlist | 0 | 0 in both synthesized and both routed netlists | met |
-| SLVT share of cells | at most 32% a level | slice 6.5%, top 14.8% | met |
-| static IR drop | 1.0% slice, 1.5% top | not yet measured by sign-off | open |
-| slice size | about 26,000 cells | 25,427 at synthesis, 64 queues | met |
+| channels between slices | at most 12 um | 11.664 um | met |
+| excluded cells in any netlist (own check) | 0 | 0 in every netlist and layout of both levels | met |
+| SLVT share of cells (own check) | at most 32% a level | slice 6.5%, top 15.0% | met |
+| scan shift through every chain (own check) | every chain | 8 of 8 slice chains, 43 of 43 top chains | met |
+| clock skew among a level's flip-flops (own check) | 30 ps, the tree's bound | slice 28.8 ps; top core_clk 48.4 ps at SS | missed at the top |
+| slice size | about 26,000 cells | 25,339 at synthesis, 64 queues | met |
 | top size | about 16,000 cells (32,000 planned in the limits) | 34,440 at synthesis | missed, see run record First synthesis |
-| mutants caught | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, slice 27 of 30 and 19 of 20 | met |
+| mutants caught | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, slice 28 of 30 and 20 of 20 | met |
 | coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 99.6% and 99.5% | met |
 
 ## Status
 
-Closed: the specification, the interface specification and the review
-record; the two protocol models (`make model`); the RTL of both levels at
-full size, with `QUEUES_PER_SLICE` at 64, the value nearest the slice's
-estimate; the self-checking testbench, whose twelve runs pass in the
-sign-off simulator and the four-state simulator and print the four figures
-above; coverage and the mutant check on both levels; the approved cell list
-and its check; synthesis of both levels; constraints by level and mode; the
-floorplan, power grid, scan swap and stitching, placement, clock trees,
-routing, GDS and the slice's hand-off views. CI (`.ci/run`, 32 minutes at
-commit `4e52f65`) runs sign-off's function checks on both levels, synthesis,
-the slice through detailed placement with the floorplan check, equivalence of
-the placed slice with the RTL and the early sign-off run of each level.
+The RTL is frozen at commit `f33790d`, the last commit that changed `rtl/`.
+A later RTL change needs a reason from a report, a review or a failing test,
+stated in its commit.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS and views,
+runs the whole sign-off of the slice and then of the top, and then the
+project's own checks, each with the broken input it must fail on. Its first
+complete run, from a clean checkout of `cdaa7a0` and before the own checks
+were part of it, took 69 minutes (run record Whole sign-off runs). CI (`.ci/run`) runs sign-off's function checks
+on both levels (lock, design, bench, coverage, mutants), synthesis, the slice
+through detailed placement with the floorplan check, equivalence of the
+placed slice with the RTL and the early sign-off run of each level.
 
 Open:
 
-- The whole sign-off run of each level in every mode has not yet given its
-  verdict. The slice passes every check of the layout, decks and timing
-  groups (run record Sign-off runs); the function and logic checks on its
-  final netlist, power and IR drop, and the top's whole run are still to
-  run.
-- The project's own sign-off scripts (scan shift simulation through every
-  chain, flat timing across the hierarchy, skew and insertion delay, IR drop
-  of both levels added) are not written yet, so `make signoff` runs only the
-  build and the sign-off command.
-- The top is 34,440 cells at synthesis against its estimate of 16,000, mostly
-  in the receive buffers of the consumer crossbar.
-- The RTL is not frozen.
+- Static IR drop at the top. Sign-off reads 8.9% on VDD and 13.1% on VSS against 1.5%, at the
+  centre of a slice. The reports indicate that it draws each slice's whole
+  power at one node there, and the register files count at their Liberty
+  energy plus 3 mW, about 7.8 mW each against the 3 mW of the requirement.
+  The drop that the requirement defines is therefore not known.
+- The top's core_clk flip-flops spread over 48.4 ps at SS against the
+  tree's 30 ps bound. Timing meets at both levels and flat with it.
+- A queue that waits for a fetch credit can miss its turn, so the time it
+  waits has no bound (seen once as 405 cycles in a bench run).
+- The top is 34,440 cells at synthesis against its estimate of 16,000,
+  mostly in the receive buffers of the consumer crossbar.
+- Surviving mutants: top 8 (tag table written on the falling edge) and
+  slice 3 and 11 (fetch fields loaded without `fch_valid`), none visible at
+  the ports in a simulation without delays.
 
 ## Documents
 
@@ -99,7 +104,8 @@ the machine's sign-off command `signoff`, which is the project's sign-off.
 | command | what it does |
 |---|---|
 | `make test` | the CI suite (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks on both levels, the cell list and its check, synthesis of both levels, the slice through detailed placement with the floorplan check, the placed slice against the cell list and by equivalence against the RTL, and the early sign-off run of each level |
-| `make signoff` | both levels from the RTL to GDS and hand-off views, then the whole sign-off run of the slice and of the top |
+| `make signoff` | both levels from the RTL to GDS and hand-off views, the whole sign-off run of the slice and of the top, then the project's own checks |
+| `make signoff-scripts` | the project's own checks alone on the last build: scan shift, flat timing, clock report, cell list, Vt share, floorplan, feed points, IR drop of both levels added, four-state reset check, each with its broken case |
 | `make model` | the two protocol models (outside CI, about four minutes) |
 | `make bench` | the testbench's twelve runs in Verilator |
 | `make synth`, `make ci-place`, `make signoff-build` | synthesis, placement and the layout build alone |
