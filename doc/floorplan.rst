@@ -613,42 +613,41 @@ the slice's own extracted views.
      -
    * - detailed placement
      - 69.8%
-     - core_clk +67.2 ps, ft_clk +99.1 ps
+     - core_clk +72.1 ps, ft_clk +105.4 ps
      -
      -
    * - clock tree
-     - 69.7%
-     - core_clk +11.7 ps, ft_clk +94.5 ps
-     - +15.2 ps, +9.3 ps
+     - 69.6%
+     - core_clk +10.4 ps, ft_clk +138.9 ps
+     - +21.1 ps, +9.3 ps
      -
    * - global route
      - 72.8%
-     - core_clk -75.3 ps, ft_clk +61.7 ps
-     - +18.0 ps, +10.3 ps
-     - 2,076 tracks over the adjusted capacity in 2,014 edges, all with free
+     - core_clk -32.4 ps, ft_clk +69.5 ps
+     - +20.9 ps, +10.3 ps
+     - 1,567 tracks over the adjusted capacity in 1,538 edges, all with free
        tracks
-   * - final, after one repair round
+   * - final, after the repair rounds
      - 73.0%
-     - core_clk +11.2 ps, ft_clk +8.7 ps, reg_clk +1,770.6 ps
-     - +27.6 ps, +13.0 ps
+     - core_clk +25.7 ps, ft_clk +40.1 ps, reg_clk +1,827.1 ps
+     - +28.9 ps, +13.3 ps
      - no violation
 
 The global route rows give timing after that stage's repair and second global
 route, and the overflow of its first global route (the second: 1,826 tracks
-in 1,422 edges in the slice, 2,553 in 2,446 in the top). Before the repair
-the slice stood at -193.2 ps and the top's core_clk at -97.1 ps, and the
-top's remaining -75.3 ps was closed by the repair round on the extracted
-routes. Utilization is that of the Outline sections; the top's counts the
-slices as macros. The slice ends with 34,472 cells, 6.5% of them SLVT, and
-the top with 88,708 cells, 15.0% SLVT. The worst clock pin slew at the
-typical corner is 47.2 ps in the slice and 43.5 ps in the top. In the slice
-the tree reaches its registers in 237.5 to 249.4 ps at the slow corner (11.9
-ps of skew). In the top core_clk reaches its registers and the slices' clock
-pins in 238.4 to 524.5 ps, ft_clk its registers in 354.3 to 356.7 ps and
-reg_clk in 150.1 to 150.7 ps, and the slices' registers lie within -8.9 to
-+10.1 ps of the top's mean of 540.6 ps. Over the slices M6 carries 206 to 812
-of 1,738 tracks and M7 5 to 82 of 1,566, counted across each slice's middle.
-On this build the sign-off run passes placement, grid, LVS, routing, macros,
-electrical, slack, clocks and DRC at both levels, with setup at SS of
-+51.7 ps in the slice and +11.2 ps in the top (ft_clk) and hold at FF of
-+14.0 ps and +12.4 ps. The run records in ``runs/flow/`` give the details.
+in 1,422 edges in the slice, 4,291 in 4,211 in the top). Before the repair
+the slice stood at -193.2 ps, and the top's remaining -32.4 ps was closed by
+the repair rounds on the extracted routes. Utilization is that of the
+Outline sections; the top's counts the slices as macros. The slice ends with
+34,472 cells, 6.5% of them SLVT, and the top with 88,622 cells, 15.1% SLVT.
+The worst clock pin slew at the typical corner is 47.2 ps in the slice and
+45.3 ps in the top. At the slow corner core_clk reaches the slice's
+flip-flops in 225.9 to 254.7 ps and the top's in 449.9 to 498.3 ps, ft_clk
+the top's in 308.5 to 312.8 ps and reg_clk in 149.0 to 151.1 ps, and in flat
+timing the slices' flip-flops lie 28.5 to 35.6 ps after the top's mean
+(run record Flat timing and clock report). Over the slices M6 carries 216 to
+803 of 1,738 tracks and M7 9 to 68 of 1,566, counted across each slice's
+middle. The whole sign-off runs of this build pass every check of the slice
+and every check of the top but its static IR drop, with setup at SS of
++51.7 ps in the slice and +26.2 ps in the top and hold at FF of +14.0 ps and
++12.7 ps (run record Whole sign-off runs). The run records in ``runs/flow/`` give the details.

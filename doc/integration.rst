@@ -260,7 +260,9 @@ Power
 
 The block's supply pins are its M8 and M9 straps. The chip grid connects to
 the M9 straps at the feed points given in the Floorplan, power grid and pin
-plan, section Top, which stand for the chip grid's vias from above. Each of
+plan, section Top, which stand for the chip grid's vias from above. The
+chip grid must reach every M9 strap of each net at least every 43.2 um along
+it, because the block's drop is judged with feeds at that pitch. Each of
 the 42 SRAM macros is counted at 3 mW, 126 mW in all. The static IR drop inside the block is at
 most 2.5% of the supply, measured from the feed points, of which 1.0% is in
 a slice and 1.5% in the top. The drop of the chip grid down to the feed
@@ -323,5 +325,6 @@ The constraints are written from those in ``constraints/``. The top's GDS contai
 instantiates ``dqe_slice`` four times, so the slice's netlist and SPEF are
 needed for flat timing. The approved cell list comes from
 ``scripts/cell_list.tcl``, and every cell of both levels is on it. The
-timing, DRC and LVS figures of the sign-off runs are recorded in runs/. No
-IR drop figure is on record yet.
+timing, DRC, LVS and IR drop figures of the sign-off runs are recorded in
+runs/. The top's static drop in sign-off's analysis (8.9% on VDD and 13.1% on
+VSS at the centre of a slice) is over its 1.5% and is an open item there.

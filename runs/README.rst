@@ -152,10 +152,59 @@ standard-cell area, or the cell count where that is what the run gave.
      - 29 of 30, 27 of 30 caught
      - verification record in doc/verification.rst
 
-The sign-off runs on the final build, with the placement, macros, grid,
-routing, antenna, LVS, slack, clocks, electrical and DRC checks, are recorded
-in ``flow/signoff_runs.rst``, and an earlier run of the slice in
-``signoff.rst``. Both final runs end PARTIAL because the other groups were
-left out. No whole sign-off run of either level (testbench, equivalence,
-power and static IR drop and the rest) is on record, so neither level has a
-sign-off verdict yet.
+   * - whole sign-off, first make signoff from a clean checkout
+     - slice, top
+     - SIGNOFF FAIL at both: record (no rows yet); the top also ir, levels
+     - +51.7; top +11.2
+     - 0
+     - +14.0; top +12.4 (FF)
+     -
+     - 0 (deck)
+     -
+     - signoff_whole.rst
+   * - whole sign-off, final
+     - slice
+     - SIGNOFF PASS
+     - +51.7
+     - 0
+     - +29.7, +14.0
+     -
+     - 0 (deck, 36 of 132 windows)
+     - 25,339 cells at synthesis
+     - signoff_whole.rst
+   * - whole sign-off, final
+     - top
+     - SIGNOFF OPEN on ir (8.9% VDD, 13.1% VSS)
+     - +26.2
+     - 0
+     - +28.8, +12.7
+     -
+     - 0 (deck)
+     - 34,440 cells at synthesis
+     - signoff_whole.rst
+   * - own checks of make signoff
+     - slice, top
+     - all pass but check-ir and the top's clock report
+     - flat +7.9
+     - 0
+     - flat +28.9, +13.3
+     -
+     -
+     -
+     - flow/flat_timing.rst, flow/scan_shift.rst, flow/netlist_checks.rst
+
+The sign-off runs on earlier builds with the layout, deck and timing groups
+alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. The whole runs
+of the final build, with ``--record``, wrote ``signoff.csv``, against which
+the record check compares later runs. The misses stand in
+``signoff/pending``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f33790d``, the last commit that changed
+``rtl/``. A later RTL
+change needs a reason from a report, a review or a failing test, stated in
+its commit. The die outline (440.208 x 180.630 um, 79,514.77 um2) and the
+slice outline (100.224 x 111.240 um) are derived in the Design
+specification, section Outlines.
