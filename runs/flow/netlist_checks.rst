@@ -228,3 +228,19 @@ top's whole run counts the slices' power once the slice's own run has passed
 was not tried. The drop
 figures are estimates, since every register file counts at its Liberty power
 (about 5.0 mW) plus the 3 mW of ``macro_mw``.
+
+Final build
+-----------
+
+On the final build, with the top's denser M8 and M9 grid and the whole
+sign-off runs of both levels, the whole top run counted each slice at the
+85.1 mW of its own run. ``make signoff-scripts`` then gave:
+
+.. code-block:: text
+
+   check_ir: VDD: 0.625% + 8.947% = 9.572% (66.97 mV), limit 2.5%: FAIL
+   check_ir: VSS: 0.702% + 13.105% = 13.807% (96.61 mV), limit 2.5%: FAIL
+
+``check-cells-all``, ``check-vt`` (slice 6.5%, top 15.1% SLVT) and
+``check-feeds`` (320 points) pass. The drop is discussed in the run record
+Whole sign-off runs.
