@@ -39,7 +39,7 @@ build, unless a row says otherwise. Timing is at SS with 5% OCV, hold at FF.
 | slice starting utilization | 52% | 52.2% (with macros) | met |
 | channels between slices | at most 12 um | 11.664 um | met |
 | excluded cells in any netlist (own check) | 0 | 0 in every netlist and layout of both levels | met |
-| SLVT share of cells (own check) | at most 32% a level | slice 6.5%, top 15.0% | met |
+| SLVT share of cells (own check) | at most 32% a level | slice 6.5%, top 15.1% of all cells (7.4% and 16.1% of logic cells) | met |
 | scan shift through every chain (own check) | every chain | 8 of 8 slice chains, 43 of 43 top chains | met |
 | clock skew among a level's flip-flops (own check) | 30 ps, the tree's bound | slice 28.8 ps; top core_clk 48.4 ps at SS | missed at the top |
 | slice size | about 26,000 cells | 25,339 at synthesis, 64 queues | met |
