@@ -162,6 +162,17 @@ standard-cell area, or the cell count where that is what the run gave.
      - 0 (deck)
      -
      - signoff_whole.rst
+   * - complete make signoff from a clean checkout of 96b4159
+     - slice, top
+     - slice PASS, top OPEN on ir; own checks fail on check-ir and the top's
+       clock report
+     - +51.7; top +26.2
+     - 0
+     - +14.0; top +12.7 (FF)
+     -
+     - 0 (deck)
+     -
+     - signoff_whole.rst
    * - whole sign-off, final
      - slice
      - SIGNOFF PASS

@@ -1,8 +1,46 @@
 Whole sign-off runs
 ===================
 
-First complete make signoff
----------------------------
+Complete make signoff of the final build
+----------------------------------------
+
+``make signoff SIGNOFF_CORES=4`` was run on a clean checkout of commit
+``96b4159`` with an empty build folder, beside a CI run. It rebuilt both
+levels from the RTL, ran the whole sign-off of the slice and of the top and
+then the project's own checks, in 1 h 45 min 32 s of wall time. The DRC deck
+(64 minutes on four threads) and the mutant check of the top took most of
+it. The build's results equal those of the working build, and the record
+check passed against ``runs/signoff.csv`` at both levels.
+
+.. code-block:: text
+
+   SIGNOFF PASS dqe_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN dqe_top (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``lock`` is not applicable in a checkout that stands alone; it passes in the
+working copy. The own checks gave:
+
+.. code-block:: text
+
+   FAIL clock-report           29 s  build/signoff/script_clock-report.log
+   FAIL check-ir                0 s  build/signoff/script_check-ir.log
+   clock dqe_top SS: largest skew 48.4 ps against 30.0 ps; 4 s: FAIL, 1 faults
+   flat SS func: setup +7.9 ps, hold +28.9 ps, 0 failing endpoints; 226552 cells with 4 slices; 212963 SPEF nets; 9 s: pass
+   scan-shift: dqe_top: PASS, 43 of 43 chains shift (1 x 1540, 6 x 1538, 1 x 1534, 2 x 576, 28 x 420, 4 x 416, 1 x 155), 27033 flops, 1796 cycles, 6 s
+   check_ir: VDD: 0.625% + 8.947% = 9.572% (66.97 mV), limit 2.5%: FAIL
+   check_ir: VSS: 0.702% + 13.105% = 13.807% (96.61 mV), limit 2.5%: FAIL
+
+The other seventeen checks and broken cases passed: xcheck and its case, the
+floorplan checks of both levels and their case, the cell list on every
+netlist and layout, the Vt share, the feed points, the scan shift of the
+slice and the bad chains, flat timing and its cases, and the broken cases of
+the clock report and of the drop. So ``make signoff`` exits with an error on
+the two misses, as it must. Setup at SS is +51.7 ps in the slice and
++26.2 ps in the top, hold at FF +14.0 ps and +12.7 ps, with no DRC violation
+on the windows that the command drew and LVS clean at both levels.
+
+First make signoff
+------------------
 
 ``make signoff`` was run on a clean checkout of commit ``cdaa7a0`` with an
 empty build folder. Before its sign-off step began, the checkout was moved to

@@ -56,8 +56,10 @@ stated in its commit.
 `make signoff` rebuilds both levels from a clean checkout to GDS and views,
 runs the whole sign-off of the slice and then of the top, and then the
 project's own checks, each with the broken input it must fail on. Its first
-complete run, from a clean checkout of `cdaa7a0` and before the own checks
-were part of it, took 69 minutes (run record Whole sign-off runs). CI (`.ci/run`) runs sign-off's function checks
+complete run with the own checks, from a clean checkout of `96b4159`, took
+1 h 46 min on four sign-off threads: the slice passes, the top is open on its
+IR drop, and the own checks fail on the two misses below (run record Whole
+sign-off runs). CI (`.ci/run`) runs sign-off's function checks
 on both levels (lock, design, bench, coverage, mutants), synthesis, the slice
 through detailed placement with the floorplan check, equivalence of the
 placed slice with the RTL and the early sign-off run of each level.
