@@ -645,8 +645,72 @@ sources.VDD = [
   ["M9", 408.240, 147.320],
   ["M9", 408.240, 149.320],
   ["M9", 408.240, 151.320],
+  ["M9", 425.520, 7.720],
+  ["M9", 425.520, 9.720],
+  ["M9", 425.520, 11.720],
+  ["M9", 425.520, 13.720],
+  ["M9", 425.520, 15.720],
+  ["M9", 425.520, 17.720],
+  ["M9", 425.520, 19.720],
+  ["M9", 425.520, 21.720],
+  ["M9", 425.520, 50.920],
+  ["M9", 425.520, 52.920],
+  ["M9", 425.520, 54.920],
+  ["M9", 425.520, 56.920],
+  ["M9", 425.520, 58.920],
+  ["M9", 425.520, 60.920],
+  ["M9", 425.520, 62.920],
+  ["M9", 425.520, 64.920],
+  ["M9", 425.520, 94.120],
+  ["M9", 425.520, 96.120],
+  ["M9", 425.520, 98.120],
+  ["M9", 425.520, 100.120],
+  ["M9", 425.520, 102.120],
+  ["M9", 425.520, 104.120],
+  ["M9", 425.520, 106.120],
+  ["M9", 425.520, 108.120],
+  ["M9", 425.520, 137.320],
+  ["M9", 425.520, 139.320],
+  ["M9", 425.520, 141.320],
+  ["M9", 425.520, 143.320],
+  ["M9", 425.520, 145.320],
+  ["M9", 425.520, 147.320],
+  ["M9", 425.520, 149.320],
+  ["M9", 425.520, 151.320],
 ]
 sources.VSS = [
+  ["M9", 15.120, 29.320],
+  ["M9", 15.120, 31.320],
+  ["M9", 15.120, 33.320],
+  ["M9", 15.120, 35.320],
+  ["M9", 15.120, 37.320],
+  ["M9", 15.120, 39.320],
+  ["M9", 15.120, 41.320],
+  ["M9", 15.120, 43.320],
+  ["M9", 15.120, 72.520],
+  ["M9", 15.120, 74.520],
+  ["M9", 15.120, 76.520],
+  ["M9", 15.120, 78.520],
+  ["M9", 15.120, 80.520],
+  ["M9", 15.120, 82.520],
+  ["M9", 15.120, 84.520],
+  ["M9", 15.120, 86.520],
+  ["M9", 15.120, 115.720],
+  ["M9", 15.120, 117.720],
+  ["M9", 15.120, 119.720],
+  ["M9", 15.120, 121.720],
+  ["M9", 15.120, 123.720],
+  ["M9", 15.120, 125.720],
+  ["M9", 15.120, 127.720],
+  ["M9", 15.120, 129.720],
+  ["M9", 15.120, 158.920],
+  ["M9", 15.120, 160.920],
+  ["M9", 15.120, 162.920],
+  ["M9", 15.120, 164.920],
+  ["M9", 15.120, 166.920],
+  ["M9", 15.120, 168.920],
+  ["M9", 15.120, 170.920],
+  ["M9", 15.120, 172.920],
   ["M9", 32.400, 29.320],
   ["M9", 32.400, 31.320],
   ["M9", 32.400, 33.320],

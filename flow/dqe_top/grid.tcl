@@ -55,6 +55,58 @@ proc supply_via {bottom top width height} {
   error "grid: no $bottom to $top via of $width by $height um"
 }
 
+# M8 takes straps of at most 2.0 um, and the straps at 10.88 um carried the
+# current sideways from the bumps too weakly towards the die's ends. Each
+# net gets a second M8 strap m8_second_offset above each of its straps, joined
+# to the M7 and M9 straps of its net at every crossing, and pin shapes of
+# the block like the first.
+set m7_m8_via [supply_via M7 M8 $m7_strap_width $m8_strap_width]
+set m8_m9_via [supply_via M8 M9 $m9_strap_width $m8_strap_width]
+set core [[block] getCoreArea]
+set second_straps 0
+set second_vias 0
+foreach net [list $power_net $ground_net] {
+  set wire [lindex [[[block] findNet $net] getSWires] 0]
+  set upright {}
+  set m8_straps {}
+  foreach other [[[block] findNet $net] getSWires] {
+    foreach box [$other getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer in {M7 M9}} {
+        lappend upright [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } elseif {$layer eq "M8"} {
+        lappend m8_straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set bpin [lindex [[[block] findBTerm $net] getBPins] 0]
+  foreach strap $m8_straps {
+    lassign $strap layer x0 y0 x1 y1
+    set shift [database_units $m8_second_offset]
+    incr y0 $shift
+    incr y1 $shift
+    if {$y1 > [$core yMax]} {
+      continue
+    }
+    odb::dbSBox_create $wire $layer $x0 $y0 $x1 $y1 STRIPE
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+    incr second_straps
+    set y [expr {($y0 + $y1) / 2}]
+    foreach column $upright {
+      lassign $column name left bottom right top
+      set x [expr {($left + $right) / 2}]
+      if {$bottom <= $y0 && $top >= $y1 && $x > $x0 && $x < $x1} {
+        odb::dbSBox_create $wire [expr {$name eq "M7" ? $m7_m8_via : $m8_m9_via}] $x $y STRIPE
+        incr second_vias
+      }
+    }
+  }
+}
+puts "grid: $second_straps second M8 straps with $second_vias vias to M7 and M9"
+
 # The abstract gives each slice strap in pieces, and pdngen cuts its vias to
 # them or leaves them out. They are replaced by the bands' own M5 to M6 via
 # at every crossing of a slice strap with an M6 strap of its net.
@@ -184,13 +236,21 @@ check_supplies
 
 # Feed points of the drop analysis, standing for the chip's supply bumps:
 # every M9 strap of the bump's net that lies whole under its pad, at steps of
-# the strap width along the pad.
+# the strap width along the pad. The bumps lie on a lattice of half the bump
+# pitch, rows of VDD and VSS in turn, each rail's bumps a bump pitch apart
+# along its rows and the rows of the two rails offset by half a pitch; the
+# first and last columns hold a bump in every row, so that both rails reach
+# both ends of the die.
 set feeds [open [stage_path feed_points.txt] w]
 set half [expr {$bump_pad / 2}]
+set step [expr {$bump_pitch / 2}]
 set die [[block] getDieArea]
 set die_x1 [microns [$die xMax]]
 set die_y1 [microns [$die yMax]]
-foreach net [list $power_net $ground_net] shift {0 0.5} {
+lassign $bump_origin origin_x origin_y
+set columns [expr {int(floor(($die_x1 - $half - $origin_x) / $step)) + 1}]
+set rows [expr {int(floor(($die_y1 - $half - $origin_y) / $step)) + 1}]
+foreach net [list $power_net $ground_net] parity {0 1} {
   set straps {}
   foreach wire [[[block] findNet $net] getSWires] {
     foreach box [$wire getWires] {
@@ -202,17 +262,21 @@ foreach net [list $power_net $ground_net] shift {0 0.5} {
   }
   set bumps 0
   set points 0
-  lassign $bump_origin origin_x origin_y
-  for {set x [expr {$origin_x + $shift * $bump_pitch}]} {$x + $half <= $die_x1} {set x [expr {$x + $bump_pitch}]} {
-    for {set y [expr {$origin_y + $shift * $bump_pitch}]} {$y + $half <= $die_y1} {set y [expr {$y + $bump_pitch}]} {
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row $parity} {$row < $rows} {incr row 2} {
+      if {($column + $row) % 2 && $column != 0 && $column != $columns - 1} {
+        continue
+      }
+      set x [expr {$origin_x + $column * $step}]
+      set y [expr {$origin_y + $row * $step}]
       incr bumps
       foreach strap [lsort -real -index 0 $straps] {
         lassign $strap left right
         if {$left < $x - $half || $right > $x + $half} {
           continue
         }
-        set step [expr {$right - $left}]
-        for {set along [expr {$y - $half + $step / 2}]} {$along < $y + $half} {set along [expr {$along + $step}]} {
+        set width [expr {$right - $left}]
+        for {set along [expr {$y - $half + $width / 2}]} {$along < $y + $half} {set along [expr {$along + $width}]} {
           puts $feeds [format "%s M9 %.3f %.3f" $net [expr {($left + $right) / 2}] $along]
           incr points
         }

@@ -75,7 +75,8 @@ set upper_pitch 10.88
 set upper_offset 2.72
 set m6_strap_width 0.288
 set m7_strap_width 0.288
-set m8_strap_width 2.0
+set m8_strap_width 1.7
+set m8_second_offset 2.72
 set m9_strap_width 2.0
 set tag_strap_pitch 2.16
 set tag_strap_offset 0.3
@@ -83,9 +84,11 @@ set tag_via_pitch 2.16
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
-# chip supply bumps, each rail on a square lattice, the ground lattice
-# shifted by half a pitch both ways; M9 takes a fifth of the bump pitch, so
-# that every bump lies midway between two M9 straps of its net
+# chip supply bumps, each rail's a bump pitch apart along rows that alternate
+# between the rails, the rows of one rail offset by half a pitch from the
+# other's, and a bump in every row of the first and last columns; M9 takes a
+# fifth of the bump pitch, so that every bump of the lattice's own places
+# lies midway between two M9 straps of its net
 set bump_pitch 43.2
 set bump_pad 16.0
 set bump_origin {15.12 14.72}
