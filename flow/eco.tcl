@@ -232,6 +232,158 @@ proc clock_branches_off {} {
   return $off
 }
 
+# The slice's tree has no bands: its flip-flops are grouped by the leaf
+# buffer that clocks them, the clock gates' own clock pins and the register
+# files left out, as the tree's skew counts them.
+proc leaf_groups {clock} {
+  set groups {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [[block] findInst [get_full_name [get_property $pin instance]]]
+    if {[[$inst getMaster] isBlock] || [is_clock_gate $inst]} {
+      continue
+    }
+    set leaf [driver_instance [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
+    if {$leaf eq "" || ![is_clock_buffer $leaf]} {
+      continue
+    }
+    dict lappend groups [$leaf getName] $pin
+  }
+  return $groups
+}
+
+proc arrival_range {pins} {
+  set late [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set early [lmap pin $pins {get_property $pin arrival_min_rise}]
+  return [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::min {*}$early] \
+    [tcl::mathfunc::max {*}$late] [tcl::mathfunc::max {*}$early]]
+}
+
+# How far a group of flip-flops lies outside a window, late at the slow
+# corner and early at the fast one: below its floor as a negative figure,
+# above its ceiling as a positive one, and 0 within it.
+proc window_offsets {pins window} {
+  lassign [arrival_range $pins] low_late low_early high_late high_early
+  set offsets {}
+  foreach low [list $low_late $low_early] high [list $high_late $high_early] \
+      floor [lrange $window 0 1] ceiling [lrange $window 2 3] {
+    lappend offsets [expr {$low < $floor ? $low - $floor : ($high > $ceiling ? $high - $ceiling : 0.0)}]
+  }
+  return $offsets
+}
+
+# the window that the aim allows below the latest flip-flop at each corner
+proc skew_window {pins} {
+  lassign [arrival_range $pins] - - late early
+  return [list [expr {$late - $::clock_skew_aim}] [expr {$early - $::clock_skew_aim}] $late $early]
+}
+
+# leaves with a flip-flop outside the window at either corner
+proc leaves_outside {groups window} {
+  set outside {}
+  dict for {name group} $groups {
+    if {[offset_score [window_offsets $group $window]] > $::clock_trim_tolerance} {
+      lappend outside $name
+    }
+  }
+  return $outside
+}
+
+# A clock gate whose flip-flops arrive more than clock_gate_lift ps after
+# the mean of all is moved up the tree, onto the net that feeds the buffer
+# which clocks it, behind a buffer of its own. Of the buffer sizes, the one
+# that brings its flip-flops nearest the mean at both corners within the
+# tree's slew limit is kept, if it gains a picosecond. Returns the nets whose
+# pins changed.
+proc lift_clock_gates {pins} {
+  lassign [mean_arrivals $pins] late early
+  set changed {}
+  foreach gate [[block] getInsts] {
+    if {![is_clock_gate $gate]} {
+      continue
+    }
+    set input [clock_input $gate]
+    set feeder [driver_instance [expr {$input eq "" ? "NULL" : [$input getNet]}]]
+    if {$feeder eq "" || ![is_clock_buffer $feeder] || [clock_input $feeder] eq ""} {
+      continue
+    }
+    set output [lindex [lmap iterm [$gate getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set group [registers_below [$output getNet]]
+    if {[llength $group] == 0} {
+      continue
+    }
+    set offset [lmap value [mean_arrivals $group] mean [list $late $early] {expr {$value - $mean}}]
+    if {[lindex $offset 0] <= $::clock_gate_lift} {
+      continue
+    }
+    set old_net [$input getNet]
+    set new_net [[clock_input $feeder] getNet]
+    set slew_limit [expr {max($::clock_max_slew, [worst_slew $group])}]
+    set pin [get_pins [$input getName /]]
+    set xy [lmap value [$gate getLocation] {microns $value}]
+    set best [list [offset_score $offset] ""]
+    $input disconnect
+    $input connect $new_net
+    foreach cell [concat $::clock_pad_cells $::clock_trim_cells] {
+      set pad [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name clock_lift -net_name clock_lift -location $xy]
+      set trial [lmap value [mean_arrivals $group] mean [list $late $early] {expr {$value - $mean}}]
+      set slew [worst_slew $group]
+      remove_buffers [list [get_full_name $pad]]
+      if {[offset_score $trial] < [lindex $best 0] && $slew <= $slew_limit} {
+        set best [list [offset_score $trial] $cell $trial]
+      }
+    }
+    lassign $best after cell trial
+    if {$cell eq "" || $after > [offset_score $offset] - 1.0} {
+      $input disconnect
+      $input connect $old_net
+      continue
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name clock_lift -net_name clock_lift -location $xy
+    puts [format "clock: %s moved from %s onto %s behind %s, from %+.1f and %+.1f ps to %+.1f and %+.1f ps" \
+      [$gate getName] [$old_net getName] [$new_net getName] $cell {*}$offset {*}$trial]
+    lappend changed [$old_net getName] [$new_net getName] [[$input getNet] getName]
+  }
+  return $changed
+}
+
+# Routed, the gated branches of the slice's tree arrive up to 30 ps after
+# the free ones. The gates that arrive far after the mean move up the tree,
+# and then each leaf whose flip-flops lie outside the window that the aim
+# allows below the latest is resized, or padded at its input, towards it.
+# Returns the nets whose pins changed.
+proc trim_register_skew {} {
+  set groups [leaf_groups $::block_clock]
+  set changed [lift_clock_gates [concat {*}[dict values $groups]]]
+  set groups [leaf_groups $::block_clock]
+  set window [skew_window [concat {*}[dict values $groups]]]
+  puts [format "clock: window %.1f to %.1f ps late at the slow corner, %.1f to %.1f ps early at the fast one" \
+    [lindex $window 0] [lindex $window 2] [lindex $window 1] [lindex $window 3]]
+  foreach name [leaves_outside $groups $window] {
+    set group [dict get $groups $name]
+    lappend changed {*}[trim_branch $name {window_offsets $group $window} $group]
+  }
+  puts "clock: [llength [leaves_outside [leaf_groups $::block_clock] $window]] leaves still outside the window after the trims"
+  return [lsort -unique $changed]
+}
+
+# the level's trims: the top's band trees and pins, or the slice's leaves
+proc clock_trims_off {} {
+  if {[info exists ::clock_skew_aim]} {
+    set groups [leaf_groups $::block_clock]
+    set outside [llength [leaves_outside $groups [skew_window [concat {*}[dict values $groups]]]]]
+    puts "clock: $outside leaves with flip-flops more than $::clock_skew_aim ps before the latest"
+    return $outside
+  }
+  return [clock_branches_off]
+}
+
+proc trim_clock {} {
+  if {[info exists ::clock_skew_aim]} {
+    return [trim_register_skew]
+  }
+  return [trim_clock_tree]
+}
+
 load_settings
 set corners {SS FF}
 set clock_tree_built 1
@@ -255,7 +407,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
   }
   set trim [expr {[info exists clock_trim_rounds] && $round <= $clock_trim_rounds}]
-  set clock_off [expr {$trim ? [clock_branches_off] : 0}]
+  set clock_off [expr {$trim ? [clock_trims_off] : 0}]
   if {[worst_slack_of max] >= 0 && [worst_slack_of min] >= 0 && ![string match *VIOLATED* $limits] && $clock_off == 0} {
     puts "eco: setup, hold, slew and load met on the routed layout after [expr {$round - 1}] rounds"
     break
@@ -264,7 +416,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [net_pin_places]
   remove_fillers
   global_route -start_incremental
-  set retimed [expr {$trim ? [trim_clock_tree] : {}}]
+  set retimed [expr {$trim ? [trim_clock] : {}}]
   with_scan_enable_free {
     repair_design -cap_margin 10
   }

@@ -64,8 +64,22 @@ set clock_max_skew 30
 set clock_max_slew 60
 set setup_margin 10
 set hold_margin 10
-set eco_rounds 3
+set eco_rounds 4
 set macro_clock_buffer BUFx8_ASAP7_75t_R
+
+# Trims of the tree on the routed layout, in the first two of the four
+# rounds of repair. The gated branches arrive last: a clock gate whose
+# flip-flops arrive more than clock_gate_lift after the mean moves up one
+# level of the tree, and then each leaf whose flip-flops arrive more than
+# clock_skew_aim before the latest is resized or padded at its input up to
+# that floor, within the tree's slew limit (late arrivals at SS, early at FF).
+set block_clock core_clk
+set clock_gate_lift 8
+set clock_skew_aim 26
+set clock_trim_cells [lmap size {4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx $size _ASAP7_75t_R}]
+set clock_pad_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+set clock_trim_tolerance 1.0
+set clock_trim_rounds 2
 
 # hand-off views, from the routed layout unless VIEW_STAGE names another
 set view_dir build/views/dqe_slice
