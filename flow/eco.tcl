@@ -384,6 +384,53 @@ proc trim_clock {} {
   return [trim_clock_tree]
 }
 
+# The last round's routes can leave a net too slow at its load, where the
+# router took a long way round. The driver of each such net then takes the
+# same cell in a faster threshold flavour, which keeps its footprint and
+# pins, so no wire moves. Returns the number of drivers swapped.
+proc swap_slow_drivers {} {
+  with_scan_enable_free {
+    with_output_to_variable report {report_check_types -max_slew -violators}
+  }
+  set swapped 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [[block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    set driver [driver_instance $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    foreach flavour {L SL} {
+      if {![regsub {_(R|L)$} $master "_$flavour" faster] || $faster eq $master ||
+          [[ord::get_db] findMaster $faster] eq "NULL"} {
+        continue
+      }
+      replace_cell [$driver getName] $faster
+      with_scan_enable_free {
+        set slew [get_property $pin slew_max_rise]
+        set fall [get_property $pin slew_max_fall]
+      }
+      puts [format "eco: %s as %s, slew at %s %.1f and %.1f" [$driver getName] $faster $name $slew $fall]
+      set master $faster
+      incr swapped
+      with_scan_enable_free {
+        with_output_to_variable again {report_check_types -max_slew -violators}
+      }
+      if {[string first "$name " $again] < 0} {
+        break
+      }
+    }
+  }
+  return $swapped
+}
+
 load_settings
 set corners {SS FF}
 set clock_tree_built 1
@@ -393,12 +440,14 @@ set bottom_layer [lindex [split $signal_layers -] 0]
 
 # Rounds of repair on the extracted routes while setup, hold, slew or load
 # is missed. The nets whose pins change or move lose their wires and are
-# routed again; the others keep theirs. The slew limit is held 15%
+# routed again; the others keep theirs. The routes of the last round are
+# checked once more: a net still too slow gets a faster flavour of its
+# driver, and the stage fails if anything is still missed. The slew limit is held 15%
 # tighter here, since the sign-off's extraction read up to 10% more slew on
 # long nets than this one.
 set_max_transition [expr {0.85 * $max_slew}] [current_design]
 
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   extract_parasitics -ext_model_file $extraction_rules
   write_spef [stage_path 5_3_eco.spef]
   read_spef [stage_path 5_3_eco.spef]
@@ -411,6 +460,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {[worst_slack_of max] >= 0 && [worst_slack_of min] >= 0 && ![string match *VIOLATED* $limits] && $clock_off == 0} {
     puts "eco: setup, hold, slew and load met on the routed layout after [expr {$round - 1}] rounds"
     break
+  }
+  if {$round > $eco_rounds && [string match *VIOLATED* $limits] && [swap_slow_drivers] > 0} {
+    with_scan_enable_free {
+      with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+    }
+    if {[worst_slack_of max] >= 0 && [worst_slack_of min] >= 0 && ![string match *VIOLATED* $limits] && $clock_off == 0} {
+      puts "eco: setup, hold, slew and load met on the routed layout after $eco_rounds rounds and faster drivers"
+      break
+    }
+  }
+  if {$round > $eco_rounds} {
+    save_stage 5_3_eco
+    error [format "eco: after %d rounds of repair: worst setup slack %s, worst hold slack %s, %s, %d clock branches off" \
+      $eco_rounds [worst_slack_of max] [worst_slack_of min] \
+      [expr {[string match *VIOLATED* $limits] ? "slew or load missed" : "slew and load met"}] $clock_off]
   }
 
   set before [net_pin_places]

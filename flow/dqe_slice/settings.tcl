@@ -64,10 +64,12 @@ set clock_max_skew 30
 set clock_max_slew 60
 set setup_margin 10
 set hold_margin 10
-set eco_rounds 4
+# up to eight rounds of repair on the routed slice: a repair near the pin
+# rows can send a new net the long way round, which the next round mends
+set eco_rounds 8
 set macro_clock_buffer BUFx8_ASAP7_75t_R
 
-# Trims of the tree on the routed layout, in the first two of the four
+# Trims of the tree on the routed layout, in the first two of up to eight
 # rounds of repair. The gated branches arrive last: a clock gate whose
 # flip-flops arrive more than clock_gate_lift after the mean moves up one
 # level of the tree, and then each leaf whose flip-flops arrive more than
