@@ -132,9 +132,62 @@ proc trim_branch {name offset_script pins} {
   return [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}}]
 }
 
+# A flip-flop that a leaf buffer of any size reaches with too slow an edge,
+# over a long wire, gets a buffer of its own beside it, fed from the net that
+# feeds the leaf, so that it stays at the leaf's depth. Of the sizes, the one
+# that meets the tree's slew limit and brings the flip-flop nearest the mean
+# arrival at both corners is kept, while the leaf's other flip-flops that
+# met the limit still meet it. Returns the nets whose pins changed.
+proc clone_leaf_for_slow_sinks {leaf group means} {
+  set feed [[clock_input $leaf] getNet]
+  set output [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set leaf_net [$output getNet]
+  set changed {}
+  set fast [lmap pin $group {expr {[worst_slew [list $pin]] <= $::clock_max_slew ? $pin : [continue]}}]
+  foreach pin $group {
+    if {$pin in $fast} {
+      continue
+    }
+    set inst [[block] findInst [get_full_name [get_property $pin instance]]]
+    set xy [lmap value [$inst getLocation] {microns $value}]
+    set before [worst_slew [list $pin]]
+    set best {}
+    foreach cell $::clock_trim_cells {
+      set clone [[block] findInst [get_full_name [insert_buffer -buffer_cell $cell -load_pins $pin \
+        -buffer_name clock_sink -net_name clock_sink -location $xy]]]
+      set input [clock_input $clone]
+      $input disconnect
+      $input connect $feed
+      set offset [lmap value [mean_arrivals [list $pin]] mean $means {expr {$value - $mean}}]
+      set slew [expr {max([worst_slew [list $pin]], [llength $fast] ? [worst_slew $fast] : 0.0)}]
+      $input disconnect
+      $input connect $leaf_net
+      remove_buffers [list [$clone getName]]
+      if {$slew <= $::clock_max_slew && ($best eq "" || [offset_score $offset] < [lindex $best 0])} {
+        set best [list [offset_score $offset] $cell $offset $slew]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "clock: no buffer beside %s brings its edge within %.0f ps" [get_full_name $pin] $::clock_max_slew]
+      continue
+    }
+    lassign $best score cell offset slew
+    set clone [[block] findInst [get_full_name [insert_buffer -buffer_cell $cell -load_pins $pin \
+      -buffer_name clock_sink -net_name clock_sink -location $xy]]]
+    set input [clock_input $clone]
+    $input disconnect
+    $input connect $feed
+    puts [format "clock: %s behind its own %s from %s, edge %.1f ps instead of %.1f, %+.1f and %+.1f ps from the mean" \
+      [get_full_name $pin] $cell [$feed getName] $slew $before {*}$offset]
+    lappend changed [$feed getName] [$leaf_net getName] [[[lindex [lmap iterm [$clone getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet] getName]
+  }
+  return $changed
+}
+
 # leaf buffers whose routed edge at a flip-flop is slower than the tree's
 # limit get the smallest larger size that meets it
 proc sharpen_clock_leaves {pins} {
+  set means [mean_arrivals $pins]
   set leaves {}
   foreach pin $pins {
     set inst [[block] findInst [get_full_name [get_property $pin instance]]]
@@ -160,6 +213,7 @@ proc sharpen_clock_leaves {pins} {
     }
     if {[worst_slew $group] > $::clock_max_slew} {
       replace_cell $name $original
+      lappend changed {*}[clone_leaf_for_slow_sinks $inst $group $means]
       continue
     }
     puts [format "clock: %s as %s, for edges within %.0f ps" $name [[$inst getMaster] getName] $::clock_max_slew]
