@@ -3,30 +3,30 @@ dqe_slice,bench_dequeue_latency_cycles,8
 dqe_slice,bench_pointer_chase_cycles,8
 dqe_slice,bench_r_beats_per_cycle,1
 dqe_slice,bench_slice_descriptors_per_cycle,1
-dqe_slice,cell_area_um2,3439.22
+dqe_slice,cell_area_um2,3471.43
 dqe_slice,core_area_um2,10696.8
 dqe_slice,die_area_um2,11148.9
 dqe_slice,excepted_endpoints,0
 dqe_slice,exceptions,2
-dqe_slice,hold_slack_ns,0.012051
+dqe_slice,hold_slack_ns,0.012056
 dqe_slice,period_ns,1.111
-dqe_slice,setup_slack_ns,0.033895
+dqe_slice,setup_slack_ns,0.029968
 dqe_slice,synth_cells,25107
 dqe_slice,timed_endpoints,15554
-dqe_slice,wire_length_um,310282
+dqe_slice,wire_length_um,311531
 dqe_top,bench_dequeue_latency_cycles,8
 dqe_top,bench_pointer_chase_cycles,8
 dqe_top,bench_r_beats_per_cycle,1
 dqe_top,bench_slice_descriptors_per_cycle,1
-dqe_top,cell_area_um2,11186
+dqe_top,cell_area_um2,11083.3
 dqe_top,core_area_um2,76851.4
 dqe_top,die_area_um2,79514.8
 dqe_top,excepted_endpoints,600
 dqe_top,exceptions,26
-dqe_top,hold_slack_ns,0.010294
+dqe_top,hold_slack_ns,0.011494
 dqe_top,max_delays_ns,9.833
 dqe_top,period_ns,1.111
-dqe_top,setup_slack_ns,0.040925
+dqe_top,setup_slack_ns,0.042201
 dqe_top,synth_cells,33306
 dqe_top,timed_endpoints,62232
-dqe_top,wire_length_um,1.29555e+06
+dqe_top,wire_length_um,1.28478e+06
