@@ -381,9 +381,10 @@ Power grid
      - 0.288
      - 10.88
    * - M8
-     - straps right above the M6 straps of their net, supply pins
-     - 2.0
-     - 10.88
+     - straps right above the M6 straps of their net, and a second strap
+       of the net 2.72 um above each, supply pins
+     - 1.7
+     - 10.88, two straps
    * - M9
      - straps, supply pins
      - 2.0
@@ -399,13 +400,23 @@ wherever M7 crosses. The via arrays between M6 and M7 have a cut pitch of
 0.078 um and those between M8 and M9 one of 0.114 um, because the default
 arrays break the cut spacing of the kit's rules there.
 
-M8 and M9 carry nothing but the supply and are 2.0 um wide, the widest the
-kit's rules allow (M8.W.5), with at least 2.3 um between straps. M9 has a
-pitch of 8.64 um, a fifth of the bump pitch, and its offset follows the bump
-plan. Every VDD pad then lies midway between two VDD straps, and the VSS
-pads, shifted by two and a half M9 pitches, lie midway between two VSS
-straps. The sheet resistance of M9 is 0.401 x 8.64 / 2.0 = 1.7 ohm a net,
-against 2.7 ohm with the former straps of 1.6 um at 10.8 um.
+M8 and M9 carry nothing but the supply. The kit's rules allow them at most
+2.0 um (M8.W.5, MAXWIDTH in the technology LEF). M9 straps are 2.0 um wide,
+with at least 2.3 um between them. M8 has two straps of each net in every
+10.88 um, 1.7 um wide and 1.02 um apart (the technology LEF asks 1.0 um
+between straps wider than 1.0 um along more than 1.8 um): pdngen draws the
+first, right above the M6 strap of its net, and the grid stage adds the
+second 2.72 um above it with its vias to every M7 and M9 strap of its net
+and a pin shape, since pdngen keeps one stripe set of a net on a layer. M8
+carries the current sideways from the bumps, and with one strap of 2.0 um a
+net the slices' columns at the die's ends read 1.70% (run record Static
+drop of the top at the die's ends). M9 has a pitch of 8.64 um, a fifth of
+the bump pitch, and its offset follows the bump plan. Every VDD pad of the
+lattice's own places then lies midway between two VDD straps, and every
+such VSS pad, shifted by two and a half M9 pitches, midway between two VSS
+straps; the pads added in the first and last columns lie over one strap of
+their rail. The sheet resistance of M9 is 0.401 x 8.64 / 2.0 = 1.7 ohm a
+net, against 2.7 ohm with the former straps of 1.6 um at 10.8 um.
 
 Over a tag table the band's M5 straps are replaced by straps of its own at
 2.16 um, which cross each of its 44 M4 pin stripes of a net four times and
@@ -421,7 +432,7 @@ of which the grid takes 99 to 104.
 The top's drop is judged with its supply held on the M9 straps under the
 pads of the chip's bumps (Integration notes, section Power). The grid stage
 writes these feed points to ``build/flow/dqe_top/feed_points.txt``, eight
-along each of the two straps under every pad, 640 a rail. ``make
+along each strap under every pad, 672 a rail. ``make
 feed-sources`` copies them into the sign-off configuration, and ``make
 check-feeds`` fails if the two differ.
 
@@ -481,6 +492,15 @@ register file counted 3 mW more. The slices' 55.1 mW is their last whole
 run's 85.1 mW less the 3 mW that the limits then added to each of their ten
 register files. The run record Static drop of the top gives the commands
 and the places of the worst drop.
+
+The project's own drop analysis stands in for sign-off's while its power
+check stops on the locked macro power (run record Own static drop
+analysis). It draws each slice's power where the top's vias land on the
+slice's pins, and on the closure build it read 1.701% on VDD and 1.710% on
+VSS at the landings of the slices' outer columns at the die's two ends.
+With the second M8 strap of each net and a bump in every row of the first
+and last bump columns, the rebuilt top read 1.347% and 1.354% (run record
+Static drop of the top at the die's ends).
 
 Clock trees
 ~~~~~~~~~~~

@@ -530,39 +530,53 @@ Power
 
 The block sits under the chip's flip-chip bumps. They feed it through 16 um
 square pads on the Pad layer, which reach the block's M9 straps through V9.
-The block's supply pins are its M8 and M9 straps, 2.0 um wide, M8 at a pitch
-of 10.88 um and M9 at 8.64 um for each net, and its M9 straps are laid out
-for the bump plan below (Floorplan, power grid and pin plan, section Top,
-Power grid). The closure build has 50 M9 straps and 16 M8 straps of each
-net.
+The block's supply pins are its M8 and M9 straps. M8 carries two straps of
+each net in every 10.88 um, 1.7 um wide and 2.72 um apart (M8 takes at most
+2.0 um), and M9 one strap of each net every 8.64 um, 2.0 um wide. Its M9
+straps are laid out for the bump plan below (Floorplan, power grid and pin
+plan, section Top, Power grid).
 
 .. list-table:: Bump plan over the block
    :header-rows: 1
 
    * - item
      - value
-   * - bump pitch of each rail, in x and in y
-     - 43.2 um
-   * - offset of the VSS lattice from the VDD lattice
+   * - lattice of bump places
+     - 21.6 um in x and in y, rows of VDD and VSS in turn
+   * - bump pitch of each rail along its rows, and between its rows
+     - 43.2 um, 43.2 um
+   * - offset of the VSS rows from the VDD rows
      - 21.6 um in x and in y
+   * - first and last columns
+     - a bump in every row, VDD and VSS in turn, 21.6 um apart
    * - nearest bump of the other rail
-     - 30.5 um
+     - 30.5 um, and 21.6 um in the first and last columns
    * - pad
      - 16 x 16 um on Pad
    * - first VDD bump, from the die's lower left corner
      - (15.12, 14.72) um
+   * - columns and rows of the lattice
+     - 20 columns from x = 15.12 to 425.52 um, 8 rows from y = 14.72 to
+       165.92 um
    * - bumps
-     - 40 VDD, 40 VSS
-   * - current of a bump at the block's 256.35 mW
-     - about 9 mA
+     - 44 VDD, 44 VSS
+   * - current of a bump at the block's 256 mW
+     - about 8 mA
 
-Each pad lies midway between two M9 straps of its rail, 8.64 um apart, and
-must reach both through V9 along its whole 16 um. The block's drop is
-judged with the supply held at those contacts, eight feed points along each
-of the two straps under a pad, 640 a rail. The drop of the bumps, the
-package and the chip grid above the pads is the chip's own. The static IR
-drop inside the block is at most 2.5% of the supply on each rail, of which
-1.0% is in a slice and 1.5% in the top.
+Both rails thus have bumps at both ends of the die. With the rails on two
+plain square lattices, one rail's nearest bump lay 36 um from each end of
+the die, and the slices' outer columns read 1.70% of drop there (run record
+Static drop of the top at the die's ends).
+
+Each pad of the lattice's own places lies midway between two M9 straps of
+its rail, 8.64 um apart, and a pad of the first and last columns' added
+places lies over one M9 strap of its rail; each must reach its straps
+through V9 along its whole 16 um. The block's drop is judged with the
+supply held at those contacts, eight feed points along each strap under a
+pad, 672 a rail. The drop of the bumps, the package and the chip grid above
+the pads is the chip's own. The static IR drop inside the block is at most
+2.5% of the supply on each rail, of which 1.0% is in a slice and 1.5% in
+the top.
 
 The drop is judged at the power of sign-off's instance tables, in which each
 register file counts at its Liberty power, about 5 mW at 900 MHz. The

@@ -332,10 +332,90 @@ standard-cell area, or the cell count where that is what the run gave.
      -
      - 12.6 min
      - ci/ci_time.rst
+   * - top grid, second M8 straps and end-column bumps
+     - top
+     - final, own drop analysis
+     - +28.0
+     - 0
+     - +11.5 (FF)
+     -
+     - 0
+     - drop 1.347% VDD, 1.354% VSS
+     - flow/top_drop_ends.rst
+   * - slice tree trims, gates moved up and leaves padded
+     - slice
+     - final
+     - +10.6
+     - 0
+     - +12.5 (FF)
+     -
+     - 0
+     - skew 27.6 ps SS, 23.3 ps FF
+     - flow/slice_clock_tree.rst
+   * - first clean build of the session, ``f0dd73d``, whole sign-off
+     - slice
+     - sign-off, FAIL (electrical)
+     - +30.0
+     - 0
+     - +7.7 (FF)
+     -
+     - 0 (deck)
+     - 3,471 um2
+     - signoff_release.rst
+   * - first clean build of the session, ``f0dd73d``, whole sign-off
+     - top
+     - sign-off, FAIL (clocks)
+     - +50.6
+     - 0
+     - +12.3 (FF)
+     -
+     - 0 (deck)
+     - 10,995 um2
+     - signoff_release.rst
+   * - top tree, own buffer for a far flip-flop, on the top of ``f0dd73d``
+     - top
+     - final
+     - +22.0
+     - 0
+     - +12.6 (FF)
+     -
+     - 0
+     - clock pin slew 38.7 ps TT
+     - flow/top_clock_slew.rst
+   * - release build, ``ab3406a``, whole sign-off with ``--record``
+     - slice
+     - sign-off, OPEN (power, ir)
+     - +30.0
+     - 0
+     - +12.1 (FF)
+     -
+     - 0 (deck)
+     - 3,471 um2
+     - signoff_release.rst
+   * - release build, ``ab3406a``, whole sign-off with ``--record``
+     - top
+     - sign-off, OPEN (power, ir, levels)
+     - +42.2
+     - 0
+     - +11.5 (FF)
+     -
+     - 0 (deck)
+     - 11,083 um2
+     - signoff_release.rst
+   * - CI, clean clone of ``f0dd73d``
+     - both
+     - CI suite
+     -
+     -
+     -
+     -
+     -
+     - 10.8 min
+     - ci/ci_time.rst
 
 The sign-off runs on earlier builds with the layout, deck and timing groups
 alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. The whole runs
-of the closure build, with ``--record``, wrote ``signoff.csv``, against which
+of the release build, with ``--record``, wrote ``signoff.csv``, against which
 the record check compares later runs. The misses stand in
 ``signoff/pending``.
 

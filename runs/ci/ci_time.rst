@@ -48,6 +48,11 @@ run of the slice now depends on the database and reads the DEF beside it.
      - 12.6 min (757 s)
      - pass; top mutants 29 of 30 and 20 of 20, slice 28 of 30 and 20 of 20,
        top mutant check ended 754 s into its run
+   * - parallel suite
+     - ``f0dd73d``
+     - four jobs
+     - 10.8 min (648 s)
+     - pass, beside a ``make signoff`` build at four threads
 
 Both runs of the parallel suite shared the machine with a ``make signoff``
 run of ten sign-off threads, so an unloaded machine should take less. The

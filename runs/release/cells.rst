@@ -2,7 +2,7 @@ Cells
 =====
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``0c1c9e6`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``ab3406a`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 Placed cells are the standard cells of the routed layout without taps, end caps and fill,
@@ -23,23 +23,23 @@ as sign-off's placed_cells counts them.
    * - ``dqe_slice``
      - 25107
      - 2733.1
-     - 30734
-     - 3439.2
+     - 31262
+     - 3471.4
      - 3677
      - 0
-     - 12.6
-     - 14.4
+     - 12.4
+     - 14.1
    * - ``dqe_top``
      - 33306
      - 5569.3
-     - 86818
-     - 11186.0
+     - 86174
+     - 11083.3
      - 5466
      - 0
-     - 11.1
-     - 11.9
+     - 11.4
+     - 12.1
 
-The engine (4 slices and the top) has 209,754 placed cells against the requirement of about 120,000.
+The engine (4 slices and the top) has 211,222 placed cells against the requirement of about 120,000.
 
 Growth of ``dqe_slice`` after synthesis
 ---------------------------------------
@@ -53,30 +53,33 @@ Growth of ``dqe_slice`` after synthesis
    * - scan flops (flip-flops swapped)
      - 3356
      - +255.8
+   * - hold buffers
+     - 2368
+     - +152.6
    * - repeaters, timing repair
      - 1932
      - +136.7
-   * - hold buffers
-     - 1886
-     - +124.4
    * - gates remapped by repair
      - 1045
      - +90.8
    * - cells resized
-     - 8210
+     - 8213
      - +57.5
    * - port buffers
      - 729
-     - +48.7
+     - +48.4
    * - tie cells
      - 654
      - +28.6
    * - clock buffers
      - 146
-     - +26.8
+     - +26.9
    * - repeaters, slew and load repair
-     - 264
-     - +20.4
+     - 277
+     - +21.5
+   * - other added cells
+     - 33
+     - +3.2
    * - cells removed
      - 1029
      - -83.6
@@ -91,35 +94,35 @@ Growth of ``dqe_top`` after synthesis
      - cells
      - area (um2)
    * - repeaters, slew and load repair
-     - 25957
-     - +2405.5
+     - 24576
+     - +2257.3
+   * - repeaters, timing repair
+     - 12191
+     - +1012.2
    * - scan flops (flip-flops swapped)
      - 13614
-     - +1007.4
-   * - repeaters, timing repair
-     - 10118
-     - +858.5
+     - +1004.4
    * - hold buffers
-     - 14087
-     - +850.7
+     - 12844
+     - +772.7
    * - clock buffers
-     - 1132
-     - +285.5
+     - 1067
+     - +264.1
    * - port buffers
-     - 1903
-     - +138.1
+     - 1896
+     - +139.6
    * - gates remapped by repair
-     - 1564
-     - +134.8
+     - 1003
+     - +85.0
    * - cells resized
-     - 5472
-     - +44.3
+     - 6009
+     - +42.4
    * - tie cells
      - 136
      - +5.9
    * - other added cells
-     - 12
-     - +4.9
+     - 17
+     - +5.8
    * - cells removed
-     - 1397
-     - -119.0
+     - 862
+     - -75.4

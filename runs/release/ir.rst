@@ -2,7 +2,7 @@ Static IR drop
 ==============
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``0c1c9e6`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``ab3406a`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 The drop is that of the project's own static analysis of each level at TT (``make drop-slice``
@@ -25,11 +25,11 @@ where the top's grid lands on its pins. Each register file draws its power at a 
      - verdict
    * - ``dqe_slice``
      - VDD
-     - 5.73
+     - 5.75
      - 0.82
      - ``clkmacro6012`` (48.114, 31.050)
-     - 5.73 (0.82%)
-     - 55.2
+     - 5.75 (0.82%)
+     - 55.3
      - 1
      - PASS
    * - ``dqe_slice``
@@ -38,27 +38,27 @@ where the top's grid lands on its pins. Each register file draws its power at a 
      - 0.88
      - ``clkmacro6020`` (80.514, 37.260)
      - 6.18 (0.88%)
-     - 55.2
+     - 55.3
      - 1
      - PASS
    * - ``dqe_top``
      - VDD
-     - 11.91
-     - 1.70
-     - ``drop_tap.u_slice3.VDD.212`` (428.556, 130.000)
-     - 9.98 (1.43%)
-     - 256.4
+     - 9.32
+     - 1.33
+     - ``drop_tap.u_slice1.VDD.106`` (157.260, 53.840)
+     - 7.46 (1.07%)
+     - 256.2
      - 1.5
-     - FAIL
+     - PASS
    * - ``dqe_top``
      - VSS
-     - 11.97
-     - 1.71
-     - ``drop_tap.u_slice0.VSS.19`` (8.652, 59.280)
-     - 8.77 (1.25%)
-     - 256.4
+     - 9.50
+     - 1.36
+     - ``drop_tap.u_slice0.VSS.149`` (64.812, 59.280)
+     - 7.91 (1.13%)
+     - 256.2
      - 1.5
-     - FAIL
+     - PASS
 
 The maps of each rail are ``ir_VDD.png`` and ``ir_VSS.png`` in ``build/reports/LEVEL``, and
 ``ir_VDD_cells.png`` and ``ir_VSS_cells.png`` on the scale of the standard cells where a

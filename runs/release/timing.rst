@@ -2,7 +2,7 @@ Timing
 ======
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``0c1c9e6`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``ab3406a`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 Each level is timed in its sign-off run on its routed layout at every mode and corner, the top
@@ -23,42 +23,42 @@ with its slices as their Liberty views. TNS adds the negative slack of every end
      - failing hold endpoints
    * - func
      - SS
-     - +33.9
+     - +30.0
      - 0.0
-     - +23.4
+     - +29.0
      - 0
      - 0
    * - func
      - TT
-     - +171.9
+     - +169.1
      - 0.0
      - +19.6
      - 0
      - 0
    * - func
      - FF
-     - +211.0
+     - +208.2
      - 0.0
      - +12.1
      - 0
      - 0
    * - shift
      - SS
-     - +5563.0
+     - +5564.5
      - 0.0
-     - +23.4
+     - +29.0
      - 0
      - 0
    * - shift
      - TT
-     - +5681.6
+     - +5685.4
      - 0.0
      - +19.6
      - 0
      - 0
    * - shift
      - FF
-     - +5740.1
+     - +5734.3
      - 0.0
      - +12.1
      - 0
@@ -76,17 +76,17 @@ The worst path of each functional corner:
      - to
    * - SS
      - setup
-     - +33.9
+     - +30.0
      - ``u_credit_arbiter.request_queue[25]$_DFF_P_/QN``
      - ``u_credit_arbiter.g_queue[33].g_present.u_queue.overflow$_SDFFE_PP0P_/D``
    * - SS
      - hold
-     - +23.4
-     - ``u_credit_arbiter.g_queue[17].g_present.u_queue.port[2]$_SDFFE_PP0P_/QN``
-     - ``u_credit_arbiter.g_queue[20].g_present.u_queue.enable$_SDFFE_PP0P_/SI``
+     - +29.0
+     - ``u_credit_arbiter.request_valid[1]$_SDFF_PP0_/QN``
+     - ``u_credit_arbiter.g_queue[19].g_present.u_queue.credit[7]$_SDFF_PP0_/SI``
    * - TT
      - setup
-     - +171.9
+     - +169.1
      - ``u_credit_arbiter.g_fifo[2].u_fifo.tail[2]$_SDFFE_PP0P_/QN``
      - ``scan_out[7]``
    * - TT
@@ -96,7 +96,7 @@ The worst path of each functional corner:
      - ``u_credit_arbiter.g_queue[18].g_present.u_queue.port[0]$_SDFFE_PP0P_/SI``
    * - FF
      - setup
-     - +211.0
+     - +208.2
      - ``u_credit_arbiter.g_fifo[2].u_fifo.tail[2]$_SDFFE_PP0P_/QN``
      - ``scan_out[7]``
    * - FF
@@ -120,44 +120,44 @@ The worst path of each functional corner:
      - failing hold endpoints
    * - func
      - SS
-     - +40.9
+     - +42.2
      - 0.0
-     - +32.2
+     - +30.1
      - 0
      - 0
    * - func
      - TT
-     - +187.4
+     - +189.9
      - 0.0
-     - +20.3
+     - +18.6
      - 0
      - 0
    * - func
      - FF
-     - +266.4
+     - +259.8
      - 0.0
-     - +10.3
+     - +11.5
      - 0
      - 0
    * - shift
      - SS
-     - +798.4
+     - +794.5
      - 0.0
-     - +32.2
+     - +30.1
      - 0
      - 0
    * - shift
      - TT
-     - +894.7
+     - +897.0
      - 0.0
-     - +20.3
+     - +18.6
      - 0
      - 0
    * - shift
      - FF
-     - +949.5
+     - +953.3
      - 0.0
-     - +10.3
+     - +11.5
      - 0
      - 0
 
@@ -173,34 +173,34 @@ The worst path of each functional corner:
      - to
    * - SS
      - setup
-     - +40.9
+     - +42.2
      - ``cons_ready[5]``
      - ``u_consumer_xbar.port_open[5]$_DFF_P_/D``
    * - SS
      - hold
-     - +32.2
-     - ``u_register_port.u_core.wdata_q[46]$_DFF_P_/QN``
-     - ``u_register_port.u_core.wdata_q[42]$_DFF_P_/SI``
+     - +30.1
+     - ``u_register_port.u_core.wdata_q[43]$_DFF_P_/QN``
+     - ``u_register_port.u_core.wdata_q[9]$_DFF_P_/SI``
    * - TT
      - setup
-     - +187.4
-     - ``ft_rst_n``
-     - ``u_pbuf_stage1.data_out[149]$_SDFF_PP0_/D``
+     - +189.9
+     - ``core_rst_n``
+     - ``u_axi_read_manager.second_beat_q[155]$_SDFF_PP0_/D``
    * - TT
      - hold
-     - +20.3
-     - ``u_consumer_xbar.port_open[17]$_DFF_P_/QN``
-     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.waiting[6]$_DFF_P_/SI``
+     - +18.6
+     - ``u_register_port.u_core.wdata_q[43]$_DFF_P_/QN``
+     - ``u_register_port.u_core.wdata_q[9]$_DFF_P_/SI``
    * - FF
      - setup
-     - +266.4
-     - ``ft_rst_n``
-     - ``u_pbuf_stage1.data_out[117]$_SDFF_PP0_/D``
+     - +259.8
+     - ``core_rst_n``
+     - ``u_axi_read_manager.second_beat_q[155]$_SDFF_PP0_/D``
    * - FF
      - hold
-     - +10.3
-     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.gen_entry[7].desc_q[71]$_DFF_P_/QN``
-     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.gen_entry[6].desc_q[70]$_DFF_P_/SI``
+     - +11.5
+     - ``u_consumer_xbar.request_credit[21]$_DFF_P_/QN``
+     - ``u_consumer_xbar.request_queue[34]$_DFF_P_/SI``
 
 Across the hierarchy
 --------------------
@@ -220,48 +220,48 @@ parasitics in each of its four instances. Each row is the worst clock group of i
    * - SS
      - func
      - setup
-     - +14.2
+     - +10.6
      - 0.0
      - core_clk
    * - SS
      - func
      - hold
-     - +21.7
+     - +29.3
      - 0.0
      - core_clk
    * - SS
      - shift
      - setup
-     - +795.9
+     - +787.3
      - 0.0
      - path delay
    * - SS
      - shift
      - hold
-     - +21.7
+     - +29.3
      - 0.0
      - core_clk
    * - FF
      - func
      - setup
-     - +249.2
+     - +255.0
      - 0.0
      - core_clk
    * - FF
      - func
      - hold
-     - +11.1
+     - +12.1
      - 0.0
      - core_clk
    * - FF
      - shift
      - setup
-     - +948.8
+     - +950.1
      - 0.0
      - path delay
    * - FF
      - shift
      - hold
-     - +11.1
+     - +12.1
      - 0.0
      - core_clk

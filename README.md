@@ -11,21 +11,20 @@ the consumer crossbar, the register port and the packet buffer pipeline.
 
 ![dqe_top, routed](doc/images/dqe_top.png)
 
-The design is **not signed off**. In the whole sign-off runs of the closure
-build both levels end SIGNOFF OPEN: every check passes but power and IR
-drop, which stop on the locked register-file power of 0 mW that sign-off
-does not take, and the top's levels check, which follows the slice's open
-verdict. The project's own drop analysis stands in for the drop and misses
-the top's 1.5% and the 2.5% of both levels added, and the slice's clock
-skew misses the tree's 30 ps. Each miss stands in `signoff/pending`.
+The design is **not signed off**. Release 1.0 (see Status) ends SIGNOFF
+OPEN at both levels: every check of sign-off passes but power and IR drop,
+which stop on the locked register-file power of 0 mW that sign-off does not
+take, and the top's levels check, which follows the slice's open verdict.
+The project's own drop analysis stands in for the drop and meets the
+levels' 1.0% and 1.5% and the 2.5% of both levels added, and every own
+check passes. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the closure build: `make signoff` from a clean checkout of
-`06f0d5e`, with the top rebuilt and run again at `0c1c9e6` after a net-name
-fix (run record Whole sign-off runs of the closure build), and from the
-project's own checks on the same layouts. Timing is at SS with 5% OCV, hold
-at FF.
+Figures come from the release build: `make signoff` from a clean checkout of
+`ab3406a` with an empty build folder (run record Release sign-off runs), and
+from the project's own checks on the same layouts. Timing is at SS with 5%
+OCV, hold at FF.
 
 | target | limit | result | state |
 |---|---|---|---|
@@ -34,72 +33,82 @@ at FF.
 | R beats a cycle, workload | at least 1.0 | 1.00 | met |
 | descriptors a cycle, slowest slice | at least 1.0 | 1.00 | met |
 | fetch wait of a waiting queue | stated bound, 63 fetches of its slice | at most 5 reads of its slice in `fetch_wait` | met |
-| setup, slice | WNS at least 0 | +33.9 ps (sign-off), +14.2 ps (flow) | met |
-| setup, top | WNS at least 0 | +40.9 ps (sign-off); flow core_clk +24.7 ps, ft_clk +32.2 ps | met |
+| setup, slice | WNS at least 0 | +30.0 ps (sign-off), +10.6 ps (flow) | met |
+| setup, top | WNS at least 0 | +42.2 ps (sign-off); flow core_clk +24.9 ps, ft_clk +66.9 ps | met |
 | hold, slice | at least 0 | +12.1 ps at FF | met |
-| hold, top | at least 0 | +10.3 ps at FF | met |
-| flat timing across the hierarchy (own check) | no negative slack, SS and FF, both modes | setup +14.2 ps at SS, hold +11.1 ps at FF | met |
+| hold, top | at least 0 | +11.5 ps at FF | met |
+| flat timing across the hierarchy (own check) | no negative slack, SS and FF, both modes | setup +10.6 ps at SS, hold +12.1 ps at FF | met |
 | DRC and LVS, both levels | no error | 0 DRC violations on the drawn windows, LVS clean | met |
+| clock pin slew at TT (sign-off) | at most 60 ps | slice 53.8 ps, top 38.0 ps | met |
 | static IR drop, slice (own analysis) | 1.0% | 0.82% VDD, 0.88% VSS | met |
-| static IR drop, top (own analysis) | 1.5% | 1.70% VDD, 1.71% VSS | missed |
-| static IR drop, both levels added (own check) | 2.5% a rail | 2.52% VDD, 2.59% VSS | missed |
+| static IR drop, top (own analysis) | 1.5% | 1.33% VDD, 1.36% VSS | met |
+| static IR drop, both levels added (own check) | 2.5% a rail | 2.15% VDD, 2.24% VSS | met |
 | die area | slice 11,149 um2, top 79,515 um2 | 11,148.92 um2, 79,514.77 um2 | met |
 | slice starting utilization | 52% | 52.2% (with macros) | met |
 | channels between slices | at most 12 um | 11.664 um | met |
 | excluded cells in any netlist (own check) | 0 | 0 in every netlist and layout of both levels | met |
-| SLVT share of cells (own check) | at most 32% a level | slice 12.6%, top 11.1% of all cells | met |
+| SLVT share of cells (own check) | at most 32% a level | slice 12.4%, top 11.4% of all cells | met |
 | scan shift through every chain (own check) | every chain | 8 of 8 slice chains, 43 of 43 top chains | met |
-| clock skew among a level's flip-flops (own check) | 30 ps, the tree's bound | top 23.0 ps at SS, 28.4 ps at FF; slice 31.9 ps at SS, 25.9 ps at FF | missed at the slice |
-| two builds of the same inputs | identical | same final DEF and netlist of both levels (run record Two builds of the closure inputs) | met |
+| clock skew among a level's flip-flops (own check) | 30 ps, the tree's bound | slice 27.6 ps at SS, 23.3 ps at FF; top 26.1 ps at SS, 28.4 ps at FF | met |
+| two builds of the same inputs | identical | same final DEFs of both levels from a scratch build and the release build (run record Release sign-off runs) | met |
 | slice size | about 26,000 cells | 25,107 at synthesis, 64 queues | met |
 | top size | about 16,000 cells (32,000 planned in the limits) | 33,306 at synthesis | missed, see run record First synthesis |
-| engine size | about 120,000 placed cells | 209,754 placed cells, 4 slices and the top | over, see `runs/release/cells.rst` |
+| engine size | about 120,000 placed cells | 211,222 placed cells, 4 slices and the top | over, see `runs/release/cells.rst` |
 | mutants caught | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, slice 28 of 30 and 20 of 20 | met |
 | coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 99.6% and 99.5% | met |
-| CI run time | toward 20 min | 12.6 min on a clean clone (run record CI run time) | met |
+| CI run time | toward 20 min | 10.8 min on a clean clone of `f0dd73d` | met |
 
 ## Status
+
+Release 1.0 is the commit that holds this README. Its layouts are those of
+the release build above. The flow changed once after that build
+(`f67499c`), and the top rebuilt from its detailed route with the change
+gave the same final DEF. The release bars (`signoff run signoff/LEVEL.toml
+--release`) were run on it at both levels and end SIGNOFF FAIL on the same
+open items, which the release bars do not let stand (run record Release
+sign-off runs, section Release bars).
 
 The RTL was frozen at `f33790d` and has changed three times since, each for
 a stated reason: a waiting fetch keeps its turn (`f6cae09`), the core reset
 passes a register stage near each slice (`4a06d0e`), and the AXI read
-manager takes its reset from the pin (`ddda9f9`). The closure build is on
+manager takes its reset from the pin (`ddda9f9`). The release build is on
 this RTL (`runs/README.rst`, section RTL freeze).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and views,
 runs the whole sign-off of the slice and then of the top, writes the
 hand-off folders, runs the project's own checks, each with the broken input
-it must fail on, and writes the reports. On the closure build the build took
-20 minutes, the slice's run about 15 and the top's 36 at ten to twelve
-sign-off threads, and the own checks 15. CI (`.ci/run`) runs sign-off's
-function checks on both levels (lock, design, bench, coverage, mutants),
-synthesis, the slice through detailed placement with the floorplan check,
-equivalence of the placed slice with the RTL and the early sign-off run of
-each level, side by side.
+it must fail on, and writes the reports. On the release build it took
+53 minutes at ten sign-off threads: the build 15, the slice's run 9, the
+top's 26 and the rest 3. CI (`.ci/run`) runs sign-off's function checks on
+both levels (lock, design, bench, coverage, mutants), synthesis, the slice
+through detailed placement with the floorplan check, equivalence of the
+placed slice with the RTL and the early sign-off run of each level, side by
+side.
 
 Open:
 
 - Sign-off's power and drop checks stop at both levels on the locked
   `macro_mw` of 0 mW ("must be a macro of the layout, with a power above
-  zero"). Their instance power tables are still written, and the project's
-  own analysis (`make drop-slice`, `make drop-top`) takes them, feeds each
-  level as sign-off does and draws each slice's power where the top's vias
-  land on its pins (run record Own static drop analysis).
-- Static IR drop at the top: 1.70% on VDD and 1.71% on VSS in the own
-  analysis against 1.5%, worst at the slice landings at the die's east and
-  west ends, and 2.52% and 2.59% with the slice added against 2.5%.
-  Sign-off's analysis read 1.29% and 1.36% on the same grid on a copy of
-  the limits (run record Static drop of the top).
-- The slice's clock skew is 31.9 ps at SS against 30 ps, from its gated
-  branches. One attempt (gated trees built first) left a routing violation.
+  zero"), again with sign-off 1.6d. Their instance power tables are still
+  written, and the project's own analysis (`make drop-slice`, `make
+  drop-top`) takes them, feeds each level as sign-off does and draws each
+  slice's power where the top's vias land on its pins (run record Own static
+  drop analysis). It reads 0.82% and 0.88% in the slice, 1.33% and 1.36% in
+  the top, 2.15% and 2.24% both added, which is the figure that stands.
+  The four rows in `signoff/pending` start with `tool:`.
 - The top's levels check is open while the slice's run is open.
 - The top is 33,306 cells at synthesis against its estimate of 16,000,
   mostly in the receive buffers of the consumer crossbar, and the engine
-  has 209,754 placed cells against about 120,000.
+  has 211,222 placed cells against about 120,000.
 - Surviving mutants: top 8 (tag table written on the falling edge) and
   slice 3 and 11 (fetch fields loaded without `fch_valid`), none visible at
   the ports in a simulation without delays (run record Surviving mutants).
-- The release bars (`signoff run --release`) have not been run.
+- The staged dequeue latency meets its 8 cycles with no margin.
+- The bump plan's first and last columns hold both rails 21.6 um apart,
+  closer than the 30.5 um elsewhere; it is the project's statement of the
+  chip's supply, not a package design.
+- The hand-off SDC sources sign-off's `at_mean_arrival` procedure, and the
+  top's Liberty leaves out the `-through` and `-to` exceptions.
 
 ## Documents
 
