@@ -11,11 +11,10 @@ Interface specification, and the structure behind them in the Design
 specification. This document lists what the chip must provide and what it
 must know.
 
-The figures come from the closure build and its whole sign-off runs (run
-record Whole sign-off runs of the closure build), unless a table names
-another run. The closure build was made by ``make signoff`` from a clean
-checkout of commit ``06f0d5e``, with the top rebuilt from its floorplan at
-``0c1c9e6`` after its clock-trunk nets were renamed. It has the present RTL.
+The figures come from the release build and its whole sign-off runs (run
+record Release sign-off runs), unless a table names another run. The
+release build was made by ``make signoff`` from a clean checkout of commit
+``ab3406a``. It has the present RTL.
 
 Outline and pins
 ----------------
@@ -26,7 +25,7 @@ signal pins lie on all four edges, and its supply pins are the M8 and M9
 straps over the whole block (section Power). The top routes signals on M2 to M7 and carries
 only the supply on M8 and M9, so the chip routes no signals over the block.
 
-.. list-table:: Signal pins by edge, closure build
+.. list-table:: Signal pins by edge, release build
    :header-rows: 1
 
    * - edge
@@ -88,7 +87,7 @@ fixed by the floorplan (Floorplan, power grid and pin plan, section Top,
 Pins), and the place of each pin within its stretch can move from build to
 build. The LEF view of the delivered build gives the exact positions.
 
-.. list-table:: Consumer port pins on the north edge, closure build
+.. list-table:: Consumer port pins on the north edge, release build
    :header-rows: 1
 
    * - port
@@ -154,7 +153,7 @@ balances its trees against the insertion delay below, which is the mean
 clock arrival at the block's registers, the point from which the port
 budgets count (section Port timing).
 
-.. list-table:: Mean clock arrival at the registers, closure build, whole sign-off run of the top (ps)
+.. list-table:: Mean clock arrival at the registers, release build, whole sign-off run of the top (ps)
    :header-rows: 1
 
    * - clock
@@ -162,22 +161,22 @@ budgets count (section Port timing).
      - TT
      - FF
    * - ``core_clk``
-     - 470.6
-     - 345.5
-     - 273.3
+     - 505.8
+     - 369.7
+     - 290.8
    * - ``ft_clk``
-     - 312.4
-     - 238.0
-     - 193.4
+     - 322.6
+     - 246.8
+     - 200.9
    * - ``reg_clk``
-     - 146.3
-     - 102.8
-     - 78.6
+     - 131.5
+     - 92.0
+     - 69.9
 
 The clock report of the same build (``make clock-report``) gives the spread
 at the top's flip-flops. It reports SS and FF only.
 
-.. list-table:: Insertion delay at the top's flip-flops, closure build, clock report (ps)
+.. list-table:: Insertion delay at the top's flip-flops, release build, clock report (ps)
    :header-rows: 1
 
    * - clock
@@ -186,39 +185,39 @@ at the top's flip-flops. It reports SS and FF only.
      - FF, range and mean
    * - ``core_clk``
      - 12,307
-     - 461.1 to 484.1, 470.1
-     - 259.3 to 287.7, 271.1
+     - 496.6 to 522.7, 506.7
+     - 276.7 to 305.1, 289.2
    * - ``ft_clk``
      - 1,152
-     - 301.7 to 306.7, 304.3
-     - 182.4 to 186.7, 184.9
+     - 312.8 to 318.2, 315.8
+     - 189.8 to 195.0, 192.6
    * - ``reg_clk``
      - 155
-     - 145.0 to 149.8, 146.3
-     - 77.2 to 80.3, 78.6
+     - 126.6 to 133.4, 131.3
+     - 66.7 to 72.6, 69.9
 
 The core_clk tree of the top is a trunk with band trees trimmed on the
 routes. The flat runs of the same report time the top with the slices' own
 trees and give each slice's flip-flops against the mean of the top's.
 
-.. list-table:: Slices' core_clk flip-flops against the top's mean, closure build, flat clock report (ps)
+.. list-table:: Slices' core_clk flip-flops against the top's mean, release build, flat clock report (ps)
    :header-rows: 1
 
    * - slice
      - SS
      - FF
    * - ``u_slice0``
-     - -0.2
-     - +1.2
+     - +0.1
+     - +4.3
    * - ``u_slice1``
-     - +8.3
-     - +4.2
+     - +6.9
+     - +6.4
    * - ``u_slice2``
-     - +4.2
-     - +5.5
+     - -3.4
+     - +3.0
    * - ``u_slice3``
-     - +0.4
-     - +2.5
+     - -1.7
+     - +3.9
 
 Resets
 ------
@@ -354,18 +353,18 @@ core_clk logic, at its synchroniser only. That path is bounded at 3,611 ps
 in func and 5,111 ps in shift, without hold, and the chip must give it no
 tighter relation.
 
-.. list-table:: Worst slack with the budgets in place, closure build, whole sign-off run of the top (ps)
+.. list-table:: Worst slack with the budgets in place, release build, whole sign-off run of the top (ps)
    :header-rows: 1
 
    * - mode
      - setup at SS
      - hold at FF
    * - func
-     - +40.9
-     - +10.3
+     - +42.2
+     - +11.5
    * - shift
-     - +798.4
-     - +10.3
+     - +794.5
+     - +11.5
 
 The constraints count the budgets from the mean clock arrival through the
 procedure ``at_mean_arrival`` of the sign-off installation, which their first
@@ -484,7 +483,7 @@ all gated clocks run during shift. Shift runs at 100 MHz on all three
 clocks, with the budgets of the shift mode (section Port timing). The chains
 are stitched in the layout, so their lengths follow the build.
 
-.. list-table:: Scan chains, closure build, scan shift simulation of the routed netlists
+.. list-table:: Scan chains, release build, scan shift simulation of the routed netlists
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
@@ -495,11 +494,11 @@ are stitched in the layout, so their lengths follow the build.
      - core_clk
      - slice s, chain c at bit 8s + c
      - 420, or 416 at bits 7, 15, 23 and 31
-   * - 32, 33, 35 to 38
+   * - 32, 34 to 38
      - core_clk
      - the top's own
      - 1,539
-   * - 34
+   * - 33
      - core_clk
      - the top's own
      - 1,541
@@ -516,12 +515,12 @@ are stitched in the layout, so their lengths follow the build.
      - the register port's
      - 155
 
-The closure build has 27,038 scan flip-flops, and all 43 chains shifted at
+The release build has 27,038 scan flip-flops, and all 43 chains shifted at
 their ports in the simulation of the routed netlists (``make scan-shift``,
-run record Whole sign-off runs of the closure build, section Own checks).
+run record Release sign-off runs).
 Every scan flip-flop drives only its inverted output, so ``scan_out`` is
 ``scan_in`` delayed by the chain's length and inverted when that length is
-odd. In the closure build chains 32 to 38 and 42 are inverted. The test
+odd. In the release build chains 32 to 38 and 42 are inverted. The test
 program must take the lengths and polarities from the
 stitching report of the build it receives (``build/flow/dqe_top/scan_chains.txt``).
 
@@ -530,11 +529,11 @@ Power
 
 The block sits under the chip's flip-chip bumps. They feed it through 16 um
 square pads on the Pad layer, which reach the block's M9 straps through V9.
-The block's supply pins are its M8 and M9 straps, 2.0 um wide, M8 at a pitch
+The block's supply pins are its M8 and M9 straps, M8 in pairs at a pitch
 of 10.88 um and M9 at 8.64 um for each net, and its M9 straps are laid out
 for the bump plan below (Floorplan, power grid and pin plan, section Top,
-Power grid). The closure build has 50 M9 straps and 16 M8 straps of each
-net.
+Power grid). The release build has 50 M9 straps of 2.0 um and 32 M8 straps
+of 1.7 um of each net.
 
 .. list-table:: Bump plan over the block
    :header-rows: 1
@@ -559,10 +558,10 @@ net.
 Each pad lies midway between two M9 straps of its rail, 8.64 um apart, and
 must reach both through V9 along its whole 16 um. The block's drop is
 judged with the supply held at those contacts, eight feed points along each
-of the two straps under a pad, 640 a rail. The drop of the bumps, the
-package and the chip grid above the pads is the chip's own. The static IR
-drop inside the block is at most 2.5% of the supply on each rail, of which
-1.0% is in a slice and 1.5% in the top.
+strap of its rail under a pad, 672 a rail in the release build. The drop of
+the bumps, the package and the chip grid above the pads is the chip's own.
+The static IR drop inside the block is at most 2.5% of the supply on each
+rail, of which 1.0% is in a slice and 1.5% in the top.
 
 The drop is judged at the power of sign-off's instance tables, in which each
 register file counts at its Liberty power, about 5 mW at 900 MHz. The
@@ -577,25 +576,27 @@ count more than the budget does.
      - run
    * - register file, each of ten in a slice and two in the top
      - 4.97 to 4.98 mW
-     - power checks of the whole sign-off runs, closure build
+     - power checks of the whole sign-off runs, release build
    * - slice
-     - 55.194 mW
+     - 55.260 mW
      - the same
    * - the top's own cells and tag tables, slices at 0 W
-     - 35.576 mW
+     - 35.200 mW
      - the same
    * - block, top and four slices
-     - 256.35 mW
-     - own drop analysis of the top, closure build
+     - 256.24 mW
+     - own drop analysis of the top, release build
 
 Sign-off's own drop check cannot judge the block. With the locked macro
 power of 0 mW its power check stops after writing its tables, and its ir
 check does not run. Two analyses stand in for it. The project's own drop
-analysis (``make drop-slice``, ``make drop-top``) ran on the closure build,
-whose top is fed at the bump plan's 640 feed points a rail. Sign-off's
-analysis on a copy of the limits that lets the register files count at
-their Liberty power ran on the top of commit ``8d38bb3``, which has the
-same grid and feed points, with an earlier slice.
+analysis (``make drop-slice``, ``make drop-top``) ran on the release build,
+with the top fed at the feed points above. Sign-off's analysis on a copy of
+the limits that lets the register files count at their Liberty power ran
+only on an older layout, the top of commit ``8d38bb3`` with an earlier
+slice. That top had a single M8 strap of each net where the release build
+has a pair, and it was fed at 640 points a rail. Its figures are kept for
+comparison only.
 
 .. list-table:: Static drop on record, VDD and VSS
    :header-rows: 1
@@ -605,22 +606,22 @@ same grid and feed points, with an earlier slice.
      - top (limit 1.5%)
      - both added (limit 2.5%)
      - record
-   * - own analysis, closure build
-     - 0.819%, 0.883%
-     - 1.701%, 1.710%, at slice landings
-     - 2.520%, 2.593%
-     - Whole sign-off runs of the closure build
-   * - sign-off's analysis on a copy of the limits, top of ``8d38bb3``
-       with the bump plan, slices at 55.1 mW
+   * - own analysis, release build
+     - 0.821%, 0.882%
+     - 1.331%, 1.357%, at slice landings
+     - 2.152%, 2.239%
+     - Release sign-off runs
+   * - sign-off's analysis on a copy of the limits, older layout (top of
+       ``8d38bb3``, 640 feed points a rail), slices at 55.1 mW
      - 0.48%, 0.70%
      - 1.29%, 1.36%
      - 1.77%, 2.06%
      - Static drop of the top
 
 In the own analysis of the top the worst points are the landings of
-``u_slice3`` on VDD and ``u_slice0`` on VSS, at the die's east and west
-ends. The top's own cells read at most 1.425% on VDD and 1.252% on VSS, and
-the tag tables 1.238% and 1.285%.
+``u_slice1`` on VDD and ``u_slice0`` on VSS, both in the west half of the
+die. The top's own cells read at most 1.066% on VDD and 1.130% on VSS, and
+the tag tables 1.130% and 1.136%.
 
 Hand-off views
 --------------
@@ -720,7 +721,7 @@ a line, and ``excluded.txt``, each cell with its reasons.
        adder (a cell can have several reasons)
      - 90, 96, 12, 3, 3
 
-These lists are the same as those of the closure build. A netlist is checked
+These lists are the same as those of the release build. A netlist is checked
 against the list with ``tclsh scripts/check_cells.tcl NETLIST.v
 EXCLUDED_LIST``, which fails on every excluded instance.
 
@@ -738,23 +739,12 @@ points of the README stand for what is missing.
    * - power and IR drop, both levels
      - Sign-off's power check stops on the locked macro power of 0 mW, and
        its ir check does not run. The own drop analysis stands in (section
-       Power).
-   * - static IR drop of the top
-     - The own analysis of the closure build reads 1.701% on VDD and 1.710%
-       on VSS against 1.5%, worst at slice landings at the die's east and
-       west ends, and both levels added read 2.520% and 2.593% against
-       2.5%. Sign-off's analysis on a copy of the limits read 1.29% and
-       1.36% on the same grid.
-   * - core_clk skew among the slice's flip-flops
-     - 31.9 ps at SS (25.9 ps at FF) against 30 ps, from the register port's
-       gated write-data branch. Building the gated trees first left one
-       detailed-route violation. The top passes at 23.0 ps (SS) and 28.4 ps
-       (FF).
+       Power) and is within the limits of both levels in the release build.
    * - levels check of the top
      - Open while the slice's run is open.
    * - size of the top
      - 33,306 cells at synthesis against an estimate of 16,000, mostly in the
-       crossbar's receive buffers, and 209,754 placed cells in the engine
+       crossbar's receive buffers, and 211,222 placed cells in the engine
        against about 120,000. This does not block the hand-off.
    * - surviving mutants
      - Top 8 and slice 3 and 11, none visible at the ports in a simulation
