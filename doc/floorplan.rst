@@ -694,10 +694,9 @@ and names each fault.
 Results
 -------
 
-The figures below come from the closure build, made by ``make signoff`` from
-a clean checkout of ``06f0d5e`` with the top rebuilt at ``0c1c9e6``, which
-builds the slice from synthesis to GDS and views and then the top on those
-views. Timing is
+The figures below come from the release build, made by ``make signoff`` from
+a clean checkout of ``ab3406a``, which builds the slice from synthesis to GDS
+and views and then the top on those views. Timing is
 static timing with scan flops, clock gates, 5% OCV, the setup and hold
 uncertainty and, for the register files, their typical-only view derated by
 10%: with ideal clocks and estimated wires up to detailed placement, with the
@@ -739,10 +738,10 @@ the slice's own extracted views.
      - +22.5 ps, +9.8 ps
      - 5,723 tracks over the adjusted capacity in 4,068 edges, all with free
        tracks
-   * - final, after two repair rounds
-     - 58.5%
-     - +14.2 ps
-     - +21.7 ps, +12.5 ps
+   * - final, after six repair rounds
+     - 58.8%
+     - +10.6 ps
+     - +29.3 ps, +12.5 ps
      - no violation
 
 .. list-table:: Results of the top
@@ -760,48 +759,49 @@ the slice's own extracted views.
      -
    * - global placement
      - 70.0%
-     - core_clk +27.2 ps, ft_clk -35.4 ps
+     - core_clk -0.5 ps, ft_clk -86.4 ps
      -
      -
    * - detailed placement
      - 69.6%
-     - core_clk +94.4 ps, ft_clk +108.0 ps
+     - core_clk +89.3 ps, ft_clk +152.1 ps
      -
      -
    * - clock tree
-     - 70.1%
-     - core_clk +43.7 ps, ft_clk +99.2 ps
-     - +30.0 ps, +9.4 ps
+     - 70.0%
+     - core_clk +3.8 ps, ft_clk +96.4 ps
+     - +26.3 ps, +9.8 ps
      -
    * - global route
-     - 73.3%
-     - core_clk +24.7 ps, ft_clk +28.1 ps
-     - +26.1 ps, +10.0 ps
-     - 1,846 tracks over the adjusted capacity in 1,790 edges, all with free
+     - 73.1%
+     - core_clk -24.5 ps, ft_clk +48.6 ps
+     - +17.5 ps, +10.1 ps
+     - 3,473 tracks over the adjusted capacity in 3,334 edges, all with free
        tracks
    * - final, after two repair rounds
-     - 73.5%
-     - core_clk +24.7 ps, ft_clk +32.2 ps, reg_clk +1,755.1 ps
-     - +32.7 ps, +11.1 ps
+     - 73.4%
+     - core_clk +24.9 ps, ft_clk +66.9 ps, reg_clk +1,796.9 ps
+     - +30.5 ps, +12.1 ps
      - no violation
 
 The global route rows give timing after that stage's repair and second global
 route, and the overflow of its first global route (the second: 4,047 tracks
-in 3,205 edges in the slice, 1,813 in 1,772 in the top). Before the repair
-the slice stood at -390.6 ps and the top's core_clk at -89.4 ps. The slice's
-remaining -35.0 ps was closed by the repair rounds on the extracted routes.
+in 3,205 edges in the slice, 5,071 in 5,030 in the top). Before the repair
+the slice stood at -390.6 ps and the top's core_clk at -139.3 ps. The
+remaining -35.0 ps of the slice and -24.5 ps of the top's core_clk were
+closed by the repair rounds on the extracted routes.
 Utilization is that of the Outline sections, and the top's counts the slices
-as macros. The slice ends with 34,411 cells, 12.6% of them SLVT, and the top
-with 92,284 cells, 11.1% SLVT. The worst clock pin slew at the typical corner
-is 53.5 ps in the slice and 42.9 ps in the top. At the slow corner core_clk
-reaches the slice's flip-flops in 213.5 to 245.5 ps and the top's in 461.1
-to 484.1 ps, ft_clk the top's in 301.7 to 306.7 ps and reg_clk in 145.0 to
-149.8 ps. In flat timing the mean of each slice's flip-flops lies between
-0.2 ps before and 8.3 ps after the top's mean. Over the slices M6 carries 161
-to 750 of 1,738 tracks and M7 24 to 75 of 1,565 or 1,566, counted across
-each slice's middle. The whole sign-off runs of this build pass 26 checks at
-each level. They stay open only on the power and IR drop checks, which stop
-on the locked macro power of 0 mW for the register files, and on the top's
-levels check, which follows the slice's open run. Setup at SS is +33.9 ps in
-the slice and +40.9 ps in the top, and hold at FF is +12.1 ps and +10.3 ps
-(run record Whole sign-off runs of the closure build).
+as macros. The slice ends with 34,939 cells, 12.4% of them SLVT, and the top
+with 91,640 cells, 11.4% SLVT. The worst clock pin slew at the typical corner
+is 52.9 ps in the slice and 39.9 ps in the top. At the slow corner core_clk
+reaches the slice's flip-flops in 223.2 to 250.8 ps and the top's in 496.6
+to 522.7 ps, ft_clk the top's in 312.8 to 318.2 ps and reg_clk in 126.6 to
+133.4 ps. In flat timing at the slow corner the mean of each slice's
+flip-flops lies between 3.4 ps before and 6.9 ps after the top's mean. Over
+the slices M6 carries 178 to 743 of 1,738 tracks and M7 5 to 98 of 1,565 or
+1,566, counted across each slice's middle. The whole sign-off runs of this
+build pass 26 checks at each level. They stay open only on the power and IR
+drop checks, which stop on the locked macro power of 0 mW for the register
+files, and on the top's levels check, which follows the slice's open run.
+Setup at SS is +30.0 ps in the slice and +42.2 ps in the top, and hold at FF
+is +12.1 ps and +11.5 ps (run record Release sign-off runs).
