@@ -412,6 +412,26 @@ standard-cell area, or the cell count where that is what the run gave.
      -
      - 10.8 min
      - ci/ci_time.rst
+   * - release 1.0, ``ff9d1ce``, release bars
+     - slice
+     - sign-off, FAIL (power, ir)
+     - +30.0
+     - 0
+     - +12.1 (FF)
+     -
+     - 0 (deck)
+     - 3,471 um2
+     - signoff_release.rst
+   * - release 1.0, ``ff9d1ce``, release bars
+     - top
+     - sign-off, FAIL (power, ir, levels)
+     - +42.2
+     - 0
+     - +11.5 (FF)
+     -
+     - 0 (deck)
+     - 11,083 um2
+     - signoff_release.rst
 
 The sign-off runs on earlier builds with the layout, deck and timing groups
 alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. The whole runs
@@ -421,7 +441,12 @@ the record check compares later runs. The misses stand in
 
 ``release/`` holds excerpts of the timing, IR drop and cell reports of the
 build that it names, written by ``make release-excerpts`` from those of
-``make reports``.
+``make reports``; they are those of the release build of release 1.0.
+
+Release 1.0 is commit ``ff9d1ce``, on the layouts of the release build (a
+clean ``make signoff`` of ``ab3406a``). Its release bars fail at both levels
+on the items that ``signoff/pending`` holds open with a ``tool:`` reason,
+and on the top's levels check (run record Release sign-off runs).
 
 RTL freeze
 ----------

@@ -174,5 +174,25 @@ SIGNOFF OPEN with 27 passed (record compared against the former figures).
 Release bars
 ------------
 
-``signoff run signoff/LEVEL.toml --release`` at the release commit, on the
-release build. See the section added with their results.
+Release 1.0 is commit ``ff9d1ce``, which adds the pending list and the
+recorded figures of the release build to ``f67499c``. In a checkout of it,
+on the release build, each level's release run has its own output folder:
+
+.. code-block:: text
+
+   signoff run signoff/dqe_slice.toml --release -j 10 --out /var/cache/release_slice     # 8 min 33 s
+   SIGNOFF FAIL dqe_slice (not signed off): 27 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/dqe_top.toml --release -j 10 --out /var/cache/release_top         # 29 min 5 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail dqe_slice: /var/cache/release_slice/report.json says FAIL
+   SIGNOFF FAIL dqe_top (not signed off): 27 passed; failed: power, ir, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars let no pending row stand, so the four ``tool:`` rows of
+power and ir fail at both levels, with the same message as in the whole
+runs ("power.macro_mw: fakeregfile_64x64 must be a macro of the layout,
+with a power above zero", and ``fakeregfile_128x64`` at the top), and the
+top's levels check fails on the slice's release verdict. Every other check
+passed at both levels, the record check among them: the release runs'
+figures equal those that the whole runs wrote into ``runs/signoff.csv``
+(17 items at the slice, 18 at the top).

@@ -50,7 +50,7 @@ OCV, hold at FF.
 | SLVT share of cells (own check) | at most 32% a level | slice 12.4%, top 11.4% of all cells | met |
 | scan shift through every chain (own check) | every chain | 8 of 8 slice chains, 43 of 43 top chains | met |
 | clock skew among a level's flip-flops (own check) | 30 ps, the tree's bound | slice 27.6 ps at SS, 23.3 ps at FF; top 26.1 ps at SS, 28.4 ps at FF | met |
-| two builds of the same inputs | identical | same final DEFs of both levels from a scratch build and the release build (run record Release sign-off runs) | met |
+| two builds of the same inputs | identical | same final DEFs of both levels from two clean checkouts of `ab3406a` at four threads (run record Release sign-off runs) | met |
 | slice size | about 26,000 cells | 25,107 at synthesis, 64 queues | met |
 | top size | about 16,000 cells (32,000 planned in the limits) | 33,306 at synthesis | missed, see run record First synthesis |
 | engine size | about 120,000 placed cells | 211,222 placed cells, 4 slices and the top | over, see `runs/release/cells.rst` |
@@ -60,13 +60,15 @@ OCV, hold at FF.
 
 ## Status
 
-Release 1.0 is the commit that holds this README. Its layouts are those of
-the release build above. The flow changed once after that build
-(`f67499c`), and the top rebuilt from its detailed route with the change
-gave the same final DEF. The release bars (`signoff run signoff/LEVEL.toml
---release`) were run on it at both levels and end SIGNOFF FAIL on the same
-open items, which the release bars do not let stand (run record Release
-sign-off runs, section Release bars).
+Release 1.0 is commit `ff9d1ce`. Its layouts are those of the release
+build above, whose inputs it holds but for one flow change (`f67499c`),
+which rebuilt the top from its detailed route to the same final DEF. The
+commits after it add records and documents only. The release bars
+(`signoff run signoff/LEVEL.toml --release`) were run at `ff9d1ce` on the
+release build and end SIGNOFF FAIL at both levels, on power and ir at the
+slice and on power, ir and levels at the top: the bars let no pending row
+stand, and every other check passes (run record Release sign-off runs,
+section Release bars).
 
 The RTL was frozen at `f33790d` and has changed three times since, each for
 a stated reason: a waiting fetch keeps its turn (`f6cae09`), the core reset
