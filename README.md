@@ -11,10 +11,12 @@ the consumer crossbar, the register port and the packet buffer pipeline.
 
 ![dqe_top, routed](doc/images/dqe_top.png)
 
-The design is **not signed off**. Release 1.0 (see Status) ends SIGNOFF
-OPEN at both levels: every check of sign-off passes but power and IR drop,
-which stop on the locked register-file power of 0 mW that sign-off does not
-take, and the top's levels check, which follows the slice's open verdict.
+The design is **not signed off**. The whole sign-off runs of release 1.0
+end SIGNOFF OPEN at both levels: every check of sign-off passes but power
+and IR drop, which stop on the locked register-file power of 0 mW that
+sign-off does not take, and the top's levels check, which follows the
+slice's open verdict. The release bars fail on the same items (see
+Status).
 The project's own drop analysis stands in for the drop and meets the
 levels' 1.0% and 1.5% and the 2.5% of both levels added, and every own
 check passes. The open items stand in `signoff/pending`.
