@@ -120,10 +120,11 @@ Both changes that the trials singled out went into the grid stage
 Result
 ------
 
-The top rebuilt with both changes (at four threads, with the closure
-build's slice) and its instance table from
+The top rebuilt with both changes at four threads, in a build whose slice
+had an early version of the tree trims, with its instance table from
 ``signoff run signoff/dqe_top.toml --only power`` (which stops on the
-locked macro power as before, after writing the table):
+locked macro power as before, after writing the table) and each slice drawn
+by the closure build's current map:
 
 .. code-block:: text
 
