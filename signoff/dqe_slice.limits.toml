@@ -10,11 +10,10 @@ ir_drop_pct = 1.0                  # the slice share of the 2.5% budget; the top
 top_layer = "M5"
 top_supply_layer = "M5"
 
-# The register files' Liberty gives 1.345 pJ an edge on each of rclk and wclk,
-# about 4.8 mW a macro at 900 MHz, which is already above the 3 mW a macro
-# that the drop target takes, so nothing is added on top of it.
-[power]
-macro_mw = { fakeregfile_64x64 = 0.0, fakeregfile_128x64 = 0.0 }
+# No [power] table: the register files' Liberty gives 1.345 pJ an edge
+# on each of rclk and wclk, about 4.8 mW a macro at 900 MHz, which is
+# already above the 3 mW a macro that the drop target takes, so nothing
+# is added to it. Sign-off takes no macro_mw of zero.
 
 [[timing.clock]]
 name = "core_clk"

@@ -10,11 +10,10 @@ ir_drop_pct = 1.5                  # the top share of the 2.5% budget; each slic
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# The tag tables' Liberty gives 1.345 pJ an edge on each of rclk and wclk,
-# about 4.8 mW a macro at 900 MHz, which is already above the 3 mW a macro
-# that the drop target takes, so nothing is added on top of it.
-[power]
-macro_mw = { fakeregfile_128x64 = 0.0 }
+# No [power] table: the tag tables' Liberty gives 1.345 pJ an edge
+# on each of rclk and wclk, about 4.8 mW a macro at 900 MHz, which is
+# already above the 3 mW a macro that the drop target takes, so nothing
+# is added to it. Sign-off takes no macro_mw of zero.
 
 # clocks, functional mode
 [[timing.clock]]
