@@ -76,8 +76,11 @@ early-top: build/synth/dqe_top/synth.v
 SIGNOFF_SCRIPTS := xcheck xcheck-case check-floorplan check-floorplan-top check-floorplan-bad \
                    check-cells-all check-cells-all-bad check-vt check-vt-bad check-feeds check-feeds-bad \
                    scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report clock-report-bad \
-                   drop-slice drop-slice-bad drop-top drop-top-bad check-ir check-ir-bad \
-                   check-handoff-pins check-handoff-pins-bad
+                   check-ir check-ir-bad \
+                   check-handoff-pins check-handoff-pins-bad check-handoff-sdc-bad
+
+# the hand-off SDC reads run four at a time on the flow's cores
+HANDOFF_JOBS ?= 4
 
 # SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -86,7 +89,7 @@ signoff: signoff-build
 	@rc=0; \
 	signoff run signoff/dqe_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || rc=1; \
 	signoff run signoff/dqe_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || rc=1; \
-	$(MAKE) --no-print-directory handoff || rc=1; \
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff || rc=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || rc=1; \
 	$(MAKE) --no-print-directory reports || rc=1; \
 	exit $$rc

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import json
 import re
 import sys
 
-DROP_LINE = re.compile(r"^drop: (\S+) (\S+) (\d+\.\d+)% \((\d+\.\d+) mV\) at (.+), (\d+\.\d+) W, (fed .+), "
-                       r"limit (\d+(?:\.\d+)?)%: (PASS|FAIL)$")
-INPUT_LINE = re.compile(r"^input ([0-9a-f]{64})  (\S+)$")
+DROP_TEXT = re.compile(r"^(\d+(?:\.\d+)?) % \(at most (\d+(?:\.\d+)?)\), (\d+(?:\.\d+)?) mV "
+                       r"at (\S+) \((-?\d+(?:\.\d+)?), (-?\d+(?:\.\d+)?)\)$")
 TABLE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 REGISTER_FILE = "fakeregfile_"
 
@@ -16,7 +16,7 @@ parser.add_argument("--rails", default="VDD,VSS")
 parser.add_argument("--macro-mw", type=float, required=True, help="least power of each register file, mW")
 parser.add_argument("--instances", nargs=2, required=True, metavar="TSV",
                     help="power/instances.tsv of the slice and of the top")
-parser.add_argument("summaries", nargs=2, help="own drop summary of the slice and of the top")
+parser.add_argument("reports", nargs=2, help="sign-off's report.json of the slice and of the top")
 arguments = parser.parse_args()
 rails = arguments.rails.split(",")
 faults = []
@@ -30,45 +30,43 @@ def sha256(path):
     return digest.hexdigest()
 
 
+# each rail's worst drop from the items of sign-off's ir check
 def read_level(path):
     try:
         with open(path) as file:
-            lines = file.read().splitlines()
-    except OSError as error:
+            report = json.load(file)
+    except (OSError, ValueError) as error:
         faults.append(f"cannot read {path}: {error}")
         return None, {}
 
-    names = set()
-    drops = {}
-    inputs = 0
-    for number, line in enumerate(lines, 1):
-        match = DROP_LINE.match(line)
-        if match:
-            name, rail = match.group(1), match.group(2)
-            names.add(name)
-            drops[rail] = (float(match.group(3)), float(match.group(4)))
-            continue
-        match = INPUT_LINE.match(line)
-        if not match:
-            faults.append(f"{path}:{number}: unparsed line '{line}'")
-            continue
+    name = report.get("name")
+    check = report.get("checks", {}).get("ir")
+    if not name or check is None:
+        faults.append(f"{path} holds no ir check")
+        return name, {}
+    if check.get("status") not in ("pass", "fail"):
+        faults.append(f"{name}: the ir check in {path} ended '{check.get('status')}'")
 
-        # A drop of an older layout or table would judge cells that are
-        # gone, so the files that it names must be the current ones.
-        inputs += 1
-        digest, input_path = match.groups()
+    drops = {}
+    for item in check.get("items", []):
+        rail = item.get("name", "").removeprefix("drop/")
+        match = DROP_TEXT.match(item.get("text", ""))
+        if not match:
+            faults.append(f"{name}: {path}: unparsed item {item.get('name')} '{item.get('text')}'")
+            continue
+        drops[rail] = (float(match.group(1)), float(match.group(3)), match.group(4))
+
+    # A report of an older layout would judge cells that are gone, so the
+    # files that the run read must be the current ones.
+    for input_path, digest in report.get("inputs", {}).items():
         try:
             if sha256(input_path) != digest:
-                faults.append(f"{path} is stale, {input_path} has changed since the analysis")
+                faults.append(f"{path} is stale, {input_path} has changed since the run")
         except OSError:
             faults.append(f"{path} is stale, {input_path} is gone")
-
-    if len(names) != 1:
-        faults.append(f"{path} names {len(names)} levels")
-        return None, {}
-    name = names.pop()
-    if inputs == 0:
+    if not report.get("inputs"):
         faults.append(f"{name}: {path} names no input")
+
     for rail in rails:
         if rail not in drops:
             faults.append(f"{name}: {path} has no drop of {rail}")
@@ -113,13 +111,13 @@ def read_macros(name, path):
           f"(at least {arguments.macro_mw:g} mW), from {path}")
 
 
-levels = [read_level(path) for path in arguments.summaries]
+levels = [read_level(path) for path in arguments.reports]
 names = [name for name, _ in levels]
 if names[0] is not None and names[0] == names[1]:
-    faults.append(f"both summaries are of {names[0]}")
-for (name, drops), path in zip(levels, arguments.summaries):
+    faults.append(f"both reports are of {names[0]}")
+for (name, drops), path in zip(levels, arguments.reports):
     if drops:
-        figures = ", ".join(f"{rail} {pct:.3f}% ({mv:.2f} mV)" for rail, (pct, mv) in drops.items())
+        figures = ", ".join(f"{rail} {pct:.3f}% ({mv:.2f} mV) at {node}" for rail, (pct, mv, node) in drops.items())
         print(f"check_ir: {name}: {figures}, from {path}")
 for (name, _), path in zip(levels, arguments.instances):
     read_macros(name or path, path)

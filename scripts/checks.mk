@@ -3,8 +3,8 @@ EXCLUDED_CELLS := build/cells/excluded.txt
 SLVT_LIMIT_PCT := 32
 IR_LIMIT_PCT := 2.5
 IR_MACRO_MW := 3
-IR_SUMMARY_dqe_slice ?= build/drop/dqe_slice/summary.txt
-IR_SUMMARY_dqe_top ?= build/drop/dqe_top/summary.txt
+IR_REPORT_dqe_slice ?= build/signoff/dqe_slice/report.json
+IR_REPORT_dqe_top ?= build/signoff/dqe_top/report.json
 IR_INSTANCES_dqe_slice ?= build/signoff/dqe_slice/power/instances.tsv
 IR_INSTANCES_dqe_top ?= build/signoff/dqe_top/power/instances.tsv
 CHECK_IR := python3 scripts/check_ir.py --limit $(IR_LIMIT_PCT) --macro-mw $(IR_MACRO_MW)
@@ -110,41 +110,50 @@ check-vt-bad:
 	grep -q 'unrecognised cell sky130_fd_sc_hd__inv_2 ' $(CHECK_DIR)/vt/unknown_cell.out && \
 	grep -q 'unknown_cell: FAIL' $(CHECK_DIR)/vt/unknown_cell.out
 
-# drop of the slice and the top added, per rail, from the own drop
-# analysis, since sign-off's ir check stops on the locked macro power; and
-# the register files' power in each level's instance table
+# drop of the slice and the top added, per rail, from each level's ir check
+# in its sign-off run, and the register files' power in each level's
+# instance table
 check-ir:
 	$(CHECK_IR) --instances $(IR_INSTANCES_dqe_slice) $(IR_INSTANCES_dqe_top) \
-	  $(IR_SUMMARY_dqe_slice) $(IR_SUMMARY_dqe_top)
+	  $(IR_REPORT_dqe_slice) $(IR_REPORT_dqe_top)
 
-IR_CASE_INSTANCES := --instances tests/cases/ir/slice_instances.tsv tests/cases/ir/top_instances.tsv
+IR_CASES := tests/cases/ir
+IR_CASE_INSTANCES := --instances $(IR_CASES)/slice_instances.tsv $(IR_CASES)/top_instances.tsv
 
-# drops over the limit, a summary without VSS and with a stale input, and
-# with drops that pass, instance tables that are missing, cut short or
-# show an idle register file
+# drops over the limit; a report without VSS and with a stale input; an ir
+# check that ended in an error with an unparsed item; and drops that pass
+# with instance tables that are missing, cut short or show an idle register
+# file
 check-ir-bad:
 	@mkdir -p $(CHECK_DIR)/ir; status=0; \
-	$(CHECK_IR) $(IR_CASE_INSTANCES) tests/cases/ir/slice_drop.txt tests/cases/ir/top_drop.txt \
+	$(CHECK_IR) $(IR_CASE_INSTANCES) $(IR_CASES)/slice_report.json $(IR_CASES)/top_report.json \
 	  > $(CHECK_DIR)/ir/over_limit.out 2>&1 || status=$$?; \
 	cat $(CHECK_DIR)/ir/over_limit.out; \
 	test $$status -eq 1 && \
 	grep -q 'VSS: 1.000% + 1.600% = 2.600% (18.20 mV), limit 2.5%: FAIL' $(CHECK_DIR)/ir/over_limit.out && \
 	grep -q 'VDD: 0.900% + 1.400% = 2.300% (16.10 mV), limit 2.5%: PASS' $(CHECK_DIR)/ir/over_limit.out || exit 1; \
 	status=0; \
-	$(CHECK_IR) $(IR_CASE_INSTANCES) tests/cases/ir/slice_drop.txt tests/cases/ir/top_no_vss.txt \
+	$(CHECK_IR) $(IR_CASE_INSTANCES) $(IR_CASES)/slice_report.json $(IR_CASES)/top_no_vss.json \
 	  > $(CHECK_DIR)/ir/no_vss.out 2>&1 || status=$$?; \
 	cat $(CHECK_DIR)/ir/no_vss.out; \
 	test $$status -eq 1 && \
-	grep -q 'dqe_top: tests/cases/ir/top_no_vss.txt has no drop of VSS' $(CHECK_DIR)/ir/no_vss.out && \
-	grep -q 'top_no_vss.txt is stale, tests/cases/ir/top_instances.tsv has changed' $(CHECK_DIR)/ir/no_vss.out || exit 1; \
+	grep -q 'dqe_top: $(IR_CASES)/top_no_vss.json has no drop of VSS' $(CHECK_DIR)/ir/no_vss.out && \
+	grep -q 'top_no_vss.json is stale, $(IR_CASES)/top_instances.tsv has changed' $(CHECK_DIR)/ir/no_vss.out || exit 1; \
 	status=0; \
-	$(CHECK_IR) --instances tests/cases/ir/missing_instances.tsv tests/cases/ir/top_idle_macro.tsv \
-	  tests/cases/ir/slice_drop.txt tests/cases/ir/top_within.txt \
+	$(CHECK_IR) $(IR_CASE_INSTANCES) $(IR_CASES)/slice_report.json $(IR_CASES)/top_ir_error.json \
+	  > $(CHECK_DIR)/ir/error.out 2>&1 || status=$$?; \
+	cat $(CHECK_DIR)/ir/error.out; \
+	test $$status -eq 1 && \
+	grep -q "dqe_top: the ir check in $(IR_CASES)/top_ir_error.json ended 'error'" $(CHECK_DIR)/ir/error.out && \
+	grep -q "unparsed item drop/VSS 'the analysis did not finish'" $(CHECK_DIR)/ir/error.out || exit 1; \
+	status=0; \
+	$(CHECK_IR) --instances $(IR_CASES)/missing_instances.tsv $(IR_CASES)/top_idle_macro.tsv \
+	  $(IR_CASES)/slice_report.json $(IR_CASES)/top_within.json \
 	  > $(CHECK_DIR)/ir/instances.out 2>&1 || status=$$?; \
 	cat $(CHECK_DIR)/ir/instances.out; \
 	test $$status -eq 1 && \
-	grep -q 'dqe_slice: cannot read tests/cases/ir/missing_instances.tsv' $(CHECK_DIR)/ir/instances.out && \
-	grep -q 'dqe_top: tests/cases/ir/top_idle_macro.tsv:2: unparsed line' $(CHECK_DIR)/ir/instances.out && \
+	grep -q 'dqe_slice: cannot read $(IR_CASES)/missing_instances.tsv' $(CHECK_DIR)/ir/instances.out && \
+	grep -q 'dqe_top: $(IR_CASES)/top_idle_macro.tsv:2: unparsed line' $(CHECK_DIR)/ir/instances.out && \
 	grep -q 'register file u_axi_read_manager.u_tag_table1.u_macro (fakeregfile_128x64) counts 0.129 mW, under 3 mW' \
 	  $(CHECK_DIR)/ir/instances.out && \
 	grep -q 'VSS: 1.000% + 1.300% = 2.300% (16.10 mV), limit 2.5%: PASS' $(CHECK_DIR)/ir/instances.out && \

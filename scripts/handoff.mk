@@ -3,16 +3,20 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_LEVELS := dqe_slice dqe_top
 
-.PHONY: handoff check-handoff-pins check-handoff-pins-bad
+.PHONY: handoff check-handoff-pins check-handoff-pins-bad check-handoff-sdc-bad
 
-# The SPEF of every corner is the one extraction of the final stage, since
-# the kit has one set of extraction rules.
-handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v \
-                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+# One SPEF a level serves every corner, since the kit has one set of
+# extraction rules. The tap cells are left out of the netlist, because they
+# have no pins and no timing view.
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .spef \
+                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
                   $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
 handoff_copy = mkdir -p $(@D) && cp $< $@
+HANDOFF_CHECK_DIR := build/checks/handoff_sdc
+HANDOFF_STA = FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) taskset -c $(PNR_CPUS) sta -no_splash -exit scripts/handoff_sdc.tcl
+TAP_CELL := TAPCELL_ASAP7_75t_R
 
-# $(1) level, $(2) its GDS with every block drawn whole
+# $(1) level, $(2) its GDS with every block drawn whole, $(3) views it reads besides its own
 define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(2)
 	$$(handoff_copy)
@@ -21,25 +25,62 @@ $(HANDOFF_DIR)/$(1)/$(1).lef: build/views/$(1)/$(1).lef
 	$$(handoff_copy)
 
 $(HANDOFF_DIR)/$(1)/$(1).v: build/flow/$(1)/6_1_final.odb
-	mkdir -p $$(@D) && cp build/flow/$(1)/final.v $$@
+	mkdir -p $$(@D) && grep -v '^ *$(TAP_CELL) [^ ]* ();$$$$' build/flow/$(1)/final.v > $$@
 
 $(HANDOFF_DIR)/$(1)/$(1)_%.lib: build/views/$(1)/$(1)_%.lib
 	$$(handoff_copy)
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: build/flow/$(1)/6_1_final.odb
+$(HANDOFF_DIR)/$(1)/$(1).spef: build/flow/$(1)/6_1_final.odb
 	mkdir -p $$(@D) && cp build/flow/$(1)/final.spef $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
-	$$(handoff_copy)
+$(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl $(FLOW_COMMON) \
+    $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.v .spef) $(3)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	LEVEL=$(1) STEP=write MODE=$$* $(HANDOFF_STA) > $(HANDOFF_CHECK_DIR)/$(1).$$*.write.log 2>&1 \
+	  || { grep '^handoff sdc' $(HANDOFF_CHECK_DIR)/$(1).$$*.write.log; rm -f $$@; exit 1; }
+	grep '^handoff sdc' $(HANDOFF_CHECK_DIR)/$(1).$$*.write.log
 
-$(HANDOFF_DIR)/$(1)/SHA256SUMS: $(call handoff_views,$(1))
-	cd $$(@D) && sha256sum $$(notdir $$^) > $$(@F)
+$(HANDOFF_DIR)/$(1)/SHA256SUMS: $(call handoff_views,$(1)) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/$(1).$(mode).$(corner).log))
+	cd $$(@D) && sha256sum $$(notdir $(call handoff_views,$(1))) > $$(@F)
 endef
 
-$(eval $(call handoff_level,dqe_slice,build/views/dqe_slice/dqe_slice.gds))
-$(eval $(call handoff_level,dqe_top,build/flow/dqe_top/final.gds))
+# Each hand-off SDC is read at each corner with the level's hand-off views
+# and the kit's cells alone; an error or any warning after the kit's own
+# Liberty fails the hand-off. $(1) level, $(2) SDC, $(3) corner, $(4) log
+handoff_read = LEVEL=$(1) STEP=read SDC=$(2) CORNER=$(3) $(HANDOFF_STA) > $(4) 2>&1; status=$$?; \
+	warnings=$$(sed -n '/^handoff sdc: hand-off files$$/,$$p' $(4) | grep -c '^Warning\|^Error'); \
+	if [ $$status -ne 0 ] || [ $$warnings -ne 0 ] || ! grep -q '^handoff sdc: hand-off files$$' $(4) \
+	  || ! grep -q '^handoff sdc: $(1): read $(2)$$' $(4); then \
+	  sed -n '/^handoff sdc: hand-off files$$/,$$p' $(4) | grep '^Warning\|^Error\|^handoff sdc' | head -20; \
+	  echo "handoff sdc: $(1) $(2) $(3): FAIL, exit $$status, $$warnings warnings or errors, see $(4)"; exit 1; \
+	fi; \
+	echo "handoff sdc: $(1) $(2) $(3): read with no warning ($$(grep -c '^Warning' $(4)) warnings of the kit's Liberty)"
+
+$(HANDOFF_CHECK_DIR)/dqe_slice.%.log: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/dqe_slice/dqe_slice.$(mode).sdc) \
+    $(call handoff_views,dqe_slice)
+	@$(call handoff_read,dqe_slice,$(HANDOFF_DIR)/dqe_slice/dqe_slice.$(basename $*).sdc,$(subst .,,$(suffix $*)),$@.tmp) && mv $@.tmp $@
+
+$(HANDOFF_CHECK_DIR)/dqe_top.%.log: $(call handoff_views,dqe_top) $(call handoff_views,dqe_slice)
+	@$(call handoff_read,dqe_top,$(HANDOFF_DIR)/dqe_top/dqe_top.$(basename $*).sdc,$(subst .,,$(suffix $*)),$@.tmp) && mv $@.tmp $@
+
+$(eval $(call handoff_level,dqe_slice,build/views/dqe_slice/dqe_slice.gds,))
+$(eval $(call handoff_level,dqe_top,build/flow/dqe_top/final.gds,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dqe_slice/dqe_slice_$(corner).lib)))
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/SHA256SUMS)
+
+# a copy of the slice's SDC that still sources the sign-off helper from a
+# folder that is not there must fail the read
+check-handoff-sdc-bad: $(call handoff_views,dqe_slice)
+	@mkdir -p $(HANDOFF_CHECK_DIR)/bad; \
+	{ echo 'source /opt/missing/sdc.tcl'; cat $(HANDOFF_DIR)/dqe_slice/dqe_slice.func.sdc; } > $(HANDOFF_CHECK_DIR)/bad/sources_helper.sdc; \
+	status=0; \
+	( $(call handoff_read,dqe_slice,$(HANDOFF_CHECK_DIR)/bad/sources_helper.sdc,TT,$(HANDOFF_CHECK_DIR)/bad/sources_helper.log) ) \
+	  > $(HANDOFF_CHECK_DIR)/bad/sources_helper.out 2>&1 || status=$$?; \
+	cat $(HANDOFF_CHECK_DIR)/bad/sources_helper.out; \
+	test $$status -ne 0 && \
+	grep -q 'sources_helper.sdc TT: FAIL' $(HANDOFF_CHECK_DIR)/bad/sources_helper.out && \
+	grep -q '/opt/missing/sdc.tcl' $(HANDOFF_CHECK_DIR)/bad/sources_helper.log
 
 # pins of each level's abstract and timing views against its RTL ports; the
 # views are read from the hand-off folder and never made here

@@ -101,11 +101,9 @@ def timing(reports, commit):
 
 def drop(reports, commit):
     lines = opening("Static IR drop", commit, reports)
-    lines += ["The drop is that of the project's own static analysis of each level at TT (``make drop-slice``",
-              "and ``make drop-top``), which stands in for sign-off's ir check while that check stops on the",
-              "locked macro power. It draws the power of sign-off's instance tables. The slice is fed over its",
-              "pins, the top at the feed points of its configuration, and each slice draws its own current map",
-              "where the top's grid lands on its pins. Each register file draws its power at a single node.", ""]
+    lines += ["The drop is that of sign-off's ir check of each level, at the power of its power check. The",
+              "slice is fed over its pins, the top at the feed points of its configuration, and each register",
+              "file and each slice draws its power at a single node.", ""]
     body = []
     for level in LEVELS:
         for row in rows(reports, level, "ir.csv"):
@@ -114,11 +112,16 @@ def drop(reports, commit):
             body.append([f"``{level}``", row["rail"], f"{float(row['worst_mv']):.2f}",
                          f"{float(row['worst_pct']):.2f}", f"``{row['instance']}`` ({row['x_um']}, {row['y_um']})",
                          cells, f"{float(row['drawn_w']) * 1e3:.1f}", f"{row['limit_pct']}", row["verdict"]])
+    for rail in ("VDD", "VSS"):
+        levels = {level: float(row["worst_pct"]) for level in LEVELS
+                  for row in rows(reports, level, "ir.csv") if row["rail"] == rail}
+        body.append(["both added", rail, "", f"{sum(levels.values()):.2f}", "", "", "", "2.5",
+                     "PASS" if sum(levels.values()) <= 2.5 else "FAIL"])
     lines += table(["level", "rail", "worst (mV)", "worst (%)", "place (um)", "standard cells (mV)",
                     "power (mW)", "limit (%)", "verdict"], body)
     lines += ["The maps of each rail are ``ir_VDD.png`` and ``ir_VSS.png`` in ``build/reports/LEVEL``, and",
               "``ir_VDD_cells.png`` and ``ir_VSS_cells.png`` on the scale of the standard cells where a",
-              "register file or a slice pin is worse.", ""]
+              "register file or a slice is worse.", ""]
     return lines
 
 
@@ -161,8 +164,6 @@ def main():
         for level in LEVELS:
             if "on this layout: yes" not in source(arguments.reports, level):
                 raise Missing(f"the sign-off run of {level} is not of the layout in the build")
-            if "on this layout and table: yes" not in source(arguments.reports, level):
-                raise Missing(f"the drop analysis of {level} is not of the layout and table in the build")
         excerpts = {
             "timing.rst": timing(arguments.reports, arguments.commit),
             "ir.rst": drop(arguments.reports, arguments.commit),

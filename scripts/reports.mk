@@ -1,21 +1,19 @@
 REPORT_DIR := build/reports
 REPORT_FLAT_DIR := build/sta
-REPORT_DROP_DIR := build/drop
 ENGINE_CELLS_REQUIRED := 120000
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 REPORT_LEFS := $(foreach vt,R L SL,--cell-lef $(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(foreach size,128x64 64x64,--macro-lef $(PLATFORM_LEF)/fakeregfile_$(size).lef) \
                --macro-lef build/views/dqe_slice/dqe_slice.lef
 REPORT = python3 scripts/reports.py --level $(1) --out $(REPORT_DIR)/$(1) --signoff $(SIGNOFF_OUT)/$(1) \
-           --layout build/flow/$(1)/final.def --netlist build/synth/$(1)/synth.v --drop $(REPORT_DROP_DIR)/$(1) \
+           --layout build/flow/$(1)/final.def --netlist build/synth/$(1)/synth.v --config signoff/$(1).toml \
            --excluded build/cells/excluded.txt $(REPORT_LEFS)
 
 .PHONY: reports release-excerpts
 
 # timing, drop and cells of each level from the final build, its sign-off
-# runs, the flat runs and the own drop analysis (make drop-slice drop-top),
-# which stands in for sign-off's ir check; the inputs are read and never
-# made here, and a missing one fails the target
+# runs and the flat runs; the inputs are read and never made here, and a
+# missing one fails the target
 reports:
 	@status=0; \
 	$(call REPORT,dqe_slice) || status=1; \

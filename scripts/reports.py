@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Timing, IR drop and cell reports of one level, in plain text and CSV,
-from its final layout, its synthesized netlist, its sign-off run and its
-own drop analysis."""
+from its final layout, its synthesized netlist and its sign-off run."""
 
 import argparse
 import csv
@@ -11,6 +10,7 @@ import os
 import re
 import struct
 import sys
+import tomllib
 import zlib
 from collections import Counter, defaultdict
 
@@ -168,73 +168,58 @@ def need_dir(path):
 
 # IR drop
 
-DROP_LINE = re.compile(r"^drop: (\S+) (\S+) (\d+\.\d+)% \((\d+\.\d+) mV\) at (\S+) \(([-\d.]+), ([-\d.]+)\), "
-                       r"(\d+\.\d+) W, (fed .+), limit (\d+(?:\.\d+)?)%: (PASS|FAIL)$")
-INPUT_LINE = re.compile(r"^input ([0-9a-f]{64})  (\S+)$")
+DROP_TEXT = re.compile(r"^(\d+(?:\.\d+)?) % \(at most (\d+(?:\.\d+)?)\), (\d+(?:\.\d+)?) mV "
+                       r"at (\S+) \((-?\d+(?:\.\d+)?), (-?\d+(?:\.\d+)?)\)$")
 LOG_FIELD = re.compile(r"^(Net|Supply voltage|Average IR drop|Worstcase IR drop|Total power)\s*:\s*(\S+)")
 RAILS = ["VDD", "VSS"]
-TAP_PREFIX = "drop_tap."
 TABLE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+REGISTER_FILE = "fakeregfile_"
 
 
-def read_drop_summary(path, level):
+# each rail's worst node from the items of sign-off's ir check
+def read_drop_items(report, signoff_dir):
+    check = report.get("checks", {}).get("ir")
+    if check is None or check.get("status") not in ("pass", "fail"):
+        raise Missing(f"{signoff_dir}/report.json has no finished ir check")
     drops = {}
-    inputs = []
-    for number, line in enumerate(open(need(path)).read().splitlines(), 1):
-        match = DROP_LINE.match(line)
-        if match:
-            name, rail = match.group(1), match.group(2)
-            if name != level or rail in drops:
-                raise Missing(f"{path}:{number}: a drop of {name} {rail} where one of {level} was expected")
-            drops[rail] = {"instance": match.group(5), "x": float(match.group(6)), "y": float(match.group(7)),
-                           "mv": float(match.group(4)), "watts": float(match.group(8)), "feed": match.group(9),
-                           "limit": float(match.group(10)), "verdict": match.group(11)}
-            continue
-        match = INPUT_LINE.match(line)
+    for item in check.get("items", []):
+        match = DROP_TEXT.match(item.get("text", ""))
         if not match:
-            raise Missing(f"{path}:{number}: unparsed line '{line}'")
-        inputs.append(match.groups())
+            raise Missing(f"{signoff_dir}/report.json: unparsed ir item {item.get('name')} '{item.get('text')}'")
+        drops[item["name"].removeprefix("drop/")] = {
+            "pct": float(match.group(1)), "limit": float(match.group(2)), "mv": float(match.group(3)),
+            "instance": match.group(4), "x": float(match.group(5)), "y": float(match.group(6)),
+            "verdict": item.get("status", "").upper()}
     for rail in RAILS:
         if rail not in drops:
-            raise Missing(f"{path} has no drop of {rail}")
-    if not inputs:
-        raise Missing(f"{path} names no input")
-    return drops, inputs
+            raise Missing(f"{signoff_dir}/report.json has no drop of {rail}")
+    return drops, check.get("notes", [])
 
 
-# whether the analysis read the layout and the instance table that are in
-# the build now
-def drop_matches(inputs, table):
-    changed = []
-    for digest, path in inputs:
-        if not os.path.isfile(path):
-            changed.append(f"{path} is gone")
-        elif sha256(path) != digest:
-            changed.append(f"{path} has changed since the analysis")
-    if table not in {path for _, path in inputs} and sha256(table) not in {digest for digest, _ in inputs}:
-        changed.append(f"the analysis read another table than {table}")
-    return "yes" if not changed else "no, " + ", ".join(changed)
+# the feed points of power.sources in the level's configuration, if any
+def read_sources(config):
+    with open(need(config), "rb") as file:
+        sources = tomllib.load(file).get("power", {}).get("sources", {})
+    return {rail: [(float(point[1]), float(point[2])) for point in points] for rail, points in sources.items()}
 
 
-def read_drop_log(path):
-    reports = {}
-    current = None
+def read_drop_log(path, rail):
+    report = {}
     for line in open(need(path)):
         match = LOG_FIELD.match(line)
         if not match:
             continue
         key, value = match.groups()
         if key == "Net":
-            if value in reports:
-                raise Missing(f"{path} holds two analyses of {value}")
-            current = reports[value] = {}
-        elif current is not None:
-            current[key] = float(value)
-    for rail in RAILS:
-        for key in ("Supply voltage", "Average IR drop", "Worstcase IR drop", "Total power"):
-            if key not in reports.get(rail, {}):
-                raise Missing(f"{path} has no '{key}' of {rail}")
-    return reports
+            if value != rail:
+                raise Missing(f"{path} holds an analysis of {value}, not of {rail}")
+            report["Net"] = value
+        elif key not in report:
+            report[key] = float(value)
+    for key in ("Net", "Supply voltage", "Average IR drop", "Worstcase IR drop", "Total power"):
+        if key not in report:
+            raise Missing(f"{path} has no '{key}' of {rail}")
+    return report
 
 
 def read_voltages(path, supply):
@@ -249,19 +234,6 @@ def read_voltages(path, supply):
     if not nodes:
         raise Missing(f"{path} holds no node")
     return nodes
-
-
-def read_sources(path):
-    points = []
-    for number, line in enumerate(open(need(path)).read().splitlines(), 1):
-        fields = line.split(",")
-        try:
-            if len(fields) != 4:
-                raise ValueError
-            points.append((float(fields[0]), float(fields[1])))
-        except ValueError:
-            raise Missing(f"{path}:{number}: unparsed line '{line}'")
-    return points
 
 
 def read_instance_power(path):
@@ -403,78 +375,59 @@ def draw_map(path, nodes, die, rail, singles, full, feeds=(), target=900):
     return step, zoom
 
 
-def ir_report(level, signoff_dir, drop_dir, out_dir, components, macros, slice_signoff):
+def ir_report(level, signoff_dir, config, out_dir, components, macros, slice_signoff):
     report = signoff_report(signoff_dir)
     figures = report.get("figures", {})
     if "die_width_um" not in figures or "die_height_um" not in figures:
         raise Missing(f"{signoff_dir}/report.json has no die size")
     die = (figures["die_width_um"], figures["die_height_um"])
-    drops, inputs = read_drop_summary(os.path.join(drop_dir, "summary.txt"), level)
-    table = os.path.join(signoff_dir, "power", "instances.tsv")
-    matches = drop_matches(inputs, need(table))
-    logs = read_drop_log(os.path.join(drop_dir, "drop.log"))
+    drops, notes = read_drop_items(report, signoff_dir)
+    sources = read_sources(config)
+    ir_dir = os.path.join(signoff_dir, "ir")
+    blocks = {name: master for name, master in components.items() if master in macros}
+    register_files = {name for name, master in blocks.items() if master.startswith(REGISTER_FILE)}
+    slices = set(blocks) - register_files
+
+    # drops are counted from each rail's own level, in percent of VDD's
+    logs = {rail: read_drop_log(os.path.join(ir_dir, f"{rail}.log"), rail) for rail in RAILS}
     supply = logs["VDD"]["Supply voltage"]
     if supply <= 0:
-        raise Missing(f"{drop_dir}/drop.log gives VDD a supply of {supply} V")
-    blocks = {name for name, master in components.items() if master in macros}
-
-    # Taps stand for the slices' current in the top and are named after
-    # the slice; the slices' own nodes draw nothing.
+        raise Missing(f"{ir_dir}/VDD.log gives a supply of {supply} V")
     rail_lines = []
     rows = []
-    hardened = None
     for rail in RAILS:
         worst = drops[rail]
         log = logs[rail]
-        nodes = read_voltages(os.path.join(drop_dir, f"{rail}.voltage.csv"), log["Supply voltage"])
-        tapped = set()
-        for _, instance, *_ in nodes:
-            match = re.fullmatch(re.escape(TAP_PREFIX) + r"(.+)\." + rail + r"\.\d+", instance)
-            if match:
-                tapped.add(match.group(1))
-        if tapped - blocks:
-            raise Missing(f"{drop_dir}/{rail}.voltage.csv has taps of {', '.join(sorted(tapped - blocks))}, "
-                          "which are no blocks of the layout")
-        if hardened is not None and tapped != hardened:
-            raise Missing(f"{drop_dir}: VDD and VSS have taps of different blocks")
-        hardened = tapped
-        register_files = blocks - hardened
-        nodes = [node for node in nodes if node[1] not in hardened]
+        nodes = read_voltages(os.path.join(ir_dir, f"{rail}.voltage.csv"), log["Supply voltage"])
         nodes.sort(key=lambda node: (-node[0], node[1]))
 
-        # the worst node must be the one that the summary names
+        # the worst node must be the one that the ir check names
         place = [node for node in nodes if node[1] == worst["instance"]
                  and abs(node[2] - worst["x"]) < 1e-3 and abs(node[3] - worst["y"]) < 1e-3]
         if not place or abs(1000 * place[0][0] - worst["mv"]) > 0.006 or abs(1000 * nodes[0][0] - worst["mv"]) > 0.006:
-            raise Missing(f"{drop_dir}/{rail}.voltage.csv does not hold the worst drop of {drop_dir}/summary.txt "
+            raise Missing(f"{ir_dir}/{rail}.voltage.csv does not hold the worst drop of the ir check "
                           f"({worst['mv']:.2f} mV at {worst['instance']})")
         drop = place[0][0]
+        feeds = sources.get(rail, [])
 
-        feeds = []
-        fed = re.fullmatch(r"fed at (\d+) sources", worst["feed"])
-        if fed:
-            feeds = read_sources(os.path.join(drop_dir, f"{rail}.sources.csv"))
-            if len(feeds) != int(fed.group(1)):
-                raise Missing(f"{drop_dir}/{rail}.sources.csv holds {len(feeds)} sources, the summary "
-                              f"{fed.group(1)}")
-        elif not re.fullmatch(r"fed over \d+ pin shapes on \S+", worst["feed"]):
-            raise Missing(f"{drop_dir}/summary.txt: unparsed feed '{worst['feed']}'")
-
-        kinds = {"standard cells": [], "register files": [], "slice pins": []}
+        kinds = {"standard cells": [], "register files": [], "slices": []}
         for node in nodes:
-            if node[1].startswith(TAP_PREFIX):
-                kinds["slice pins"].append(node)
-            elif node[1] in register_files:
+            if node[1] in register_files:
                 kinds["register files"].append(node)
+            elif node[1] in slices:
+                kinds["slices"].append(node)
             else:
                 kinds["standard cells"].append(node)
         picture = os.path.join(out_dir, f"ir_{rail}.png")
-        step, zoom = draw_map(picture, nodes, die, rail, register_files, drop, feeds)
+        step, zoom = draw_map(picture, nodes, die, rail, set(blocks), drop, feeds)
+        fed = f"fed at the {len(feeds)} points of power.sources" if feeds else \
+            "fed over its supply pins (" + "; ".join(note for note in notes if note.startswith("static")) + ")"
         rail_lines += [
             f"{rail}: worst drop {1000 * drop:.2f} mV ({100.0 * drop / supply:.3f}% of {supply:g} V) at "
             f"{worst['instance']} ({worst['x']:.3f}, {worst['y']:.3f}) um, limit {worst['limit']:g}%: "
             f"{worst['verdict']}",
-            f"  average {1000 * log['Average IR drop']:.3f} mV (drop.log), {len(nodes)} nodes, {worst['feed']}",
+            f"  average {1000 * log['Average IR drop']:.3f} mV, {len(nodes)} nodes, "
+            f"{1e3 * log['Total power']:.2f} mW drawn, {fed}",
         ]
         for kind, members in kinds.items():
             if members and len(members) < len(nodes):
@@ -487,67 +440,60 @@ def ir_report(level, signoff_dir, drop_dir, out_dir, components, macros, slice_s
             f"  map: {os.path.basename(picture)}, north up, in squares of {step:.3f} um "
             f"({zoom} pixel{'s' if zoom > 1 else ''} a side), "
             "each with the worst node inside it, grey where none lies; the single node of a register file "
-            "is drawn larger" + (", the feed points in black" if feeds else ""),
+            "or a slice is drawn larger" + (", the feed points in black" if feeds else ""),
         ]
         cells = kinds["standard cells"]
         if cells and cells[0][0] < drop:
             cells_picture = os.path.join(out_dir, f"ir_{rail}_cells.png")
-            draw_map(cells_picture, nodes, die, rail, register_files, cells[0][0], feeds)
+            draw_map(cells_picture, nodes, die, rail, set(blocks), cells[0][0], feeds)
             rail_lines.append(f"  map on the scale of the standard cells: {os.path.basename(cells_picture)}, "
                               "every node above it at its last colour")
         rail_lines.append("")
         worst_of = {kind: f"{1000 * members[0][0]:.2f}" if members else "" for kind, members in kinds.items()}
         rows.append([level, rail, f"{1000 * drop:.2f}", f"{100.0 * drop / supply:.3f}",
                      f"{1000 * log['Average IR drop']:.3f}", worst["instance"], f"{worst['x']:.3f}",
-                     f"{worst['y']:.3f}", f"{worst['watts']:.5f}", f"{worst['limit']:g}", worst["verdict"],
+                     f"{worst['y']:.3f}", f"{log['Total power']:.5f}", f"{worst['limit']:g}", worst["verdict"],
                      worst_of["standard cells"],
                      f"{100.0 * cells[0][0] / supply:.3f}" if cells else "",
-                     worst_of["register files"], worst_of["slice pins"]])
+                     worst_of["register files"], worst_of["slices"]])
 
-    # power that the analysis draws, from sign-off's instance tables
+    # power of the run, from its figures and instance table
+    table = os.path.join(signoff_dir, "power", "instances.tsv")
     power = read_instance_power(table)
-    own = sum(watts for name, watts in power.items() if name not in hardened)
-    files = [power.get(name, 0.0) for name in blocks - hardened]
-    power_rows = [[level, f"{level} instances", len(power) - len(hardened), f"{1e3 * own:.3f}", table],
+    files = [power.get(name, 0.0) for name in register_files]
+    own = sum(watts for name, watts in power.items() if name not in slices)
+    power_rows = [[level, f"{level} instances", len(power) - len([name for name in power if name in slices]),
+                   f"{1e3 * own:.3f}", table],
                   [level, "register files", len(files), f"{1e3 * sum(files):.3f}", table]]
     power_lines = [
-        "power from sign-off's instance tables, which the analysis draws on each rail:",
-        f"  {level} instances: {1e3 * own:.3f} mW ({table}), of which {len(files)} register files "
+        f"power of sign-off's power check: {figures.get('power_mw', float('nan')):.3f} mW "
+        f"({signoff_dir}/report.json), of which",
+        f"  {level} instances: {1e3 * own:.3f} mW ({table}), with {len(files)} register files at "
         f"{1e3 * sum(files):.3f} mW",
     ]
-    total = own
-    if hardened:
+    if slices:
         if not slice_signoff:
-            raise Missing(f"the top's analysis has taps of {', '.join(sorted(hardened))}, and no slice run is given")
-        slice_table = os.path.join(slice_signoff, "power", "instances.tsv")
-        slice_power = sum(read_instance_power(slice_table).values())
-        total += len(hardened) * slice_power
-        power_rows.append([level, "slices", len(hardened), f"{1e3 * len(hardened) * slice_power:.3f}", slice_table])
-        power_lines.append(f"  slices: {len(hardened)} x {1e3 * slice_power:.3f} mW = "
-                           f"{1e3 * len(hardened) * slice_power:.3f} mW ({slice_table}), drawn at the taps")
-    drawn = [drops[rail]["watts"] for rail in RAILS]
-    agrees = all(abs(watts - total) <= 1e-5 + 1e-4 * total for watts in drawn)
-    power_lines += [
-        f"  in all {1e3 * total:.3f} mW; the analysis drew " + " and ".join(
-            f"{watts:.5f} W on {rail}" for rail, watts in zip(RAILS, drawn))
-        + ("" if agrees else ", which is not what the tables give"), ""]
+            raise Missing(f"the top holds {', '.join(sorted(slices))}, and no slice run is given")
+        slice_mw = signoff_report(slice_signoff).get("figures", {}).get("power_mw")
+        if slice_mw is None:
+            raise Missing(f"{slice_signoff}/report.json has no power_mw")
+        power_rows.append([level, "slices", len(slices), f"{len(slices) * slice_mw:.3f}",
+                           f"{slice_signoff}/report.json"])
+        power_lines.append(f"  slices: {len(slices)} x {slice_mw:.3f} mW = {len(slices) * slice_mw:.3f} mW "
+                           f"(power_mw of {slice_signoff}/report.json), each drawn at one node")
+    power_lines.append("")
 
-    status = report.get("checks", {}).get("ir", {}).get("status", "not run")
-    lines = [f"{level}: static IR drop at TT from the project's own drop analysis ({drop_dir}), which stands in "
-             f"for sign-off's ir check while that check stops on the locked macro power (sign-off's ir check in "
-             f"{signoff_dir}: {status}); the figures below are the own analysis's",
-             f"the analysis read the layout and the instance table in the build: {matches}", ""]
+    status = report.get("checks", {}).get("ir", {}).get("status")
+    lines = [f"{level}: static IR drop at the power check's corner, from sign-off's ir check in {signoff_dir} "
+             f"({status})", ""]
     lines += power_lines + rail_lines
-    lines.append("Each register file draws its power at a single node.")
-    if hardened:
-        lines.append("Each slice draws its own current map at its taps (drop_tap.*), one where a via of the top's "
-                     "grid lands on the slice's pins; the slices' own nodes draw nothing and are left out.")
+    lines.append("Each register file" + (" and each slice" if slices else "") + " draws its power at a single node.")
     write_csv(os.path.join(out_dir, "ir.csv"),
               ["level", "rail", "worst_mv", "worst_pct", "average_mv", "instance", "x_um", "y_um", "drawn_w",
-               "limit_pct", "verdict", "cells_only_mv", "cells_only_pct", "register_files_mv", "slice_pins_mv"], rows)
-    write_csv(os.path.join(out_dir, "ir_power.csv"), ["level", "part", "instances", "power_mw", "table"], power_rows)
+               "limit_pct", "verdict", "cells_only_mv", "cells_only_pct", "register_files_mv", "slices_mv"], rows)
+    write_csv(os.path.join(out_dir, "ir_power.csv"), ["level", "part", "instances", "power_mw", "source"], power_rows)
     open(os.path.join(out_dir, "ir.txt"), "w").write("\n".join(lines).rstrip() + "\n")
-    return matches
+    return "yes"
 
 
 def distinct_instances(nodes, count, seen):
@@ -787,7 +733,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="the level's sign-off run folder")
     parser.add_argument("--layout", required=True, help="the level's final DEF")
     parser.add_argument("--netlist", required=True, help="the level's synthesized netlist")
-    parser.add_argument("--drop", required=True, help="the level's folder of the own drop analysis")
+    parser.add_argument("--config", required=True, help="the level's sign-off configuration")
     parser.add_argument("--flat", help="folder of the flat timing runs, for the top")
     parser.add_argument("--slice-signoff", help="the slice's sign-off run folder, for the engine's total "
                         "and the slices' power")
@@ -817,7 +763,7 @@ def main():
         return 1
     sections = [
         ("timing", lambda: timing_report(arguments.level, arguments.signoff, arguments.flat, arguments.out)),
-        ("ir", lambda: ir_report(arguments.level, arguments.signoff, arguments.drop, arguments.out, components,
+        ("ir", lambda: ir_report(arguments.level, arguments.signoff, arguments.config, arguments.out, components,
                                  macros, arguments.slice_signoff)),
         ("cells", lambda: cells_report(arguments.level, arguments.layout, components, arguments.netlist, arguments.signoff,
                                        arguments.cell_lef, arguments.macro_lef, arguments.excluded, arguments.out,
@@ -831,12 +777,10 @@ def main():
         except (Missing, OSError, ValueError, KeyError) as error:
             print(f"reports {arguments.level}: {name}: FAIL, {error}")
             failed = True
-    drop_source = results.get("ir", "not read, the ir section failed")
     print(f"reports {arguments.level}: sign-off run on the layout in the build: {matches}")
-    print(f"reports {arguments.level}: drop analysis on the layout and instance table in the build: {drop_source}")
     open(os.path.join(arguments.out, "source.txt"), "w").write(
         f"layout {arguments.layout}\nsign-off run {arguments.signoff}, verdict {report.get('verdict')}, "
-        f"on this layout: {matches}\ndrop analysis {arguments.drop}, on this layout and table: {drop_source}\n")
+        f"on this layout: {matches}\n")
     return 1 if failed else 0
 
 
