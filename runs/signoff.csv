@@ -10,6 +10,7 @@ dqe_slice,excepted_endpoints,0
 dqe_slice,exceptions,2
 dqe_slice,hold_slack_ns,0.012056
 dqe_slice,period_ns,1.111
+dqe_slice,power_mw,55.26
 dqe_slice,setup_slack_ns,0.029968
 dqe_slice,synth_cells,25107
 dqe_slice,timed_endpoints,15554
@@ -26,6 +27,7 @@ dqe_top,exceptions,26
 dqe_top,hold_slack_ns,0.011494
 dqe_top,max_delays_ns,9.833
 dqe_top,period_ns,1.111
+dqe_top,power_mw,256.24
 dqe_top,setup_slack_ns,0.042201
 dqe_top,synth_cells,33306
 dqe_top,timed_endpoints,62232
