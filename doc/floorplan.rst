@@ -493,14 +493,17 @@ run's 85.1 mW less the 3 mW that the limits then added to each of their ten
 register files. The run record Static drop of the top gives the commands
 and the places of the worst drop.
 
-The project's own drop analysis stands in for sign-off's while its power
-check stops on the locked macro power (run record Own static drop
-analysis). It draws each slice's power where the top's vias land on the
-slice's pins, and on the closure build it read 1.701% on VDD and 1.710% on
-VSS at the landings of the slices' outer columns at the die's two ends.
-With the second M8 strap of each net and a bump in every row of the first
-and last bump columns, the rebuilt top read 1.347% and 1.354% (run record
-Static drop of the top at the die's ends).
+Up to release 1.0 sign-off's power check stopped on the macro power of
+0 mW that the locked limits then set, and the project's own drop analysis
+stood in (run record Own static drop analysis). Drawing each slice's power
+where the top's vias land on the slice's pins, it read 1.701% on VDD and
+1.710% on VSS on the closure build, at the landings of the slices' outer
+columns at the die's two ends. With the second M8 strap of each net and a
+bump in every row of the first and last bump columns, the rebuilt top read
+1.347% and 1.354% (run record Static drop of the top at the die's ends).
+With the corrected limits, sign-off's own drop check reads 1.022% and
+1.061% on the same layout, with each slice drawn at one node (run record
+Release sign-off runs, section Release 1.1).
 
 Clock trees
 ~~~~~~~~~~~
@@ -820,8 +823,9 @@ to 522.7 ps, ft_clk the top's in 312.8 to 318.2 ps and reg_clk in 126.6 to
 flip-flops lies between 3.4 ps before and 6.9 ps after the top's mean. Over
 the slices M6 carries 178 to 743 of 1,738 tracks and M7 5 to 98 of 1,565 or
 1,566, counted across each slice's middle. The whole sign-off runs of this
-build pass 26 checks at each level. They stay open only on the power and IR
-drop checks, which stop on the locked macro power of 0 mW for the register
-files, and on the top's levels check, which follows the slice's open run.
-Setup at SS is +30.0 ps in the slice and +42.2 ps in the top, and hold at FF
+build passed 26 checks at each level and stayed open only on the power and
+IR drop checks, which stopped on the macro power of 0 mW that the locked
+limits then set, and on the top's levels check. The same layouts, rebuilt
+under the corrected limits for release 1.1, end SIGNOFF PASS at both
+levels. Setup at SS is +30.0 ps in the slice and +42.2 ps in the top, and hold at FF
 is +12.1 ps and +11.5 ps (run record Release sign-off runs).

@@ -578,65 +578,55 @@ the pads is the chip's own. The static IR drop inside the block is at most
 2.5% of the supply on each rail, of which 1.0% is in a slice and 1.5% in
 the top.
 
-The drop is judged at the power of sign-off's instance tables, in which each
-register file counts at its Liberty power, about 5 mW at 900 MHz. The
-Design specification's budget takes 3 mW a macro, so the figures below
-count more than the budget does.
+Sign-off judges the drop at the power of its power check, the workload of
+the testbench at TT, in which each register file counts at its Liberty
+power, about 5 mW at 900 MHz. The Design specification's budget takes
+3 mW a macro, so the figures below count more than the budget does. The
+slice is fed over its M5 supply pins, the top at the feed points above,
+and in the top each slice draws its own run's power at one node at its
+centre. Up to release 1.0 the power and drop checks stopped, because the
+locked limits of that time set the register files' power to 0 mW, which
+sign-off takes only above zero. The limits were corrected, and the
+command was not at fault.
 
-.. list-table:: Power in the drop analysis
+.. list-table:: Power and static drop, release build of release 1.1
    :header-rows: 1
 
    * - item
      - power
-     - run
+     - drop, VDD and VSS
+     - limit
    * - register file, each of ten in a slice and two in the top
      - 4.97 to 4.98 mW
-     - power checks of the whole sign-off runs, release build
+     -
+     -
    * - slice
-     - 55.260 mW
-     - the same
-   * - the top's own cells and tag tables, slices at 0 W
-     - 35.200 mW
-     - the same
-   * - block, top and four slices
+     - 55.26 mW
+     - 0.646%, 0.711%
+     - 1.0%
+   * - top, with its own cells and tag tables at 35.20 mW
      - 256.24 mW
-     - own drop analysis of the top, release build
+     - 1.022%, 1.061%
+     - 1.5%
+   * - both levels added (``make check-ir``)
+     -
+     - 1.669%, 1.772%
+     - 2.5%
 
-Sign-off's own drop check cannot judge the block. With the locked macro
-power of 0 mW its power check stops after writing its tables, and its ir
-check does not run. Two analyses stand in for it. The project's own drop
-analysis (``make drop-slice``, ``make drop-top``) ran on the release build,
-with the top fed at the feed points above. Sign-off's analysis on a copy of
-the limits that lets the register files count at their Liberty power ran
-only on an older layout, the top of commit ``8d38bb3`` with an earlier
-slice. That top had a single M8 strap of each net where the release build
-has a pair, and it was fed at 640 points a rail. Its figures are kept for
-comparison only.
+In the top the worst node of VDD is a repeater at the east end of the
+south band (434.97, 38.61 um) and that of VSS a clock leaf buffer of
+ft_clk at the west edge of the north band (108.38, 108.0 um). The tag
+tables read up to 0.862% and the slices' nodes up to 0.437%. The run
+record Release sign-off runs, section Release 1.1, gives the places, and
+``build/reports/dqe_top/ir_VDD.png`` and ``ir_VSS.png`` map each rail.
 
-.. list-table:: Static drop on record, VDD and VSS
-   :header-rows: 1
+.. figure:: images/dqe_top_ir_VSS.png
+   :width: 100%
 
-   * - analysis and layout
-     - slice (limit 1.0%)
-     - top (limit 1.5%)
-     - both added (limit 2.5%)
-     - record
-   * - own analysis, release build
-     - 0.821%, 0.882%
-     - 1.331%, 1.357%, at slice landings
-     - 2.152%, 2.239%
-     - Release sign-off runs
-   * - sign-off's analysis on a copy of the limits, older layout (top of
-       ``8d38bb3``, 640 feed points a rail), slices at 55.1 mW
-     - 0.48%, 0.70%
-     - 1.29%, 1.36%
-     - 1.77%, 2.06%
-     - Static drop of the top
-
-In the own analysis of the top the worst points are the landings of
-``u_slice1`` on VDD and ``u_slice0`` on VSS, both in the west half of the
-die. The top's own cells read at most 1.066% on VDD and 1.130% on VSS, and
-the tag tables 1.130% and 1.136%.
+   Static drop of the top's VSS, release build of release 1.1, drawn by
+   ``scripts/reports.py`` (``make reports``) from sign-off's ir check: the
+   worst node in each 0.54 um square, the feed points in black, each slice
+   and tag table at its single node.
 
 Hand-off views
 --------------
@@ -666,19 +656,36 @@ with the RTL ports.
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
    * - gate netlist (Verilog)
      - ``LEVEL.v``
-     - the routed netlist without fill cells
+     - the routed netlist without fill and tap cells, which have no pins and
+       no timing view
    * - parasitics (SPEF)
-     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
-     - the extracted routed layout
+     - ``LEVEL.spef``
+     - the extracted routed layout, for every corner
    * - constraints (SDC)
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - copies of ``constraints/LEVEL.func.sdc`` and ``LEVEL.shift.sdc``
+     - the constraints of each mode for the routed layout, with propagated
+       clocks
 
-The three SPEF files of a level hold the same extraction. The kit has one
-set of extraction rules, so the parasitics do not change with the corner,
-and each corner has a file only so that a timer can read one a corner. The
-top's netlist instantiates ``dqe_slice`` four times, and its SPEF ends at the
-slices' pins, so flat timing also needs the slice's netlist and SPEF.
+The kit has one set of extraction rules, so the parasitics do not change
+with the corner, and the one SPEF file of a level serves SS, TT and FF.
+The top's netlist instantiates ``dqe_slice`` four times, and its SPEF ends
+at the slices' pins, so flat timing also needs the slice's netlist and
+SPEF.
+
+The project's constraints time each port against the register whose clock
+arrives nearest the mean of its clock's registers, which sign-off's SDC
+helper finds on the layout at hand. The hand-off SDC names that register
+instead, so that it stands alone. ``scripts/handoff_sdc.tcl`` reads the
+level's hand-off netlist and SPEF with its views at SS, TT and FF in
+OpenSTA, picks the register as the helper does, and writes the project's
+constraints with its clock pin as the ``-reference_pin`` of every port
+delay and a ``set_propagated_clock`` at the end. The hand-off build then
+reads each SDC at each corner in OpenSTA with the level's hand-off
+netlist, SPEF and Liberty, the kit's cells and the register files' views
+alone, and fails on an error or on any warning after the kit's own
+Liberty, whose files warn on their own (``make handoff``). A copy that
+still sources a file from outside fails that read
+(``make check-handoff-sdc-bad``).
 
 Each Liberty view is written from the routed layout in a session with only
 its own corner loaded, from the functional constraints without their
@@ -740,23 +747,18 @@ These lists are the same as those of the release build. A netlist is checked
 against the list with ``tclsh scripts/check_cells.tcl NETLIST.v
 EXCLUDED_LIST``, which fails on every excluded instance.
 
-Not signed off
---------------
+Sign-off
+--------
 
-The block is not signed off. The rows of ``signoff/pending`` and the open
-points of the README stand for what is missing.
+The block is signed off at release 1.1 (commit ``dc48a98``): a clean
+``make signoff`` of ``40ba1ac`` ends SIGNOFF PASS at both levels, and
+``signoff/pending`` is empty. What stays open is listed in the README.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
-   * - power and IR drop, both levels
-     - Sign-off's power check stops on the locked macro power of 0 mW, and
-       its ir check does not run. The own drop analysis stands in (section
-       Power) and is within the limits of both levels in the release build.
-   * - levels check of the top
-     - Open while the slice's run is open.
    * - size of the top
      - 33,306 cells at synthesis against an estimate of 16,000, mostly in the
        crossbar's receive buffers, and 211,222 placed cells in the engine
@@ -765,4 +767,5 @@ points of the README stand for what is missing.
      - Top 8 and slice 3 and 11, none visible at the ports in a simulation
        without delays (run record Surviving mutants).
    * - release bars
-     - ``signoff run --release`` has not been run.
+     - Run at ``dc48a98`` on the release build (run record Release sign-off
+       runs, section Release 1.1).

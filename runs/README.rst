@@ -432,21 +432,44 @@ standard-cell area, or the cell count where that is what the run gave.
      - 0 (deck)
      - 11,083 um2
      - signoff_release.rst
+   * - release 1.1 build, clean make signoff of ``40ba1ac``, corrected limits
+     - slice
+     - sign-off, PASS (27 passed)
+     - +30.0
+     - 0
+     - +12.1 (FF)
+     -
+     - 0 (deck)
+     - 3,471 um2
+     - signoff_release.rst
+   * - release 1.1 build, clean make signoff of ``40ba1ac``, corrected limits
+     - top
+     - sign-off, PASS (28 passed)
+     - +42.2
+     - 0
+     - +11.5 (FF)
+     -
+     - 0 (deck)
+     - 11,083 um2
+     - signoff_release.rst
 
 The sign-off runs on earlier builds with the layout, deck and timing groups
 alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. The whole runs
-of the release build, with ``--record``, wrote ``signoff.csv``, against which
-the record check compares later runs. The misses stand in
-``signoff/pending``.
+of the release build of 1.1, with ``--record``, wrote ``signoff.csv``,
+against which the record check compares later runs. ``signoff/pending`` is
+empty.
 
 ``release/`` holds excerpts of the timing, IR drop and cell reports of the
 build that it names, written by ``make release-excerpts`` from those of
-``make reports``; they are those of the release build of release 1.0.
+``make reports``; they are those of the release build of release 1.1.
 
 Release 1.0 is commit ``ff9d1ce``, on the layouts of the release build (a
-clean ``make signoff`` of ``ab3406a``). Its release bars fail at both levels
-on the items that ``signoff/pending`` holds open with a ``tool:`` reason,
-and on the top's levels check (run record Release sign-off runs).
+clean ``make signoff`` of ``ab3406a``). Its release bars failed at both
+levels on power and ir, which stopped on the macro power of 0 mW that the
+locked limits of that time set, and on the top's levels check (run record
+Release sign-off runs). Release 1.1 is commit ``dc48a98``, on the same
+layouts rebuilt by a clean ``make signoff`` of ``40ba1ac`` under the
+corrected limits, with SIGNOFF PASS at both levels.
 
 RTL freeze
 ----------

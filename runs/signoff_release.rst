@@ -176,23 +176,122 @@ Release bars
 
 Release 1.0 is commit ``ff9d1ce``, which adds the pending list and the
 recorded figures of the release build to ``f67499c``. In a checkout of it,
-on the release build, each level's release run has its own output folder:
+on the release build, each level's release run has its own output folder,
+outside the checkout (named here without their parent folder):
 
 .. code-block:: text
 
-   signoff run signoff/dqe_slice.toml --release -j 10 --out /var/cache/release_slice     # 8 min 33 s
+   signoff run signoff/dqe_slice.toml --release -j 10 --out release_slice     # 8 min 33 s
    SIGNOFF FAIL dqe_slice (not signed off): 27 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
 
-   signoff run signoff/dqe_top.toml --release -j 10 --out /var/cache/release_top         # 29 min 5 s
+   signoff run signoff/dqe_top.toml --release -j 10 --out release_top         # 29 min 5 s
    FAIL  levels       0 of 1 items passed, 0 s
-           fail dqe_slice: /var/cache/release_slice/report.json says FAIL
+           fail dqe_slice: release_slice/report.json says FAIL
    SIGNOFF FAIL dqe_top (not signed off): 27 passed; failed: power, ir, levels; not applicable: frozen, antenna, rebuilt, faults
 
 The release bars let no pending row stand, so the four ``tool:`` rows of
-power and ir fail at both levels, with the same message as in the whole
+power and ir fail at both levels (those checks stopped on the macro power
+of 0 mW set in the locked limits of that time, not on a fault of the
+command; section Release 1.1 below has the corrected limits), with the same message as in the whole
 runs ("power.macro_mw: fakeregfile_64x64 must be a macro of the layout,
 with a power above zero", and ``fakeregfile_128x64`` at the top), and the
 top's levels check fails on the slice's release verdict. Every other check
 passed at both levels, the record check among them: the release runs'
 figures equal those that the whole runs wrote into ``runs/signoff.csv``
 (17 items at the slice, 18 at the top).
+
+Release 1.1
+-----------
+
+The power and ir checks of release 1.0 stopped because the locked limits
+of that time set the register files' ``macro_mw`` to 0 mW, which sign-off
+takes only above zero. The fault was in the limits, not in the command.
+The corrected limits have no ``[power]`` table, so every register file
+counts at its Liberty power, and are otherwise unchanged
+(``signoff run --only lock`` passes at both levels). The four ``tool:``
+rows left ``signoff/pending``, the own drop analysis left ``make
+signoff``, and ``check-ir`` now adds sign-off's drop of both levels.
+
+The release build of 1.1 is ``make signoff SIGNOFF_CORES=10
+SIGNOFF_ARGS=--record`` from a clean checkout of ``40ba1ac`` with an empty
+build folder, at the flow's four threads. It ended with exit status 0 after
+62 min 5 s, and its final DEFs are those of release 1.0
+(``619c256b7408ab24b161b9f6a592c80e`` and
+``171487d1019b19700cfce84f5e6ff673``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+   * - synthesis, slice and top to GDS and the slice's views
+     - 14 min
+   * - whole sign-off of the slice
+     - 10 min
+   * - whole sign-off of the top
+     - 30 min 30 s
+   * - the top's views, hand-off folders and their SDC reads
+     - 4 min 30 s
+   * - own checks and reports
+     - 3 min
+
+The top's run took 4 minutes more than in release 1.0. Its power and ir
+checks now run, and it shared the machine with a partial sign-off run and a
+layout build of the next flow on other cores.
+
+.. code-block:: text
+
+   SIGNOFF PASS dqe_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dqe_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Power and drop of the whole runs (power check at TT in the workload)
+   :header-rows: 1
+
+   * - figure
+     - ``dqe_slice``
+     - ``dqe_top``
+   * - power
+     - 55.26 mW
+     - 256.24 mW, each slice at 55.26 mW and the top's own cells and tag
+       tables at 35.20 mW
+   * - worst drop, VDD
+     - 0.646%, 4.52 mV at ``clkmacro6012`` (48.114, 31.05)
+     - 1.022%, 7.16 mV at ``rebuffer62032`` (434.97, 38.61)
+   * - worst drop, VSS
+     - 0.711%, 4.98 mV at ``clkmacro6020`` (80.514, 37.26)
+     - 1.061%, 7.43 mV at ``clkbuf_leaf_12_ft_clk`` (108.378, 108.0)
+   * - limit
+     - 1.0%
+     - 1.5%
+   * - feed
+     - 26 VDD and 25 VSS pin shapes on M5
+     - 672 points a rail (``power.sources``)
+
+Every other figure equals that of release 1.0 (setup +30.0 and +42.2 ps at
+SS, hold +12.1 and +11.5 ps at FF, clock skew 27.5 and 27.6 ps, clock pin
+slew 53.8 and 38.0 ps at TT, DRC 0 on the drawn windows, LVS clean).
+
+The 25 own checks passed, and each broken case failed as it must
+(``build/signoff/scripts.txt``):
+
+.. code-block:: text
+
+   check_ir: VDD: 0.646% + 1.022% = 1.669% (11.68 mV), limit 2.5%: PASS
+   check_ir: VSS: 0.711% + 1.061% = 1.772% (12.41 mV), limit 2.5%: PASS
+   flat SS func: setup +10.6 ps, hold +29.3 ps, 0 failing endpoints; 231438 cells with 4 slices
+   flat FF func: setup +255.0 ps, hold +12.1 ps, 0 failing endpoints; 231438 cells with 4 slices
+   clock dqe_slice SS: largest skew 27.6 ps against 30.0 ps
+   clock dqe_top FF: largest skew 28.4 ps against 30.0 ps
+   scan-shift: dqe_top: PASS, 43 of 43 chains shift, 27038 flops
+   handoff sdc: dqe_top build/handoff/dqe_top/dqe_top.func.sdc SS: read with no warning
+
+The own drop analysis of release 1.0 read 0.821% and 0.882% in the slice
+and 1.331% and 1.357% in the top on the same layouts. Sign-off reads less
+at both levels. Its network of a level is finer (249,000 segments against
+77,000 for the slice's VSS, as the tools notes of release 1.0 give), and in
+the top it draws each slice's power at one node at the slice's centre,
+where the own analysis drew it where the top's vias land on the slice's
+pins. The share of each cause was not measured.
+
+Release 1.1 is commit ``dc48a98``, which adds the figures recorded by
+these runs to ``40ba1ac`` (``runs/signoff.csv``).

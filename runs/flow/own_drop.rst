@@ -1,6 +1,13 @@
 Own static drop analysis
 ========================
 
+The checks stopped because the locked limits of that time set the register
+files' ``macro_mw`` to 0 mW, which sign-off takes only above zero; the
+command itself was not at fault. The corrected limits have no ``[power]``
+table, sign-off's power and ir checks run at both levels, and the analysis
+below was taken out of the project after release 1.0 (``scripts/drop_analysis.tcl``
+at ``918a110``). This record keeps its history.
+
 With the locked ``macro_mw`` of 0 mW, sign-off's power check stops after
 its analysis at both levels, and its ir check does not run. The power step
 still writes ``power/instances.tsv``, so the project's own analysis takes

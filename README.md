@@ -11,22 +11,21 @@ the consumer crossbar, the register port and the packet buffer pipeline.
 
 ![dqe_top, routed](doc/images/dqe_top.png)
 
-The design is **not signed off**. The whole sign-off runs of release 1.0
-end SIGNOFF OPEN at both levels: every check of sign-off passes but power
-and IR drop, which stop on the locked register-file power of 0 mW that
-sign-off does not take, and the top's levels check, which follows the
-slice's open verdict. The release bars fail on the same items (see
-Status).
-The project's own drop analysis stands in for the drop and meets the
-levels' 1.0% and 1.5% and the 2.5% of both levels added, and every own
-check passes. The open items stand in `signoff/pending`.
+The design is **signed off** at release 1.1. A clean `make signoff` of
+`40ba1ac` ends SIGNOFF PASS at both levels, in the functional and shift
+modes at SS, TT and FF, with every one of the project's own checks passing
+and each failing on its broken input. The release bars (`signoff run
+--release`) were run at the release commit `dc48a98` (see Status).
+`signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the release build: `make signoff` from a clean checkout of
-`ab3406a` with an empty build folder (run record Release sign-off runs), and
-from the project's own checks on the same layouts. Timing is at SS with 5%
-OCV, hold at FF.
+Figures come from the release build of release 1.1: `make signoff` from a
+clean checkout of `40ba1ac` with an empty build folder (run record Release
+sign-off runs, section Release 1.1), and from the project's own checks on
+the same layouts. Timing is at SS with 5% OCV, hold at FF. The layouts are
+those of release 1.0, so every figure but the drop equals its figure
+there.
 
 | target | limit | result | state |
 |---|---|---|---|
@@ -42,9 +41,10 @@ OCV, hold at FF.
 | flat timing across the hierarchy (own check) | no negative slack, SS and FF, both modes | setup +10.6 ps at SS, hold +12.1 ps at FF | met |
 | DRC and LVS, both levels | no error | 0 DRC violations on the drawn windows, LVS clean | met |
 | clock pin slew at TT (sign-off) | at most 60 ps | slice 53.8 ps, top 38.0 ps | met |
-| static IR drop, slice (own analysis) | 1.0% | 0.82% VDD, 0.88% VSS | met |
-| static IR drop, top (own analysis) | 1.5% | 1.33% VDD, 1.36% VSS | met |
-| static IR drop, both levels added (own check) | 2.5% a rail | 2.15% VDD, 2.24% VSS | met |
+| static IR drop, slice (sign-off) | 1.0% | 0.65% VDD, 0.71% VSS (4.52, 4.98 mV) | met |
+| static IR drop, top (sign-off) | 1.5% | 1.02% VDD, 1.06% VSS (7.16, 7.43 mV) | met |
+| static IR drop, both levels added (own check of sign-off's figures) | 2.5% a rail | 1.67% VDD, 1.77% VSS | met |
+| power in the workload at TT (sign-off) | none, reported | slice 55.26 mW, block 256.24 mW (top's own cells and tag tables 35.20 mW) | reported |
 | die area | slice 11,149 um2, top 79,515 um2 | 11,148.92 um2, 79,514.77 um2 | met |
 | slice starting utilization | 52% | 52.2% (with macros) | met |
 | channels between slices | at most 12 um | 11.664 um | met |
@@ -52,7 +52,7 @@ OCV, hold at FF.
 | SLVT share of cells (own check) | at most 32% a level | slice 12.4%, top 11.4% of all cells | met |
 | scan shift through every chain (own check) | every chain | 8 of 8 slice chains, 43 of 43 top chains | met |
 | clock skew among a level's flip-flops (own check) | 30 ps, the tree's bound | slice 27.6 ps at SS, 23.3 ps at FF; top 26.1 ps at SS, 28.4 ps at FF | met |
-| two builds of the same inputs | identical | same final DEFs of both levels from two clean checkouts of `ab3406a` at four threads (run record Release sign-off runs) | met |
+| two builds of the same inputs | identical | same final DEFs of both levels from clean checkouts of `ab3406a` (twice) and `40ba1ac` at four threads (run record Release sign-off runs) | met |
 | slice size | about 26,000 cells | 25,107 at synthesis, 64 queues | met |
 | top size | about 16,000 cells (32,000 planned in the limits) | 33,306 at synthesis | missed, see run record First synthesis |
 | engine size | about 120,000 placed cells | 211,222 placed cells, 4 slices and the top | over, see `runs/release/cells.rst` |
@@ -62,15 +62,22 @@ OCV, hold at FF.
 
 ## Status
 
-Release 1.0 is commit `ff9d1ce`. Its layouts are those of the release
-build above, whose inputs it holds but for one flow change (`f67499c`),
-which rebuilt the top from its detailed route to the same final DEF. The
-commits after it add records and documents only. The release bars
-(`signoff run signoff/LEVEL.toml --release`) were run at `ff9d1ce` on the
-release build and end SIGNOFF FAIL at both levels, on power and ir at the
-slice and on power, ir and levels at the top: the bars let no pending row
-stand, and every other check passes (run record Release sign-off runs,
-section Release bars).
+Release 1.1 is commit `dc48a98`, which adds the figures that the whole runs
+of its release build recorded (`runs/signoff.csv`) to `40ba1ac`. Release
+1.0 (`ff9d1ce`) ended SIGNOFF OPEN at both levels on power and ir alone:
+the locked limits of that time set the register files' `macro_mw` to
+0 mW, which sign-off takes only above zero, so both checks stopped at both
+levels. The fault was in the limits, not in the command. The corrected
+limits have no `[power]` table, so each register file counts at its
+Liberty power (about 5 mW in the workload, above the 3 mW of the drop
+budget), and are otherwise unchanged. With them, sign-off's power and drop
+checks run and pass at both levels, the project's own drop analysis has
+left `make signoff`, and the four `tool:` rows have left
+`signoff/pending`. The layouts are those of release 1.0, rebuilt to the
+same final DEFs.
+
+The release bars were run at `dc48a98` on the release build (run record
+Release sign-off runs, section Release 1.1).
 
 The RTL was frozen at `f33790d` and has changed three times since, each for
 a stated reason: a waiting fetch keeps its turn (`f6cae09`), the core reset
@@ -80,30 +87,20 @@ this RTL (`runs/README.rst`, section RTL freeze).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and views,
 runs the whole sign-off of the slice and then of the top, writes the
-hand-off folders, runs the project's own checks, each with the broken input
-it must fail on, and writes the reports. On the release build it took
-53 minutes at ten sign-off threads: the build 15, the slice's run 9, the
-top's 26 and the rest 3. CI (`.ci/run`) runs sign-off's function checks on
-both levels (lock, design, bench, coverage, mutants), synthesis, the slice
-through detailed placement with the floorplan check, equivalence of the
-placed slice with the RTL and the early sign-off run of each level, side by
-side.
+hand-off folders and reads their SDC back, runs the project's own checks,
+each with the broken input it must fail on, and writes the reports. On the
+release build of 1.1 it took 62 minutes at ten sign-off threads. CI
+(`.ci/run`) runs sign-off's function checks on both levels (lock, design,
+bench, coverage, mutants), synthesis, the slice through detailed placement
+with the floorplan check, equivalence of the placed slice with the RTL and
+the early sign-off run of each level, side by side.
 
 Open:
 
-- Sign-off's power and drop checks stop at both levels on the locked
-  `macro_mw` of 0 mW ("must be a macro of the layout, with a power above
-  zero"), again with sign-off 1.6d. Their instance power tables are still
-  written, and the project's own analysis (`make drop-slice`, `make
-  drop-top`) takes them, feeds each level as sign-off does and draws each
-  slice's power where the top's vias land on its pins (run record Own static
-  drop analysis). It reads 0.82% and 0.88% in the slice, 1.33% and 1.36% in
-  the top, 2.15% and 2.24% both added, which is the figure that stands.
-  The four rows in `signoff/pending` start with `tool:`.
-- The top's levels check is open while the slice's run is open.
 - The top is 33,306 cells at synthesis against its estimate of 16,000,
-  mostly in the receive buffers of the consumer crossbar, and the engine
-  has 211,222 placed cells against about 120,000.
+  mostly in the receive buffers of the consumer crossbar, and grows to
+  86,174 placed cells, so the engine has 211,222 placed cells against about
+  120,000.
 - Surviving mutants: top 8 (tag table written on the falling edge) and
   slice 3 and 11 (fetch fields loaded without `fch_valid`), none visible at
   the ports in a simulation without delays (run record Surviving mutants).
@@ -111,8 +108,9 @@ Open:
 - The bump plan's first and last columns hold both rails 21.6 um apart,
   closer than the 30.5 um elsewhere; it is the project's statement of the
   chip's supply, not a package design.
-- The hand-off SDC sources sign-off's `at_mean_arrival` procedure, and the
-  top's Liberty leaves out the `-through` and `-to` exceptions.
+- Sign-off's drop check draws each slice's power at a single node in the
+  top, and the top's Liberty view leaves out the `-through` and `-to`
+  exceptions.
 
 ## Documents
 
@@ -140,12 +138,11 @@ the machine's sign-off command `signoff`, which is the project's sign-off.
 |---|---|
 | `make test` | the CI suite (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks on both levels, the cell list and its check, synthesis of both levels, the slice through detailed placement with the floorplan check, the placed slice against the cell list and by equivalence against the RTL, and the early sign-off run of each level |
 | `make signoff` | both levels from the RTL to GDS and views, the whole sign-off run of the slice and of the top, the hand-off folders, then the project's own checks and the reports |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode) in `build/handoff/LEVEL/`, as the integration notes list them |
-| `make signoff-scripts` | the project's own checks alone on the last build: scan shift, flat timing, clock report, cell list, Vt share, floorplan, feed points, static drop of each level and of both levels added, four-state reset check, the hand-off views' pins against the RTL, each with its broken case |
-| `make reports` | plain-text and CSV reports of each level in `build/reports/LEVEL/` from the last build, its sign-off runs, the flat runs and the own drop analysis: timing of every mode and corner with the ten worst paths, IR drop of the own analysis (`make drop-slice`, `make drop-top`) with the power of sign-off's instance tables and maps of each rail, cell usage by type and Vt, and where the cells grew after synthesis |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, one SPEF, netlist, a stand-alone SDC of each mode with its reference pins named) in `build/handoff/LEVEL/`, each SDC read back at each corner with the hand-off views alone, as the integration notes describe |
+| `make signoff-scripts` | the project's own checks alone on the last build: scan shift, flat timing, clock report, cell list, Vt share, floorplan, feed points, sign-off's drop of both levels added with the register files' power, four-state reset check, the hand-off views' pins against the RTL and the hand-off SDC's read, each with its broken case |
+| `make reports` | plain-text and CSV reports of each level in `build/reports/LEVEL/` from the last build, its sign-off runs and the flat runs: timing of every mode and corner with the ten worst paths, IR drop of sign-off's ir check with its power and maps of each rail, cell usage by type and Vt, and where the cells grew after synthesis |
 | `make release-excerpts` | rewrites the excerpts in `runs/release/` from the reports, naming the build's commit (`BUILD_COMMIT=`, HEAD by default) |
-| `make drop-slice`, `make drop-top` | the own static drop analysis of each level on the last build, with the instance power of its sign-off run, one summary line a net in `build/drop/LEVEL/summary.txt` |
-| `make feed-sources` | rewrites the top's drop-analysis feed points in its sign-off configuration from the grid stage |
+| `make feed-sources` | rewrites the top's feed points of sign-off's drop check in its sign-off configuration from the grid stage |
 | `make model` | the two protocol models (outside CI, about four minutes) |
 | `make bench` | the testbench's twelve runs in Verilator |
 | `make synth`, `make ci-place`, `make signoff-build` | synthesis, placement and the layout build alone |
@@ -159,7 +156,7 @@ or the RTL changes and not when only its date does.
 | folder | content |
 |---|---|
 | `rtl/` | the RTL, one module a file; `rtl/models/` the simulation models of the register-file macros and the clock-gate cell |
-| `tb/` | the self-checking top-level testbench and its reference model |
+| `tb/` | the self-checking top-level testbench and its reference model, held to the specification's lock |
 | `model/` | the Murphi models of the queue protocol and the context pipeline |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the floorplan, power grid, scan, placement, clock tree, routing, repair and view stages |
