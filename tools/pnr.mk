@@ -12,6 +12,9 @@ KLAYOUT = taskset -c $(PNR_CPUS) klayout -zz
 export FLOW_OPTIONS_TREE = -max_skew SKEW -max_slew SLEW
 export FLOW_OPTIONS_REPAIR = -skip_cell_moves
 
+# settings of laypnr's own for every stage, sourced after the database is read
+export FLOW_STAGE_SETTINGS = tools/pnr_stage.tcl
+
 # content stamps, as the main Makefile defines them, for a run of this file alone
 ifndef hashed
 hashed = $(patsubst %,build/hash/%.md5,$(1))
@@ -28,7 +31,7 @@ endif
 
 FLOW_DIR := build/flow
 VIEW_DIR := build/views
-FLOW_COMMON := flow/procs.tcl flow/platform.tcl
+FLOW_COMMON := flow/procs.tcl flow/platform.tcl tools/pnr_stage.tcl
 CELL_LIST := build/cells/excluded.txt
 CORNERS := SS TT FF
 
