@@ -111,6 +111,9 @@ proc read_constraints {} {
 proc open_stage {name} {
   read_libraries
   read_db [stage_path $name.odb]
+  if {[info exists ::env(FLOW_STAGE_SETTINGS)]} {
+    source $::env(FLOW_STAGE_SETTINGS)
+  }
   set_wire_values
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     estimate_parasitics -placement

@@ -50,8 +50,27 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# the clock gate, or else the clock net, that drives a flop's clock pin
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
 # each chain takes a stripe of the die, up its west half and down its east half,
-# so that both of its ends lie near the scan pins on the south edge
+# so that both of its ends lie near the scan pins on the south edge. Where the
+# level asks for it, the flops of one clock gate then follow each other, in
+# the order in which the gate's first flop comes on that path: neighbours on
+# different gates see the derate on both unshared clock branches, and their
+# shift paths need hold buffers (run record Repeaters and hold buffers of the
+# top).
 proc order_chains {flops count} {
   set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[centre $inst]}]]
   set size [expr {int(ceil(double([llength $by_x]) / $count))}]
@@ -61,7 +80,12 @@ proc order_chains {flops count} {
     set half [expr {[llength $stripe] / 2}]
     set up [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
     set down [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
-    lappend chains [lmap entry [concat $up $down] {lindex $entry 0}]
+    set groups [dict create]
+    foreach entry [concat $up $down] {
+      set inst [lindex $entry 0]
+      dict lappend groups [expr {$::scan_by_clock_gate ? [clock_source $inst] : ""}] $inst
+    }
+    lappend chains [concat {*}[dict values $groups]]
   }
   return $chains
 }

@@ -56,6 +56,10 @@ set padded_masters [list OAI22xp5_ASAP7_75t_R OAI22xp5_ASAP7_75t_L OAI22xp5_ASAP
 # scan chains: clock, first chain, chains
 set scan_chains {core_clk 0 8}
 set sync_stages {}
+# Chains ordered by clock gate took the slice's global-route overflow from
+# 4,047 to 5,851 tracks and left its detailed route with violations, for
+# about 670 fewer hold buffers, so the slice keeps the plain order.
+set scan_by_clock_gate 0
 
 # clock tree
 set macro_clock_masters fakeregfile_*
@@ -63,6 +67,11 @@ set macro_clock_pins {rclk wclk}
 set clock_max_skew 30
 set clock_max_slew 60
 set setup_margin 10
+# The 8 ps of hold uncertainty in the constraints are the specification's
+# and sign-off counts them too. The margin here covers what the flow does
+# not see: estimated wires before routing, and a slice's hold reading 4 to
+# 6 ps worse in flat timing than alone. Release 1.0 met hold at sign-off
+# 2.1 ps (slice) and 1.5 ps (top) above it at FF.
 set hold_margin 10
 # up to eight rounds of repair on the routed slice: a repair near the pin
 # rows can send a new net the long way round, which the next round mends

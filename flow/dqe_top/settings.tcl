@@ -100,6 +100,8 @@ set place_density 0.60
 # scan chains: clock, first chain, chains; the slices' own chains are 31 to 0
 set scan_chains {core_clk 32 8 ft_clk 40 2 reg_clk 42 1}
 set sync_stages {.stage1 .stage2}
+# neighbours in a chain share a clock gate where they can
+set scan_by_clock_gate 1
 
 # clock tree
 set macro_clock_masters fakeregfile_*
@@ -109,6 +111,11 @@ set clock_max_slew 60
 # flat timing counts the port budgets from the mean clock arrival of all
 # registers, the slices' included, about 15 ps after the top's own mean
 set setup_margin 25
+# The 8 ps of hold uncertainty in the constraints are the specification's
+# and sign-off counts them too. The margin here covers what the flow does
+# not see: estimated wires before routing, and a slice's hold reading 4 to
+# 6 ps worse in flat timing than alone. Release 1.0 met hold at sign-off
+# 2.1 ps (slice) and 1.5 ps (top) above it at FF.
 set hold_margin 10
 set eco_rounds 4
 set macro_clock_buffer BUFx8_ASAP7_75t_R
