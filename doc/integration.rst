@@ -767,5 +767,5 @@ The block is signed off at release 1.1 (commit ``dc48a98``): a clean
      - Top 8 and slice 3 and 11, none visible at the ports in a simulation
        without delays (run record Surviving mutants).
    * - release bars
-     - Run at ``dc48a98`` on the release build (run record Release sign-off
-       runs, section Release 1.1).
+     - Pass at both levels at ``dc48a98`` on the release build (run record
+       Release sign-off runs, section Release 1.1).

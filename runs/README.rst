@@ -452,6 +452,26 @@ standard-cell area, or the cell count where that is what the run gave.
      - 0 (deck)
      - 11,083 um2
      - signoff_release.rst
+   * - release 1.1, ``dc48a98``, release bars
+     - slice
+     - sign-off, PASS (28 passed)
+     - +30.0
+     - 0
+     - +12.1 (FF)
+     -
+     - 0 (deck)
+     - 3,471 um2
+     - signoff_release.rst
+   * - release 1.1, ``dc48a98``, release bars
+     - top
+     - sign-off, PASS (29 passed)
+     - +42.2
+     - 0
+     - +11.5 (FF)
+     -
+     - 0 (deck)
+     - 11,083 um2
+     - signoff_release.rst
 
 The sign-off runs on earlier builds with the layout, deck and timing groups
 alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. The whole runs
@@ -469,7 +489,8 @@ levels on power and ir, which stopped on the macro power of 0 mW that the
 locked limits of that time set, and on the top's levels check (run record
 Release sign-off runs). Release 1.1 is commit ``dc48a98``, on the same
 layouts rebuilt by a clean ``make signoff`` of ``40ba1ac`` under the
-corrected limits, with SIGNOFF PASS at both levels.
+corrected limits, with SIGNOFF PASS at both levels in the whole runs and
+in the release bars.
 
 RTL freeze
 ----------

@@ -295,3 +295,25 @@ pins. The share of each cause was not measured.
 
 Release 1.1 is commit ``dc48a98``, which adds the figures recorded by
 these runs to ``40ba1ac`` (``runs/signoff.csv``).
+
+At ``dc48a98``, on the release build, each level's release run has its own
+output folder under the checkout's ``build/``:
+
+.. code-block:: text
+
+   signoff run signoff/dqe_slice.toml --release -j 10 --out build/release/dqe_slice   # 10 min 13 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dqe_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/dqe_top.toml --release -j 10 --out build/release/dqe_top       # 37 min 29 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dqe_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both release runs pass, with the record check equal to the figures of
+``runs/signoff.csv``. The lock check has nothing to compare in a checkout
+outside the project's folder and is not applicable there; ``signoff run
+--only lock`` passes at both levels in the project's own checkout. The
+release runs shared the machine with a CI run and a layout build of the
+next flow.
+

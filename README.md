@@ -15,7 +15,7 @@ The design is **signed off** at release 1.1. A clean `make signoff` of
 `40ba1ac` ends SIGNOFF PASS at both levels, in the functional and shift
 modes at SS, TT and FF, with every one of the project's own checks passing
 and each failing on its broken input. The release bars (`signoff run
---release`) were run at the release commit `dc48a98` (see Status).
+--release`) pass at both levels at the release commit `dc48a98`.
 `signoff/pending` is empty.
 
 ## Targets and results
@@ -76,8 +76,10 @@ left `make signoff`, and the four `tool:` rows have left
 `signoff/pending`. The layouts are those of release 1.0, rebuilt to the
 same final DEFs.
 
-The release bars were run at `dc48a98` on the release build (run record
-Release sign-off runs, section Release 1.1).
+The release bars (`signoff run signoff/LEVEL.toml --release`, each with its
+own output folder) pass at `dc48a98` on the release build: SIGNOFF PASS
+with 28 checks passed at the slice and 29 at the top, the record check
+among them (run record Release sign-off runs, section Release 1.1).
 
 The RTL was frozen at `f33790d` and has changed three times since, each for
 a stated reason: a waiting fetch keeps its turn (`f6cae09`), the core reset
