@@ -202,7 +202,7 @@ proc next_links {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         lappend links $inst
-      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
