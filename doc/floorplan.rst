@@ -717,9 +717,11 @@ and names each fault.
 Results
 -------
 
-The figures below come from the release build, made by ``make signoff`` from
-a clean checkout of ``ab3406a``, which builds the slice from synthesis to GDS
-and views and then the top on those views. Timing is
+The figures below come from the release build of release 1.2, a clean
+checkout of ``56a30cb``. ``make signoff-build`` builds the slice from
+synthesis to GDS and views and then the top on those views, and
+``make signoff`` signs both off. The slice's final DEF is that of release
+1.1, so its figures are unchanged. Timing is
 static timing with scan flops, clock gates, 5% OCV, the setup and hold
 uncertainty and, for the register files, their typical-only view derated by
 10%: with ideal clocks and estimated wires up to detailed placement, with the
@@ -781,51 +783,52 @@ the slice's own extracted views.
      -
      -
    * - global placement
-     - 70.0%
-     - core_clk -0.5 ps, ft_clk -86.4 ps
+     - 69.0%
+     - core_clk +94.3 ps, ft_clk +16.8 ps
      -
      -
    * - detailed placement
-     - 69.6%
-     - core_clk +89.3 ps, ft_clk +152.1 ps
+     - 68.9%
+     - core_clk +71.1 ps, ft_clk +154.5 ps
      -
      -
    * - clock tree
-     - 70.0%
-     - core_clk +3.8 ps, ft_clk +96.4 ps
-     - +26.3 ps, +9.8 ps
+     - 69.4%
+     - core_clk +6.6 ps, ft_clk +142.7 ps
+     - +25.4 ps, +9.8 ps
      -
    * - global route
-     - 73.1%
-     - core_clk -24.5 ps, ft_clk +48.6 ps
-     - +17.5 ps, +10.1 ps
-     - 3,473 tracks over the adjusted capacity in 3,334 edges, all with free
+     - 69.5%
+     - core_clk +25.1 ps, ft_clk +104.4 ps
+     - +25.3 ps, +10.0 ps
+     - 2,124 tracks over the adjusted capacity in 2,072 edges, all with free
        tracks
    * - final, after two repair rounds
-     - 73.4%
-     - core_clk +24.9 ps, ft_clk +66.9 ps, reg_clk +1,796.9 ps
-     - +30.5 ps, +12.1 ps
+     - 69.5%
+     - core_clk +44.3 ps, ft_clk +133.5 ps, reg_clk +1,891.5 ps
+     - +31.5 ps, +12.5 ps
      - no violation
 
 The global route rows give timing after that stage's repair and second global
 route, and the overflow of its first global route (the second: 4,047 tracks
-in 3,205 edges in the slice, 5,071 in 5,030 in the top). Before the repair
-the slice stood at -390.6 ps and the top's core_clk at -139.3 ps. The
-remaining -35.0 ps of the slice and -24.5 ps of the top's core_clk were
-closed by the repair rounds on the extracted routes.
+in 3,205 edges in the slice, 1,751 in 1,727 in the top). Before the repair
+the slice stood at -390.6 ps and the top's core_clk at -98.6 ps. The top
+meets setup after that repair, and the slice's remaining -35.0 ps was closed
+by the repair rounds on the extracted routes.
 Utilization is that of the Outline sections, and the top's counts the slices
 as macros. The slice ends with 34,939 cells, 12.4% of them SLVT, and the top
-with 91,640 cells, 11.4% SLVT. The worst clock pin slew at the typical corner
-is 52.9 ps in the slice and 39.9 ps in the top. At the slow corner core_clk
-reaches the slice's flip-flops in 223.2 to 250.8 ps and the top's in 496.6
-to 522.7 ps, ft_clk the top's in 312.8 to 318.2 ps and reg_clk in 126.6 to
-133.4 ps. In flat timing at the slow corner the mean of each slice's
-flip-flops lies between 3.4 ps before and 6.9 ps after the top's mean. Over
-the slices M6 carries 178 to 743 of 1,738 tracks and M7 5 to 98 of 1,565 or
-1,566, counted across each slice's middle. The whole sign-off runs of this
-build passed 26 checks at each level and stayed open only on the power and
-IR drop checks, which stopped on the macro power of 0 mW that the locked
-limits then set, and on the top's levels check. The same layouts, rebuilt
-under the corrected limits for release 1.1, end SIGNOFF PASS at both
-levels. Setup at SS is +30.0 ps in the slice and +42.2 ps in the top, and hold at FF
-is +12.1 ps and +11.5 ps (run record Release sign-off runs).
+with 54,013 cells (48,547 without the taps), 3.9% SLVT. The worst clock pin
+slew at the typical corner is 52.9 ps in the slice and 34.6 ps in the top.
+At the slow corner core_clk reaches the slice's flip-flops in 223.2 to
+250.8 ps and the top's in 486.3 to 510.2 ps, ft_clk the top's in 310.4 to
+314.4 ps and reg_clk in 150.0 to 156.2 ps (clock report of sign-off). In
+flat timing at the slow corner the mean of each slice's flip-flops lies
+between 5.8 ps before and 0.3 ps after the top's mean. Over the slices M6
+carries 118 to 780 of 1,738 tracks and M7 6 to 127 of 1,565 or 1,566,
+counted across each slice's middle at global route. Up to release 1.0 the
+whole sign-off runs stayed open on the power and IR drop checks, which
+stopped on the macro power of 0 mW that the locked limits then set. The
+whole sign-off runs of release 1.2, under the corrected limits, end SIGNOFF
+PASS at both levels, with 27 checks passed in the slice and 28 in the top.
+Setup at SS is +30.0 ps in the slice and +58.0 ps in the top, and hold at
+FF is +12.1 ps at both levels.

@@ -11,10 +11,11 @@ Interface specification, and the structure behind them in the Design
 specification. This document lists what the chip must provide and what it
 must know.
 
-The figures come from the release build and its whole sign-off runs (run
-record Release sign-off runs), unless a table names another run. The
-release build was made by ``make signoff`` from a clean checkout of commit
-``ab3406a``. It has the present RTL.
+The figures come from the release build of release 1.2 and its whole
+sign-off runs, unless a table names another run. That build is a clean
+checkout of commit ``56a30cb``, built with ``make signoff-build`` and signed
+off with ``make signoff``. It has the present RTL. Its LEF view and its
+strap counts are those of the release build of release 1.1.
 
 Outline and pins
 ----------------
@@ -153,7 +154,7 @@ balances its trees against the insertion delay below, which is the mean
 clock arrival at the block's registers, the point from which the port
 budgets count (section Port timing).
 
-.. list-table:: Mean clock arrival at the registers, release build, whole sign-off run of the top (ps)
+.. list-table:: Mean clock arrival at the registers, release build of release 1.2, whole sign-off run of the top (ps)
    :header-rows: 1
 
    * - clock
@@ -161,22 +162,22 @@ budgets count (section Port timing).
      - TT
      - FF
    * - ``core_clk``
-     - 505.8
-     - 369.7
-     - 290.8
+     - 495.5
+     - 360.6
+     - 282.7
    * - ``ft_clk``
-     - 322.6
-     - 246.8
-     - 200.9
+     - 321.1
+     - 245.4
+     - 199.7
    * - ``reg_clk``
-     - 131.5
-     - 92.0
-     - 69.9
+     - 154.7
+     - 108.9
+     - 83.3
 
 The clock report of the same build (``make clock-report``) gives the spread
 at the top's flip-flops. It reports SS and FF only.
 
-.. list-table:: Insertion delay at the top's flip-flops, release build, clock report (ps)
+.. list-table:: Insertion delay at the top's flip-flops, release build of release 1.2, clock report (ps)
    :header-rows: 1
 
    * - clock
@@ -185,39 +186,39 @@ at the top's flip-flops. It reports SS and FF only.
      - FF, range and mean
    * - ``core_clk``
      - 12,307
-     - 496.6 to 522.7, 506.7
-     - 276.7 to 305.1, 289.2
+     - 486.3 to 510.2, 496.6
+     - 270.3 to 293.2, 281.7
    * - ``ft_clk``
      - 1,152
-     - 312.8 to 318.2, 315.8
-     - 189.8 to 195.0, 192.6
+     - 310.4 to 314.4, 312.5
+     - 188.5 to 192.3, 190.5
    * - ``reg_clk``
      - 155
-     - 126.6 to 133.4, 131.3
-     - 66.7 to 72.6, 69.9
+     - 150.0 to 156.2, 153.5
+     - 79.7 to 85.5, 82.7
 
 The core_clk tree of the top is a trunk with band trees trimmed on the
 routes. The flat runs of the same report time the top with the slices' own
 trees and give each slice's flip-flops against the mean of the top's.
 
-.. list-table:: Slices' core_clk flip-flops against the top's mean, release build, flat clock report (ps)
+.. list-table:: Slices' core_clk flip-flops against the top's mean, release build of release 1.2, flat clock report (ps)
    :header-rows: 1
 
    * - slice
      - SS
      - FF
    * - ``u_slice0``
-     - +0.1
-     - +4.3
+     - -3.8
+     - +3.4
    * - ``u_slice1``
-     - +6.9
-     - +6.4
+     - -5.8
+     - +1.5
    * - ``u_slice2``
-     - -3.4
-     - +3.0
+     - +0.3
+     - +4.2
    * - ``u_slice3``
-     - -1.7
-     - +3.9
+     - -1.0
+     - +3.3
 
 Resets
 ------
@@ -353,18 +354,18 @@ core_clk logic, at its synchroniser only. That path is bounded at 3,611 ps
 in func and 5,111 ps in shift, without hold, and the chip must give it no
 tighter relation.
 
-.. list-table:: Worst slack with the budgets in place, release build, whole sign-off run of the top (ps)
+.. list-table:: Worst slack with the budgets in place, release build of release 1.2, whole sign-off run of the top (ps)
    :header-rows: 1
 
    * - mode
      - setup at SS
      - hold at FF
    * - func
-     - +42.2
-     - +11.5
+     - +58.0
+     - +12.1
    * - shift
-     - +794.5
-     - +11.5
+     - +797.2
+     - +12.1
 
 The constraints count the budgets from the mean clock arrival through the
 procedure ``at_mean_arrival`` of the sign-off installation, which their first
@@ -483,7 +484,7 @@ all gated clocks run during shift. Shift runs at 100 MHz on all three
 clocks, with the budgets of the shift mode (section Port timing). The chains
 are stitched in the layout, so their lengths follow the build.
 
-.. list-table:: Scan chains, release build, scan shift simulation of the routed netlists
+.. list-table:: Scan chains, release build of release 1.2, scan shift simulation of the routed netlists
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
@@ -494,11 +495,11 @@ are stitched in the layout, so their lengths follow the build.
      - core_clk
      - slice s, chain c at bit 8s + c
      - 420, or 416 at bits 7, 15, 23 and 31
-   * - 32, 34 to 38
+   * - 32, 33, 35 to 38
      - core_clk
      - the top's own
      - 1,539
-   * - 33
+   * - 34
      - core_clk
      - the top's own
      - 1,541
@@ -515,12 +516,13 @@ are stitched in the layout, so their lengths follow the build.
      - the register port's
      - 155
 
-The release build has 27,038 scan flip-flops, and all 43 chains shifted at
-their ports in the simulation of the routed netlists (``make scan-shift``,
-run record Release sign-off runs).
+The release build of release 1.2 has 27,038 scan flip-flops, and all 43
+chains shifted at their ports in the simulation of the routed netlists
+(``make scan-shift``).
 Every scan flip-flop drives only its inverted output, so ``scan_out`` is
 ``scan_in`` delayed by the chain's length and inverted when that length is
-odd. In the release build chains 32 to 38 and 42 are inverted. The test
+odd. In the release build of release 1.2 chains 32 to 38 and 42 are
+inverted. The test
 program must take the lengths and polarities from the
 stitching report of the build it receives (``build/flow/dqe_top/scan_chains.txt``).
 
@@ -589,7 +591,7 @@ locked limits of that time set the register files' power to 0 mW, which
 sign-off takes only above zero. The limits were corrected, and the
 command was not at fault.
 
-.. list-table:: Power and static drop, release build of release 1.1
+.. list-table:: Power and static drop, release build of release 1.2
    :header-rows: 1
 
    * - item
@@ -604,21 +606,21 @@ command was not at fault.
      - 55.26 mW
      - 0.646%, 0.711%
      - 1.0%
-   * - top, with its own cells and tag tables at 35.20 mW
-     - 256.24 mW
-     - 1.022%, 1.061%
+   * - top, with its own cells and tag tables at 29.60 mW
+     - 250.64 mW
+     - 1.346%, 1.334%
      - 1.5%
    * - both levels added (``make check-ir``)
      -
-     - 1.669%, 1.772%
+     - 1.992%, 2.045%
      - 2.5%
 
-In the top the worst node of VDD is a repeater at the east end of the
-south band (434.97, 38.61 um) and that of VSS a clock leaf buffer of
-ft_clk at the west edge of the north band (108.38, 108.0 um). The tag
-tables read up to 0.862% and the slices' nodes up to 0.437%. The run
-record Release sign-off runs, section Release 1.1, gives the places, and
-``build/reports/dqe_top/ir_VDD.png`` and ``ir_VSS.png`` map each rail.
+In the top the worst node of each rail is an output buffer of ``pbuf_out``
+at the east edge, that of VDD in the south band (435.59, 38.07 um) and that
+of VSS in the north band (437.81, 153.36 um). The tag tables read up to
+0.859% and the slices' nodes up to 0.435%. The top's report
+``build/reports/dqe_top/ir.txt`` gives the places, and ``ir_VDD.png`` and
+``ir_VSS.png`` beside it map each rail.
 
 .. figure:: images/dqe_top_ir_VSS.png
    :width: 100%
@@ -750,9 +752,10 @@ EXCLUDED_LIST``, which fails on every excluded instance.
 Sign-off
 --------
 
-The block is signed off at release 1.1 (commit ``dc48a98``): a clean
-``make signoff`` of ``40ba1ac`` ends SIGNOFF PASS at both levels, and
-``signoff/pending`` is empty. What stays open is listed in the README.
+The block is signed off at release 1.2: the whole sign-off runs of its
+release build, a clean checkout of ``56a30cb``, end SIGNOFF PASS at both
+levels, and ``signoff/pending`` is empty. What stays open is listed in the
+README.
 
 .. list-table::
    :header-rows: 1
@@ -761,8 +764,9 @@ The block is signed off at release 1.1 (commit ``dc48a98``): a clean
      - state
    * - size of the top
      - 33,306 cells at synthesis against an estimate of 16,000, mostly in the
-       crossbar's receive buffers, and 211,222 placed cells in the engine
-       against about 120,000. This does not block the hand-off.
+       crossbar's receive buffers, and 173,595 placed cells in the engine
+       in the release build of release 1.2 against about 120,000. This does
+       not block the hand-off.
    * - surviving mutants
      - Top 8 and slice 3 and 11, none visible at the ports in a simulation
        without delays (run record Surviving mutants).
