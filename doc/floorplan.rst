@@ -501,9 +501,11 @@ where the top's vias land on the slice's pins, it read 1.701% on VDD and
 columns at the die's two ends. With the second M8 strap of each net and a
 bump in every row of the first and last bump columns, the rebuilt top read
 1.347% and 1.354% (run record Static drop of the top at the die's ends).
-With the corrected limits, sign-off's own drop check reads 1.022% and
+With the corrected limits, sign-off's own drop check read 1.022% and
 1.061% on the same layout, with each slice drawn at one node (run record
-Release sign-off runs, section Release 1.1).
+Release sign-off runs, section Release 1.1), and 1.346% and 1.334% on the
+top of release 1.2, whose worst nodes are output buffers at the east edge
+(run record Area recovery of the top).
 
 Clock trees
 ~~~~~~~~~~~

@@ -130,3 +130,86 @@ slices' pins run. They come from timed global placement and from setup
 repair, and the top then meets setup with 44 ps to spare in the flow. The
 trial without repair in timed global placement reached the same cell count
 at global route. No placement or floorplan change was made for them.
+
+Release builds
+--------------
+
+Release 1.1 is the clean ``make signoff`` of ``40ba1ac``, release 1.2 that
+of ``f3c83e1`` (run record Release sign-off runs). Both end SIGNOFF PASS at
+both levels. The top's own power is sign-off's ``power_mw`` of the top less
+four times the slice's and less the two tag tables of the top's instance
+table.
+
+.. list-table:: The top, release 1.1 against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - placed cells (sign-off's ``placed_cells``)
+     - 86,174
+     - 48,547
+   * - standard cell area
+     - 11,083.3 um2
+     - 8,100.9 um2
+   * - repeaters of the slew and load repair, cells and area
+     - 24,576, 2,257.3 um2
+     - 396, 33.4 um2
+   * - repeaters of the timing repair
+     - 12,191, 1,012.2 um2
+     - 8,335, 738.0 um2
+   * - hold buffers
+     - 12,844, 772.7 um2
+     - 1,803, 122.7 um2
+   * - clock buffers
+     - 1,067, 264.1 um2
+     - 1,156, 284.0 um2
+   * - port buffers
+     - 1,896, 139.6 um2
+     - 2,908, 187.2 um2
+   * - gates remapped by repair, cells resized
+     - 1,003 and 6,009, 127.3 um2
+     - 2,476 and 5,071, 318.4 um2
+   * - scan flip-flops
+     - 13,614, 1,004.4 um2
+     - 13,614, 1,010.4 um2
+   * - SLVT share of all cells
+     - 11.37%
+     - 3.92%
+   * - power of the block in the workload at TT
+     - 256.24 mW
+     - 250.64 mW
+   * - the top's own power (without slices and tag tables)
+     - 25.24 mW
+     - 19.64 mW
+   * - wire length, vias
+     - 1,284,784 um, 987,718
+     - 1,143,795 um, 700,777
+   * - setup WNS at SS, hold WNS at FF (sign-off)
+     - +42.2 ps, +11.5 ps
+     - +58.0 ps, +12.1 ps
+   * - clock skew, clock pin slew at TT (sign-off)
+     - 27.6 ps, 38.0 ps
+     - 24.0 ps, 36.6 ps
+   * - static drop of the top, VDD and VSS (limit 1.5%)
+     - 1.022%, 1.061%
+     - 1.346%, 1.334%
+   * - both levels added (limit 2.5%)
+     - 1.669%, 1.772%
+     - 1.992%, 2.045%
+   * - the engine's placed cells
+     - 211,222
+     - 173,595
+
+The categories are those of ``make reports`` (``cells_growth.csv``), which
+sorts the cells added after synthesis by the repair that named them. The
+slice is the same in both releases (31,262 placed cells).
+
+The top's drop rose at its east edge. Its worst nodes are now output
+buffers of ``pbuf_out`` there (``output15906`` at 435.59, 38.07 um on VDD,
+``output16265`` at 437.81, 153.36 um on VSS), where a repeater of the slew
+repair was worst before. The top's output buffers draw 1.196 mW in the
+workload against 0.116 mW in release 1.1, and number 1,838 against 1,409
+(sign-off's instance tables, cells named ``output*``). Why each draws so
+much more was not traced. The drop stays within the top's 1.5% and the
+2.5% of both levels.
