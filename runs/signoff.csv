@@ -19,16 +19,16 @@ dqe_top,bench_dequeue_latency_cycles,8
 dqe_top,bench_pointer_chase_cycles,8
 dqe_top,bench_r_beats_per_cycle,1
 dqe_top,bench_slice_descriptors_per_cycle,1
-dqe_top,cell_area_um2,11083.3
+dqe_top,cell_area_um2,8100.94
 dqe_top,core_area_um2,76851.4
 dqe_top,die_area_um2,79514.8
 dqe_top,excepted_endpoints,600
 dqe_top,exceptions,26
-dqe_top,hold_slack_ns,0.011494
+dqe_top,hold_slack_ns,0.012125
 dqe_top,max_delays_ns,9.833
 dqe_top,period_ns,1.111
-dqe_top,power_mw,256.24
-dqe_top,setup_slack_ns,0.042201
+dqe_top,power_mw,250.637
+dqe_top,setup_slack_ns,0.058044
 dqe_top,synth_cells,33306
 dqe_top,timed_endpoints,62232
-dqe_top,wire_length_um,1.28478e+06
+dqe_top,wire_length_um,1.1438e+06
