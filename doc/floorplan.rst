@@ -720,9 +720,8 @@ Results
 -------
 
 The figures below come from the release build of release 1.2, a clean
-checkout of ``56a30cb``. ``make signoff-build`` builds the slice from
-synthesis to GDS and views and then the top on those views, and
-``make signoff`` signs both off. The slice's final DEF is that of release
+``make signoff`` of ``f3c83e1``, which builds the slice from synthesis to
+GDS and views and then the top on those views, and signs both off. The slice's final DEF is that of release
 1.1, so its figures are unchanged. Timing is
 static timing with scan flops, clock gates, 5% OCV, the setup and hold
 uncertainty and, for the register files, their typical-only view derated by

@@ -13,8 +13,7 @@ must know.
 
 The figures come from the release build of release 1.2 and its whole
 sign-off runs, unless a table names another run. That build is a clean
-checkout of commit ``56a30cb``, built with ``make signoff-build`` and signed
-off with ``make signoff``. It has the present RTL. Its LEF view and its
+``make signoff`` of commit ``f3c83e1``. It has the present RTL. Its LEF view and its
 strap counts are those of the release build of release 1.1.
 
 Outline and pins
@@ -625,7 +624,7 @@ of VSS in the north band (437.81, 153.36 um). The tag tables read up to
 .. figure:: images/dqe_top_ir_VSS.png
    :width: 100%
 
-   Static drop of the top's VSS, release build of release 1.1, drawn by
+   Static drop of the top's VSS, release build of release 1.2, drawn by
    ``scripts/reports.py`` (``make reports``) from sign-off's ir check: the
    worst node in each 0.54 um square, the feed points in black, each slice
    and tag table at its single node.
@@ -752,9 +751,9 @@ EXCLUDED_LIST``, which fails on every excluded instance.
 Sign-off
 --------
 
-The block is signed off at release 1.2: the whole sign-off runs of its
-release build, a clean checkout of ``56a30cb``, end SIGNOFF PASS at both
-levels, and ``signoff/pending`` is empty. What stays open is listed in the
+The block is signed off at release 1.2 (commit ``6f8f67e``): a clean
+``make signoff`` of ``f3c83e1`` ends SIGNOFF PASS at both levels with every
+own check passing, and ``signoff/pending`` is empty. What stays open is listed in the
 README.
 
 .. list-table::
@@ -771,5 +770,4 @@ README.
      - Top 8 and slice 3 and 11, none visible at the ports in a simulation
        without delays (run record Surviving mutants).
    * - release bars
-     - Pass at both levels at ``dc48a98`` on the release build (run record
-       Release sign-off runs, section Release 1.1).
+     - BARS12 (run record Release sign-off runs, section Release 1.2).

@@ -472,16 +472,46 @@ standard-cell area, or the cell count where that is what the run gave.
      - 0 (deck)
      - 11,083 um2
      - signoff_release.rst
+   * - area recovery, global route trials from the release build's scan flop swap
+     - top
+     - global route
+     - +25.1 (taken), +40.2
+     - 0
+     - +10.0, +10.1 (FF)
+     - 1,751 and 1,286 tracks
+     -
+     - 53,605 and 53,656 cells
+     - flow/top_area_recovery.rst
+   * - release 1.2 build, clean make signoff of ``f3c83e1``
+     - slice
+     - sign-off, PASS (27 passed)
+     - +30.0
+     - 0
+     - +12.1 (FF)
+     -
+     - 0 (deck)
+     - 3,471 um2
+     - signoff_release.rst
+   * - release 1.2 build, clean make signoff of ``f3c83e1``
+     - top
+     - sign-off, PASS (28 passed)
+     - +58.0
+     - 0
+     - +12.1 (FF)
+     -
+     - 0 (deck)
+     - 8,101 um2, 48,547 cells
+     - signoff_release.rst
 
 The sign-off runs on earlier builds with the layout, deck and timing groups
 alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. The whole runs
-of the release build of 1.1, with ``--record``, wrote ``signoff.csv``,
+of the release build of 1.2, with ``--record``, wrote ``signoff.csv``,
 against which the record check compares later runs. ``signoff/pending`` is
 empty.
 
 ``release/`` holds excerpts of the timing, IR drop and cell reports of the
 build that it names, written by ``make release-excerpts`` from those of
-``make reports``; they are those of the release build of release 1.1.
+``make reports``; they are those of the release build of release 1.2.
 
 Release 1.0 is commit ``ff9d1ce``, on the layouts of the release build (a
 clean ``make signoff`` of ``ab3406a``). Its release bars failed at both
@@ -490,7 +520,9 @@ locked limits of that time set, and on the top's levels check (run record
 Release sign-off runs). Release 1.1 is commit ``dc48a98``, on the same
 layouts rebuilt by a clean ``make signoff`` of ``40ba1ac`` under the
 corrected limits, with SIGNOFF PASS at both levels in the whole runs and
-in the release bars.
+in the release bars. Release 1.2 is commit ``6f8f67e``, a clean ``make
+signoff`` of ``f3c83e1`` with the top's area recovered, with SIGNOFF PASS
+at both levels (run record Area recovery of the top).
 
 RTL freeze
 ----------

@@ -271,7 +271,8 @@ Every other figure equals that of release 1.0 (setup +30.0 and +42.2 ps at
 SS, hold +12.1 and +11.5 ps at FF, clock skew 27.5 and 27.6 ps, clock pin
 slew 53.8 and 38.0 ps at TT, DRC 0 on the drawn windows, LVS clean).
 
-The 25 own checks passed, and each broken case failed as it must
+The 22 own checks passed (the four of the own drop analysis are gone and
+the hand-off SDC read is new), and each broken case failed as it must
 (``build/signoff/scripts.txt``):
 
 .. code-block:: text
@@ -316,4 +317,99 @@ outside the project's folder and is not applicable there; ``signoff run
 --only lock`` passes at both levels in the project's own checkout. The
 release runs shared the machine with a CI run and a layout build of the
 next flow.
+
+Release 1.2
+-----------
+
+Release 1.2 recovers the top's area (run records Repeaters and hold buffers
+of the top and Area recovery of the top). Its release build is ``make
+signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` from a clean checkout of
+``f3c83e1`` with an empty build folder, at the flow's four threads. It
+ended with exit status 0 after 67 min 45 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+   * - synthesis, slice and top to GDS and the slice's views
+     - 13 min 30 s
+   * - whole sign-off of the slice
+     - 10 min 10 s
+   * - whole sign-off of the top
+     - 35 min 35 s
+   * - the top's views, hand-off folders and their SDC reads
+     - 4 min 40 s
+   * - own checks and reports
+     - 3 min 20 s
+
+A CI run shared the machine during the build and the slice's run.
+
+An earlier clean checkout of ``56a30cb``, which differs from ``f3c83e1``
+only in run records and in the floorplan check, built the same layouts
+(``make signoff-build``, 19 min), and a build of ``527484a`` before it gave
+the same top. Its ``make signoff`` then ended with SIGNOFF PASS at both
+levels but exit status 2: the floorplan check of the top stopped where a
+scan chain's next flip-flop stood behind a CKINVDCx20 inverter of its
+flip-flop's own logic, a cell that the check did not follow, and reported
+1,864 faults, while the scan shift simulation shifted every chain. The check
+now follows clock-cell inverters (``f3c83e1``), its broken case still
+fails, and the release build above is the whole run on that commit.
+
+.. list-table:: Final layouts
+   :header-rows: 1
+
+   * - level
+     - final DEF (md5)
+   * - ``dqe_slice``
+     - ``619c256b7408ab24b161b9f6a592c80e``, that of releases 1.0 and 1.1
+   * - ``dqe_top``
+     - ``86007c2f863f091e5c8efcc283d5b00a``, the same from ``527484a``,
+       ``56a30cb`` and ``f3c83e1``
+
+.. code-block:: text
+
+   SIGNOFF PASS dqe_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dqe_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Figures of the top's whole runs
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup WNS at SS, hold WNS at FF
+     - +42.2 ps, +11.5 ps
+     - +58.0 ps, +12.1 ps
+   * - clock skew, clock pin slew at TT
+     - 27.6 ps, 38.0 ps
+     - 24.0 ps, 36.6 ps
+   * - placed cells, cell area
+     - 86,174, 11,083.3 um2
+     - 48,547, 8,100.9 um2
+   * - power in the workload at TT
+     - 256.24 mW
+     - 250.64 mW
+   * - worst drop, VDD
+     - 1.022% at ``rebuffer62032``
+     - 1.346%, 9.42 mV at ``output15906`` (435.591, 38.07)
+   * - worst drop, VSS
+     - 1.061% at ``clkbuf_leaf_12_ft_clk``
+     - 1.334%, 9.34 mV at ``output16265`` (437.805, 153.36)
+
+The slice's figures are those of release 1.1. The 22 own checks passed,
+and each broken case failed as it must:
+
+.. code-block:: text
+
+   check_ir: VDD: 0.646% + 1.346% = 1.992% (13.94 mV), limit 2.5%: PASS
+   check_ir: VSS: 0.711% + 1.334% = 2.045% (14.32 mV), limit 2.5%: PASS
+   flat SS func: setup +10.6 ps, hold +29.3 ps, 0 failing endpoints; 193811 cells with 4 slices
+   flat FF func: setup +265.0 ps, hold +12.5 ps, 0 failing endpoints; 193811 cells with 4 slices
+   clock dqe_top SS: largest skew 23.9 ps against 30.0 ps
+   clock dqe_top FF: largest skew 22.9 ps against 30.0 ps
+   scan-shift: dqe_top: PASS, 43 of 43 chains shift, 27038 flops
+
+Release 1.2 is commit ``6f8f67e``, which adds the figures recorded by
+these runs to ``f3c83e1`` (``runs/signoff.csv``).
 

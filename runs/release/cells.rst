@@ -2,7 +2,7 @@ Cells
 =====
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``40ba1ac`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``f3c83e1`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 Placed cells are the standard cells of the routed layout without taps, end caps and fill,
@@ -32,14 +32,14 @@ as sign-off's placed_cells counts them.
    * - ``dqe_top``
      - 33306
      - 5569.3
-     - 86174
-     - 11083.3
+     - 48547
+     - 8100.9
      - 5466
      - 0
-     - 11.4
-     - 12.1
+     - 3.9
+     - 4.4
 
-The engine (4 slices and the top) has 211,222 placed cells against the requirement of about 120,000.
+The engine (4 slices and the top) has 173,595 placed cells against the requirement of about 120,000.
 
 Growth of ``dqe_slice`` after synthesis
 ---------------------------------------
@@ -93,36 +93,36 @@ Growth of ``dqe_top`` after synthesis
    * - category
      - cells
      - area (um2)
-   * - repeaters, slew and load repair
-     - 24576
-     - +2257.3
-   * - repeaters, timing repair
-     - 12191
-     - +1012.2
    * - scan flops (flip-flops swapped)
      - 13614
-     - +1004.4
-   * - hold buffers
-     - 12844
-     - +772.7
+     - +1010.4
+   * - repeaters, timing repair
+     - 8335
+     - +738.0
    * - clock buffers
-     - 1067
-     - +264.1
-   * - port buffers
-     - 1896
-     - +139.6
+     - 1156
+     - +284.0
    * - gates remapped by repair
-     - 1003
-     - +85.0
+     - 2476
+     - +237.3
+   * - port buffers
+     - 2908
+     - +187.2
+   * - hold buffers
+     - 1803
+     - +122.7
    * - cells resized
-     - 6009
-     - +42.4
+     - 5071
+     - +81.1
+   * - repeaters, slew and load repair
+     - 396
+     - +33.4
    * - tie cells
      - 136
      - +5.9
    * - other added cells
-     - 17
-     - +5.8
+     - 18
+     - +5.7
    * - cells removed
-     - 862
-     - -75.4
+     - 1987
+     - -174.0

@@ -2,7 +2,7 @@ Static IR drop
 ==============
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``40ba1ac`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``f3c83e1`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 The drop is that of sign-off's ir check of each level, at the power of its power check. The
@@ -41,26 +41,26 @@ file and each slice draws its power at a single node.
      - PASS
    * - ``dqe_top``
      - VDD
-     - 7.16
-     - 1.02
-     - ``rebuffer62032`` (434.970, 38.610)
-     - 7.16 (1.02%)
-     - 256.0
+     - 9.42
+     - 1.35
+     - ``output15906`` (435.591, 38.070)
+     - 9.42 (1.35%)
+     - 251.0
      - 1.5
      - PASS
    * - ``dqe_top``
      - VSS
-     - 7.43
-     - 1.06
-     - ``clkbuf_leaf_12_ft_clk`` (108.378, 108.000)
-     - 7.43 (1.06%)
-     - 256.0
+     - 9.34
+     - 1.33
+     - ``output16265`` (437.805, 153.360)
+     - 9.34 (1.33%)
+     - 251.0
      - 1.5
      - PASS
    * - both added
      - VDD
      -
-     - 1.67
+     - 1.99
      -
      -
      -
@@ -69,7 +69,7 @@ file and each slice draws its power at a single node.
    * - both added
      - VSS
      -
-     - 1.77
+     - 2.04
      -
      -
      -

@@ -2,7 +2,7 @@ Timing
 ======
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``40ba1ac`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``f3c83e1`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 Each level is timed in its sign-off run on its routed layout at every mode and corner, the top
@@ -120,44 +120,44 @@ The worst path of each functional corner:
      - failing hold endpoints
    * - func
      - SS
-     - +42.2
+     - +58.0
      - 0.0
-     - +30.1
+     - +31.1
      - 0
      - 0
    * - func
      - TT
-     - +189.9
+     - +202.4
      - 0.0
      - +18.6
      - 0
      - 0
    * - func
      - FF
-     - +259.8
+     - +272.4
      - 0.0
-     - +11.5
+     - +12.1
      - 0
      - 0
    * - shift
      - SS
-     - +794.5
+     - +797.2
      - 0.0
-     - +30.1
+     - +31.1
      - 0
      - 0
    * - shift
      - TT
-     - +897.0
+     - +893.1
      - 0.0
      - +18.6
      - 0
      - 0
    * - shift
      - FF
-     - +953.3
+     - +941.9
      - 0.0
-     - +11.5
+     - +12.1
      - 0
      - 0
 
@@ -173,34 +173,34 @@ The worst path of each functional corner:
      - to
    * - SS
      - setup
-     - +42.2
-     - ``cons_ready[5]``
-     - ``u_consumer_xbar.port_open[5]$_DFF_P_/D``
+     - +58.0
+     - ``cons_ready[3]``
+     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.used[11]$_DFF_P_/D``
    * - SS
      - hold
-     - +30.1
-     - ``u_register_port.u_core.wdata_q[43]$_DFF_P_/QN``
-     - ``u_register_port.u_core.wdata_q[9]$_DFF_P_/SI``
+     - +31.1
+     - ``u_consumer_xbar.port_open[27]$_DFF_P_/QN``
+     - ``u_consumer_xbar.port_open[25]$_DFF_P_/SI``
    * - TT
      - setup
-     - +189.9
+     - +202.4
      - ``core_rst_n``
-     - ``u_axi_read_manager.second_beat_q[155]$_SDFF_PP0_/D``
+     - ``u_axi_read_manager.r_valid_q$_SDFF_PP0_/D``
    * - TT
      - hold
      - +18.6
-     - ``u_register_port.u_core.wdata_q[43]$_DFF_P_/QN``
-     - ``u_register_port.u_core.wdata_q[9]$_DFF_P_/SI``
+     - ``u_consumer_xbar.port_open[27]$_DFF_P_/QN``
+     - ``u_consumer_xbar.port_open[25]$_DFF_P_/SI``
    * - FF
      - setup
-     - +259.8
+     - +272.4
      - ``core_rst_n``
-     - ``u_axi_read_manager.second_beat_q[155]$_SDFF_PP0_/D``
+     - ``u_axi_read_manager.r_valid_q$_SDFF_PP0_/D``
    * - FF
      - hold
-     - +11.5
-     - ``u_consumer_xbar.request_credit[21]$_DFF_P_/QN``
-     - ``u_consumer_xbar.request_queue[34]$_DFF_P_/SI``
+     - +12.1
+     - ``cons_req_queue[15]``
+     - ``u_consumer_xbar.request_valid[1]$_DFF_P_/D``
 
 Across the hierarchy
 --------------------
@@ -232,7 +232,7 @@ parasitics in each of its four instances. Each row is the worst clock group of i
    * - SS
      - shift
      - setup
-     - +787.3
+     - +799.5
      - 0.0
      - path delay
    * - SS
@@ -244,24 +244,24 @@ parasitics in each of its four instances. Each row is the worst clock group of i
    * - FF
      - func
      - setup
-     - +255.0
+     - +265.0
      - 0.0
      - core_clk
    * - FF
      - func
      - hold
-     - +12.1
+     - +12.5
      - 0.0
      - core_clk
    * - FF
      - shift
      - setup
-     - +950.1
+     - +942.8
      - 0.0
      - path delay
    * - FF
      - shift
      - hold
-     - +12.1
+     - +12.5
      - 0.0
      - core_clk
