@@ -770,4 +770,5 @@ README.
      - Top 8 and slice 3 and 11, none visible at the ports in a simulation
        without delays (run record Surviving mutants).
    * - release bars
-     - BARS12 (run record Release sign-off runs, section Release 1.2).
+     - Pass at both levels at ``6f8f67e`` on the release build (run record
+       Release sign-off runs, section Release 1.2).

@@ -502,6 +502,26 @@ standard-cell area, or the cell count where that is what the run gave.
      - 0 (deck)
      - 8,101 um2, 48,547 cells
      - signoff_release.rst
+   * - release 1.2, ``6f8f67e``, release bars
+     - slice
+     - sign-off, PASS (28 passed)
+     - +30.0
+     - 0
+     - +12.1 (FF)
+     -
+     - 0 (deck)
+     - 3,471 um2
+     - signoff_release.rst
+   * - release 1.2, ``6f8f67e``, release bars
+     - top
+     - sign-off, PASS (29 passed)
+     - +58.0
+     - 0
+     - +12.1 (FF)
+     -
+     - 0 (deck)
+     - 8,101 um2, 48,547 cells
+     - signoff_release.rst
 
 The sign-off runs on earlier builds with the layout, deck and timing groups
 alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. The whole runs
@@ -522,7 +542,8 @@ layouts rebuilt by a clean ``make signoff`` of ``40ba1ac`` under the
 corrected limits, with SIGNOFF PASS at both levels in the whole runs and
 in the release bars. Release 1.2 is commit ``6f8f67e``, a clean ``make
 signoff`` of ``f3c83e1`` with the top's area recovered, with SIGNOFF PASS
-at both levels (run record Area recovery of the top).
+at both levels in the whole runs and in the release bars (run record Area
+recovery of the top).
 
 RTL freeze
 ----------

@@ -413,3 +413,20 @@ and each broken case failed as it must:
 Release 1.2 is commit ``6f8f67e``, which adds the figures recorded by
 these runs to ``f3c83e1`` (``runs/signoff.csv``).
 
+At ``6f8f67e``, on the release build, each level's release run has its own
+output folder under the checkout's ``build/``:
+
+.. code-block:: text
+
+   signoff run signoff/dqe_slice.toml --release -j 12 --out build/release/dqe_slice   # 9 min 53 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dqe_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/dqe_top.toml --release -j 12 --out build/release/dqe_top       # 31 min 53 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dqe_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both release runs pass, with the record check equal to the figures of
+``runs/signoff.csv``. A CI run shared the machine during the top's run.
+

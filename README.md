@@ -11,75 +11,79 @@ the consumer crossbar, the register port and the packet buffer pipeline.
 
 ![dqe_top, routed](doc/images/dqe_top.png)
 
-The design is **signed off** at release 1.1. A clean `make signoff` of
-`40ba1ac` ends SIGNOFF PASS at both levels, in the functional and shift
+The design is **signed off** at release 1.2. A clean `make signoff` of
+`f3c83e1` ends SIGNOFF PASS at both levels, in the functional and shift
 modes at SS, TT and FF, with every one of the project's own checks passing
-and each failing on its broken input. The release bars (`signoff run
---release`) pass at both levels at the release commit `dc48a98`.
+and each failing on its broken input, and the release bars (`signoff run
+--release`) pass at both levels at the release commit `6f8f67e`.
 `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the release build of release 1.1: `make signoff` from a
-clean checkout of `40ba1ac` with an empty build folder (run record Release
-sign-off runs, section Release 1.1), and from the project's own checks on
-the same layouts. Timing is at SS with 5% OCV, hold at FF. The layouts are
-those of release 1.0, so every figure but the drop equals its figure
-there.
+Figures come from the release builds: `make signoff` from a clean checkout
+with an empty build folder, of `f3c83e1` for release 1.2 and of `40ba1ac`
+for release 1.1 (run record Release sign-off runs), and from the project's
+own checks on the same layouts. Timing is at SS with 5% OCV, hold at FF.
+The slice is the same in both. Where the top's figure moved, the release
+1.1 column gives the former one.
 
-| target | limit | result | state |
-|---|---|---|---|
-| pointer chase, R beat to next AR | at most 9 core cycles | 8 | met |
-| staged dequeue, request to descriptor | at most 8 core cycles | 8 | met, no margin |
-| R beats a cycle, workload | at least 1.0 | 1.00 | met |
-| descriptors a cycle, slowest slice | at least 1.0 | 1.00 | met |
-| fetch wait of a waiting queue | stated bound, 63 fetches of its slice | at most 5 reads of its slice in `fetch_wait` | met |
-| setup, slice | WNS at least 0 | +30.0 ps (sign-off), +10.6 ps (flow) | met |
-| setup, top | WNS at least 0 | +42.2 ps (sign-off); flow core_clk +24.9 ps, ft_clk +66.9 ps | met |
-| hold, slice | at least 0 | +12.1 ps at FF | met |
-| hold, top | at least 0 | +11.5 ps at FF | met |
-| flat timing across the hierarchy (own check) | no negative slack, SS and FF, both modes | setup +10.6 ps at SS, hold +12.1 ps at FF | met |
-| DRC and LVS, both levels | no error | 0 DRC violations on the drawn windows, LVS clean | met |
-| clock pin slew at TT (sign-off) | at most 60 ps | slice 53.8 ps, top 38.0 ps | met |
-| static IR drop, slice (sign-off) | 1.0% | 0.65% VDD, 0.71% VSS (4.52, 4.98 mV) | met |
-| static IR drop, top (sign-off) | 1.5% | 1.02% VDD, 1.06% VSS (7.16, 7.43 mV) | met |
-| static IR drop, both levels added (own check of sign-off's figures) | 2.5% a rail | 1.67% VDD, 1.77% VSS | met |
-| power in the workload at TT (sign-off) | none, reported | slice 55.26 mW, block 256.24 mW (top's own cells and tag tables 35.20 mW) | reported |
-| die area | slice 11,149 um2, top 79,515 um2 | 11,148.92 um2, 79,514.77 um2 | met |
-| slice starting utilization | 52% | 52.2% (with macros) | met |
-| channels between slices | at most 12 um | 11.664 um | met |
-| excluded cells in any netlist (own check) | 0 | 0 in every netlist and layout of both levels | met |
-| SLVT share of cells (own check) | at most 32% a level | slice 12.4%, top 11.4% of all cells | met |
-| scan shift through every chain (own check) | every chain | 8 of 8 slice chains, 43 of 43 top chains | met |
-| clock skew among a level's flip-flops (own check) | 30 ps, the tree's bound | slice 27.6 ps at SS, 23.3 ps at FF; top 26.1 ps at SS, 28.4 ps at FF | met |
-| two builds of the same inputs | identical | same final DEFs of both levels from clean checkouts of `ab3406a` (twice) and `40ba1ac` at four threads (run record Release sign-off runs) | met |
-| slice size | about 26,000 cells | 25,107 at synthesis, 64 queues | met |
-| top size | about 16,000 cells (32,000 planned in the limits) | 33,306 at synthesis | missed, see run record First synthesis |
-| engine size | about 120,000 placed cells | 211,222 placed cells, 4 slices and the top | over, see `runs/release/cells.rst` |
-| mutants caught | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, slice 28 of 30 and 20 of 20 | met |
-| coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 99.6% and 99.5% | met |
-| CI run time | toward 20 min | 10.8 min on a clean clone of `f0dd73d` | met |
+| target | limit | release 1.2 | release 1.1, where it moved | state |
+|---|---|---|---|---|
+| pointer chase, R beat to next AR | at most 9 core cycles | 8 | | met |
+| staged dequeue, request to descriptor | at most 8 core cycles | 8 | | met, no margin |
+| R beats a cycle, workload | at least 1.0 | 1.00 | | met |
+| descriptors a cycle, slowest slice | at least 1.0 | 1.00 | | met |
+| fetch wait of a waiting queue | stated bound, 63 fetches of its slice | at most 5 reads of its slice in `fetch_wait` | | met |
+| setup, slice | WNS at least 0 | +30.0 ps (sign-off), +10.6 ps (flow) | | met |
+| setup, top | WNS at least 0 | +58.0 ps (sign-off); flow core_clk +44.3 ps, ft_clk +133.5 ps | +42.2 ps; flow +24.9, +66.9 ps | met |
+| hold, slice | at least 0 | +12.1 ps at FF | | met |
+| hold, top | at least 0 | +12.1 ps at FF | +11.5 ps | met |
+| flat timing across the hierarchy (own check) | no negative slack, SS and FF, both modes | setup +10.6 ps at SS, hold +12.5 ps at FF | hold +12.1 ps | met |
+| DRC and LVS, both levels | no error | 0 DRC violations on the drawn windows, LVS clean | | met |
+| clock pin slew at TT (sign-off) | at most 60 ps | slice 53.8 ps, top 36.6 ps | top 38.0 ps | met |
+| static IR drop, slice (sign-off) | 1.0% | 0.65% VDD, 0.71% VSS (4.52, 4.98 mV) | | met |
+| static IR drop, top (sign-off) | 1.5% | 1.35% VDD, 1.33% VSS (9.42, 9.34 mV) | 1.02%, 1.06% | met |
+| static IR drop, both levels added (own check of sign-off's figures) | 2.5% a rail | 1.99% VDD, 2.05% VSS | 1.67%, 1.77% | met |
+| power in the workload at TT (sign-off) | none, reported | slice 55.26 mW, block 250.64 mW (top's own cells 19.64 mW, tag tables 9.96 mW) | block 256.24 mW, top's own 25.24 mW | reported |
+| die area | slice 11,149 um2, top 79,515 um2 | 11,148.92 um2, 79,514.77 um2 | | met |
+| slice starting utilization | 52% | 52.2% (with macros) | | met |
+| channels between slices | at most 12 um | 11.664 um | | met |
+| excluded cells in any netlist (own check) | 0 | 0 in every netlist and layout of both levels | | met |
+| SLVT share of cells (own check) | at most 32% a level | slice 12.4%, top 3.9% of all cells | top 11.4% | met |
+| scan shift through every chain (own check) | every chain | 8 of 8 slice chains, 43 of 43 top chains | | met |
+| clock skew among a level's flip-flops (own check) | 30 ps, the tree's bound | slice 27.6 ps at SS, 23.3 ps at FF; top 23.9 ps at SS, 22.9 ps at FF | top 26.1, 28.4 ps | met |
+| two builds of the same inputs | identical | same final DEFs of both levels from clean checkouts of `527484a` and `56a30cb` and the release build of `f3c83e1`, and the slice's of every build since `ab3406a`, at four threads | same at 1.1 | met |
+| slice size | about 26,000 cells | 25,107 at synthesis, 64 queues | | met |
+| top size | about 16,000 cells (32,000 planned in the limits) | 33,306 at synthesis | | missed, see run record First synthesis |
+| top placed cells after area recovery | at most 60,000 (run record Area recovery of the top) | 48,547 placed cells, 8,100.9 um2 | 86,174, 11,083.3 um2 | met |
+| engine size | about 120,000 placed cells | 173,595 placed cells, 4 slices and the top | 211,222 | over, see `runs/release/cells.rst` |
+| mutants caught | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, slice 28 of 30 and 20 of 20 | | met |
+| coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 99.6% and 99.5% | | met |
+| CI run time | toward 20 min | 12.4 min on a clean clone of `3ea438e`, beside a layout build | 11.2 min on a clean clone of `dc48a98` | met |
 
 ## Status
 
-Release 1.1 is commit `dc48a98`, which adds the figures that the whole runs
-of its release build recorded (`runs/signoff.csv`) to `40ba1ac`. Release
-1.0 (`ff9d1ce`) ended SIGNOFF OPEN at both levels on power and ir alone:
-the locked limits of that time set the register files' `macro_mw` to
-0 mW, which sign-off takes only above zero, so both checks stopped at both
-levels. The fault was in the limits, not in the command. The corrected
-limits have no `[power]` table, so each register file counts at its
-Liberty power (about 5 mW in the workload, above the 3 mW of the drop
-budget), and are otherwise unchanged. With them, sign-off's power and drop
-checks run and pass at both levels, the project's own drop analysis has
-left `make signoff`, and the four `tool:` rows have left
-`signoff/pending`. The layouts are those of release 1.0, rebuilt to the
-same final DEFs.
+Release 1.2 is commit `6f8f67e`, which adds the figures that the whole runs
+of its release build recorded (`runs/signoff.csv`) to `f3c83e1`. It
+recovers the top's area: the router's repair no longer buffers against
+crosstalk, which no limit asks for, and the top's scan chains keep the
+flip-flops of one clock gate together, so that their shift paths need no
+hold buffers in the common case (run records Repeaters and hold buffers of
+the top and Area recovery of the top). The top falls from 86,174 to 48,547
+placed cells and its own power from 25.24 to 19.64 mW, with more setup
+slack. The slice is unchanged. The release bars pass at `6f8f67e` on the
+release build: SIGNOFF PASS with 28 checks passed at the slice and 29 at the top, the
+record check among them (run record Release sign-off runs,
+section Release 1.2).
 
-The release bars (`signoff run signoff/LEVEL.toml --release`, each with its
-own output folder) pass at `dc48a98` on the release build: SIGNOFF PASS
-with 28 checks passed at the slice and 29 at the top, the record check
-among them (run record Release sign-off runs, section Release 1.1).
+Release 1.1 (`dc48a98`) was the first signed-off release, release bars included, on the layouts
+of release 1.0. Release 1.0 (`ff9d1ce`) ended SIGNOFF OPEN at both levels
+on power and ir alone: the locked limits of that time set the register
+files' `macro_mw` to 0 mW, which sign-off takes only above zero, so both
+checks stopped. The fault was in the limits, not in the command. The
+corrected limits have no `[power]` table, so each register file counts at
+its Liberty power (about 5 mW in the workload, above the 3 mW of the drop
+budget), and are otherwise unchanged.
 
 The RTL was frozen at `f33790d` and has changed three times since, each for
 a stated reason: a waiting fetch keeps its turn (`f6cae09`), the core reset
@@ -91,7 +95,7 @@ this RTL (`runs/README.rst`, section RTL freeze).
 runs the whole sign-off of the slice and then of the top, writes the
 hand-off folders and reads their SDC back, runs the project's own checks,
 each with the broken input it must fail on, and writes the reports. On the
-release build of 1.1 it took 62 minutes at ten sign-off threads. CI
+release build of 1.2 it took 68 minutes at twelve sign-off threads. CI
 (`.ci/run`) runs sign-off's function checks on both levels (lock, design,
 bench, coverage, mutants), synthesis, the slice through detailed placement
 with the floorplan check, equivalence of the placed slice with the RTL and
@@ -100,9 +104,12 @@ the early sign-off run of each level, side by side.
 Open:
 
 - The top is 33,306 cells at synthesis against its estimate of 16,000,
-  mostly in the receive buffers of the consumer crossbar, and grows to
-  86,174 placed cells, so the engine has 211,222 placed cells against about
+  mostly in the receive buffers of the consumer crossbar. It has 48,547
+  placed cells, so the engine has 173,595 placed cells against about
   120,000.
+- The top's drop rose to 1.35% and 1.33% at the output buffers of
+  `pbuf_out` at the east edge (limit 1.5%), whose power in the workload is
+  ten times that of release 1.1; the cause was not traced.
 - Surviving mutants: top 8 (tag table written on the falling edge) and
   slice 3 and 11 (fetch fields loaded without `fch_valid`), none visible at
   the ports in a simulation without delays (run record Surviving mutants).
