@@ -1,16 +1,19 @@
 set level [lindex $argv 0]
 set out_dir [lindex $argv 1]
 if {$level ni {dqe_slice dqe_top} || $out_dir eq ""} {
-  puts stderr "usage: gatesyn tools/synth.tcl dqe_slice|dqe_top OUT_DIR \[cells=DIR\] \[package=FILE\] \[threads=N\]"
+  puts stderr "usage: gatesyn tools/synth.tcl dqe_slice|dqe_top OUT_DIR \[cells=DIR\] \[rtl=DIR\] \[package=FILE\] \[threads=N\]"
   exit 2
 }
-set options [dict create cells build/cells package rtl/dqe_pkg.sv threads 8]
+set options [dict create cells build/cells rtl rtl threads 8]
 foreach word [lrange $argv 2 end] {
-  if {![regexp {^(cells|package|threads)=(.+)$} $word match key value]} {
+  if {![regexp {^(cells|rtl|package|threads)=(.+)$} $word match key value]} {
     puts stderr "synth: unknown word $word"
     exit 2
   }
   dict set options $key $value
+}
+if {![dict exists $options package]} {
+  dict set options package [dict get $options rtl]/dqe_pkg.sv
 }
 file mkdir $out_dir
 set_thread_count [dict get $options threads]
@@ -61,7 +64,7 @@ set_design_rules -same_polarity
 # sources
 set package [dict get $options package]
 set sources [list $package]
-foreach path [lsort [glob rtl/*.sv]] {
+foreach path [lsort [glob [dict get $options rtl]/*.sv]] {
   if {[file tail $path] ne "dqe_pkg.sv"} {
     lappend sources $path
   }
