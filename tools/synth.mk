@@ -76,6 +76,24 @@ $(ECO_SYNTH): $(call hashed,tools/synth.tcl constraints/dqe_top.func.sdc) build/
 	grep 'FLOW-040\|PROOF-001' $(@D)/synth.log
 	tclsh scripts/check_cells.tcl $@ $(CELL_DIR)/excluded.txt
 
+# registers whose next state differs between the frozen top and the
+# patched one, compared register by register with the slices and register
+# files as boxes; the checker runs in the resolved folder with its inputs in in/
+ECO_POINTS := build/eco/diff/points.txt
+
+$(ECO_POINTS): $(SYNTH_DIR)/dqe_top/synth.v $(ECO_SYNTH) build/views/dqe_slice/dqe_slice_SS.lib $(call hashed,tools/eqcheck/eco_points.py)
+	set -e; dir=$$(realpath -m $(@D)); top=$$(pwd); \
+	rm -rf $$dir; mkdir -p $$dir/in; \
+	cp $(SYNTH_DIR)/dqe_top/synth.v $$dir/in/frozen.v; cp $(ECO_SYNTH) $$dir/in/patched.v; \
+	cd $$dir; status=0; \
+	eqcheck in/frozen.v in/patched.v --top dqe_top $(addprefix --lib ,$(ASAP7_SS_LIBS) $(REGFILE_LIBS)) \
+	  --lib $$top/build/views/dqe_slice/dqe_slice_SS.lib \
+	  --paired --clock core_clk --clock ft_clk --clock reg_clk --const scan_en=0 \
+	  --report report.json --log eqcheck.log --threads $(SYNTH_THREADS) --wall $(EQCHECK_WALL_S) > eqcheck.out 2>&1 || status=$$?; \
+	grep -A3 'EQUIVALENT' eqcheck.out || tail -5 eqcheck.out; \
+	test $$status -eq 1 || { echo "eco: the equivalence check ended with status $$status"; exit 1; }; \
+	python3 $$top/tools/eqcheck/eco_points.py report.json points.txt
+
 # the slice at another QUEUES_PER_SLICE, from a copy of the package in the build folder
 synth-slice-queues: $(CELL_DIR)/excluded.txt
 	@test -n "$(QUEUES)" || { echo "synth-slice-queues: give QUEUES=N"; exit 1; }
