@@ -1364,6 +1364,29 @@ gds = "build/flow/dqe_top_eco1/final.gds"
 [frozen]
 start = "build/flow/dqe_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_38573_", "_51731_", "_52252_", "_52253_", "remap19355", "remap19357",
+          "rebuffer2368", "rebuffer2369", "rebuffer2370", "rebuffer2681", "rebuffer3023"]
+reason = "the gates and repair buffers of the three old cones that the patch leaves without a load, which the ECO stage removes"
+
+# Goals from the patch's size: the cones of the three changed registers hold
+# 51 gates, and repair may add a buffer for every three of them; the old
+# cones that die are no larger than the new ones; no start cell moves; the
+# cones have 85 nets, and the router may take up as many neighbours again
+[[goal]]
+figure = "cells_added"
+max = 68
+
+[[goal]]
+figure = "cells_removed"
+max = 51
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 170
 
 [[mode]]
 name = "func"
