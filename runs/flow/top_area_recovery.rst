@@ -210,6 +210,279 @@ buffers of ``pbuf_out`` there (``output15906`` at 435.59, 38.07 um on VDD,
 ``output16265`` at 437.81, 153.36 um on VSS), where a repeater of the slew
 repair was worst before. The top's output buffers draw 1.196 mW in the
 workload against 0.116 mW in release 1.1, and number 1,838 against 1,409
-(sign-off's instance tables, cells named ``output*``). Why each draws so
-much more was not traced. The drop stays within the top's 1.5% and the
-2.5% of both levels.
+(sign-off's instance tables, cells named ``output*``). The next section
+traces why. The drop stays within the top's 1.5% and the 2.5% of both
+levels.
+
+Power of the pbuf_out output buffers
+------------------------------------
+
+The builds compared are the release build of release 1.1 (clean make
+signoff of 40ba1ac) and the release build of release 1.2 (clean make
+signoff of f3c83e1). Each of the 576 ``pbuf_out`` bits was followed from
+its port back to its register in ``u_pbuf_stage1`` through the final
+netlist. Cell places and wire lengths come from the final DEF, the net
+capacitance from sign-off's TT parasitics and each cell's power from
+sign-off's instance table (``power/instances.tsv``). A timing run of each
+final layout at TT, with sign-off's parasitics, port loads and activity,
+gave the driven load and the slews. Its instance power matched sign-off's
+table within 0.09% for every cell on these paths. The scripts were scratch
+scripts and are not committed.
+
+Sign-off's power check used the whole run of ``test=workload`` with seed 1,
+from time zero to its end at 22,322.291 ns, with ft_clk at 1.176 ns. The
+bench that counts the toggles was given no start or end time. Its activity
+for the 576 ports is the same in both builds, 4.25e8 transitions per second
+in the mean with a duty of 0.50, so the workload does not explain the rise.
+
+Cause
+~~~~~
+
+The rise is in the name of the cells that drive the ports, not in the
+cells' power. Global placement puts a port buffer (``output*``, BUFx4) at
+every data port. The ``pbuf_out`` pins lie on the east edge beside slice 3,
+where there are no rows, so detailed placement moves these buffers to the
+east ends of the south and north bands, 288 at each and 30 to 75 um from
+their pins. Repair then sizes them down to BUFx2 and BUFx3. In release 1.1
+the router's noise repair cut the long port nets at global route. It put a
+slew repeater (``load_slew``, mostly BUFx5 to BUFx12f) at 523 of the ports
+and a timing repeater at 51, and the top's port buffers fell from 1,779 to
+1,409. The 166 port buffers left on these paths drove stubs of 10 um (2.8
+fF with the next input) in the mean, so the class drew almost nothing. With
+the noise repair off in release 1.2, every ``pbuf_out`` port buffer drives
+its port net itself.
+
+The port net is much the same in both releases, with 61 um of wire and 16.5
+fF including the 5 fF port load in release 1.1, and 64 um and 17.2 fF in
+release 1.2. At the same activity its switching power is 1.79 uW a bit. The
+cells that drive the ports draw 1.509 mW in release 1.1 and 1.170 mW in
+release 1.2, and the paths from the register to the port draw 4.55 mW and
+3.14 mW, registers left out.
+
+What did change is the make-up of each path. Release 1.2 has 2.9 cells
+after the register where release 1.1 had 6.4, and smaller cells drive
+longer wires. The output slew at the ports at TT is 85 ps in the mean (131
+ps at most) against 26 ps (53 ps), within the kit's 320 ps. The inverter
+after the register now drives 88 um of wire instead of 8 um, so its
+switching power rose from 0.12 to 0.98 mW. The registers' own nets grew
+from 6 to 12 um in the mean, which adds 0.08 mW. No cell on these paths
+moved to a faster Vt, and their SLVT cells fell from 1,887 to 85.
+
+Bit 215, whose port buffer is the worst node of VDD, from the register to
+the port. Each line gives the cell, its place, the wire and load it drives,
+its output slew at TT and its internal and switching power:
+
+.. code-block:: text
+
+   release 1.1
+      SDFHx1_R    register        (327.78,  88.29)    0.1 um   0.56 fF   17.2 ps  1.509  0.057 uW
+      BUFx2_R     load_slew36399  (329.13,  88.29)   14.2 um   3.21 fF   18.7 ps  0.212  0.332 uW
+      INVx1_L     _34120_         (335.50,  80.19)   15.8 um   3.87 fF   33.6 ps  0.044  0.400 uW
+      BUFx2_SL    rebuffer18673   (335.45,  64.53)   43.9 um   8.59 fF   34.5 ps  0.277  0.887 uW
+      BUFx2_L     load_slew39843  (350.14,  36.72)   36.8 um   7.93 fF   36.6 ps  0.232  0.819 uW
+      BUFx4_SL    rebuffer18672   (370.22,  36.72)   48.6 um   9.90 fF   25.7 ps  0.558  1.023 uW
+      BUFx3_R     load_slew40437  (407.92,  37.26)   21.7 um   3.47 fF   15.8 ps  0.305  0.359 uW
+      HB1xp67_SL  output22396     (427.03,  34.56)    1.0 um   1.55 fF   19.0 ps  0.109  0.160 uW
+      BUFx10_SL   load_slew41143  (426.28,  34.29)   68.5 um  19.51 fF   20.7 ps  1.207  2.016 uW
+   release 1.2
+      SDFHx1_R    register        (327.78,  88.29)   32.9 um   6.82 fF   73.8 ps  1.513  0.705 uW
+      HB1xp67_L   rebuffer4870    (329.78,  57.24)   15.7 um   5.99 fF   74.4 ps  0.113  0.619 uW
+      INVx6_L     _34120_         (329.72,  41.58)  121.4 um  21.48 fF   53.2 ps  0.322  2.219 uW
+      BUFx2_L     output15906     (435.46,  38.07)   54.9 um  15.51 fF   70.5 ps  0.260  1.602 uW
+
+.. list-table:: Cells on the 576 pbuf_out paths, sign-off's instance table
+   :header-rows: 1
+
+   * - cell class
+     - release
+     - cells
+     - internal
+     - switching
+     - leakage
+     - total
+   * - register
+     - 1.1
+     - 576
+     - 0.872 mW
+     - 0.113 mW
+     - 0.2 uW
+     - 0.985 mW
+   * -
+     - 1.2
+     - 576
+     - 0.872 mW
+     - 0.196 mW
+     - 0.2 uW
+     - 1.069 mW
+   * - inverter after the register
+     - 1.1
+     - 576
+     - 0.027 mW
+     - 0.117 mW
+     - 0.4 uW
+     - 0.144 mW
+   * -
+     - 1.2
+     - 527
+     - 0.063 mW
+     - 0.982 mW
+     - 0.4 uW
+     - 1.046 mW
+   * - timing repeaters (``rebuffer``)
+     - 1.1
+     - 1,000
+     - 0.432 mW
+     - 0.941 mW
+     - 8.6 uW
+     - 1.382 mW
+   * -
+     - 1.2
+     - 578
+     - 0.129 mW
+     - 0.784 mW
+     - 0.3 uW
+     - 0.913 mW
+   * - slew and load repeaters (``load_slew``)
+     - 1.1
+     - 1,949
+     - 0.921 mW
+     - 2.011 mW
+     - 14.1 uW
+     - 2.946 mW
+   * -
+     - 1.2
+     - 6
+     - 0.003 mW
+     - 0.012 mW
+     - 0.0 uW
+     - 0.015 mW
+   * - port buffers (``output``)
+     - 1.1
+     - 166
+     - 0.031 mW
+     - 0.048 mW
+     - 0.4 uW
+     - 0.079 mW
+   * -
+     - 1.2
+     - 576
+     - 0.140 mW
+     - 1.030 mW
+     - 0.2 uW
+     - 1.170 mW
+   * - all
+     - 1.1
+     - 4,267
+     - 2.284 mW
+     - 3.229 mW
+     - 23.6 uW
+     - 5.536 mW
+   * -
+     - 1.2
+     - 2,263
+     - 1.208 mW
+     - 3.003 mW
+     - 1.0 uW
+     - 4.212 mW
+
+In release 1.2, 49 of the inverters after the register were replaced by
+timing repeaters (INVx2 and INVx5). The ``output*`` cells of other ports
+drew 0.036 mW (1,243 cells) in release 1.1 and 0.026 mW (1,262 cells) in
+release 1.2, which with the table gives sign-off's 0.116 mW and 1.196 mW.
+
+.. list-table:: The cell that drives each pbuf_out port
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - class
+     - 523 ``load_slew``, 51 ``rebuffer``, 2 ``output``
+     - 576 ``output``
+   * - cells
+     - BUFx6f 145, BUFx12f 137, BUFx5 101, BUFx10 63, BUFx4f 39, others 91
+     - BUFx2 573, BUFx3 3
+   * - Vt (RVT, LVT, SLVT)
+     - 35, 214, 327
+     - 367, 206, 3
+   * - place, x and y of the south and north groups
+     - 421.5 to 437.6 um, 29.4 to 38.6 and 152.6 to 162.0 um
+     - 431.1 to 437.7 um, 34.6 to 38.6 and 152.6 to 157.7 um
+   * - distance to the pin, mean
+     - 53.5 um
+     - 48.7 um
+   * - port net wire, mean (most)
+     - 61.1 um (109.6 um)
+     - 64.0 um (109.7 um)
+   * - load with the port's 5 fF, mean (most)
+     - 16.47 fF (23.35 fF)
+     - 17.16 fF (24.88 fF)
+   * - input slew, output slew at TT, mean
+     - 30.2 ps, 26.1 ps
+     - 104.9 ps, 84.5 ps
+   * - internal, switching, leakage
+     - 0.513 mW, 0.988 mW, 8.3 uW
+     - 0.140 mW, 1.030 mW, 0.2 uW
+
+Drop at the east corners
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop rose because the port current of each corner is now drawn from a
+much smaller area, although the corners draw less in all. The 288 port
+buffers of a corner, BUFx2 but for three, fill about 7 um by 4 um of rows, where release
+1.1's larger port cells spread over about 16 um by 9 um. The power grid is
+the same in both layouts (the SPECIALNETS sections of the final DEFs are
+identical). Sign-off's ir check reported:
+
+.. code-block:: text
+
+   release 1.1  drop/VDD  1.0223 % (at most 1.5), 7.16 mV at rebuffer62032 (434.97, 38.61)
+   release 1.1  drop/VSS  1.0613 % (at most 1.5), 7.43 mV at clkbuf_leaf_12_ft_clk (108.378, 108)
+   release 1.2  drop/VDD  1.346 % (at most 1.5), 9.42 mV at output15906 (435.591, 38.07)
+   release 1.2  drop/VSS  1.334 % (at most 1.5), 9.34 mV at output16265 (437.805, 153.36)
+
+.. list-table:: The east corners (cells at x of 415 um and more)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - south-east corner (y 25 to 46 um), power
+     - 0.835 mW
+     - 0.584 mW
+   * - south-east corner, most power in a 4 um square
+     - 0.172 mW
+     - 0.407 mW
+   * - south-east corner, worst VDD and VSS drop
+     - 1.022%, 0.659%
+     - 1.346%, 0.955%
+   * - north-east corner (y 145 to 165 um), power
+     - 0.807 mW
+     - 0.587 mW
+   * - north-east corner, most power in a 4 um square
+     - 0.186 mW
+     - 0.471 mW
+   * - north-east corner, worst VDD and VSS drop
+     - 0.540%, 1.001%
+     - 0.774%, 1.334%
+
+The drop stays within the limits, and the base flow is frozen for this
+release, so nothing was changed. For a later release, placement padding
+on the ``pbuf_out`` port buffers before detailed placement would spread
+each corner's 0.58 mW over about the area that release 1.1's port cells
+took. This is expected to bring the most power in a 4 um square back to
+about 0.2 mW and the corners' drop toward release 1.1's 1.02% and 1.00%,
+at the cost of a few microns more wire on some port nets. Upsizing the
+buffers would not help, because their power is mostly the port net's
+switching.
+
+Not checked:
+
+* the padding itself, or any other layout change, in a layout or in
+  sign-off's ir check;
+* slews and loads at SS and FF, since only TT, sign-off's power corner,
+  was timed;
+* glitch power, which sign-off's activity from a run without cell delays
+  leaves out;
+* why 59 port buffers of release 1.1 were gone between global placement
+  and the end of detailed placement, which did not happen in release 1.2.
