@@ -108,8 +108,15 @@ Open:
   placed cells, so the engine has 173,595 placed cells against about
   120,000.
 - The top's drop rose to 1.35% and 1.33% at the output buffers of
-  `pbuf_out` at the east edge (limit 1.5%), whose power in the workload is
-  ten times that of release 1.1; the cause was not traced.
+  `pbuf_out` at the east corners (limit 1.5%). Without the router's noise
+  repair these buffers drive the port nets themselves, which slew
+  repeaters drove in release 1.1, so their class now carries the nets'
+  1.03 mW of switching. The paths from register to port draw 3.14 mW
+  against 4.55 mW. The drop rose because each corner's 288 buffers sit in
+  about a fifth of the area, with up to 0.47 mW in a 4 um square against
+  0.19 mW. Placement padding on these buffers is left for a later release
+  (run record Area recovery of the top, section Power of the pbuf_out
+  output buffers).
 - Surviving mutants: top 8 (tag table written on the falling edge) and
   slice 3 and 11 (fetch fields loaded without `fch_valid`), none visible at
   the ports in a simulation without delays (run record Surviving mutants).
