@@ -667,6 +667,13 @@ with the RTL ports.
      - the constraints of each mode for the routed layout, with propagated
        clocks
 
+The ECO level ``dqe_top_eco1`` is handed off the same way in
+``build/handoff/dqe_top_eco1/``, its files named after the level. The module,
+LEF macro and Liberty cell inside are still ``dqe_top``, so the chip takes
+them in place of the top's. Its views are made with the top's scripts on the
+ECO's routed layout, and its pins are compared with the ports of the patched
+RTL in ``build/eco/rtl/``.
+
 The kit has one set of extraction rules, so the parasitics do not change
 with the corner, and the one SPEF file of a level serves SS, TT and FF.
 The top's netlist instantiates ``dqe_slice`` four times, and its SPEF ends

@@ -149,7 +149,7 @@ if {[info exists consumer_pins]} {
 }
 
 # routing layers: the flow's settings and the supply pins against the specification's limits
-set limits_file signoff/$design.limits.toml
+set limits_file signoff/$level.limits.toml
 set file [open $limits_file]
 set limits [read $file]
 close $file

@@ -256,22 +256,24 @@ def compare(view, signals, ranges, supplies, ports):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True)
+    parser.add_argument("--level", required=True, help="the module, macro and cell of the views")
+    parser.add_argument("--name", help="the level's name in the messages, if not its module's")
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--package", action="append", default=[])
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--liberty", action="append", default=[])
     arguments = parser.parse_args()
+    name = arguments.name or arguments.level
 
     if not arguments.lef or not arguments.liberty:
-        print(f"{PREFIX}: {arguments.level}: FAIL, a LEF and a Liberty view are needed")
+        print(f"{PREFIX}: {name}: FAIL, a LEF and a Liberty view are needed")
         return 1
     try:
         constants = package_constants(arguments.package)
         ports = rtl_ports(arguments.rtl, arguments.level, constants)
     except (OSError, Unreadable) as error:
         print(f"{PREFIX}: {error}")
-        print(f"{PREFIX}: {arguments.level}: FAIL, the RTL ports are unread")
+        print(f"{PREFIX}: {name}: FAIL, the RTL ports are unread")
         return 1
 
     faults = []
@@ -289,7 +291,7 @@ def main():
     for fault in faults:
         print(f"{PREFIX}: {fault}")
     verdict = "PASS" if not faults else f"FAIL, {len(faults)} fault{'s' if len(faults) > 1 else ''}"
-    print(f"{PREFIX}: {arguments.level}: {verdict}; {len(ports)} RTL ports of {bits} bits against "
+    print(f"{PREFIX}: {name}: {verdict}; {len(ports)} RTL ports of {bits} bits against "
           f"{len(arguments.lef)} LEF and {len(arguments.liberty)} Liberty views")
     return 0 if not faults else 1
 

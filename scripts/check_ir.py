@@ -16,6 +16,7 @@ parser.add_argument("--rails", default="VDD,VSS")
 parser.add_argument("--macro-mw", type=float, required=True, help="least power of each register file, mW")
 parser.add_argument("--instances", nargs=2, required=True, metavar="TSV",
                     help="power/instances.tsv of the slice and of the top")
+parser.add_argument("--names", nargs=2, metavar="NAME", help="the sign-off names that the two reports must carry")
 parser.add_argument("reports", nargs=2, help="sign-off's report.json of the slice and of the top")
 arguments = parser.parse_args()
 rails = arguments.rails.split(",")
@@ -115,6 +116,9 @@ levels = [read_level(path) for path in arguments.reports]
 names = [name for name, _ in levels]
 if names[0] is not None and names[0] == names[1]:
     faults.append(f"both reports are of {names[0]}")
+for name, wanted, path in zip(names, arguments.names or names, arguments.reports):
+    if name is not None and name != wanted:
+        faults.append(f"{path} is of {name}, expected {wanted}")
 for (name, drops), path in zip(levels, arguments.reports):
     if drops:
         figures = ", ".join(f"{rail} {pct:.3f}% ({mv:.2f} mV) at {node}" for rail, (pct, mv, node) in drops.items())

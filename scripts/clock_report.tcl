@@ -1,6 +1,11 @@
 set check_name clock
 source scripts/flat_timing_procs.tcl
 set level $::env(LEVEL)
+set label $level
+if {$level eq "flat" && $flat_top ne "dqe_top"} {
+  set label "flat $flat_top"
+}
+set tag [string map {" " _} $label]
 file mkdir $sta_dir
 set started [clock seconds]
 
@@ -15,7 +20,7 @@ if {$level eq "flat"} {
   flat_settings
   load_flat_design
   check_flat_link
-  read_parasitics clock_flat_$corner
+  read_parasitics clock_${tag}_$corner
 } else {
   load_settings
   read_libraries
@@ -36,7 +41,7 @@ if {$level eq "flat"} {
     fault $message
   }
 }
-set name clock_${level}_$corner
+set name clock_${tag}_$corner
 set report [open $sta_dir/$name.rpt w]
 proc say {line} {
   puts $line
@@ -53,7 +58,7 @@ foreach file $sdc_files {
     fault "$file limits clock-path slew, which is not checked here"
   }
 }
-say "$level $corner: no clock-path slew limit in [join $sdc_files {, }]"
+say "$label $corner: no clock-path slew limit in [join $sdc_files {, }]"
 
 # insertion delay and skew of each clock at its registers, register files
 # and blocks apart
@@ -96,15 +101,15 @@ proc report_boundary_clocks {} {
   set flops [dict get [clock_sinks $::block_clock] flops]
   set top_flops [lmap pin $flops {expr {[string match u_slice*/* [get_full_name $pin]] ? [continue] : $pin}}]
   lassign [latency_range $top_flops] count low high top_mean
-  say [format "flat %s %s top flip-flops: %d clock pins, insertion delay %.1f to %.1f ps, mean %.1f ps" \
-    $::corner $::block_clock $count $low $high $top_mean]
+  say [format "%s %s %s top flip-flops: %d clock pins, insertion delay %.1f to %.1f ps, mean %.1f ps" \
+    $::label $::corner $::block_clock $count $low $high $top_mean]
   set launch [all_registers -clock_pins]
   set capture [all_registers -data_pins]
   foreach instance $::slice_instances {
     set own [lmap pin $flops {expr {[string match $instance/* [get_full_name $pin]] ? $pin : [continue]}}]
     lassign [latency_range $own] count low high mean
-    say [format "flat %s %s %s flip-flops: %d clock pins, insertion delay %.1f to %.1f ps, mean %+.1f ps from the top's" \
-      $::corner $::block_clock $instance $count $low $high [expr {$mean - $top_mean}]]
+    say [format "%s %s %s %s flip-flops: %d clock pins, insertion delay %.1f to %.1f ps, mean %+.1f ps from the top's" \
+      $::label $::corner $::block_clock $instance $count $low $high [expr {$mean - $top_mean}]]
     foreach side {into {out of}} direction {input output} {
       set pins [get_pins -filter "direction == $direction" $instance/*]
       set paths [find_timing_paths -path_delay max -from $launch -through $pins -to $capture \
@@ -126,8 +131,8 @@ proc report_boundary_clocks {} {
       }
       lappend ::skews {*}$skews
       lassign $worst skew from to
-      say [format "flat %s %s %s %s: %d register pairs, skew %+.1f to %+.1f ps, largest %+.1f ps from %s to %s" \
-        $::corner $::block_clock $side $instance [llength $skews] [tcl::mathfunc::min {*}$skews] \
+      say [format "%s %s %s %s %s: %d register pairs, skew %+.1f to %+.1f ps, largest %+.1f ps from %s to %s" \
+        $::label $::corner $::block_clock $side $instance [llength $skews] [tcl::mathfunc::min {*}$skews] \
         [tcl::mathfunc::max {*}$skews] $skew $from $to]
       if {abs($skew) > $::boundary_skew_limit} {
         fault [format "skew %+.1f ps %s %s from %s to %s, over the limit of %.1f ps" $skew $side $instance \
@@ -147,7 +152,7 @@ close $report
 
 set largest [expr {[llength $skews] ? [tcl::mathfunc::max {*}[lmap skew $skews {expr {abs($skew)}}]] : 0.0}]
 set verdict [expr {[llength $faults] == 0 ? "pass" : "FAIL, [llength $faults] faults"}]
-puts [format "clock %s %s: largest skew %.1f ps against %.1f ps; %d s: %s" $level $corner $largest \
+puts [format "clock %s %s: largest skew %.1f ps against %.1f ps; %d s: %s" $label $corner $largest \
   [expr {$level eq "flat" ? $boundary_skew_limit : $register_skew_limit}] [expr {[clock seconds] - $started}] $verdict]
 if {[llength $faults] > 0} {
   exit 1

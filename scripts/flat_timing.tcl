@@ -2,7 +2,7 @@ set check_name flat
 source scripts/flat_timing_procs.tcl
 set mode $::env(MODE)
 flat_settings
-set name flat_${corner}_$mode
+set name flat_${flat_tag}${corner}_$mode
 file mkdir $sta_dir
 set started [clock seconds]
 
@@ -95,8 +95,8 @@ set verdict [expr {[llength $faults] == 0 ? "pass" : "FAIL, [llength $faults] fa
 set shown [lmap check {max min} {
   expr {[dict get $worst $check] eq "" ? "none" : [format "%+.1f ps" [dict get $worst $check]]}
 }]
-puts [format "flat %s %s: setup %s, hold %s, %d failing endpoints; %d cells with %d slices;\
-  %d SPEF nets; %d s: %s" $corner $mode {*}$shown \
+puts [format "flat %s%s %s: setup %s, hold %s, %d failing endpoints; %d cells with %d slices;\
+  %d SPEF nets; %d s: %s" $flat_label $corner $mode {*}$shown \
   [expr {[dict get $failures max] + [dict get $failures min]}] $leaf_count [llength $slice_instances] \
   [expr {$top_spef_nets + [llength $slice_instances] * $slice_spef_nets}] [expr {[clock seconds] - $started}] $verdict]
 if {[llength $faults] > 0} {

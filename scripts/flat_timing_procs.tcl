@@ -13,7 +13,15 @@ proc fault {message} {
 
 # The slice's and the top's settings give the register files' views. The
 # slice's own abstract and timing views are left out, since its routed
-# netlist and parasitics take their place.
+# netlist and parasitics take their place. FLAT_TOP names the routed top
+# (dqe_top, or an ECO level of it), whose runs carry its name.
+set flat_top dqe_top
+if {[info exists ::env(FLAT_TOP)]} {
+  set flat_top $::env(FLAT_TOP)
+}
+set flat_label [expr {$flat_top eq "dqe_top" ? "" : "$flat_top "}]
+set flat_tag [expr {$flat_top eq "dqe_top" ? "" : "${flat_top}_"}]
+
 proc flat_settings {} {
   uplevel #0 {source flow/platform.tcl}
   set lefs {}
@@ -27,8 +35,8 @@ proc flat_settings {} {
   set ::flat_liberty [lsort -unique [lsearch -all -inline -not -glob $libraries $::slice_views/*]]
   set ::slice_netlist build/flow/$::block_master/final.v
   set ::slice_spef build/flow/$::block_master/final.spef
-  set ::top_netlist build/flow/dqe_top/final.v
-  set ::top_spef build/flow/dqe_top/final.spef
+  set ::top_netlist build/flow/$::flat_top/final.v
+  set ::top_spef build/flow/$::flat_top/final.spef
   if {[info exists ::env(FLAT_SLICE_SPEF)]} {
     set ::slice_spef $::env(FLAT_SLICE_SPEF)
   }

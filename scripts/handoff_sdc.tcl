@@ -1,6 +1,10 @@
 source flow/platform.tcl
 
 set level $::env(LEVEL)
+set design $level
+if {[info exists ::env(DESIGN)]} {
+  set design $::env(DESIGN)
+}
 set step $::env(STEP)
 set folder $::env(HANDOFF_DIR)/$level
 set corners {SS TT FF}
@@ -17,18 +21,18 @@ proc read_level {corners} {
     foreach file [concat [cell_liberty $corner] $::lib_dir/fakeregfile_128x64.lib] {
       read_liberty -corner $corner $file
     }
-    if {$::level eq "dqe_slice"} {
+    if {$::design eq "dqe_slice"} {
       read_liberty -corner $corner $::lib_dir/fakeregfile_64x64.lib
     }
   }
   puts "handoff sdc: hand-off files"
-  if {$::level eq "dqe_top"} {
+  if {$::design eq "dqe_top"} {
     foreach corner $corners {
       read_liberty -corner $corner $::env(HANDOFF_DIR)/dqe_slice/dqe_slice_$corner.lib
     }
   }
   read_verilog $::folder/$::level.v
-  link_design $::level
+  link_design $::design
   foreach corner $corners {
     read_spef -corner $corner $::folder/$::level.spef
   }
@@ -41,7 +45,7 @@ if {$step eq "write"} {
   define_corners {*}$corners
   read_level $corners
   set mode $::env(MODE)
-  set source constraints/$level.$mode.sdc
+  set source constraints/$design.$mode.sdc
   set output $folder/$level.$mode.sdc
   set ::clock_tree_built 1
   read_sdc $source

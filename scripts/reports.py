@@ -90,7 +90,7 @@ def read_sta(path):
 FLAT_GROUP = re.compile(r"^(\S+) (\S+) (.+) (setup|hold): WNS ([+-]?[\d.]+) ps, TNS ([+-]?[\d.]+) ps, (\d+) failing endpoints$")
 
 
-def timing_report(level, signoff_dir, flat_dir, out_dir):
+def timing_report(level, signoff_dir, flat_dir, flat_top, out_dir):
     timing_dir = os.path.join(signoff_dir, "timing")
     if not os.path.isdir(timing_dir):
         raise Missing(f"cannot read {timing_dir}")
@@ -129,13 +129,15 @@ def timing_report(level, signoff_dir, flat_dir, out_dir):
     if flat_dir:
         lines += ["flat timing across the hierarchy (make flat-timing), the routed top with the routed slice "
                   "netlist and parasitics in every instance", ""]
-        runs = [re.fullmatch(r"flat_([A-Z]+)_(\w+)\.log", name) for name in os.listdir(need_dir(flat_dir))]
+        prefix = "flat_" if flat_top == "dqe_top" else f"flat_{flat_top}_"
+        runs = [re.fullmatch(re.escape(prefix) + r"([A-Z]+)_(\w+)\.log", name)
+                for name in os.listdir(need_dir(flat_dir))]
         runs = sorted((run for run in runs if run),
                       key=lambda run: (rank(run.group(1), CORNER_ORDER), rank(run.group(2), MODE_ORDER)))
-        logs = [run.group(0) for run in runs]
-        if not logs:
-            raise Missing(f"{flat_dir} holds no flat run")
-        for name in logs:
+        if not runs:
+            raise Missing(f"{flat_dir} holds no flat run of {flat_top}")
+        for run in runs:
+            name = run.group(0)
             verdicts = [line.rstrip() for line in open(os.path.join(flat_dir, name)) if line.startswith("flat ")]
             report_path = need(os.path.join(flat_dir, name[:-4] + ".rpt"))
             if not verdicts:
@@ -147,7 +149,7 @@ def timing_report(level, signoff_dir, flat_dir, out_dir):
                     corner, mode, group, check, wns, tns, failing = match.groups()
                     flat_rows.append([corner, mode, group, check, wns, tns, failing])
                     lines.append(f"  {line.rstrip()}")
-                elif " boundary " in line and line.startswith(name[5:-4].replace("_", " ") + " "):
+                elif " boundary " in line and line.startswith(f"{run.group(1)} {run.group(2)} "):
                     lines.append(f"  {line.rstrip()}")
             lines.append("")
         write_csv(os.path.join(out_dir, "timing_flat.csv"),
@@ -596,11 +598,11 @@ def growth_category(name, master):
 
 
 def cells_report(level, final_def, final, netlist, signoff_dir, cell_lefs, macro_lefs, excluded_path, out_dir,
-                 slice_report, required):
+                 slice_report, required, module=None):
     sizes = lef_sizes(cell_lefs)
     macros = set(lef_sizes(macro_lefs))
     excluded = {line.split()[0] for line in open(need(excluded_path)) if line.strip()}
-    synthesized = netlist_instances(netlist, level)
+    synthesized = netlist_instances(netlist, module or level)
     report = signoff_report(signoff_dir)
 
     def area(master):
@@ -733,8 +735,10 @@ def main():
     parser.add_argument("--signoff", required=True, help="the level's sign-off run folder")
     parser.add_argument("--layout", required=True, help="the level's final DEF")
     parser.add_argument("--netlist", required=True, help="the level's synthesized netlist")
+    parser.add_argument("--module", help="the level's module in that netlist, if not named after the level")
     parser.add_argument("--config", required=True, help="the level's sign-off configuration")
     parser.add_argument("--flat", help="folder of the flat timing runs, for the top")
+    parser.add_argument("--flat-top", default="dqe_top", help="the top level whose flat runs are read")
     parser.add_argument("--slice-signoff", help="the slice's sign-off run folder, for the engine's total "
                         "and the slices' power")
     parser.add_argument("--required-cells", type=int, default=0)
@@ -762,12 +766,13 @@ def main():
         print(f"reports {arguments.level}: {error}")
         return 1
     sections = [
-        ("timing", lambda: timing_report(arguments.level, arguments.signoff, arguments.flat, arguments.out)),
+        ("timing", lambda: timing_report(arguments.level, arguments.signoff, arguments.flat, arguments.flat_top,
+                                           arguments.out)),
         ("ir", lambda: ir_report(arguments.level, arguments.signoff, arguments.config, arguments.out, components,
                                  macros, arguments.slice_signoff)),
         ("cells", lambda: cells_report(arguments.level, arguments.layout, components, arguments.netlist, arguments.signoff,
                                        arguments.cell_lef, arguments.macro_lef, arguments.excluded, arguments.out,
-                                       arguments.slice_signoff, arguments.required_cells)),
+                                       arguments.slice_signoff, arguments.required_cells, arguments.module)),
     ]
     results = {}
     for name, run in sections:

@@ -8,31 +8,36 @@ SCAN_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 SCAN_MODELS := rtl/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeregfile_128x64.sv
 SCAN_SLICE := build/flow/dqe_slice
 SCAN_TOP := build/flow/dqe_top
+SCAN_ECO := build/flow/dqe_top_eco1
 
-.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-models scan-shift-bad
+.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-eco scan-shift-models scan-shift-bad
 
 # The routed netlists and chain reports are read, never made, because they
 # come from the sign-off build; a missing one fails the check.
 
-scan-shift: scan-shift-slice scan-shift-top
+scan-shift: scan-shift-slice scan-shift-top scan-shift-eco
 
 # cell models from the Liberty functions, the clock gates from the project's
-# model
-scan-shift-models:
-	@mkdir -p $(SCAN_DIR)
-	@taskset -c $(SCAN_CPUS) python3 scripts/scan_shift.py models --output $(SCAN_DIR)/cells.v \
-	  --netlist $(SCAN_SLICE)/final.v --netlist $(SCAN_TOP)/final.v $(addprefix --liberty ,$(SCAN_LIBERTY)) \
-	  $(addprefix --model ,$(SCAN_MODELS) $(SCAN_SLICE)/final.v) > $(SCAN_DIR)/models.log 2>&1 \
-	  || { cat $(SCAN_DIR)/models.log; echo "scan-shift: FAIL, no cell models"; exit 1; }
+# model; $(1) models file, $(2) netlists
+define scan_models
+	@mkdir -p $(dir $(1))
+	@taskset -c $(SCAN_CPUS) python3 scripts/scan_shift.py models --output $(1) \
+	  $(addprefix --netlist ,$(2)) $(addprefix --liberty ,$(SCAN_LIBERTY)) \
+	  $(addprefix --model ,$(SCAN_MODELS) $(SCAN_SLICE)/final.v) > $(basename $(1)).log 2>&1 \
+	  || { cat $(basename $(1)).log; echo "scan-shift: FAIL, no cell models"; exit 1; }
+endef
 
-# $(1) level, $(2) folder, $(3) netlists, $(4) bench options; one line a
-# level, the chains that miss above it
+scan-shift-models:
+	$(call scan_models,$(SCAN_DIR)/cells.v,$(SCAN_SLICE)/final.v $(SCAN_TOP)/final.v)
+
+# $(1) level, $(2) folder, $(3) netlists, $(4) bench options, $(5) cell
+# models; one line a level, the chains that miss above it
 define scan_shift_run
 	@mkdir -p $(2); rm -f $(2)/scan_out.txt; \
 	start=$$(date +%s); \
-	python3 scripts/scan_shift.py bench --folder $(2) --top $(1) $(4) > $(2)/bench.log 2>&1 \
+	python3 scripts/scan_shift.py bench --folder $(2) --name $(1) $(4) > $(2)/bench.log 2>&1 \
 	  || { cat $(2)/bench.log; echo "scan-shift: $(1): FAIL, no bench"; exit 1; }; \
-	printf '%s\n' $(SCAN_DIR)/cells.v $(SCAN_MODELS) $(3) $(2)/scan_tb.sv > $(2)/files.f; \
+	printf '%s\n' $(5) $(SCAN_MODELS) $(3) $(2)/scan_tb.sv > $(2)/files.f; \
 	timeout $(SCAN_TIMEOUT) taskset -c $(SCAN_CPUS) $(call scan_simulate,$(2)/files.f) > $(2)/simulation.log 2>&1; \
 	status=$$?; \
 	if [ $$status -ne 0 ] || ! grep -q '^SCAN BENCH DONE' $(2)/simulation.log; then \
@@ -43,12 +48,22 @@ endef
 
 scan-shift-slice: scan-shift-models
 	$(call scan_shift_run,dqe_slice,$(SCAN_DIR)/dqe_slice,$(SCAN_SLICE)/final.v,\
-	  --netlist $(SCAN_SLICE)/final.v --chains $(SCAN_SLICE)/scan_chains.txt)
+	  --top dqe_slice --netlist $(SCAN_SLICE)/final.v --chains $(SCAN_SLICE)/scan_chains.txt,$(SCAN_DIR)/cells.v)
 
 scan-shift-top: scan-shift-models
 	$(call scan_shift_run,dqe_top,$(SCAN_DIR)/dqe_top,$(SCAN_SLICE)/final.v $(SCAN_TOP)/final.v,\
-	  --netlist $(SCAN_TOP)/final.v --chains $(SCAN_TOP)/scan_chains.txt \
-	  --block dqe_slice --block-chains $(SCAN_SLICE)/scan_chains.txt --block-netlist $(SCAN_SLICE)/final.v)
+	  --top dqe_top --netlist $(SCAN_TOP)/final.v --chains $(SCAN_TOP)/scan_chains.txt \
+	  --block dqe_slice --block-chains $(SCAN_SLICE)/scan_chains.txt --block-netlist $(SCAN_SLICE)/final.v,\
+	  $(SCAN_DIR)/cells.v)
+
+# The ECO's netlist has models of its own, since it may use cells that the
+# top does not.
+scan-shift-eco:
+	$(call scan_models,$(SCAN_DIR)/dqe_top_eco1/cells.v,$(SCAN_SLICE)/final.v $(SCAN_ECO)/final.v)
+	$(call scan_shift_run,dqe_top_eco1,$(SCAN_DIR)/dqe_top_eco1,$(SCAN_SLICE)/final.v $(SCAN_ECO)/final.v,\
+	  --top dqe_top --netlist $(SCAN_ECO)/final.v --chains $(SCAN_ECO)/scan_chains.txt \
+	  --block dqe_slice --block-chains $(SCAN_SLICE)/scan_chains.txt --block-netlist $(SCAN_SLICE)/final.v,\
+	  $(SCAN_DIR)/dqe_top_eco1/cells.v)
 
 # the same check on a slice whose chain 3 skips a flop and whose chain 6 is
 # cut, and on a chain report that leaves out chain 5; each must fail with its
@@ -78,4 +93,4 @@ scan-shift-bad: scan-shift-models
 .PHONY: scan-shift-broken
 scan-shift-broken:
 	$(call scan_shift_run,dqe_slice,$(SCAN_BAD)/netlist,$(SCAN_BAD)/final.v,\
-	  --netlist $(SCAN_BAD)/final.v --chains $(SCAN_SLICE)/scan_chains.txt)
+	  --top dqe_slice --netlist $(SCAN_BAD)/final.v --chains $(SCAN_SLICE)/scan_chains.txt,$(SCAN_DIR)/cells.v)

@@ -185,18 +185,19 @@ def scan_flops(masters):
 def write_bench(args):
     folder = Path(args.folder)
     folder.mkdir(parents=True, exist_ok=True)
+    level = args.name or args.top
     ports = netlist_ports(args.netlist, args.top)
     widths = {name: width for _, name, width in ports}
     if "scan_in" not in widths or "scan_out" not in widths or "scan_en" not in widths:
-        fail(f"{args.top} has no scan_en, scan_in or scan_out port")
+        fail(f"{level} has no scan_en, scan_in or scan_out port")
     width = widths["scan_out"]
     if widths["scan_in"] != width:
-        fail(f"{args.top}: scan_in has {widths['scan_in']} bits against scan_out's {width}")
+        fail(f"{level}: scan_in has {widths['scan_in']} bits against scan_out's {width}")
 
     # own chains, and the slices' chains at bit 8s + c of the top
     masters = netlist_masters(args.netlist)
     chains = read_chains(args.chains)
-    expected = {port: {"clock": chain["clock"], "length": chain["length"], "source": args.top}
+    expected = {port: {"clock": chain["clock"], "length": chain["length"], "source": level}
                 for port, chain in chains.items()}
     if args.block_chains:
         block_chains = read_chains(args.block_chains)
@@ -204,26 +205,26 @@ def write_bench(args):
         for instance in masters.get(args.block, []):
             match = re.search(r"(\d+)$", instance)
             if not match:
-                fail(f"{args.top}: cannot number the instance {instance} of {args.block}")
+                fail(f"{level}: cannot number the instance {instance} of {args.block}")
             index = int(match.group(1))
             for chain, entry in block_chains.items():
                 port = index * block_width + chain
                 if port in expected:
-                    fail(f"{args.top}: chain {port} is both {expected[port]['source']}'s and {instance}'s")
+                    fail(f"{level}: chain {port} is both {expected[port]['source']}'s and {instance}'s")
                 expected[port] = {"clock": entry["clock"], "length": entry["length"], "source": instance}
     stray = sorted(port for port in expected if port >= width)
     if stray:
-        fail(f"{args.top}: chains {stray} lie beyond scan_out[{width - 1}:0]")
+        fail(f"{level}: chains {stray} lie beyond scan_out[{width - 1}:0]")
     loose = [port for port in range(width) if port not in expected]
     if loose:
-        fail(f"{args.top}: scan_out bits {loose} have no chain")
+        fail(f"{level}: scan_out bits {loose} have no chain")
 
     # the report's flops are exactly the netlist's
     flops = scan_flops(masters)
     listed = [name for chain in chains.values() for name in chain["flops"]]
     if len(flops) != len(listed) or flops != set(listed):
         absent = sorted(set(listed) - flops)[:3]
-        fail(f"{args.top}: {len(flops)} scan flops in the netlist against {len(listed)} on the chains"
+        fail(f"{level}: {len(flops)} scan flops in the netlist against {len(listed)} on the chains"
              + (f" (not in the netlist: {' '.join(absent)})" if absent else ""))
 
     cycles = max(chain["length"] for chain in expected.values()) + MARGIN
@@ -233,7 +234,7 @@ def write_bench(args):
         for bits in stimulus:
             memory.write("".join(str(bits[port]) for port in reversed(range(width))) + "\n")
     (folder / "expected.json").write_text(json.dumps(
-        {"top": args.top, "width": width, "cycles": cycles,
+        {"top": args.top, "name": level, "width": width, "cycles": cycles,
          "chains": {str(port): expected[port] for port in sorted(expected)}}, indent=1))
 
     connections = []
@@ -285,7 +286,7 @@ def write_bench(args):
 endmodule
 """
     (folder / "scan_tb.sv").write_text(bench)
-    print(f"scan-shift: {args.top}: {len(expected)} chains, {cycles} cycles")
+    print(f"scan-shift: {level}: {len(expected)} chains, {cycles} cycles")
 
 
 # comparison of scan_out with the stimulus
@@ -306,14 +307,15 @@ def measure(sent, seen, limit):
 def check(args):
     folder = Path(args.folder)
     expected = json.loads((folder / "expected.json").read_text())
+    level = expected["name"]
     width, cycles = expected["width"], expected["cycles"]
     stimulus = [line.strip() for line in open(folder / "stimulus.mem")]
     dump_path = folder / "scan_out.txt"
     if not dump_path.exists():
-        fail(f"{expected['top']}: no scan_out dump, the simulation did not run")
+        fail(f"{level}: no scan_out dump, the simulation did not run")
     dump = [line.strip() for line in open(dump_path) if line.strip()]
     if len(dump) != cycles:
-        fail(f"{expected['top']}: {len(dump)} cycles dumped against {cycles}")
+        fail(f"{level}: {len(dump)} cycles dumped against {cycles}")
     for number, line in enumerate(dump, 1):
         if len(line) != width or not re.fullmatch(r"[01xzXZ]+", line):
             fail(f"{dump_path}:{number}: unparsed line")
@@ -341,11 +343,11 @@ def check(args):
             detail = f"no shift of scan_in[{port}] matches it ({wrong} of {cycles - length} bits differ at length {length})"
         else:
             detail = f"measured {found[0]} flops, {polarity(found[1])}"
-        print(f"scan-shift: {expected['top']}: chain {port} ({chain['source']}, {chain['clock']}) "
+        print(f"scan-shift: {level}: chain {port} ({chain['source']}, {chain['clock']}) "
               f"expected {length} flops, {polarity(length % 2)}, {detail}")
     summary = ", ".join(f"{len(ports)} x {length}" for length, ports in sorted(lengths.items(), key=lambda item: -item[0]))
     verdict = "FAIL" if misses else "PASS"
-    print(f"scan-shift: {expected['top']}: {verdict}, {len(expected['chains']) - misses} of {width} chains shift "
+    print(f"scan-shift: {level}: {verdict}, {len(expected['chains']) - misses} of {width} chains shift "
           f"({summary}), {sum(c['length'] for c in expected['chains'].values())} flops, {cycles} cycles"
           + (f", {args.seconds} s" if args.seconds is not None else ""))
     sys.exit(1 if misses else 0)
@@ -362,6 +364,7 @@ def main():
     bench = commands.add_parser("bench")
     bench.add_argument("--folder", required=True)
     bench.add_argument("--top", required=True)
+    bench.add_argument("--name", help="the level's name in the messages, if not its module's")
     bench.add_argument("--netlist", required=True)
     bench.add_argument("--chains", required=True)
     bench.add_argument("--block")
