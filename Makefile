@@ -32,14 +32,15 @@ include scripts/eco.mk
         check-cells-place signoff signoff-slice signoff-top signoff-eco signoff-scripts feed-sources
 
 # the continuous-integration suite, which is the project's test command; the
-# function checks of both levels run beside synthesis and the placed slice
+# function checks of both levels and of the ECO's patched copy run beside
+# synthesis and the placed slice
 CI_JOBS ?= 4
 
 test ci:
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) ci-steps
 	@echo "ci: every step passed"
 
-ci-steps: function-top function-slice check-cells-bad synth-slice synth-top ci-place \
+ci-steps: function-top function-slice eco-function check-cells-bad synth-slice synth-top ci-place \
           check-cells-place equivalence-place early-slice early-top
 
 # sign-off's function checks on the RTL and its bench; both levels run side
