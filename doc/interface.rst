@@ -591,7 +591,7 @@ stop at their maximum value, and are cleared by any write.
    * - 0
      - ID
      - RO
-     - bits 7:0 ``QUEUES_PER_SLICE``, 15:8 ``SLICES``, 23:16 ``PORTS``, 31:24 ``COUNT_BITS``
+     - bits 7:0 ``QUEUES_PER_SLICE``, 15:8 ``SLICES``, 23:16 ``PORTS``, 31:24 ``COUNT_BITS``, 35:32 revision
    * - 1
      - STALE_BEATS
      - RO, write clears
@@ -602,12 +602,30 @@ stop at their maximum value, and are cleared by any write.
      - blocks completed with an error response
    * - 3
      - LAST_ERROR_ADDR
-     - RO
+     - RO in revision 0, write clears in revision 1
      - address of the last errored block (bits 5:0 zero)
    * - 4
      - LAST_ERROR_QUEUE
-     - RO
+     - RO in revision 0, write clears in revision 1
      - bits 7:0 queue, bit 8 set once an error has been seen
+
+LAST_ERROR_ADDR and LAST_ERROR_QUEUE together form the error record. Each
+block that completes with an error response overwrites it. The revision in
+bits 35:32 of ID tells software which rules apply to the record, and every
+other bit of ID is the same in both revisions.
+
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - revision
+     - design
+     - error record
+   * - 0
+     - release 1.2
+     - read-only. A write to index 3 or 4 ends with an error acknowledge, and only core reset clears the record
+   * - 1
+     - release 1.2 with the error record change
+     - a write to index 3 or 4 clears the record, so bit 8 and both fields read zero until the next block completes with an error response. The write is acknowledged without error, its data is ignored, and ERROR_RESPONSES is not changed by it
 
 .. list-table:: Region 1, queue registers (field = global queue)
    :header-rows: 1
@@ -743,6 +761,12 @@ then register access, then slot freed, then fetch issue. The other cases:
      - one is granted, round-robin over the slices
    * - two register accesses
      - cannot meet, the register port has one access open at a time
+   * - write that clears a counter and an event that the counter counts, in one cycle
+     - the event is counted after the clear
+   * - write that clears the error record (revision 1) and a block that completes with an error response, in one cycle
+     - the error is recorded after the clear, as a counter counts an event in the cycle of its clearing write. After the write the record holds that block, and ERROR_RESPONSES counts it
+   * - write that clears the error record (revision 1) and core reset
+     - core reset clears the record in any case. A write open when core reset begins, or opened in its first three reg_clk cycles, ends with an error acknowledge and may or may not have been carried out. A write opened later in the reset waits and is carried out after it, with a normal acknowledge. The record reads zero after the reset until the next error completion
 
 Resets
 ------
