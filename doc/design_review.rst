@@ -275,6 +275,68 @@ construction, and the context pipeline model asserts it. The RTL carries no
 assertion anywhere else, and its handling by synthesis and equivalence was
 not tried.
 
+Error record change
+-------------------
+
+Revision 1 lets a write to LAST_ERROR_ADDR or LAST_ERROR_QUEUE clear the
+error record, and ID bits 35:32 read 1 (Interface specification, sections
+Register map and Where requests meet). The cases below are those in which
+the clearing write can meet another request, each with its test and the
+testbench run that holds it. The tests exist only in the patched copy of the
+testbench, and the plusargs are those of that copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - Queue 45 stops on an error, and software writes all ones to
+       LAST_ERROR_ADDR to re-arm the record. If the data reached the record,
+       or the write also cleared ERROR_RESPONSES, software would read an
+       address that no block had, or lose the count of earlier errors.
+     - medium
+     - The write clears the whole record and is acknowledged without error.
+       Its data is ignored, and ERROR_RESPONSES keeps its count.
+     - ``error_record_clear``, run
+       ``+test=count_wrap,register_map,error_record_clear,error_record_collision +seed=8``
+   * - E2
+     - The same with a write to LAST_ERROR_QUEUE, and writes to addresses
+       next to the record (field 1 with index 3 or 4, index 5, STATUS of
+       queue 0), which must be refused and leave the record as it is.
+     - medium
+     - As E1 for index 4. The neighbouring addresses keep their error
+       acknowledge, and a write to ERROR_RESPONSES leaves the record.
+     - ``error_record_clear``, run as E1
+   * - E3
+     - An errored block completes in the core_clk cycle in which the
+       clearing write takes effect. If the clear won, ERROR_RESPONSES would
+       count the block while the record read zero, and software polling the
+       record would miss the error.
+     - high
+     - The error is recorded after the clear, as a counter counts an event
+       in the cycle of its clearing write.
+     - ``error_record_collision``, run as E1. The completing beat is swept
+       over eleven core_clk offsets around the write, and the record must be
+       kept from exactly the offset at which a write to ERROR_RESPONSES
+       keeps its count
+   * - E4
+     - A clearing write is open when core reset begins, and a second one is
+       opened during the reset. An acknowledge without error for the first,
+       or a second write lost in the reset, would leave software unsure of
+       the record.
+     - medium
+     - Core reset clears the record in any case. The open write ends with
+       an error acknowledge, and the later one waits and is carried out
+       after the reset. The first error after the reset is recorded again.
+     - ``error_record_reset``, run
+       ``+test=resets,error_record_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3``,
+       from a random start state
+
 Results
 -------
 
