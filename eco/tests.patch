@@ -78,7 +78,7 @@ diff -ruN a/tb/dqe_tb.sv b/tb/dqe_tb.sv
      foreach (read_only[i]) begin
        register_write(read_only[i], 64'h1);
      end
-@@ -2293,6 +2293,339 @@
+@@ -2293,6 +2293,345 @@
      idle_check(queues);
    endtask
  
@@ -295,6 +295,12 @@ diff -ruN a/tb/dqe_tb.sv b/tb/dqe_tb.sv
 +    reference.last_error_queue = last_queue[8:0];
 +  endtask
 +
++  function automatic string kept_word(bit kept);
++    string word;
++    word = kept ? "kept" : "cleared";
++    return word;
++  endfunction
++
 +  function automatic string kept_text(bit kept[int], int first, int last);
 +    string text;
 +    text = "";
@@ -353,7 +359,7 @@ diff -ruN a/tb/dqe_tb.sv b/tb/dqe_tb.sv
 +        if (kept[kind][offset] != kept[0][offset]) begin
 +          fail($sformatf("collision offset %0d, the write's cycle at %0d: %s %s the errored block, ERROR_RESPONSES %s it",
 +                         offset, same_cycle, reference.register_name(global_register(kinds[kind])),
-+                         kept[kind][offset] ? "kept" : "cleared", kept[0][offset] ? "kept" : "cleared"));
++                         kept_word(kept[kind][offset]), kept_word(kept[0][offset])));
 +        end
 +      end
 +    end
@@ -418,7 +424,7 @@ diff -ruN a/tb/dqe_tb.sv b/tb/dqe_tb.sv
    // R8: disable, reinitialise and enable with a fetch outstanding
  
    task automatic test_reinit_outstanding();
-@@ -2683,6 +3016,9 @@
+@@ -2683,6 +3022,9 @@
          "slice_collision": test_slice_collision();
          "event_burst": test_event_burst();
          "late_link": test_late_link();
