@@ -348,6 +348,18 @@ section Results, and the flow runs are recorded in runs/.
 
    * - case
      - result
+   * - E1 to E4
+     - their tests pass on the patched copy in the function sign-off of the
+       level dqe_top_eco1 (design, bench, coverage and mutants, with the
+       test patch of commit e25089b) and in the four-state simulator. The
+       bench's figures equal those of release 1.2 (1.00 R beats and 1.00
+       descriptors a cycle, pointer chase 8 and staged dequeue 8 cycles).
+       The sweep of E3 finds the write's cycle at offset 1 of the window -4
+       to 6, and an RTL variant in which the clear wins over the error fails
+       at that offset. With the test patch alone on the release 1.2 RTL,
+       ``error_record_clear``, ``error_record_collision`` and
+       ``error_record_reset`` fail, as do the ID checks of ``register_map``
+       and ``resets``.
    * - R1 to R8, S1 to S5, F1 to F4
      - their runs pass, in the simulator that sign-off uses and in the
        four-state simulator. For R6 the Interface specification now states
