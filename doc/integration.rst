@@ -11,10 +11,20 @@ Interface specification, and the structure behind them in the Design
 specification. This document lists what the chip must provide and what it
 must know.
 
+The block delivered from release 1.3 on is ``dqe_top_eco1``, revision 1 in
+ID bits 35:32. It is the routed top of release 1.2 with the error record
+change made as an ECO (run record ECO of the error record), so its module,
+pins, outline, grid, clocks and budgets are those of ``dqe_top``, and its
+hand-off folder takes the top's place. The ECO added 66 cells and removed
+11 near the register port. Setup at SS fell from +58.0 to +50.8 ps and hold
+at FF from +12.1 to +11.4 ps, and the drop and power did not move.
+
 The figures come from the release build of release 1.2 and its whole
 sign-off runs, unless a table names another run. That build is a clean
-``make signoff`` of commit ``f3c83e1``. It has the present RTL. Its LEF view and its
-strap counts are those of the release build of release 1.1.
+``make signoff`` of commit ``f3c83e1``. Its LEF view and its strap counts
+are those of the release build of release 1.1. The release build of
+release 1.3, a clean ``make signoff`` of ``4061006``, gave the same final
+DEFs of the slice and the top.
 
 Outline and pins
 ----------------

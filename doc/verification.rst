@@ -483,6 +483,57 @@ writes sampled at the fourth edge or later are carried out, and takes either
 outcome at the third edge, where it depends on the phase of the reset within
 a reg_clk cycle.
 
+Error record change
+-------------------
+
+Revision 1 of the top (``dqe_top_eco1``) is verified by the patched bench,
+which ``eco/tests.patch`` makes from this one in ``build/eco/tb/``. The
+reference model lets a write to LAST_ERROR_ADDR or LAST_ERROR_QUEUE clear
+the record and leave ERROR_RESPONSES alone, and expects revision 1 in ID
+bits 35:32. The bench keeps its twelve runs, and three tests join two of
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - test
+     - covers
+     - run
+   * - ``error_record_clear``
+     - a write to each of index 3 and 4 with data that must be ignored,
+       acknowledged without error, the record reading zero afterwards,
+       ERROR_RESPONSES kept, the neighbouring addresses refused and the
+       revision in ID
+     - ``+test=count_wrap,register_map,error_record_clear,error_record_collision +seed=8``
+   * - ``error_record_collision``
+     - the beat that completes an errored block, held by the host and
+       released at offsets of -4 to 6 core cycles from the clearing write,
+       with index 3, index 4 and a write to ERROR_RESPONSES at each offset
+     - the same run
+   * - ``error_record_reset``
+     - a clearing write open when core reset begins and another opened
+       inside the reset, from a random start state
+     - ``+test=resets,error_record_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3``
+
+The clearing cycle cannot be seen at the ports, so the collision test finds
+it through the counter. An event in the cycle of a counter's clearing write
+is counted after the clear, so the first offset at which ERROR_RESPONSES
+keeps its count is the offset at which the completion falls in the write's
+cycle. The test asserts that the sweep shows both outcomes and that the
+record is kept at exactly the offsets at which the counter keeps its count
+(``00000111111`` for all three, the write's cycle at offset 1). A variant of
+the RTL in which the clear wins fails at offset 1 alone. With only the test
+patch on the RTL of release 1.2, the runs of seed 8 and seed 3 fail (ID
+without its revision, a write to LAST_ERROR_ADDR ended with ``cfg_error``,
+the record kept after the write), and the other ten pass with the same
+figures.
+
+The runs assume that a write clears the record at the same distance from
+``cfg_req`` as it clears ERROR_RESPONSES, as the specification ties the two
+rules together. Edges of the two clocks that coincide are avoided, not
+tested.
+
 Mutant check
 ------------
 
