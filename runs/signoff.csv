@@ -32,3 +32,20 @@ dqe_top,setup_slack_ns,0.058044
 dqe_top,synth_cells,33306
 dqe_top,timed_endpoints,62232
 dqe_top,wire_length_um,1.1438e+06
+dqe_top_eco1,bench_dequeue_latency_cycles,8
+dqe_top_eco1,bench_pointer_chase_cycles,8
+dqe_top_eco1,bench_r_beats_per_cycle,1
+dqe_top_eco1,bench_slice_descriptors_per_cycle,1
+dqe_top_eco1,cell_area_um2,8104.98
+dqe_top_eco1,core_area_um2,76851.4
+dqe_top_eco1,die_area_um2,79514.8
+dqe_top_eco1,excepted_endpoints,600
+dqe_top_eco1,exceptions,26
+dqe_top_eco1,hold_slack_ns,0.011424
+dqe_top_eco1,max_delays_ns,9.833
+dqe_top_eco1,period_ns,1.111
+dqe_top_eco1,power_mw,250.639
+dqe_top_eco1,setup_slack_ns,0.050798
+dqe_top_eco1,synth_cells,34409
+dqe_top_eco1,timed_endpoints,62232
+dqe_top_eco1,wire_length_um,1.14492e+06
