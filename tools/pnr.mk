@@ -186,10 +186,11 @@ ci-place: detail-place-slice check-floorplan check-floorplan-bad
 
 # pictures of the routed levels, with their standard cells; drawn at three
 # times the width and scaled down, since smaller cells are left out
-layout-images: doc/images/dqe_slice.png doc/images/dqe_top.png
+layout-images: doc/images/dqe_slice.png doc/images/dqe_top.png doc/images/dqe_top_eco1.png
 
 doc/images/dqe_slice.png: IMAGE_WIDTH = 400
 doc/images/dqe_top.png: IMAGE_WIDTH = 1200
+doc/images/dqe_top_eco1.png: IMAGE_WIDTH = 1200
 
 doc/images/%.png: $(call hashed,flow/image.tcl) $(FLOW_DIR)/%/6_1_final.odb
 	LEVEL=$* IMAGE_DEF=$(FLOW_DIR)/$*/final.def IMAGE_FILE=$(FLOW_DIR)/$*/final.png \
