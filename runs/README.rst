@@ -522,6 +522,56 @@ standard-cell area, or the cell count where that is what the run gave.
      - 0 (deck)
      - 8,101 um2, 48,547 cells
      - signoff_release.rst
+   * - ECO without repair, trial
+     - ECO level
+     - ECO stage
+     - -519.3
+     - -10,417
+     - +12.5 (FF)
+     -
+     - 0 (router)
+     - 51 cells added, 11 removed
+     - flow/eco_error_record.rst
+   * - ECO with repair, trial
+     - ECO level
+     - sign-off, FAIL on the testbench of release 1.2 (26 passed)
+     - +50.8
+     - 0
+     - +11.4 (FF)
+     -
+     - 0 (deck)
+     - 66 cells added, 11 removed
+     - flow/eco_error_record.rst
+   * - release 1.3 build, clean make signoff of ``4061006``
+     - slice
+     - sign-off, PASS (27 passed)
+     - +30.0
+     - 0
+     - +12.1 (FF)
+     -
+     - 0 (deck)
+     - 3,471 um2
+     - signoff_release.rst
+   * - release 1.3 build, clean make signoff of ``4061006``
+     - top
+     - sign-off, PASS (28 passed)
+     - +58.0
+     - 0
+     - +12.1 (FF)
+     -
+     - 0 (deck)
+     - 8,101 um2, 48,547 cells
+     - signoff_release.rst
+   * - release 1.3 build, clean make signoff of ``4061006``
+     - ECO level
+     - sign-off, PASS (29 passed)
+     - +50.8
+     - 0
+     - +11.4 (FF)
+     -
+     - 0 (deck)
+     - 8,105 um2, 48,602 cells
+     - signoff_release.rst
 
 The sign-off runs on earlier builds with the layout, deck and timing groups
 alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. The whole runs
@@ -531,7 +581,8 @@ empty.
 
 ``release/`` holds excerpts of the timing, IR drop and cell reports of the
 build that it names, written by ``make release-excerpts`` from those of
-``make reports``; they are those of the release build of release 1.2.
+``make reports``; they are those of the release build of release 1.2, whose
+slice and top the release build of release 1.3 repeats.
 
 Release 1.0 is commit ``ff9d1ce``, on the layouts of the release build (a
 clean ``make signoff`` of ``ab3406a``). Its release bars failed at both

@@ -430,3 +430,116 @@ output folder under the checkout's ``build/``:
 Both release runs pass, with the record check equal to the figures of
 ``runs/signoff.csv``. A CI run shared the machine during the top's run.
 
+
+Release 1.3
+-----------
+
+Release 1.3 delivers the top with the error record change, made as an ECO on
+the routed top of release 1.2 (run record ECO of the error record). Its
+release build is ``make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` from
+a clean checkout of ``4061006`` with an empty build folder, at the flow's
+four threads. It builds the slice, the top and the ECO level
+``dqe_top_eco1`` and signs off all three. It ended with exit status 0 after
+113 min 4 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+   * - synthesis of both levels and of the patched top, slice and top to GDS and the slice's views, the ECO stage and its GDS
+     - 22 min 44 s
+   * - whole sign-off of the slice
+     - 10 min 19 s
+   * - whole sign-off of the top
+     - 36 min 52 s
+   * - whole sign-off of ``dqe_top_eco1``
+     - 30 min 43 s
+   * - views, hand-off folders of the three levels and their SDC reads
+     - 6 min 54 s
+   * - own checks and reports
+     - 5 min 32 s
+
+A CI run and a trial sign-off run of the ECO level shared the machine during
+the layout build and the slice's run.
+
+.. list-table:: Final layouts
+   :header-rows: 1
+
+   * - level
+     - final DEF (md5)
+   * - ``dqe_slice``
+     - ``619c256b7408ab24b161b9f6a592c80e``, that of releases 1.0 to 1.2
+   * - ``dqe_top``
+     - ``86007c2f863f091e5c8efcc283d5b00a``, that of release 1.2
+   * - ``dqe_top_eco1``
+     - ``a8aa6a25b1a613b3934c2d9c2aac04dd``, the same from the trial build
+
+.. code-block:: text
+
+   SIGNOFF PASS dqe_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dqe_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS dqe_top_eco1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The ECO level's run adds the frozen check and its goals to those of the top:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 321 s
+           note: placement: frozen.except allows 11 changes
+   PASS  equiv        6 of 6 items passed, 155 s
+   PASS  rtl          6 of 6 items passed, 216 s
+   PASS  mutants      2 of 2 items passed, 1602 s
+   PASS  goals        9 of 9 items passed, 0 s
+   figures: cells_added=66 cells_removed=11 cells_resized=0 cells_moved=0 nets_rerouted=159
+            setup_slack_ns=0.050798 hold_slack_ns=0.011424 placed_cells=48602 cell_area_um2=8104.98
+            lines_percent=99.79 branches_percent=99.69 mutants_percent=96.67 control_mutants_percent=100
+
+.. list-table:: Figures of the whole runs of the top and the ECO level
+   :header-rows: 1
+
+   * - figure
+     - ``dqe_top``
+     - ``dqe_top_eco1``
+   * - setup WNS at SS, hold WNS at FF
+     - +58.0 ps, +12.1 ps
+     - +50.8 ps, +11.4 ps
+   * - clock skew, clock pin slew at TT
+     - 24.0 ps, 36.6 ps
+     - 24.2 ps, 36.6 ps
+   * - placed cells, cell area
+     - 48,547, 8,100.9 um2
+     - 48,602, 8,105.0 um2
+   * - cells at synthesis
+     - 33,306
+     - 34,409 (the patched top, synthesized whole)
+   * - power in the workload at TT
+     - 250.64 mW
+     - 250.64 mW
+   * - worst drop, VDD and VSS
+     - 1.346%, 1.334%
+     - 1.346%, 1.334%
+   * - bench time of the twelve runs
+     - 
+     - 37.8 s (limit 40 s)
+
+The 22 own checks passed, each covering the ECO level beside the top, and
+each broken case failed as it must:
+
+.. code-block:: text
+
+   check_ir: dqe_slice and dqe_top_eco1
+   check_ir: VDD: 0.646% + 1.346% = 1.992% (13.94 mV), limit 2.5%: PASS
+   check_ir: VSS: 0.711% + 1.334% = 2.045% (14.32 mV), limit 2.5%: PASS
+   flat dqe_top_eco1 SS func: setup +10.6 ps, hold +29.3 ps, 0 failing endpoints; 193866 cells with 4 slices
+   flat dqe_top_eco1 FF func: setup +265.0 ps, hold +12.5 ps, 0 failing endpoints; 193866 cells with 4 slices
+   clock dqe_top_eco1 SS: largest skew 24.0 ps against 30.0 ps
+   clock dqe_top_eco1 FF: largest skew 22.9 ps against 30.0 ps
+   scan-shift: dqe_top_eco1: PASS, 43 of 43 chains shift, 27038 flops
+   check_vt: dqe_top_eco1: SLVT 3.94% of all and 4.40% of logic cells, limit 32%: PASS
+   floorplan dqe_top_eco1 6_1_final: PASS
+   handoff pins: dqe_top_eco1: PASS; 38 RTL ports of 2957 bits against 1 LEF and 3 Liberty views
+
+Release 1.3 is commit ``ddfce9f``, which adds the ECO level's figures
+recorded by these runs to ``4061006`` (``runs/signoff.csv``); the rows of
+the slice and the top did not change.
