@@ -572,6 +572,36 @@ standard-cell area, or the cell count where that is what the run gave.
      - 0 (deck)
      - 8,105 um2, 48,602 cells
      - signoff_release.rst
+   * - release 1.3, ``ddfce9f``, release bars
+     - slice
+     - sign-off, PASS (29 passed)
+     - +30.0
+     - 0
+     - +12.1 (FF)
+     -
+     - 0 (deck)
+     - 3,471 um2
+     - signoff_release.rst
+   * - release 1.3, ``ddfce9f``, release bars
+     - top
+     - sign-off, PASS (30 passed)
+     - +58.0
+     - 0
+     - +12.1 (FF)
+     -
+     - 0 (deck)
+     - 8,101 um2, 48,547 cells
+     - signoff_release.rst
+   * - release 1.3, ``ddfce9f``, release bars
+     - ECO level
+     - sign-off, PASS (31 passed)
+     - +50.8
+     - 0
+     - +11.4 (FF)
+     -
+     - 0 (deck)
+     - 8,105 um2, 48,602 cells
+     - signoff_release.rst
 
 The sign-off runs on earlier builds with the layout, deck and timing groups
 alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. The whole runs

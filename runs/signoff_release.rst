@@ -543,3 +543,30 @@ each broken case failed as it must:
 Release 1.3 is commit ``ddfce9f``, which adds the ECO level's figures
 recorded by these runs to ``4061006`` (``runs/signoff.csv``); the rows of
 the slice and the top did not change.
+
+At ``ddfce9f``, on the release build, each level's release run has its own
+output folder under ``build/``. They ran in the project's own checkout, with
+its build folder pointing at the release build, so the lock check ran too:
+
+.. code-block:: text
+
+   signoff run signoff/dqe_slice.toml --release -j 12 --out build/release/dqe_slice         # 14 min 35 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dqe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/dqe_top.toml --release -j 12 --out build/release/dqe_top             # 32 min 8 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dqe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   signoff run signoff/dqe_top_eco1.toml --release -j 12 --out build/release/dqe_top_eco1   # 29 min 38 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 320 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dqe_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+All three release runs pass, with the record check equal to the figures of
+``runs/signoff.csv``. A CI run shared the machine during the slice's run.

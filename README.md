@@ -9,25 +9,31 @@ reduced cell list at 900 MHz, as four hardened slices (`dqe_slice`, 64 queues
 and 10 register files each) and a top (`dqe_top`) with the AXI read manager,
 the consumer crossbar, the register port and the packet buffer pipeline.
 
-![dqe_top, routed](doc/images/dqe_top.png)
+The block delivered from release 1.3 on is `dqe_top_eco1`, revision 1 of
+the top: the routed top of release 1.2 with the error record change made as
+an ECO, which lets software clear LAST_ERROR_ADDR and LAST_ERROR_QUEUE by a
+write and shows the revision in ID bits 35:32 (section ECO below).
 
-The design is **signed off** at release 1.2. A clean `make signoff` of
-`f3c83e1` ends SIGNOFF PASS at both levels, in the functional and shift
-modes at SS, TT and FF, with every one of the project's own checks passing
-and each failing on its broken input, and the release bars (`signoff run
---release`) pass at both levels at the release commit `6f8f67e`.
-`signoff/pending` is empty.
+![dqe_top_eco1, routed](doc/images/dqe_top_eco1.png)
+
+The design is **signed off** at release 1.3 (`ddfce9f`). A clean `make
+signoff` of `4061006` ends SIGNOFF PASS at `dqe_slice`, `dqe_top` and
+`dqe_top_eco1`, in the functional and shift modes at SS, TT and FF, with
+every one of the project's own checks passing and each failing on its
+broken input, and with the final DEFs of the slice and the top equal to
+release 1.2's. The release bars (`signoff run --release`) pass at all three
+levels at the release commit. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the release builds: `make signoff` from a clean checkout
-with an empty build folder, of `f3c83e1` for release 1.2 and of `40ba1ac`
-for release 1.1 (run record Release sign-off runs), and from the project's
-own checks on the same layouts. Timing is at SS with 5% OCV, hold at FF.
-The slice is the same in both. Where the top's figure moved, the release
-1.1 column gives the former one.
+Figures come from the release build of release 1.3, `make signoff` from a
+clean checkout of `4061006` with an empty build folder (run record Release
+sign-off runs, section Release 1.3), and from the project's own checks on
+the same layouts. The slice and the top are those of release 1.2. Timing is
+at SS with 5% OCV, hold at FF. Where the delivered `dqe_top_eco1` differs
+from the top, its own column gives its figure.
 
-| target | limit | release 1.2 | release 1.1, where it moved | state |
+| target | limit | release 1.3, slice and top | `dqe_top_eco1`, where it moved | state |
 |---|---|---|---|---|
 | pointer chase, R beat to next AR | at most 9 core cycles | 8 | | met |
 | staged dequeue, request to descriptor | at most 8 core cycles | 8 | | met, no margin |
@@ -35,33 +41,65 @@ The slice is the same in both. Where the top's figure moved, the release
 | descriptors a cycle, slowest slice | at least 1.0 | 1.00 | | met |
 | fetch wait of a waiting queue | stated bound, 63 fetches of its slice | at most 5 reads of its slice in `fetch_wait` | | met |
 | setup, slice | WNS at least 0 | +30.0 ps (sign-off), +10.6 ps (flow) | | met |
-| setup, top | WNS at least 0 | +58.0 ps (sign-off); flow core_clk +44.3 ps, ft_clk +133.5 ps | +42.2 ps; flow +24.9, +66.9 ps | met |
+| setup, top | WNS at least 0 | +58.0 ps (sign-off); flow core_clk +44.3 ps, ft_clk +133.5 ps | +50.8 ps (sign-off), at the slices' `sreg_error` nets that the ECO loads; stage +38.9 ps | met |
 | hold, slice | at least 0 | +12.1 ps at FF | | met |
-| hold, top | at least 0 | +12.1 ps at FF | +11.5 ps | met |
-| flat timing across the hierarchy (own check) | no negative slack, SS and FF, both modes | setup +10.6 ps at SS, hold +12.5 ps at FF | hold +12.1 ps | met |
-| DRC and LVS, both levels | no error | 0 DRC violations on the drawn windows, LVS clean | | met |
-| clock pin slew at TT (sign-off) | at most 60 ps | slice 53.8 ps, top 36.6 ps | top 38.0 ps | met |
+| hold, top | at least 0 | +12.1 ps at FF | +11.4 ps at FF | met |
+| flat timing across the hierarchy (own check) | no negative slack, SS and FF, both modes | setup +10.6 ps at SS, hold +12.5 ps at FF | the same | met |
+| DRC and LVS, every level | no error | 0 DRC violations on the drawn windows, LVS clean | the same | met |
+| clock pin slew at TT (sign-off) | at most 60 ps | slice 53.8 ps, top 36.6 ps | 36.6 ps | met |
 | static IR drop, slice (sign-off) | 1.0% | 0.65% VDD, 0.71% VSS (4.52, 4.98 mV) | | met |
-| static IR drop, top (sign-off) | 1.5% | 1.35% VDD, 1.33% VSS (9.42, 9.34 mV) | 1.02%, 1.06% | met |
-| static IR drop, both levels added (own check of sign-off's figures) | 2.5% a rail | 1.99% VDD, 2.05% VSS | 1.67%, 1.77% | met |
-| power in the workload at TT (sign-off) | none, reported | slice 55.26 mW, block 250.64 mW (top's own cells 19.64 mW, tag tables 9.96 mW) | block 256.24 mW, top's own 25.24 mW | reported |
+| static IR drop, top (sign-off) | 1.5% | 1.35% VDD, 1.33% VSS (9.42, 9.34 mV) | the same | met |
+| static IR drop, both levels added (own check of sign-off's figures) | 2.5% a rail | 1.99% VDD, 2.05% VSS | the same | met |
+| power in the workload at TT (sign-off) | none, reported | slice 55.26 mW, block 250.64 mW (top's own cells 19.64 mW, tag tables 9.96 mW) | block 250.64 mW | reported |
 | die area | slice 11,149 um2, top 79,515 um2 | 11,148.92 um2, 79,514.77 um2 | | met |
 | slice starting utilization | 52% | 52.2% (with macros) | | met |
 | channels between slices | at most 12 um | 11.664 um | | met |
-| excluded cells in any netlist (own check) | 0 | 0 in every netlist and layout of both levels | | met |
-| SLVT share of cells (own check) | at most 32% a level | slice 12.4%, top 3.9% of all cells | top 11.4% | met |
-| scan shift through every chain (own check) | every chain | 8 of 8 slice chains, 43 of 43 top chains | | met |
-| clock skew among a level's flip-flops (own check) | 30 ps, the tree's bound | slice 27.6 ps at SS, 23.3 ps at FF; top 23.9 ps at SS, 22.9 ps at FF | top 26.1, 28.4 ps | met |
-| two builds of the same inputs | identical | same final DEFs of both levels from clean checkouts of `527484a` and `56a30cb` and the release build of `f3c83e1`, and the slice's of every build since `ab3406a`, at four threads | same at 1.1 | met |
+| excluded cells in any netlist (own check) | 0 | 0 in every netlist and layout of both levels | 0 in the patched synthesis, final netlist and DEF | met |
+| SLVT share of cells (own check) | at most 32% a level | slice 12.4%, top 3.9% of all cells | 3.9% | met |
+| scan shift through every chain (own check) | every chain | 8 of 8 slice chains, 43 of 43 top chains | 43 of 43 | met |
+| clock skew among a level's flip-flops (own check) | 30 ps, the tree's bound | slice 27.6 ps at SS, 23.3 ps at FF; top 23.9 ps at SS, 22.9 ps at FF | 24.0 ps at SS, 22.9 ps at FF | met |
+| two builds of the same inputs | identical | same final DEFs of both levels from the release builds of `f3c83e1` and `4061006` and clean checkouts of `527484a` and `56a30cb`, and the slice's of every build since `ab3406a`, at four threads | the same final DEF from a trial build and the release build | met |
 | slice size | about 26,000 cells | 25,107 at synthesis, 64 queues | | met |
-| top size | about 16,000 cells (32,000 planned in the limits) | 33,306 at synthesis | | missed, see run record First synthesis |
-| top placed cells after area recovery | at most 60,000 (run record Area recovery of the top) | 48,547 placed cells, 8,100.9 um2 | 86,174, 11,083.3 um2 | met |
-| engine size | about 120,000 placed cells | 173,595 placed cells, 4 slices and the top | 211,222 | over, see `runs/release/cells.rst` |
-| mutants caught | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, slice 28 of 30 and 20 of 20 | | met |
-| coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 99.6% and 99.5% | | met |
-| CI run time | toward 20 min | 12.4 min on a clean clone of `3ea438e`, beside a layout build | 11.2 min on a clean clone of `dc48a98` | met |
+| top size | about 16,000 cells (32,000 planned in the limits) | 33,306 at synthesis | 34,409 for the patched top, synthesized whole (the ECO takes 51 cells of it) | missed, see run record First synthesis |
+| top placed cells after area recovery | at most 60,000 (run record Area recovery of the top) | 48,547 placed cells, 8,100.9 um2 | 48,602, 8,105.0 um2 | met |
+| engine size | about 120,000 placed cells | 173,595 placed cells, 4 slices and the top | 173,650 | over, see `runs/release/cells.rst` |
+| mutants caught | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, slice 28 of 30 and 20 of 20 | 29 of 30 and 20 of 20 on the patched copy | met |
+| coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 99.6% and 99.5% | 99.8% and 99.7% on the patched copy | met |
+| ECO: cells added, removed, resized, moved, nets rerouted (sign-off's frozen check) | goals 68, 51, none, 0, 170 | | 66, 11, 0, 0, 159 | met |
+| CI run time | toward 20 min | 12.6 min on a clean clone of `4061006`, with the function checks of the patched copy, beside the release build | | met |
+
+## ECO
+
+The error record change came after layout, so it is made as an ECO on the
+routed top of release 1.2, whose RTL, scripts and constraints stay as they
+are (run record ECO of the error record). `eco/rtl.patch` and
+`eco/tests.patch` change a copy of the RTL and testbench under
+`build/eco/`, never `rtl/` or `tb/`. The patched copy is synthesized with
+the top's own settings, and the equivalence checker, comparing it register
+by register with the frozen netlist, names the three registers whose next
+state differs (`error_seen`, `result_error`, `result_rdata[32]`). The ECO
+stage (`flow/eco_function.tcl`) copies their cones, 51 gates, into the
+routed database, removes the 11 cells that the old cones leave dead,
+repairs only the new nets with every start cell held, places the new cells
+on filler sites near their pins, and routes again only the nets whose pins
+changed. No flip-flop is added. Sign-off's frozen check
+(`signoff/dqe_top_eco1.toml`) finds no change to ports, pins, pin order,
+outline, placement or clock tree beyond the removed cells it lists, and
+sign-off proves the result against the patched synthesis and the patched
+RTL.
 
 ## Status
+
+Release 1.3 is commit `ddfce9f`, which adds the ECO level's figures that
+the whole runs of its release build recorded (`runs/signoff.csv`) to
+`4061006`. Its release build rebuilt the slice and the top with the same
+final DEFs as release 1.2 and signed off all three levels. The release bars
+pass at `ddfce9f` on the release build, in the project's own checkout so
+that the lock check runs too: SIGNOFF PASS with 29 checks passed at the
+slice, 30 at the top and 31 at `dqe_top_eco1`, the record check among them
+(run record Release sign-off runs, section Release 1.3). The ECO's testbench and documents are
+the patched bench (`doc/verification.rst`, section Error record change), the
+Interface specification by revision, and the design review's cases E1 to E4.
 
 Release 1.2 is commit `6f8f67e`, which adds the figures that the whole runs
 of its release build recorded (`runs/signoff.csv`) to `f3c83e1`. It
@@ -85,24 +123,37 @@ corrected limits have no `[power]` table, so each register file counts at
 its Liberty power (about 5 mW in the workload, above the 3 mW of the drop
 budget), and are otherwise unchanged.
 
-The RTL was frozen at `f33790d` and has changed three times since, each for
-a stated reason: a waiting fetch keeps its turn (`f6cae09`), the core reset
-passes a register stage near each slice (`4a06d0e`), and the AXI read
-manager takes its reset from the pin (`ddda9f9`). The release build is on
-this RTL (`runs/README.rst`, section RTL freeze).
+The RTL was frozen at `f33790d` and changed three times up to release 1.2,
+each for a stated reason: a waiting fetch keeps its turn (`f6cae09`), the
+core reset passes a register stage near each slice (`4a06d0e`), and the AXI
+read manager takes its reset from the pin (`ddda9f9`) (`runs/README.rst`,
+section RTL freeze). Since release 1.2 the RTL is locked, and changes come
+as patches in `eco/`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and views,
-runs the whole sign-off of the slice and then of the top, writes the
-hand-off folders and reads their SDC back, runs the project's own checks,
-each with the broken input it must fail on, and writes the reports. On the
-release build of 1.2 it took 68 minutes at twelve sign-off threads. CI
-(`.ci/run`) runs sign-off's function checks on both levels (lock, design,
+`make signoff` rebuilds the slice, the top and the ECO level from a clean
+checkout to GDS and views, runs the whole sign-off of the slice, the top
+and `dqe_top_eco1`, writes the hand-off folders and reads their SDC back,
+runs the project's own checks on every level, each with the broken input it
+must fail on, and writes the reports. On the release build of 1.3 it took
+113 minutes at twelve sign-off threads. CI (`.ci/run`) runs sign-off's
+function checks on both levels and on the ECO's patched copy (lock, design,
 bench, coverage, mutants), synthesis, the slice through detailed placement
 with the floorplan check, equivalence of the placed slice with the RTL and
 the early sign-off run of each level, side by side.
 
 Open:
 
+- The ECO lowered setup at SS from +58.0 to +50.8 ps on the slices'
+  `sreg_error` nets, which its cones load, and hold at FF from +12.1 to
+  +11.4 ps on a crossbar input path that it does not touch; neither was
+  repaired or traced further. Its goals on changed cells and nets were set
+  from the cones' size after the first trials of the stage, not before any
+  run (run record ECO of the error record).
+- The bench's twelve runs take 37.8 s on the patched copy in the release
+  build's run, close to sign-off's 40 s for all runs together, and the
+  total moves with the machine's load.
+- `make bench` and `make bench-poppy` run the testbench of `tb/` only; the
+  patched bench runs under sign-off and in the four-state check.
 - The top is 33,306 cells at synthesis against its estimate of 16,000,
   mostly in the receive buffers of the consumer crossbar. It has 48,547
   placed cells, so the engine has 173,595 placed cells against about
@@ -152,9 +203,10 @@ the machine's sign-off command `signoff`, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI suite (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks on both levels, the cell list and its check, synthesis of both levels, the slice through detailed placement with the floorplan check, the placed slice against the cell list and by equivalence against the RTL, and the early sign-off run of each level |
-| `make signoff` | both levels from the RTL to GDS and views, the whole sign-off run of the slice and of the top, the hand-off folders, then the project's own checks and the reports |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, one SPEF, netlist, a stand-alone SDC of each mode with its reference pins named) in `build/handoff/LEVEL/`, each SDC read back at each corner with the hand-off views alone, as the integration notes describe |
+| `make test` | the CI suite (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks on both levels and on the ECO's patched copy, the cell list and its check, synthesis of both levels, the slice through detailed placement with the floorplan check, the placed slice against the cell list and by equivalence against the RTL, and the early sign-off run of each level |
+| `make signoff` | both levels from the RTL to GDS and views, the ECO level on the routed top, the whole sign-off run of the slice, the top and `dqe_top_eco1`, the hand-off folders, then the project's own checks and the reports |
+| `make eco-source`, `make synth-eco`, `make eco-route` | the patched copy of the RTL and testbench in `build/eco/`, its synthesis, and the ECO stage on the routed top with its registers found by equivalence and its cones |
+| `make handoff` | the hand-off views of the three levels (GDS, LEF, Liberty at SS, TT and FF, one SPEF, netlist, a stand-alone SDC of each mode with its reference pins named) in `build/handoff/LEVEL/`, each SDC read back at each corner with the hand-off views alone, as the integration notes describe |
 | `make signoff-scripts` | the project's own checks alone on the last build: scan shift, flat timing, clock report, cell list, Vt share, floorplan, feed points, sign-off's drop of both levels added with the register files' power, four-state reset check, the hand-off views' pins against the RTL and the hand-off SDC's read, each with its broken case |
 | `make reports` | plain-text and CSV reports of each level in `build/reports/LEVEL/` from the last build, its sign-off runs and the flat runs: timing of every mode and corner with the ten worst paths, IR drop of sign-off's ir check with its power and maps of each rail, cell usage by type and Vt, and where the cells grew after synthesis |
 | `make release-excerpts` | rewrites the excerpts in `runs/release/` from the reports, naming the build's commit (`BUILD_COMMIT=`, HEAD by default) |
@@ -172,6 +224,7 @@ or the RTL changes and not when only its date does.
 | folder | content |
 |---|---|
 | `rtl/` | the RTL, one module a file; `rtl/models/` the simulation models of the register-file macros and the clock-gate cell |
+| `eco/` | the patches of the ECO level `dqe_top_eco1`, RTL and tests, which make applies to a copy |
 | `tb/` | the self-checking top-level testbench and its reference model, held to the specification's lock |
 | `model/` | the Murphi models of the queue protocol and the context pipeline |
 | `constraints/` | SDC by level and mode |
