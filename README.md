@@ -152,8 +152,9 @@ Open:
 - The bench's twelve runs take 37.8 s on the patched copy in the release
   build's run, close to sign-off's 40 s for all runs together, and the
   total moves with the machine's load.
-- `make bench` and `make bench-poppy` run the testbench of `tb/` only; the
-  patched bench runs under sign-off and in the four-state check.
+- `make bench` and the four-state runs of the whole bench use the
+  testbench of `tb/` only; the patched bench runs under sign-off and in the
+  four-state reset check.
 - The top is 33,306 cells at synthesis against its estimate of 16,000,
   mostly in the receive buffers of the consumer crossbar. It has 48,547
   placed cells, so the engine has 173,595 placed cells against about
