@@ -12,12 +12,14 @@ module dqe_global_registers
 
   input  logic                       clear_stale,
   input  logic                       clear_errors,
+  input  logic                       clear_record,
   input  logic [3:0]                 index,
   output logic [WORD_BITS-1:0]       read_data
 );
 
   localparam int COUNTER_BITS = 32;
   localparam logic [31:0] ID = {8'(COUNT_BITS), 8'(PORTS), 8'(SLICES), 8'(QUEUES_PER_SLICE)};
+  localparam logic [3:0] REVISION = 4'd1;
 
   logic [COUNTER_BITS-1:0]    stale_count;
   logic [COUNTER_BITS-1:0]    error_count;
@@ -27,14 +29,17 @@ module dqe_global_registers
   logic                       error_clk;
 
   // Counters stop at their maximum. A write clears a counter, and an event in
-  // the cycle of that write is counted after the clear.
+  // the cycle of that write is counted after the clear. The error record
+  // follows the same rule: an error in the cycle of its clearing write stays.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       stale_count <= '0;
       error_count <= '0;
       error_seen <= 1'b0;
     end else begin
-      if (error_block) begin
+      if (clear_record) begin
+        error_seen <= error_block;
+      end else if (error_block) begin
         error_seen <= 1'b1;
       end
       if (clear_stale) begin
@@ -50,8 +55,8 @@ module dqe_global_registers
     end
   end
 
-  // Last errored block. It has no reset and reads as zero until the first
-  // error, so no reset runs through the clock gate.
+  // Last errored block. It has no reset and reads as zero while no error is
+  // recorded, so no reset runs through the clock gate.
   dqe_clock_gate u_error_gate (
     .clk         (core_clk),
     .enable      (error_block),
@@ -68,7 +73,7 @@ module dqe_global_registers
   always_comb begin
     read_data = '0;
     case (index)
-      REG_ID: read_data[31:0] = ID;
+      REG_ID: read_data[35:0] = {REVISION, ID};
       REG_STALE_BEATS: read_data[COUNTER_BITS-1:0] = stale_count;
       REG_ERROR_RESPONSES: read_data[COUNTER_BITS-1:0] = error_count;
       REG_LAST_ERROR_ADDR: read_data[WORD_BITS-1:WORD_BITS-BLOCK_ADDR_BITS] = last_addr & {BLOCK_ADDR_BITS{error_seen}};

@@ -101,7 +101,7 @@ module dqe_register_port_core
   assign field = addr_q[11:4];
   assign index = addr_q[3:0];
   assign queue_present = {1'b0, field[LOCAL_QUEUE_BITS-1:0]} < 7'(QUEUES_PER_SLICE);
-  assign global_read_only = (index == REG_ID) | (index == REG_LAST_ERROR_ADDR) | (index == REG_LAST_ERROR_QUEUE);
+  assign global_read_only = (index == REG_ID);
   assign global_access = (region == REGION_GLOBAL) & (field == '0) & (index <= REG_LAST_ERROR_QUEUE) & ~(write_q & global_read_only);
   assign queue_access = (region == REGION_QUEUE) & queue_present & (index <= REG_DROPPED_DOORBELLS) & ~(write_q & (index == REG_STATUS));
   assign window_access = (region == REGION_WINDOW) & queue_present & ~write_q;
@@ -212,6 +212,7 @@ module dqe_register_port_core
     .error_addr   (error_addr),
     .clear_stale  (reg_running & (state == DECODE) & global_access & write_q & (index == REG_STALE_BEATS)),
     .clear_errors (reg_running & (state == DECODE) & global_access & write_q & (index == REG_ERROR_RESPONSES)),
+    .clear_record (reg_running & (state == DECODE) & global_access & write_q & ((index == REG_LAST_ERROR_ADDR) | (index == REG_LAST_ERROR_QUEUE))),
     .index        (index),
     .read_data    (global_rdata)
   );

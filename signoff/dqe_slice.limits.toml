@@ -10,10 +10,11 @@ ir_drop_pct = 1.0                  # the slice share of the 2.5% budget; the top
 top_layer = "M5"
 top_supply_layer = "M5"
 
-# No [power] table: the register files' Liberty gives 1.345 pJ an edge
-# on each of rclk and wclk, about 4.8 mW a macro at 900 MHz, which is
-# already above the 3 mW a macro that the drop target takes, so nothing
-# is added to it. Sign-off takes no macro_mw of zero.
+# the drop target takes 3 mW a register file (estimate); with its clocks
+# gated a register file draws less than that in the workload, so each
+# counts at its Liberty power plus 3 mW, which is never below the estimate
+[power]
+macro_mw = { fakeregfile_64x64 = 3.0, fakeregfile_128x64 = 3.0 }
 
 [[timing.clock]]
 name = "core_clk"

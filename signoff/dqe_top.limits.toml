@@ -10,10 +10,11 @@ ir_drop_pct = 1.5                  # the top share of the 2.5% budget; each slic
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# No [power] table: the tag tables' Liberty gives 1.345 pJ an edge
-# on each of rclk and wclk, about 4.8 mW a macro at 900 MHz, which is
-# already above the 3 mW a macro that the drop target takes, so nothing
-# is added to it. Sign-off takes no macro_mw of zero.
+# the drop target takes 3 mW a register file (estimate); with its clocks
+# gated a register file draws less than that in the workload, so each
+# counts at its Liberty power plus 3 mW, which is never below the estimate
+[power]
+macro_mw = { fakeregfile_128x64 = 3.0 }
 
 # clocks, functional mode
 [[timing.clock]]

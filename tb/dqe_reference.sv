@@ -282,7 +282,7 @@ class dqe_reference;
     case (region)
       MAP_GLOBAL: begin
         if (field != 0) return OUTCOME_ERROR;
-        return (index == STALE_BEATS || index == ERROR_RESPONSES) ? OUTCOME_OK : OUTCOME_ERROR;
+        return (index >= STALE_BEATS && index <= LAST_ERROR_QUEUE) ? OUTCOME_OK : OUTCOME_ERROR;
       end
       MAP_QUEUE: begin
         if (!queue_exists(int'(field))) return OUTCOME_ERROR;
@@ -332,6 +332,10 @@ class dqe_reference;
       MAP_GLOBAL: begin
         if (index == STALE_BEATS) stale_beats = 0;
         if (index == ERROR_RESPONSES) error_responses = 0;
+        if (index == LAST_ERROR_ADDR || index == LAST_ERROR_QUEUE) begin
+          last_error_address = 0;
+          last_error_queue = 0;
+        end
       end
       MAP_SLICE: dropped_requests[field[7:6]] = 0;
       MAP_QUEUE: begin
@@ -513,7 +517,7 @@ class dqe_reference;
       MAP_GLOBAL: begin
         if (field != 0) return 1;
         case (index)
-          ID: value = {32'd0, 8'd16, 8'd8, 8'd4, 8'(queues_per_slice)};
+          ID: value = id_value(queues_per_slice);
           STALE_BEATS: value = 64'(stale_beats);
           ERROR_RESPONSES: value = 64'(error_responses);
           LAST_ERROR_ADDR: value = {last_error_address, 6'd0};

@@ -27,6 +27,7 @@ module dqe_tb_host
   bit arready_low = 0;
   int arready_every = 1;
   bit hold = 0;
+  bit hold_last = 0;
   bit interleave = 1;
   bit in_order = 0;
 
@@ -94,7 +95,7 @@ module dqe_tb_host
   function automatic int pick();
     int candidates[$];
     for (int i = 0; i < read_serial.size(); i++) begin
-      if (read_due[i] <= cycle && (!hold || read_stale[i])) begin
+      if (read_due[i] <= cycle && (!hold || read_stale[i]) && !(hold_last && !read_stale[i] && read_beat[i] == 1)) begin
         if (!interleave && read_beat[i] == 1) return i;
         candidates.push_back(i);
       end

@@ -21,6 +21,9 @@ package dqe_tb_pkg;
 
   localparam logic [3:0] DROPPED_REQUESTS = 4'd0;
 
+  // ID bits 35:32, 0 in release 1.2
+  localparam logic [3:0] REVISION = 4'd1;
+
   // STATUS fields
   localparam int STATUS_ENABLE = 0;
   localparam int STATUS_ADDR_VALID = 1;
@@ -53,6 +56,10 @@ package dqe_tb_pkg;
   localparam int READY_COUNT = 4;
 
   localparam int COUNT_HALF = 32768;
+
+  function automatic logic [63:0] id_value(int queues_per_slice);
+    return {28'd0, REVISION, 8'd16, 8'd8, 8'd4, 8'(queues_per_slice)};
+  endfunction
 
   function automatic logic [15:0] global_register(logic [3:0] index);
     return {MAP_GLOBAL, 8'd0, index};
