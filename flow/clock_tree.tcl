@@ -104,7 +104,10 @@ apply_layers_and_cells
 # The tree builder would put the register files on a macro tree of their
 # own, clocked well before the flip-flops around them. Their clock pins
 # are taken off before the tree and hung on its nearest register leaf after.
+# A gated pin goes with its clock gate, whose clock input is taken off
+# instead, since a gate with no register below it stops the tree builder.
 set detached {}
+set macro_gates {}
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock] || ![string match $macro_clock_masters [[$inst getMaster] getName]]} {
     continue
@@ -114,10 +117,22 @@ foreach inst [[block] getInsts] {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "clock: [$inst getName]/$pin is not connected"
     }
-    lappend detached [list [$inst getName] $pin [[$iterm getNet] getName]]
-    $iterm disconnect
+    set gate [driver_instance [$iterm getNet]]
+    if {$gate ne "" && [is_clock_gate $gate]} {
+      set gate_clock [$gate findITerm $macro_gate_clock_pin]
+      if {[llength [[$iterm getNet] getITerms]] != 2 || [$gate_clock getNet] eq "NULL"} {
+        error "clock: [$gate getName] must clock [$inst getName]/$pin alone"
+      }
+      lappend detached [list [$inst getName] $pin [[$gate_clock getNet] getName] [$gate getName]]
+      lappend macro_gates [$gate getName]
+      $gate_clock disconnect
+    } else {
+      lappend detached [list [$inst getName] $pin [[$iterm getNet] getName] ""]
+      $iterm disconnect
+    }
   }
 }
+puts "clock: [llength $detached] register file clock pins off the tree, [llength $macro_gates] of them gated"
 set tree_options [router_options TREE SKEW $clock_max_skew SLEW $clock_max_slew]
 if {[info exists clock_trunk_cell]} {
   lappend tree_options {*}$clock_tree_options
@@ -186,7 +201,7 @@ if {[info exists clock_trunk_cell]} {
   set gate_nets {}
   foreach inst [[block] getInsts] {
     set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
-    if {[llength $cell] == 0 || ![get_property [lindex $cell 0] is_clock_gate]} {
+    if {[llength $cell] == 0 || ![get_property [lindex $cell 0] is_clock_gate] || [$inst getName] in $macro_gates} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -207,11 +222,13 @@ if {[info exists clock_trunk_cell]} {
 }
 
 # A register file's clock pin loads a net like forty flip-flops, so each pin
-# gets a buffer of its own beside it. The buffer hangs either on the net
-# above the nearest register leaf or on that leaf itself, whichever brings
-# the pin closer to the arrival at the leaf's registers.
+# gets a buffer of its own beside it, behind the pin's clock gate where it
+# has one. Buffer and gate hang on the nearest register leaf or on a net
+# above it, whichever brings the pin closest to the arrival at the leaf's
+# registers, so that the pin keeps the arrival of an ungated one and the
+# gate's delay falls on its enable.
 foreach entry $detached {
-  lassign $entry name pin root
+  lassign $entry name pin root gate_name
   set iterm [[[block] findInst $name] findITerm $pin]
   lassign [$iterm getAvgXY] found x y
   set x [microns $x]
@@ -228,11 +245,34 @@ foreach entry $detached {
   if {$best eq ""} {
     error "clock: no register leaf below $root for $name/$pin"
   }
-  set parent [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
-  $iterm connect $parent
   set load [get_pins $name/$pin]
+  if {$gate_name eq ""} {
+    set parent [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
+    $iterm connect $parent
+  }
   set buffer [[block] findInst [get_full_name [insert_buffer -buffer_cell $macro_clock_buffer \
     -load_pins $load -location [list $x $y] -buffer_name clkmacro -net_name clkmacro]]]
+  if {$gate_name eq ""} {
+    set input [$buffer findITerm A]
+    set taps [list $parent $nearest]
+  } else {
+    set gate [[block] findInst $gate_name]
+    set master [$gate getMaster]
+    $gate setLocation [database_units [snap [expr {$x - [microns [$master getWidth]] - 1.0}] $site_width]] \
+      [database_units [snap $y $row_height]]
+    $gate setPlacementStatus PLACED
+    set input [$gate findITerm $macro_gate_clock_pin]
+    set taps [list $nearest]
+    set net $nearest
+    while {[llength $taps] <= $macro_gate_levels} {
+      set driver [driver_instance $net]
+      if {$driver eq "" || ![is_clock_buffer $driver]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      lappend taps $net
+    }
+  }
 
   set registers {}
   foreach register [$nearest getITerms] {
@@ -241,26 +281,37 @@ foreach entry $detached {
       lappend registers [get_pins [$register getName /]]
     }
   }
-  set input [$buffer findITerm A]
   set offsets {}
-  foreach net [list $parent $nearest] {
-    $input disconnect
+  foreach net $taps {
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
     $input connect $net
     estimate_parasitics -placement
     set arrivals [lmap register $registers {get_property $register arrival_max_rise}]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    lappend offsets [expr {[get_property $load arrival_max_rise] - $mean}]
+    lappend offsets [list [expr {[get_property $load arrival_max_rise] - $mean}] $net]
   }
-  lassign $offsets above under
-  if {abs($above) <= abs($under)} {
-    $input disconnect
-    $input connect $parent
-    set offset $above
-  } else {
-    set offset $under
+  set best ""
+  foreach candidate $offsets {
+    if {$best eq "" || abs([lindex $candidate 0]) < abs([lindex $best 0])} {
+      set best $candidate
+    }
   }
-  puts [format "clock: %s on %s, %+.1f ps from the registers of %s" [get_full_name $load] \
-    [$buffer getName] $offset [$nearest getName]]
+  lassign $best offset net
+  $input disconnect
+  $input connect $net
+
+  # a gated pin still early by more than the tolerance is padded ahead of its gate
+  set pads 0
+  if {$gate_name ne "" && $offset < -$clock_balance_tolerance} {
+    estimate_parasitics -placement
+    set mean [mean_arrival $registers]
+    lassign [pad_clock_branch [get_pins [$input getName /]] {expr {$mean - [get_property $load arrival_max_rise]}}] pads early
+    set offset [expr {-$early}]
+  }
+  puts [format "clock: %s on %s%s, %d pads, %+.1f ps from the registers of %s" [get_full_name $load] [$buffer getName] \
+    [expr {$gate_name eq "" ? "" : " behind $gate_name from [$net getName]"}] $pads $offset [$nearest getName]]
 }
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]

@@ -28,26 +28,6 @@ proc worst_slack_of {check} {
   return [expr {$worst eq "" ? 0.0 : $worst}]
 }
 
-proc driver_instance {net} {
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        return [$iterm getInst]
-      }
-    }
-  }
-  return ""
-}
-
-proc clock_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # flip-flops of each branch of a band tree, keyed by the buffer above the
 # leaf buffer, or by the leaf buffer where the trunk drives it
 proc clock_branches {clock} {

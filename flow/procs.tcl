@@ -418,6 +418,23 @@ proc apply_layers_and_cells {} {
   if {[info exists ::padded_masters]} {
     set_placement_padding -masters $::padded_masters -left 1 -right 1
   }
+
+  # buffers that drive the padded ports
+  if {[info exists ::padded_ports]} {
+    set drivers {}
+    foreach bterm [[block] getBTerms] {
+      if {[string match $::padded_ports [$bterm getName]]} {
+        set driver [driver_instance [$bterm getNet]]
+        if {$driver ne "" && [is_clock_buffer $driver]} {
+          lappend drivers [string map {[ \\[ ] \\]} [$driver getName]]
+        }
+      }
+    }
+    if {[llength $drivers] > 0} {
+      set_placement_padding -instances [get_cells $drivers] -left $::padded_port_sites -right $::padded_port_sites
+    }
+    puts "placement: [llength $drivers] buffers driving $::padded_ports padded by $::padded_port_sites sites"
+  }
 }
 
 # the first name of an instance path, which is its unit
@@ -659,4 +676,24 @@ proc registers_below {net} {
     }
   }
   return $pins
+}
+
+proc driver_instance {net} {
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  return ""
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return ""
 }

@@ -77,6 +77,15 @@ set hold_margin 10
 # rows can send a new net the long way round, which the next round mends
 set eco_rounds 8
 set macro_clock_buffer BUFx8_ASAP7_75t_R
+# each register file clock pin is gated, and its gate may hang up to three
+# levels above the nearest register leaf to keep the pin's arrival
+set macro_gate_clock_pin CLK
+set macro_gate_levels 3
+# register file clock pins go to the nearest leaf that drives flip-flops,
+# never to one that drives clock gates alone, and an early gated pin is
+# padded to within five picoseconds of its leaf
+set macro_clock_flop_leaves 1
+set clock_balance_tolerance 5
 
 # Trims of the tree on the routed layout, in the first two of up to eight
 # rounds of repair. The gated branches arrive last: a clock gate whose

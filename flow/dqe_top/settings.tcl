@@ -96,6 +96,13 @@ set m9_strap_pitch [expr {$bump_pitch / 5}]
 
 # placement
 set place_density 0.60
+# The pbuf_out port buffers have no rows beside their pins, and the
+# legalizer packed 288 of them into each east corner, where they drew
+# 0.47 mW in a 4 um square (run record Area recovery of the top). Padding of
+# five sites each side spreads a corner's buffers over about 2.4 times the
+# area.
+set padded_ports pbuf_out*
+set padded_port_sites 5
 
 # scan chains: clock, first chain, chains; the slices' own chains are 31 to 0
 set scan_chains {core_clk 32 8 ft_clk 40 2 reg_clk 42 1}
@@ -119,6 +126,10 @@ set setup_margin 25
 set hold_margin 10
 set eco_rounds 4
 set macro_clock_buffer BUFx8_ASAP7_75t_R
+# each register file clock pin is gated, and its gate may hang up to three
+# levels above the nearest register leaf to keep the pin's arrival
+set macro_gate_clock_pin CLK
+set macro_gate_levels 3
 # The band trees also have leaves that drive clock gates alone, about 70 ps
 # before the flip-flops, so the tag table's clock pins go to the nearest leaf
 # that drives flip-flops.
