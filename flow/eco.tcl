@@ -400,6 +400,21 @@ proc trim_register_skew {} {
   return [lsort -unique $changed]
 }
 
+# register clock pins whose edge at the slow corner is slower than the
+# level's limit there, which stands for the tree's limit at the typical corner
+proc slow_clock_pins {} {
+  set slow {}
+  foreach pin [all_registers -clock $::block_clock -clock_pins] {
+    if {[get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    if {[get_property $pin slew_max_rise] > $::clock_slew_limit_slow} {
+      lappend slow $pin
+    }
+  }
+  return $slow
+}
+
 # the level's trims: the top's band trees and pins, or the slice's leaves
 proc clock_trims_off {} {
   if {[info exists ::clock_skew_aim]} {
@@ -485,12 +500,19 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   extract_parasitics -ext_model_file $extraction_rules
   write_spef [stage_path 5_3_eco.spef]
   read_spef [stage_path 5_3_eco.spef]
+
+  # the port budgets follow the tree as each round leaves it, as they do at
+  # sign-off, where they count from the register nearest the mean arrival
+  read_constraints
   report_stage_timing 5_3_eco_before_$round
   with_scan_enable_free {
     with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
   }
   set trim [expr {[info exists clock_trim_rounds] && $round <= $clock_trim_rounds}]
   set clock_off [expr {$trim ? [clock_trims_off] : 0}]
+  set slow_pins [slow_clock_pins]
+  puts [format "clock: %d register clock pins slower than %.0f ps at the slow corner" [llength $slow_pins] $clock_slew_limit_slow]
+  incr clock_off [llength $slow_pins]
   if {[worst_slack_of max] >= 0 && [worst_slack_of min] >= 0 && ![string match *VIOLATED* $limits] && $clock_off == 0} {
     puts "eco: setup, hold, slew and load met on the routed layout after [expr {$round - 1}] rounds"
     break
@@ -515,6 +537,9 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   remove_fillers
   global_route -start_incremental
   set retimed [expr {$trim ? [trim_clock] : {}}]
+  if {[llength $slow_pins] > 0} {
+    lappend retimed {*}[sharpen_clock_leaves $slow_pins]
+  }
   with_scan_enable_free {
     repair_design -cap_margin 10
   }

@@ -115,6 +115,11 @@ set macro_clock_masters fakeregfile_*
 set macro_clock_pins {rclk wclk}
 set clock_max_skew 30
 set clock_max_slew 60
+# Sign-off holds register clock pins to 60 ps at the typical corner, where
+# edges are about 0.8 times as fast as at the slow one. Repair on the routed
+# layout holds them to 72 ps at the slow corner, since a net that a round
+# routes again can take a long way round.
+set clock_slew_limit_slow 72
 # flat timing counts the port budgets from the mean clock arrival of all
 # registers, the slices' included, about 15 ps after the top's own mean
 set setup_margin 25
