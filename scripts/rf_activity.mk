@@ -1,7 +1,13 @@
-# clock gating of the register files and its check
+# clock gating of the register files, its check and the power it gives
 
 RF_ACTIVITY_DIR := build/rf_activity
 RF_ACTIVITY_TB := tb/dqe_tb_rf_activity.sv
+RF_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
+              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+# the sign-off run whose power report gives the logic other than the register
+# files, a folder holding dqe_slice/ and dqe_top/
+RF_POWER_BASE ?= $(SIGNOFF_OUT)
 
 # the workload as sign-off's power analysis runs it
 RF_ACTIVITY_ARGS := +verilator+seed+1 +test=workload +period_ns=$(SIM_PERIOD_NS)
@@ -33,7 +39,11 @@ rf-activity: $(RF_ACTIVITY_DIR)/good/verilator/Vdqe_tb
 	   || [ $$macros -ne 42 ]; then \
 	  echo "rf-activity: FAIL, exit $$status, $$macros register files counted, see $$log"; exit 1; \
 	fi; \
-	echo "rf-activity: PASS, gating held on 42 register files over $(RF_ACTIVITY_ARGS)"
+	echo "rf-activity: PASS, gating held on 42 register files over $(RF_ACTIVITY_ARGS)"; \
+	python3 scripts/rf_power.py --counts $$log --release $(RF_POWER_BASE) $(addprefix --liberty ,$(RF_LIBERTY)) \
+	  > $(RF_ACTIVITY_DIR)/power.txt; status=$$?; \
+	cat $(RF_ACTIVITY_DIR)/power.txt; \
+	exit $$status
 
 # One wrapper's read gate is held open, so its read clock runs in cycles
 # without a read; the checker must stop the run on that.
