@@ -540,6 +540,125 @@ has eight chains of its own on core_clk, two on ft_clk and one on reg_clk,
 and passes the 32 chains of the slices, which gives 43 chains. No chain
 mixes clocks. The chains are stitched in the layout.
 
+Register file clock gating
+--------------------------
+
+Both clock pins of every register file are gated. Each wrapper drives the
+macro's rclk from a ``dqe_clock_gate`` enabled by ``read_enable`` and its
+wclk from a second gate enabled by ``write_enable``, both on core_clk. A
+gate latches its enable while core_clk is low, so a port clock rises exactly
+once in a cycle whose enable is set at the rising edge and stays low in every
+other cycle. An idle read port holds ``read_data`` and an idle write port
+writes nothing, as before. The kit's register file Liberty puts 1.345 pJ on
+each edge of rclk and of wclk. With both clocks running every cycle a macro
+drew about 5.0 mW at 900 MHz whether its ports were used or not, which made
+209 mW of the block's 250.6 mW in release 1.3.
+
+The test enable of these 84 gates is held low in both modes, unlike that of
+the other clock gates. The register files are not on the scan chains, so
+shift needs no edge at their clock pins. With the test enable low a gate
+opens in shift mode only where a shifting register sets its enable, and
+``scan_en`` does not take 84 more loads.
+
+Each macro clock pin keeps the arrival it had in release 1.3. The gate is
+placed one level up the clock tree, so its delay is taken from the tree and
+not added at the pin, and the enable paths to the gates lose about the
+gate's delay, about 40 ps at SS. A later pin would delay the read data, and
+the context read, bypass and fetch decision path (edges 4 to 5) had only
+30 ps of slack in release 1.3.
+
+A testbench checker is bound into both wrappers. It fails a run when a port
+clock rises other than exactly once in a cycle whose enable is set, or when
+``read_data`` changes while the read port is idle, and it counts each
+macro's reads, writes and cycles. ``make rf-activity`` runs it on the
+workload and ``make rf-activity-bad``, with one read gate held open, must
+fail.
+
+Sign-off takes the power of the final netlist with extracted parasitics,
+with the activity that a simulation of that netlist gives over the whole
+workload run (test=workload, 0 to 22,322 ns, 20,092 core_clk cycles at
+1.111 ns). A gated clock therefore counts only its pulses. The slice's own
+run takes its activity from ``u_slice0``, and the top's run counts each of
+the four slices at the power of that run. The tables below come from
+``make rf-activity`` at commit e274a2b with release 1.3's sign-off run as the
+base. Each port clock pulse costs 2.69 pJ, leakage is the Liberty's 0.129 mW
+a macro, and the data and address pins and all other logic are taken as in
+release 1.3. The rates are means over all 20,092 cycles of the run, not
+rates of the traffic alone. Window macros 6 and 7 are written but never
+read.
+
+.. list-table:: Register file use and Liberty power in the workload
+   :header-rows: 1
+
+   * - kind
+     - macros
+     - reads a cycle
+     - writes a cycle
+     - mW a macro
+     - total mW
+     - release 1.3 mW
+   * - window
+     - 32
+     - 0.056
+     - 0.074
+     - 0.450
+     - 14.41
+     - 159.28
+   * - context
+     - 8
+     - 0.154
+     - 0.080
+     - 0.702
+     - 5.62
+     - 39.82
+   * - tag table
+     - 2
+     - 0.297
+     - 0.149
+     - 1.216
+     - 2.43
+     - 9.96
+
+The 84 new gates are counted at the mean power of the existing clock gates
+of their level. Sign-off's ``power_mw`` adds 3 mW to each register file, 30 mW
+a slice and 6 mW in the top.
+
+.. list-table:: Expected power in the workload, in mW
+   :header-rows: 1
+
+   * - level
+     - register files
+     - other logic
+     - new gates
+     - Liberty
+     - ``power_mw``
+     - release 1.3 ``power_mw``
+   * - slice (``u_slice0``)
+     - 5.57
+     - 5.48
+     - 0.05
+     - 11.10
+     - 41.10
+     - 55.26
+   * - top's own logic
+     - 2.43
+     - 19.64
+     - 0.00
+     - 22.08
+     - 28.08
+     - 29.60
+   * - block
+     - 24.72
+     - 41.58
+     - 0.19
+     - 66.49
+     - 192.49
+     - 250.64
+
+``u_slice0`` is the busiest slice. Its register files take 5.57 mW against
+3.94 mW in ``u_slice3``, so the block counted with each slice's own activity
+would come to 64.22 mW of Liberty power, 2.3 mW less than sign-off counts.
+
 Resets
 ------
 
