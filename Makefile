@@ -21,6 +21,7 @@ build/hash/%.md5: % FORCE
 FORCE:
 
 include tools/tools.mk
+include scripts/rf_activity.mk
 include model/model.mk
 include scripts/scan.mk
 include scripts/checks.mk
