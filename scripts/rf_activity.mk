@@ -66,3 +66,31 @@ rf-activity-bad: $(RF_ACTIVITY_DIR)/bad/verilator/Vdqe_tb
 	else \
 	  echo "rf-activity-bad: FAIL, exit $$status, the held-open read gate was not caught, see $$log"; exit 1; \
 	fi
+
+# register file power of the block from sign-off's power reports of both
+# levels, each slice copy at the slice's own figure as sign-off counts it
+RF_POWER_MAX_MW := 30
+RF_POWER_REPORTS := $(SIGNOFF_OUT)/dqe_slice/power/instances.tsv $(SIGNOFF_OUT)/dqe_top/power/instances.tsv
+CHECK_RF_POWER = python3 scripts/check_rf_power.py --max-mw $(RF_POWER_MAX_MW)
+
+.PHONY: check-rf-power check-rf-power-bad
+
+check-rf-power:
+	$(CHECK_RF_POWER) --slice $(word 1,$(RF_POWER_REPORTS)) --top $(word 2,$(RF_POWER_REPORTS))
+
+# a slice report whose first register file draws 10 mW more, and one that
+# has lost a register file, must both fail
+check-rf-power-bad:
+	@mkdir -p $(RF_ACTIVITY_DIR)/power_bad
+	@awk -F'\t' 'BEGIN { OFS = "\t" } /fakeregfile_/ && !done { $$6 += 0.010; done = 1 } { print }' \
+	  $(word 1,$(RF_POWER_REPORTS)) > $(RF_ACTIVITY_DIR)/power_bad/hot.tsv
+	@awk -F'\t' '/fakeregfile_/ && !done { done = 1; next } { print }' \
+	  $(word 1,$(RF_POWER_REPORTS)) > $(RF_ACTIVITY_DIR)/power_bad/short.tsv
+	@for case in hot short; do \
+	  if $(CHECK_RF_POWER) --slice $(RF_ACTIVITY_DIR)/power_bad/$$case.tsv --top $(word 2,$(RF_POWER_REPORTS)) \
+	       > $(RF_ACTIVITY_DIR)/power_bad/$$case.out 2>&1; then \
+	    echo "check-rf-power-bad: FAIL, the $$case report passed"; exit 1; \
+	  fi; \
+	  tail -1 $(RF_ACTIVITY_DIR)/power_bad/$$case.out; \
+	done; \
+	echo "check-rf-power-bad: both broken reports failed as they must"

@@ -53,3 +53,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops and stitched into eight chains after the floorplan"
+
+# power of the gated register files
+# The locked limits add 3 mW to each of the ten register files, so the
+# slice's Liberty power in the workload is power_mw less 30 mW, and that of
+# its register files macro_power_mw less 30 mW. The workload's access counts
+# give 11.1 and 5.6 mW (Design specification, section Register file clock
+# gating); the bounds leave a third over that for what the estimate leaves out.
+[[goal]]
+figure = "liberty_power_mw"
+value = "power_mw - 30"
+max = 15.0
+
+[[goal]]
+figure = "register_file_power_mw"
+value = "macro_power_mw - 30"
+max = 7.5

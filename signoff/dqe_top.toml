@@ -1437,3 +1437,16 @@ reason = "the engine counts the two beats of each ID itself"
 what = "unread_input"
 names = ["m_axi_rresp[0]"]
 reason = "only bit 1 tells an error (SLVERR or DECERR); EXOKAY is never asked for"
+
+# power of the block with its register files gated
+# The locked limits add 3 mW to each of the 42 register files, the slices'
+# included, so the block's Liberty power in the workload is power_mw less
+# 126 mW, held to 125 mW (Design specification, section Register file clock
+# gating, which expects 66.5 mW). The top's figures carry each slice as one
+# block, so the register files' own power is bounded by the own check
+# check-rf-power, which adds the slices' and the top's register files from
+# the two levels' power reports.
+[[goal]]
+figure = "liberty_power_mw"
+value = "power_mw - 126"
+max = 125.0
