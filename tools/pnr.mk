@@ -36,7 +36,7 @@ CELL_LIST := build/cells/excluded.txt
 CORNERS := SS TT FF
 
 .PHONY: floorplan-slice place-slice detail-place-slice cts-slice route-slice gds-slice views-slice \
-        floorplan-top place-top detail-place-top cts-top route-top gds-top views-top views-eco signoff-build \
+        floorplan-top place-top detail-place-top cts-top route-top gds-top views-top signoff-build \
         check-floorplan check-floorplan-top check-floorplan-bad ci-place layout-images
 
 # stage NAME of LEVEL from SCRIPT, after the stage before it
@@ -112,21 +112,6 @@ $(VIEW_DIR)/dqe_top/dqe_top_%.lib: $(call hashed,flow/dqe_top/views.tcl $(FLOW_C
 	mkdir -p $(@D)
 	LEVEL=dqe_top CORNER=$* $(PNR) -log $(@D)/views_$*.log flow/dqe_top/views.tcl
 
-# hand-off views of the ECO level, made as the top's on its routed database;
-# the ECO stage writes that database and the GDS
-ECO_VIEWS := $(VIEW_DIR)/dqe_top_eco1/dqe_top_eco1.lef \
-             $(foreach corner,$(CORNERS),$(VIEW_DIR)/dqe_top_eco1/dqe_top_eco1_$(corner).lib)
-
-$(VIEW_DIR)/dqe_top_eco1/dqe_top_eco1.lef: $(call hashed,flow/dqe_top/abstract.tcl flow/dqe_top_eco1/settings.tcl $(FLOW_COMMON)) \
-  $(FLOW_DIR)/dqe_top_eco1/6_1_final.odb
-	mkdir -p $(@D)
-	LEVEL=dqe_top_eco1 $(PNR) -log $(@D)/abstract.log flow/dqe_top/abstract.tcl
-
-$(VIEW_DIR)/dqe_top_eco1/dqe_top_eco1_%.lib: $(call hashed,flow/dqe_top/views.tcl flow/dqe_top_eco1/settings.tcl $(FLOW_COMMON) \
-  constraints/dqe_top.func.sdc) $(FLOW_DIR)/dqe_top_eco1/6_1_final.odb $(VIEW_DIR)/dqe_slice/dqe_slice_%.lib
-	mkdir -p $(@D)
-	LEVEL=dqe_top_eco1 CORNER=$* $(PNR) -log $(@D)/views_$*.log flow/dqe_top/views.tcl
-
 floorplan-slice: $(FLOW_DIR)/dqe_slice/2_2_grid.odb
 place-slice: $(FLOW_DIR)/dqe_slice/3_2_scan_chains.odb
 detail-place-slice: $(FLOW_DIR)/dqe_slice/3_3_detail_place.odb
@@ -141,12 +126,9 @@ cts-top: $(FLOW_DIR)/dqe_top/4_1_clock_tree.odb
 route-top: $(FLOW_DIR)/dqe_top/6_1_final.odb
 gds-top: $(FLOW_DIR)/dqe_top/final.gds
 views-top: $(TOP_VIEWS)
-views-eco: $(ECO_VIEWS)
 
-# both levels from synthesis to GDS and views, and the ECO level's patched
-# copy, synthesis and GDS, for the sign-off runs
-signoff-build: gds-slice views-slice gds-top build/eco/design.json build/eco/synth/dqe_top/synth.v \
-  $(FLOW_DIR)/dqe_top_eco1/final.gds
+# both levels from synthesis to GDS and views, for the sign-off runs
+signoff-build: gds-slice views-slice gds-top
 
 # the floorplan and scan targets, on the last placed database of a level
 CHECK_STAGE ?= 3_3_detail_place
@@ -154,22 +136,9 @@ check-floorplan: $(FLOW_DIR)/dqe_slice/$(CHECK_STAGE).odb
 	LEVEL=dqe_slice CHECK_STAGE=$(CHECK_STAGE) $(PNR) -log $(FLOW_DIR)/dqe_slice/check_floorplan.log \
 	  scripts/check_floorplan.tcl
 
-# The ECO level has no placed stage of its own, so its routed database is
-# checked.
-ECO_CHECK_STAGE := 6_1_final
-
-check-floorplan-top: $(FLOW_DIR)/dqe_top/$(CHECK_STAGE).odb $(FLOW_DIR)/dqe_top_eco1/$(ECO_CHECK_STAGE).odb
-	@status=0; \
-	for run in dqe_top:$(CHECK_STAGE) dqe_top_eco1:$(ECO_CHECK_STAGE); do \
-	  level=$${run%:*}; stage=$${run#*:}; \
-	  LEVEL=$$level CHECK_STAGE=$$stage $(PNR) -log $(FLOW_DIR)/$$level/check_floorplan.log \
-	    scripts/check_floorplan.tcl > /dev/null 2>&1 || status=1; \
-	  sed -n -e "s/^floorplan: /floorplan $$level $$stage: /p" -e "s/^utilization: /floorplan $$level $$stage: utilization /p" \
-	    $(FLOW_DIR)/$$level/check_floorplan.log; \
-	  grep -q '^floorplan: \(PASS\|FAIL\)' $(FLOW_DIR)/$$level/check_floorplan.log \
-	    || { echo "floorplan $$level $$stage: no verdict, see $(FLOW_DIR)/$$level/check_floorplan.log"; status=1; }; \
-	done; \
-	exit $$status
+check-floorplan-top: $(FLOW_DIR)/dqe_top/$(CHECK_STAGE).odb
+	LEVEL=dqe_top CHECK_STAGE=$(CHECK_STAGE) $(PNR) -log $(FLOW_DIR)/dqe_top/check_floorplan.log \
+	  scripts/check_floorplan.tcl
 
 # the check must fail on the broken copy and name every fault put into it
 check-floorplan-bad: $(FLOW_DIR)/dqe_slice/$(CHECK_STAGE).odb
@@ -186,11 +155,10 @@ ci-place: detail-place-slice check-floorplan check-floorplan-bad
 
 # pictures of the routed levels, with their standard cells; drawn at three
 # times the width and scaled down, since smaller cells are left out
-layout-images: doc/images/dqe_slice.png doc/images/dqe_top.png doc/images/dqe_top_eco1.png
+layout-images: doc/images/dqe_slice.png doc/images/dqe_top.png
 
 doc/images/dqe_slice.png: IMAGE_WIDTH = 400
 doc/images/dqe_top.png: IMAGE_WIDTH = 1200
-doc/images/dqe_top_eco1.png: IMAGE_WIDTH = 1200
 
 doc/images/%.png: $(call hashed,flow/image.tcl) $(FLOW_DIR)/%/6_1_final.odb
 	LEVEL=$* IMAGE_DEF=$(FLOW_DIR)/$*/final.def IMAGE_FILE=$(FLOW_DIR)/$*/final.png \
@@ -209,37 +177,26 @@ STA_DIR := build/sta
 STA_CPUS ?= $(PNR_CPUS)
 STA = STA_DIR=$(STA_DIR) taskset -c $(STA_CPUS) laypnr -exit -no_splash -threads $(PNR_THREADS)
 STA_BAD = STA_DIR=$(STA_DIR)/bad taskset -c $(STA_CPUS) laypnr -exit -no_splash -threads $(PNR_THREADS)
-STA_SCRIPTS := scripts/flat_timing_procs.tcl $(FLOW_COMMON) flow/dqe_slice/settings.tcl flow/dqe_top/settings.tcl \
-               flow/dqe_top_eco1/settings.tcl
+STA_SCRIPTS := scripts/flat_timing_procs.tcl $(FLOW_COMMON) flow/dqe_slice/settings.tcl flow/dqe_top/settings.tcl
 STA_LAYOUTS := $(FLOW_DIR)/dqe_slice/6_1_final.odb $(FLOW_DIR)/dqe_top/6_1_final.odb
-ECO_LAYOUT := $(FLOW_DIR)/dqe_top_eco1/6_1_final.odb
-FLAT_TOPS := dqe_top dqe_top_eco1
 FLAT_RUNS := SS_func SS_shift FF_func FF_shift
-CLOCK_RUNS := dqe_slice_SS dqe_slice_FF dqe_top_SS dqe_top_FF flat_SS flat_FF \
-              dqe_top_eco1_SS dqe_top_eco1_FF flat_dqe_top_eco1_SS flat_dqe_top_eco1_FF
+CLOCK_RUNS := dqe_slice_SS dqe_slice_FF dqe_top_SS dqe_top_FF flat_SS flat_FF
 
 .PHONY: flat-timing flat-timing-bad clock-report clock-report-bad
 
-# The top and its ECO level each take the top's place in the flat runs; the
-# ECO level's runs carry its name.
-flat-timing: scripts/flat_timing.tcl $(STA_SCRIPTS) $(STA_LAYOUTS) $(ECO_LAYOUT)
+flat-timing: scripts/flat_timing.tcl $(STA_SCRIPTS) $(STA_LAYOUTS)
 	@mkdir -p $(STA_DIR); status=0; \
-	for top in $(FLAT_TOPS); do \
-	  for run in $(FLAT_RUNS); do \
-	    tag=$$([ $$top = dqe_top ] || echo $${top}_); \
-	    log=$(STA_DIR)/flat_$$tag$$run.log; \
-	    FLAT_TOP=$$top CORNER=$${run%_*} MODE=$${run#*_} $(STA) -log $$log scripts/flat_timing.tcl > /dev/null 2>&1 || status=1; \
-	    grep '^flat' $$log || { echo "flat $$top $$run: no summary, see $$log"; status=1; }; \
-	  done; \
+	for run in $(FLAT_RUNS); do \
+	  log=$(STA_DIR)/flat_$$run.log; \
+	  CORNER=$${run%_*} MODE=$${run#*_} $(STA) -log $$log scripts/flat_timing.tcl > /dev/null 2>&1 || status=1; \
+	  grep '^flat' $$log || { echo "flat $$run: no summary, see $$log"; status=1; }; \
 	done; exit $$status
 
-clock-report: scripts/clock_report.tcl $(STA_SCRIPTS) $(STA_LAYOUTS) $(ECO_LAYOUT) $(SLICE_VIEWS)
+clock-report: scripts/clock_report.tcl $(STA_SCRIPTS) $(STA_LAYOUTS) $(SLICE_VIEWS)
 	@mkdir -p $(STA_DIR); status=0; \
 	for run in $(CLOCK_RUNS); do \
 	  log=$(STA_DIR)/clock_$$run.log; \
-	  level=$${run%_*}; top=dqe_top; \
-	  case $$level in flat_*) top=$${level#flat_}; level=flat ;; esac; \
-	  FLAT_TOP=$$top LEVEL=$$level CORNER=$${run##*_} $(STA) -log $$log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
+	  LEVEL=$${run%_*} CORNER=$${run##*_} $(STA) -log $$log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
 	  grep '^clock' $$log || { echo "clock $$run: no summary, see $$log"; status=1; }; \
 	done; exit $$status
 

@@ -29,7 +29,7 @@ REGFILE_LIBS = $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(ASAP7_LIB_DIR)/fakeregfi
 
 RTL_FILES = rtl/dqe_pkg.sv $(filter-out rtl/dqe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: cells check-cells check-cells-bad synth synth-slice synth-top synth-eco synth-slice-queues equivalence-slice
+.PHONY: cells check-cells check-cells-bad synth synth-slice synth-top synth-slice-queues equivalence-slice
 
 # cell list
 cells: $(CELL_DIR)/excluded.txt
@@ -62,37 +62,6 @@ $(SYNTH_DIR)/%/synth.v: $(call hashed,tools/synth.tcl constraints/%.func.sdc $(R
 	  > $(SYNTH_DIR)/$*/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/$*/synth.log; exit 1; }
 	grep 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/$*/synth.log
 	tclsh scripts/check_cells.tcl $@ $(CELL_DIR)/excluded.txt
-
-# the top from the patched copy of the ECO, with the top's own settings
-ECO_SYNTH := build/eco/synth/dqe_top/synth.v
-
-synth-eco: $(ECO_SYNTH)
-
-$(ECO_SYNTH): $(call hashed,tools/synth.tcl constraints/dqe_top.func.sdc) build/eco/design.json $(CELL_DIR)/excluded.txt
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	gatesyn tools/synth.tcl dqe_top $(@D) cells=$(CELL_DIR) rtl=build/eco/rtl threads=$(SYNTH_THREADS) \
-	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	grep 'FLOW-040\|PROOF-001' $(@D)/synth.log
-	tclsh scripts/check_cells.tcl $@ $(CELL_DIR)/excluded.txt
-
-# registers whose next state differs between the frozen top and the
-# patched one, compared register by register with the slices and register
-# files as boxes; the checker runs in the resolved folder with its inputs in in/
-ECO_POINTS := build/eco/diff/points.txt
-
-$(ECO_POINTS): $(SYNTH_DIR)/dqe_top/synth.v $(ECO_SYNTH) build/views/dqe_slice/dqe_slice_SS.lib $(call hashed,tools/eqcheck/eco_points.py)
-	set -e; dir=$$(realpath -m $(@D)); top=$$(pwd); \
-	rm -rf $$dir; mkdir -p $$dir/in; \
-	cp $(SYNTH_DIR)/dqe_top/synth.v $$dir/in/frozen.v; cp $(ECO_SYNTH) $$dir/in/patched.v; \
-	cd $$dir; status=0; \
-	eqcheck in/frozen.v in/patched.v --top dqe_top $(addprefix --lib ,$(ASAP7_SS_LIBS) $(REGFILE_LIBS)) \
-	  --lib $$top/build/views/dqe_slice/dqe_slice_SS.lib \
-	  --paired --clock core_clk --clock ft_clk --clock reg_clk --const scan_en=0 \
-	  --report report.json --log eqcheck.log --threads $(SYNTH_THREADS) --wall $(EQCHECK_WALL_S) > eqcheck.out 2>&1 || status=$$?; \
-	grep -A3 'EQUIVALENT' eqcheck.out || tail -5 eqcheck.out; \
-	test $$status -eq 1 || { echo "eco: the equivalence check ended with status $$status"; exit 1; }; \
-	python3 $$top/tools/eqcheck/eco_points.py report.json points.txt
 
 # the slice at another QUEUES_PER_SLICE, from a copy of the package in the build folder
 synth-slice-queues: $(CELL_DIR)/excluded.txt
