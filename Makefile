@@ -26,21 +26,19 @@ include scripts/scan.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/reports.mk
-include scripts/eco.mk
 
 .PHONY: test ci ci-steps function-slice function-top early-slice early-top equivalence-place \
-        check-cells-place signoff signoff-slice signoff-top signoff-eco signoff-scripts feed-sources
+        check-cells-place signoff signoff-slice signoff-top signoff-scripts feed-sources
 
 # the continuous-integration suite, which is the project's test command; the
-# function checks of both levels and of the ECO's patched copy run beside
-# synthesis and the placed slice
+# function checks of both levels run beside synthesis and the placed slice
 CI_JOBS ?= 4
 
 test ci:
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) ci-steps
 	@echo "ci: every step passed"
 
-ci-steps: function-top function-slice eco-function check-cells-bad synth-slice synth-top ci-place \
+ci-steps: function-top function-slice check-cells-bad synth-slice synth-top ci-place \
           check-cells-place equivalence-place early-slice early-top
 
 # sign-off's function checks on the RTL and its bench; both levels run side
@@ -71,10 +69,10 @@ early-top: build/synth/dqe_top/synth.v
 	signoff run signoff/dqe_top.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/early/dqe_top
 
 # every level from the RTL to GDS and views, then the whole sign-off of each,
-# the slice first because the top is built and judged on its views and the
-# ECO level last because it is made on the routed top, then the hand-off
-# views, the project's own checks and the reports; a failing verdict or check
-# does not stop the others, and the target fails at the end if any failed
+# the slice first because the top is built and judged on its views, then the
+# hand-off views, the project's own checks and the reports; a failing verdict
+# or check does not stop the others, and the target fails at the end if any
+# failed
 SIGNOFF_SCRIPTS := xcheck xcheck-case check-floorplan check-floorplan-top check-floorplan-bad \
                    check-cells-all check-cells-all-bad check-vt check-vt-bad check-feeds check-feeds-bad \
                    scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report clock-report-bad \
@@ -91,7 +89,6 @@ signoff: signoff-build
 	@rc=0; \
 	signoff run signoff/dqe_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || rc=1; \
 	signoff run signoff/dqe_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || rc=1; \
-	signoff run signoff/dqe_top_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || rc=1; \
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff || rc=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || rc=1; \
 	$(MAKE) --no-print-directory reports || rc=1; \
@@ -114,12 +111,7 @@ signoff-slice: signoff-build
 signoff-top: signoff-build
 	signoff run signoff/dqe_top.toml -j $(SIGNOFF_CORES)
 
-signoff-eco: signoff-build
-	signoff run signoff/dqe_top_eco1.toml -j $(SIGNOFF_CORES)
-
-# the drop-analysis sources of the top and of its ECO level, whose grid is
-# the top's, written into their sign-off configurations from the feed points
-# of the grid stage; check-feeds keeps them equal
+# the top's drop-analysis sources in its sign-off configuration, written from
+# the feed points of the grid stage; check-feeds keeps the two equal
 feed-sources: build/flow/dqe_top/2_2_grid.odb
 	python3 scripts/feed_sources.py signoff/dqe_top.toml build/flow/dqe_top/feed_points.txt
-	python3 scripts/feed_sources.py signoff/dqe_top_eco1.toml build/flow/dqe_top/feed_points.txt

@@ -5,10 +5,8 @@ IR_LIMIT_PCT := 2.5
 IR_MACRO_MW := 3
 IR_REPORT_dqe_slice ?= build/signoff/dqe_slice/report.json
 IR_REPORT_dqe_top ?= build/signoff/dqe_top/report.json
-IR_REPORT_dqe_top_eco1 ?= build/signoff/dqe_top_eco1/report.json
 IR_INSTANCES_dqe_slice ?= build/signoff/dqe_slice/power/instances.tsv
 IR_INSTANCES_dqe_top ?= build/signoff/dqe_top/power/instances.tsv
-IR_INSTANCES_dqe_top_eco1 ?= build/signoff/dqe_top_eco1/power/instances.tsv
 CHECK_IR := python3 scripts/check_ir.py --limit $(IR_LIMIT_PCT) --macro-mw $(IR_MACRO_MW)
 
 .PHONY: check-cells-all check-cells-all-bad \
@@ -25,9 +23,6 @@ CELL_FILES_dqe_slice := build/synth/dqe_slice/synth.v build/flow/dqe_slice/3_3_d
                         build/flow/dqe_slice/final.v build/flow/dqe_slice/final.def build/views/dqe_slice/dqe_slice.v
 CELL_FILES_dqe_top := build/synth/dqe_top/synth.v build/flow/dqe_top/3_3_detail_place.def \
                       build/flow/dqe_top/final.v build/flow/dqe_top/final.def
-# the ECO is made on the routed top, so it has no placed stage of its own
-CELL_FILES_dqe_top_eco1 := build/eco/synth/dqe_top/synth.v build/flow/dqe_top_eco1/final.v \
-                           build/flow/dqe_top_eco1/final.def
 
 # a DEF's components as a netlist, failing unless all of COMPONENTS were read
 DEF_COMPONENTS = awk '/^COMPONENTS [0-9]+ ;/ { expected = $$2; inside = 1; print "module components ();"; next } \
@@ -65,7 +60,6 @@ check-cells-all:
 	@status=0; \
 	( $(call check_cells_files,dqe_slice,$(CELL_FILES_dqe_slice)) ) || status=1; \
 	( $(call check_cells_files,dqe_top,$(CELL_FILES_dqe_top)) ) || status=1; \
-	( $(call check_cells_files,dqe_top_eco1,$(CELL_FILES_dqe_top_eco1)) ) || status=1; \
 	exit $$status
 
 # Both excluded cells of the bad netlist must be named, the majority cell
@@ -90,10 +84,10 @@ VT_MACROS_dqe_top := fakeregfile_128x64 dqe_slice
 
 check-vt:
 	@status=0; \
-	for level in dqe_slice dqe_top dqe_top_eco1; do \
+	for level in dqe_slice dqe_top; do \
 	  case $$level in \
 	    dqe_slice) macros="$(VT_MACROS_dqe_slice)" ;; \
-	    dqe_top*) macros="$(VT_MACROS_dqe_top)" ;; \
+	    dqe_top) macros="$(VT_MACROS_dqe_top)" ;; \
 	  esac; \
 	  tclsh scripts/check_vt.tcl $$level build/flow/$$level/final.v $(SLVT_LIMIT_PCT) $$macros || status=1; \
 	done; \
@@ -118,20 +112,10 @@ check-vt-bad:
 
 # drop of the slice and the top added, per rail, from each level's ir check
 # in its sign-off run, and the register files' power in each level's
-# instance table; the ECO level takes the top's place in a second sum
+# instance table; each report must be of the level named
 check-ir:
-	@status=0; \
-	for top in dqe_top dqe_top_eco1; do \
-	  case $$top in \
-	    dqe_top) files="$(IR_INSTANCES_dqe_top) $(IR_REPORT_dqe_top)" ;; \
-	    dqe_top_eco1) files="$(IR_INSTANCES_dqe_top_eco1) $(IR_REPORT_dqe_top_eco1)" ;; \
-	  esac; \
-	  set -- $$files; \
-	  echo "check_ir: dqe_slice and $$top"; \
-	  $(CHECK_IR) --names dqe_slice $$top --instances $(IR_INSTANCES_dqe_slice) $$1 \
-	    $(IR_REPORT_dqe_slice) $$2 || status=1; \
-	done; \
-	exit $$status
+	$(CHECK_IR) --names dqe_slice dqe_top --instances $(IR_INSTANCES_dqe_slice) $(IR_INSTANCES_dqe_top) \
+	  $(IR_REPORT_dqe_slice) $(IR_REPORT_dqe_top)
 
 IR_CASES := tests/cases/ir
 IR_CASE_INSTANCES := --instances $(IR_CASES)/slice_instances.tsv $(IR_CASES)/top_instances.tsv
@@ -139,7 +123,7 @@ IR_CASE_INSTANCES := --instances $(IR_CASES)/slice_instances.tsv $(IR_CASES)/top
 # drops over the limit; a report without VSS and with a stale input; an ir
 # check that ended in an error with an unparsed item; drops that pass with
 # instance tables that are missing, cut short or show an idle register file;
-# and the top's report given for the ECO level's
+# and the two reports given in each other's places
 check-ir-bad:
 	@mkdir -p $(CHECK_DIR)/ir; status=0; \
 	$(CHECK_IR) $(IR_CASE_INSTANCES) $(IR_CASES)/slice_report.json $(IR_CASES)/top_report.json \
@@ -175,21 +159,17 @@ check-ir-bad:
 	grep -q 'VSS: 1.000% + 1.300% = 2.300% (16.10 mV), limit 2.5%: PASS' $(CHECK_DIR)/ir/instances.out && \
 	grep -q '^check_ir: FAIL' $(CHECK_DIR)/ir/instances.out || exit 1; \
 	status=0; \
-	$(CHECK_IR) --names dqe_slice dqe_top_eco1 $(IR_CASE_INSTANCES) $(IR_CASES)/slice_report.json \
-	  $(IR_CASES)/top_within.json > $(CHECK_DIR)/ir/names.out 2>&1 || status=$$?; \
+	$(CHECK_IR) --names dqe_slice dqe_top $(IR_CASE_INSTANCES) $(IR_CASES)/top_within.json \
+	  $(IR_CASES)/slice_report.json > $(CHECK_DIR)/ir/names.out 2>&1 || status=$$?; \
 	cat $(CHECK_DIR)/ir/names.out; \
 	test $$status -eq 1 && \
-	grep -q '$(IR_CASES)/top_within.json is of dqe_top, expected dqe_top_eco1' $(CHECK_DIR)/ir/names.out && \
+	grep -q '$(IR_CASES)/top_within.json is of dqe_top, expected dqe_slice' $(CHECK_DIR)/ir/names.out && \
+	grep -q '$(IR_CASES)/slice_report.json is of dqe_slice, expected dqe_top' $(CHECK_DIR)/ir/names.out && \
 	grep -q '^check_ir: FAIL' $(CHECK_DIR)/ir/names.out
 
-# the drop analysis of the top and of its ECO level, whose grid is the
-# top's, fed where the grid stage put the feed points
+# the top's drop analysis fed where the grid stage put the feed points
 check-feeds:
-	@status=0; \
-	for config in signoff/dqe_top.toml signoff/dqe_top_eco1.toml; do \
-	  python3 scripts/check_feeds.py $$config build/flow/dqe_top/feed_points.txt || status=1; \
-	done; \
-	exit $$status
+	@python3 scripts/check_feeds.py signoff/dqe_top.toml build/flow/dqe_top/feed_points.txt
 
 check-feeds-bad:
 	@mkdir -p $(CHECK_DIR)/feeds; status=0; \

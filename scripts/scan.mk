@@ -8,14 +8,13 @@ SCAN_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 SCAN_MODELS := rtl/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeregfile_128x64.sv
 SCAN_SLICE := build/flow/dqe_slice
 SCAN_TOP := build/flow/dqe_top
-SCAN_ECO := build/flow/dqe_top_eco1
 
-.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-eco scan-shift-models scan-shift-bad
+.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-models scan-shift-bad
 
 # The routed netlists and chain reports are read, never made, because they
 # come from the sign-off build; a missing one fails the check.
 
-scan-shift: scan-shift-slice scan-shift-top scan-shift-eco
+scan-shift: scan-shift-slice scan-shift-top
 
 # cell models from the Liberty functions, the clock gates from the project's
 # model; $(1) models file, $(2) netlists
@@ -55,15 +54,6 @@ scan-shift-top: scan-shift-models
 	  --top dqe_top --netlist $(SCAN_TOP)/final.v --chains $(SCAN_TOP)/scan_chains.txt \
 	  --block dqe_slice --block-chains $(SCAN_SLICE)/scan_chains.txt --block-netlist $(SCAN_SLICE)/final.v,\
 	  $(SCAN_DIR)/cells.v)
-
-# The ECO's netlist has models of its own, since it may use cells that the
-# top does not.
-scan-shift-eco:
-	$(call scan_models,$(SCAN_DIR)/dqe_top_eco1/cells.v,$(SCAN_SLICE)/final.v $(SCAN_ECO)/final.v)
-	$(call scan_shift_run,dqe_top_eco1,$(SCAN_DIR)/dqe_top_eco1,$(SCAN_SLICE)/final.v $(SCAN_ECO)/final.v,\
-	  --top dqe_top --netlist $(SCAN_ECO)/final.v --chains $(SCAN_ECO)/scan_chains.txt \
-	  --block dqe_slice --block-chains $(SCAN_SLICE)/scan_chains.txt --block-netlist $(SCAN_SLICE)/final.v,\
-	  $(SCAN_DIR)/dqe_top_eco1/cells.v)
 
 # the same check on a slice whose chain 3 skips a flop and whose chain 6 is
 # cut, and on a chain report that leaves out chain 5; each must fail with its

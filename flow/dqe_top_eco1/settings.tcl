@@ -1,7 +1,0 @@
-# the top of release 1.2 with the error-record change, made on its routed
-# database; floorplan, grid, chains and margins are the top's
-source flow/dqe_top/settings.tcl
-
-set netlist build/eco/synth/dqe_top/synth.v
-set eco_start build/flow/dqe_top/6_1_final.odb
-set eco_start_netlist build/synth/dqe_top/synth.v
