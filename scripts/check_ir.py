@@ -9,11 +9,12 @@ DROP_TEXT = re.compile(r"^(\d+(?:\.\d+)?) % \(at most (\d+(?:\.\d+)?)\), (\d+(?:
                        r"at (\S+) \((-?\d+(?:\.\d+)?), (-?\d+(?:\.\d+)?)\)$")
 TABLE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 REGISTER_FILE = "fakeregfile_"
+POWER_TOLERANCE_MW = 0.01
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--limit", type=float, required=True, help="drop of the levels added, percent of the supply")
 parser.add_argument("--rails", default="VDD,VSS")
-parser.add_argument("--macro-mw", type=float, required=True, help="least power of each register file, mW")
+parser.add_argument("--macro-mw", type=float, required=True, help="power added to each register file, mW")
 parser.add_argument("--instances", nargs=2, required=True, metavar="TSV",
                     help="power/instances.tsv of the slice and of the top")
 parser.add_argument("--names", nargs=2, metavar="NAME", help="the sign-off names that the two reports must carry")
@@ -31,20 +32,25 @@ def sha256(path):
     return digest.hexdigest()
 
 
-# each rail's worst drop from the items of sign-off's ir check
+# each rail's worst drop from the items of sign-off's ir check, and the
+# level's power from its figures
 def read_level(path):
     try:
         with open(path) as file:
             report = json.load(file)
     except (OSError, ValueError) as error:
         faults.append(f"cannot read {path}: {error}")
-        return None, {}
+        return None, {}, None
 
     name = report.get("name")
+    power_mw = report.get("figures", {}).get("power_mw")
+    if not isinstance(power_mw, (int, float)):
+        faults.append(f"{name}: {path} has no power_mw figure")
+        power_mw = None
     check = report.get("checks", {}).get("ir")
     if not name or check is None:
         faults.append(f"{path} holds no ir check")
-        return name, {}
+        return name, {}, power_mw
     if check.get("status") not in ("pass", "fail"):
         faults.append(f"{name}: the ir check in {path} ended '{check.get('status')}'")
 
@@ -71,12 +77,14 @@ def read_level(path):
     for rail in rails:
         if rail not in drops:
             faults.append(f"{name}: {path} has no drop of {rail}")
-    return name, {rail: drops[rail] for rail in rails if rail in drops}
+    return name, {rail: drops[rail] for rail in rails if rail in drops}, power_mw
 
 
-# The drop target takes 3 mW a register file and sign-off adds nothing to
-# their Liberty power, so the table must show at least that for each.
-def read_macros(name, path):
+# Sign-off adds the limits' macro_mw to each register file's Liberty power
+# and counts each slice in the top at the power of the slice's own run, while
+# the instance table holds the Liberty power alone, with the slices at zero.
+# The level's power must be the table's sum with both added.
+def count_power(name, path, power_mw, block, block_mw):
     try:
         with open(path) as file:
             lines = file.read().splitlines()
@@ -87,7 +95,10 @@ def read_macros(name, path):
         faults.append(f"{name}: {path} has no instance power header")
         return
 
+    table_mw = 0.0
     macros = []
+    blocks = 0
+    unparsed = 0
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split("\t")
         try:
@@ -96,43 +107,63 @@ def read_macros(name, path):
             values = [float(value) for value in fields[2:]]
         except ValueError:
             faults.append(f"{name}: {path}:{number}: unparsed line '{line}'")
+            unparsed += 1
             continue
-        power_mw = values[-1] * 1e3
+        table_mw += values[-1] * 1e3
         if fields[1].startswith(REGISTER_FILE):
-            macros.append((power_mw, fields[0], fields[1]))
-            if power_mw < arguments.macro_mw:
-                faults.append(f"{name}: register file {fields[0]} ({fields[1]}) counts {power_mw:.3f} mW, "
-                              f"under {arguments.macro_mw:g} mW, in {path}")
+            macros.append(values[-1] * 1e3)
+        elif fields[1] == block:
+            blocks += 1
 
     if not macros:
         faults.append(f"{name}: {path} holds no register file")
         return
-    least = min(macros)
-    print(f"check_ir: {name}: least register file {least[1]} at {least[0]:.3f} mW of {len(macros)} "
-          f"(at least {arguments.macro_mw:g} mW), from {path}")
+    if unparsed:
+        return
+    added_mw = len(macros) * arguments.macro_mw
+    plural = "s" if len(macros) > 1 else ""
+    line = (f"check_ir: {name}: {len(macros)} register file{plural} at {sum(macros):.3f} mW of Liberty power "
+            f"(least {min(macros):.3f} mW) and {added_mw:.3f} mW added")
+    added = f"{arguments.macro_mw:g} mW added to each of its {len(macros)} register file{plural}"
+    if blocks:
+        if block_mw is None:
+            faults.append(f"{name}: {path} holds {blocks} {block} without the power of its own run")
+            return
+        line += f", {blocks} {block} at {block_mw:.3f} mW each"
+        added += f" and each {block} at {block_mw:.3f} mW"
+    expected_mw = table_mw + added_mw + blocks * (block_mw or 0.0)
+    counted = "none" if power_mw is None else f"{power_mw:.3f} mW"
+    print(f"{line}: {expected_mw:.3f} mW against sign-off's {counted}, from {path}")
+    if power_mw is None:
+        return
+    if abs(power_mw - expected_mw) > POWER_TOLERANCE_MW:
+        side = "under" if power_mw < expected_mw else "over"
+        faults.append(f"{name}: sign-off's power is {power_mw:.3f} mW, {abs(expected_mw - power_mw):.3f} mW {side} "
+                      f"the {expected_mw:.3f} mW of {path} with {added}")
 
 
 levels = [read_level(path) for path in arguments.reports]
-names = [name for name, _ in levels]
+names = [name for name, _, _ in levels]
 if names[0] is not None and names[0] == names[1]:
     faults.append(f"both reports are of {names[0]}")
 for name, wanted, path in zip(names, arguments.names or names, arguments.reports):
     if name is not None and name != wanted:
         faults.append(f"{path} is of {name}, expected {wanted}")
-for (name, drops), path in zip(levels, arguments.reports):
+for (name, drops, _), path in zip(levels, arguments.reports):
     if drops:
         figures = ", ".join(f"{rail} {pct:.3f}% ({mv:.2f} mV) at {node}" for rail, (pct, mv, node) in drops.items())
         print(f"check_ir: {name}: {figures}, from {path}")
-for (name, _), path in zip(levels, arguments.instances):
-    read_macros(name or path, path)
+slice_name, _, slice_mw = levels[0]
+for (name, _, power_mw), path in zip(levels, arguments.instances):
+    count_power(name or path, path, power_mw, slice_name, slice_mw)
 
 verdict = "PASS"
 for rail in rails:
-    if not all(rail in drops for _, drops in levels):
+    if not all(rail in drops for _, drops, _ in levels):
         verdict = "FAIL"
         continue
-    pct = [drops[rail][0] for _, drops in levels]
-    mv = [drops[rail][1] for _, drops in levels]
+    pct = [drops[rail][0] for _, drops, _ in levels]
+    mv = [drops[rail][1] for _, drops, _ in levels]
     rail_verdict = "PASS" if sum(pct) <= arguments.limit else "FAIL"
     if rail_verdict == "FAIL":
         verdict = "FAIL"

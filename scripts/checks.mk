@@ -111,19 +111,21 @@ check-vt-bad:
 	grep -q 'unknown_cell: FAIL' $(CHECK_DIR)/vt/unknown_cell.out
 
 # drop of the slice and the top added, per rail, from each level's ir check
-# in its sign-off run, and the register files' power in each level's
-# instance table; each report must be of the level named
+# in its sign-off run; each level's power must be its instance table's with
+# 3 mW added to each register file, and each report of the level named
 check-ir:
 	$(CHECK_IR) --names dqe_slice dqe_top --instances $(IR_INSTANCES_dqe_slice) $(IR_INSTANCES_dqe_top) \
 	  $(IR_REPORT_dqe_slice) $(IR_REPORT_dqe_top)
 
 IR_CASES := tests/cases/ir
 IR_CASE_INSTANCES := --instances $(IR_CASES)/slice_instances.tsv $(IR_CASES)/top_instances.tsv
+IR_CASE_GATED := --instances $(IR_CASES)/slice_instances.tsv $(IR_CASES)/top_gated_instances.tsv
 
 # drops over the limit; a report without VSS and with a stale input; an ir
 # check that ended in an error with an unparsed item; drops that pass with
-# instance tables that are missing, cut short or show an idle register file;
-# and the two reports given in each other's places
+# instance tables that are missing or cut short; a tag table with its clocks
+# stopped, which passes with its 3 mW and fails when sign-off's power lacks
+# them; and the two reports given in each other's places
 check-ir-bad:
 	@mkdir -p $(CHECK_DIR)/ir; status=0; \
 	$(CHECK_IR) $(IR_CASE_INSTANCES) $(IR_CASES)/slice_report.json $(IR_CASES)/top_report.json \
@@ -148,22 +150,36 @@ check-ir-bad:
 	grep -q "unparsed item drop/VSS 'the analysis did not finish'" $(CHECK_DIR)/ir/error.out || exit 1; \
 	status=0; \
 	$(CHECK_IR) --instances $(IR_CASES)/missing_instances.tsv $(IR_CASES)/top_idle_macro.tsv \
-	  $(IR_CASES)/slice_report.json $(IR_CASES)/top_within.json \
+	  $(IR_CASES)/slice_report.json $(IR_CASES)/top_gated.json \
 	  > $(CHECK_DIR)/ir/instances.out 2>&1 || status=$$?; \
 	cat $(CHECK_DIR)/ir/instances.out; \
 	test $$status -eq 1 && \
 	grep -q 'dqe_slice: cannot read $(IR_CASES)/missing_instances.tsv' $(CHECK_DIR)/ir/instances.out && \
 	grep -q 'dqe_top: $(IR_CASES)/top_idle_macro.tsv:2: unparsed line' $(CHECK_DIR)/ir/instances.out && \
-	grep -q 'register file u_axi_read_manager.u_tag_table1.u_macro (fakeregfile_128x64) counts 0.129 mW, under 3 mW' \
-	  $(CHECK_DIR)/ir/instances.out && \
 	grep -q 'VSS: 1.000% + 1.300% = 2.300% (16.10 mV), limit 2.5%: PASS' $(CHECK_DIR)/ir/instances.out && \
 	grep -q '^check_ir: FAIL' $(CHECK_DIR)/ir/instances.out || exit 1; \
 	status=0; \
-	$(CHECK_IR) --names dqe_slice dqe_top $(IR_CASE_INSTANCES) $(IR_CASES)/top_within.json \
+	$(CHECK_IR) $(IR_CASE_GATED) $(IR_CASES)/slice_report.json $(IR_CASES)/top_gated.json \
+	  > $(CHECK_DIR)/ir/gated.out 2>&1 || status=$$?; \
+	cat $(CHECK_DIR)/ir/gated.out; \
+	test $$status -eq 0 && \
+	grep -q 'dqe_top: 2 register files at 5.107 mW of Liberty power (least 0.129 mW) and 6.000 mW added, 1 dqe_slice at 15.954 mW each: 27.062 mW against sign-off.s 27.062 mW' \
+	  $(CHECK_DIR)/ir/gated.out && \
+	grep -q '^check_ir: PASS' $(CHECK_DIR)/ir/gated.out || exit 1; \
+	status=0; \
+	$(CHECK_IR) $(IR_CASE_GATED) $(IR_CASES)/slice_report.json $(IR_CASES)/top_without_macro_mw.json \
+	  > $(CHECK_DIR)/ir/without_macro_mw.out 2>&1 || status=$$?; \
+	cat $(CHECK_DIR)/ir/without_macro_mw.out; \
+	test $$status -eq 1 && \
+	grep -q "dqe_top: sign-off's power is 24.062 mW, 3.000 mW under the 27.062 mW of $(IR_CASES)/top_gated_instances.tsv with 3 mW added to each of its 2 register files and each dqe_slice at 15.954 mW" \
+	  $(CHECK_DIR)/ir/without_macro_mw.out && \
+	grep -q '^check_ir: FAIL' $(CHECK_DIR)/ir/without_macro_mw.out || exit 1; \
+	status=0; \
+	$(CHECK_IR) --names dqe_slice dqe_top $(IR_CASE_INSTANCES) $(IR_CASES)/top_gated.json \
 	  $(IR_CASES)/slice_report.json > $(CHECK_DIR)/ir/names.out 2>&1 || status=$$?; \
 	cat $(CHECK_DIR)/ir/names.out; \
 	test $$status -eq 1 && \
-	grep -q '$(IR_CASES)/top_within.json is of dqe_top, expected dqe_slice' $(CHECK_DIR)/ir/names.out && \
+	grep -q '$(IR_CASES)/top_gated.json is of dqe_top, expected dqe_slice' $(CHECK_DIR)/ir/names.out && \
 	grep -q '$(IR_CASES)/slice_report.json is of dqe_slice, expected dqe_top' $(CHECK_DIR)/ir/names.out && \
 	grep -q '^check_ir: FAIL' $(CHECK_DIR)/ir/names.out
 
