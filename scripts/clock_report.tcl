@@ -9,10 +9,12 @@ set tag [string map {" " _} $label]
 file mkdir $sta_dir
 set started [clock seconds]
 
-# limits: the trees' skew limit of the floorplan document, and the skew
-# between the top's tree and a slice's that the slice's port budgets allow
+# limits: the trees' skew limit of the floorplan document, the skew between
+# the top's tree and a slice's that the slice's port budgets allow, and the
+# clock slew limit of sign-off, held here at every corner
 set register_skew_limit 30.0
 set boundary_skew_limit 150.0
+set slew_limit 60.0
 
 # Each level is read from its routed database with its own parasitics and
 # the slice as a block; the boundary between them needs the flat design.
@@ -142,18 +144,141 @@ proc report_boundary_clocks {} {
   }
 }
 
+proc driver_pin {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  return [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+}
+
+proc liberty_flag {cell flag} {
+  set library_cell [get_property $cell liberty_cell]
+  return [expr {$library_cell ne "" && [get_property $library_cell $flag]}]
+}
+
+# The pins whose slew is judged, with their kind: every clock pin of a
+# register file or block, and each clock gate that drives one through a
+# buffer (or directly), with that buffer. Gates are found from the pins, so a
+# gate that the netlist names otherwise is still taken.
+proc slew_pins {} {
+  set pins [dict create]
+  foreach cell [get_cells *] {
+    if {![is_block $cell]} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    foreach pin [get_pins -of_objects $cell] {
+      set port [get_lib_pins -quiet $master/[get_property $pin lib_pin_name]]
+      if {$port eq "" || ![get_property $port is_clock]} {
+        continue
+      }
+      set name [get_full_name $pin]
+      dict set pins $name macro
+      if {[llength [get_property $pin clocks]] == 0} {
+        fault "no clock reaches $name"
+      }
+
+      set gate_output [driver_pin $pin]
+      set buffer ""
+      if {$gate_output ne "" && [liberty_flag [get_property $gate_output instance] is_buffer]} {
+        set buffer [get_property $gate_output instance]
+        set buffer_input [get_pins -of_objects $buffer -filter "direction == input"]
+        set gate_output [driver_pin $buffer_input]
+      }
+      if {$gate_output eq "" || ![liberty_flag [get_property $gate_output instance] is_clock_gate]} {
+        continue
+      }
+      set gate [get_property $gate_output instance]
+      foreach gate_pin [get_pins -of_objects $gate] {
+        set port [get_lib_pins -quiet [get_property $gate ref_name]/[get_property $gate_pin lib_pin_name]]
+        if {[get_property $gate_pin direction] eq "output" || [get_property $port is_clock]} {
+          dict set pins [get_full_name $gate_pin] gate
+        }
+      }
+      if {$buffer ne ""} {
+        foreach buffer_pin [get_pins -of_objects $buffer] {
+          dict set pins [get_full_name $buffer_pin] buffer
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc write_slews {pins file} {
+  set channel [open $file w]
+  dict for {name kind} $pins {
+    set pin [get_pins $name]
+    puts $channel [format "%-6s %s %.2f %s" $kind $name [get_property $pin slew_max] \
+      [get_property [get_property $pin instance] ref_name]]
+  }
+  close $channel
+}
+
+# Every pin found must have a line in the report within the limit, and the
+# report may hold no other pin. CLOCK_SLEW_REPORT judges another report
+# against this layout, for the broken cases.
+proc judge_slews {pins file} {
+  set what [dict create macro "clock pin of a register file or block" gate "clock gate pin" \
+    buffer "buffer pin between a clock gate and a register file"]
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set seen [dict create]
+  set worst {0.0 none}
+  foreach line $lines {
+    if {[llength $line] != 4 || ![string is double -strict [lindex $line 2]]} {
+      fault "unparsed line '$line' in $file"
+      continue
+    }
+    lassign $line kind name slew
+    if {![dict exists $pins $name] || [dict get $pins $name] ne $kind} {
+      fault "$name in $file is no $kind pin of this layout"
+      continue
+    }
+    dict set seen $name $slew
+    if {$slew > [lindex $worst 0]} {
+      set worst [list $slew $name]
+    }
+    if {$slew > $::slew_limit} {
+      fault [format "slew %.1f ps at %s (%s), over the limit of %.1f ps" $slew $name \
+        [dict get $what $kind] $::slew_limit]
+    }
+  }
+  dict for {name kind} $pins {
+    if {![dict exists $seen $name]} {
+      fault "no slew of $name ([dict get $what $kind]) in $file"
+    }
+  }
+  set counts [lmap kind {macro gate buffer} {llength [lsearch -all [dict values $pins] $kind]}]
+  say [format "%s %s clock slew: %d register file and block clock pins, %d clock gate pins, %d buffer pins,\
+worst %.1f ps at %s, limit %.1f ps, from %s" $::label $::corner {*}$counts {*}$worst $::slew_limit $file]
+  return [lindex $worst 0]
+}
+
 set skews {}
 if {$level eq "flat"} {
   report_boundary_clocks
 } else {
   report_level_clocks
+  set pins [slew_pins]
+  set slew_file $sta_dir/$name.slew.rpt
+  if {[info exists ::env(CLOCK_SLEW_REPORT)]} {
+    set slew_file $::env(CLOCK_SLEW_REPORT)
+  } else {
+    write_slews $pins $slew_file
+  }
+  set worst_slew [judge_slews $pins $slew_file]
 }
 close $report
 
 set largest [expr {[llength $skews] ? [tcl::mathfunc::max {*}[lmap skew $skews {expr {abs($skew)}}]] : 0.0}]
 set verdict [expr {[llength $faults] == 0 ? "pass" : "FAIL, [llength $faults] faults"}]
-puts [format "clock %s %s: largest skew %.1f ps against %.1f ps; %d s: %s" $label $corner $largest \
-  [expr {$level eq "flat" ? $boundary_skew_limit : $register_skew_limit}] [expr {[clock seconds] - $started}] $verdict]
+set slew_summary [expr {$level eq "flat" ? "" : [format ", largest slew %.1f ps against %.1f ps" $worst_slew $slew_limit]}]
+puts [format "clock %s %s: largest skew %.1f ps against %.1f ps%s; %d s: %s" $label $corner $largest \
+  [expr {$level eq "flat" ? $boundary_skew_limit : $register_skew_limit}] $slew_summary \
+  [expr {[clock seconds] - $started}] $verdict]
 if {[llength $faults] > 0} {
   exit 1
 }
