@@ -180,7 +180,7 @@ STA_BAD = STA_DIR=$(STA_DIR)/bad taskset -c $(STA_CPUS) laypnr -exit -no_splash 
 STA_SCRIPTS := scripts/flat_timing_procs.tcl $(FLOW_COMMON) flow/dqe_slice/settings.tcl flow/dqe_top/settings.tcl
 STA_LAYOUTS := $(FLOW_DIR)/dqe_slice/6_1_final.odb $(FLOW_DIR)/dqe_top/6_1_final.odb
 FLAT_RUNS := SS_func SS_shift FF_func FF_shift
-CLOCK_RUNS := dqe_slice_SS dqe_slice_FF dqe_top_SS dqe_top_FF flat_SS flat_FF
+CLOCK_RUNS := dqe_slice_SS dqe_slice_TT dqe_slice_FF dqe_top_SS dqe_top_TT dqe_top_FF flat_SS flat_FF
 
 .PHONY: flat-timing flat-timing-bad clock-report clock-report-bad
 
@@ -218,6 +218,9 @@ flat-timing-bad: scripts/flat_timing.tcl $(STA_SCRIPTS) $(STA_LAYOUTS) $(STA_CAS
 	  $(STA_BAD) -log $(STA_DIR)/bad/flat_broken_spef.log scripts/flat_timing.tcl,\
 	  $(STA_DIR)/bad/flat_broken_spef.log,'flat: SPEF: .*has no pin .*NO_SUCH_PIN' 'flat: no parasitics on the net of' 'flat SS func: .*FAIL')
 
+# The slice's own slew report is judged again with one pin left out (a clock
+# gate's output where the layout has one) and with a register file's pin
+# slowed to 75 ps.
 clock-report-bad: scripts/clock_report.tcl $(STA_SCRIPTS) $(STA_LAYOUTS) $(STA_CASES)/late_slice_clock.sdc $(STA_CASES)/late_register_clock.sdc
 	@mkdir -p $(STA_DIR)/bad
 	@$(call expect_failure,STA_OVERLAY=$(STA_CASES)/late_register_clock.sdc LEVEL=dqe_slice CORNER=SS \
@@ -226,4 +229,18 @@ clock-report-bad: scripts/clock_report.tcl $(STA_SCRIPTS) $(STA_LAYOUTS) $(STA_C
 	@$(call expect_failure,STA_OVERLAY=$(STA_CASES)/late_slice_clock.sdc LEVEL=flat CORNER=SS \
 	  $(STA_BAD) -log $(STA_DIR)/bad/clock_late_slice.log scripts/clock_report.tcl,\
 	  $(STA_DIR)/bad/clock_late_slice.log,'clock: skew .* into u_slice2 .* over the limit' 'clock: skew .* out of u_slice2 .* over the limit' 'clock flat SS: .*FAIL')
-
+	@LEVEL=dqe_slice CORNER=SS $(STA_BAD) -log $(STA_DIR)/bad/clock_slew.log scripts/clock_report.tcl > /dev/null 2>&1 \
+	  || { echo "clock-report-bad: the slice's own slew report failed, see $(STA_DIR)/bad/clock_slew.log"; exit 1; }
+	@report=$(STA_DIR)/bad/clock_dqe_slice_SS.slew.rpt; \
+	removed=$$(awk '$$1 == "gate" && $$2 ~ /GCLK$$/ { print $$2; exit }' $$report); \
+	removed=$${removed:-$$(awk '$$1 == "macro" { print $$2; exit }' $$report)}; \
+	slowed=$$(awk '$$1 == "macro" { print $$2; exit }' $$report); \
+	test -n "$$removed" -a -n "$$slowed" || { echo "clock-report-bad: no pins in $$report"; exit 1; }; \
+	awk -v pin="$$removed" '$$2 != pin' $$report > $(STA_DIR)/bad/slew_removed.rpt; \
+	awk -v pin="$$slowed" '$$2 == pin { $$3 = "75.00" } { print }' $$report > $(STA_DIR)/bad/slew_slowed.rpt; \
+	$(call expect_failure,CLOCK_SLEW_REPORT=$(STA_DIR)/bad/slew_removed.rpt LEVEL=dqe_slice CORNER=SS \
+	  $(STA_BAD) -log $(STA_DIR)/bad/clock_slew_removed.log scripts/clock_report.tcl,\
+	  $(STA_DIR)/bad/clock_slew_removed.log,"clock: no slew of $$removed " 'clock dqe_slice SS: .*FAIL'); \
+	$(call expect_failure,CLOCK_SLEW_REPORT=$(STA_DIR)/bad/slew_slowed.rpt LEVEL=dqe_slice CORNER=SS \
+	  $(STA_BAD) -log $(STA_DIR)/bad/clock_slew_slowed.log scripts/clock_report.tcl,\
+	  $(STA_DIR)/bad/clock_slew_slowed.log,"clock: slew 75.0 ps at $$slowed .*over the limit of 60.0 ps" 'clock dqe_slice SS: .*FAIL')
