@@ -12,6 +12,7 @@ handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .spef \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
                   $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
 handoff_copy = mkdir -p $(@D) && cp $< $@
+handoff_files = $(call handoff_views,$(1)) $(HANDOFF_DIR)/$(1)/$(1)_spare_cells.csv
 HANDOFF_CHECK_DIR := build/checks/handoff_sdc
 HANDOFF_STA = FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) taskset -c $(PNR_CPUS) sta -no_splash -exit scripts/handoff_sdc.tcl
 TAP_CELL := TAPCELL_ASAP7_75t_R
@@ -40,9 +41,15 @@ $(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl $
 	  || { grep '^handoff sdc' $(HANDOFF_CHECK_DIR)/$(1).$$*.write.log; rm -f $$@; exit 1; }
 	grep '^handoff sdc' $(HANDOFF_CHECK_DIR)/$(1).$$*.write.log
 
-$(HANDOFF_DIR)/$(1)/SHA256SUMS: $(call handoff_views,$(1)) \
+# the flow's list of the level's spare cells; a level without one is not
+# handed off
+$(HANDOFF_DIR)/$(1)/$(1)_spare_cells.csv: build/flow/$(1)/spare_cells.csv
+	test -s $$< || { echo "handoff: $(1): $$< is empty"; exit 1; }
+	$$(handoff_copy)
+
+$(HANDOFF_DIR)/$(1)/SHA256SUMS: $(call handoff_files,$(1)) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/$(1).$(mode).$(corner).log))
-	cd $$(@D) && sha256sum $$(notdir $(call handoff_views,$(1))) > $$(@F)
+	cd $$(@D) && sha256sum $$(notdir $(call handoff_files,$(1))) > $$(@F)
 endef
 
 # Each hand-off SDC is read at each corner with the level's hand-off views
