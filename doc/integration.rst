@@ -11,13 +11,12 @@ Interface specification, and the structure behind them in the Design
 specification. This document lists what the chip must provide and what it
 must know.
 
-The block delivered from release 1.3 on is ``dqe_top_eco1``, revision 1 in
-ID bits 35:32. It is the routed top of release 1.2 with the error record
-change made as an ECO (run record ECO of the error record), so its module,
-pins, outline, grid, clocks and budgets are those of ``dqe_top``, and its
-hand-off folder takes the top's place. The ECO added 66 cells and removed
-11 near the register port. Setup at SS fell from +58.0 to +50.8 ps and hold
-at FF from +12.1 to +11.4 ps, and the drop and power did not move.
+The block delivered is ``dqe_top``, revision B, with revision 1 in ID bits
+35:32. It carries the error record change in its RTL and gates the clocks of
+its register files, and its ports are those of the releases before it.
+Release 1.3 delivered ``dqe_top_eco1`` instead, the routed top of release
+1.2 with the same change made as an ECO (run record ECO of the error
+record).
 
 The figures come from the release build of release 1.2 and its whole
 sign-off runs, unless a table names another run. That build is a clean
@@ -644,7 +643,7 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels from the routed build into
 ``build/handoff/dqe_top/`` and ``build/handoff/dqe_slice/``, each folder with
-a ``SHA256SUMS`` file of its views. The chip needs only those of
+a ``SHA256SUMS`` file that sums the others. The chip needs only those of
 ``dqe_top``. The slice's serve flat timing and reviews of the slice alone.
 ``make check-handoff-pins`` compares the pins of each LEF and Liberty view
 with the RTL ports.
@@ -676,13 +675,9 @@ with the RTL ports.
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - the constraints of each mode for the routed layout, with propagated
        clocks
-
-The ECO level ``dqe_top_eco1`` is handed off the same way in
-``build/handoff/dqe_top_eco1/``, its files named after the level. The module,
-LEF macro and Liberty cell inside are still ``dqe_top``, so the chip takes
-them in place of the top's. Its views are made with the top's scripts on the
-ECO's routed layout, and its pins are compared with the ports of the patched
-RTL in ``build/eco/rtl/``.
+   * - spare cells
+     - ``LEVEL_spare_cells.csv``
+     - the spare cells of the level, as the flow lists them
 
 The kit has one set of extraction rules, so the parasitics do not change
 with the corner, and the one SPEF file of a level serves SS, TT and FF.

@@ -486,11 +486,11 @@ a reg_clk cycle.
 Error record change
 -------------------
 
-Revision 1 of the top (``dqe_top_eco1``) is verified by the patched bench,
-which ``eco/tests.patch`` makes from this one in ``build/eco/tb/``. The
-reference model lets a write to LAST_ERROR_ADDR or LAST_ERROR_QUEUE clear
-the record and leave ERROR_RESPONSES alone, and expects revision 1 in ID
-bits 35:32. The bench keeps its twelve runs, and three tests join two of
+Revision 1 of the register port is verified by this bench from revision B
+on. Release 1.3 ran the same bench, made from the one before it by a patch,
+for its ECO level ``dqe_top_eco1``. The reference model lets a write to
+LAST_ERROR_ADDR or LAST_ERROR_QUEUE clear the record and leave
+ERROR_RESPONSES alone, and expects revision 1 in ID bits 35:32. The bench keeps its twelve runs, and three tests join two of
 them:
 
 .. list-table::

@@ -9,12 +9,15 @@ reduced cell list at 900 MHz, as four hardened slices (`dqe_slice`, 64 queues
 and 10 register files each) and a top (`dqe_top`) with the AXI read manager,
 the consumer crossbar, the register port and the packet buffer pipeline.
 
-The block delivered from release 1.3 on is `dqe_top_eco1`, revision 1 of
-the top: the routed top of release 1.2 with the error record change made as
-an ECO, which lets software clear LAST_ERROR_ADDR and LAST_ERROR_QUEUE by a
-write and shows the revision in ID bits 35:32 (section ECO below).
+The delivered block is `dqe_top`, revision B, which is being built for
+release 1.4. It is a full-layer revision. The error record change, which
+lets software clear LAST_ERROR_ADDR and LAST_ERROR_QUEUE by a write and
+shows revision 1 in ID bits 35:32, is part of `rtl/` and `tb/`, the register
+files' clocks are gated, and spare cells are to be added. Release 1.3
+delivered `dqe_top_eco1`, the same change made as an ECO on the routed top of
+release 1.2 (section ECO of release 1.3 below).
 
-![dqe_top_eco1, routed](doc/images/dqe_top_eco1.png)
+![dqe_top_eco1 of release 1.3, routed](doc/images/dqe_top_eco1.png)
 
 The design is **signed off** at release 1.3 (`ddfce9f`). A clean `make
 signoff` of `4061006` ends SIGNOFF PASS at `dqe_slice`, `dqe_top` and
@@ -22,7 +25,8 @@ signoff` of `4061006` ends SIGNOFF PASS at `dqe_slice`, `dqe_top` and
 every one of the project's own checks passing and each failing on its
 broken input, and with the final DEFs of the slice and the top equal to
 release 1.2's. The release bars (`signoff run --release`) pass at all three
-levels at the release commit. `signoff/pending` is empty.
+levels at the release commit. `signoff/pending` is empty. Revision B is not
+signed off yet.
 
 ## Targets and results
 
@@ -30,8 +34,9 @@ Figures come from the release build of release 1.3, `make signoff` from a
 clean checkout of `4061006` with an empty build folder (run record Release
 sign-off runs, section Release 1.3), and from the project's own checks on
 the same layouts. The slice and the top are those of release 1.2. Timing is
-at SS with 5% OCV, hold at FF. Where the delivered `dqe_top_eco1` differs
-from the top, its own column gives its figure.
+at SS with 5% OCV, hold at FF. Where `dqe_top_eco1`, the block delivered at
+release 1.3, differs from the top, its own column gives its figure. The
+figures of revision B will follow with its release build.
 
 | target | limit | release 1.3, slice and top | `dqe_top_eco1`, where it moved | state |
 |---|---|---|---|---|
@@ -68,25 +73,32 @@ from the top, its own column gives its figure.
 | ECO: cells added, removed, resized, moved, nets rerouted (sign-off's frozen check) | goals 68, 51, none, 0, 170 | | 66, 11, 0, 0, 159 | met |
 | CI run time | toward 20 min | 12.6 min on a clean clone of `4061006`, with the function checks of the patched copy, beside the release build | | met |
 
-## ECO
+## ECO of release 1.3
 
-The error record change came after layout, so it is made as an ECO on the
-routed top of release 1.2, whose RTL, scripts and constraints stay as they
-are (run record ECO of the error record). `eco/rtl.patch` and
-`eco/tests.patch` change a copy of the RTL and testbench under
-`build/eco/`, never `rtl/` or `tb/`. The patched copy is synthesized with
+The error record change came after layout of release 1.2, so release 1.3
+made it as an ECO on the routed top, whose RTL, scripts and constraints
+stayed as they were (run record ECO of the error record). `eco/rtl.patch`
+and `eco/tests.patch` changed a copy of the RTL and testbench under
+`build/eco/`, never `rtl/` or `tb/`. The patched copy was synthesized with
 the top's own settings, and the equivalence checker, comparing it register
-by register with the frozen netlist, names the three registers whose next
+by register with the frozen netlist, named the three registers whose next
 state differs (`error_seen`, `result_error`, `result_rdata[32]`). The ECO
-stage (`flow/eco_function.tcl`) copies their cones, 51 gates, into the
-routed database, removes the 11 cells that the old cones leave dead,
-repairs only the new nets with every start cell held, places the new cells
-on filler sites near their pins, and routes again only the nets whose pins
-changed. No flip-flop is added. Sign-off's frozen check
-(`signoff/dqe_top_eco1.toml`) finds no change to ports, pins, pin order,
-outline, placement or clock tree beyond the removed cells it lists, and
-sign-off proves the result against the patched synthesis and the patched
+stage (`flow/eco_function.tcl`) copied their cones, 51 gates, into the
+routed database, removed the 11 cells that the old cones left dead,
+repaired only the new nets with every start cell held, placed the new cells
+on filler sites near their pins, and routed again only the nets whose pins
+changed. No flip-flop was added. Sign-off's frozen check
+(`signoff/dqe_top_eco1.toml`) found no change to ports, pins, pin order,
+outline, placement or clock tree beyond the removed cells it listed, and
+sign-off proved the result against the patched synthesis and the patched
 RTL.
+
+Revision B carries the change in `rtl/` and `tb/`, so the ECO level has left
+the head with its patches, configuration and make rules. Release 1.3
+(`ddfce9f`) builds it. The ECO stage scripts stay for the next ECO:
+`flow/eco_function.tcl`, `scripts/eco_cones.py`, which traces the cones
+into edits for the routed database, and the register comparison script
+under `tools/`. No target runs them in this release.
 
 ## Status
 
@@ -97,7 +109,7 @@ final DEFs as release 1.2 and signed off all three levels. The release bars
 pass at `ddfce9f` on the release build, in the project's own checkout so
 that the lock check runs too: SIGNOFF PASS with 29 checks passed at the
 slice, 30 at the top and 31 at `dqe_top_eco1`, the record check among them
-(run record Release sign-off runs, section Release 1.3). The ECO's testbench and documents are
+(run record Release sign-off runs, section Release 1.3). The ECO's testbench and documents were
 the patched bench (`doc/verification.rst`, section Error record change), the
 Interface specification by revision, and the design review's cases E1 to E4.
 
@@ -127,34 +139,28 @@ The RTL was frozen at `f33790d` and changed three times up to release 1.2,
 each for a stated reason: a waiting fetch keeps its turn (`f6cae09`), the
 core reset passes a register stage near each slice (`4a06d0e`), and the AXI
 read manager takes its reset from the pin (`ddda9f9`) (`runs/README.rst`,
-section RTL freeze). Since release 1.2 the RTL is locked, and changes come
-as patches in `eco/`.
+section RTL freeze). From release 1.2 to release 1.3 the RTL was locked, and
+the error record change came as patches in `eco/`. Revision B changes the
+RTL itself, with the error record change and the clock gates in front of the
+register files.
 
-`make signoff` rebuilds the slice, the top and the ECO level from a clean
-checkout to GDS and views, runs the whole sign-off of the slice, the top
-and `dqe_top_eco1`, writes the hand-off folders and reads their SDC back,
-runs the project's own checks on every level, each with the broken input it
-must fail on, and writes the reports. On the release build of 1.3 it took
+`make signoff` rebuilds the slice and the top from a clean checkout to GDS
+and views, runs the whole sign-off of both, writes the hand-off folders and
+reads their SDC back, runs the project's own checks on both levels, each
+with the broken input it must fail on, and writes the reports. On the
+release build of 1.3, which also built and signed off the ECO level, it took
 113 minutes at twelve sign-off threads. CI (`.ci/run`) runs sign-off's
-function checks on both levels and on the ECO's patched copy (lock, design,
-bench, coverage, mutants), synthesis, the slice through detailed placement
-with the floorplan check, equivalence of the placed slice with the RTL and
-the early sign-off run of each level, side by side.
+function checks on both levels (lock, design, bench, coverage, mutants),
+synthesis, the slice through detailed placement with the floorplan check,
+equivalence of the placed slice with the RTL and the early sign-off run of
+each level, side by side.
 
 Open:
 
-- The ECO lowered setup at SS from +58.0 to +50.8 ps on the slices'
-  `sreg_error` nets, which its cones load, and hold at FF from +12.1 to
-  +11.4 ps on a crossbar input path that it does not touch; neither was
-  repaired or traced further. Its goals on changed cells and nets were set
-  from the cones' size after the first trials of the stage, not before any
-  run (run record ECO of the error record).
-- The bench's twelve runs take 37.8 s on the patched copy in the release
-  build's run, close to sign-off's 40 s for all runs together, and the
-  total moves with the machine's load.
-- `make bench` and the four-state runs of the whole bench use the
-  testbench of `tb/` only; the patched bench runs under sign-off and in the
-  four-state reset check.
+- The bench's twelve runs took 37.8 s on the patched copy in the release
+  build of 1.3, close to sign-off's 40 s for all runs together, and the
+  total moves with the machine's load. Revision B's bench in `tb/` holds the
+  same tests.
 - The top is 33,306 cells at synthesis against its estimate of 16,000,
   mostly in the receive buffers of the consumer crossbar. It has 48,547
   placed cells, so the engine has 173,595 placed cells against about
@@ -204,11 +210,10 @@ the machine's sign-off command `signoff`, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI suite (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks on both levels and on the ECO's patched copy, the cell list and its check, synthesis of both levels, the slice through detailed placement with the floorplan check, the placed slice against the cell list and by equivalence against the RTL, and the early sign-off run of each level |
-| `make signoff` | both levels from the RTL to GDS and views, the ECO level on the routed top, the whole sign-off run of the slice, the top and `dqe_top_eco1`, the hand-off folders, then the project's own checks and the reports |
-| `make eco-source`, `make synth-eco`, `make eco-route` | the patched copy of the RTL and testbench in `build/eco/`, its synthesis, and the ECO stage on the routed top with its registers found by equivalence and its cones |
-| `make handoff` | the hand-off views of the three levels (GDS, LEF, Liberty at SS, TT and FF, one SPEF, netlist, a stand-alone SDC of each mode with its reference pins named) in `build/handoff/LEVEL/`, each SDC read back at each corner with the hand-off views alone, as the integration notes describe |
-| `make signoff-scripts` | the project's own checks alone on the last build: scan shift, flat timing, clock report, cell list, Vt share, floorplan, feed points, sign-off's drop of both levels added with the register files' power, four-state reset check, the hand-off views' pins against the RTL and the hand-off SDC's read, each with its broken case |
+| `make test` | the CI suite (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks on both levels, the cell list and its check, synthesis of both levels, the slice through detailed placement with the floorplan check, the placed slice against the cell list and by equivalence against the RTL, and the early sign-off run of each level |
+| `make signoff` | both levels from the RTL to GDS and views, the whole sign-off run of the slice and the top, the hand-off folders, then the project's own checks and the reports |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, one SPEF, netlist, a stand-alone SDC of each mode with its reference pins named) and the flow's spare cell list in `build/handoff/LEVEL/`, each SDC read back at each corner with the hand-off views alone, as the integration notes describe |
+| `make signoff-scripts` | the project's own checks alone on the last build: scan shift, flat timing, clock report (skew, and slew at the register files' clock pins and the clock gates before them), cell list, Vt share, floorplan, feed points, sign-off's drop of both levels added with each level's power checked for 3 mW added to every register file, four-state reset check, the hand-off views' pins against the RTL and the hand-off SDC's read, each with its broken case |
 | `make reports` | plain-text and CSV reports of each level in `build/reports/LEVEL/` from the last build, its sign-off runs and the flat runs: timing of every mode and corner with the ten worst paths, IR drop of sign-off's ir check with its power and maps of each rail, cell usage by type and Vt, and where the cells grew after synthesis |
 | `make release-excerpts` | rewrites the excerpts in `runs/release/` from the reports, naming the build's commit (`BUILD_COMMIT=`, HEAD by default) |
 | `make feed-sources` | rewrites the top's feed points of sign-off's drop check in its sign-off configuration from the grid stage |
@@ -225,7 +230,6 @@ or the RTL changes and not when only its date does.
 | folder | content |
 |---|---|
 | `rtl/` | the RTL, one module a file; `rtl/models/` the simulation models of the register-file macros and the clock-gate cell |
-| `eco/` | the patches of the ECO level `dqe_top_eco1`, RTL and tests, which make applies to a copy |
 | `tb/` | the self-checking top-level testbench and its reference model, held to the specification's lock |
 | `model/` | the Murphi models of the queue protocol and the context pipeline |
 | `constraints/` | SDC by level and mode |
