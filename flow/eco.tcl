@@ -125,7 +125,7 @@ proc clone_leaf_for_slow_sinks {leaf group means} {
   set changed {}
   set fast [lmap pin $group {expr {[worst_slew [list $pin]] <= $::clock_max_slew ? $pin : [continue]}}]
   foreach pin $group {
-    if {$pin in $fast} {
+    if {$pin in $fast || [worst_slew [list $pin]] <= $::clock_max_slew} {
       continue
     }
     set inst [[block] findInst [get_full_name [get_property $pin instance]]]
@@ -426,11 +426,45 @@ proc clock_trims_off {} {
   return [clock_branches_off]
 }
 
+# Each register file clock pin follows the flip-flops as the trims move
+# them: its own buffer is resized, or padded at its input, towards their mean
+# arrival at both corners. Its clock gate hangs higher in the tree and would
+# otherwise stay where the tree stage left it, early by what the trims add.
+proc trim_macro_pins {} {
+  set flops {}
+  foreach pin [all_registers -clock $::block_clock -clock_pins] {
+    set inst [[block] findInst [get_full_name [get_property $pin instance]]]
+    if {![[$inst getMaster] isBlock] && ![is_clock_gate $inst]} {
+      lappend flops $pin
+    }
+  }
+  lassign [mean_arrivals $flops] late early
+  set changed {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $::macro_clock_masters [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach name $::macro_clock_pins {
+      set pin [get_pins [$inst getName]/$name]
+      set buffer [driver_instance [[$inst findITerm $name] getNet]]
+      if {$buffer eq "" || ![is_clock_buffer $buffer]} {
+        continue
+      }
+      lappend changed {*}[trim_branch [$buffer getName] {
+        lmap value [mean_arrivals [list $pin]] mean [list $late $early] {expr {$value - $mean}}
+      } [list $pin]]
+    }
+  }
+  return $changed
+}
+
 proc trim_clock {} {
   if {[info exists ::clock_skew_aim]} {
-    return [trim_register_skew]
+    set changed [trim_register_skew]
+  } else {
+    set changed [trim_clock_tree]
   }
-  return [trim_clock_tree]
+  return [lsort -unique [concat $changed [trim_macro_pins]]]
 }
 
 # The last round's routes can leave a net too slow at its load, where the
