@@ -530,15 +530,19 @@ two flops, so they must arrive within two periods of the capturing clock.
 
 There are two modes. In ``func`` the clocks run as above and ``scan_en`` is
 low. In ``shift`` ``scan_en`` is high, every clock runs at 10 ns (100 MHz),
-and the test enable of every clock gate holds the gate open, so every chain
-shifts on each edge of its clock. Setup and hold are checked in both modes.
+and the test enable of every flip-flop clock gate holds the gate open, so
+every chain shifts on each edge of its clock. Setup and hold are checked in
+both modes.
 
 The design has full scan, clock gating and synchronous resets. Clock gates
-are the wrapper ``dqe_clock_gate`` on the kit's ICG cell, with the test
-enable tied to ``scan_en``. Each slice has eight chains on core_clk. The top
-has eight chains of its own on core_clk, two on ft_clk and one on reg_clk,
-and passes the 32 chains of the slices, which gives 43 chains. No chain
-mixes clocks. The chains are stitched in the layout.
+are the wrapper ``dqe_clock_gate`` on the kit's ICG cell. The test enable of
+the gates above flip-flops is tied to ``scan_en``. The 84 gates of the
+register file clocks have it tied low, because the register files are not
+on the scan chains and need no clock edge in shift (see Register file clock
+gating). Each slice has eight chains on core_clk. The top has eight chains
+of its own on core_clk, two on ft_clk and one on reg_clk, and passes the 32
+chains of the slices, which gives 43 chains. No chain mixes clocks. The
+chains are stitched in the layout.
 
 Register file clock gating
 --------------------------
