@@ -850,6 +850,15 @@ the 626 ps that the 520 ps port budget leaves in an ft_clk cycle
 has a whole cycle. At sign-off ft_clk meets setup by 11.2 ps at the slow
 corner (run record Sign-off runs on the routed levels).
 
+The 576 ``pbuf_out`` pins lie on the east edge beside slice 3, where the die
+has no rows, so their port buffers stand at the east ends of the south and
+north bands, 288 at each. Packed together, as detailed placement left them in
+releases 1.2 and 1.3, each group drew 0.4 to 0.5 mW in a 4 um square and
+raised the drop at its corner to about 1.35% (run record Area recovery of
+the top). Placement therefore keeps five sites free on either side of every
+buffer that drives a ``pbuf_out`` port, which spreads each group over about
+three times the area (run record Revision B).
+
 In each slice the ten macros stand in two rows, 4.32 um inside the south and
 north edges of the core, in facing pairs that share a pin channel of 8.92 um,
 since the macros have their signal pins on one long edge. Each row has a
