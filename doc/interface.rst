@@ -624,8 +624,11 @@ other bit of ID is the same in both revisions.
      - release 1.2
      - read-only. A write to index 3 or 4 ends with an error acknowledge, and only core reset clears the record
    * - 1
-     - release 1.2 with the error record change
+     - release 1.3 (ECO level ``dqe_top_eco1``) and release 1.4 (revision B)
      - a write to index 3 or 4 clears the record, so bit 8 and both fields read zero until the next block completes with an error response. The write is acknowledged without error, its data is ignored, and ERROR_RESPONSES is not changed by it
+
+Revision B gates the register file clocks and changes no register, port or
+timing seen at the ports, so the ID revision stays 1 in release 1.4.
 
 .. list-table:: Region 1, queue registers (field = global queue)
    :header-rows: 1
