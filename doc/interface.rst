@@ -115,7 +115,7 @@ ports are packed with port ``k`` in the ``k``-th field from bit 0.
      - in
      - 1
      - every clock
-     - scan shift enable, also the test enable of every clock gate
+     - scan shift enable, also the test enable of every flip-flop clock gate
    * - ``scan_in``
      - in
      - 43
