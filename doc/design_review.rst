@@ -5,7 +5,8 @@ The plan was reviewed twice before design work began, each time by
 reviewers who had no part in it and read only the requirements and the plan.
 They worked concrete cases through the plan and reported only faults that
 they could show. The first review gave R1 to R11 and the second S1 to S5. A
-later RTL change was reviewed before it was made and gave F1 to F4.
+later RTL change was reviewed before it was made and gave F1 to F4, and
+the plan of revision B (release 1.4) gave B1 to B4.
 Every fix is part of the Design specification and the Interface
 specification. The last column names the testbench run (``+test=NAME``) or
 the flow run that covers the case.
@@ -336,6 +337,88 @@ testbench, and the plusargs are those of that copy.
      - ``error_record_reset``, run
        ``+test=resets,error_record_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3``,
        from a random start state
+
+Revision B
+----------
+
+Revision B gates the clocks of the 42 register files (Design specification,
+section Register file clock gating), takes the error record change into the
+RTL and adds spare cells to both levels. One reviewer read the requirements,
+the plan of the revision and the design as built at release 1.3, and
+reported the four faults below. The figures of the release build are in run
+record Release sign-off runs, section Release 1.4, and those of the slice
+trial in run record Revision B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - run and result
+   * - B1
+     - ``u_window0``'s rclk is driven by an ICGx1 beside the macro. The pin
+       takes 25 fF, so the gate's output slew is about 200 ps at TT and
+       330 ps at SS against the clock slew limit of 60 ps. The clock tree
+       stage hangs each register file clock pin under a buffer of its own
+       below a flip-flop leaf of the pin's net, finds no register below the
+       gate and stops. The gate also adds about 40 ps at SS to the macro's
+       clock.
+     - high
+     - The gate drives the pin's own clock buffer, and the clock tree stage
+       hangs gate, buffer and pin together. The pin keeps the arrival of an
+       ungated pin, and the enables give up the delay of gate and buffer.
+     - The clock report's slew at every macro clock pin and gate at each
+       corner (``make clock-report``), the gating checks (``make
+       rf-activity`` and ``make rf-activity-bad``) and the context loop's
+       slack at SS (sign-off's slack check), in the release build. In the
+       slice trial the 20 gated pins lay within -8.8 to +9.1 ps of their
+       leaf's flip-flops at the clock tree stage. On its routed layout at
+       SS the macro clock pins had a slew of 43.3 to 44.6 ps, the enables
+       of the gates 38.8 ps of slack or more, and the context loop
+       83.9 ps.
+   * - B2
+     - With gating a window macro draws about 1 mW in the workload, a tag
+       table about 2 mW and a context macro up to about 2.7 mW, all below
+       the 3 mW a register file that the drop target takes. The limits
+       added nothing while each macro drew about 5 mW, so sign-off would
+       judge the drop at less current than the requirements state.
+     - high
+     - The locked limits add 3 mW to each register file, so that its
+       Liberty power plus 3 mW is never below the estimate. Sign-off's
+       ``power_mw`` then carries 126 mW more than the block's Liberty
+       power, 30 mW of it in each slice.
+     - Sign-off's power and ir checks at both levels, in the release build,
+       with the power target as a goal: ``power_mw`` less 126 mW at most
+       125 mW at the top, and ``power_mw`` less 30 mW reported for the
+       slice.
+   * - B3
+     - A spare DFF with a tied clock is an unclocked register, on which the
+       flow's constraint check and sign-off's constrained check stop. If
+       the scan swap meets it, the floorplan check and scan shift count it
+       as a flip-flop off its chain. If it stays a plain DFF, the first
+       change that uses it adds a flip-flop outside scan.
+     - medium
+     - Spare flip-flops are scan flip-flops clocked from the tree with D
+       tied, stitched into the chains like any other. A spare kind that a
+       sign-off check cannot take is left out and listed.
+     - Scan shift through every chain with the spares in (``make
+       scan-shift``), and the floorplan check still failing on a functional
+       flip-flop taken off its chain (``make check-floorplan-bad``), in the
+       release build.
+   * - B4
+     - The lock held the RTL of release 1.2 and the testbench of release
+       1.0, which still expects a write to LAST_ERROR_ADDR or
+       LAST_ERROR_QUEUE to end with an error acknowledge. With the error
+       record change in the RTL, the lock check and the bench would fail.
+     - medium
+     - The RTL leaves the lock. The locked testbench is that of release 1.3
+       with the error record tests.
+     - ``signoff run --only lock,design,bench`` at both levels on
+       ``c0e05d1``, all passed: lock 3 of 3, design 14 of 14, and bench 15
+       of 15 at the slice and 17 of 17 at the top.
 
 Results
 -------
