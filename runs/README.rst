@@ -602,6 +602,46 @@ standard-cell area, or the cell count where that is what the run gave.
      - 0 (deck)
      - 8,105 um2, 48,602 cells
      - signoff_release.rst
+   * - revision B slice trial, first gated tree, leaves of clock gates alone
+     - slice
+     - clock tree
+     - +33.9 (-53.7 before repair)
+     - 0
+     - +22.0, +10.2
+     -
+     -
+     - 3,362.0 um2, 16 of 20 gated pins over 5 ps early
+     - flow/revision_b.rst
+   * - revision B slice trial, gated tree on flip-flop leaves, padded
+     - slice
+     - clock tree
+     - +44.0
+     - 0
+     - +23.2, +9.8
+     -
+     -
+     - 3,375.4 um2, gated pins -8.8 to +9.1 ps
+     - flow/revision_b.rst
+   * - revision B slice trial, routed with the repair of release 1.3
+     - slice
+     - final
+     - -5.7
+     - -5.7
+     - +29.3, +13.6
+     - none, 2,346 tracks over the adjusted capacity
+     - 0 (router)
+     - 3,482.3 um2, clock pin slew 121.0 ps
+     - flow/revision_b.rst
+   * - revision B slice trial, repair with budgets re-read and slow clock pins mended each round
+     - slice
+     - views, sign-off electrical and slack pass
+     - +10.2
+     - 0
+     - +29.3, +10.7
+     - none, 2,346 tracks over the adjusted capacity
+     - 0 (router)
+     - 3,545.4 um2, skew 68.0 ps (scratch)
+     - flow/revision_b.rst
 
 The sign-off runs on earlier builds with the layout, deck and timing groups
 alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. The whole runs
