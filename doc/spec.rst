@@ -574,7 +574,9 @@ a gate with no register below it stops the tree builder. After the tree is
 built, the gate's clock input is tapped on the flip-flop leaf nearest the
 pin or on one of the three nets above that leaf, whichever brings the pin
 nearest the mean arrival at that leaf's flip-flops. A pin still more than
-5 ps early is padded ahead of its gate.
+5 ps early is padded ahead of its gate. The repair rounds on the routed
+layout do not move the gated branches with the flip-flops, so a pin can end
+earlier than its leaf (run record Revision B).
 
 Gate and buffer take 82 to 105 ps at SS from the gate's clock input to the
 macro pin, so each gate is clocked that much before its pin, and its enable
