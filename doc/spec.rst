@@ -530,15 +530,19 @@ two flops, so they must arrive within two periods of the capturing clock.
 
 There are two modes. In ``func`` the clocks run as above and ``scan_en`` is
 low. In ``shift`` ``scan_en`` is high, every clock runs at 10 ns (100 MHz),
-and the test enable of every clock gate holds the gate open, so every chain
-shifts on each edge of its clock. Setup and hold are checked in both modes.
+and the test enable of every flip-flop clock gate holds the gate open, so
+every chain shifts on each edge of its clock. Setup and hold are checked in
+both modes.
 
 The design has full scan, clock gating and synchronous resets. Clock gates
-are the wrapper ``dqe_clock_gate`` on the kit's ICG cell, with the test
-enable tied to ``scan_en``. Each slice has eight chains on core_clk. The top
-has eight chains of its own on core_clk, two on ft_clk and one on reg_clk,
-and passes the 32 chains of the slices, which gives 43 chains. No chain
-mixes clocks. The chains are stitched in the layout.
+are the wrapper ``dqe_clock_gate`` on the kit's ICG cell. The test enable of
+the gates above flip-flops is tied to ``scan_en``. The 84 gates of the
+register file clocks have it tied low, because the register files are not
+on the scan chains and need no clock edge in shift (see Register file clock
+gating). Each slice has eight chains on core_clk. The top has eight chains
+of its own on core_clk, two on ft_clk and one on reg_clk, and passes the 32
+chains of the slices, which gives 43 chains. No chain mixes clocks. The
+chains are stitched in the layout.
 
 Register file clock gating
 --------------------------
@@ -560,12 +564,31 @@ shift needs no edge at their clock pins. With the test enable low a gate
 opens in shift mode only where a shifting register sets its enable, and
 ``scan_en`` does not take 84 more loads.
 
-Each macro clock pin keeps the arrival it had in release 1.3. The gate is
-placed one level up the clock tree, so its delay is taken from the tree and
-not added at the pin, and the enable paths to the gates lose about the
-gate's delay, about 40 ps at SS. A later pin would delay the read data, and
-the context read, bypass and fetch decision path (edges 4 to 5) had only
-30 ps of slack in release 1.3.
+Each macro clock pin keeps the arrival of an ungated pin, as in release 1.3,
+and the delay of its gate falls on the enable. A register file clock pin
+takes 25 fF, more than an ICGx1 can drive within the 60 ps limit on clock
+edges, so the gate drives the pin's own BUFx8 clock buffer (``clkmacro``),
+which drives the pin. The clock tree stage places the gate beside the pin
+and takes the gate's clock input off its net before the tree is built, since
+a gate with no register below it stops the tree builder. After the tree is
+built, the gate's clock input is tapped on the flip-flop leaf nearest the
+pin or on one of the three nets above that leaf, whichever brings the pin
+nearest the mean arrival at that leaf's flip-flops. A pin still more than
+5 ps early is padded ahead of its gate. The repair rounds on the routed
+layout do not move the gated branches with the flip-flops, so a pin can end
+earlier than its leaf (run record Revision B).
+
+Gate and buffer take 82 to 105 ps at SS from the gate's clock input to the
+macro pin, so each gate is clocked that much before its pin, and its enable
+must arrive that much earlier than the macro's own enable input. In the slice
+trial of revision B the enables of the 20 register file gates kept 176.9 ps
+or more at SS at the clock tree stage, and 38.8 ps or more on the routed
+layout, the least at the two context read gates (run record Revision B).
+
+A pin clocked after its gate would instead delay every read by the delay of
+gate and buffer. The context read, bypass and fetch decision path (edges 4
+to 5) starts at a context macro read and had 80.6 ps at SS on the routed
+slice of release 1.3, which that delay would use up.
 
 A testbench checker is bound into both wrappers. It fails a run when a port
 clock rises other than exactly once in a cycle whose enable is set, or when
@@ -828,6 +851,15 @@ the 626 ps that the 520 ps port budget leaves in an ft_clk cycle
 (1,176 - 520 - 30) covers each of those wires. The 224 um between the stages
 has a whole cycle. At sign-off ft_clk meets setup by 11.2 ps at the slow
 corner (run record Sign-off runs on the routed levels).
+
+The 576 ``pbuf_out`` pins lie on the east edge beside slice 3, where the die
+has no rows, so their port buffers stand at the east ends of the south and
+north bands, 288 at each. Packed together, as detailed placement left them in
+releases 1.2 and 1.3, each group drew 0.4 to 0.5 mW in a 4 um square and
+raised the drop at its corner to about 1.35% (run record Area recovery of
+the top). Placement therefore keeps five sites free on either side of every
+buffer that drives a ``pbuf_out`` port, which spreads each group over about
+three times the area (run record Revision B).
 
 In each slice the ten macros stand in two rows, 4.32 um inside the south and
 north edges of the core, in facing pairs that share a pin channel of 8.92 um,
