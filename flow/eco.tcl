@@ -401,18 +401,73 @@ proc trim_register_skew {} {
 }
 
 # register clock pins whose edge at the slow corner is slower than the
-# level's limit there, which stands for the tree's limit at the typical corner
+# level's limit there, which stands for the tree's limit at the typical
+# corner; register file and block clock pins are held to 95% of the tree's
+# limit at the slow corner itself, as the own clock report holds them
 proc slow_clock_pins {} {
   set slow {}
   foreach pin [all_registers -clock $::block_clock -clock_pins] {
     if {[get_property [get_property $pin instance] is_macro]} {
       continue
     }
-    if {[get_property $pin slew_max_rise] > $::clock_slew_limit_slow} {
+    if {[get_property $pin slew_max] > $::clock_slew_limit_slow} {
       lappend slow $pin
     }
   }
   return $slow
+}
+
+# the clock buffers that drive register file clock pins, with the slowest
+# edge at the buffer's output or the pin, both edges at the slow corner
+proc macro_clock_buffers {} {
+  set buffers {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $::macro_clock_masters [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach name $::macro_clock_pins {
+      set buffer [driver_instance [[$inst findITerm $name] getNet]]
+      if {$buffer eq "" || ![is_clock_buffer $buffer]} {
+        continue
+      }
+      set slew [expr {max([get_property [get_pins [$inst getName]/$name] slew_max],
+                          [get_property [get_pins [$buffer getName]/Y] slew_max])}]
+      dict set buffers [$buffer getName] $slew
+    }
+  }
+  return $buffers
+}
+
+# The own clock report holds register file clock pins, their buffers and
+# gates to the tree's limit at the slow corner itself. A buffer whose edge
+# comes within 5% of it takes the next larger size until it meets that.
+proc sharpen_macro_buffers {} {
+  set limit [expr {0.95 * $::clock_max_slew}]
+  set changed {}
+  dict for {name slew} [macro_clock_buffers] {
+    if {$slew <= $limit} {
+      continue
+    }
+    set inst [[block] findInst $name]
+    set original [[$inst getMaster] getName]
+    set index [lsearch -exact $::clock_trim_cells $original]
+    set after $slew
+    foreach cell [lrange $::clock_trim_cells [expr {$index + 1}] end] {
+      replace_cell $name $cell
+      set after [dict get [macro_clock_buffers] $name]
+      if {$after <= $limit} {
+        break
+      }
+    }
+    puts [format "clock: %s as %s, edge %.1f ps instead of %.1f" $name [[$inst getMaster] getName] $after $slew]
+    lappend changed {*}[lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}}]
+  }
+  return $changed
+}
+
+proc slow_macro_buffers {} {
+  set limit [expr {0.95 * $::clock_max_slew}]
+  return [llength [lmap slew [dict values [macro_clock_buffers]] {expr {$slew > $limit ? $slew : [continue]}}]]
 }
 
 # the level's trims: the top's band trees and pins, or the slice's leaves
@@ -450,9 +505,14 @@ proc trim_macro_pins {} {
       if {$buffer eq "" || ![is_clock_buffer $buffer]} {
         continue
       }
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+          [$iterm getNet] setSigType CLOCK
+        }
+      }
       lappend changed {*}[trim_branch [$buffer getName] {
         lmap value [mean_arrivals [list $pin]] mean [list $late $early] {expr {$value - $mean}}
-      } [list $pin]]
+      } [list $pin [get_pins [$buffer getName]/A]]]
     }
   }
   return $changed
@@ -545,8 +605,10 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   set trim [expr {[info exists clock_trim_rounds] && $round <= $clock_trim_rounds}]
   set clock_off [expr {$trim ? [clock_trims_off] : 0}]
   set slow_pins [slow_clock_pins]
-  puts [format "clock: %d register clock pins slower than %.0f ps at the slow corner" [llength $slow_pins] $clock_slew_limit_slow]
-  incr clock_off [llength $slow_pins]
+  set slow_buffers [slow_macro_buffers]
+  puts [format "clock: %d register clock pins slower than %.0f ps and %d register file clock buffers slower than %.0f ps at the slow corner" \
+    [llength $slow_pins] $clock_slew_limit_slow $slow_buffers [expr {0.95 * $clock_max_slew}]]
+  incr clock_off [expr {[llength $slow_pins] + $slow_buffers}]
   if {[worst_slack_of max] >= 0 && [worst_slack_of min] >= 0 && ![string match *VIOLATED* $limits] && $clock_off == 0} {
     puts "eco: setup, hold, slew and load met on the routed layout after [expr {$round - 1}] rounds"
     break
@@ -573,6 +635,9 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   set retimed [expr {$trim ? [trim_clock] : {}}]
   if {[llength $slow_pins] > 0} {
     lappend retimed {*}[sharpen_clock_leaves $slow_pins]
+  }
+  if {$slow_buffers > 0} {
+    lappend retimed {*}[sharpen_macro_buffers]
   }
   with_scan_enable_free {
     repair_design -cap_margin 10

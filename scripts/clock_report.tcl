@@ -158,8 +158,9 @@ proc liberty_flag {cell flag} {
 }
 
 # The pins whose slew is judged, with their kind: every clock pin of a
-# register file or block, and each clock gate that drives one through a
-# buffer (or directly), with that buffer. Gates are found from the pins, so a
+# register file or block, and each clock gate that drives one through
+# buffers and pads (or directly), with those cells. A register file with no
+# gate behind its pin is a fault. Gates are found from the pins, so a
 # gate that the netlist names otherwise is still taken.
 proc slew_pins {} {
   set pins [dict create]
@@ -179,14 +180,19 @@ proc slew_pins {} {
         fault "no clock reaches $name"
       }
 
+      # the buffers and pads between the pin and its clock gate
       set gate_output [driver_pin $pin]
-      set buffer ""
-      if {$gate_output ne "" && [liberty_flag [get_property $gate_output instance] is_buffer]} {
+      set buffers {}
+      while {$gate_output ne "" && [liberty_flag [get_property $gate_output instance] is_buffer] && [llength $buffers] < 8} {
         set buffer [get_property $gate_output instance]
+        lappend buffers $buffer
         set buffer_input [get_pins -of_objects $buffer -filter "direction == input"]
         set gate_output [driver_pin $buffer_input]
       }
       if {$gate_output eq "" || ![liberty_flag [get_property $gate_output instance] is_clock_gate]} {
+        if {[string match fakeregfile_* $master]} {
+          fault "no clock gate drives $name"
+        }
         continue
       }
       set gate [get_property $gate_output instance]
@@ -196,7 +202,7 @@ proc slew_pins {} {
           dict set pins [get_full_name $gate_pin] gate
         }
       }
-      if {$buffer ne ""} {
+      foreach buffer $buffers {
         foreach buffer_pin [get_pins -of_objects $buffer] {
           dict set pins [get_full_name $buffer_pin] buffer
         }

@@ -92,7 +92,7 @@ set macro_gate_levels 3
 set macro_clock_flop_leaves 1
 set clock_balance_tolerance 5
 
-# Trims of the tree on the routed layout, in the first two of up to eight
+# Trims of the tree on the routed layout, in the first rounds of up to eight
 # rounds of repair. The gated branches arrive last: a clock gate whose
 # flip-flops arrive more than clock_gate_lift after the mean moves up one
 # level of the tree, and then each leaf whose flip-flops arrive more than
@@ -104,7 +104,9 @@ set clock_skew_aim 26
 set clock_trim_cells [lmap size {4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx $size _ASAP7_75t_R}]
 set clock_pad_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set clock_trim_tolerance 1.0
-set clock_trim_rounds 2
+# Revision B's deeper tree left 15 leaves outside the window after the
+# second round and 30.7 ps of skew at SS, so the trims run a third round.
+set clock_trim_rounds 3
 
 # hand-off views, from the routed layout unless VIEW_STAGE names another
 set view_dir build/views/dqe_slice
