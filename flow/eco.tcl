@@ -483,7 +483,8 @@ proc clock_trims_off {} {
 
 # Each register file clock pin follows the flip-flops as the trims move
 # them: its own buffer is resized, or padded at its input, towards their mean
-# arrival at both corners. Its clock gate hangs higher in the tree and would
+# arrival at both corners, with edges held to 90% of the tree's limit since
+# the own clock report judges these pins at the slow corner itself. Its clock gate hangs higher in the tree and would
 # otherwise stay where the tree stage left it, early by what the trims add.
 proc trim_macro_pins {} {
   set flops {}
@@ -510,9 +511,12 @@ proc trim_macro_pins {} {
           [$iterm getNet] setSigType CLOCK
         }
       }
+      set tree_limit $::clock_max_slew
+      set ::clock_max_slew [expr {0.9 * $tree_limit}]
       lappend changed {*}[trim_branch [$buffer getName] {
         lmap value [mean_arrivals [list $pin]] mean [list $late $early] {expr {$value - $mean}}
       } [list $pin [get_pins [$buffer getName]/A]]]
+      set ::clock_max_slew $tree_limit
     }
   }
   return $changed
