@@ -146,3 +146,28 @@ set clock_band_roots {clock_south clock_north}
 set clock_trim_cells [lmap size {4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx $size _ASAP7_75t_R}]
 set clock_trim_tolerance 4
 set clock_trim_rounds 2
+
+# spare cells: the kinds of a cluster and how many of each, the reach of a
+# cluster, and the spares' share of the placed cells. Release 1.3's final
+# layout held 1.46 times the standard cells present at this stage.
+set spare_cells {
+  INVx2_ASAP7_75t_R 3
+  NAND2xp5_ASAP7_75t_R 2
+  NOR2xp67_ASAP7_75t_R 2
+  SDFHx1_ASAP7_75t_R 2
+  AOI21xp5_ASAP7_75t_R 2
+  OAI21xp5_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 2
+  XOR2xp5_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 8
+set spare_clock core_clk
+set spare_reach 25.0
+set spare_share 0.01
+set spare_growth 1.46
+set spare_pin_clearance [expr {$macro_halo + $pin_rows}]
+# the packet buffer's bus registers fill about 40 % of the channel rows
+# around their bus
+set spare_window 15.0
+set spare_fixed_share 0.2
