@@ -51,7 +51,8 @@ endef
 $(foreach level,dqe_slice dqe_top,\
   $(eval $(call pnr_stage,$(level),2_2_grid,flow/$(level)/grid.tcl,,$(FLOW_DIR)/$(level)/2_1_floorplan.odb)) \
   $(eval $(call pnr_stage,$(level),2_3_scan_swap,flow/scan_swap.tcl,,$(FLOW_DIR)/$(level)/2_2_grid.odb)) \
-  $(eval $(call pnr_stage,$(level),3_1_global_place,flow/global_place.tcl,,$(FLOW_DIR)/$(level)/2_3_scan_swap.odb $(CELL_LIST))) \
+  $(eval $(call pnr_stage,$(level),2_4_spare_cells,flow/spare_cells.tcl,,$(FLOW_DIR)/$(level)/2_3_scan_swap.odb $(CELL_LIST))) \
+  $(eval $(call pnr_stage,$(level),3_1_global_place,flow/global_place.tcl,,$(FLOW_DIR)/$(level)/2_4_spare_cells.odb $(CELL_LIST))) \
   $(eval $(call pnr_stage,$(level),3_2_scan_chains,flow/scan_stitch.tcl,,$(FLOW_DIR)/$(level)/3_1_global_place.odb)) \
   $(eval $(call pnr_stage,$(level),3_3_detail_place,flow/detail_place.tcl,,$(FLOW_DIR)/$(level)/3_2_scan_chains.odb)) \
   $(eval $(call pnr_stage,$(level),4_1_clock_tree,flow/clock_tree.tcl,,$(FLOW_DIR)/$(level)/3_3_detail_place.odb)) \
