@@ -1,6 +1,6 @@
 source flow/procs.tcl
 load_settings
-open_stage 2_3_scan_swap
+open_stage 2_4_spare_cells
 apply_layers_and_cells
 
 # global placement with the macros and pins fixed
