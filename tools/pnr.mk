@@ -76,6 +76,27 @@ $(FLOW_DIR)/dqe_top/final.gds: $(call hashed,flow/gds.py) $(FLOW_DIR)/dqe_top/6_
 	$(KLAYOUT) -r flow/gds.py -rd level=dqe_top -rd layout_file=$(@D)/final.def -rd gds=$@ -rd blocks=$(VIEW_DIR)/dqe_slice/dqe_slice.gds \
 	  > $(FLOW_DIR)/dqe_top/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/dqe_top/gds.log; exit 1; }
 
+# spare cells of a routed level, with their places, for the hand-off; a
+# spare cell that is not fixed must fail the list
+.PHONY: spare-list spare-list-bad
+SPARE_CHECK_DIR := build/checks/spares
+
+$(FLOW_DIR)/%/spare_cells.csv: $(call hashed,scripts/spare_list.tcl $(FLOW_COMMON)) $(FLOW_DIR)/%/6_1_final.odb
+	LEVEL=$* $(PNR) -log $(FLOW_DIR)/$*/spare_list.log scripts/spare_list.tcl > /dev/null 2>&1 \
+	  || { grep '^spares' $(FLOW_DIR)/$*/spare_list.log; echo "$* spare list failed, see $(FLOW_DIR)/$*/spare_list.log"; exit 1; }
+	@grep '^spares' $(FLOW_DIR)/$*/spare_list.log
+
+spare-list: $(FLOW_DIR)/dqe_slice/spare_cells.csv $(FLOW_DIR)/dqe_top/spare_cells.csv
+
+spare-list-bad: $(FLOW_DIR)/dqe_slice/6_1_final.odb tests/cases/spares/loose_spare.tcl
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@status=0; LEVEL=dqe_slice SPARE_CASE=tests/cases/spares/loose_spare.tcl SPARE_LIST=$(SPARE_CHECK_DIR)/loose.csv \
+	  $(PNR) -log $(SPARE_CHECK_DIR)/loose.log scripts/spare_list.tcl > /dev/null 2>&1 || status=$$?; \
+	test $$status -ne 0 || { echo "spare list: the loose spare cell passed"; exit 1; }; \
+	grep -q '^spares: .* is PLACED, not fixed' $(SPARE_CHECK_DIR)/loose.log \
+	  || { echo "spare list: no message on the loose spare cell"; exit 1; }; \
+	echo "spare list: the loose spare cell fails as expected"
+
 # hand-off views of the routed slice: abstract, netlist and parasitics once,
 # timing one corner a session, since several corners in one session give
 # every view the slow corner's clock-to-output
