@@ -77,7 +77,7 @@ early-top: build/synth/dqe_top/synth.v
 SIGNOFF_SCRIPTS := xcheck xcheck-case check-floorplan check-floorplan-top check-floorplan-bad \
                    check-cells-all check-cells-all-bad check-vt check-vt-bad check-feeds check-feeds-bad \
                    scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report clock-report-bad \
-                   check-ir check-ir-bad check-rf-power check-rf-power-bad rf-activity rf-activity-bad \
+                   check-ir check-ir-bad check-rf-power check-rf-power-bad rf-activity rf-activity-bad spare-list-bad \
                    check-handoff-pins check-handoff-pins-bad check-handoff-sdc-bad
 
 # the hand-off SDC reads run four at a time on the flow's cores
