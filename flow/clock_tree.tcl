@@ -100,12 +100,15 @@ set corners {SS FF}
 open_stage 3_3_detail_place
 apply_layers_and_cells
 
-# tree, with the register files off it
-# The tree builder would put the register files on a macro tree of their
-# own, clocked well before the flip-flops around them. Their clock pins
-# are taken off before the tree and hung on its nearest register leaf after.
-# A gated pin goes with its clock gate, whose clock input is taken off
-# instead, since a gate with no register below it stops the tree builder.
+# tree, with the register files off it or behind their gates
+# The tree builder would put ungated register files on a macro tree of
+# their own, clocked well before the flip-flops around them. Their clock
+# pins are taken off before the tree and hung on its nearest register leaf
+# after. A gated pin stays on the tree behind its clock gate and a buffer of
+# its own, since the pin loads a net like forty flip-flops and the gate
+# alone gives too slow an edge: the gate goes beside the pin, and the tree
+# builder balances the pin through gate and buffer, so that the pin arrives
+# with the flip-flops and the gate's delay falls on its enable.
 set detached {}
 set macro_gates {}
 foreach inst [[block] getInsts] {
@@ -118,21 +121,25 @@ foreach inst [[block] getInsts] {
       error "clock: [$inst getName]/$pin is not connected"
     }
     set gate [driver_instance [$iterm getNet]]
-    if {$gate ne "" && [is_clock_gate $gate]} {
-      set gate_clock [$gate findITerm $macro_gate_clock_pin]
-      if {[llength [[$iterm getNet] getITerms]] != 2 || [$gate_clock getNet] eq "NULL"} {
-        error "clock: [$gate getName] must clock [$inst getName]/$pin alone"
-      }
-      lappend detached [list [$inst getName] $pin [[$gate_clock getNet] getName] [$gate getName]]
-      lappend macro_gates [$gate getName]
-      $gate_clock disconnect
-    } else {
-      lappend detached [list [$inst getName] $pin [[$iterm getNet] getName] ""]
+    if {$gate eq "" || ![is_clock_gate $gate]} {
+      lappend detached [list [$inst getName] $pin [[$iterm getNet] getName]]
       $iterm disconnect
+      continue
     }
+    if {[llength [[$iterm getNet] getITerms]] != 2} {
+      error "clock: [$gate getName] must clock [$inst getName]/$pin alone"
+    }
+    lassign [$iterm getAvgXY] found x y
+    set master [$gate getMaster]
+    $gate setLocation [database_units [snap [expr {[microns $x] - [microns [$master getWidth]] - 1.0}] $site_width]] \
+      [database_units [snap [microns $y] $row_height]]
+    $gate setPlacementStatus PLACED
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$inst getName]/$pin] \
+      -location [list [microns $x] [microns $y]] -buffer_name clkmacro -net_name clkmacro
+    lappend macro_gates [$gate getName]
   }
 }
-puts "clock: [llength $detached] register file clock pins off the tree, [llength $macro_gates] of them gated"
+puts "clock: [llength $macro_gates] register file clock pins behind their gates, [llength $detached] off the tree"
 set tree_options [router_options TREE SKEW $clock_max_skew SLEW $clock_max_slew]
 if {[info exists clock_trunk_cell]} {
   lappend tree_options {*}$clock_tree_options
@@ -221,14 +228,12 @@ if {[info exists clock_trunk_cell]} {
   clock_tree_synthesis {*}$tree_options
 }
 
-# A register file's clock pin loads a net like forty flip-flops, so each pin
-# gets a buffer of its own beside it, behind the pin's clock gate where it
-# has one. Buffer and gate hang on the nearest register leaf or on a net
-# above it, whichever brings the pin closest to the arrival at the leaf's
-# registers, so that the pin keeps the arrival of an ungated one and the
-# gate's delay falls on its enable.
+# A register file's clock pin loads a net like forty flip-flops, so each
+# ungated pin gets a buffer of its own beside it. The buffer hangs either on
+# the net above the nearest register leaf or on that leaf itself, whichever
+# brings the pin closer to the arrival at the leaf's registers.
 foreach entry $detached {
-  lassign $entry name pin root gate_name
+  lassign $entry name pin root
   set iterm [[[block] findInst $name] findITerm $pin]
   lassign [$iterm getAvgXY] found x y
   set x [microns $x]
@@ -245,34 +250,11 @@ foreach entry $detached {
   if {$best eq ""} {
     error "clock: no register leaf below $root for $name/$pin"
   }
+  set parent [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
+  $iterm connect $parent
   set load [get_pins $name/$pin]
-  if {$gate_name eq ""} {
-    set parent [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
-    $iterm connect $parent
-  }
   set buffer [[block] findInst [get_full_name [insert_buffer -buffer_cell $macro_clock_buffer \
     -load_pins $load -location [list $x $y] -buffer_name clkmacro -net_name clkmacro]]]
-  if {$gate_name eq ""} {
-    set input [$buffer findITerm A]
-    set taps [list $parent $nearest]
-  } else {
-    set gate [[block] findInst $gate_name]
-    set master [$gate getMaster]
-    $gate setLocation [database_units [snap [expr {$x - [microns [$master getWidth]] - 1.0}] $site_width]] \
-      [database_units [snap $y $row_height]]
-    $gate setPlacementStatus PLACED
-    set input [$gate findITerm $macro_gate_clock_pin]
-    set taps [list $nearest]
-    set net $nearest
-    while {[llength $taps] <= $macro_gate_levels} {
-      set driver [driver_instance $net]
-      if {$driver eq "" || ![is_clock_buffer $driver]} {
-        break
-      }
-      set net [[$driver findITerm A] getNet]
-      lappend taps $net
-    }
-  }
 
   set registers {}
   foreach register [$nearest getITerms] {
@@ -281,37 +263,46 @@ foreach entry $detached {
       lappend registers [get_pins [$register getName /]]
     }
   }
+  set input [$buffer findITerm A]
   set offsets {}
-  foreach net $taps {
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
+  foreach net [list $parent $nearest] {
+    $input disconnect
     $input connect $net
     estimate_parasitics -placement
     set arrivals [lmap register $registers {get_property $register arrival_max_rise}]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    lappend offsets [list [expr {[get_property $load arrival_max_rise] - $mean}] $net]
+    lappend offsets [expr {[get_property $load arrival_max_rise] - $mean}]
   }
-  set best ""
-  foreach candidate $offsets {
-    if {$best eq "" || abs([lindex $candidate 0]) < abs([lindex $best 0])} {
-      set best $candidate
-    }
+  lassign $offsets above under
+  if {abs($above) <= abs($under)} {
+    $input disconnect
+    $input connect $parent
+    set offset $above
+  } else {
+    set offset $under
   }
-  lassign $best offset net
-  $input disconnect
-  $input connect $net
+  puts [format "clock: %s on %s, %+.1f ps from the registers of %s" [get_full_name $load] \
+    [$buffer getName] $offset [$nearest getName]]
+}
 
-  # a gated pin still early by more than the tolerance is padded ahead of its gate
-  set pads 0
-  if {$gate_name ne "" && $offset < -$clock_balance_tolerance} {
-    estimate_parasitics -placement
-    set mean [mean_arrival $registers]
-    lassign [pad_clock_branch [get_pins [$input getName /]] {expr {$mean - [get_property $load arrival_max_rise]}}] pads early
-    set offset [expr {-$early}]
+# each gated pin against the mean of the flip-flops
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set flop_pins {}
+foreach pin [all_registers -clock $block_clock -clock_pins] {
+  set inst [[block] findInst [get_full_name [get_property $pin instance]]]
+  if {![[$inst getMaster] isBlock] && ![is_clock_gate $inst]} {
+    lappend flop_pins $pin
   }
-  puts [format "clock: %s on %s%s, %d pads, %+.1f ps from the registers of %s" [get_full_name $load] [$buffer getName] \
-    [expr {$gate_name eq "" ? "" : " behind $gate_name from [$net getName]"}] $pads $offset [$nearest getName]]
+}
+set flop_mean [mean_arrival $flop_pins]
+foreach name $macro_gates {
+  set gate [[block] findInst $name]
+  set output [lindex [lmap iterm [$gate getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set buffer [[lindex [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+  set load [lindex [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  puts [format "clock: %s behind %s and %s, %+.1f ps from the flip-flops' mean" [$load getName /] $name \
+    [$buffer getName] [expr {[get_property [get_pins [$load getName /]] arrival_max_rise] - $flop_mean}]]
 }
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]

@@ -117,6 +117,34 @@ foreach bterm [[block] getBTerms] {
   }
 }
 
+# The strips between the core's edge and the macros along an edge with
+# ports hold the port registers, whose clock leaves spread out when a
+# cluster takes their rows, so no cluster goes there.
+if {[info exists spare_edge_strip]} {
+  lassign [rect_of [[block] getDieArea]] die_x0 die_y0 die_x1 die_y1
+  lassign [rect_of [[block] getCoreArea]] core_x0 core_y0 core_x1 core_y1
+  set depth [database_units $spare_edge_strip]
+  set near [database_units 1.0]
+  set edges {}
+  foreach bterm [[block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lassign [rect_of [$bpin getBBox]] x0 y0 x1 y1
+      if {$y0 <= $die_y0 + $near} { lappend edges south }
+      if {$y1 >= $die_y1 - $near} { lappend edges north }
+      if {$x0 <= $die_x0 + $near} { lappend edges west }
+      if {$x1 >= $die_x1 - $near} { lappend edges east }
+    }
+  }
+  foreach edge [lsort -unique $edges] {
+    block_out [dict get [dict create \
+      south [list $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $depth}]] \
+      north [list $core_x0 [expr {$core_y1 - $depth}] $core_x1 $core_y1] \
+      west [list $core_x0 $core_y0 [expr {$core_x0 + $depth}] $core_y1] \
+      east [list [expr {$core_x1 - $depth}] $core_y0 $core_x1 $core_y1]] $edge]
+    puts "spares: none within $spare_edge_strip um of the $edge edge"
+  }
+}
+
 # free stretches of each row, on its sites
 set rows {}
 set free [dict create]

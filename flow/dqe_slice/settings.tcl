@@ -82,15 +82,6 @@ set hold_margin 10
 # rows can send a new net the long way round, which the next round mends
 set eco_rounds 8
 set macro_clock_buffer BUFx8_ASAP7_75t_R
-# each register file clock pin is gated, and its gate may hang up to three
-# levels above the nearest register leaf to keep the pin's arrival
-set macro_gate_clock_pin CLK
-set macro_gate_levels 3
-# register file clock pins go to the nearest leaf that drives flip-flops,
-# never to one that drives clock gates alone, and an early gated pin is
-# padded to within five picoseconds of its leaf
-set macro_clock_flop_leaves 1
-set clock_balance_tolerance 5
 
 # Trims of the tree on the routed layout, in the first rounds of up to eight
 # rounds of repair. The gated branches arrive last: a clock gate whose
@@ -137,3 +128,7 @@ set spare_growth 1.25
 set spare_pin_clearance [expr {$macro_halo + $pin_rows}]
 set spare_window 15.0
 set spare_fixed_share 0.2
+# the pin strips below and above the macro rows are left to the port
+# registers: with clusters there, the slice's register port flip-flops
+# spread along the south edge and their clock leaf arrived 60 ps early
+set spare_edge_strip $pin_strip

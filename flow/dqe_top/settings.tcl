@@ -131,10 +131,6 @@ set setup_margin 25
 set hold_margin 10
 set eco_rounds 4
 set macro_clock_buffer BUFx8_ASAP7_75t_R
-# each register file clock pin is gated, and its gate may hang up to three
-# levels above the nearest register leaf to keep the pin's arrival
-set macro_gate_clock_pin CLK
-set macro_gate_levels 3
 # The band trees also have leaves that drive clock gates alone, about 70 ps
 # before the flip-flops, so the tag table's clock pins go to the nearest leaf
 # that drives flip-flops.
