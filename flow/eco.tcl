@@ -67,15 +67,19 @@ proc offset_score {offset} {
 
 # Resizes a branch's buffer, or pads its input if the branch is early, to the
 # choice that brings the offsets at both corners nearest zero without a
-# slower clock edge than the tree's limit. Returns the nets it changed.
-proc trim_branch {name offset_script pins} {
+# slower clock edge than the limit given (the tree's limit unless named) or
+# than the branch has already. Returns the nets it changed.
+proc trim_branch {name offset_script pins {base_limit ""}} {
   set inst [[block] findInst $name]
   set offset [uplevel 1 $offset_script]
   set score [offset_score $offset]
   if {$score <= $::clock_trim_tolerance} {
     return {}
   }
-  set slew_limit [expr {max($::clock_max_slew, [worst_slew $pins])}]
+  if {$base_limit eq ""} {
+    set base_limit $::clock_max_slew
+  }
+  set slew_limit [expr {max($base_limit, [worst_slew $pins])}]
   set original [[$inst getMaster] getName]
   set input [get_pins $name/[[[clock_input $inst] getMTerm] getName]]
   set xy [lmap value [$inst getLocation] {microns $value}]
@@ -394,7 +398,7 @@ proc trim_register_skew {} {
     [lindex $window 0] [lindex $window 2] [lindex $window 1] [lindex $window 3]]
   foreach name [leaves_outside $groups $window] {
     set group [dict get $groups $name]
-    lappend changed {*}[trim_branch $name {window_offsets $group $window} $group]
+    lappend changed {*}[trim_branch $name {window_offsets $group $window} $group $::clock_slew_limit_slow]
   }
   puts "clock: [llength [leaves_outside [leaf_groups $::block_clock] $window]] leaves still outside the window after the trims"
   return [lsort -unique $changed]
@@ -511,12 +515,9 @@ proc trim_macro_pins {} {
           [$iterm getNet] setSigType CLOCK
         }
       }
-      set tree_limit $::clock_max_slew
-      set ::clock_max_slew [expr {0.9 * $tree_limit}]
       lappend changed {*}[trim_branch [$buffer getName] {
         lmap value [mean_arrivals [list $pin]] mean [list $late $early] {expr {$value - $mean}}
-      } [list $pin [get_pins [$buffer getName]/A]]]
-      set ::clock_max_slew $tree_limit
+      } [list $pin [get_pins [$buffer getName]/A]] [expr {0.9 * $::clock_max_slew}]]
     }
   }
   return $changed
