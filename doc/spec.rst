@@ -564,31 +564,30 @@ shift needs no edge at their clock pins. With the test enable low a gate
 opens in shift mode only where a shifting register sets its enable, and
 ``scan_en`` does not take 84 more loads.
 
-Each macro clock pin keeps the arrival of an ungated pin, as in release 1.3,
-and the delay of its gate falls on the enable. A register file clock pin
-takes 25 fF, more than an ICGx1 can drive within the 60 ps limit on clock
-edges, so the gate drives the pin's own BUFx8 clock buffer (``clkmacro``),
-which drives the pin. The clock tree stage places the gate beside the pin
-and takes the gate's clock input off its net before the tree is built, since
-a gate with no register below it stops the tree builder. After the tree is
-built, the gate's clock input is tapped on the flip-flop leaf nearest the
-pin or on one of the three nets above that leaf, whichever brings the pin
-nearest the mean arrival at that leaf's flip-flops. A pin still more than
-5 ps early is padded ahead of its gate. The repair rounds on the routed
-layout do not move the gated branches with the flip-flops, so a pin can end
-earlier than its leaf (run record Revision B).
+Each macro clock pin arrives with the flip-flops, as an ungated pin did in
+release 1.3, and the delay of its gate falls on the enable. A register file
+clock pin takes 25 fF, more than an ICGx1 can drive within the 60 ps limit
+on clock edges, so the gate drives the pin's own BUFx8 clock buffer
+(``clkmacro``), which drives the pin. The clock tree stage places the gate
+beside the pin and inserts the buffer before the tree is built, and the
+tree builder balances the pin through gate and buffer like any register
+behind a clock gate. It may size the gate up and pick a faster Vt for it.
+The repair rounds on the routed layout then resize the pin's buffer, or pad
+it at its input, towards the flip-flops' mean arrival, with its edges held
+to 90% of the limit.
 
-Gate and buffer take 82 to 105 ps at SS from the gate's clock input to the
-macro pin, so each gate is clocked that much before its pin, and its enable
-must arrive that much earlier than the macro's own enable input. In the slice
-trial of revision B the enables of the 20 register file gates kept 176.9 ps
-or more at SS at the clock tree stage, and 38.8 ps or more on the routed
-layout, the least at the two context read gates (run record Revision B).
+The gate is therefore clocked the delay of gate and buffer before its pin,
+and its enable must arrive that much earlier than the macro's own enable
+input. The enables of the gates come from flip-flops through shallow logic
+(``context_read_enable``, ``window_write_enable`` behind the queue enable
+mux), and the figures of the release build are given in the release record
+(section Release 1.4).
 
-A pin clocked after its gate would instead delay every read by the delay of
-gate and buffer. The context read, bypass and fetch decision path (edges 4
-to 5) starts at a context macro read and had 80.6 ps at SS on the routed
-slice of release 1.3, which that delay would use up.
+A pin clocked after its gate, with the gate on the flip-flops' leaf, would
+instead delay every read by the delay of gate and buffer. The context read,
+bypass and fetch decision path (edges 4 to 5) starts at a context macro read
+and had 80.6 ps at SS on the routed slice of release 1.3, which that delay
+would use up.
 
 A testbench checker is bound into both wrappers. It fails a run when a port
 clock rises other than exactly once in a cycle whose enable is set, or when
