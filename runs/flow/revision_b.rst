@@ -236,8 +236,8 @@ of 328.6 ps. The own buffers mend the edge and can cost skew, as in run
 record Clock pin slew at the slice reset registers, and here the trims then
 pulled most of the tree after them.
 
-The deeper slice tree (open)
-----------------------------
+The deeper slice tree
+---------------------
 
 The tree builder made the slice's tree deeper on the new placement, and
 the cause was not found. Both trees have 115 leaf buffers, but the trial
@@ -271,7 +271,107 @@ its placement, not to the changed script.
 About half of the rise at SS is in the tree as built and the rest came with
 the repair rounds above. The top balances its tree to the slice's views, and
 in the top's trial the registers' mean arrival was 591.0 ps against 518.3 ps
-in release 1.3.
+in release 1.3. The cause of the deeper tree was not found, and it did not
+come back once the spares were in and the gates stayed on the tree (section
+Gates on the tree), where the slice's views give 250.8 ps at SS.
+
+Spare cells
+-----------
+
+The spare cell stage (``flow/spare_cells.tcl``, stage ``2_4_spare_cells``)
+runs between the scan swap and global placement. It lays a grid of cluster
+centres whose pitch is the 25 um reach times the square root of two, moves a
+centre off blocked rows to the nearest free sites and drops it where none is
+within reach, and places each cluster fixed: inverters, NAND2, NOR2, AOI21,
+OAI21, buffers, XOR2 (the reduced list has no multiplexer) and SDFHx1 scan
+flip-flops, inputs on TIELOx1 cells of at most eight pins, outputs open. The
+flip-flops take core_clk and scan_en, so that the tree clocks them and the
+stitch stage puts them on the chains. The share is 1% of the cells that the
+level is expected to place. Sign-off's equiv, rtl, structure, gatesim and
+placement groups took every kind, on a routed release 1.3 slice with the
+clusters added and on trial layouts of both levels, so no kind was left out.
+
+In the first trial with spares, four of the slice's clusters sat in the pin
+strips below and above the macro rows, which hold the port registers. The
+register port's write data flip-flops then spread along the south edge, and
+their leaf (``clknet_leaf_40_core_clk``) arrived about 60 ps before the
+latest flip-flops, with edges of 64 ps that no trim could pad without making
+them slower. The skew among flip-flops came to 69.3 ps at SS. The slice now
+keeps its clusters out of the pin strips (``spare_edge_strip``), and the
+farthest standard cell lies 21.0 um from a cluster in the trial. In the top
+it is 29.1 um, in the middle of the packet buffer band of channel 0, where
+the stage finds no free rows.
+
+Gates on the tree
+-----------------
+
+With the spares in, the taps of the gates up the tree lay up to 70 um from
+the gates beside their pins, on nets that also drive the tree's buffers. The
+routed slice of that trial had edges of 84 to 119 ps at six gates' clock
+inputs, and the long branches slowed the nets that carry them (skew 33.1 ps
+at SS):
+
+.. code-block:: text
+
+   clock: slew 118.7 ps at u_window4.u_write_gate.u_icg/CLK (clock gate pin), over the limit of 60.0 ps
+   clock: slew 119.5 ps at u_window5.u_write_gate.u_icg/CLK (clock gate pin), over the limit of 60.0 ps
+   clock dqe_slice SS: largest skew 33.1 ps against 30.0 ps, largest slew 119.5 ps against 60.0 ps; 2 s: FAIL, 7 faults
+
+The gated pins now stay on the tree (``1acd2b5``). The clock tree stage
+places each gate beside its pin and inserts the pin's buffer behind it
+before the tree is built, and the tree builder balances the pin through gate
+and buffer as it does any register behind a clock gate. It sized six of the
+slice's gates up to ICGx2 and took faster Vt flavours for others. At the
+tree stage of the trial the pins lay +17.2 to +21.7 ps from the flip-flops'
+mean and the gates' clock inputs had edges of 31 to 39 ps, and the tree had
+167 buffers in 7 levels (latency 222.7 to 251.3 ps by the tree builder,
+macro pins included). The repair rounds then resize or pad each pin's buffer
+towards the flip-flops' mean. On the routed slice the 20 pins lay at 235.6
+to 241.6 ps against flip-flops at 221.7 to 252.8 ps (mean 240.3 ps, midway
+between early and late at SS), and the slice's insertion delay in its views
+came to 250.8 ps at SS against 242.1 ps in release 1.3.
+
+The slow-pin buffers of ``bf763c8`` also took pins that were no longer slow
+when their turn came. A pin now gets its own buffer only if its edge is
+still slow by then, and a register file clock buffer whose edge passes 57 ps
+at SS takes the next size in any round.
+
+Slice trims at the flip-flops' limit
+------------------------------------
+
+The trims resize or pad a leaf only within an edge limit. With the tree's
+60 ps at SS as that limit, a leaf whose flip-flops already had 60.8 ps
+(``clknet_leaf_85_core_clk``) could not be padded, and it stayed 31 ps
+before the latest flip-flops. Sign-off judges flip-flop clock edges at TT
+against 60 ps, which is about 72 ps at SS, so the slice's trims now take
+``clock_slew_limit_slow`` for flip-flop leaves, and register file pins keep
+90% of the tree's limit, since the clock check judges them at SS itself.
+
+.. list-table:: Routed slice, gates on the tree (``make clock-report`` and the final stage)
+   :header-rows: 1
+
+   * - figure
+     - trims at 60 ps
+     - trims at 72 ps (``713bad8``)
+   * - skew among flip-flops at SS, TT, FF
+     - 31.0, 24.5, 21.2 ps
+     - 24.8, 20.1, 17.6 ps
+   * - worst slew at register file pins, buffers and gates, SS, TT, FF
+     - 48.9, 32.1, 25.1 ps
+     - 44.6, 29.9, 25.3 ps
+   * - setup WNS at SS
+     - +29.2 ps
+     - +29.5 ps
+   * - hold WNS at SS, FF
+     - +32.5, +14.1 ps
+     - +28.1, +12.7 ps
+   * - leaves outside the window after the last trim round
+     - 1
+     - 0
+
+The top's trial with the gates on the tree met its clock check at every
+corner (skew 26.8, 25.5 and 25.0 ps, slew 48.5, 31.9 and 23.2 ps at SS, TT
+and FF) with setup +58.8 ps at SS.
 
 Placement padding of the pbuf_out buffers
 -----------------------------------------
@@ -320,11 +420,16 @@ What failed on the way
   and clock edges of 121.0 ps at SS.
 * The slow-pin buffers of ``bf763c8``: the register port's write data 65.9 ps
   late, and a skew of 68.0 ps at SS that no round mends.
+* Spare clusters in the slice's pin strips: the register port's leaf 60 ps
+  early and a skew of 69.3 ps at SS.
+* Gates tapped up the tree with the spares in: gate clock edges of 84 to
+  119 ps on the routed slice.
+* Trims within the tree's 60 ps at SS: a skew of 31.0 ps at SS, one leaf
+  left 31 ps early.
 
 Not checked:
 
-* the clock check (``make clock-report``) and sign-off's clocks group on
-  the trial, whose skew the scratch timing puts over the limit;
+* sign-off's clocks group on the trials before the release build;
 * how early the first trial's context state pins really were, since its
   layout was overwritten;
 * sign-off on the top's trial, of which only the tag table pins, their
