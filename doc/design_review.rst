@@ -368,17 +368,20 @@ trial in run record Revision B.
        clock.
      - high
      - The gate drives the pin's own clock buffer, and the clock tree stage
-       hangs gate, buffer and pin together. The pin keeps the arrival of an
-       ungated pin, and the enables give up the delay of gate and buffer.
-     - The clock report's slew at every macro clock pin and gate at each
-       corner (``make clock-report``), the gating checks (``make
+       hangs gate, buffer and pin together: the gate goes beside the pin,
+       the buffer behind it, and the tree builder balances the pin through
+       both. The pin arrives with the flip-flops, and the enables give up
+       the delay of gate and buffer.
+     - The clock report's slew at every macro clock pin, buffer and gate at
+       each corner (``make clock-report``), the gating checks (``make
        rf-activity`` and ``make rf-activity-bad``) and the context loop's
        slack at SS (sign-off's slack check), in the release build. In the
-       slice trial the 20 gated pins lay within -8.8 to +9.1 ps of their
-       leaf's flip-flops at the clock tree stage. On its routed layout at
-       SS the macro clock pins had a slew of 43.3 to 44.6 ps, the enables
-       of the gates 38.8 ps of slack or more, and the context loop
-       83.9 ps.
+       slice trial of ``713bad8`` the 20 gated pins lay at 235.6 to 241.6 ps
+       at SS on the routed layout against flip-flops at a mean of 240.3 ps,
+       and the worst edge at the pins, their buffers and gates was 44.6,
+       29.9 and 25.3 ps at SS, TT and FF. An earlier trial, which tapped
+       each gate on a net up the tree after the tree was built, gave the
+       gates' clock inputs edges of up to 119.5 ps (run record Revision B).
    * - B2
      - With gating a window macro draws about 1 mW in the workload, a tag
        table about 2 mW and a context macro up to about 2.7 mW, all below
@@ -407,7 +410,10 @@ trial in run record Revision B.
      - Scan shift through every chain with the spares in (``make
        scan-shift``), and the floorplan check still failing on a functional
        flip-flop taken off its chain (``make check-floorplan-bad``), in the
-       release build.
+       release build. Sign-off's equiv, rtl, structure, gatesim and
+       placement groups took every spare kind on trial layouts of both
+       levels, so no kind was left out (run record Revision B, section Spare
+       cells).
    * - B4
      - The lock held the RTL of release 1.2 and the testbench of release
        1.0, which still expects a write to LAST_ERROR_ADDR or
