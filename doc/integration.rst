@@ -487,8 +487,11 @@ Scan
 The block has full scan in 43 chains, with inputs ``scan_in[42:0]`` and
 outputs ``scan_out[42:0]`` on the south edge (section Outline and pins). No
 chain mixes clocks. ``scan_en`` is shared by every domain. It selects the
-scan path of every flip-flop and is the test enable of every clock gate, so
-all gated clocks run during shift. Shift runs at 100 MHz on all three
+scan path of every flip-flop and is the test enable of every clock gate in
+front of flip-flops, so all gated flip-flop clocks run during shift. The 84
+clock gates in front of the register files hold their test enable low, since
+the register files are not on the chains: in shift mode such a gate opens
+only where a shifting register sets its enable. Shift runs at 100 MHz on all three
 clocks, with the budgets of the shift mode (section Port timing). The chains
 are stitched in the layout, so their lengths follow the build.
 
@@ -711,6 +714,22 @@ constraints. The chip must treat that path as the block's constraints do.
 The area in
 each Liberty view adds up the areas of the instances inside, and the
 block's outline is the one that the LEF gives.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes, in clusters placed
+and fixed before the clock tree. A cluster holds inverters, NAND2, NOR2,
+AOI21, OAI21, XOR2, buffers and SDFHx1 scan flip-flops of the RVT flavour,
+with every input on a TIELOx1 cell of at most eight pins and every output
+open. The spare flip-flops are clocked by core_clk from the tree, take
+``scan_en`` and sit on the scan chains like any other flip-flop, with D on
+its tie, so a change that uses one keeps full scan. The clusters lie on a
+grid whose cells reach no farther than 25 um from their centre, outside the
+slice's pin strips, and ``build/handoff/LEVEL/LEVEL_spare_cells.csv`` lists
+each spare cell's instance, cell, place and orientation. A change that moves
+a tie's pins must first clear the do-not-touch mark that the flow sets on
+the tie nets.
 
 Cell list
 ---------
