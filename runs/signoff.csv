@@ -3,35 +3,38 @@ dqe_slice,bench_dequeue_latency_cycles,8
 dqe_slice,bench_pointer_chase_cycles,8
 dqe_slice,bench_r_beats_per_cycle,1
 dqe_slice,bench_slice_descriptors_per_cycle,1
-dqe_slice,cell_area_um2,3471.43
+dqe_slice,cell_area_um2,3492.77
 dqe_slice,core_area_um2,10696.8
 dqe_slice,die_area_um2,11148.9
 dqe_slice,excepted_endpoints,0
 dqe_slice,exceptions,2
-dqe_slice,hold_slack_ns,0.012056
+dqe_slice,hold_slack_ns,0.012591
+dqe_slice,liberty_power_mw,10.8076
 dqe_slice,period_ns,1.111
-dqe_slice,power_mw,55.26
-dqe_slice,setup_slack_ns,0.029968
-dqe_slice,synth_cells,25107
-dqe_slice,timed_endpoints,15554
-dqe_slice,wire_length_um,311531
+dqe_slice,power_mw,40.8076
+dqe_slice,register_file_power_mw,5.5716
+dqe_slice,setup_slack_ns,0.048379
+dqe_slice,synth_cells,25286
+dqe_slice,timed_endpoints,15682
+dqe_slice,wire_length_um,300693
 dqe_top,bench_dequeue_latency_cycles,8
 dqe_top,bench_pointer_chase_cycles,8
 dqe_top,bench_r_beats_per_cycle,1
 dqe_top,bench_slice_descriptors_per_cycle,1
-dqe_top,cell_area_um2,8100.94
+dqe_top,cell_area_um2,8169.93
 dqe_top,core_area_um2,76851.4
 dqe_top,die_area_um2,79514.8
 dqe_top,excepted_endpoints,600
 dqe_top,exceptions,26
-dqe_top,hold_slack_ns,0.012125
+dqe_top,hold_slack_ns,0.012931
+dqe_top,liberty_power_mw,65.6831
 dqe_top,max_delays_ns,9.833
 dqe_top,period_ns,1.111
-dqe_top,power_mw,250.637
-dqe_top,setup_slack_ns,0.058044
-dqe_top,synth_cells,33306
-dqe_top,timed_endpoints,62232
-dqe_top,wire_length_um,1.1438e+06
+dqe_top,power_mw,191.683
+dqe_top,setup_slack_ns,0.074611
+dqe_top,synth_cells,34461
+dqe_top,timed_endpoints,62400
+dqe_top,wire_length_um,1.1534e+06
 dqe_top_eco1,bench_dequeue_latency_cycles,8
 dqe_top_eco1,bench_pointer_chase_cycles,8
 dqe_top_eco1,bench_r_beats_per_cycle,1
