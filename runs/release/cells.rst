@@ -2,7 +2,7 @@ Cells
 =====
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``f3c83e1`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``713bad8`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 Placed cells are the standard cells of the routed layout without taps, end caps and fill,
@@ -21,25 +21,25 @@ as sign-off's placed_cells counts them.
      - SLVT, all cells (%)
      - SLVT, logic cells (%)
    * - ``dqe_slice``
-     - 25107
-     - 2733.1
-     - 31262
-     - 3471.4
+     - 25286
+     - 2752.1
+     - 31810
+     - 3492.8
      - 3677
      - 0
-     - 12.4
-     - 14.1
+     - 9.2
+     - 10.5
    * - ``dqe_top``
-     - 33306
-     - 5569.3
-     - 48547
-     - 8100.9
+     - 34461
+     - 5579.3
+     - 51265
+     - 8169.9
      - 5466
      - 0
-     - 3.9
-     - 4.4
+     - 2.7
+     - 3.0
 
-The engine (4 slices and the top) has 173,595 placed cells against the requirement of about 120,000.
+The engine (4 slices and the top) has 178,505 placed cells against the requirement of about 120,000.
 
 Growth of ``dqe_slice`` after synthesis
 ---------------------------------------
@@ -52,37 +52,37 @@ Growth of ``dqe_slice`` after synthesis
      - area (um2)
    * - scan flops (flip-flops swapped)
      - 3356
-     - +255.8
+     - +250.5
    * - hold buffers
-     - 2368
-     - +152.6
-   * - repeaters, timing repair
-     - 1932
-     - +136.7
+     - 2213
+     - +148.5
    * - gates remapped by repair
-     - 1045
-     - +90.8
-   * - cells resized
-     - 8213
-     - +57.5
+     - 1549
+     - +135.7
+   * - repeaters, timing repair
+     - 2071
+     - +131.7
    * - port buffers
-     - 729
-     - +48.4
-   * - tie cells
-     - 654
-     - +28.6
-   * - clock buffers
-     - 146
-     - +26.9
-   * - repeaters, slew and load repair
-     - 277
-     - +21.5
+     - 728
+     - +48.8
    * - other added cells
-     - 33
-     - +3.2
+     - 339
+     - +38.7
+   * - cells resized
+     - 7340
+     - +33.7
+   * - tie cells
+     - 754
+     - +33.0
+   * - clock buffers
+     - 187
+     - +29.0
+   * - repeaters, slew and load repair
+     - 175
+     - +13.2
    * - cells removed
-     - 1029
-     - -83.6
+     - 1492
+     - -122.1
 
 Growth of ``dqe_top`` after synthesis
 -------------------------------------
@@ -95,34 +95,34 @@ Growth of ``dqe_top`` after synthesis
      - area (um2)
    * - scan flops (flip-flops swapped)
      - 13614
-     - +1010.4
+     - +1012.3
    * - repeaters, timing repair
-     - 8335
-     - +738.0
+     - 9605
+     - +782.5
    * - clock buffers
-     - 1156
-     - +284.0
-   * - gates remapped by repair
-     - 2476
-     - +237.3
+     - 1061
+     - +267.3
    * - port buffers
-     - 2908
-     - +187.2
+     - 2659
+     - +169.2
    * - hold buffers
-     - 1803
-     - +122.7
+     - 2200
+     - +147.2
+   * - gates remapped by repair
+     - 1249
+     - +114.0
    * - cells resized
-     - 5071
-     - +81.1
-   * - repeaters, slew and load repair
-     - 396
-     - +33.4
-   * - tie cells
-     - 136
-     - +5.9
+     - 5460
+     - +74.4
    * - other added cells
-     - 18
-     - +5.7
+     - 521
+     - +66.8
+   * - repeaters, slew and load repair
+     - 364
+     - +31.7
+   * - tie cells
+     - 260
+     - +11.4
    * - cells removed
-     - 1987
-     - -174.0
+     - 1115
+     - -86.0

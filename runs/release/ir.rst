@@ -2,7 +2,7 @@ Static IR drop
 ==============
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``f3c83e1`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``713bad8`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 The drop is that of sign-off's ir check of each level, at the power of its power check. The
@@ -23,44 +23,44 @@ file and each slice draws its power at a single node.
      - verdict
    * - ``dqe_slice``
      - VDD
-     - 4.52
-     - 0.65
-     - ``clkmacro6012`` (48.114, 31.050)
-     - 4.52 (0.65%)
-     - 55.3
+     - 2.51
+     - 0.36
+     - ``clkbuf_leaf_87_core_clk`` (65.502, 17.550)
+     - 2.51 (0.36%)
+     - 40.8
      - 1
      - PASS
    * - ``dqe_slice``
      - VSS
-     - 4.98
-     - 0.71
-     - ``clkmacro6020`` (80.514, 37.260)
-     - 4.98 (0.71%)
-     - 55.3
+     - 2.28
+     - 0.33
+     - ``u_context_address.u_macro`` (42.466, 19.344)
+     - 1.65 (0.23%)
+     - 40.8
      - 1
      - PASS
    * - ``dqe_top``
      - VDD
-     - 9.42
-     - 1.35
-     - ``output15906`` (435.591, 38.070)
-     - 9.42 (1.35%)
-     - 251.0
+     - 7.87
+     - 1.12
+     - ``input13092`` (2.403, 38.610)
+     - 7.87 (1.12%)
+     - 192.0
      - 1.5
      - PASS
    * - ``dqe_top``
      - VSS
-     - 9.34
-     - 1.33
-     - ``output16265`` (437.805, 153.360)
-     - 9.34 (1.33%)
-     - 251.0
+     - 5.99
+     - 0.85
+     - ``_49760_`` (103.842, 96.660)
+     - 5.99 (0.85%)
+     - 192.0
      - 1.5
      - PASS
    * - both added
      - VDD
      -
-     - 1.99
+     - 1.48
      -
      -
      -
@@ -69,7 +69,7 @@ file and each slice draws its power at a single node.
    * - both added
      - VSS
      -
-     - 2.04
+     - 1.18
      -
      -
      -

@@ -2,7 +2,7 @@ Timing
 ======
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``f3c83e1`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``713bad8`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 Each level is timed in its sign-off run on its routed layout at every mode and corner, the top
@@ -23,44 +23,44 @@ with its slices as their Liberty views. TNS adds the negative slack of every end
      - failing hold endpoints
    * - func
      - SS
-     - +30.0
+     - +48.4
      - 0.0
-     - +29.0
+     - +28.3
      - 0
      - 0
    * - func
      - TT
-     - +169.1
+     - +175.6
      - 0.0
-     - +19.6
+     - +19.9
      - 0
      - 0
    * - func
      - FF
-     - +208.2
+     - +242.2
      - 0.0
-     - +12.1
+     - +12.6
      - 0
      - 0
    * - shift
      - SS
-     - +5564.5
+     - +5539.2
      - 0.0
-     - +29.0
+     - +28.3
      - 0
      - 0
    * - shift
      - TT
-     - +5685.4
+     - +5664.6
      - 0.0
-     - +19.6
+     - +19.9
      - 0
      - 0
    * - shift
      - FF
-     - +5734.3
+     - +5731.2
      - 0.0
-     - +12.1
+     - +12.6
      - 0
      - 0
 
@@ -76,34 +76,34 @@ The worst path of each functional corner:
      - to
    * - SS
      - setup
-     - +30.0
-     - ``u_credit_arbiter.request_queue[25]$_DFF_P_/QN``
-     - ``u_credit_arbiter.g_queue[33].g_present.u_queue.overflow$_SDFFE_PP0P_/D``
+     - +48.4
+     - ``u_credit_arbiter.g_queue[61].g_present.u_queue.port[0]$_SDFFE_PP0P_/QN``
+     - ``u_credit_arbiter.g_queue[31].g_present.u_queue.waiting$_SDFF_PP0_/D``
    * - SS
      - hold
-     - +29.0
-     - ``u_credit_arbiter.request_valid[1]$_SDFF_PP0_/QN``
-     - ``u_credit_arbiter.g_queue[19].g_present.u_queue.credit[7]$_SDFF_PP0_/SI``
+     - +28.3
+     - ``u_context_pipeline.stage_queue[1]$_SDFF_PP0_/QN``
+     - ``u_credit_arbiter.g_queue[38].g_present.u_queue.read_index[1]$_SDFFE_PP0P_/SI``
    * - TT
      - setup
-     - +169.1
-     - ``u_credit_arbiter.g_fifo[2].u_fifo.tail[2]$_SDFFE_PP0P_/QN``
-     - ``scan_out[7]``
+     - +175.6
+     - ``core_rst_n``
+     - ``u_credit_arbiter.request_valid[3]$_SDFF_PP0_/D``
    * - TT
      - hold
-     - +19.6
-     - ``u_credit_arbiter.g_queue[18].g_present.u_queue.port[2]$_SDFFE_PP0P_/QN``
-     - ``u_credit_arbiter.g_queue[18].g_present.u_queue.port[0]$_SDFFE_PP0P_/SI``
+     - +19.9
+     - ``u_context_pipeline.stage_queue[1]$_SDFF_PP0_/QN``
+     - ``u_credit_arbiter.g_queue[38].g_present.u_queue.read_index[1]$_SDFFE_PP0P_/SI``
    * - FF
      - setup
-     - +208.2
-     - ``u_credit_arbiter.g_fifo[2].u_fifo.tail[2]$_SDFFE_PP0P_/QN``
-     - ``scan_out[7]``
+     - +242.2
+     - ``core_rst_n``
+     - ``u_credit_arbiter.request_valid[3]$_SDFF_PP0_/D``
    * - FF
      - hold
-     - +12.1
-     - ``u_credit_arbiter.g_queue[18].g_present.u_queue.port[2]$_SDFFE_PP0P_/QN``
-     - ``u_credit_arbiter.g_queue[18].g_present.u_queue.port[0]$_SDFFE_PP0P_/SI``
+     - +12.6
+     - ``u_context_pipeline.stage_queue[1]$_SDFF_PP0_/QN``
+     - ``u_credit_arbiter.g_queue[38].g_present.u_queue.read_index[1]$_SDFFE_PP0P_/SI``
 
 ``dqe_top``
 -----------
@@ -120,44 +120,44 @@ The worst path of each functional corner:
      - failing hold endpoints
    * - func
      - SS
-     - +58.0
+     - +74.6
      - 0.0
-     - +31.1
+     - +31.5
      - 0
      - 0
    * - func
      - TT
-     - +202.4
+     - +221.6
      - 0.0
-     - +18.6
+     - +19.4
      - 0
      - 0
    * - func
      - FF
-     - +272.4
+     - +294.1
      - 0.0
-     - +12.1
+     - +12.9
      - 0
      - 0
    * - shift
      - SS
-     - +797.2
+     - +804.7
      - 0.0
-     - +31.1
+     - +31.5
      - 0
      - 0
    * - shift
      - TT
-     - +893.1
+     - +895.9
      - 0.0
-     - +18.6
+     - +19.4
      - 0
      - 0
    * - shift
      - FF
-     - +941.9
+     - +942.8
      - 0.0
-     - +12.1
+     - +12.9
      - 0
      - 0
 
@@ -173,34 +173,34 @@ The worst path of each functional corner:
      - to
    * - SS
      - setup
-     - +58.0
-     - ``cons_ready[3]``
-     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.used[11]$_DFF_P_/D``
+     - +74.6
+     - ``m_axi_rid[0]``
+     - ``u_axi_read_manager.r_id_low_q[13]$_DFF_P_/D``
    * - SS
      - hold
-     - +31.1
-     - ``u_consumer_xbar.port_open[27]$_DFF_P_/QN``
-     - ``u_consumer_xbar.port_open[25]$_DFF_P_/SI``
+     - +31.5
+     - ``u_consumer_xbar.port_open[3]$_DFF_P_/QN``
+     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.waiting[0]$_DFF_P_/SI``
    * - TT
      - setup
-     - +202.4
+     - +221.6
      - ``core_rst_n``
      - ``u_axi_read_manager.r_valid_q$_SDFF_PP0_/D``
    * - TT
      - hold
-     - +18.6
-     - ``u_consumer_xbar.port_open[27]$_DFF_P_/QN``
-     - ``u_consumer_xbar.port_open[25]$_DFF_P_/SI``
+     - +19.4
+     - ``u_consumer_xbar.port_open[3]$_DFF_P_/QN``
+     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.waiting[0]$_DFF_P_/SI``
    * - FF
      - setup
-     - +272.4
+     - +294.1
      - ``core_rst_n``
      - ``u_axi_read_manager.r_valid_q$_SDFF_PP0_/D``
    * - FF
      - hold
-     - +12.1
-     - ``cons_req_queue[15]``
-     - ``u_consumer_xbar.request_valid[1]$_DFF_P_/D``
+     - +12.9
+     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.waiting[3]$_DFF_P_/QN``
+     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.head[6]$_DFFE_PP_/SI``
 
 Across the hierarchy
 --------------------
@@ -220,48 +220,48 @@ parasitics in each of its four instances. Each row is the worst clock group of i
    * - SS
      - func
      - setup
-     - +10.6
+     - +29.5
      - 0.0
      - core_clk
    * - SS
      - func
      - hold
-     - +29.3
+     - +28.1
      - 0.0
      - core_clk
    * - SS
      - shift
      - setup
-     - +799.5
+     - +802.8
      - 0.0
      - path delay
    * - SS
      - shift
      - hold
-     - +29.3
+     - +28.1
      - 0.0
      - core_clk
    * - FF
      - func
      - setup
-     - +265.0
+     - +280.2
      - 0.0
      - core_clk
    * - FF
      - func
      - hold
-     - +12.5
+     - +12.7
      - 0.0
      - core_clk
    * - FF
      - shift
      - setup
-     - +942.8
+     - +941.6
      - 0.0
      - path delay
    * - FF
      - shift
      - hold
-     - +12.5
+     - +12.7
      - 0.0
      - core_clk
