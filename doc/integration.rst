@@ -18,12 +18,10 @@ Release 1.3 delivered ``dqe_top_eco1`` instead, the routed top of release
 1.2 with the same change made as an ECO (run record ECO of the error
 record).
 
-The figures come from the release build of release 1.2 and its whole
-sign-off runs, unless a table names another run. That build is a clean
-``make signoff`` of commit ``f3c83e1``. Its LEF view and its strap counts
-are those of the release build of release 1.1. The release build of
-release 1.3, a clean ``make signoff`` of ``4061006``, gave the same final
-DEFs of the slice and the top.
+The figures come from the release build of release 1.4 and its whole
+sign-off runs, a clean ``make signoff`` of commit ``713bad8``, unless a
+table names another run. The outline, pins, grid and bump plan are those of
+releases 1.1 to 1.3.
 
 Outline and pins
 ----------------
@@ -162,7 +160,7 @@ balances its trees against the insertion delay below, which is the mean
 clock arrival at the block's registers, the point from which the port
 budgets count (section Port timing).
 
-.. list-table:: Mean clock arrival at the registers, release build of release 1.2, whole sign-off run of the top (ps)
+.. list-table:: Mean clock arrival at the registers, release build of release 1.4, whole sign-off run of the top (ps)
    :header-rows: 1
 
    * - clock
@@ -170,22 +168,22 @@ budgets count (section Port timing).
      - TT
      - FF
    * - ``core_clk``
-     - 495.5
-     - 360.6
-     - 282.7
+     - 477.4
+     - 350.0
+     - 275.7
    * - ``ft_clk``
-     - 321.1
-     - 245.4
-     - 199.7
+     - 318.2
+     - 242.5
+     - 197.0
    * - ``reg_clk``
-     - 154.7
-     - 108.9
-     - 83.3
+     - 156.2
+     - 109.0
+     - 82.9
 
 The clock report of the same build (``make clock-report``) gives the spread
-at the top's flip-flops. It reports SS and FF only.
+at the top's flip-flops, spare flip-flops included.
 
-.. list-table:: Insertion delay at the top's flip-flops, release build of release 1.2, clock report (ps)
+.. list-table:: Insertion delay at the top's flip-flops, release build of release 1.4, clock report (ps)
    :header-rows: 1
 
    * - clock
@@ -193,40 +191,40 @@ at the top's flip-flops. It reports SS and FF only.
      - SS, range and mean
      - FF, range and mean
    * - ``core_clk``
-     - 12,307
-     - 486.3 to 510.2, 496.6
-     - 270.3 to 293.2, 281.7
+     - 12,387
+     - 470.4 to 487.6, 477.1
+     - 262.2 to 283.0, 273.5
    * - ``ft_clk``
      - 1,152
-     - 310.4 to 314.4, 312.5
-     - 188.5 to 192.3, 190.5
+     - 307.6 to 312.5, 310.3
+     - 186.0 to 190.6, 188.6
    * - ``reg_clk``
      - 155
-     - 150.0 to 156.2, 153.5
-     - 79.7 to 85.5, 82.7
+     - 152.2 to 160.2, 156.4
+     - 79.5 to 84.8, 83.0
 
 The core_clk tree of the top is a trunk with band trees trimmed on the
 routes. The flat runs of the same report time the top with the slices' own
 trees and give each slice's flip-flops against the mean of the top's.
 
-.. list-table:: Slices' core_clk flip-flops against the top's mean, release build of release 1.2, flat clock report (ps)
+.. list-table:: Slices' core_clk flip-flops against the top's mean, release build of release 1.4, flat clock report (ps)
    :header-rows: 1
 
    * - slice
      - SS
      - FF
    * - ``u_slice0``
-     - -3.8
-     - +3.4
+     - -5.0
+     - +3.2
    * - ``u_slice1``
-     - -5.8
-     - +1.5
+     - -4.6
+     - +2.2
    * - ``u_slice2``
-     - +0.3
-     - +4.2
+     - -5.1
+     - +1.8
    * - ``u_slice3``
-     - -1.0
-     - +3.3
+     - -5.1
+     - +2.0
 
 Resets
 ------
@@ -362,18 +360,18 @@ core_clk logic, at its synchroniser only. That path is bounded at 3,611 ps
 in func and 5,111 ps in shift, without hold, and the chip must give it no
 tighter relation.
 
-.. list-table:: Worst slack with the budgets in place, release build of release 1.2, whole sign-off run of the top (ps)
+.. list-table:: Worst slack with the budgets in place, release build of release 1.4, whole sign-off run of the top (ps)
    :header-rows: 1
 
    * - mode
      - setup at SS
      - hold at FF
    * - func
-     - +58.0
-     - +12.1
+     - +74.6
+     - +12.9
    * - shift
-     - +797.2
-     - +12.1
+     - +804.7
+     - +12.9
 
 The constraints count the budgets from the mean clock arrival through the
 procedure ``at_mean_arrival`` of the sign-off installation, which their first
@@ -495,7 +493,7 @@ only where a shifting register sets its enable. Shift runs at 100 MHz on all thr
 clocks, with the budgets of the shift mode (section Port timing). The chains
 are stitched in the layout, so their lengths follow the build.
 
-.. list-table:: Scan chains, release build of release 1.2, scan shift simulation of the routed netlists
+.. list-table:: Scan chains, release build of release 1.4, scan shift simulation of the routed netlists
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
@@ -505,19 +503,19 @@ are stitched in the layout, so their lengths follow the build.
    * - 31:0
      - core_clk
      - slice s, chain c at bit 8s + c
-     - 420, or 416 at bits 7, 15, 23 and 31
+     - 425
    * - 32, 33, 35 to 38
      - core_clk
      - the top's own
-     - 1,539
+     - 1,549
    * - 34
      - core_clk
      - the top's own
-     - 1,541
+     - 1,551
    * - 39
      - core_clk
      - the top's own
-     - 1,532
+     - 1,542
    * - 41:40
      - ft_clk
      - the packet buffer's
@@ -527,14 +525,13 @@ are stitched in the layout, so their lengths follow the build.
      - the register port's
      - 155
 
-The release build of release 1.2 has 27,038 scan flip-flops, and all 43
-chains shifted at their ports in the simulation of the routed netlists
-(``make scan-shift``).
+The release build of release 1.4 has 27,294 scan flip-flops, 256 of them
+spare (44 in each slice and 80 in the top), and all 43 chains shifted at
+their ports in the simulation of the routed netlists (``make scan-shift``).
 Every scan flip-flop drives only its inverted output, so ``scan_out`` is
 ``scan_in`` delayed by the chain's length and inverted when that length is
-odd. In the release build of release 1.2 chains 32 to 38 and 42 are
-inverted. The test
-program must take the lengths and polarities from the
+odd. In the release build of release 1.4 chains 0 to 38 and 42 are
+inverted. The test program must take the lengths and polarities from the
 stitching report of the build it receives (``build/flow/dqe_top/scan_chains.txt``).
 
 Power
@@ -573,8 +570,8 @@ M8 straps of each net.
        165.92 um
    * - bumps
      - 44 VDD, 44 VSS
-   * - current of a bump at the block's 256 mW
-     - about 8 mA
+   * - current of a bump at the block's 192 mW of sign-off power
+     - about 6 mA
 
 Both rails thus have bumps at both ends of the die. With the rails on two
 plain square lattices, one rail's nearest bump lay 36 um from each end of
@@ -592,51 +589,56 @@ the pads is the chip's own. The static IR drop inside the block is at most
 the top.
 
 Sign-off judges the drop at the power of its power check, the workload of
-the testbench at TT, in which each register file counts at its Liberty
-power, about 5 mW at 900 MHz. The Design specification's budget takes
-3 mW a macro, so the figures below count more than the budget does. The
+the testbench at TT. The register files' clocks are gated, so each draws
+0.34 to 1.39 mW of Liberty power in the workload, below the 3 mW a macro
+that the Design specification's budget takes. The locked limits therefore
+add 3 mW to every register file for the power and drop checks, which puts
+126 mW more into the block's sign-off power than its Liberty power. The
 slice is fed over its M5 supply pins, the top at the feed points above,
 and in the top each slice draws its own run's power at one node at its
-centre. Up to release 1.0 the power and drop checks stopped, because the
-locked limits of that time set the register files' power to 0 mW, which
-sign-off takes only above zero. The limits were corrected, and the
-command was not at fault.
+centre.
 
-.. list-table:: Power and static drop, release build of release 1.2
+.. list-table:: Power and static drop, release build of release 1.4
    :header-rows: 1
 
    * - item
      - power
      - drop, VDD and VSS
      - limit
-   * - register file, each of ten in a slice and two in the top
-     - 4.97 to 4.98 mW
+   * - register file, Liberty, each of ten in a slice
+     - 0.34 to 0.79 mW, 5.57 mW together
      -
      -
-   * - slice
-     - 55.26 mW
-     - 0.646%, 0.711%
+   * - tag table, Liberty, each of two in the top
+     - 1.05 and 1.39 mW
+     -
+     -
+   * - slice, with 3 mW added to each register file
+     - 40.81 mW (10.81 mW Liberty)
+     - 0.359%, 0.326%
      - 1.0%
-   * - top, with its own cells and tag tables at 29.60 mW
-     - 250.64 mW
-     - 1.346%, 1.334%
+   * - top, with its own cells and tag tables at 22.45 mW, and 3 mW added to each register file
+     - 191.68 mW (65.68 mW Liberty)
+     - 1.124%, 0.855%
      - 1.5%
    * - both levels added (``make check-ir``)
      -
-     - 1.992%, 2.045%
+     - 1.483%, 1.181%
      - 2.5%
 
-In the top the worst node of each rail is an output buffer of ``pbuf_out``
-at the east edge, that of VDD in the south band (435.59, 38.07 um) and that
-of VSS in the north band (437.81, 153.36 um). The tag tables read up to
-0.859% and the slices' nodes up to 0.435%. The top's report
-``build/reports/dqe_top/ir.txt`` gives the places, and ``ir_VDD.png`` and
-``ir_VSS.png`` beside it map each rail.
+The block drew 250.64 mW in release 1.3, with every register file at about
+5 mW. In the top the worst node of VDD is a port buffer at the west edge
+(2.40, 38.61 um), and that of VSS a cell in the channel between slices 0
+and 1 (103.84, 96.66 um). The port buffers of ``pbuf_out`` at the east
+corners, which held both worst nodes in releases 1.2 and 1.3, are spread by
+placement padding. The tag tables read up to 0.718% and the slices' nodes
+up to 0.324%. The top's report ``build/reports/dqe_top/ir.txt`` gives the
+places, and ``ir_VDD.png`` and ``ir_VSS.png`` beside it map each rail.
 
 .. figure:: images/dqe_top_ir_VSS.png
    :width: 100%
 
-   Static drop of the top's VSS, release build of release 1.2, drawn by
+   Static drop of the top's VSS, release build of release 1.4, drawn by
    ``scripts/reports.py`` (``make reports``) from sign-off's ir check: the
    worst node in each 0.54 um square, the feed points in black, each slice
    and tag table at its single node.
@@ -782,8 +784,8 @@ EXCLUDED_LIST``, which fails on every excluded instance.
 Sign-off
 --------
 
-The block is signed off at release 1.2 (commit ``6f8f67e``): a clean
-``make signoff`` of ``f3c83e1`` ends SIGNOFF PASS at both levels with every
+The block is signed off at release 1.4 (commit ``c685c25``): a clean
+``make signoff`` of ``713bad8`` ends SIGNOFF PASS at both levels with every
 own check passing, and ``signoff/pending`` is empty. What stays open is listed in the
 README.
 
@@ -793,13 +795,14 @@ README.
    * - item
      - state
    * - size of the top
-     - 33,306 cells at synthesis against an estimate of 16,000, mostly in the
-       crossbar's receive buffers, and 173,595 placed cells in the engine
-       in the release build of release 1.2 against about 120,000. This does
+     - 34,461 cells at synthesis against an estimate of 16,000, mostly in the
+       crossbar's receive buffers, and 178,505 placed cells in the engine
+       in the release build of release 1.4 against about 120,000. This does
        not block the hand-off.
    * - surviving mutants
-     - Top 8 and slice 3 and 11, none visible at the ports in a simulation
-       without delays (run record Surviving mutants).
+     - Slice, one of 30 (fetch fields loaded without ``fch_valid``), not
+       visible at the ports in a simulation without delays (run record
+       Surviving mutants). The top's 30 were all caught.
    * - release bars
-     - Pass at both levels at ``6f8f67e`` on the release build (run record
-       Release sign-off runs, section Release 1.2).
+     - Pass at both levels at ``c685c25`` on the release build (run record
+       Release sign-off runs, section Release 1.4).

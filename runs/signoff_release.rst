@@ -570,3 +570,143 @@ its build folder pointing at the release build, so the lock check ran too:
 
 All three release runs pass, with the record check equal to the figures of
 ``runs/signoff.csv``. A CI run shared the machine during the slice's run.
+
+Release 1.4
+-----------
+
+Release 1.4 delivers ``dqe_top`` revision B: the register files' clocks
+gated, the error record change in the RTL, spare cells in both levels and
+the ``pbuf_out`` port buffers spread (run record Revision B). Its release
+build is ``make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record
+PNR_CPUS=8-11`` from a clean checkout of ``713bad8`` with an empty build
+folder, at the flow's four threads (``PNR_CPUS`` only pins the layout
+build's cores, away from a trial run of the top that shared the machine for
+the first 30 minutes). It ended with exit status 0 after 89 min 29 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+   * - synthesis, slice and top to GDS and the slice's views
+     - 11 min 53 s
+   * - whole sign-off of the slice
+     - 13 min 47 s
+   * - whole sign-off of the top
+     - 41 min 56 s
+   * - views, hand-off folders of both levels and their SDC reads
+     - 5 min 31 s
+   * - own checks and reports
+     - 16 min 22 s
+
+.. list-table:: Final layouts
+   :header-rows: 1
+
+   * - level
+     - final DEF (md5)
+   * - ``dqe_slice``
+     - ``c83b70b1237bc702c5b5a11113acf794``, the same from a trial build of
+       the same flow
+   * - ``dqe_top``
+     - ``a8961c80941e9be699118e294aa6ccb6``
+
+.. code-block:: text
+
+   SIGNOFF PASS dqe_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   figures: power_mw=40.808 setup_slack_ns=0.048379 hold_slack_ns=0.012591 liberty_power_mw=10.808 register_file_power_mw=5.5716
+   SIGNOFF PASS dqe_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   figures: power_mw=191.68 setup_slack_ns=0.074611 hold_slack_ns=0.012931 liberty_power_mw=65.683
+   PASS  goals        6 of 6 items passed, 0 s
+           liberty_power_mw 65.683 (at most 125)
+
+.. list-table:: Figures of the whole runs against release 1.3
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - sign-off ``power_mw`` in the workload at TT, block
+     - 250.64 mW
+     - 191.68 mW (126 mW of it added for the drop)
+   * - Liberty power, block
+     - 250.64 mW
+     - 65.68 mW (expected 66.5 mW)
+   * - Liberty power, slice
+     - 55.26 mW
+     - 10.81 mW (expected 11.10 mW)
+   * - Liberty power, top's own cells and tag tables
+     - 29.60 mW
+     - 22.45 mW (expected 22.08 mW)
+   * - register files, block (``check-rf-power``)
+     - 209.1 mW
+     - 24.72 mW: 5.57 mW a slice, 2.43 mW in the top (expected 24.72 mW)
+   * - top's own classes: clock, sequential, combinational
+     - 3.40, 5.69, 10.55 mW
+     - 3.31, 5.75, 10.96 mW
+   * - setup WNS at SS, slice and top
+     - +30.0, +58.0 ps
+     - +48.4, +74.6 ps
+   * - hold WNS at FF, slice and top
+     - +12.1, +12.1 ps
+     - +12.6, +12.9 ps
+   * - worst drop, slice, VDD and VSS
+     - 0.65%, 0.71%
+     - 0.36%, 0.33%
+   * - worst drop, top, VDD and VSS
+     - 1.346%, 1.334% (at the ``pbuf_out`` buffers of the east corners)
+     - 1.124%, 0.855% (VDD at ``input13092`` on the west edge)
+   * - clock skew, clock pin slew at TT, slice
+     - 27.6 ps, 53.8 ps
+     - 24.8 ps, 49.9 ps
+   * - clock skew, clock pin slew at TT, top
+     - 24.0 ps, 36.6 ps
+     - 27.2 ps, 33.1 ps
+   * - placed cells, slice and top
+     - 31,262, 48,547
+     - 31,810, 51,265 (84 gates, and 316 and 503 spare cells, among them)
+   * - cell area, top
+     - 8,100.9 um2
+     - 8,169.9 um2
+   * - cells at synthesis, slice and top
+     - 25,107, 33,306
+     - 25,286, 34,461
+   * - mutants caught, slice and top
+     - 28 of 30, 29 of 30 (all 20 control in each)
+     - 29 of 30, 30 of 30 (all 20 control in each)
+   * - bench time of the twelve runs, slice's and top's run
+     - 37.8 s
+     - 42.9 s, 42.6 s (a note over 40 s)
+
+The expected figures are those of the Design specification, section Register
+file clock gating, made from the workload's access counts before the first
+layout run. The register files' power came within 0.01 mW of the estimate.
+
+The spare lists of the two levels, from the flow's list of each routed
+level:
+
+.. code-block:: text
+
+   spares dqe_slice: 396 cells in 16 clusters (aoi21 32, buf 32, inv 64, nand2 48, nor2 48, oai21 32, sdfh 44, tielo 80, xor2 16), farthest standard cell 21.0 um from a cluster (_27924_)
+   spares dqe_top: 623 cells in 40 clusters (aoi21 63, buf 40, inv 80, nand2 80, nor2 80, oai21 40, sdfh 80, tielo 120, xor2 40), farthest standard cell 29.1 um from a cluster (_49765_)
+
+The 27 own checks and bad cases passed, each broken case failing as it
+must:
+
+.. code-block:: text
+
+   check_ir: VDD: 0.359% + 1.124% = 1.483% (10.38 mV), limit 2.5%: PASS
+   check_ir: VSS: 0.326% + 0.855% = 1.181% (8.27 mV), limit 2.5%: PASS
+   check-rf-power: PASS, register files 24.72 mW of Liberty power in the block (4 x 5.57 mW in the slices, 2.43 mW in the top), at most 30.0 mW
+   flat SS func: setup +29.5 ps, hold +28.1 ps, 0 failing endpoints; 198721 cells with 4 slices
+   flat FF func: setup +280.2 ps, hold +12.7 ps, 0 failing endpoints; 198721 cells with 4 slices
+   clock dqe_slice SS: largest skew 24.8 ps against 30.0 ps, largest slew 44.6 ps against 60.0 ps
+   clock dqe_top SS: largest skew 17.3 ps against 30.0 ps, largest slew 54.6 ps against 60.0 ps
+   scan-shift: dqe_slice: PASS, 8 of 8 chains shift (8 x 425), 3400 flops
+   scan-shift: dqe_top: PASS, 43 of 43 chains shift (1 x 1551, 6 x 1549, 1 x 1542, 2 x 576, 32 x 425, 1 x 155), 27294 flops
+   check_vt: dqe_slice: SLVT 9.21% of all and 10.53% of logic cells, limit 32%: PASS
+   check_vt: dqe_top: SLVT 2.70% of all and 3.00% of logic cells, limit 32%: PASS
+   rf-activity: PASS, gating held on 42 register files over +verilator+seed+1 +test=workload +period_ns=1.111
+
+Release 1.4 is commit ``c685c25``, which adds the figures recorded by these
+runs to ``713bad8`` (``runs/signoff.csv``); the commits between them change
+documents only.
