@@ -642,17 +642,66 @@ standard-cell area, or the cell count where that is what the run gave.
      - 0 (router)
      - 3,545.4 um2, skew 68.0 ps (scratch)
      - flow/revision_b.rst
+   * - revision B slice trial, spares in the pin strips, gates tapped up the tree
+     - slice
+     - final, clock report
+     - +13.6
+     - 0
+     - +22.6, +13.9
+     -
+     - 0 (router)
+     - skew 69.3 ps, gate clock edges up to 109.0 ps at SS
+     - flow/revision_b.rst
+   * - revision B slice trial, gates on the tree, trims within 60 ps
+     - slice
+     - final, clock report
+     - +29.2
+     - 0
+     - +32.5, +14.1
+     -
+     - 0 (router)
+     - skew 31.0 ps at SS
+     - flow/revision_b.rst
+   * - revision B slice trial, trims within 72 ps (``713bad8``)
+     - slice
+     - final, clock report
+     - +29.5
+     - 0
+     - +28.1, +12.7
+     -
+     - 0 (router)
+     - skew 24.8 ps at SS, the release build's final DEF
+     - flow/revision_b.rst
+   * - release 1.4 build, clean make signoff of ``713bad8``
+     - slice
+     - sign-off, PASS (27 passed)
+     - +48.4
+     - 0
+     - +12.6 (FF)
+     -
+     - 0 (deck)
+     - 3,493 um2, 31,810 cells, 40.81 mW
+     - signoff_release.rst
+   * - release 1.4 build, clean make signoff of ``713bad8``
+     - top
+     - sign-off, PASS (28 passed)
+     - +74.6
+     - 0
+     - +12.9 (FF)
+     -
+     - 0 (deck)
+     - 8,170 um2, 51,265 cells, block 191.68 mW
+     - signoff_release.rst
 
 The sign-off runs on earlier builds with the layout, deck and timing groups
 alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. The whole runs
-of the release build of 1.2, with ``--record``, wrote ``signoff.csv``,
+of the release build of 1.4, with ``--record``, wrote ``signoff.csv``,
 against which the record check compares later runs. ``signoff/pending`` is
 empty.
 
 ``release/`` holds excerpts of the timing, IR drop and cell reports of the
 build that it names, written by ``make release-excerpts`` from those of
-``make reports``; they are those of the release build of release 1.2, whose
-slice and top the release build of release 1.3 repeats.
+``make reports``; they are those of the release build of release 1.4.
 
 Release 1.0 is commit ``ff9d1ce``, on the layouts of the release build (a
 clean ``make signoff`` of ``ab3406a``). Its release bars failed at both

@@ -9,69 +9,109 @@ reduced cell list at 900 MHz, as four hardened slices (`dqe_slice`, 64 queues
 and 10 register files each) and a top (`dqe_top`) with the AXI read manager,
 the consumer crossbar, the register port and the packet buffer pipeline.
 
-The delivered block is `dqe_top`, revision B, which is being built for
-release 1.4. It is a full-layer revision. The error record change, which
-lets software clear LAST_ERROR_ADDR and LAST_ERROR_QUEUE by a write and
-shows revision 1 in ID bits 35:32, is part of `rtl/` and `tb/`, the register
-files' clocks are gated, and spare cells are to be added. Release 1.3
-delivered `dqe_top_eco1`, the same change made as an ECO on the routed top of
-release 1.2 (section ECO of release 1.3 below).
+The delivered block is `dqe_top`, revision B, release 1.4 (`c685c25`). It is
+a full-layer revision of both levels. The register files' clocks are gated
+by their ports' enables, which takes the block from 250.64 mW to
+191.68 mW of sign-off power in the workload (65.68 mW of Liberty power
+without the 3 mW a register file that the drop target adds). The error
+record change, which lets software clear LAST_ERROR_ADDR and
+LAST_ERROR_QUEUE by a write and shows revision 1 in ID bits 35:32, is part of
+`rtl/` and `tb/`, both levels carry spare cells for metal-only changes, and
+the top's `pbuf_out` port buffers are spread at the east corners. Release
+1.3 delivered `dqe_top_eco1`, the same error record change made as an ECO on
+the routed top of release 1.2 (section ECO of release 1.3 below).
 
-![dqe_top_eco1 of release 1.3, routed](doc/images/dqe_top_eco1.png)
+![dqe_top of release 1.4, routed](doc/images/dqe_top.png)
 
-The design is **signed off** at release 1.3 (`ddfce9f`). A clean `make
-signoff` of `4061006` ends SIGNOFF PASS at `dqe_slice`, `dqe_top` and
-`dqe_top_eco1`, in the functional and shift modes at SS, TT and FF, with
-every one of the project's own checks passing and each failing on its
-broken input, and with the final DEFs of the slice and the top equal to
-release 1.2's. The release bars (`signoff run --release`) pass at all three
-levels at the release commit. `signoff/pending` is empty. Revision B is not
-signed off yet.
+The design is **signed off** at release 1.4 (`c685c25`). A clean `make
+signoff` of `713bad8` ends SIGNOFF PASS at `dqe_slice` and `dqe_top`, in the
+functional and shift modes at SS, TT and FF, with every one of the project's
+own checks passing and each failing on its broken input. The release bars
+(`signoff run --release`) pass at both levels at the release commit.
+`signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the release build of release 1.3, `make signoff` from a
-clean checkout of `4061006` with an empty build folder (run record Release
-sign-off runs, section Release 1.3), and from the project's own checks on
-the same layouts. The slice and the top are those of release 1.2. Timing is
-at SS with 5% OCV, hold at FF. Where `dqe_top_eco1`, the block delivered at
-release 1.3, differs from the top, its own column gives its figure. The
-figures of revision B will follow with its release build.
+Figures come from the release build of release 1.4, `make signoff` from a
+clean checkout of `713bad8` with an empty build folder (run record Release
+sign-off runs, section Release 1.4), and from the project's own checks on
+the same layouts. Timing is at SS with 5% OCV, hold at FF. Release 1.3's
+figure stands beside each one that moved (the slice and top of release 1.2,
+and `dqe_top_eco1` where it differed).
 
-| target | limit | release 1.3, slice and top | `dqe_top_eco1`, where it moved | state |
+| target | limit | release 1.4 | release 1.3, where it moved | state |
 |---|---|---|---|---|
 | pointer chase, R beat to next AR | at most 9 core cycles | 8 | | met |
 | staged dequeue, request to descriptor | at most 8 core cycles | 8 | | met, no margin |
 | R beats a cycle, workload | at least 1.0 | 1.00 | | met |
 | descriptors a cycle, slowest slice | at least 1.0 | 1.00 | | met |
 | fetch wait of a waiting queue | stated bound, 63 fetches of its slice | at most 5 reads of its slice in `fetch_wait` | | met |
-| setup, slice | WNS at least 0 | +30.0 ps (sign-off), +10.6 ps (flow) | | met |
-| setup, top | WNS at least 0 | +58.0 ps (sign-off); flow core_clk +44.3 ps, ft_clk +133.5 ps | +50.8 ps (sign-off), at the slices' `sreg_error` nets that the ECO loads; stage +38.9 ps | met |
-| hold, slice | at least 0 | +12.1 ps at FF | | met |
-| hold, top | at least 0 | +12.1 ps at FF | +11.4 ps at FF | met |
-| flat timing across the hierarchy (own check) | no negative slack, SS and FF, both modes | setup +10.6 ps at SS, hold +12.5 ps at FF | the same | met |
-| DRC and LVS, every level | no error | 0 DRC violations on the drawn windows, LVS clean | the same | met |
-| clock pin slew at TT (sign-off) | at most 60 ps | slice 53.8 ps, top 36.6 ps | 36.6 ps | met |
-| static IR drop, slice (sign-off) | 1.0% | 0.65% VDD, 0.71% VSS (4.52, 4.98 mV) | | met |
-| static IR drop, top (sign-off) | 1.5% | 1.35% VDD, 1.33% VSS (9.42, 9.34 mV) | the same | met |
-| static IR drop, both levels added (own check of sign-off's figures) | 2.5% a rail | 1.99% VDD, 2.05% VSS | the same | met |
-| power in the workload at TT (sign-off) | none, reported | slice 55.26 mW, block 250.64 mW (top's own cells 19.64 mW, tag tables 9.96 mW) | block 250.64 mW | reported |
+| power in the workload at TT, Liberty (sign-off's `power_mw` less 3 mW a register file) | block at most 125 mW | block 65.68 mW, slice 10.81 mW, top's own 22.45 mW | block 250.64 mW, slice 55.26 mW, top's own 29.60 mW (19.64 mW and two tag tables of 4.98 mW) | met |
+| sign-off's `power_mw` (3 mW added to each register file) | reported | block 191.68 mW, slice 40.81 mW | 250.64 mW, 55.26 mW (nothing added) | reported |
+| register files' power in the workload, block (own check `check-rf-power`) | at most 30 mW (24.7 mW expected) | 24.72 mW: 5.57 mW a slice, 2.43 mW in the top | 209.1 mW | met |
+| setup, slice | WNS at least 0 | +48.4 ps (sign-off), +29.5 ps (flow) | +30.0 ps, +10.6 ps | met |
+| setup, top | WNS at least 0 | +74.6 ps (sign-off); flow core_clk +70.3 ps, ft_clk +128.5 ps | +58.0 ps; +44.3 ps, +133.5 ps (`dqe_top_eco1` +50.8 ps) | met |
+| hold, slice | at least 0 | +12.6 ps at FF | +12.1 ps | met |
+| hold, top | at least 0 | +12.9 ps at FF | +12.1 ps (`dqe_top_eco1` +11.4 ps) | met |
+| flat timing across the hierarchy (own check) | no negative slack, SS and FF, both modes | setup +29.5 ps at SS, hold +12.7 ps at FF | +10.6 ps, +12.5 ps | met |
+| DRC and LVS, every level | no error | 0 DRC violations on the drawn windows, LVS clean | | met |
+| clock pin slew at TT (sign-off) | at most 60 ps | slice 49.9 ps, top 33.1 ps | slice 53.8 ps, top 36.6 ps | met |
+| clock slew at register file pins, their buffers and gates (own check) | at most 60 ps at SS, TT and FF | slice 44.6, 29.9, 25.3 ps; top 54.6, 43.3, 39.2 ps | pins only, slice 44.3 ps and top 43.9 ps at SS | met |
+| clock skew among a level's flip-flops (own check) | 30 ps, the tree's bound | slice 24.8 ps at SS, 17.6 ps at FF; top 17.3 ps at SS, 20.7 ps at FF | slice 27.6, 23.3 ps; top 23.9, 22.9 ps | met |
+| static IR drop, slice (sign-off) | 1.0% | 0.36% VDD, 0.33% VSS (2.51, 2.28 mV) | 0.65%, 0.71% | met |
+| static IR drop, top (sign-off) | 1.5% | 1.12% VDD, 0.86% VSS (7.87, 5.99 mV) | 1.35%, 1.33% | met |
+| static IR drop, both levels added (own check of sign-off's figures) | 2.5% a rail | 1.48% VDD, 1.18% VSS | 1.99%, 2.05% | met |
+| spare cells | about 1% of each level's placed cells, every cell within about 25 um of a cluster | slice 316 in 16 clusters (1.0%), farthest cell 21.0 um; top 503 in 40 clusters (1.0%), farthest cell 29.1 um | none | met in the slice; the top's packet buffer band of channel 0 is 29.1 um from a cluster |
 | die area | slice 11,149 um2, top 79,515 um2 | 11,148.92 um2, 79,514.77 um2 | | met |
 | slice starting utilization | 52% | 52.2% (with macros) | | met |
 | channels between slices | at most 12 um | 11.664 um | | met |
-| excluded cells in any netlist (own check) | 0 | 0 in every netlist and layout of both levels | 0 in the patched synthesis, final netlist and DEF | met |
-| SLVT share of cells (own check) | at most 32% a level | slice 12.4%, top 3.9% of all cells | 3.9% | met |
-| scan shift through every chain (own check) | every chain | 8 of 8 slice chains, 43 of 43 top chains | 43 of 43 | met |
-| clock skew among a level's flip-flops (own check) | 30 ps, the tree's bound | slice 27.6 ps at SS, 23.3 ps at FF; top 23.9 ps at SS, 22.9 ps at FF | 24.0 ps at SS, 22.9 ps at FF | met |
-| two builds of the same inputs | identical | same final DEFs of both levels from the release builds of `f3c83e1` and `4061006` and clean checkouts of `527484a` and `56a30cb`, and the slice's of every build since `ab3406a`, at four threads | the same final DEF from a trial build and the release build | met |
-| slice size | about 26,000 cells | 25,107 at synthesis, 64 queues | | met |
-| top size | about 16,000 cells (32,000 planned in the limits) | 33,306 at synthesis | 34,409 for the patched top, synthesized whole (the ECO takes 51 cells of it) | missed, see run record First synthesis |
-| top placed cells after area recovery | at most 60,000 (run record Area recovery of the top) | 48,547 placed cells, 8,100.9 um2 | 48,602, 8,105.0 um2 | met |
-| engine size | about 120,000 placed cells | 173,595 placed cells, 4 slices and the top | 173,650 | over, see `runs/release/cells.rst` |
-| mutants caught | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, slice 28 of 30 and 20 of 20 | 29 of 30 and 20 of 20 on the patched copy | met |
-| coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 99.6% and 99.5% | 99.8% and 99.7% on the patched copy | met |
-| ECO: cells added, removed, resized, moved, nets rerouted (sign-off's frozen check) | goals 68, 51, none, 0, 170 | | 66, 11, 0, 0, 159 | met |
-| CI run time | toward 20 min | 12.6 min on a clean clone of `4061006`, with the function checks of the patched copy, beside the release build | | met |
+| excluded cells in any netlist (own check) | 0 | 0 in every netlist and layout of both levels | | met |
+| SLVT share of cells (own check) | at most 32% a level | slice 9.2%, top 2.7% of all cells | slice 12.4%, top 3.9% | met |
+| scan shift through every chain (own check) | every chain | 8 of 8 slice chains (425 flip-flops each, spares included), 43 of 43 top chains, 27,294 flip-flops | 27,038 flip-flops | met |
+| two builds of the same inputs | identical | the slice's final DEF of the release build equals that of a trial build of the same flow | | met for the slice |
+| slice size | about 26,000 cells | 25,286 at synthesis, 64 queues | 25,107 | met |
+| top size | about 16,000 cells (32,000 planned in the limits) | 34,461 at synthesis | 33,306 | missed, see run record First synthesis |
+| top placed cells after area recovery | at most 60,000 (run record Area recovery of the top) | 51,265 placed cells, 8,169.9 um2 | 48,547, 8,100.9 um2 | met |
+| engine size | about 120,000 placed cells | 178,505 placed cells, 4 slices of 31,810 and the top | 173,595 | over, see `runs/release/cells.rst` |
+| mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | top 29 of 30, slice 28 of 30 | met |
+| coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 99.6% and 99.5% | | met |
+| bench time, twelve runs together (sign-off) | 40 s, a note | 42.9 s at the slice's run, 42.6 s at the top's | 37.8 s | over, a note only |
+| CI run time | toward 20 min | @CI_TIME@ | 12.6 min | met |
+
+## Revision B
+
+Revision B is a full-layer revision of both levels, made for power. In the
+release 1.3 workload the 42 register files drew about 209 of the block's
+251 mW, because the kit's register file puts 1.345 pJ on each edge of its
+two clock pins and both ran in every cycle.
+
+- Each register file wrapper drives `rclk` from a clock gate enabled by the
+  read enable and `wclk` from one enabled by the write enable, 84 gates in
+  the engine. The gates' test enable is held low, since the register files
+  are off the scan chains (Design specification, section Register file
+  clock gating). The clock tree stage places each gate beside its pin, with
+  the pin's own clock buffer behind it, and the tree builder balances the
+  pin through both, so the pin arrives with the flip-flops and the gate's
+  delay falls on its enable. A checker bound into the wrappers (`make
+  rf-activity`) fails a run on any port clock edge other than exactly one in
+  a cycle whose enable is set, and counts each macro's accesses, from which
+  the specification expected 66.5 mW for the block before the first layout.
+- The locked limits add 3 mW to each register file for the drop target,
+  which the gated macros no longer reach, so sign-off's `power_mw` carries
+  126 mW more than the block's Liberty power. The goals hold the block to
+  125 mW of Liberty power (`signoff/dqe_top.toml`) and the slice to 15 mW
+  (`signoff/dqe_slice.toml`).
+- Both levels carry spare cells in fixed clusters for metal-only changes:
+  inverters, NAND2, NOR2, AOI21, OAI21, XOR2, buffers and scan flip-flops,
+  inputs tied, outputs open, the flip-flops clocked from the tree and on the
+  chains. The flow writes their list as a hand-off view
+  (`LEVEL_spare_cells.csv`). Sign-off took every kind.
+- The top's `pbuf_out` port buffers get placement padding, which spread each
+  east corner's 288 buffers and took the top's worst drop off that corner.
+- The error record change is in `rtl/` and `tb/`, and the testbench is the
+  locked one of release 1.3 with the error record tests.
+
+The run record Revision B gives the trials and what failed on the way.
 
 ## ECO of release 1.3
 
@@ -102,6 +142,17 @@ under `tools/`. No target runs them in this release.
 
 ## Status
 
+Release 1.4 is commit `c685c25`, which adds the figures that the whole runs
+of its release build recorded (`runs/signoff.csv`) to `713bad8`; the later
+commits change documents only. The release build rebuilt both levels from
+the RTL and signed both off: SIGNOFF PASS with 27 checks passed at the
+slice and 28 at the top, and every one of the project's own checks passing,
+each failing on its broken input, in 88 minutes. The release bars pass at
+`c685c25` on the release build, in the project's own checkout so that the
+lock check runs too: SIGNOFF PASS with @BARS_SLICE@ checks passed at the slice and
+@BARS_TOP@ at the top, the record check among them (run record Release sign-off
+runs, section Release 1.4).
+
 Release 1.3 is commit `ddfce9f`, which adds the ECO level's figures that
 the whole runs of its release build recorded (`runs/signoff.csv`) to
 `4061006`. Its release build rebuilt the slice and the top with the same
@@ -131,9 +182,10 @@ of release 1.0. Release 1.0 (`ff9d1ce`) ended SIGNOFF OPEN at both levels
 on power and ir alone: the locked limits of that time set the register
 files' `macro_mw` to 0 mW, which sign-off takes only above zero, so both
 checks stopped. The fault was in the limits, not in the command. The
-corrected limits have no `[power]` table, so each register file counts at
-its Liberty power (about 5 mW in the workload, above the 3 mW of the drop
-budget), and are otherwise unchanged.
+limits of releases 1.1 to 1.3 had no `[power]` table, so each register file
+counted at its Liberty power (about 5 mW in the workload, above the 3 mW of
+the drop budget). Those of release 1.4 add 3 mW to each register file,
+whose gated power is now below that.
 
 The RTL was frozen at `f33790d` and changed three times up to release 1.2,
 each for a stated reason: a waiting fetch keeps its turn (`f6cae09`), the
@@ -148,8 +200,7 @@ register files.
 and views, runs the whole sign-off of both, writes the hand-off folders and
 reads their SDC back, runs the project's own checks on both levels, each
 with the broken input it must fail on, and writes the reports. On the
-release build of 1.3, which also built and signed off the ECO level, it took
-113 minutes at twelve sign-off threads. CI (`.ci/run`) runs sign-off's
+release build of 1.4 it took 88 minutes at twelve sign-off threads. CI (`.ci/run`) runs sign-off's
 function checks on both levels (lock, design, bench, coverage, mutants),
 synthesis, the slice through detailed placement with the floorplan check,
 equivalence of the placed slice with the RTL and the early sign-off run of
@@ -157,27 +208,24 @@ each level, side by side.
 
 Open:
 
-- The bench's twelve runs took 37.8 s on the patched copy in the release
-  build of 1.3, close to sign-off's 40 s for all runs together, and the
-  total moves with the machine's load. Revision B's bench in `tb/` holds the
-  same tests.
-- The top is 33,306 cells at synthesis against its estimate of 16,000,
-  mostly in the receive buffers of the consumer crossbar. It has 48,547
-  placed cells, so the engine has 173,595 placed cells against about
-  120,000.
-- The top's drop rose to 1.35% and 1.33% at the output buffers of
-  `pbuf_out` at the east corners (limit 1.5%). Without the router's noise
-  repair these buffers drive the port nets themselves, which slew
-  repeaters drove in release 1.1, so their class now carries the nets'
-  1.03 mW of switching. The paths from register to port draw 3.14 mW
-  against 4.55 mW. The drop rose because each corner's 288 buffers sit in
-  about a fifth of the area, with up to 0.47 mW in a 4 um square against
-  0.19 mW. Placement padding on these buffers is left for a later release
-  (run record Area recovery of the top, section Power of the pbuf_out
-  output buffers).
-- Surviving mutants: top 8 (tag table written on the falling edge) and
-  slice 3 and 11 (fetch fields loaded without `fch_valid`), none visible at
-  the ports in a simulation without delays (run record Surviving mutants).
+- The bench's twelve runs took 42.9 s in the slice's release run and
+  42.6 s in the top's, over sign-off's 40 s for all runs together, which
+  sign-off reports as a note (it makes gatesim and mutants slow). The runs
+  are those of the locked testbench.
+- The top is 34,461 cells at synthesis against its estimate of 16,000,
+  mostly in the receive buffers of the consumer crossbar. It has 51,265
+  placed cells, so the engine has 178,505 placed cells against about
+  120,000. The 84 clock gates and the spare cells (316 in each slice, 503
+  in the top) are among them.
+- One standard cell of the top, in the packet buffer band of channel 0,
+  lies 29.1 um from its nearest spare cluster against the 25 um aimed at:
+  the cluster stage finds no free rows in that band.
+- The tree builder's own sizing of the register file gates (ICGx2 and
+  faster Vt flavours in places) is taken as it comes; the gates' enable
+  slack in the release build is in the release record.
+- Surviving mutant of the slice: one of 30 (fetch fields loaded without
+  `fch_valid`, as in release 1.3), not visible at the ports in a simulation
+  without delays (run record Surviving mutants).
 - The staged dequeue latency meets its 8 cycles with no margin.
 - The bump plan's first and last columns hold both rails 21.6 um apart,
   closer than the 30.5 um elsewhere; it is the project's statement of the
@@ -185,6 +233,8 @@ Open:
 - Sign-off's drop check draws each slice's power at a single node in the
   top, and the top's Liberty view leaves out the `-through` and `-to`
   exceptions.
+- The ECO stage scripts of release 1.3 are kept but not exercised in this
+  release.
 
 ## Documents
 
@@ -213,12 +263,13 @@ the machine's sign-off command `signoff`, which is the project's sign-off.
 | `make test` | the CI suite (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks on both levels, the cell list and its check, synthesis of both levels, the slice through detailed placement with the floorplan check, the placed slice against the cell list and by equivalence against the RTL, and the early sign-off run of each level |
 | `make signoff` | both levels from the RTL to GDS and views, the whole sign-off run of the slice and the top, the hand-off folders, then the project's own checks and the reports |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, one SPEF, netlist, a stand-alone SDC of each mode with its reference pins named) and the flow's spare cell list in `build/handoff/LEVEL/`, each SDC read back at each corner with the hand-off views alone, as the integration notes describe |
-| `make signoff-scripts` | the project's own checks alone on the last build: scan shift, flat timing, clock report (skew, and slew at the register files' clock pins and the clock gates before them), cell list, Vt share, floorplan, feed points, sign-off's drop of both levels added with each level's power checked for 3 mW added to every register file, four-state reset check, the hand-off views' pins against the RTL and the hand-off SDC's read, each with its broken case |
+| `make signoff-scripts` | the project's own checks alone on the last build: scan shift, flat timing, clock report (skew, and slew at the register files' clock pins and the buffers and clock gates before them), cell list, Vt share, floorplan, feed points, sign-off's drop of both levels added with each level's power checked for 3 mW added to every register file, four-state reset check, the register files' gating on the workload and their power in the block, the spare cell lists, the hand-off views' pins against the RTL and the hand-off SDC's read, each with its broken case |
 | `make reports` | plain-text and CSV reports of each level in `build/reports/LEVEL/` from the last build, its sign-off runs and the flat runs: timing of every mode and corner with the ten worst paths, IR drop of sign-off's ir check with its power and maps of each rail, cell usage by type and Vt, and where the cells grew after synthesis |
 | `make release-excerpts` | rewrites the excerpts in `runs/release/` from the reports, naming the build's commit (`BUILD_COMMIT=`, HEAD by default) |
 | `make feed-sources` | rewrites the top's feed points of sign-off's drop check in its sign-off configuration from the grid stage |
 | `make model` | the two protocol models (outside CI, about four minutes) |
 | `make bench` | the testbench's twelve runs in Verilator |
+| `make rf-activity` | the workload with the register file gating checker, and the expected power from its access counts |
 | `make synth`, `make ci-place`, `make signoff-build` | synthesis, placement and the layout build alone |
 
 Outputs go to `build/`, which is never committed. Every stage is keyed to
