@@ -677,6 +677,16 @@ the first 30 minutes). It ended with exit status 0 after 89 min 29 s.
      - 37.8 s
      - 42.9 s, 42.6 s (a note over 40 s)
 
+The register file gates and the context loop were timed on the release
+build's routed slice and top at SS, with the flow's settings and the
+extracted parasitics (a timing run beside the sign-off runs, script not
+committed). The enables of the 20 gates of the slice have 74.5 ps of slack
+or more (``u_window3.u_write_gate``), those of the context read gates 100.0
+and 183.6 ps, and those of the tag tables' gates 343.7 ps or more. The
+worst path from a context state read, through the bypass and the fetch
+decision to the context write data (``write_state_word``), has +91.6 ps,
+against +80.6 ps on release 1.3's routed slice.
+
 The expected figures are those of the Design specification, section Register
 file clock gating, made from the workload's access counts before the first
 layout run. The register files' power came within 0.01 mW of the estimate.
