@@ -382,6 +382,11 @@ trial in run record Revision B.
        29.9 and 25.3 ps at SS, TT and FF. An earlier trial, which tapped
        each gate on a net up the tree after the tree was built, gave the
        gates' clock inputs edges of up to 119.5 ps (run record Revision B).
+       In the release build the clock check passed at every corner, with
+       the worst edge at the pins, buffers and gates 44.6, 29.9 and 25.3 ps
+       in the slice and 54.6, 43.3 and 39.2 ps in the top at SS, TT and FF;
+       the gates' enables had 74.5 ps of slack or more at SS, the context
+       loop +91.6 ps, and both gating runs passed.
    * - B2
      - With gating a window macro draws about 1 mW in the workload, a tag
        table about 2 mW and a context macro up to about 2.7 mW, all below
@@ -395,8 +400,10 @@ trial in run record Revision B.
        power, 30 mW of it in each slice.
      - Sign-off's power and ir checks at both levels, in the release build,
        with the power target as a goal: ``power_mw`` less 126 mW at most
-       125 mW at the top, and ``power_mw`` less 30 mW reported for the
-       slice.
+       125 mW at the top, and ``power_mw`` less 30 mW at most 15 mW at the
+       slice. Both passed: the block 191.68 mW (65.68 mW less the 126 mW),
+       the slice 40.81 mW (10.81 mW), with drops of 1.124% and 0.855% in
+       the top and 0.359% and 0.326% in the slice.
    * - B3
      - A spare DFF with a tied clock is an unclocked register, on which the
        flow's constraint check and sign-off's constrained check stop. If
@@ -410,7 +417,9 @@ trial in run record Revision B.
      - Scan shift through every chain with the spares in (``make
        scan-shift``), and the floorplan check still failing on a functional
        flip-flop taken off its chain (``make check-floorplan-bad``), in the
-       release build. Sign-off's equiv, rtl, structure, gatesim and
+       release build, where all 43 chains shifted with the 256 spare
+       flip-flops on them and the bad case failed as it must. Sign-off's
+       equiv, rtl, structure, gatesim and
        placement groups took every spare kind on trial layouts of both
        levels, so no kind was left out (run record Revision B, section Spare
        cells).
