@@ -737,6 +737,28 @@ rounds in which B's block leads AR by one or two cycles, eight of twelve, and
 mutant 23 fails the freed order round in which the block leads by one cycle,
 one in each slice.
 
+Register file clock gating
+--------------------------
+
+The gating of the register files' clocks in revision B is checked by
+``tb/dqe_tb_rf_activity.sv``, a checker bound into both register file
+wrappers beside the locked testbench. It fails a run when a port clock rises
+in a cycle other than one whose enable is set, or more than once in one,
+and when ``read_data`` changes while the read port is idle. At the end of
+the run it prints each macro's reads, writes and cycles, from which
+``scripts/rf_power.py`` gives the expected power. It is not part of
+sign-off's bench, whose gate-level runs have no wrappers to bind it to.
+``make rf-activity`` runs it on the workload, and ``make rf-activity-bad``
+runs it on a copy of the RTL with one read gate held open, which must fail.
+In the release build of release 1.4 both passed: gating held on all 42
+register files, and the held-open gate failed at its first idle cycle. Of
+the checker's assertions only the read clock's has been seen to fail.
+
+In the release build of release 1.4 sign-off caught 29 of 30 mutants and 20
+of 20 in control logic at the slice, and 30 of 30 and 20 of 20 at the top.
+The slice's survivor loads ``fch_queue`` without a fetch request, the class
+of slice mutant 3 above.
+
 Not covered
 -----------
 
