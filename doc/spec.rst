@@ -989,10 +989,12 @@ are given in the Floorplan, power grid and pin plan, and the bump plan in
 the Integration notes.
 
 The drop budget takes 3 mW for every SRAM macro, 30 mW in a slice and 6 mW
-in the top. Sign-off's power analysis counts each register file at its
-Liberty power alone, about 5.0 mW at 900 MHz, so the drop is judged with
-more than the budget takes. The drop check fails if a register file counts
-less than 3 mW in a level's instance power table. Static IR drop is at most
+in the top. With their clocks gated the register files draw 0.3 to 1.4 mW
+of Liberty power in the workload, so the locked limits add 3 mW to each of
+them for sign-off's power and drop checks, and every register file counts
+at its Liberty power plus 3 mW, never below the budget's figure. The own
+drop check adds the same 3 mW to each register file of a level's instance
+power table and fails unless that sum is sign-off's power of the level. Static IR drop is at most
 2.5% of the supply on each rail in all. The drops of the levels add, so the
 budget is shared as 1.0% inside a slice and 1.5% in the top. At the 0.63 V
 slow corner that is 6.3 mV and 9.5 mV.

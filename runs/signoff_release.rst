@@ -720,3 +720,15 @@ must:
 Release 1.4 is commit ``c685c25``, which adds the figures recorded by these
 runs to ``713bad8`` (``runs/signoff.csv``); the commits between them change
 documents only.
+
+At ``c685c25``, on the release build, each level's release run has its own
+output folder under ``build/``. They ran in the project's own checkout, with
+its build folder pointing at the release build, so the lock check ran too:
+
+.. code-block:: text
+
+   signoff run signoff/dqe_slice.toml --release -j 12 --out build/release/dqe_slice         # 13 min 23 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dqe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+

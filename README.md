@@ -149,7 +149,7 @@ the RTL and signed both off: SIGNOFF PASS with 27 checks passed at the
 slice and 28 at the top, and every one of the project's own checks passing,
 each failing on its broken input, in 88 minutes. The release bars pass at
 `c685c25` on the release build, in the project's own checkout so that the
-lock check runs too: SIGNOFF PASS with @BARS_SLICE@ checks passed at the slice and
+lock check runs too: SIGNOFF PASS with 29 checks passed at the slice and
 @BARS_TOP@ at the top, the record check among them (run record Release sign-off
 runs, section Release 1.4).
 
