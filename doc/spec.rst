@@ -7,8 +7,9 @@ of 64-byte blocks, reads each block once over an AXI4 read port, and keeps up
 to two blocks of every queue staged on chip. Eight consumers ask for
 descriptors with credits and receive them on valid/ready ports. The engine is
 built for ASAP7 on the reduced cell list and runs at 900 MHz. It holds about
-227,000 cells in its routed netlists (34,472 in each slice and 88,708 in the
-top, taps, repair and clock buffers included) and 42 SRAM macros.
+199,000 cells in its routed netlists of release 1.4 (35,497 in each slice and
+56,737 in the top, taps, repair, clock buffers and spare cells included) and
+42 SRAM macros.
 
 The engine consists of four identical slices of 64 queues and a top that is
 shared by them. The slice is hardened once and placed four times in one row.
