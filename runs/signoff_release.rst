@@ -732,3 +732,14 @@ its build folder pointing at the release build, so the lock check ran too:
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS dqe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+
+   signoff run signoff/dqe_top.toml --release -j 12 --out build/release/dqe_top             # 38 min 33 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dqe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both release runs pass, with the record check equal to the figures of
+``runs/signoff.csv``. A CI run shared the machine for the last ten minutes
+of the top's run.

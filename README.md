@@ -76,7 +76,7 @@ and `dqe_top_eco1` where it differed).
 | mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | top 29 of 30, slice 28 of 30 | met |
 | coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 99.6% and 99.5% | | met |
 | bench time, twelve runs together (sign-off) | 40 s, a note | 42.9 s at the slice's run, 42.6 s at the top's | 37.8 s | over, a note only |
-| CI run time | toward 20 min | @CI_TIME@ | 12.6 min | met |
+| CI run time | toward 20 min | 11.5 min on a clean clone of `a36d6f2` (`.ci/run`, empty HOME), partly beside the top's release run | 12.6 min | met |
 
 ## Revision B
 
@@ -150,7 +150,7 @@ slice and 28 at the top, and every one of the project's own checks passing,
 each failing on its broken input, in 88 minutes. The release bars pass at
 `c685c25` on the release build, in the project's own checkout so that the
 lock check runs too: SIGNOFF PASS with 29 checks passed at the slice and
-@BARS_TOP@ at the top, the record check among them (run record Release sign-off
+30 at the top, the record check among them (run record Release sign-off
 runs, section Release 1.4).
 
 Release 1.3 is commit `ddfce9f`, which adds the ECO level's figures that
