@@ -602,12 +602,12 @@ stop at their maximum value, and are cleared by any write.
      - blocks completed with an error response
    * - 3
      - LAST_ERROR_ADDR
-     - RO in revision 0, write clears in revision 1
+     - RO in revision 0, write clears from revision 1
      - address of the last errored block (bits 5:0 zero)
    * - 4
      - LAST_ERROR_QUEUE
-     - RO in revision 0, write clears in revision 1
-     - bits 7:0 queue, bit 8 set once an error has been seen
+     - RO in revision 0, write clears from revision 1
+     - bits 7:0 queue, bit 8 set once an error has been seen, bit 9 OVERRUN (revision 2)
 
 LAST_ERROR_ADDR and LAST_ERROR_QUEUE together form the error record. Each
 block that completes with an error response overwrites it. The revision in
@@ -626,9 +626,38 @@ other bit of ID is the same in both revisions.
    * - 1
      - release 1.3 (ECO level ``dqe_top_eco1``) and release 1.4 (revision B)
      - a write to index 3 or 4 clears the record, so bit 8 and both fields read zero until the next block completes with an error response. The write is acknowledged without error, its data is ignored, and ERROR_RESPONSES is not changed by it
+   * - 2
+     - release 1.5 (metal revision B1, level ``dqe_top_eco2``)
+     - as revision 1, and bit 9 of LAST_ERROR_QUEUE (OVERRUN) tells that the record was overwritten before it was cleared
 
 Revision B gates the register file clocks and changes no register, port or
 timing seen at the ports, so the ID revision stays 1 in release 1.4.
+
+OVERRUN
+~~~~~~~
+
+In revision 2, bit 9 of LAST_ERROR_QUEUE is set when a block completes with
+an error response while bit 8 is set and no clearing write of the record (a
+write to index 3 or 4) falls in the same cycle. Core reset and a clearing
+write clear it, so it is never set while bit 8 is clear. A block that
+completes with an error in the cycle of a clearing write is kept in the
+record, as in revision 1, and leaves bit 9 clear. A read returns the state
+before the update of its own cycle, as for bit 8. ERROR_RESPONSES counts every
+errored block as before.
+
+The two halves of the record are read in two accesses. Software reads them in
+this order:
+
+1. Read index 3 (LAST_ERROR_ADDR).
+2. Read index 4 (LAST_ERROR_QUEUE). If bit 9 is set, the record was
+   overwritten since the last clear, and the address of step 1 and the queue
+   of step 2 may come from two different blocks.
+3. Write index 4 to clear the record.
+
+A block that completes with an error between the read of step 2 and the
+write of step 3 is lost from the record without setting bit 9, because the
+write clears both. Only ERROR_RESPONSES counts it, so software compares that
+counter with the number of records it has read.
 
 .. list-table:: Region 1, queue registers (field = global queue)
    :header-rows: 1
