@@ -11,6 +11,8 @@ KLAYOUT = taskset -c $(PNR_CPUS) klayout -zz
 # tree builder's skew and slew bounds, and repair without moving placed cells
 export FLOW_OPTIONS_TREE = -max_skew SKEW -max_slew SLEW
 export FLOW_OPTIONS_REPAIR = -skip_cell_moves
+# the router's check of a whole layout, which routes nothing
+export FLOW_OPTIONS_CHECK = -check_only
 
 # settings of laypnr's own for every stage, sourced after the database is read
 export FLOW_STAGE_SETTINGS = tools/pnr_stage.tcl
