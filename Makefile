@@ -27,6 +27,7 @@ include scripts/scan.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/reports.mk
+include scripts/eco_layout.mk
 
 .PHONY: test ci ci-steps function-slice function-top early-slice early-top equivalence-place \
         check-cells-place signoff signoff-slice signoff-top signoff-scripts feed-sources

@@ -45,7 +45,10 @@ proc shape_text {shapes} {
 }
 
 # Every other signal net is held: its shapes go in as special wires, which
-# the router takes as fixed, and its own wire is set aside meanwhile.
+# the router takes as fixed, and its own wire is set aside meanwhile. Clock
+# wires from the lowest clock layer up are held one track wider on each
+# side, so that no new wire runs beside them and adds coupling to the trees.
+set clock_bottom [[[[ord::get_db] getTech] findLayer [lindex [split $clock_layers -] 0]] getRoutingLevel]
 set held {}
 set start_shapes {}
 set set_aside {}
@@ -66,6 +69,13 @@ foreach net [[block] getNets] {
       odb::dbSBox_create $special $via $x $y NONE
     } else {
       lassign $shape kind layer x0 y0 x1 y1
+      if {[$net getSigType] eq "CLOCK" && [$layer getRoutingLevel] >= $clock_bottom} {
+        set margin [$layer getPitch]
+        set x0 [expr {$x0 - $margin}]
+        set y0 [expr {$y0 - $margin}]
+        set x1 [expr {$x1 + $margin}]
+        set y1 [expr {$y1 + $margin}]
+      }
       odb::dbSBox_create $special $layer $x0 $y0 $x1 $y1 NONE
     }
   }
@@ -81,8 +91,9 @@ global_route -congestion_report_file [stage_path 6_1_congestion.rpt] -verbose
 detailed_route -output_drc [stage_path 6_1_route_drc.rpt] \
   -bottom_routing_layer [lindex [split $eco_signal_layers -] 0] \
   -top_routing_layer [lindex [split $eco_signal_layers -] 1] -verbose 1
-set violations [detailed_route_violations [stage_path 6_1_route_drc.rpt]]
-puts "route: $violations violations left"
+# the widened clock wires meet their neighbours in this session, so only
+# the check of the restored layout below is judged
+puts "route: [detailed_route_violations [stage_path 6_1_route_drc.rpt]] markers with the held nets"
 
 # the held nets go back to plain nets, each with the wire it started with
 set moved {}

@@ -30,3 +30,35 @@ eco-route: $(ECO_LAYOUT)/6_1_final.odb
 
 $(addprefix $(ECO_LAYOUT)/,final.odb final.def final.v final.spef scan_chains.txt): $(ECO_LAYOUT)/6_1_final.odb
 	@test -f $@ || { echo "eco: $@ is missing after the route"; exit 1; }
+
+# Clock arrivals at every clock pin of the ECO level against the start's, at
+# each corner. New wires may still pass clock wires below the lowest clock
+# layer, so a change up to 0.5 ps is taken as the same arrival.
+ARRIVAL_CASES := tests/cases/arrivals
+ARRIVAL_LAYOUTS := $(FLOW_DIR)/dqe_top/6_1_final.odb $(ECO_LAYOUT)/6_1_final.odb
+
+.PHONY: eco-clock-arrivals eco-clock-arrivals-bad
+
+eco-clock-arrivals: scripts/clock_arrivals.tcl scripts/compare_arrivals.py $(STA_SCRIPTS) $(ARRIVAL_LAYOUTS)
+	@mkdir -p $(STA_DIR); status=0; \
+	for corner in $(CORNERS); do \
+	  for level in dqe_top dqe_top_eco2; do \
+	    log=$(STA_DIR)/arrivals_$${level}_$$corner.log; \
+	    LEVEL=$$level CORNER=$$corner $(STA) -log $$log scripts/clock_arrivals.tcl > /dev/null 2>&1 \
+	      || { echo "arrivals $$level $$corner: failed, see $$log"; status=1; }; \
+	  done; \
+	  python3 scripts/compare_arrivals.py $(STA_DIR)/arrivals_dqe_top_$$corner.txt \
+	    $(STA_DIR)/arrivals_dqe_top_eco2_$$corner.txt --label "arrivals $$corner" || status=1; \
+	done; exit $$status
+
+# one pin later by 1 ps, one lost and one new must each fail
+eco-clock-arrivals-bad: scripts/compare_arrivals.py $(ARRIVAL_CASES)/arrivals.awk
+	@test -f $(STA_DIR)/arrivals_dqe_top_SS.txt || { echo "eco-clock-arrivals-bad: run eco-clock-arrivals first"; exit 1; }
+	@mkdir -p $(STA_DIR)/bad
+	@awk -f $(ARRIVAL_CASES)/arrivals.awk $(STA_DIR)/arrivals_dqe_top_SS.txt > $(STA_DIR)/bad/arrivals_broken.txt
+	@status=0; python3 scripts/compare_arrivals.py $(STA_DIR)/arrivals_dqe_top_SS.txt $(STA_DIR)/bad/arrivals_broken.txt \
+	  --label "arrivals broken" > $(STA_DIR)/bad/arrivals_broken.log || status=$$?; \
+	test $$status -ne 0 || { echo "eco-clock-arrivals-bad: the broken arrivals passed"; exit 1; }; \
+	for message in 'moved +1.00 ps' 'is not clocked in the changed layout' 'is a clock pin only in the changed layout' ': FAIL'; do \
+	  grep -q -- "$$message" $(STA_DIR)/bad/arrivals_broken.log || { echo "eco-clock-arrivals-bad: no '$$message'"; exit 1; }; \
+	done; echo "eco-clock-arrivals-bad: the broken arrivals failed as expected"
