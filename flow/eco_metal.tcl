@@ -169,10 +169,44 @@ foreach {name pin from label} $eco_rewires {
   $iterm connect [dict get $outputs $label]
 }
 
-# the patch, gate by gate, with each spare's distance from the register it
-# feeds through the patch
+# the registers that a cell's output reaches through logic, scan inputs aside
+proc registers_fed {inst} {
+  set found {}
+  set seen [dict create [$inst getName] 1]
+  set front [list $inst]
+  while {[llength $front] > 0 && [llength $found] == 0} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set load_inst [$load getInst]
+          if {![$load isInputSignal] || [$load getMTerm] eq "NULL" || [dict exists $seen [$load_inst getName]]} {
+            continue
+          }
+          if {[[$load getMTerm] getName] in {SI SE}} {
+            continue
+          }
+          dict set seen [$load_inst getName] 1
+          if {[regexp {^(SDF|DFF)} [[$load_inst getMaster] getName]]} {
+            lappend found $load_inst
+          } else {
+            lappend next $load_inst
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+# the patch, gate by gate, with each spare's distance (along x and y) from
+# the register it feeds
 set table [open [stage_path eco_patch.csv] w]
-puts $table "label,cell,spare,x_um,y_um,inputs,output"
+puts $table "label,cell,spare,x_um,y_um,inputs,output,feeds,distance_um"
 foreach {label kind connections} [concat [lrange $eco_register 0 2] $eco_gates] {
   set inst [dict get $placed $label]
   lassign [center_of $inst] x y
@@ -181,8 +215,16 @@ foreach {label kind connections} [concat [lrange $eco_register 0 2] $eco_gates] 
     format "%s=%s" $pin [$net getName]
   }] " "]
   set output [expr {[dict exists $outputs $label] ? [[dict get $outputs $label] getName] : ""}]
-  puts $table [format "%s,%s,%s,%.3f,%.3f,%s,%s" $label $kind [$inst getName] [microns $x] [microns $y] $inputs $output]
-  puts [format "eco: %-14s %-22s %-18s at %.3f %.3f" $label $kind [$inst getName] [microns $x] [microns $y]]
+  set fed [lindex [registers_fed $inst] 0]
+  if {$fed eq ""} {
+    error "eco: $label feeds no register"
+  }
+  lassign [center_of $fed] fed_x fed_y
+  set distance [microns [expr {abs($fed_x - $x) + abs($fed_y - $y)}]]
+  puts $table [format "%s,%s,%s,%.3f,%.3f,%s,%s,%s,%.1f" $label $kind [$inst getName] [microns $x] [microns $y] \
+    $inputs $output [$fed getName] $distance]
+  puts [format "eco: %-14s %-22s %-18s at %.3f %.3f, %.1f um from %s" $label $kind [$inst getName] \
+    [microns $x] [microns $y] $distance [$fed getName]]
 }
 close $table
 
