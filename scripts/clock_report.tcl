@@ -32,6 +32,14 @@ if {$level eq "flat"} {
   read_parasitics clock_${level}_$corner
 }
 check_annotation
+
+# A broken case edits the netlist after the parasitics are read, so that
+# its edits are not reported again as SPEF faults.
+if {[info exists ::env(CLOCK_CASE)]} {
+  puts "clock: reporting with $::env(CLOCK_CASE) applied"
+  source $::env(CLOCK_CASE)
+}
+
 if {$level eq "flat"} {
   read_mode_constraints func
 } else {
