@@ -240,10 +240,12 @@ flat-timing-bad: scripts/flat_timing.tcl $(STA_SCRIPTS) $(STA_LAYOUTS) $(STA_CAS
 	  $(STA_BAD) -log $(STA_DIR)/bad/flat_broken_spef.log scripts/flat_timing.tcl,\
 	  $(STA_DIR)/bad/flat_broken_spef.log,'flat: SPEF: .*has no pin .*NO_SUCH_PIN' 'flat: no parasitics on the net of' 'flat SS func: .*FAIL')
 
-# The slice's own slew report is judged again with one pin left out (a clock
-# gate's output where the layout has one) and with a register file's pin
-# slowed to 75 ps.
-clock-report-bad: scripts/clock_report.tcl $(STA_SCRIPTS) $(STA_LAYOUTS) $(STA_CASES)/late_slice_clock.sdc $(STA_CASES)/late_register_clock.sdc
+# The slice is judged with one register file's read gate bypassed, which
+# must be the only fault. The slice's own slew report is judged again with
+# one pin left out (a clock gate's output where the layout has one) and with
+# a register file's pin slowed to 75 ps.
+clock-report-bad: scripts/clock_report.tcl $(STA_SCRIPTS) $(STA_LAYOUTS) $(STA_CASES)/late_slice_clock.sdc $(STA_CASES)/late_register_clock.sdc \
+                  $(STA_CASES)/bypass_register_gate.tcl
 	@mkdir -p $(STA_DIR)/bad
 	@$(call expect_failure,STA_OVERLAY=$(STA_CASES)/late_register_clock.sdc LEVEL=dqe_slice CORNER=SS \
 	  $(STA_BAD) -log $(STA_DIR)/bad/clock_late_register.log scripts/clock_report.tcl,\
@@ -251,6 +253,9 @@ clock-report-bad: scripts/clock_report.tcl $(STA_SCRIPTS) $(STA_LAYOUTS) $(STA_C
 	@$(call expect_failure,STA_OVERLAY=$(STA_CASES)/late_slice_clock.sdc LEVEL=flat CORNER=SS \
 	  $(STA_BAD) -log $(STA_DIR)/bad/clock_late_slice.log scripts/clock_report.tcl,\
 	  $(STA_DIR)/bad/clock_late_slice.log,'clock: skew .* into u_slice2 .* over the limit' 'clock: skew .* out of u_slice2 .* over the limit' 'clock flat SS: .*FAIL')
+	@$(call expect_failure,CLOCK_CASE=$(STA_CASES)/bypass_register_gate.tcl LEVEL=dqe_slice CORNER=SS \
+	  $(STA_BAD) -log $(STA_DIR)/bad/clock_no_gate.log scripts/clock_report.tcl,\
+	  $(STA_DIR)/bad/clock_no_gate.log,'clock: no clock gate drives u_context_address.u_macro/rclk$$' 'clock dqe_slice SS: .*FAIL. 1 faults$$')
 	@LEVEL=dqe_slice CORNER=SS $(STA_BAD) -log $(STA_DIR)/bad/clock_slew.log scripts/clock_report.tcl > /dev/null 2>&1 \
 	  || { echo "clock-report-bad: the slice's own slew report failed, see $(STA_DIR)/bad/clock_slew.log"; exit 1; }
 	@report=$(STA_DIR)/bad/clock_dqe_slice_SS.slew.rpt; \
