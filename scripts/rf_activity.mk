@@ -45,27 +45,45 @@ rf-activity: $(RF_ACTIVITY_DIR)/good/verilator/Vdqe_tb
 	cat $(RF_ACTIVITY_DIR)/power.txt; \
 	exit $$status
 
-# One wrapper's read gate is held open, so its read clock runs in cycles
-# without a read; the checker must stop the run on that.
-$(RF_BAD_RTL_DIR)/dqe_rf_64x64.sv: $(SIM_RTL)
+# One broken copy of the RTL serves every case, each fault armed by its own
+# plusarg (+rf_fault=NAME), so the cases share one build. In the 64x64
+# wrappers the read or the write gate is held open, so its port clock runs in
+# cycles without an access, or the macro's read data follows each write while
+# the read port is idle.
+RF_BAD_CASES := tests/cases/bench/rf_gate_faults.sed tests/cases/bench/rf_read_data_fault.sed
+
+$(RF_BAD_RTL_DIR)/dqe_rf_64x64.sv: $(SIM_RTL) $(RF_BAD_CASES)
 	rm -rf $(RF_BAD_RTL_DIR)
 	mkdir -p $(RF_BAD_RTL_DIR)
 	cp -r rtl/. $(RF_BAD_RTL_DIR)/
-	sed -i '/u_read_gate/,/);/ s/(read_enable)/(1'"'"'b1)/' $@
-	grep -A3 u_read_gate $@ | grep -q "(1'b1)" || { echo "rf-activity-bad: read gate enable not found in $@"; rm -f $@; exit 1; }
+	sed -i -f tests/cases/bench/rf_read_data_fault.sed $(RF_BAD_RTL_DIR)/models/fakeregfile_64x64.sv
+	sed -i -f tests/cases/bench/rf_gate_faults.sed $@
+	test $$(cat $@ $(RF_BAD_RTL_DIR)/models/fakeregfile_64x64.sv | grep -c 'rf_fault=') -eq 3 \
+	  || { echo "rf-activity-bad: the faults did not all go into $(RF_BAD_RTL_DIR)"; rm -f $@; exit 1; }
 
 $(RF_ACTIVITY_DIR)/bad/verilator/Vdqe_tb: $(RF_BAD_RTL_DIR)/dqe_rf_64x64.sv $(SIM_TB) $(RF_ACTIVITY_TB)
 	$(call rf_activity_bench,$(RF_ACTIVITY_DIR)/bad,$(RF_BAD_RTL))
 
-rf-activity-bad: $(RF_ACTIVITY_DIR)/bad/verilator/Vdqe_tb
-	@log=$(RF_ACTIVITY_DIR)/bad/workload.log; \
-	$< $(RF_ACTIVITY_ARGS) > $$log 2>&1; status=$$?; \
+# A case passes when its run stops on the message given and on no other
+# error of the checker, the simulator or the bench.
+# $(1) fault, $(2) message
+define rf_activity_case
+	@log=$(RF_ACTIVITY_DIR)/bad/$(1).log; \
+	$< $(RF_ACTIVITY_ARGS) +rf_fault=$(1) > $$log 2>&1; status=$$?; \
 	grep -m 3 'RF_GATING' $$log; \
-	if [ $$status -ne 0 ] && grep -q 'RF_GATING .*: [0-9]* rclk edges in a cycle with read_enable 0' $$log; then \
-	  echo "rf-activity-bad: the held-open read gate failed the check as it must"; \
+	others=$$(grep 'RF_GATING\|%Error\|BENCH' $$log | grep -v 'RF_GATING .*: $(2)\|Verilog \$$stop'); \
+	if [ $$status -ne 0 ] && grep -q 'RF_GATING .*: $(2)' $$log && [ -z "$$others" ]; then \
+	  echo "rf-activity-bad: $(1): failed on its own assertion as it must"; \
 	else \
-	  echo "rf-activity-bad: FAIL, exit $$status, the held-open read gate was not caught, see $$log"; exit 1; \
+	  echo "rf-activity-bad: $(1): FAIL, exit $$status, not stopped by its own assertion alone, see $$log"; \
+	  echo "$$others" | head -5; exit 1; \
 	fi
+endef
+
+rf-activity-bad: $(RF_ACTIVITY_DIR)/bad/verilator/Vdqe_tb
+	$(call rf_activity_case,read_gate,[0-9]* rclk edges in a cycle with read_enable 0)
+	$(call rf_activity_case,write_gate,[0-9]* wclk edges in a cycle with write_enable 0)
+	$(call rf_activity_case,read_data,read_data changed from [0-9a-f]* to [0-9a-f]* with the read port idle)
 
 # register file power of the block from sign-off's power reports of both
 # levels, each slice copy at the slice's own figure as sign-off counts it
