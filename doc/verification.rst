@@ -748,11 +748,46 @@ and when ``read_data`` changes while the read port is idle. At the end of
 the run it prints each macro's reads, writes and cycles, from which
 ``scripts/rf_power.py`` gives the expected power. It is not part of
 sign-off's bench, whose gate-level runs have no wrappers to bind it to.
-``make rf-activity`` runs it on the workload, and ``make rf-activity-bad``
-runs it on a copy of the RTL with one read gate held open, which must fail.
-In the release build of release 1.4 both passed: gating held on all 42
-register files, and the held-open gate failed at its first idle cycle. Of
-the checker's assertions only the read clock's has been seen to fail.
+``make rf-activity`` runs it on the workload. In the release build of
+release 1.4 gating held on all 42 register files, and the held-open read
+gate, then the only broken case, failed at its first idle cycle.
+
+``make rf-activity-bad`` runs the workload on one broken copy of the RTL, in
+which the 64x64 wrappers and their macro model carry three faults, each
+armed by its own plusarg (``+rf_fault=NAME``). A case passes only when its
+run stops on its own assertion and reports no other error of the checker,
+the simulator or the bench, and the target fails on any case that does not.
+
+.. list-table:: Broken cases of the gating checker, ``make rf-activity-bad`` at commit f7a1ba4
+   :header-rows: 1
+
+   * - case
+     - fault
+     - message, with the log's time stamp
+   * - ``read_gate``
+     - read gate's enable held high
+     - ``[1000] ... 1 rclk edges in a cycle with read_enable 0``
+   * - ``write_gate``
+     - write gate's enable held high
+     - ``[1000] ... 1 wclk edges in a cycle with write_enable 0``
+   * - ``read_data``
+     - the macro's read data follows each write
+     - ``[143000] ... read_data changed from 0000000000000000 to 06d5000000000000 with the read port idle``
+
+Each case failed in ``u_slice0.u_context_address``, and the target took
+6 minutes, nearly all of it the build. Run without a fault
+(``+rf_fault=none``), the broken build passes the workload, and the case's
+rule rejects that run.
+
+In the layout the clock report (``make clock-report``) faults every register
+file clock pin that no clock gate drives, directly or through buffers. Its
+broken case (``make clock-report-bad``) moves the buffer of the slice's first
+register file read pin from its gate onto the leaf net that clocks the gate,
+after the parasitics are read, and the slice at SS must then fail on that
+fault alone. At commit 3530da7 it did::
+
+   clock: no clock gate drives u_context_address.u_macro/rclk
+   clock dqe_slice SS: largest skew 24.8 ps against 30.0 ps, largest slew 44.6 ps against 60.0 ps; 2 s: FAIL, 1 faults
 
 In the release build of release 1.4 sign-off caught 29 of 30 mutants and 20
 of 20 in control logic at the slice, and 30 of 30 and 20 of 20 at the top.
