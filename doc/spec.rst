@@ -594,8 +594,9 @@ A testbench checker is bound into both wrappers. It fails a run when a port
 clock rises other than exactly once in a cycle whose enable is set, or when
 ``read_data`` changes while the read port is idle, and it counts each
 macro's reads, writes and cycles. ``make rf-activity`` runs it on the
-workload and ``make rf-activity-bad``, with one read gate held open, must
-fail.
+workload. ``make rf-activity-bad`` runs three broken cases, a read gate held
+open, a write gate held open and macro read data that follows each write,
+and each must fail on its own assertion.
 
 Sign-off takes the power of the final netlist with extracted parasitics,
 with the activity that a simulation of that netlist gives over the whole

@@ -282,6 +282,11 @@ check passed".
    * - clock-report-bad
      - ``late_slice_clock.sdc``
      - ``clock: skew +301.7 ps into u_slice2 ...``, ``clock: skew -294.2 ps out of u_slice2 ...``
+   * - clock-report-bad
+     - ``bypass_register_gate.tcl`` (``CLOCK_CASE``): the slice's first register
+       file read pin buffer moved from its gate onto the gate's leaf net
+     - ``clock: no clock gate drives u_context_address.u_macro/rclk``, and no
+       other fault (added at ``3530da7``)
 
 Run time and what was not checked
 ---------------------------------
