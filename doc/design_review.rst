@@ -435,6 +435,80 @@ trial in run record Revision B.
        ``c0e05d1``, all passed: lock 3 of 3, design 14 of 14, and bench 15
        of 15 at the slice and 17 of 17 at the top.
 
+Metal revision B1
+-----------------
+
+Metal revision B1 makes revision 2 of the error record (LAST_ERROR_QUEUE
+bit 9, OVERRUN, and ID bits 35:32 reading 2) in metal only, on the routed
+top of release 1.4 with its spare cells, as level ``dqe_top_eco2``. One
+reviewer read the requirements, the plan of the revision, the locked limits
+of the level and the design as built at release 1.4, and reported the three
+faults below. The trial figures are those of run record Metal revision B1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - run and result
+   * - M1
+     - The ECO stage of release 1.3 copies the whole fan-in cone of each
+       changed register. For ``result_rdata[9]``, ``[32]`` and ``[33]`` that
+       is the read-back multiplexer of four slices and the global registers
+       (51 gates for three cones in release 1.3), more with no AND, OR or
+       NAND3 among the spare kinds. A cluster of the top holds about twelve
+       spares, two of them flip-flops, so the patch would spread over five
+       or more clusters and 50 to 90 um.
+     - high
+     - The patch is the smallest difference on nets that the release 1.4
+       netlist already has: nine gates of the spare kinds and one spare
+       scan flip-flop, each from the nearest free spare. The new register's
+       D logic takes its reset from the registered core reset that
+       ``error_seen`` uses.
+     - The ECO stage's patch table (``eco_patch.csv``) with each spare's
+       distance from the register it feeds, and sign-off's equiv and rtl at
+       ``dqe_top_eco2``. In the trial of ``1c07e00`` the ten cells came from
+       two clusters, 1.1 to 25.3 um from the registers they feed, and equiv
+       and rtl passed (6 of 6 items each).
+   * - M2
+     - The ECO stage of release 1.3 destroys the changed nets' wires and
+       runs the detailed router on the whole top, which also moves
+       neighbours and clock trunks. The trees were trimmed on the routed
+       layout, hold is +12.9 ps at FF and port registers must stay within
+       30 ps of their mean, and a metal-only change can add or resize no
+       cell to recover them. The frozen check's ``clock_tree`` item compares
+       cells, places and sinks, not wires, so it would pass while slack or
+       clock checks fail.
+     - high
+     - Only the nets whose pins changed are routed. The route runs in a
+       session read from the patched DEF, in which every other signal net
+       is held as special wiring (clock wires on the clock layers one
+       pitch wider) with its own wire set aside, and the stage fails if a
+       held net's wire differs afterwards. The frozen check holds the layers
+       that the patch does not need (M7, M8, M9, V6, V7, V8).
+     - The clock arrivals at the ECO level against release 1.4's at every
+       clock pin and corner (``make eco-clock-arrivals`` with its broken
+       case), and the frozen, slack and clock checks of ``dqe_top_eco2``. In
+       the trial of ``e850a36`` the 13,694 clock pins moved by at most
+       +0.24, +0.16 and +0.12 ps at SS, TT and FF (+1.14 ps at SS before
+       the clock wires were held wider), 26 nets were rerouted, and the
+       frozen check passed with no cell added, removed, resized or moved.
+   * - M3
+     - Software reads index 4, then index 3, then writes index 4. If a
+       second error completes between the reads, software gets the address
+       of one block with the queue of another, and the write clears bit 9
+       before any read shows it.
+     - medium
+     - The Interface specification, section OVERRUN, gives the order: index
+       3, then index 4, whose bit 9 then covers the pair, then the clearing
+       write. An error between the read of index 4 and the write is counted
+       only by ERROR_RESPONSES.
+     - The bench's cases of a second error between the two reads and
+       between the read of index 4 and the write, on the patched copy.
+
 Results
 -------
 

@@ -733,6 +733,48 @@ each spare cell's instance, cell, place and orientation. A change that moves
 a tie's pins must first clear the do-not-touch mark that the flow sets on
 the tie nets.
 
+Metal revision B1 (level ``dqe_top_eco2``) uses ten spare cells of the top,
+nine in cluster 6 near the register port and one NAND2 of cluster 7, and no
+spare of the slices. Its spare list marks them as used.
+
+.. list-table:: Spare cells used by metal revision B1
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - place (um)
+     - use
+   * - ``spare_6_sdfh_2``
+     - SDFHx1
+     - 186.651, 19.845
+     - OVERRUN register, on chain 35 as before
+   * - ``spare_6_nand2_1``, ``spare_6_nand2_2``, ``spare_7_nand2_1``
+     - NAND2xp5
+     - 186.408, 19.035; 186.192, 19.035; 206.118, 19.035
+     - overrun next state, bit 33 of the result
+   * - ``spare_6_nor2_1``, ``spare_6_nor2_2``
+     - NOR2xp67
+     - 187.056, 19.305; 186.246, 19.305
+     - overrun read, bit 32 of the result
+   * - ``spare_6_aoi21_1``, ``spare_6_aoi21_2``
+     - AOI21xp5
+     - 186.651, 20.115; 186.921, 19.035
+     - bit 9 of the result, overrun next state
+   * - ``spare_6_inv_1``, ``spare_6_inv_2``
+     - INVx2
+     - 186.408, 20.115; 186.192, 20.115
+     - bit 9 and bit 33 of the result
+
+After the change the top keeps 493 spare cells free: 79 SDFHx1, 77 NAND2,
+78 NOR2, 61 AOI21, 78 inverters, 40 OAI21, 40 XOR2 and 40 buffers, with 120
+ties. Cluster 6 keeps its OAI21, XOR2 and buffer.
+
+The change alters the wiring of M1 to M6 and of the cuts V1 to V5, on the 26
+nets whose pins changed (comparison of the final DEFs of ``dqe_top`` and
+``dqe_top_eco2`` with ``scripts/layer_diff.py``). The base layers, M7 to M9
+and V6 to V8 are those of release 1.4, so the mask set of revision B1 is that
+of release 1.4 with new masks for M1 to M6 and V1 to V5.
+
 Cell list
 ---------
 
