@@ -534,6 +534,98 @@ The runs assume that a write clears the record at the same distance from
 rules together. Edges of the two clocks that coincide are avoided, not
 tested.
 
+Revision 2 of the error record
+------------------------------
+
+The ECO level ``dqe_top_eco2`` runs this bench with ``eco/tests.patch``
+applied to a copy, beside the RTL copy of ``eco/rtl.patch``. The reference
+model keeps a 10-bit queue word for the record, sets bit 9 on an error while
+bit 8 is set, clears it with the record on a clearing write and on core
+reset, and expects revision 2 in ID bits 35:32. The collision trials of
+``error_record_collision`` also check bit 9: a write to index 3 or 4 leaves
+it clear, and a write to ERROR_RESPONSES lets it be set. Six tests join three
+of the twelve runs, which stay twelve:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - test
+     - covers
+     - run
+   * - ``overrun``
+     - ID revision 2 with every other field unchanged, a second error while
+       bit 8 is set (bit 9 set, the record holding the second block), a
+       third error, a write to ERROR_RESPONSES leaving bit 9, clearing writes
+       to index 4 (data 0x200) and index 3, and the first error after a
+       clear leaving bit 9 clear
+     - seed 8
+   * - ``overrun_back_to_back``
+     - errors completing on consecutive core edges, from two slices, one
+       slice and three blocks over two slices, the consecutive edges checked
+       at the port
+     - seed 8
+   * - ``overrun_software_order``
+     - a second error between the reads of index 3 and index 4 (the queue
+       of the second block with bit 9 set), and an error between the read of
+       index 4 and the clearing write (record and bit 9 zero afterwards,
+       ERROR_RESPONSES counting it)
+     - seed 8
+   * - ``overrun_collision``
+     - an error in the cycle of a clearing write to index 3 and to index 4,
+       with bit 9 set before and with it clear, found through the counter as
+       in ``error_record_collision``: the record holds that block with bit 8
+       set and bit 9 clear, and one cycle earlier the record is cleared
+     - seed 10
+   * - ``overrun_read``
+     - a read of index 4 swept over offsets -2 to 3 around an error: each
+       read returns the whole old or the whole new value, and exactly one
+       change falls in the window (``111000``)
+     - seed 10
+   * - ``overrun_reset``
+     - core reset with bit 9 set clears the record, and the next error sets
+       bit 8 only
+     - seed 3
+
+On the patched copy the twelve runs passed in 45.9 s in the simulator's own
+run, and sign-off's bench (17 of 17), coverage (99.79% of lines, 99.69% of
+branches) and mutants (30 of 30, 20 of 20) passed on the top with both
+patches applied at ``2003a95``. Only one of sign-off's mutants fell in the
+global registers and none in the bit 9 logic, so nine faults were planted by
+hand in copies of the patched RTL and run on the four error record runs in
+the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - fault
+     - failing tests
+   * - revision 1 in ID
+     - ``overrun``, ``error_record_clear``, ``register_map``, ``resets``,
+       ``error_record_reset``
+   * - bit 9 never set, or never read
+     - every new test and the earlier error record tests
+   * - bit 9 not cleared by the write
+     - ``overrun``, ``overrun_back_to_back``, ``overrun_collision``,
+       ``overrun_read``, ``overrun_software_order``,
+       ``error_record_clear``, ``error_record_collision``
+   * - bit 9 not cleared by core reset
+     - ``overrun_reset``
+   * - an error in the clearing cycle sets bit 9
+     - ``overrun_collision``, ``error_record_collision``
+   * - bit 9 set from bit 8 one cycle late
+     - ``overrun_back_to_back``, ``error_record_collision``
+   * - the read passing the same cycle's bit 9 through
+     - ``overrun_read``
+   * - any error sets bit 9
+     - most of the new tests and the earlier error record tests
+
+The read's cycle can be found only from the read results, so a design that
+reads one cycle later looks the same at the ports. An error one cycle after
+the clearing write is covered by ``error_record_collision`` alone. The
+planted faults were not run in the simulator that sign-off uses.
+
 Mutant check
 ------------
 
