@@ -1,4 +1,4 @@
-# sevan-dqe: build, test and sign-off of dqe_slice and dqe_top
+# sevan-dqe: build, test and sign-off of dqe_slice, dqe_top and its ECO level dqe_top_eco2
 # The commands of the team's tools are in tools/; see tools/README.rst.
 
 SHELL := /bin/bash
@@ -27,23 +27,25 @@ include scripts/scan.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/reports.mk
+include scripts/eco.mk
 
-.PHONY: test ci ci-steps function-slice function-top early-slice early-top equivalence-place \
+.PHONY: test ci ci-steps function-slice function-top function-eco early-slice early-top equivalence-place \
         check-cells-place signoff signoff-slice signoff-top signoff-scripts feed-sources
 
 # the continuous-integration suite, which is the project's test command; the
-# function checks of both levels run beside synthesis and the placed slice
+# function checks of both levels and of the ECO level's patched copy run
+# beside synthesis and the placed slice
 CI_JOBS ?= 4
 
 test ci:
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) ci-steps
 	@echo "ci: every step passed"
 
-ci-steps: function-top function-slice check-cells-bad synth-slice synth-top ci-place \
+ci-steps: function-top function-slice function-eco check-cells-bad synth-slice synth-top ci-place \
           check-cells-place equivalence-place early-slice early-top
 
-# sign-off's function checks on the RTL and its bench; both levels run side
-# by side in CI, so each takes a third of the machine
+# sign-off's function checks on the RTL and its bench; the three levels run
+# side by side in CI, so each takes a third of the machine
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_CORES ?= 5
 
@@ -52,6 +54,9 @@ function-slice:
 
 function-top:
 	signoff run signoff/dqe_top.toml -j $(FUNCTION_CORES) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function/dqe_top
+
+function-eco: $(ECO_DIR)/design.json
+	signoff run signoff/$(ECO_LEVEL).toml -j $(FUNCTION_CORES) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function/$(ECO_LEVEL)
 
 # the placed slice against the approved cell list and the RTL
 PLACED_SLICE := build/flow/dqe_slice/3_3_detail_place.v
@@ -112,7 +117,9 @@ signoff-slice: signoff-build
 signoff-top: signoff-build
 	signoff run signoff/dqe_top.toml -j $(SIGNOFF_CORES)
 
-# the top's drop-analysis sources in its sign-off configuration, written from
-# the feed points of the grid stage; check-feeds keeps the two equal
+# the drop-analysis sources of the top and of its ECO level, whose grid is
+# the top's, written into their sign-off configurations from the feed points
+# of the grid stage; check-feeds keeps them equal
 feed-sources: build/flow/dqe_top/2_2_grid.odb
 	python3 scripts/feed_sources.py signoff/dqe_top.toml build/flow/dqe_top/feed_points.txt
+	python3 scripts/feed_sources.py signoff/$(ECO_LEVEL).toml build/flow/dqe_top/feed_points.txt

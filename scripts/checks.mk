@@ -183,9 +183,14 @@ check-ir-bad:
 	grep -q '$(IR_CASES)/slice_report.json is of dqe_slice, expected dqe_top' $(CHECK_DIR)/ir/names.out && \
 	grep -q '^check_ir: FAIL' $(CHECK_DIR)/ir/names.out
 
-# the top's drop analysis fed where the grid stage put the feed points
+# the drop analysis of the top and of its ECO level, whose grid is the
+# top's, fed where the grid stage put the feed points
 check-feeds:
-	@python3 scripts/check_feeds.py signoff/dqe_top.toml build/flow/dqe_top/feed_points.txt
+	@status=0; \
+	for config in signoff/dqe_top.toml signoff/$(ECO_LEVEL).toml; do \
+	  python3 scripts/check_feeds.py $$config build/flow/dqe_top/feed_points.txt || status=1; \
+	done; \
+	exit $$status
 
 check-feeds-bad:
 	@mkdir -p $(CHECK_DIR)/feeds; status=0; \

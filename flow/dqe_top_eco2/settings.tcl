@@ -1,0 +1,8 @@
+# the routed top of release 1.4 with metal revision B1, made on its routed
+# database with its spare cells; floorplan, grid, chains and margins are the
+# top's
+source flow/dqe_top/settings.tcl
+
+set netlist build/eco/synth/dqe_top/synth.v
+set eco_start build/flow/dqe_top/6_1_final.odb
+set eco_start_netlist build/synth/dqe_top/synth.v
