@@ -28,6 +28,8 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/reports.mk
 include scripts/eco.mk
+# the ECO stage, which makes the level's routed database from the top's
+-include scripts/eco_layout.mk
 
 .PHONY: test ci ci-steps function-slice function-top function-eco early-slice early-top equivalence-place \
         check-cells-place signoff signoff-slice signoff-top signoff-scripts feed-sources

@@ -682,7 +682,8 @@ with the RTL ports.
        clocks
    * - spare cells
      - ``LEVEL_spare_cells.csv``
-     - the spare cells of the level, as the flow lists them
+     - the spare cells of the level, as the flow lists them, each marked
+       used or free (``used`` column)
 
 The kit has one set of extraction rules, so the parasitics do not change
 with the corner, and the one SPEF file of a level serves SS, TT and FF.
