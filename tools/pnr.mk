@@ -1,5 +1,6 @@
 # floorplan, power grid, scan, placement, clock trees, routing and hand-off
-# views of both levels with laypnr; pictures with openroad, the GDS with klayout
+# views of both levels, and the ECO level's views, with laypnr; pictures with
+# openroad, the GDS with klayout
 
 PNR_THREADS ?= 4
 PNR_CPUS ?= 0-3
@@ -36,7 +37,7 @@ CELL_LIST := build/cells/excluded.txt
 CORNERS := SS TT FF
 
 .PHONY: floorplan-slice place-slice detail-place-slice cts-slice route-slice gds-slice views-slice \
-        floorplan-top place-top detail-place-top cts-top route-top gds-top views-top signoff-build \
+        floorplan-top place-top detail-place-top cts-top route-top gds-top views-top views-eco signoff-build \
         check-floorplan check-floorplan-top check-floorplan-bad ci-place layout-images
 
 # stage NAME of LEVEL from SCRIPT, after the stage before it
@@ -76,9 +77,9 @@ $(FLOW_DIR)/dqe_top/final.gds: $(call hashed,flow/gds.py) $(FLOW_DIR)/dqe_top/6_
 	$(KLAYOUT) -r flow/gds.py -rd level=dqe_top -rd layout_file=$(@D)/final.def -rd gds=$@ -rd blocks=$(VIEW_DIR)/dqe_slice/dqe_slice.gds \
 	  > $(FLOW_DIR)/dqe_top/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/dqe_top/gds.log; exit 1; }
 
-# spare cells of a routed level, with their places, for the hand-off; a
-# spare cell that is not fixed must fail the list
-.PHONY: spare-list spare-list-bad
+# spare cells of a routed level, with their places and use, for the
+# hand-off; a spare cell that is not fixed must fail the list
+.PHONY: spare-list spare-list-bad spare-list-used
 SPARE_CHECK_DIR := build/checks/spares
 
 $(FLOW_DIR)/%/spare_cells.csv: $(call hashed,scripts/spare_list.tcl $(FLOW_COMMON)) $(FLOW_DIR)/%/6_1_final.odb
@@ -86,7 +87,7 @@ $(FLOW_DIR)/%/spare_cells.csv: $(call hashed,scripts/spare_list.tcl $(FLOW_COMMO
 	  || { grep '^spares' $(FLOW_DIR)/$*/spare_list.log; echo "$* spare list failed, see $(FLOW_DIR)/$*/spare_list.log"; exit 1; }
 	@grep '^spares' $(FLOW_DIR)/$*/spare_list.log
 
-spare-list: $(FLOW_DIR)/dqe_slice/spare_cells.csv $(FLOW_DIR)/dqe_top/spare_cells.csv
+spare-list: $(FLOW_DIR)/dqe_slice/spare_cells.csv $(FLOW_DIR)/dqe_top/spare_cells.csv $(FLOW_DIR)/dqe_top_eco2/spare_cells.csv
 
 spare-list-bad: $(FLOW_DIR)/dqe_slice/6_1_final.odb tests/cases/spares/loose_spare.tcl
 	@mkdir -p $(SPARE_CHECK_DIR)
@@ -96,6 +97,22 @@ spare-list-bad: $(FLOW_DIR)/dqe_slice/6_1_final.odb tests/cases/spares/loose_spa
 	grep -q '^spares: .* is PLACED, not fixed' $(SPARE_CHECK_DIR)/loose.log \
 	  || { echo "spare list: no message on the loose spare cell"; exit 1; }; \
 	echo "spare list: the loose spare cell fails as expected"
+
+# the list on a slice whose cluster 0 lends an inverter and a flip-flop to a
+# change must mark those two and the inverter's tie used, and nothing else
+spare-list-used: $(FLOW_DIR)/dqe_slice/6_1_final.odb tests/cases/spares/used_spares.tcl
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@LEVEL=dqe_slice SPARE_CASE=tests/cases/spares/used_spares.tcl SPARE_LIST=$(SPARE_CHECK_DIR)/used.csv \
+	  $(PNR) -log $(SPARE_CHECK_DIR)/used.log scripts/spare_list.tcl > /dev/null 2>&1 \
+	  || { echo "spare list: the list failed on the used spares, see $(SPARE_CHECK_DIR)/used.log"; exit 1; }
+	@grep '^spares' $(SPARE_CHECK_DIR)/used.log
+	@tie=$$(awk -F, '$$1 ~ /^spare_0_tielo_/ && $$6 == "yes" { print $$1 }' $(SPARE_CHECK_DIR)/used.csv); \
+	used=$$(awk -F, '$$6 == "yes" { print $$1 }' $(SPARE_CHECK_DIR)/used.csv | sort | paste -sd' '); \
+	test "$$used" = "$$(printf '%s\n' spare_0_inv_1 spare_0_sdfh_1 $$tie | sort | paste -sd' ')" -a -n "$$tie" \
+	  || { echo "spare list: used marks on $${used:-no cell}, expected spare_0_inv_1, spare_0_sdfh_1 and one tie"; exit 1; }; \
+	grep -q '^spares dqe_slice: 3 used, [0-9]* free (.*inv 1 used .*sdfh 1 used .*tielo 1 used' $(SPARE_CHECK_DIR)/used.log \
+	  || { echo "spare list: the summary does not count the three used spares"; exit 1; }; \
+	echo "spare list: $$used marked used as expected"
 
 # hand-off views of the routed slice: abstract, netlist and parasitics once,
 # timing one corner a session, since several corners in one session give
@@ -134,6 +151,21 @@ $(VIEW_DIR)/dqe_top/dqe_top_%.lib: $(call hashed,flow/dqe_top/views.tcl $(FLOW_C
 	mkdir -p $(@D)
 	LEVEL=dqe_top CORNER=$* $(PNR) -log $(@D)/views_$*.log flow/dqe_top/views.tcl
 
+# hand-off views of the ECO level, made as the top's on the database that
+# the ECO stage writes
+ECO_VIEWS := $(VIEW_DIR)/dqe_top_eco2/dqe_top_eco2.lef \
+             $(foreach corner,$(CORNERS),$(VIEW_DIR)/dqe_top_eco2/dqe_top_eco2_$(corner).lib)
+
+$(VIEW_DIR)/dqe_top_eco2/dqe_top_eco2.lef: $(call hashed,flow/dqe_top/abstract.tcl flow/dqe_top_eco2/settings.tcl $(FLOW_COMMON)) \
+  $(FLOW_DIR)/dqe_top_eco2/6_1_final.odb
+	mkdir -p $(@D)
+	LEVEL=dqe_top_eco2 $(PNR) -log $(@D)/abstract.log flow/dqe_top/abstract.tcl
+
+$(VIEW_DIR)/dqe_top_eco2/dqe_top_eco2_%.lib: $(call hashed,flow/dqe_top/views.tcl flow/dqe_top_eco2/settings.tcl $(FLOW_COMMON) \
+  constraints/dqe_top.func.sdc) $(FLOW_DIR)/dqe_top_eco2/6_1_final.odb $(VIEW_DIR)/dqe_slice/dqe_slice_%.lib
+	mkdir -p $(@D)
+	LEVEL=dqe_top_eco2 CORNER=$* $(PNR) -log $(@D)/views_$*.log flow/dqe_top/views.tcl
+
 floorplan-slice: $(FLOW_DIR)/dqe_slice/2_2_grid.odb
 place-slice: $(FLOW_DIR)/dqe_slice/3_2_scan_chains.odb
 detail-place-slice: $(FLOW_DIR)/dqe_slice/3_3_detail_place.odb
@@ -148,9 +180,12 @@ cts-top: $(FLOW_DIR)/dqe_top/4_1_clock_tree.odb
 route-top: $(FLOW_DIR)/dqe_top/6_1_final.odb
 gds-top: $(FLOW_DIR)/dqe_top/final.gds
 views-top: $(TOP_VIEWS)
+views-eco: $(ECO_VIEWS)
 
-# both levels from synthesis to GDS and views, for the sign-off runs
+# both levels from synthesis to GDS and views, then the ECO level on the
+# routed top, for the sign-off runs
 signoff-build: gds-slice views-slice gds-top
+	@$(MAKE) --no-print-directory eco-level
 
 # the floorplan and scan targets, on the last placed database of a level
 CHECK_STAGE ?= 3_3_detail_place
@@ -177,10 +212,11 @@ ci-place: detail-place-slice check-floorplan check-floorplan-bad
 
 # pictures of the routed levels, with their standard cells; drawn at three
 # times the width and scaled down, since smaller cells are left out
-layout-images: doc/images/dqe_slice.png doc/images/dqe_top.png
+layout-images: doc/images/dqe_slice.png doc/images/dqe_top.png doc/images/dqe_top_eco2.png
 
 doc/images/dqe_slice.png: IMAGE_WIDTH = 400
 doc/images/dqe_top.png: IMAGE_WIDTH = 1200
+doc/images/dqe_top_eco2.png: IMAGE_WIDTH = 1200
 
 doc/images/%.png: $(call hashed,flow/image.tcl) $(FLOW_DIR)/%/6_1_final.odb
 	LEVEL=$* IMAGE_DEF=$(FLOW_DIR)/$*/final.def IMAGE_FILE=$(FLOW_DIR)/$*/final.png \
@@ -191,34 +227,46 @@ doc/images/%.png: $(call hashed,flow/image.tcl) $(FLOW_DIR)/%/6_1_final.odb
 $(FLOW_DIR)/%/3_3_detail_place.v: $(call hashed,flow/placed_netlist.tcl $(FLOW_COMMON)) $(FLOW_DIR)/%/3_3_detail_place.odb
 	LEVEL=$* $(PNR) -log $(FLOW_DIR)/$*/placed_netlist.log flow/placed_netlist.tcl
 
-# flat timing of the top with the routed slice netlist in each instance, and
-# the clock trees' insertion delay and skew at each level; laypnr loads one
-# corner a session, since with several the generated clocks and views mix
-# corners. Every session runs, and the target fails at the end if one did.
+# flat timing of the top and of its ECO level with the routed slice netlist
+# in each instance, and the clock trees' insertion delay and skew at each
+# level; laypnr loads one corner a session, since with several the generated
+# clocks and views mix corners. Every session runs, and the target fails at
+# the end if one did.
 STA_DIR := build/sta
 STA_CPUS ?= $(PNR_CPUS)
 STA = STA_DIR=$(STA_DIR) taskset -c $(STA_CPUS) laypnr -exit -no_splash -threads $(PNR_THREADS)
 STA_BAD = STA_DIR=$(STA_DIR)/bad taskset -c $(STA_CPUS) laypnr -exit -no_splash -threads $(PNR_THREADS)
-STA_SCRIPTS := scripts/flat_timing_procs.tcl $(FLOW_COMMON) flow/dqe_slice/settings.tcl flow/dqe_top/settings.tcl
+STA_SCRIPTS := scripts/flat_timing_procs.tcl $(FLOW_COMMON) flow/dqe_slice/settings.tcl flow/dqe_top/settings.tcl \
+               flow/dqe_top_eco2/settings.tcl
 STA_LAYOUTS := $(FLOW_DIR)/dqe_slice/6_1_final.odb $(FLOW_DIR)/dqe_top/6_1_final.odb
+ECO_LAYOUT := $(FLOW_DIR)/dqe_top_eco2/6_1_final.odb
+FLAT_TOPS := dqe_top dqe_top_eco2
 FLAT_RUNS := SS_func SS_shift FF_func FF_shift
-CLOCK_RUNS := dqe_slice_SS dqe_slice_TT dqe_slice_FF dqe_top_SS dqe_top_TT dqe_top_FF flat_SS flat_FF
+CLOCK_RUNS := dqe_slice_SS dqe_slice_TT dqe_slice_FF dqe_top_SS dqe_top_TT dqe_top_FF flat_SS flat_FF \
+              dqe_top_eco2_SS dqe_top_eco2_TT dqe_top_eco2_FF flat_dqe_top_eco2_SS flat_dqe_top_eco2_FF
 
 .PHONY: flat-timing flat-timing-bad clock-report clock-report-bad
 
-flat-timing: scripts/flat_timing.tcl $(STA_SCRIPTS) $(STA_LAYOUTS)
+# The top and its ECO level each take the top's place in the flat runs; the
+# ECO level's runs carry its name.
+flat-timing: scripts/flat_timing.tcl $(STA_SCRIPTS) $(STA_LAYOUTS) $(ECO_LAYOUT)
 	@mkdir -p $(STA_DIR); status=0; \
-	for run in $(FLAT_RUNS); do \
-	  log=$(STA_DIR)/flat_$$run.log; \
-	  CORNER=$${run%_*} MODE=$${run#*_} $(STA) -log $$log scripts/flat_timing.tcl > /dev/null 2>&1 || status=1; \
-	  grep '^flat' $$log || { echo "flat $$run: no summary, see $$log"; status=1; }; \
+	for top in $(FLAT_TOPS); do \
+	  for run in $(FLAT_RUNS); do \
+	    tag=$$([ $$top = dqe_top ] || echo $${top}_); \
+	    log=$(STA_DIR)/flat_$$tag$$run.log; \
+	    FLAT_TOP=$$top CORNER=$${run%_*} MODE=$${run#*_} $(STA) -log $$log scripts/flat_timing.tcl > /dev/null 2>&1 || status=1; \
+	    grep '^flat' $$log || { echo "flat $$top $$run: no summary, see $$log"; status=1; }; \
+	  done; \
 	done; exit $$status
 
-clock-report: scripts/clock_report.tcl $(STA_SCRIPTS) $(STA_LAYOUTS) $(SLICE_VIEWS)
+clock-report: scripts/clock_report.tcl $(STA_SCRIPTS) $(STA_LAYOUTS) $(ECO_LAYOUT) $(SLICE_VIEWS)
 	@mkdir -p $(STA_DIR); status=0; \
 	for run in $(CLOCK_RUNS); do \
 	  log=$(STA_DIR)/clock_$$run.log; \
-	  LEVEL=$${run%_*} CORNER=$${run##*_} $(STA) -log $$log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
+	  level=$${run%_*}; top=dqe_top; \
+	  case $$level in flat_*) top=$${level#flat_}; level=flat ;; esac; \
+	  FLAT_TOP=$$top LEVEL=$$level CORNER=$${run##*_} $(STA) -log $$log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
 	  grep '^clock' $$log || { echo "clock $$run: no summary, see $$log"; status=1; }; \
 	done; exit $$status
 
