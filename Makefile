@@ -32,7 +32,7 @@ include scripts/eco.mk
 -include scripts/eco_layout.mk
 
 .PHONY: test ci ci-steps function-slice function-top function-eco early-slice early-top equivalence-place \
-        check-cells-place signoff signoff-slice signoff-top signoff-scripts feed-sources
+        check-cells-place signoff signoff-slice signoff-top signoff-eco signoff-scripts feed-sources
 
 # the continuous-integration suite, which is the project's test command; the
 # function checks of both levels and of the ECO level's patched copy run
@@ -77,14 +77,14 @@ early-top: build/synth/dqe_top/synth.v
 	signoff run signoff/dqe_top.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/early/dqe_top
 
 # every level from the RTL to GDS and views, then the whole sign-off of each,
-# the slice first because the top is built and judged on its views, then the
-# hand-off views, the project's own checks and the reports; a failing verdict
-# or check does not stop the others, and the target fails at the end if any
-# failed
+# the slice first because the top is built and judged on its views and the
+# ECO level last because it is made on the routed top, then the hand-off
+# views, the project's own checks and the reports; a failing verdict or check
+# does not stop the others, and the target fails at the end if any failed
 SIGNOFF_SCRIPTS := xcheck xcheck-case check-floorplan check-floorplan-top check-floorplan-bad \
                    check-cells-all check-cells-all-bad check-vt check-vt-bad check-feeds check-feeds-bad \
                    scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report clock-report-bad \
-                   check-ir check-ir-bad check-rf-power check-rf-power-bad rf-activity rf-activity-bad spare-list-bad \
+                   check-ir check-ir-bad check-rf-power check-rf-power-bad rf-activity rf-activity-bad spare-list-bad spare-list-used \
                    check-handoff-pins check-handoff-pins-bad check-handoff-sdc-bad
 
 # the hand-off SDC reads run four at a time on the flow's cores
@@ -97,6 +97,7 @@ signoff: signoff-build
 	@rc=0; \
 	signoff run signoff/dqe_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || rc=1; \
 	signoff run signoff/dqe_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || rc=1; \
+	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || rc=1; \
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff || rc=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || rc=1; \
 	$(MAKE) --no-print-directory reports || rc=1; \
@@ -118,6 +119,9 @@ signoff-slice: signoff-build
 
 signoff-top: signoff-build
 	signoff run signoff/dqe_top.toml -j $(SIGNOFF_CORES)
+
+signoff-eco: signoff-build
+	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_CORES)
 
 # the drop-analysis sources of the top and of its ECO level, whose grid is
 # the top's, written into their sign-off configurations from the feed points

@@ -5,8 +5,10 @@ IR_LIMIT_PCT := 2.5
 IR_MACRO_MW := 3
 IR_REPORT_dqe_slice ?= build/signoff/dqe_slice/report.json
 IR_REPORT_dqe_top ?= build/signoff/dqe_top/report.json
+IR_REPORT_dqe_top_eco2 ?= build/signoff/dqe_top_eco2/report.json
 IR_INSTANCES_dqe_slice ?= build/signoff/dqe_slice/power/instances.tsv
 IR_INSTANCES_dqe_top ?= build/signoff/dqe_top/power/instances.tsv
+IR_INSTANCES_dqe_top_eco2 ?= build/signoff/dqe_top_eco2/power/instances.tsv
 CHECK_IR := python3 scripts/check_ir.py --limit $(IR_LIMIT_PCT) --macro-mw $(IR_MACRO_MW)
 
 .PHONY: check-cells-all check-cells-all-bad \
@@ -23,6 +25,9 @@ CELL_FILES_dqe_slice := build/synth/dqe_slice/synth.v build/flow/dqe_slice/3_3_d
                         build/flow/dqe_slice/final.v build/flow/dqe_slice/final.def build/views/dqe_slice/dqe_slice.v
 CELL_FILES_dqe_top := build/synth/dqe_top/synth.v build/flow/dqe_top/3_3_detail_place.def \
                       build/flow/dqe_top/final.v build/flow/dqe_top/final.def
+# the ECO is made on the routed top, so it has no placed stage of its own
+CELL_FILES_dqe_top_eco2 := build/eco/synth/dqe_top/synth.v build/flow/dqe_top_eco2/final.v \
+                           build/flow/dqe_top_eco2/final.def
 
 # a DEF's components as a netlist, failing unless all of COMPONENTS were read
 DEF_COMPONENTS = awk '/^COMPONENTS [0-9]+ ;/ { expected = $$2; inside = 1; print "module components ();"; next } \
@@ -60,6 +65,7 @@ check-cells-all:
 	@status=0; \
 	( $(call check_cells_files,dqe_slice,$(CELL_FILES_dqe_slice)) ) || status=1; \
 	( $(call check_cells_files,dqe_top,$(CELL_FILES_dqe_top)) ) || status=1; \
+	( $(call check_cells_files,dqe_top_eco2,$(CELL_FILES_dqe_top_eco2)) ) || status=1; \
 	exit $$status
 
 # Both excluded cells of the bad netlist must be named, the majority cell
@@ -78,16 +84,16 @@ check-cells-all-bad:
 	grep -q '^check-cells-all: bad: FAIL, 3 excluded instances in 3 files' $(CHECK_DIR)/cells/bad.out
 
 # Vt mix of each level's final netlist; the macros are left out, and the
-# top's own netlist holds the slices as macros
+# netlists of the top and of its ECO level hold the slices as macros
 VT_MACROS_dqe_slice := fakeregfile_64x64 fakeregfile_128x64
 VT_MACROS_dqe_top := fakeregfile_128x64 dqe_slice
 
 check-vt:
 	@status=0; \
-	for level in dqe_slice dqe_top; do \
+	for level in dqe_slice dqe_top dqe_top_eco2; do \
 	  case $$level in \
 	    dqe_slice) macros="$(VT_MACROS_dqe_slice)" ;; \
-	    dqe_top) macros="$(VT_MACROS_dqe_top)" ;; \
+	    dqe_top*) macros="$(VT_MACROS_dqe_top)" ;; \
 	  esac; \
 	  tclsh scripts/check_vt.tcl $$level build/flow/$$level/final.v $(SLVT_LIMIT_PCT) $$macros || status=1; \
 	done; \
@@ -111,11 +117,22 @@ check-vt-bad:
 	grep -q 'unknown_cell: FAIL' $(CHECK_DIR)/vt/unknown_cell.out
 
 # drop of the slice and the top added, per rail, from each level's ir check
-# in its sign-off run; each level's power must be its instance table's with
-# 3 mW added to each register file, and each report of the level named
+# in its sign-off run, and the ECO level in the top's place in a second sum;
+# each level's power must be its instance table's with 3 mW added to each
+# register file, and each report of the level named
 check-ir:
-	$(CHECK_IR) --names dqe_slice dqe_top --instances $(IR_INSTANCES_dqe_slice) $(IR_INSTANCES_dqe_top) \
-	  $(IR_REPORT_dqe_slice) $(IR_REPORT_dqe_top)
+	@status=0; \
+	for top in dqe_top dqe_top_eco2; do \
+	  case $$top in \
+	    dqe_top) files="$(IR_INSTANCES_dqe_top) $(IR_REPORT_dqe_top)" ;; \
+	    dqe_top_eco2) files="$(IR_INSTANCES_dqe_top_eco2) $(IR_REPORT_dqe_top_eco2)" ;; \
+	  esac; \
+	  set -- $$files; \
+	  echo "check_ir: dqe_slice and $$top"; \
+	  $(CHECK_IR) --names dqe_slice $$top --instances $(IR_INSTANCES_dqe_slice) $$1 \
+	    $(IR_REPORT_dqe_slice) $$2 || status=1; \
+	done; \
+	exit $$status
 
 IR_CASES := tests/cases/ir
 IR_CASE_INSTANCES := --instances $(IR_CASES)/slice_instances.tsv $(IR_CASES)/top_instances.tsv
@@ -125,7 +142,8 @@ IR_CASE_GATED := --instances $(IR_CASES)/slice_instances.tsv $(IR_CASES)/top_gat
 # check that ended in an error with an unparsed item; drops that pass with
 # instance tables that are missing or cut short; a tag table with its clocks
 # stopped, which passes with its 3 mW and fails when sign-off's power lacks
-# them; and the two reports given in each other's places
+# them; the two reports given in each other's places; and the top's report
+# given for the ECO level's
 check-ir-bad:
 	@mkdir -p $(CHECK_DIR)/ir; status=0; \
 	$(CHECK_IR) $(IR_CASE_INSTANCES) $(IR_CASES)/slice_report.json $(IR_CASES)/top_report.json \
@@ -181,7 +199,14 @@ check-ir-bad:
 	test $$status -eq 1 && \
 	grep -q '$(IR_CASES)/top_gated.json is of dqe_top, expected dqe_slice' $(CHECK_DIR)/ir/names.out && \
 	grep -q '$(IR_CASES)/slice_report.json is of dqe_slice, expected dqe_top' $(CHECK_DIR)/ir/names.out && \
-	grep -q '^check_ir: FAIL' $(CHECK_DIR)/ir/names.out
+	grep -q '^check_ir: FAIL' $(CHECK_DIR)/ir/names.out || exit 1; \
+	status=0; \
+	$(CHECK_IR) --names dqe_slice dqe_top_eco2 $(IR_CASE_GATED) $(IR_CASES)/slice_report.json \
+	  $(IR_CASES)/top_gated.json > $(CHECK_DIR)/ir/eco_names.out 2>&1 || status=$$?; \
+	cat $(CHECK_DIR)/ir/eco_names.out; \
+	test $$status -eq 1 && \
+	grep -q '$(IR_CASES)/top_gated.json is of dqe_top, expected dqe_top_eco2' $(CHECK_DIR)/ir/eco_names.out && \
+	grep -q '^check_ir: FAIL' $(CHECK_DIR)/ir/eco_names.out
 
 # the drop analysis of the top and of its ECO level, whose grid is the
 # top's, fed where the grid stage put the feed points

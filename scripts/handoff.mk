@@ -1,7 +1,11 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_LEVELS := dqe_slice dqe_top
+HANDOFF_LEVELS := dqe_slice dqe_top dqe_top_eco2
+
+# the ECO level hands off the top's module under a name of its own
+HANDOFF_DESIGN_dqe_top_eco2 := dqe_top
+handoff_design = $(or $(HANDOFF_DESIGN_$(1)),$(1))
 
 .PHONY: handoff check-handoff-pins check-handoff-pins-bad check-handoff-sdc-bad
 
@@ -34,10 +38,10 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.lib: build/views/$(1)/$(1)_%.lib
 $(HANDOFF_DIR)/$(1)/$(1).spef: build/flow/$(1)/6_1_final.odb
 	mkdir -p $$(@D) && cp build/flow/$(1)/final.spef $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl $(FLOW_COMMON) \
+$(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(call handoff_design,$(1)).%.sdc scripts/handoff_sdc.tcl $(FLOW_COMMON) \
     $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.v .spef) $(3)
 	mkdir -p $(HANDOFF_CHECK_DIR)
-	LEVEL=$(1) STEP=write MODE=$$* $(HANDOFF_STA) > $(HANDOFF_CHECK_DIR)/$(1).$$*.write.log 2>&1 \
+	LEVEL=$(1) DESIGN=$(call handoff_design,$(1)) STEP=write MODE=$$* $(HANDOFF_STA) > $(HANDOFF_CHECK_DIR)/$(1).$$*.write.log 2>&1 \
 	  || { grep '^handoff sdc' $(HANDOFF_CHECK_DIR)/$(1).$$*.write.log; rm -f $$@; exit 1; }
 	grep '^handoff sdc' $(HANDOFF_CHECK_DIR)/$(1).$$*.write.log
 
@@ -55,7 +59,7 @@ endef
 # Each hand-off SDC is read at each corner with the level's hand-off views
 # and the kit's cells alone; an error or any warning after the kit's own
 # Liberty fails the hand-off. $(1) level, $(2) SDC, $(3) corner, $(4) log
-handoff_read = LEVEL=$(1) STEP=read SDC=$(2) CORNER=$(3) $(HANDOFF_STA) > $(4) 2>&1; status=$$?; \
+handoff_read = LEVEL=$(1) DESIGN=$(call handoff_design,$(1)) STEP=read SDC=$(2) CORNER=$(3) $(HANDOFF_STA) > $(4) 2>&1; status=$$?; \
 	warnings=$$(sed -n '/^handoff sdc: hand-off files$$/,$$p' $(4) | grep -c '^Warning\|^Error'); \
 	if [ $$status -ne 0 ] || [ $$warnings -ne 0 ] || ! grep -q '^handoff sdc: hand-off files$$' $(4) \
 	  || ! grep -q '^handoff sdc: $(1): read $(2)$$' $(4); then \
@@ -71,8 +75,12 @@ $(HANDOFF_CHECK_DIR)/dqe_slice.%.log: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_
 $(HANDOFF_CHECK_DIR)/dqe_top.%.log: $(call handoff_views,dqe_top) $(call handoff_views,dqe_slice)
 	@$(call handoff_read,dqe_top,$(HANDOFF_DIR)/dqe_top/dqe_top.$(basename $*).sdc,$(subst .,,$(suffix $*)),$@.tmp) && mv $@.tmp $@
 
+$(HANDOFF_CHECK_DIR)/dqe_top_eco2.%.log: $(call handoff_views,dqe_top_eco2) $(call handoff_views,dqe_slice)
+	@$(call handoff_read,dqe_top_eco2,$(HANDOFF_DIR)/dqe_top_eco2/dqe_top_eco2.$(basename $*).sdc,$(subst .,,$(suffix $*)),$@.tmp) && mv $@.tmp $@
+
 $(eval $(call handoff_level,dqe_slice,build/views/dqe_slice/dqe_slice.gds,))
 $(eval $(call handoff_level,dqe_top,build/flow/dqe_top/final.gds,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dqe_slice/dqe_slice_$(corner).lib)))
+$(eval $(call handoff_level,dqe_top_eco2,build/flow/dqe_top_eco2/final.gds,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dqe_slice/dqe_slice_$(corner).lib)))
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/SHA256SUMS)
 
@@ -89,14 +97,21 @@ check-handoff-sdc-bad: $(call handoff_views,dqe_slice)
 	grep -q 'sources_helper.sdc TT: FAIL' $(HANDOFF_CHECK_DIR)/bad/sources_helper.out && \
 	grep -q '/opt/missing/sdc.tcl' $(HANDOFF_CHECK_DIR)/bad/sources_helper.log
 
-# pins of each level's abstract and timing views against its RTL ports; the
-# views are read from the hand-off folder and never made here
+# pins of each level's abstract and timing views against its RTL ports, the
+# ECO level's against the patched copy; the views are read from the hand-off
+# folder and never made here
 HANDOFF_PINS = python3 scripts/check_handoff_pins.py --level $(1) --rtl rtl/$(1).sv --package rtl/dqe_pkg.sv
+HANDOFF_PINS_ECO := python3 scripts/check_handoff_pins.py --level dqe_top --name dqe_top_eco2 \
+  --rtl build/eco/rtl/dqe_top.sv --package build/eco/rtl/dqe_pkg.sv
 
 check-handoff-pins:
 	@status=0; \
 	for level in $(HANDOFF_LEVELS); do \
-	  $(call HANDOFF_PINS,$$level) --lef $(HANDOFF_DIR)/$$level/$$level.lef \
+	  case $$level in \
+	    dqe_top_eco2) check="$(HANDOFF_PINS_ECO)" ;; \
+	    *) check="$(call HANDOFF_PINS,$$level)" ;; \
+	  esac; \
+	  $$check --lef $(HANDOFF_DIR)/$$level/$$level.lef \
 	    $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF_DIR)/$$level/$${level}_$(corner).lib) || status=1; \
 	done; \
 	exit $$status

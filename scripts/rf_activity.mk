@@ -67,16 +67,23 @@ rf-activity-bad: $(RF_ACTIVITY_DIR)/bad/verilator/Vdqe_tb
 	  echo "rf-activity-bad: FAIL, exit $$status, the held-open read gate was not caught, see $$log"; exit 1; \
 	fi
 
-# register file power of the block from sign-off's power reports of both
-# levels, each slice copy at the slice's own figure as sign-off counts it
+# register file power of the block from sign-off's power reports of the
+# slice and the top, each slice copy at the slice's own figure as sign-off
+# counts it, and again with the ECO level in the top's place
 RF_POWER_MAX_MW := 30
 RF_POWER_REPORTS := $(SIGNOFF_OUT)/dqe_slice/power/instances.tsv $(SIGNOFF_OUT)/dqe_top/power/instances.tsv
+RF_POWER_TOPS := dqe_top dqe_top_eco2
 CHECK_RF_POWER = python3 scripts/check_rf_power.py --max-mw $(RF_POWER_MAX_MW)
 
 .PHONY: check-rf-power check-rf-power-bad
 
 check-rf-power:
-	$(CHECK_RF_POWER) --slice $(word 1,$(RF_POWER_REPORTS)) --top $(word 2,$(RF_POWER_REPORTS))
+	@status=0; \
+	for top in $(RF_POWER_TOPS); do \
+	  echo "check-rf-power: dqe_slice and $$top"; \
+	  $(CHECK_RF_POWER) --slice $(word 1,$(RF_POWER_REPORTS)) --top $(SIGNOFF_OUT)/$$top/power/instances.tsv || status=1; \
+	done; \
+	exit $$status
 
 # a slice report whose first register file draws 10 mW more, and one that
 # has lost a register file, must both fail

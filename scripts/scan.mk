@@ -1,4 +1,4 @@
-# scan shift simulation of the routed netlists of both levels
+# scan shift simulation of the routed netlists of both levels and of the ECO level
 
 SCAN_DIR := build/scan
 SCAN_CPUS ?= 8-10
@@ -8,13 +8,14 @@ SCAN_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
 SCAN_MODELS := rtl/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeregfile_128x64.sv
 SCAN_SLICE := build/flow/dqe_slice
 SCAN_TOP := build/flow/dqe_top
+SCAN_ECO := build/flow/dqe_top_eco2
 
-.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-models scan-shift-bad
+.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-eco scan-shift-models scan-shift-bad
 
 # The routed netlists and chain reports are read, never made, because they
 # come from the sign-off build; a missing one fails the check.
 
-scan-shift: scan-shift-slice scan-shift-top
+scan-shift: scan-shift-slice scan-shift-top scan-shift-eco
 
 # cell models from the Liberty functions, the clock gates from the project's
 # model; $(1) models file, $(2) netlists
@@ -54,6 +55,16 @@ scan-shift-top: scan-shift-models
 	  --top dqe_top --netlist $(SCAN_TOP)/final.v --chains $(SCAN_TOP)/scan_chains.txt \
 	  --block dqe_slice --block-chains $(SCAN_SLICE)/scan_chains.txt --block-netlist $(SCAN_SLICE)/final.v,\
 	  $(SCAN_DIR)/cells.v)
+
+# The ECO level's netlist has models of its own, since the change may use
+# cells that the top does not. A spare flip-flop that the change takes stays
+# on its chain, so every chain keeps the length of the level's chain report.
+scan-shift-eco:
+	$(call scan_models,$(SCAN_DIR)/dqe_top_eco2/cells.v,$(SCAN_SLICE)/final.v $(SCAN_ECO)/final.v)
+	$(call scan_shift_run,dqe_top_eco2,$(SCAN_DIR)/dqe_top_eco2,$(SCAN_SLICE)/final.v $(SCAN_ECO)/final.v,\
+	  --top dqe_top --name dqe_top_eco2 --netlist $(SCAN_ECO)/final.v --chains $(SCAN_ECO)/scan_chains.txt \
+	  --block dqe_slice --block-chains $(SCAN_SLICE)/scan_chains.txt --block-netlist $(SCAN_SLICE)/final.v,\
+	  $(SCAN_DIR)/dqe_top_eco2/cells.v)
 
 # the same check on a slice whose chain 3 skips a flop and whose chain 6 is
 # cut, and on a chain report that leaves out chain 5; each must fail with its
