@@ -14,8 +14,13 @@ ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv)) design.json
 # without fuzz, so that a patch made for other sources stops the copy.
 eco-source: $(ECO_DIR)/design.json
 
-$(ECO_DIR)/design.json: $(call hashed,$(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py)
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/patched
+# the names of the patches applied, rewritten when one comes or goes
+$(ECO_DIR)/patches.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(ECO_PATCHES) | cmp -s - $@ || echo $(ECO_PATCHES) > $@
+
+$(ECO_DIR)/design.json: $(call hashed,$(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py) $(ECO_DIR)/patches.txt
+	rm -rf $@ $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/patched
 	mkdir -p $(ECO_DIR)/patched
 	cp -r rtl tb design.json $(ECO_DIR)/patched/
 	: > $(ECO_DIR)/patch.log
