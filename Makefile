@@ -84,6 +84,7 @@ SIGNOFF_SCRIPTS := xcheck xcheck-case check-floorplan check-floorplan-top check-
                    check-cells-all check-cells-all-bad check-vt check-vt-bad check-feeds check-feeds-bad \
                    scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report clock-report-bad \
                    check-ir check-ir-bad check-rf-power check-rf-power-bad rf-activity rf-activity-bad spare-list-bad spare-list-used \
+                   eco-clock-arrivals eco-clock-arrivals-bad \
                    check-handoff-pins check-handoff-pins-bad check-handoff-sdc-bad
 
 # the hand-off SDC reads run four at a time on the flow's cores

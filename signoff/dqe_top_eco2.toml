@@ -1364,8 +1364,9 @@ gds = "build/flow/dqe_top_eco2/final.gds"
 # the metal change goes onto.
 [frozen]
 start = "build/flow/dqe_top/final.def"
-# The wires, vias and fill of these layers stay as they are. The list is
-# provisional and is set once the ECO stage's routes show the layers it needs.
+# The patch routes its nets on M2 to M6 with pin access on M1, and the nets
+# that gain a pin lose their old wires, which reach M6, so the wires, vias
+# and fill of every layer above stay as they are.
 layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 
 # goals of a metal-only change, whose masks below the first metal are
@@ -1390,11 +1391,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the nets of the patch and the neighbours that the router may take up
-# again, a bound until the patch's own net count is known
+# the patch's nets and no other: 9 new outputs, 12 nets that gain a pin,
+# the one that loses its loads, and the 4 tie nets that give up a spare
+# input; every other net is held in the route
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 26
 
 [[mode]]
 name = "func"
