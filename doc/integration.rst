@@ -646,10 +646,13 @@ places, and ``ir_VDD.png`` and ``ir_VSS.png`` beside it map each rail.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels from the routed build into
-``build/handoff/dqe_top/`` and ``build/handoff/dqe_slice/``, each folder with
-a ``SHA256SUMS`` file that sums the others. The chip needs only those of
-``dqe_top``. The slice's serve flat timing and reviews of the slice alone.
+``make handoff`` writes the views of the three levels from the routed build
+into ``build/handoff/dqe_top_eco2/``, ``build/handoff/dqe_top/`` and
+``build/handoff/dqe_slice/``, each folder with a ``SHA256SUMS`` file that
+sums the others. The chip needs only those of ``dqe_top_eco2``, the
+delivered block of release 1.5. The views of ``dqe_top`` are those of its
+base, release 1.4, rebuilt unchanged, and the slice's serve flat timing and
+reviews of the slice alone.
 ``make check-handoff-pins`` compares the pins of each LEF and Liberty view
 with the RTL ports.
 
