@@ -62,3 +62,14 @@ eco-clock-arrivals-bad: scripts/compare_arrivals.py $(ARRIVAL_CASES)/arrivals.aw
 	for message in 'moved +1.00 ps' 'is not clocked in the changed layout' 'is a clock pin only in the changed layout' ': FAIL'; do \
 	  grep -q -- "$$message" $(STA_DIR)/bad/arrivals_broken.log || { echo "eco-clock-arrivals-bad: no '$$message'"; exit 1; }; \
 	done; echo "eco-clock-arrivals-bad: the broken arrivals failed as expected"
+
+# the patch's corner of the ECO level, with its spares and nets highlighted;
+# highlights need the viewer's window, drawn offscreen
+ECO_IMAGE = QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) openroad -gui -no_splash -threads 1
+
+doc/images/dqe_top_eco2_patch.png: $(call hashed,flow/image_patch.tcl) $(ECO_LAYOUT)/6_1_final.odb
+	LEVEL=dqe_top_eco2 IMAGE_DEF=$(ECO_LAYOUT)/final.def IMAGE_NETS=$(ECO_LAYOUT)/eco_nets.txt \
+	  IMAGE_PATCH=$(ECO_LAYOUT)/eco_patch.csv IMAGE_WIDTH=1200 IMAGE_FILE=$@ \
+	  $(ECO_IMAGE) flow/image_patch.tcl > $(ECO_LAYOUT)/image_patch.log 2>&1 \
+	  || { tail -5 $(ECO_LAYOUT)/image_patch.log; exit 1; }
+	@test -s $@ || { echo "eco: no picture written, see $(ECO_LAYOUT)/image_patch.log"; exit 1; }
