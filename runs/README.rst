@@ -692,6 +692,26 @@ standard-cell area, or the cell count where that is what the run gave.
      - 0 (deck)
      - 8,170 um2, 51,265 cells, block 191.68 mW
      - signoff_release.rst
+   * - metal revision B1, first patch trial (``812d119``)
+     - ``dqe_top_eco2``
+     - ECO route
+     - -23.5
+     - -23.5
+     - +32.4, +13.3
+     -
+     - 0 (router)
+     - bit 33's NAND2 from cluster 7, 35 um from its hold buffer
+     - flow/revision_b1.rst
+   * - metal revision B1, read paths first (``e850a36``)
+     - ``dqe_top_eco2``
+     - ECO route, clock arrivals
+     - +64.5
+     - 0
+     - +32.4, +13.3
+     -
+     - 0 (router)
+     - 26 nets rerouted, arrivals within +0.24 ps
+     - flow/revision_b1.rst
 
 The sign-off runs on earlier builds with the layout, deck and timing groups
 alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. The whole runs
