@@ -73,3 +73,8 @@ doc/images/dqe_top_eco2_patch.png: $(call hashed,flow/image_patch.tcl) $(ECO_LAY
 	  $(ECO_IMAGE) flow/image_patch.tcl > $(ECO_LAYOUT)/image_patch.log 2>&1 \
 	  || { tail -5 $(ECO_LAYOUT)/image_patch.log; exit 1; }
 	@test -s $@ || { echo "eco: no picture written, see $(ECO_LAYOUT)/image_patch.log"; exit 1; }
+
+# layers whose wiring differs between the start and the ECO level
+$(ECO_LAYOUT)/layers.txt: scripts/layer_diff.py $(FLOW_DIR)/dqe_top/final.def $(ECO_LAYOUT)/final.def
+	python3 scripts/layer_diff.py $(FLOW_DIR)/dqe_top/final.def $(ECO_LAYOUT)/final.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef > $@ || { rm -f $@; exit 1; }

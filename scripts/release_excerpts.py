@@ -4,10 +4,12 @@ reports in build/reports."""
 
 import argparse
 import csv
+import json
 import os
 import sys
 
-LEVELS = ["dqe_slice", "dqe_top"]
+LEVELS = ["dqe_slice", "dqe_top", "dqe_top_eco2"]
+TOPS = ["dqe_top", "dqe_top_eco2"]
 
 
 class Missing(Exception):
@@ -84,18 +86,19 @@ def timing(reports, commit):
         lines += table(["corner", "check", "slack (ps)", "from", "to"],
                        [[row["corner"], row["check"], signed(row["slack_ps"]), f"``{row['startpoint']}``",
                          f"``{row['endpoint']}``"] for row in worst])
-    flat = rows(reports, "dqe_top", "timing_flat.csv")
     lines += heading("Across the hierarchy", "-")
-    lines += ["The flat runs of ``make flat-timing`` time the routed top with the routed slice netlist and",
+    lines += ["The flat runs of ``make flat-timing`` time each routed top with the routed slice netlist and",
               "parasitics in each of its four instances. Each row is the worst clock group of its run.", ""]
     body = []
-    for corner, mode in dict.fromkeys((row["corner"], row["mode"]) for row in flat):
-        found = [row for row in flat if (row["corner"], row["mode"]) == (corner, mode)]
-        for check in ("setup", "hold"):
-            group = min((row for row in found if row["check"] == check), key=lambda row: float(row["wns_ps"]))
-            body.append([corner, mode, check, signed(group["wns_ps"]), f"{float(group['tns_ps']):.1f}",
-                         group["group"]])
-    lines += table(["corner", "mode", "check", "WNS (ps)", "TNS (ps)", "worst group"], body)
+    for top in TOPS:
+        flat = rows(reports, top, "timing_flat.csv")
+        for corner, mode in dict.fromkeys((row["corner"], row["mode"]) for row in flat):
+            found = [row for row in flat if (row["corner"], row["mode"]) == (corner, mode)]
+            for check in ("setup", "hold"):
+                group = min((row for row in found if row["check"] == check), key=lambda row: float(row["wns_ps"]))
+                body.append([f"``{top}``", corner, mode, check, signed(group["wns_ps"]),
+                             f"{float(group['tns_ps']):.1f}", group["group"]])
+    lines += table(["top", "corner", "mode", "check", "WNS (ps)", "TNS (ps)", "worst group"], body)
     return lines
 
 
@@ -112,11 +115,13 @@ def drop(reports, commit):
             body.append([f"``{level}``", row["rail"], f"{float(row['worst_mv']):.2f}",
                          f"{float(row['worst_pct']):.2f}", f"``{row['instance']}`` ({row['x_um']}, {row['y_um']})",
                          cells, f"{float(row['drawn_w']) * 1e3:.1f}", f"{row['limit_pct']}", row["verdict"]])
-    for rail in ("VDD", "VSS"):
-        levels = {level: float(row["worst_pct"]) for level in LEVELS
-                  for row in rows(reports, level, "ir.csv") if row["rail"] == rail}
-        body.append(["both added", rail, "", f"{sum(levels.values()):.2f}", "", "", "", "2.5",
-                     "PASS" if sum(levels.values()) <= 2.5 else "FAIL"])
+    for top in TOPS:
+        for rail in ("VDD", "VSS"):
+            levels = {level: float(row["worst_pct"]) for level in ("dqe_slice", top)
+                      for row in rows(reports, level, "ir.csv") if row["rail"] == rail}
+            total = sum(levels.values())
+            body.append([f"slice and ``{top}`` added", rail, "", f"{total:.2f}", "", "", "", "2.5",
+                         "PASS" if total <= 2.5 else "FAIL"])
     lines += table(["level", "rail", "worst (mV)", "worst (%)", "place (um)", "standard cells (mV)",
                     "power (mW)", "limit (%)", "verdict"], body)
     lines += ["The maps of each rail are ``ir_VDD.png`` and ``ir_VSS.png`` in ``build/reports/LEVEL``, and",
@@ -140,11 +145,13 @@ def cells(reports, commit):
     lines += table(["level", "cells at synthesis", "area at synthesis (um2)", "placed cells",
                     "placed area (um2)", "taps and end caps", "excluded cells", "SLVT, all cells (%)",
                     "SLVT, logic cells (%)"], body)
-    top = figures["dqe_top"]
-    if "engine_placed_cells" not in top:
-        raise Missing("the top's cells.csv has no engine total")
-    lines += [f"The engine ({top['engine_slices']} slices and the top) has {int(top['engine_placed_cells']):,} "
-              f"placed cells against the requirement of about {int(top['engine_required_cells']):,}.", ""]
+    for name in TOPS:
+        top = figures[name]
+        if "engine_placed_cells" not in top:
+            raise Missing(f"the cells.csv of {name} has no engine total")
+        lines += [f"With ``{name}``, the engine ({top['engine_slices']} slices and the top) has "
+                  f"{int(top['engine_placed_cells']):,} placed cells against the requirement of about "
+                  f"{int(top['engine_required_cells']):,}.", ""]
     for level in LEVELS:
         growth = rows(reports, level, "cells_growth.csv")
         lines += heading(f"Growth of ``{level}`` after synthesis", "-")
@@ -153,11 +160,54 @@ def cells(reports, commit):
     return lines
 
 
+def eco(reports, commit, layout, signoff):
+    lines = opening("Metal revision B1", commit, reports)
+    lines += ["The patch of ``dqe_top_eco2`` on the spare cells of the routed top, as its ECO stage wrote it",
+              f"(``{layout}/eco_patch.csv``), with each spare's distance along x and y from the register it",
+              "feeds.", ""]
+    path = os.path.join(layout, "eco_patch.csv")
+    if not os.path.isfile(path):
+        raise Missing(f"cannot read {path}")
+    with open(path, newline="") as file:
+        patch = list(csv.DictReader(file))
+    if not patch:
+        raise Missing(f"{path} is empty")
+    lines += table(["gate", "cell", "spare", "place (um)", "inputs", "output", "feeds", "distance (um)"],
+                   [[row["label"], row["cell"].replace("_ASAP7_75t_R", ""), f"``{row['spare']}``",
+                     f"{row['x_um']}, {row['y_um']}", f"``{row['inputs']}``",
+                     f"``{row['output']}``", f"``{row['feeds']}``", row["distance_um"]] for row in patch])
+    path = os.path.join(layout, "eco_nets.txt")
+    if not os.path.isfile(path):
+        raise Missing(f"cannot read {path}")
+    nets = open(path).read().split()
+    lines += [f"The {len(nets)} nets routed again: " + ", ".join(f"``{net}``" for net in nets) + ".", ""]
+    path = os.path.join(layout, "layers.txt")
+    if not os.path.isfile(path):
+        raise Missing(f"cannot read {path}")
+    lines += ["Layers whose wiring differs from the start (``scripts/layer_diff.py`` on the final DEFs of",
+              "``dqe_top`` and ``dqe_top_eco2``):", "", ".. code-block:: text", ""]
+    lines += [f"   {line}" for line in open(path).read().splitlines()] + [""]
+    path = os.path.join(signoff, "report.json")
+    if not os.path.isfile(path):
+        raise Missing(f"cannot read {path}")
+    with open(path) as file:
+        figures = json.load(file).get("figures", {})
+    frozen = ["cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"]
+    missing = [name for name in frozen if name not in figures]
+    if missing:
+        raise Missing(f"{path} has no {', '.join(missing)}")
+    lines += ["The frozen check of the level's sign-off run against the routed top of release 1.4:", ""]
+    lines += table(["figure", "value"], [[name, str(figures[name])] for name in frozen])
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--eco-layout", required=True)
+    parser.add_argument("--eco-signoff", required=True)
     arguments = parser.parse_args()
 
     try:
@@ -168,6 +218,7 @@ def main():
             "timing.rst": timing(arguments.reports, arguments.commit),
             "ir.rst": drop(arguments.reports, arguments.commit),
             "cells.rst": cells(arguments.reports, arguments.commit),
+            "eco.rst": eco(arguments.reports, arguments.commit, arguments.eco_layout, arguments.eco_signoff),
         }
     except (Missing, KeyError, ValueError) as error:
         print(f"release excerpts: FAIL, {error}")

@@ -29,5 +29,6 @@ reports:
 # build, which is HEAD unless BUILD_COMMIT names the one that made build/.
 BUILD_COMMIT ?= $(shell git rev-parse --short HEAD)
 
-release-excerpts:
-	python3 scripts/release_excerpts.py --reports $(REPORT_DIR) --commit $(BUILD_COMMIT) --out runs/release
+release-excerpts: $(FLOW_DIR)/dqe_top_eco2/layers.txt
+	python3 scripts/release_excerpts.py --reports $(REPORT_DIR) --commit $(BUILD_COMMIT) --out runs/release \
+	  --eco-layout $(FLOW_DIR)/dqe_top_eco2 --eco-signoff $(SIGNOFF_OUT)/dqe_top_eco2
