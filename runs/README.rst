@@ -712,6 +712,16 @@ standard-cell area, or the cell count where that is what the run gave.
      - 0 (router)
      - 26 nets rerouted, arrivals within +0.24 ps
      - flow/revision_b1.rst
+   * - metal revision B1, whole sign-off of the trial (``1b56fa5``)
+     - ``dqe_top_eco2``
+     - sign-off, 30 passed, record failing (no row yet)
+     - +76.3
+     - 0
+     - +12.9 (FF)
+     -
+     - 0 (deck)
+     - frozen: 0 cells added, removed, resized or moved, 26 nets rerouted
+     - flow/revision_b1.rst
 
 The sign-off runs on earlier builds with the layout, deck and timing groups
 alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. The whole runs

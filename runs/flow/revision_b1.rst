@@ -180,6 +180,37 @@ Timing of the flow with its own extraction, on the trial at ``e850a36``:
      -
      - 26
 
+Whole sign-off run of the trial
+-------------------------------
+
+The whole sign-off run of ``dqe_top_eco2`` on the trial build of
+``1b56fa5`` (sign-off's own folder outside the build, 12 jobs) passed 30
+checks and failed only the record check, since ``runs/signoff.csv`` had no
+row for the level before the release build recorded one. Among them equiv
+and rtl proved the patched layout against the patched synthesis and RTL,
+frozen found no cell added, removed, resized or moved and 26 nets rerouted,
+gatesim ran the patched bench on the final netlist, and drc and lvs passed
+on the merged GDS. Setup was +76.3 ps at SS and hold +12.9 ps at FF, as at
+the top of release 1.4, and the power 191.68 mW.
+
+.. code-block:: text
+
+   PASS  frozen       13 of 13 items passed, 356 s
+   PASS  equiv        6 of 6 items passed, 222 s
+   PASS  rtl          6 of 6 items passed, 286 s
+   PASS  goals        11 of 11 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for dqe_top_eco2: run once with --record, and commit it
+   SIGNOFF FAIL dqe_top_eco2 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+The project's own checks on the same build passed at the ECO level: flat
+timing with the four slices (setup +29.5 ps at SS, hold +12.7 ps at FF, as
+with the top), the clock report (skew 17.3 ps at SS and 20.7 ps at FF, worst
+slew at register file pins, buffers and gates 54.6, 43.3 and 39.3 ps at SS,
+TT and FF), scan shift through all 43 chains with the used spare flip-flop
+(27,294 flip-flops), the cell list and the spare list (10 used, 613 free,
+ties included).
+
 What failed on the way
 ----------------------
 
