@@ -507,7 +507,12 @@ faults below. The trial figures are those of run record Metal revision B1.
        write. An error between the read of index 4 and the write is counted
        only by ERROR_RESPONSES.
      - The bench's cases of a second error between the two reads and
-       between the read of index 4 and the write, on the patched copy.
+       between the read of index 4 and the write, on the patched copy
+       (``overrun_software_order`` in the run of seed 8, Verification,
+       section Revision 2 of the error record). Both passed in sign-off's
+       bench at ``dqe_top_eco2`` (17 of 17 items), in the whole run of the
+       trial build of ``1b56fa5``, and gatesim ran the same runs on the
+       routed netlist of the level.
 
 Results
 -------

@@ -9,26 +9,29 @@ reduced cell list at 900 MHz, as four hardened slices (`dqe_slice`, 64 queues
 and 10 register files each) and a top (`dqe_top`) with the AXI read manager,
 the consumer crossbar, the register port and the packet buffer pipeline.
 
-The delivered block is `dqe_top`, revision B, release 1.4 (`c685c25`). It is
-a full-layer revision of both levels. The register files' clocks are gated
-by their ports' enables, which takes the block from 250.64 mW to
-191.68 mW of sign-off power in the workload (65.68 mW of Liberty power
-without the 3 mW a register file that the drop target adds). The error
-record change, which lets software clear LAST_ERROR_ADDR and
-LAST_ERROR_QUEUE by a write and shows revision 1 in ID bits 35:32, is part of
-`rtl/` and `tb/`, both levels carry spare cells for metal-only changes, and
-the top's `pbuf_out` port buffers are spread at the east corners. Release
-1.3 delivered `dqe_top_eco1`, the same error record change made as an ECO on
-the routed top of release 1.2 (section ECO of release 1.3 below).
+The delivered block is `dqe_top_eco2`, metal revision B1, release 1.5
+(`@REL@`). It is revision B of the top (release 1.4, `c685c25`, which stays
+its base) with revision 2 of the error record made in metal only: LAST_ERROR_QUEUE
+bit 9 (OVERRUN) tells software that the record was overwritten before it was
+cleared, and ID bits 35:32 read 2. The change uses ten of the top's spare
+cells and reroutes 26 nets on M1 to M6; the base layers, M7 to M9, every
+other wire, the slices and the clock trees are those of release 1.4 (section
+Metal revision B1 below). Revision B itself gated the register files'
+clocks, which took the block from 250.64 mW to 191.68 mW of sign-off power in
+the workload (65.68 mW of Liberty power without the 3 mW a register file
+that the drop target adds), and put spare cells into both levels.
 
-![dqe_top of release 1.4, routed](doc/images/dqe_top.png)
+![dqe_top of release 1.4, routed, the base of dqe_top_eco2](doc/images/dqe_top.png)
 
-The design is **signed off** at release 1.4 (`c685c25`). A clean `make
-signoff` of `713bad8` ends SIGNOFF PASS at `dqe_slice` and `dqe_top`, in the
-functional and shift modes at SS, TT and FF, with every one of the project's
-own checks passing and each failing on its broken input. The release bars
-(`signoff run --release`) pass at both levels at the release commit.
-`signoff/pending` is empty.
+![the patch of dqe_top_eco2: used spares and rerouted nets highlighted](doc/images/dqe_top_eco2_patch.png)
+
+The design is **signed off** at release 1.5 (`@REL@`). A clean `make
+signoff` of `1ead0af` ends SIGNOFF PASS at `dqe_slice`, `dqe_top` and
+`dqe_top_eco2`, in the functional and shift modes at SS, TT and FF, with
+every one of the project's own checks passing and each failing on its broken
+input. The slice and the top are rebuilt with the final DEFs of release 1.4.
+The release bars (`signoff run --release`) pass at all three levels at the
+release commit. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -77,6 +80,47 @@ and `dqe_top_eco1` where it differed).
 | coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 99.6% and 99.5% | | met |
 | bench time, twelve runs together (sign-off) | 40 s, a note | 42.9 s at the slice's run, 42.6 s at the top's | 37.8 s | over, a note only |
 | CI run time | toward 20 min | 11.5 min on a clean clone of `a36d6f2` (`.ci/run`, empty HOME), partly beside the top's release run | 12.6 min | met |
+
+## Metal revision B1
+
+Revision 2 of the error record lets software know that the record was
+overwritten before it was cleared: LAST_ERROR_QUEUE bit 9 (OVERRUN) is set
+when a block completes with an error while bit 8 is set and no clearing
+write falls in that cycle, and ID bits 35:32 read 2 (Interface
+specification, section OVERRUN, which also gives software's order of reads
+and the clearing write). It is made in metal only on the routed top of
+release 1.4, as level `dqe_top_eco2`; the slice does not change.
+
+- `rtl/` and `tb/` stay those of release 1.4. `eco/rtl.patch` and
+  `eco/tests.patch` change a copy under `build/eco/`, whose synthesis with
+  the top's settings is the netlist that sign-off proves the ECO level
+  against. The patched bench adds six tests of bit 9 and checks it in the
+  collision trials (`doc/verification.rst`, section Revision 2 of the error
+  record).
+- The start is the top rebuilt from the locked RTL of release 1.4; make
+  refuses a start whose final DEF differs from release 1.4's
+  (`flow/dqe_top_eco2/start.md5`).
+- The patch (`flow/dqe_top_eco2/patch.tcl`) is the smallest difference on
+  nets that the release 1.4 netlist already has: nine gates (three NAND2,
+  two NOR2, two AOI21, two inverters) and one spare SDFHx1 as the OVERRUN
+  register, already on the clock tree and on scan chain 35, whose D logic
+  takes the registered core reset that `error_seen` uses. Each is the
+  nearest free spare of its kind, nine from cluster 6 and one NAND2 from
+  cluster 7, 1.1 to 25.3 um from the registers they feed. No cell is added,
+  removed, moved or resized.
+- Only the 26 nets whose pins changed are routed (`flow/eco_route.tcl`), on
+  M2 to M6, in a session from the patched DEF in which every other signal
+  net is held as special wiring, clock wires on the clock layers one track
+  wider, and the stage fails if a held net's wire differs afterwards or the
+  router finds a violation in the whole restored layout. The wiring of M1
+  to M6 and V1 to V5 differs from release 1.4; M7 to M9, V6 to V8 and the
+  base layers are release 1.4's.
+- `make eco-clock-arrivals` compares every clock pin's arrival at the ECO
+  level with release 1.4's at SS, TT and FF.
+
+The run record Metal revision B1 gives the patch gate by gate, the trials
+and what failed on the way, and the integration notes list the spares used
+and left.
 
 ## Revision B
 
@@ -133,12 +177,12 @@ outline, placement or clock tree beyond the removed cells it listed, and
 sign-off proved the result against the patched synthesis and the patched
 RTL.
 
-Revision B carries the change in `rtl/` and `tb/`, so the ECO level has left
+Revision B carries that change in `rtl/` and `tb/`, so `dqe_top_eco1` left
 the head with its patches, configuration and make rules. Release 1.3
-(`ddfce9f`) builds it. The ECO stage scripts stay for the next ECO:
-`flow/eco_function.tcl`, `scripts/eco_cones.py`, which traces the cones
-into edits for the routed database, and the register comparison script
-under `tools/`. No target runs them in this release.
+(`ddfce9f`) builds it. Its cone-copying stage (`flow/eco_function.tcl`,
+`scripts/eco_cones.py` and the register comparison script under `tools/`)
+adds cells, which a metal-only change cannot, so metal revision B1 has a
+stage of its own; no target runs the old scripts.
 
 ## Status
 
@@ -260,16 +304,18 @@ the machine's sign-off command `signoff`, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI suite (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks on both levels, the cell list and its check, synthesis of both levels, the slice through detailed placement with the floorplan check, the placed slice against the cell list and by equivalence against the RTL, and the early sign-off run of each level |
-| `make signoff` | both levels from the RTL to GDS and views, the whole sign-off run of the slice and the top, the hand-off folders, then the project's own checks and the reports |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, one SPEF, netlist, a stand-alone SDC of each mode with its reference pins named) and the flow's spare cell list in `build/handoff/LEVEL/`, each SDC read back at each corner with the hand-off views alone, as the integration notes describe |
-| `make signoff-scripts` | the project's own checks alone on the last build: scan shift, flat timing, clock report (skew, and slew at the register files' clock pins and the buffers and clock gates before them), cell list, Vt share, floorplan, feed points, sign-off's drop of both levels added with each level's power checked for 3 mW added to every register file, four-state reset check, the register files' gating on the workload and their power in the block, the spare cell lists, the hand-off views' pins against the RTL and the hand-off SDC's read, each with its broken case |
+| `make test` | the CI suite (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks on both levels and on the ECO level's patched copy, the cell list and its check, synthesis of both levels, the slice through detailed placement with the floorplan check, the placed slice against the cell list and by equivalence against the RTL, and the early sign-off run of each level |
+| `make signoff` | both levels from the RTL to GDS and views, the ECO level from the routed top, the whole sign-off run of the slice, the top and the ECO level, the hand-off folders, then the project's own checks and the reports |
+| `make handoff` | the hand-off views of the three levels (GDS, LEF, Liberty at SS, TT and FF, one SPEF, netlist, a stand-alone SDC of each mode with its reference pins named) and the flow's spare cell list in `build/handoff/LEVEL/`, each SDC read back at each corner with the hand-off views alone, as the integration notes describe |
+| `make signoff-scripts` | the project's own checks alone on the last build: scan shift, flat timing, clock report (skew, and slew at the register files' clock pins and the buffers and clock gates before them), cell list, Vt share, floorplan, feed points, sign-off's drop of both levels added with each level's power checked for 3 mW added to every register file, four-state reset check, the register files' gating on the workload and their power in the block, the spare cell lists with the used spares marked, the ECO level's clock arrivals against the top's, the hand-off views' pins against the RTL and the hand-off SDC's read, each with its broken case |
 | `make reports` | plain-text and CSV reports of each level in `build/reports/LEVEL/` from the last build, its sign-off runs and the flat runs: timing of every mode and corner with the ten worst paths, IR drop of sign-off's ir check with its power and maps of each rail, cell usage by type and Vt, and where the cells grew after synthesis |
 | `make release-excerpts` | rewrites the excerpts in `runs/release/` from the reports, naming the build's commit (`BUILD_COMMIT=`, HEAD by default) |
 | `make feed-sources` | rewrites the top's feed points of sign-off's drop check in its sign-off configuration from the grid stage |
 | `make model` | the two protocol models (outside CI, about four minutes) |
 | `make bench` | the testbench's twelve runs in Verilator |
 | `make rf-activity` | the workload with the register file gating checker, and the expected power from its access counts |
+| `make eco-source`, `make eco-route` | the patched copy of the RTL and testbench in `build/eco/`, and the ECO stage on the routed top |
+| `make doc/images/dqe_top_eco2_patch.png` | the picture of the patch, with its spares and nets highlighted |
 | `make synth`, `make ci-place`, `make signoff-build` | synthesis, placement and the layout build alone |
 
 Outputs go to `build/`, which is never committed. Every stage is keyed to
@@ -287,5 +333,6 @@ or the RTL changes and not when only its date does.
 | `flow/` | the floorplan, power grid, scan, placement, clock tree, routing, repair and view stages |
 | `scripts/` | the cell-list script (a hand-off deliverable) and the project's own checks |
 | `signoff/`, `designs/`, `design.json` | the sign-off configuration of each level with the locked limits |
+| `eco/` | the patches of revision 2 of the error record, applied to a copy of `rtl/` and `tb/` for the ECO level |
 | `tests/cases/` | inputs that the project's own checks are shown failing on |
 | `tools/` | everything that names the team's tools |
