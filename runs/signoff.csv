@@ -52,3 +52,21 @@ dqe_top_eco1,setup_slack_ns,0.050798
 dqe_top_eco1,synth_cells,34409
 dqe_top_eco1,timed_endpoints,62232
 dqe_top_eco1,wire_length_um,1.14492e+06
+dqe_top_eco2,bench_dequeue_latency_cycles,8
+dqe_top_eco2,bench_pointer_chase_cycles,8
+dqe_top_eco2,bench_r_beats_per_cycle,1
+dqe_top_eco2,bench_slice_descriptors_per_cycle,1
+dqe_top_eco2,cell_area_um2,8169.93
+dqe_top_eco2,core_area_um2,76851.4
+dqe_top_eco2,die_area_um2,79514.8
+dqe_top_eco2,excepted_endpoints,600
+dqe_top_eco2,exceptions,26
+dqe_top_eco2,hold_slack_ns,0.012931
+dqe_top_eco2,liberty_power_mw,65.6837
+dqe_top_eco2,max_delays_ns,9.833
+dqe_top_eco2,period_ns,1.111
+dqe_top_eco2,power_mw,191.684
+dqe_top_eco2,setup_slack_ns,0.076316
+dqe_top_eco2,synth_cells,34363
+dqe_top_eco2,timed_endpoints,62402
+dqe_top_eco2,wire_length_um,1.15361e+06
