@@ -130,7 +130,9 @@ start, or if the router's check of the whole restored layout finds a
 violation.
 
 Layers whose wiring differs from release 1.4 (``scripts/layer_diff.py`` on
-the two final DEFs of the trial):
+the two final DEFs of the release build, whose ECO level equals the trial of
+``e850a36``; the first trial, before the clock wires were held wider, changed
+10 nets on M5 and 3 on M6):
 
 .. code-block:: text
 
@@ -138,13 +140,13 @@ the two final DEFs of the trial):
    M2 26 nets
    M3 24 nets
    M4 15 nets
-   M5 10 nets
-   M6 3 nets
+   M5 12 nets
+   M6 6 nets
    V1 26 nets
    V2 24 nets
    V3 15 nets
-   V4 10 nets
-   V5 3 nets
+   V4 12 nets
+   V5 6 nets
 
 M5 and M6 change where nets that gained a pin, ``net9806`` among them, had
 wires there before. M7 to M9 and V6 to V8 keep their wiring, and

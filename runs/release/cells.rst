@@ -2,7 +2,7 @@ Cells
 =====
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``713bad8`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``1ead0af`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 Placed cells are the standard cells of the routed layout without taps, end caps and fill,
@@ -38,8 +38,19 @@ as sign-off's placed_cells counts them.
      - 0
      - 2.7
      - 3.0
+   * - ``dqe_top_eco2``
+     - 34363
+     - 5573.2
+     - 51265
+     - 8169.9
+     - 5466
+     - 0
+     - 2.7
+     - 3.0
 
-The engine (4 slices and the top) has 178,505 placed cells against the requirement of about 120,000.
+With ``dqe_top``, the engine (4 slices and the top) has 178,505 placed cells against the requirement of about 120,000.
+
+With ``dqe_top_eco2``, the engine (4 slices and the top) has 178,505 placed cells against the requirement of about 120,000.
 
 Growth of ``dqe_slice`` after synthesis
 ---------------------------------------
@@ -126,3 +137,46 @@ Growth of ``dqe_top`` after synthesis
    * - cells removed
      - 1115
      - -86.0
+
+Growth of ``dqe_top_eco2`` after synthesis
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - category
+     - cells
+     - area (um2)
+   * - scan flops (flip-flops swapped)
+     - 13614
+     - +1012.3
+   * - repeaters, timing repair
+     - 9605
+     - +782.5
+   * - clock buffers
+     - 1061
+     - +267.3
+   * - port buffers
+     - 2659
+     - +169.2
+   * - hold buffers
+     - 2200
+     - +147.2
+   * - gates remapped by repair
+     - 1249
+     - +114.0
+   * - other added cells
+     - 684
+     - +86.2
+   * - cells resized
+     - 12703
+     - +66.8
+   * - repeaters, slew and load repair
+     - 364
+     - +31.7
+   * - tie cells
+     - 281
+     - +12.3
+   * - cells removed
+     - 1201
+     - -92.7

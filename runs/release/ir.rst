@@ -2,7 +2,7 @@ Static IR drop
 ==============
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``713bad8`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``1ead0af`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 The drop is that of sign-off's ir check of each level, at the power of its power check. The
@@ -57,7 +57,25 @@ file and each slice draws its power at a single node.
      - 192.0
      - 1.5
      - PASS
-   * - both added
+   * - ``dqe_top_eco2``
+     - VDD
+     - 7.87
+     - 1.12
+     - ``input13092`` (2.403, 38.610)
+     - 7.87 (1.12%)
+     - 192.0
+     - 1.5
+     - PASS
+   * - ``dqe_top_eco2``
+     - VSS
+     - 5.99
+     - 0.85
+     - ``_49760_`` (103.842, 96.660)
+     - 5.99 (0.85%)
+     - 192.0
+     - 1.5
+     - PASS
+   * - slice and ``dqe_top`` added
      - VDD
      -
      - 1.48
@@ -66,7 +84,25 @@ file and each slice draws its power at a single node.
      -
      - 2.5
      - PASS
-   * - both added
+   * - slice and ``dqe_top`` added
+     - VSS
+     -
+     - 1.18
+     -
+     -
+     -
+     - 2.5
+     - PASS
+   * - slice and ``dqe_top_eco2`` added
+     - VDD
+     -
+     - 1.48
+     -
+     -
+     -
+     - 2.5
+     - PASS
+   * - slice and ``dqe_top_eco2`` added
      - VSS
      -
      - 1.18
