@@ -743,3 +743,133 @@ its build folder pointing at the release build, so the lock check ran too:
 Both release runs pass, with the record check equal to the figures of
 ``runs/signoff.csv``. A CI run shared the machine for the last ten minutes
 of the top's run.
+
+Release 1.5
+-----------
+
+Release 1.5 delivers ``dqe_top_eco2``, metal revision B1 of the top of
+release 1.4: revision 2 of the error record made on the routed top with ten
+of its spare cells (run record Metal revision B1). Its release build is
+``make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record PNR_CPUS=8-11`` from a
+clean checkout of ``1ead0af`` with an empty build folder, at the flow's four
+threads. It ended with exit status 0 after 145 min 57 s. A whole sign-off
+run of the ECO level's trial shared the machine for the first 45 minutes,
+and a CI run for 20 minutes during the top's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+   * - synthesis, slice and top to GDS, the slice's views, the patched copy and its synthesis, the ECO stage and its GDS
+     - 16 min 5 s
+   * - whole sign-off of the slice
+     - 16 min 29 s
+   * - whole sign-off of the top
+     - 45 min 38 s
+   * - whole sign-off of the ECO level
+     - 39 min 44 s
+   * - views, hand-off folders of the three levels and their SDC reads
+     - 7 min 39 s
+   * - own checks and reports
+     - 20 min 0 s
+
+.. list-table:: Final layouts
+   :header-rows: 1
+
+   * - level
+     - final DEF (md5)
+   * - ``dqe_slice``
+     - ``c83b70b1237bc702c5b5a11113acf794``, that of release 1.4
+   * - ``dqe_top``
+     - ``a8961c80941e9be699118e294aa6ccb6``, that of release 1.4, which the
+       ECO stage checks before it starts (``make eco-start``)
+   * - ``dqe_top_eco2``
+     - ``d37e83f1b1c897f573261186ade76ac6``, the same from the trial build
+       of ``1b56fa5``
+
+.. code-block:: text
+
+   SIGNOFF PASS dqe_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dqe_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS dqe_top_eco2: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   figures: power_mw=191.68 setup_slack_ns=0.076316 hold_slack_ns=0.012931 liberty_power_mw=65.684
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=26
+
+The lock check is not applicable in the build's own checkout, which has no
+lock beside it, and ran in the release runs below. The slice's and the
+top's figures equal those of release 1.4 row for row in
+``runs/signoff.csv``, and the release build added the ECO level's rows.
+
+.. list-table:: Figures of the ECO level against the top of release 1.4
+   :header-rows: 1
+
+   * - figure
+     - ``dqe_top`` (release 1.4, rebuilt)
+     - ``dqe_top_eco2``
+   * - setup WNS at SS, sign-off
+     - +74.6 ps
+     - +76.3 ps
+   * - hold WNS at FF, sign-off
+     - +12.9 ps
+     - +12.9 ps
+   * - flat timing, setup at SS and hold at FF
+     - +29.5, +12.7 ps
+     - +29.5, +12.7 ps
+   * - clock skew at SS, TT, FF (clock report)
+     - 17.3, 16.9, 20.7 ps
+     - 17.3, 16.9, 20.7 ps
+   * - worst clock slew at register file pins, buffers and gates, SS, TT, FF
+     - 54.6, 43.3, 39.2 ps
+     - 54.6, 43.3, 39.3 ps
+   * - clock arrivals against the top's (``eco-clock-arrivals``)
+     -
+     - 13,694 clock pins, largest change +0.24, +0.16, +0.12 ps at SS, TT, FF
+   * - sign-off ``power_mw``, Liberty power
+     - 191.683, 65.683 mW
+     - 191.684, 65.684 mW
+   * - drop, VDD and VSS, and with the slice added
+     - 1.124%, 0.855%; 1.483%, 1.181%
+     - 1.124%, 0.855%; 1.483%, 1.181%
+   * - placed cells, cell area
+     - 51,265, 8,169.9 um2
+     - 51,265, 8,169.9 um2
+   * - frozen: cells added, removed, resized, moved; nets rerouted
+     -
+     - 0, 0, 0, 0; 26 (goal at most 26)
+   * - wire length
+     - 1,153,396 um
+     - 1,153,608 um
+   * - bench time, coverage of lines and branches
+     - 40.6 s, 99.79%, 99.69%
+     - 47.7 s (a note over 40 s), 99.79%, 99.69%
+   * - mutants caught
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - spare cells used and free, ties aside
+     - 0, 503
+     - 10, 493
+
+The 30 own checks and bad cases passed, each broken case failing as it
+must. The lines of the ECO level:
+
+.. code-block:: text
+
+   check_ir: dqe_slice and dqe_top_eco2
+   check_ir: VDD: 0.359% + 1.124% = 1.483% (10.38 mV), limit 2.5%: PASS
+   check_ir: VSS: 0.326% + 0.855% = 1.181% (8.27 mV), limit 2.5%: PASS
+   flat dqe_top_eco2 SS func: setup +29.5 ps, hold +28.1 ps, 0 failing endpoints; 198721 cells with 4 slices
+   flat dqe_top_eco2 FF func: setup +280.1 ps, hold +12.7 ps, 0 failing endpoints; 198721 cells with 4 slices
+   clock dqe_top_eco2 SS: largest skew 17.3 ps against 30.0 ps, largest slew 54.6 ps against 60.0 ps
+   arrivals SS: 13694 clock pins, 0 lost, 0 new, 0 moved over 0.5 ps, largest change +0.24 ps at u_fetch_arbiter.gen_slice[1].u_fetch_buffer.entry_valid_q[0]$_DFF_P_/CLK: PASS
+   scan-shift: dqe_top_eco2: PASS, 43 of 43 chains shift (1 x 1551, 6 x 1549, 1 x 1542, 2 x 576, 32 x 425, 1 x 155), 27294 flops
+   check_vt: dqe_top_eco2: RVT 50365, LVT 4837, SLVT 1529 of 56731 standard cells (5747 physical-only), SLVT 2.70% of all and 3.00% of logic cells, limit 32%: PASS
+   check-cells-all: dqe_top_eco2: PASS, 0 excluded instances in 3 files
+   check-rf-power: PASS, register files 24.72 mW of Liberty power in the block (4 x 5.57 mW in the slices, 2.43 mW in the top), at most 30.0 mW
+   spares dqe_top_eco2: 10 used, 613 free (aoi21 2 used 61 free, buf 0 used 40 free, inv 2 used 78 free, nand2 3 used 77 free, nor2 2 used 78 free, oai21 0 used 40 free, sdfh 1 used 79 free, tielo 0 used 120 free, xor2 0 used 40 free)
+
+Release 1.5 is commit ``77bb8ab``, which adds the ECO level's figures
+recorded by these runs to ``runs/signoff.csv``. The commits between
+``1ead0af`` and it change documents, the records, the patch picture's and
+the excerpts' scripts and the tools README, none of which ``make signoff``
+runs.
