@@ -10,7 +10,7 @@ and 10 register files each) and a top (`dqe_top`) with the AXI read manager,
 the consumer crossbar, the register port and the packet buffer pipeline.
 
 The delivered block is `dqe_top_eco2`, metal revision B1, release 1.5
-(`@REL@`). It is revision B of the top (release 1.4, `c685c25`, which stays
+(`77bb8ab`). It is revision B of the top (release 1.4, `c685c25`, which stays
 its base) with revision 2 of the error record made in metal only: LAST_ERROR_QUEUE
 bit 9 (OVERRUN) tells software that the record was overwritten before it was
 cleared, and ID bits 35:32 read 2. The change uses ten of the top's spare
@@ -25,7 +25,7 @@ that the drop target adds), and put spare cells into both levels.
 
 ![the patch of dqe_top_eco2: used spares and rerouted nets highlighted](doc/images/dqe_top_eco2_patch.png)
 
-The design is **signed off** at release 1.5 (`@REL@`). A clean `make
+The design is **signed off** at release 1.5 (`77bb8ab`). A clean `make
 signoff` of `1ead0af` ends SIGNOFF PASS at `dqe_slice`, `dqe_top` and
 `dqe_top_eco2`, in the functional and shift modes at SS, TT and FF, with
 every one of the project's own checks passing and each failing on its broken
@@ -35,51 +35,57 @@ release commit. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the release build of release 1.4, `make signoff` from a
-clean checkout of `713bad8` with an empty build folder (run record Release
-sign-off runs, section Release 1.4), and from the project's own checks on
-the same layouts. Timing is at SS with 5% OCV, hold at FF. Release 1.3's
-figure stands beside each one that moved (the slice and top of release 1.2,
-and `dqe_top_eco1` where it differed).
+Figures come from the release build of release 1.5, `make signoff` from a
+clean checkout of `1ead0af` with an empty build folder (run record Release
+sign-off runs, section Release 1.5), and from the project's own checks on
+the same layouts. The top's figures are those of the delivered level
+`dqe_top_eco2`. Timing is at SS with 5% OCV, hold at FF. Release 1.4's
+figure stands beside each one that moved (`dqe_top`, which the release build
+rebuilt with the same final DEF).
 
-| target | limit | release 1.4 | release 1.3, where it moved | state |
+| target | limit | release 1.5 | release 1.4, where it moved | state |
 |---|---|---|---|---|
 | pointer chase, R beat to next AR | at most 9 core cycles | 8 | | met |
 | staged dequeue, request to descriptor | at most 8 core cycles | 8 | | met, no margin |
 | R beats a cycle, workload | at least 1.0 | 1.00 | | met |
 | descriptors a cycle, slowest slice | at least 1.0 | 1.00 | | met |
 | fetch wait of a waiting queue | stated bound, 63 fetches of its slice | at most 5 reads of its slice in `fetch_wait` | | met |
-| power in the workload at TT, Liberty (sign-off's `power_mw` less 3 mW a register file) | block at most 125 mW | block 65.68 mW, slice 10.81 mW, top's own 22.45 mW | block 250.64 mW, slice 55.26 mW, top's own 29.60 mW (19.64 mW and two tag tables of 4.98 mW) | met |
-| sign-off's `power_mw` (3 mW added to each register file) | reported | block 191.68 mW, slice 40.81 mW | 250.64 mW, 55.26 mW (nothing added) | reported |
-| register files' power in the workload, block (own check `check-rf-power`) | at most 30 mW (24.7 mW expected) | 24.72 mW: 5.57 mW a slice, 2.43 mW in the top | 209.1 mW | met |
-| setup, slice | WNS at least 0 | +48.4 ps (sign-off), +29.5 ps (flow) | +30.0 ps, +10.6 ps | met |
-| setup, top | WNS at least 0 | +74.6 ps (sign-off); flow core_clk +70.3 ps, ft_clk +128.5 ps | +58.0 ps; +44.3 ps, +133.5 ps (`dqe_top_eco1` +50.8 ps) | met |
-| hold, slice | at least 0 | +12.6 ps at FF | +12.1 ps | met |
-| hold, top | at least 0 | +12.9 ps at FF | +12.1 ps (`dqe_top_eco1` +11.4 ps) | met |
-| flat timing across the hierarchy (own check) | no negative slack, SS and FF, both modes | setup +29.5 ps at SS, hold +12.7 ps at FF | +10.6 ps, +12.5 ps | met |
-| DRC and LVS, every level | no error | 0 DRC violations on the drawn windows, LVS clean | | met |
-| clock pin slew at TT (sign-off) | at most 60 ps | slice 49.9 ps, top 33.1 ps | slice 53.8 ps, top 36.6 ps | met |
-| clock slew at register file pins, their buffers and gates (own check) | at most 60 ps at SS, TT and FF | slice 44.6, 29.9, 25.3 ps; top 54.6, 43.3, 39.2 ps | pins only, slice 44.3 ps and top 43.9 ps at SS | met |
-| clock skew among a level's flip-flops (own check) | 30 ps, the tree's bound | slice 24.8 ps at SS, 17.6 ps at FF; top 17.3 ps at SS, 20.7 ps at FF | slice 27.6, 23.3 ps; top 23.9, 22.9 ps | met |
-| static IR drop, slice (sign-off) | 1.0% | 0.36% VDD, 0.33% VSS (2.51, 2.28 mV) | 0.65%, 0.71% | met |
-| static IR drop, top (sign-off) | 1.5% | 1.12% VDD, 0.86% VSS (7.87, 5.99 mV) | 1.35%, 1.33% | met |
-| static IR drop, both levels added (own check of sign-off's figures) | 2.5% a rail | 1.48% VDD, 1.18% VSS | 1.99%, 2.05% | met |
-| spare cells | about 1% of each level's placed cells, every cell within about 25 um of a cluster | slice 316 in 16 clusters (1.0%), farthest cell 21.0 um; top 503 in 40 clusters (1.0%), farthest cell 29.1 um | none | met in the slice; the top's packet buffer band of channel 0 is 29.1 um from a cluster |
+| revision 2 of the error record (OVERRUN, ID revision 2) | Interface specification, section OVERRUN | six new tests pass on the patched copy; sign-off's equiv and rtl prove `dqe_top_eco2` against the patched synthesis and RTL | revision 1 | met |
+| metal-only change (sign-off's frozen check against release 1.4's top) | no cell added, removed, resized or moved; base layers, placement, ports, pins, pin order, outline and clock tree kept | 0, 0, 0, 0; every kept item and M7 to M9, V6 to V8 unchanged | | met |
+| nets rerouted by the change | at most the patch's 26 (goal) | 26 | | met |
+| spare cells used, distance from the registers they feed | nearest free spares, one or two clusters | 10 (9 in cluster 6, 1 in cluster 7), 1.1 to 25.3 um | | met |
+| clock arrivals against release 1.4 (own check) | within 0.5 ps at every clock pin | 13,694 pins, at most +0.24, +0.16, +0.12 ps at SS, TT, FF | | met |
+| power in the workload at TT, Liberty (sign-off's `power_mw` less 3 mW a register file) | block at most 125 mW | block 65.68 mW, slice 10.81 mW, top's own 22.45 mW | | met |
+| sign-off's `power_mw` (3 mW added to each register file) | reported | block 191.68 mW, slice 40.81 mW | | reported |
+| register files' power in the workload, block (own check `check-rf-power`) | at most 30 mW (24.7 mW expected) | 24.72 mW: 5.57 mW a slice, 2.43 mW in the top | | met |
+| setup, slice | WNS at least 0 | +48.4 ps (sign-off), +29.5 ps (flow) | | met |
+| setup, top | WNS at least 0 | +76.3 ps (sign-off); flow core_clk +64.5 ps at `result_rdata[33]` through the patch | +74.6 ps; +70.3 ps | met |
+| hold, slice | at least 0 | +12.6 ps at FF | | met |
+| hold, top | at least 0 | +12.9 ps at FF | | met |
+| flat timing across the hierarchy (own check) | no negative slack, SS and FF, both modes | setup +29.5 ps at SS, hold +12.7 ps at FF | | met |
+| DRC and LVS, every level | no error | 0 DRC violations on the drawn windows, LVS clean; the router's check of the whole ECO layout 0 | | met |
+| clock pin slew at TT (sign-off) | at most 60 ps | slice 49.9 ps, top 33.1 ps | | met |
+| clock slew at register file pins, their buffers and gates (own check) | at most 60 ps at SS, TT and FF | slice 44.6, 29.9, 25.3 ps; top 54.6, 43.3, 39.3 ps | top 39.2 ps at FF | met |
+| clock skew among a level's flip-flops (own check) | 30 ps, the tree's bound | slice 24.8 ps at SS, 17.6 ps at FF; top 17.3 ps at SS, 20.7 ps at FF | | met |
+| static IR drop, slice (sign-off) | 1.0% | 0.36% VDD, 0.33% VSS (2.51, 2.28 mV) | | met |
+| static IR drop, top (sign-off) | 1.5% | 1.12% VDD, 0.86% VSS (7.87, 5.99 mV) | | met |
+| static IR drop, both levels added (own check of sign-off's figures) | 2.5% a rail | 1.48% VDD, 1.18% VSS | | met |
+| spare cells | about 1% of each level's placed cells, every cell within about 25 um of a cluster | slice 316 in 16 clusters (1.0%), farthest cell 21.0 um; top 503 in 40 clusters, 493 free after the change, farthest cell 29.1 um | top 503 free | met in the slice; the top's packet buffer band of channel 0 is 29.1 um from a cluster |
 | die area | slice 11,149 um2, top 79,515 um2 | 11,148.92 um2, 79,514.77 um2 | | met |
 | slice starting utilization | 52% | 52.2% (with macros) | | met |
 | channels between slices | at most 12 um | 11.664 um | | met |
-| excluded cells in any netlist (own check) | 0 | 0 in every netlist and layout of both levels | | met |
-| SLVT share of cells (own check) | at most 32% a level | slice 9.2%, top 2.7% of all cells | slice 12.4%, top 3.9% | met |
-| scan shift through every chain (own check) | every chain | 8 of 8 slice chains (425 flip-flops each, spares included), 43 of 43 top chains, 27,294 flip-flops | 27,038 flip-flops | met |
-| two builds of the same inputs | identical | the slice's final DEF of the release build equals that of a trial build of the same flow | | met for the slice |
-| slice size | about 26,000 cells | 25,286 at synthesis, 64 queues | 25,107 | met |
-| top size | about 16,000 cells (32,000 planned in the limits) | 34,461 at synthesis | 33,306 | missed, see run record First synthesis |
-| top placed cells after area recovery | at most 60,000 (run record Area recovery of the top) | 51,265 placed cells, 8,169.9 um2 | 48,547, 8,100.9 um2 | met |
-| engine size | about 120,000 placed cells | 178,505 placed cells, 4 slices of 31,810 and the top | 173,595 | over, see `runs/release/cells.rst` |
-| mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | top 29 of 30, slice 28 of 30 | met |
-| coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 99.6% and 99.5% | | met |
-| bench time, twelve runs together (sign-off) | 40 s, a note | 42.9 s at the slice's run, 42.6 s at the top's | 37.8 s | over, a note only |
-| CI run time | toward 20 min | 11.5 min on a clean clone of `a36d6f2` (`.ci/run`, empty HOME), partly beside the top's release run | 12.6 min | met |
+| excluded cells in any netlist (own check) | 0 | 0 in every netlist and layout of the three levels | | met |
+| SLVT share of cells (own check) | at most 32% a level | slice 9.2%, top 2.7% of all cells | | met |
+| scan shift through every chain (own check) | every chain | 8 of 8 slice chains (425 flip-flops each, spares included), 43 of 43 top chains with the used spare flip-flop on chain 35, 27,294 flip-flops | | met |
+| two builds of the same inputs | identical | the slice's and the top's final DEFs equal release 1.4's, the ECO level's equals its trial build's | | met |
+| slice size | about 26,000 cells | 25,286 at synthesis, 64 queues | | met |
+| top size | about 16,000 cells (32,000 planned in the limits) | 34,461 at synthesis (34,369 for the patched copy) | | missed, see run record First synthesis |
+| top placed cells after area recovery | at most 60,000 (run record Area recovery of the top) | 51,265 placed cells, 8,169.9 um2 | | met |
+| engine size | about 120,000 placed cells | 178,505 placed cells, 4 slices of 31,810 and the top | | over, see `runs/release/cells.rst` |
+| mutants caught | 85% of 30, 70% of 20 | `dqe_top_eco2` and top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | | met |
+| coverage | 90% of lines and branches | `dqe_top_eco2` and top 99.8% and 99.7%, slice 99.6% and 99.5% | | met |
+| bench time, twelve runs together (sign-off) | 40 s, a note | 47.7 s at the ECO level's run (patched bench), 44.0 s at the slice's, 40.6 s at the top's | 42.9 s, 42.6 s | over, a note only |
+| CI run time | toward 20 min | 20.0 min on a clean clone of `3d50997` (`.ci/run`, empty HOME), beside the top's release sign-off | 11.5 min | met |
 
 ## Metal revision B1
 
@@ -186,6 +192,19 @@ stage of its own; no target runs the old scripts.
 
 ## Status
 
+Release 1.5 is commit `77bb8ab`, which adds the ECO level's figures that
+the whole runs of its release build recorded (`runs/signoff.csv`); its
+release build is a clean `make signoff` of `1ead0af`, and the commits
+between change documents, records, the picture and excerpt scripts and the
+tools README, none of which `make signoff` runs. The release build rebuilt
+the slice and the top from the RTL with the final DEFs of release 1.4, made
+the ECO level on the rebuilt top, and signed all three off: SIGNOFF PASS
+with 27 checks passed at the slice, 28 at the top and 29 at `dqe_top_eco2`,
+and all 30 of the project's own checks passing, each failing on its broken
+input, in 146 minutes. The release bars at `77bb8ab` on the release build,
+in the project's own checkout so that the lock check runs too: @BARS@
+(run record Release sign-off runs, section Release 1.5).
+
 Release 1.4 is commit `c685c25`, which adds the figures that the whole runs
 of its release build recorded (`runs/signoff.csv`) to `713bad8`; the later
 commits change documents only. The release build rebuilt both levels from
@@ -238,24 +257,44 @@ read manager takes its reset from the pin (`ddda9f9`) (`runs/README.rst`,
 section RTL freeze). From release 1.2 to release 1.3 the RTL was locked, and
 the error record change came as patches in `eco/`. Revision B changes the
 RTL itself, with the error record change and the clock gates in front of the
-register files.
+register files. Release 1.5 locks the RTL of release 1.4 again, and revision
+2 of the error record comes as patches in `eco/`.
 
 `make signoff` rebuilds the slice and the top from a clean checkout to GDS
-and views, runs the whole sign-off of both, writes the hand-off folders and
-reads their SDC back, runs the project's own checks on both levels, each
-with the broken input it must fail on, and writes the reports. On the
-release build of 1.4 it took 88 minutes at twelve sign-off threads. CI (`.ci/run`) runs sign-off's
-function checks on both levels (lock, design, bench, coverage, mutants),
+and views, makes the ECO level on the rebuilt top, runs the whole sign-off
+of the three, writes the hand-off folders and reads their SDC back, runs
+the project's own checks on every level, each with the broken input it
+must fail on, and writes the reports. On the release build of 1.5 it took
+146 minutes at twelve sign-off threads. CI (`.ci/run`) runs sign-off's
+function checks on both levels and on the ECO level's patched copy (lock,
+design, bench, coverage, mutants),
 synthesis, the slice through detailed placement with the floorplan check,
 equivalence of the placed slice with the RTL and the early sign-off run of
 each level, side by side.
 
+Closed in release 1.5: revision 2 of the error record is delivered at
+`dqe_top_eco2` in metal only, with findings M1 to M3 of the plan review
+each answered by its run or test (`doc/design_review.rst`, section Metal
+revision B1). The register file gating checker's write-clock and read-hold
+assertions are now each seen to fail on a broken input, and the clock
+report's fault for a register file pin with no gate behind it has its own
+broken case (`doc/verification.rst`, section Register file clock gating).
+
 Open:
 
-- The bench's twelve runs took 42.9 s in the slice's release run and
-  42.6 s in the top's, over sign-off's 40 s for all runs together, which
-  sign-off reports as a note (it makes gatesim and mutants slow). The runs
-  are those of the locked testbench.
+- The bench's twelve runs took 47.7 s in the ECO level's release run (the
+  patched bench, with six more tests), 44.0 s in the slice's and 40.6 s in
+  the top's, over sign-off's 40 s for all runs together, which sign-off
+  reports as a note (it makes gatesim and mutants slow).
+- Sign-off's mutants at `dqe_top_eco2` fell in no line of the changed logic,
+  so the bit 9 tests were shown to catch nine faults planted by hand, in the
+  four-state simulator and on the four error record runs only. A read of
+  index 4 one cycle later than specified would look the same at the ports.
+- The patch's nets were chosen by reading the top's netlist; the stage
+  checks each net's driver and sign-off's equiv and rtl prove the result,
+  but no tool derived the patch.
+- New wires of the patch may pass clock wires below the lowest clock
+  layer; the arrivals moved by at most 0.24 ps.
 - The top is 34,461 cells at synthesis against its estimate of 16,000,
   mostly in the receive buffers of the consumer crossbar. It has 51,265
   placed cells, so the engine has 178,505 placed cells against about
@@ -265,8 +304,7 @@ Open:
   lies 29.1 um from its nearest spare cluster against the 25 um aimed at:
   the cluster stage finds no free rows in that band.
 - The tree builder's own sizing of the register file gates (ICGx2 and
-  faster Vt flavours in places) is taken as it comes; the gates' enable
-  slack in the release build is in the release record.
+  faster Vt flavours in places) is taken as it comes.
 - Surviving mutant of the slice: one of 30 (fetch fields loaded without
   `fch_valid`, as in release 1.3), not visible at the ports in a simulation
   without delays (run record Surviving mutants).
@@ -276,9 +314,9 @@ Open:
   chip's supply, not a package design.
 - Sign-off's drop check draws each slice's power at a single node in the
   top, and the top's Liberty view leaves out the `-through` and `-to`
-  exceptions.
-- The ECO stage scripts of release 1.3 are kept but not exercised in this
-  release.
+  exceptions. DRC is judged on the drawn windows (171 of 855 at the top).
+- The cone-copying ECO scripts of release 1.3 are kept but run by no
+  target.
 
 ## Documents
 
