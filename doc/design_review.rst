@@ -472,7 +472,10 @@ faults below. The trial figures are those of run record Metal revision B1.
        distance from the register it feeds, and sign-off's equiv and rtl at
        ``dqe_top_eco2``. In the trial of ``1c07e00`` the ten cells came from
        two clusters, 1.1 to 25.3 um from the registers they feed, and equiv
-       and rtl passed (6 of 6 items each).
+       and rtl passed (6 of 6 items each). The release build of
+       ``1ead0af`` made the same patch, and its whole sign-off run of the
+       level passed with equiv and rtl among its 29 checks (run record
+       Release sign-off runs, section Release 1.5).
    * - M2
      - The ECO stage of release 1.3 destroys the changed nets' wires and
        runs the detailed router on the whole top, which also moves
@@ -496,6 +499,9 @@ faults below. The trial figures are those of run record Metal revision B1.
        +0.24, +0.16 and +0.12 ps at SS, TT and FF (+1.14 ps at SS before
        the clock wires were held wider), 26 nets were rerouted, and the
        frozen check passed with no cell added, removed, resized or moved.
+       The release build gave the same figures, with setup +76.3 ps at SS
+       and hold +12.9 ps at FF in sign-off (+74.6 and +12.9 ps at the
+       rebuilt top), and the frozen, slack and clocks checks passed.
    * - M3
      - Software reads index 4, then index 3, then writes index 4. If a
        second error completes between the reads, software gets the address

@@ -722,10 +722,31 @@ standard-cell area, or the cell count where that is what the run gave.
      - 0 (deck)
      - frozen: 0 cells added, removed, resized or moved, 26 nets rerouted
      - flow/revision_b1.rst
+   * - release 1.5 build, clean make signoff of ``1ead0af``
+     - slice, top
+     - sign-off, PASS (27, 28 passed)
+     - +48.4, +74.6
+     - 0
+     - +12.6, +12.9 (FF)
+     -
+     - 0 (deck)
+     - final DEFs equal to release 1.4's
+     - signoff_release.rst
+   * - release 1.5 build, clean make signoff of ``1ead0af``
+     - ``dqe_top_eco2``
+     - sign-off, PASS (29 passed)
+     - +76.3
+     - 0
+     - +12.9 (FF)
+     -
+     - 0 (deck)
+     - 10 spares used, 26 nets rerouted, block 191.68 mW
+     - signoff_release.rst
 
 The sign-off runs on earlier builds with the layout, deck and timing groups
 alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. The whole runs
-of the release build of 1.4, with ``--record``, wrote ``signoff.csv``,
+of the release build of 1.5, with ``--record``, added the ECO level's rows
+to ``signoff.csv``, whose slice and top rows are those of release 1.4,
 against which the record check compares later runs. ``signoff/pending`` is
 empty.
 
