@@ -182,6 +182,53 @@ Timing of the flow with its own extraction, on the trial at ``e850a36``:
      -
      - 26
 
+Slack of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack at the D pin of each register whose logic the patch changed, on
+the routed top of release 1.4 and on ``dqe_top_eco2`` of the release build,
+with the flow's settings and each level's extracted parasitics
+(``scripts/eco_paths.tcl``, setup at SS and hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - setup, release 1.4 (ps)
+     - setup, ``dqe_top_eco2`` (ps)
+     - hold, release 1.4 (ps)
+     - hold, ``dqe_top_eco2`` (ps)
+   * - ``result_rdata[9]``
+     - +238.7
+     - +85.0
+     - +75.8
+     - +77.8
+   * - ``result_rdata[32]``
+     - +243.5
+     - +242.0
+     - +55.2
+     - +68.7
+   * - ``result_rdata[33]``
+     - +163.6
+     - +64.5
+     - +38.4
+     - +74.6
+   * - ``error_seen``
+     - +538.1
+     - +388.7
+     - +55.5
+     - +72.2
+   * - overrun register (``spare_6_sdfh_2``)
+     - tied
+     - +277.2
+     - tied
+     - +41.2
+
+Bit 9 and bit 33 lose most, through the three and two gates that the patch
+puts 20 to 25 um away at cluster 6, and ``error_seen`` through the longer
+wire of ``_33331_`` to cluster 7. Hold gains where the new wires add delay.
+No path needed a spare buffer.
+
 Whole sign-off run of the trial
 -------------------------------
 
