@@ -746,7 +746,7 @@ spare of the slices. Its spare list marks them as used.
 
    * - spare
      - cell
-     - place (um)
+     - centre (um)
      - use
    * - ``spare_6_sdfh_2``
      - SDFHx1
@@ -830,10 +830,13 @@ EXCLUDED_LIST``, which fails on every excluded instance.
 Sign-off
 --------
 
-The block is signed off at release 1.4 (commit ``c685c25``): a clean
-``make signoff`` of ``713bad8`` ends SIGNOFF PASS at both levels with every
-own check passing, and ``signoff/pending`` is empty. What stays open is listed in the
-README.
+The block is signed off at release 1.5 (commit ``77bb8ab``): a clean
+``make signoff`` of ``1ead0af`` ends SIGNOFF PASS at ``dqe_slice``,
+``dqe_top`` and ``dqe_top_eco2`` with every own check passing, and
+``signoff/pending`` is empty. The chip takes ``dqe_top_eco2``; its
+timing, power and drop figures are those of release 1.4's top within
+2 ps and 0.01 mW (run record Release sign-off runs, section Release 1.5).
+What stays open is listed in the README.
 
 .. list-table::
    :header-rows: 1
@@ -850,5 +853,6 @@ README.
        visible at the ports in a simulation without delays (run record
        Surviving mutants). The top's 30 were all caught.
    * - release bars
-     - Pass at both levels at ``c685c25`` on the release build (run record
-       Release sign-off runs, section Release 1.4).
+     - Pass at the three levels at ``77bb8ab`` on the release build: 29, 30 and 31
+       checks passed at the slice, the top and ``dqe_top_eco2`` (run record
+       Release sign-off runs, section Release 1.5).

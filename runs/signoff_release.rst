@@ -873,3 +873,37 @@ recorded by these runs to ``runs/signoff.csv``. The commits between
 ``1ead0af`` and it change documents, the records, the patch picture's and
 the excerpts' scripts and the tools README, none of which ``make signoff``
 runs.
+
+At ``77bb8ab``, on the release build, each level's release run has its own
+output folder under ``build/``. They ran one after another in the project's
+own checkout, with its build folder pointing at the release build, so the
+lock check ran too:
+
+.. code-block:: text
+
+   signoff run signoff/dqe_slice.toml --release -j 14 --out build/release/dqe_slice         # 9 min 31 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dqe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/dqe_top.toml --release -j 14 --out build/release/dqe_top         # 45 min 25 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dqe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   signoff run signoff/dqe_top_eco2.toml --release -j 14 --out build/release/dqe_top_eco2         # 36 min 43 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       13 of 13 items passed, 345 s
+   PASS  equiv        6 of 6 items passed, 171 s
+   PASS  rtl          6 of 6 items passed, 242 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dqe_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+All three release runs pass, with the record check equal to the figures of
+``runs/signoff.csv``. A CI run of ``3e01a90`` shared the machine for 20
+minutes of the top's run.

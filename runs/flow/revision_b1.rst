@@ -47,7 +47,7 @@ trial at ``1c07e00``:
    * - gate
      - function
      - spare
-     - place (um)
+     - centre (um)
      - feeds
      - distance (um)
    * - overrun

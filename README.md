@@ -202,7 +202,7 @@ the ECO level on the rebuilt top, and signed all three off: SIGNOFF PASS
 with 27 checks passed at the slice, 28 at the top and 29 at `dqe_top_eco2`,
 and all 30 of the project's own checks passing, each failing on its broken
 input, in 146 minutes. The release bars at `77bb8ab` on the release build,
-in the project's own checkout so that the lock check runs too: @BARS@
+in the project's own checkout so that the lock check runs too: SIGNOFF PASS with 29 checks passed at the slice, 30 at the top and 31 at `dqe_top_eco2`, the lock, levels, frozen, goals and record checks among them
 (run record Release sign-off runs, section Release 1.5).
 
 Release 1.4 is commit `c685c25`, which adds the figures that the whole runs
