@@ -24,7 +24,6 @@ module dqe_axi_read_manager
   input  logic [QUEUE_BITS-1:0]      fetch_queue,
   input  logic                       fetch_slot,
   input  logic [BLOCK_ADDR_BITS-1:0] fetch_addr,
-  input  logic [QUEUES-1:0]          fetch_select,
 
   output logic                       beat_valid,
   output logic [QUEUE_BITS-1:0]      beat_queue,
@@ -141,6 +140,36 @@ module dqe_axi_read_manager
     end
   end
 
+  // A read is outstanding from its AR handshake. The handshake and its ID,
+  // as two one-hot halves, are registered first, so the ID's bit is set one
+  // edge after the handshake, before the first edge at which its beat 0 can
+  // be in the read data input register.
+  logic                 ar_accept_q;
+  logic [ID_GROUPS-1:0] ar_id_high_q;
+  logic [ID_GROUPS-1:0] ar_id_low_q;
+  logic [QUEUES-1:0]    ar_accept_select;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      ar_accept_q <= 1'b0;
+    end else begin
+      ar_accept_q <= m_axi_arvalid & m_axi_arready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int g = 0; g < ID_GROUPS; g++) begin
+      ar_id_high_q[g] <= m_axi_arid[QUEUE_BITS-1 -: ID_HALF_BITS] == ID_HALF_BITS'(g);
+      ar_id_low_q[g] <= m_axi_arid[ID_HALF_BITS-1:0] == ID_HALF_BITS'(g);
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      ar_accept_select[q] = ar_accept_q & ar_id_high_q[q / ID_GROUPS] & ar_id_low_q[q % ID_GROUPS];
+    end
+  end
+
   // outstanding reads, beat count and first-beat error per ID
   logic [QUEUES-1:0] outstanding_q;
   logic [QUEUES-1:0] second_beat_q;
@@ -167,7 +196,7 @@ module dqe_axi_read_manager
       outstanding_q <= '0;
       second_beat_q <= '0;
     end else begin
-      outstanding_q <= (outstanding_q & ~beat_second) | fetch_select;
+      outstanding_q <= (outstanding_q & ~beat_second) | ar_accept_select;
       second_beat_q <= second_beat_q ^ beat_accept;
     end
   end

@@ -188,26 +188,74 @@ module dqe_credit_arbiter
   // port and entry credits, the last grant taken off one cycle late and a
   // returned credit counted as room straight from the input register
   logic [PORTS-1:0][SHARE_BITS-1:0] port_count;
+  logic [PORTS-1:0][SHARE_BITS-1:0] port_count_next;
   logic [PORTS-1:0]                 port_pending;
   logic [ENTRY_BITS-1:0]            entry_count;
   logic                             entry_room;
 
+  // A port is crowded while two or more other ports hold PORT_SEVERAL or
+  // more descriptors, as the registered port counts show them. The counts
+  // lack at most the grant of the previous cycle, which is one grant to one
+  // port, so at most two ports ever hold more than PORT_SEVERAL descriptors
+  // (design specification, section Throughput and buffer sizes).
+  logic [PORTS-1:0]                 several_next;
+  logic [PORTS-1:0]                 crowded;
+  logic [PORTS-1:0]                 crowded_next;
+
+  // true when the port has at least need credits left once the last grant
+  // is taken off and a returned credit added; need is a constant
+  function automatic logic at_least(input logic [SHARE_BITS-1:0] count,
+                                    input logic pending,
+                                    input logic returned,
+                                    input int need);
+    logic result;
+    if (pending && !returned) begin
+      result = need + 1 > PORT_SHARE ? 1'b0 : count >= SHARE_BITS'(need + 1);
+    end else if (returned && !pending) begin
+      result = need - 1 <= 0 ? 1'b1 : count >= SHARE_BITS'(need - 1);
+    end else begin
+      result = count >= SHARE_BITS'(need);
+    end
+    return result;
+  endfunction
+
   for (genvar k = 0; k < PORTS; k++) begin : g_port
+    assign port_count_next[k] = port_count[k] - SHARE_BITS'(port_pending[k]) + SHARE_BITS'(port_return[k]);
+    assign several_next[k] = port_count_next[k] <= SHARE_BITS'(PORT_SHARE - PORT_SEVERAL);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         port_count[k] <= SHARE_BITS'(PORT_SHARE);
       end else begin
-        port_count[k] <= port_count[k] - SHARE_BITS'(port_pending[k]) + SHARE_BITS'(port_return[k]);
+        port_count[k] <= port_count_next[k];
       end
     end
 
     always_comb begin
-      if (port_pending[k] == port_return[k]) begin
-        port_room[k] = |port_count[k];
-      end else if (port_return[k]) begin
-        port_room[k] = 1'b1;
+      int others;
+      others = 0;
+      for (int j = 0; j < PORTS; j++) begin
+        if (j != k) begin
+          others = others + int'(several_next[j]);
+        end
+      end
+      crowded_next[k] = others >= 2;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        crowded[k] <= 1'b0;
       end else begin
-        port_room[k] = |port_count[k][SHARE_BITS-1:1];
+        crowded[k] <= crowded_next[k];
+      end
+    end
+
+    // room for one more descriptor within the port's share
+    always_comb begin
+      if (crowded[k]) begin
+        port_room[k] = at_least(port_count[k], port_pending[k], port_return[k], 1 + PORT_SHARE - PORT_SHARE_CROWDED);
+      end else begin
+        port_room[k] = at_least(port_count[k], port_pending[k], port_return[k], 1);
       end
     end
 

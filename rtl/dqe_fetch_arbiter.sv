@@ -15,12 +15,10 @@ module dqe_fetch_arbiter
   output logic                                     fetch_valid,
   output logic [QUEUE_BITS-1:0]                    fetch_queue,
   output logic                                     fetch_slot,
-  output logic [BLOCK_ADDR_BITS-1:0]               fetch_addr,
-  output logic [QUEUES-1:0]                        fetch_select
+  output logic [BLOCK_ADDR_BITS-1:0]               fetch_addr
 );
 
   localparam int SLICE_BITS = QUEUE_BITS - LOCAL_QUEUE_BITS;
-  localparam int SLICE_QUEUES = QUEUES / SLICES;
 
   logic [SLICES-1:0]                       request;
   logic [SLICES-1:0][LOCAL_QUEUE_BITS-1:0] request_queue;
@@ -102,16 +100,6 @@ module dqe_fetch_arbiter
       fetch_queue[LOCAL_QUEUE_BITS-1:0] = fetch_queue[LOCAL_QUEUE_BITS-1:0] | (request_queue[s] & {LOCAL_QUEUE_BITS{grant[s]}});
       fetch_slot = fetch_slot | (request_slot[s] & grant[s]);
       fetch_addr = fetch_addr | (request_addr[s] & {BLOCK_ADDR_BITS{grant[s]}});
-    end
-  end
-
-  // Each slice's candidate is decoded while the round robin settles, so that
-  // the outstanding bit is set without passing the grant multiplexer.
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      for (int q = 0; q < SLICE_QUEUES; q++) begin
-        fetch_select[s*SLICE_QUEUES + q] = take[s] & (request_queue[s] == LOCAL_QUEUE_BITS'(q));
-      end
     end
   end
 

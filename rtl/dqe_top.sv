@@ -88,7 +88,6 @@ module dqe_top
   logic [QUEUE_BITS-1:0]                   fetch_queue;
   logic                                    fetch_slot;
   logic [BLOCK_ADDR_BITS-1:0]              fetch_addr;
-  logic [QUEUES-1:0]                       fetch_select;
   logic                                    beat_valid;
   logic [QUEUE_BITS-1:0]                   beat_queue;
   logic                                    beat_slot;
@@ -165,7 +164,6 @@ module dqe_top
     .fetch_queue   (fetch_queue),
     .fetch_slot    (fetch_slot),
     .fetch_addr    (fetch_addr),
-    .fetch_select  (fetch_select),
     .beat_valid    (beat_valid),
     .beat_queue    (beat_queue),
     .beat_slot     (beat_slot),
@@ -191,8 +189,7 @@ module dqe_top
     .fetch_valid  (fetch_valid),
     .fetch_queue  (fetch_queue),
     .fetch_slot   (fetch_slot),
-    .fetch_addr   (fetch_addr),
-    .fetch_select (fetch_select)
+    .fetch_addr   (fetch_addr)
   );
 
   dqe_response_router u_response_router (
