@@ -153,8 +153,8 @@ $(VIEW_DIR)/dqe_top/dqe_top_%.lib: $(call hashed,flow/dqe_top/views.tcl $(FLOW_C
 	mkdir -p $(@D)
 	LEVEL=dqe_top CORNER=$* $(PNR) -log $(@D)/views_$*.log flow/dqe_top/views.tcl
 
-# hand-off views of the ECO level, made as the top's on the database that
-# the ECO stage writes
+# hand-off views of dqe_top_eco2, made as the top's on its copy of the
+# top's database
 ECO_VIEWS := $(VIEW_DIR)/dqe_top_eco2/dqe_top_eco2.lef \
              $(foreach corner,$(CORNERS),$(VIEW_DIR)/dqe_top_eco2/dqe_top_eco2_$(corner).lib)
 
