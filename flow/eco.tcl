@@ -579,6 +579,24 @@ proc swap_slow_drivers {} {
   return $swapped
 }
 
+# Nets named by a slew or load violation in a report of report_check_types.
+# Their routes are destroyed in the next round along with the changed nets,
+# since a short net that misses its slew has most often taken a long way
+# round a crowded place, and its route is not changed otherwise.
+proc violating_nets {report} {
+  set nets {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 load_settings
 set corners {SS FF}
 set clock_tree_built 1
@@ -634,6 +652,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
       [expr {[string match *VIOLATED* $limits] ? "slew or load missed" : "slew and load met"}] $clock_off]
   }
 
+  set slow_nets [violating_nets $limits]
   set before [net_pin_places]
   remove_fillers
   global_route -start_incremental
@@ -653,7 +672,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   detailed_placement
   set changed 0
   dict for {net places} [net_pin_places] {
-    if {![dict exists $before $net] || [dict get $before $net] ne $places || $net in $retimed} {
+    if {![dict exists $before $net] || [dict get $before $net] ne $places || $net in $retimed || $net in $slow_nets} {
       set wire [[[block] findNet $net] getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
