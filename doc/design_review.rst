@@ -509,11 +509,13 @@ faults below. The trial figures are those of run record Metal revision B1.
        before any read shows it.
      - medium
      - The Interface specification, section OVERRUN, gives the order: index
-       3, then index 4, whose bit 9 then covers the pair, then the clearing
-       write. An error between the read of index 4 and the write is counted
-       only by ERROR_RESPONSES.
-     - The bench's cases of a second error between the two reads and
-       between the read of index 4 and the write, on the patched copy
+       4, whose bit 8 tells that the record holds a block, then index 3,
+       then index 4 again, whose bit 9 then covers the pair, then the
+       clearing write. An error between the second read of index 4 and the
+       write is counted only by ERROR_RESPONSES.
+     - The bench's cases of a second error between the read of index 3 and
+       the next read of index 4, and between that read and the write (steps
+       2 to 4 of the order), on the patched copy
        (``overrun_software_order`` in the run of seed 8, Verification,
        section Revision 2 of the error record). Both passed in sign-off's
        bench at ``dqe_top_eco2`` (17 of 17 items), in the whole run of the

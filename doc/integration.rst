@@ -154,11 +154,13 @@ Clocks
      - south
 
 The three clocks are asynchronous to each other, and the block assumes no
-phase or frequency relation between them. In scan shift every clock runs at
-100 MHz. The block builds its own clock trees from these pins. The chip
-balances its trees against the insertion delay below, which is the mean
-clock arrival at the block's registers, the point from which the port
-budgets count (section Port timing).
+phase relation between them. The minimum reset lengths and the register
+port's windows at core reset hold at the frequencies above (Interface
+specification, section Resets). In scan shift every clock runs at 100 MHz.
+The block builds its own clock trees from these pins. The chip balances its
+trees against the insertion delay below, which is the mean clock arrival at
+the block's registers, the point from which the port budgets count (section
+Port timing).
 
 .. list-table:: Mean clock arrival at the registers, release build of release 1.4, whole sign-off run of the top (ps)
    :header-rows: 1
@@ -364,7 +366,7 @@ tighter relation.
    :header-rows: 1
 
    * - mode
-     - setup at SS
+     - setup at SS, estimate
      - hold at FF
    * - func
      - +74.6
@@ -372,6 +374,10 @@ tighter relation.
    * - shift
      - +804.7
      - +12.9
+
+The setup figures are estimates, because the register files are timed with
+the kit's typical view derated by 10% (Design specification, section
+Memories).
 
 The constraints count the budgets from the mean clock arrival through the
 procedure ``at_mean_arrival`` of the sign-off installation, which their first
@@ -409,11 +415,11 @@ carries ``cfg_error`` and ``cfg_rdata``. One access is open at a time, and
 the next may start in the cycle after the acknowledge. An access to a slice
 waits behind block arrivals, and after core reset behind the clearing of the
 context memories, so the chip's register bus must not time out an access.
-An access that is open when core reset begins, or that opens in the first
-three reg_clk cycles of it, ends with an error acknowledge and is not
-carried out, so software repeats it after the reset. The register map and
-the handshake are given in the Interface specification, sections Register
-port and Register map.
+An access at core reset can end with an error acknowledge, and such an
+access may or may not have been carried out, so software repeats it after
+the reset. The Interface specification gives the handshake and the register
+map in sections Register port and Register map, and the windows at core
+reset in section Resets.
 
 Consumer ports
 --------------

@@ -428,6 +428,8 @@ is free and posted is ahead of fetched. With n = 16, posted is ahead when
 0 < (posted - fetched) mod 2^16 <= 2^15. At the fetch decision the slot is
 reserved, fetched is incremented and fetch-outstanding is set, so at most one
 read per queue is outstanding and the global queue number serves as the AXI ID.
+The slot reserved is the read slot (READ_SLOT) if it is free, and the other
+slot otherwise.
 
 A fetch is decided by the event that makes the queue eligible: a block
 arrival, a register access or a slot freed by a grant. A slice sends a decided
@@ -535,14 +537,14 @@ Queue control
      - otherwise
      - refused with an error acknowledge, nothing changes
    * - ENABLE 1 to 0
-     - always
+     - PORT unchanged or in-flight count zero
      - credit, staged slots, read slot and descriptor index cleared. A fetch that is decided but not yet sent (fetch-pending) is taken back: its slot is freed and fetch-outstanding is cleared, while fetched keeps its increment. A slot reserved for a read already sent stays reserved until its response frees it
    * - PORT change
      - in-flight count zero
      - binding changed, credit cleared
    * - PORT change
      - otherwise
-     - refused with an error acknowledge, nothing changes
+     - refused with an error acknowledge as a whole, also when the write clears ENABLE, so an enabled queue stays enabled
 
 Descriptors already granted when a queue is disabled are still delivered.
 Before freeing the buffers of a disabled queue, software waits until STATUS
@@ -578,8 +580,9 @@ Register map
 queue number in regions 1 and 2, a slice number in bits 11:10 in region 3) and
 ``cfg_addr[3:0]`` the index. Unused bits of a field must be zero. An access to
 an address that is not in the map, a write to a read-only register and a read
-of a write-only register end with an error acknowledge. Counters are 32 bits,
-stop at their maximum value, and are cleared by any write.
+of a write-only register end with an error acknowledge. Write data bits that a
+register does not define are ignored. Counters are 32 bits, stop at their
+maximum value, and are cleared by any write.
 
 .. list-table:: Region 0, global registers
    :header-rows: 1
@@ -645,19 +648,22 @@ record, as in revision 1, and leaves bit 9 clear. A read returns the state
 before the update of its own cycle, as for bit 8. ERROR_RESPONSES counts every
 errored block as before.
 
-The two halves of the record are read in two accesses. Software reads them in
-this order:
+The two halves of the record are read in separate accesses. Software reads
+them in this order:
 
-1. Read index 3 (LAST_ERROR_ADDR).
-2. Read index 4 (LAST_ERROR_QUEUE). If bit 9 is set, the record was
-   overwritten since the last clear, and the address of step 1 and the queue
-   of step 2 may come from two different blocks.
-3. Write index 4 to clear the record.
+1. Read index 4 (LAST_ERROR_QUEUE). If bit 8 is clear, the record is empty
+   and the steps below are skipped.
+2. Read index 3 (LAST_ERROR_ADDR).
+3. Read index 4 again. If bit 9 is set, the record was overwritten since the
+   last clear, and the address of step 2 and the queue of step 3 may come
+   from two different blocks.
+4. Write index 4 to clear the record.
 
-A block that completes with an error between the read of step 2 and the
-write of step 3 is lost from the record without setting bit 9, because the
-write clears both. Only ERROR_RESPONSES counts it, so software compares that
-counter with the number of records it has read.
+Bit 8 must be seen set before index 3 is read, because bit 9 tells only of
+errors that found bit 8 set. A block that completes with an error between
+the read of step 3 and the write of step 4 is lost from the record without
+setting bit 9, because the write clears both. Only ERROR_RESPONSES counts it,
+so software compares that counter with the number of records it has read.
 
 .. list-table:: Region 1, queue registers (field = global queue)
    :header-rows: 1
@@ -783,8 +789,12 @@ then register access, then slot freed, then fetch issue. The other cases:
      - outcome
    * - credit request and disable or rebind of its queue in one cycle
      - the disable or rebind wins, the credit is lost
+   * - credit request and enable of its queue in one cycle
+     - the request is dropped and counted in DROPPED_REQUESTS
    * - grant and disable of its queue in one cycle
      - the grant stands and the descriptor is delivered
+   * - grant and rebind of its queue
+     - cannot meet, because a CONTROL write holds the grants of its queue in its cycle. An accepted rebind leaves no descriptor of the queue in flight on the old port
    * - credit requests for one queue from several ports in one cycle
      - only the bound port's request counts, the others are dropped
    * - descriptors of several slices for one port in one cycle
@@ -798,7 +808,7 @@ then register access, then slot freed, then fetch issue. The other cases:
    * - write that clears the error record (revision 1) and a block that completes with an error response, in one cycle
      - the error is recorded after the clear, as a counter counts an event in the cycle of its clearing write. After the write the record holds that block, and ERROR_RESPONSES counts it
    * - write that clears the error record (revision 1) and core reset
-     - core reset clears the record in any case. A write open when core reset begins, or opened in its first three reg_clk cycles, ends with an error acknowledge and may or may not have been carried out. A write opened later in the reset waits and is carried out after it, with a normal acknowledge. The record reads zero after the reset until the next error completion
+     - core reset clears the record in any case, and the write ends as any register access at core reset does (section Resets). The record reads zero after the reset until the next error completion
 
 Resets
 ------
@@ -812,8 +822,10 @@ engine therefore enters core reset at the second core_clk edge at which the
 pin is low and leaves it at the second edge at which the pin is high again,
 in the same cycle for every slice and the top. A transfer at the first edge
 of either kind is handled as before that edge. In this document, core reset
-is the engine's reset, one cycle after the pin. A slice has no stage of its
-own and acts on its ``core_rst_n`` pin at the first edge.
+is the engine's reset, one cycle after the pin. At the edge at which core
+reset begins, a descriptor shown on ``cons_valid`` with ``cons_ready`` high
+is delivered, and a request on ``cons_req_valid`` is lost. A slice has no
+stage of its own and acts on its ``core_rst_n`` pin at the first edge.
 
 The AXI read manager is the exception. It takes the pin itself, as the host
 read port does with ARESETn, so ``m_axi_arvalid`` and ``m_axi_rready`` are low
@@ -847,7 +859,7 @@ it has left core reset.
    * - reset
      - effect
    * - ``core_rst_n``
-     - clears the slices and the core-clock part of the top: every queue disabled with port 0, no credit, no staged descriptor, no fetch outstanding, outstanding-read vector clear, counters zero. ``m_axi_arvalid``, ``m_axi_rready`` and ``cons_valid`` are low. After release each slice clears its context memories, one entry a cycle for 64 cycles, and register accesses to it wait. The host read port and the AXI read manager are both reset by the pin (ARESETn), so outstanding reads are abandoned on both sides together; a late beat is dropped and counted. ``m_axi_arvalid`` is low from the first edge at which the pin is low. An access open on the register port when core reset begins ends with an error acknowledge. The reg_clk side learns of the reset through a synchroniser, so an access opened in the first three reg_clk cycles of the reset counts as open when it began and also ends with an error acknowledge. An access opened later in the reset waits and is carried out after it. An access that ends with an error acknowledge at a reset may or may not have been carried out, and software repeats it.
+     - clears the slices and the core-clock part of the top: every queue disabled with port 0, no credit, no staged descriptor, no fetch outstanding, outstanding-read vector clear, counters zero. ``m_axi_arvalid``, ``m_axi_rready`` and ``cons_valid`` are low. After release each slice clears its context memories, one entry a cycle for 64 cycles, and register accesses to it wait. The host read port and the AXI read manager are both reset by the pin (ARESETn), so outstanding reads are abandoned on both sides together; a late beat is dropped and counted. ``m_axi_arvalid`` is low from the first edge at which the pin is low. An access open on the register port when core reset begins ends with an error acknowledge. One that the core side finished before the reset can still end with a normal acknowledge, with ``cfg_ack`` raised at one of the first three reg_clk edges of the reset, and the reset clears its effect. The reg_clk side follows the core reset register through two flip-flops, so a ``cfg_req`` sampled at the first reg_clk edge of the reset also ends with an error acknowledge. One sampled at the second or the third edge either ends with an error acknowledge or waits, as the phase of the clocks and metastability decide, and one sampled from the fourth edge on waits. An access that waits is carried out after the reset. An access that ends with an error acknowledge at a reset may or may not have been carried out, and software repeats it.
    * - ``reg_rst_n``
      - clears the register port's reg_clk side and, through a synchroniser, the core side of the handshake. An open access is abandoned without acknowledge. If a slice access was open, the core side discards its reply when it returns and only then takes a new request.
    * - ``ft_rst_n``
@@ -868,7 +880,9 @@ it has left core reset.
 The lengths are counted at the pins. The register stage of ``core_rst_n``
 delays its start and its end alike, so the engine is in reset for as many
 cycles as the pin is low. The resets may be asserted in any order and
-together.
+together. The lengths, and the register port's windows at core reset, are
+derived for core_clk at 900 MHz and reg_clk at 200 MHz and hold at those
+frequencies.
 
 Scan chains
 -----------

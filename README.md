@@ -58,11 +58,11 @@ rebuilt with the same final DEF).
 | power in the workload at TT, Liberty (sign-off's `power_mw` less 3 mW a register file) | block at most 125 mW | block 65.68 mW, slice 10.81 mW, top's own 22.45 mW | | met |
 | sign-off's `power_mw` (3 mW added to each register file) | reported | block 191.68 mW, slice 40.81 mW | | reported |
 | register files' power in the workload, block (own check `check-rf-power`) | at most 30 mW (24.7 mW expected) | 24.72 mW: 5.57 mW a slice, 2.43 mW in the top | | met |
-| setup, slice | WNS at least 0 | +48.4 ps (sign-off), +29.5 ps (flow) | | met |
-| setup, top | WNS at least 0 | +76.3 ps (sign-off); flow core_clk +64.5 ps at `result_rdata[33]` through the patch | +74.6 ps; +70.3 ps | met |
+| setup, slice | WNS at least 0 | +48.4 ps (sign-off), +29.5 ps (flow) | | met, estimate (typical-only register file view) |
+| setup, top | WNS at least 0 | +76.3 ps (sign-off); flow core_clk +64.5 ps at `result_rdata[33]` through the patch | +74.6 ps; +70.3 ps | met, estimate (typical-only register file view) |
 | hold, slice | at least 0 | +12.6 ps at FF | | met |
 | hold, top | at least 0 | +12.9 ps at FF | | met |
-| flat timing across the hierarchy (own check) | no negative slack, SS and FF, both modes | setup +29.5 ps at SS, hold +12.7 ps at FF | | met |
+| flat timing across the hierarchy (own check) | no negative slack, SS and FF, both modes | setup +29.5 ps at SS, hold +12.7 ps at FF | | met, setup an estimate (typical-only register file view) |
 | DRC and LVS, every level | no error | 0 DRC violations on the drawn windows, LVS clean; the router's check of the whole ECO layout 0 | | met |
 | clock pin slew at TT (sign-off) | at most 60 ps | slice 49.9 ps, top 33.1 ps | | met |
 | clock slew at register file pins, their buffers and gates (own check) | at most 60 ps at SS, TT and FF | slice 44.6, 29.9, 25.3 ps; top 54.6, 43.3, 39.3 ps | top 39.2 ps at FF | met |
