@@ -19,7 +19,7 @@ module dqe_global_registers
 
   localparam int COUNTER_BITS = 32;
   localparam logic [31:0] ID = {8'(COUNT_BITS), 8'(PORTS), 8'(SLICES), 8'(QUEUES_PER_SLICE)};
-  localparam logic [3:0] REVISION = 4'd3;
+  localparam logic [3:0] REVISION = 4'd2;
 
   logic [COUNTER_BITS-1:0]    stale_count;
   logic [COUNTER_BITS-1:0]    error_count;
