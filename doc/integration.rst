@@ -435,9 +435,12 @@ given and not yet used below that.
 Descriptors leave on ``cons_valid[k]`` with the queue number and the 128-bit
 descriptor, held until ``cons_ready[k]`` is high at a rising edge. Each port
 can take one descriptor a cycle. Descriptors of one queue arrive in order,
-and the order between queues is free. A port that holds ``cons_ready`` low
-never stops the other ports, although it can slow one slice's traffic to
-them to 5 descriptors in 6 cycles.
+and the order between queues is free. Ports that hold ``cons_ready`` low
+never stop the other ports, however many they are. Beside one of them a
+slice still delivers one descriptor a cycle to the others. Beside two or
+more that hold several of a slice's descriptors, each other port receives
+one of that slice's descriptors in 7 cycles (Interface specification,
+section Credits and dequeue).
 
 Packet buffer bus
 -----------------

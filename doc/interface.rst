@@ -36,11 +36,17 @@ below are those of the package ``dqe_pkg``.
      - 4
      - fetch requests that a slice may have in the top's fetch buffer
    * - ``RECEIVE_DEPTH``
-     - 12
+     - 20
      - entries of each slice's receive buffer in the top
    * - ``PORT_SHARE``
      - 7
      - descriptors of one slice that may be granted and not yet accepted on one port
+   * - ``PORT_SHARE_CROWDED``
+     - 1
+     - the same, while the port is crowded
+   * - ``PORT_SEVERAL``
+     - 2
+     - descriptors of one slice that another port must hold to crowd a port
 
 Queue numbers are global (0 to 255). Bits 7:6 select the slice and bits 5:0
 the local queue within it.
@@ -461,9 +467,12 @@ the queue has decided it.
 
 The top issues each read with ``ARID`` = queue, ``ARADDR`` = the queue's next
 address, ``ARLEN`` = 1, ``ARSIZE`` = 5 and ``ARBURST`` = INCR. Responses of
-different IDs may arrive in any order and their beats may interleave. A beat
-whose ID has no read outstanding is dropped and counted (STALE_BEATS). The
-first beat of an ID is beat 0, the next beat 1. On beat 1 the block completes:
+different IDs may arrive in any order and their beats may interleave. A read
+is outstanding from its AR handshake (``m_axi_arvalid`` and ``m_axi_arready``
+high at one edge) until its beat 1. A beat whose ID has no read outstanding is
+dropped and counted (STALE_BEATS), also while the ID's read waits to be
+presented or accepted on AR. The first beat of an outstanding ID is beat 0,
+the next beat 1. On beat 1 the block completes:
 
 - without error on either beat, the slot becomes full with three staged
   descriptors, the next address becomes bits 63:6 of word 6 and
@@ -501,7 +510,12 @@ it sets CREDIT_OVERFLOW.
 
 Each cycle a slice grants at most one queue among those that have credit,
 staged descriptors and a free credit for their port and an entry credit. A
-grant takes one credit, delivers the next descriptor of the queue's read slot,
+port has a free credit while it holds fewer of the slice's descriptors
+(granted and not yet accepted) than its share, which is ``PORT_SHARE``, or
+``PORT_SHARE_CROWDED`` while the port is crowded. A port is crowded while two
+or more other ports each hold ``PORT_SEVERAL`` or more of the slice's
+descriptors, as the slice counted them one cycle before. A grant takes one
+credit, delivers the next descriptor of the queue's read slot,
 and when that is the third descriptor of the slot frees the slot and moves the
 read slot to the other one. Descriptors of one queue leave in block order and
 in descriptor order within a block.
@@ -514,9 +528,17 @@ the pointer whose port has no waiting queue becomes that port's waiting
 queue, one a cycle. While a port has a waiting queue, no other queue of that
 port is granted. The waiting entry is cleared when its queue is granted or no
 longer has both credit and staged descriptors. So a slow port serves its
-queues in turn, and a stalled port never stops the slice's other ports. A
-queue held back by a waiting queue of its own port waits at most until that
-queue is granted, which can stretch its bound to about 128 grants.
+queues in turn. A queue held back by a waiting queue of its own port waits at
+most until that queue is granted, which can stretch its bound to about 128
+grants.
+
+Ports that hold ``cons_ready`` low never stop the slice's other ports,
+however many they are. While at most one port holds more than one of the
+slice's descriptors, the slice can deliver one descriptor a cycle to its
+other ports, to a single one too. Beside two or more ports that each hold
+``PORT_SEVERAL`` or more, every other port is crowded and receives one of the
+slice's descriptors in each port credit round trip of 7 cycles, so k such
+ports receive k descriptors in 7 cycles.
 
 A descriptor is in flight from its grant until the consumer accepts it. The
 in-flight count of each queue is readable in STATUS.
@@ -630,11 +652,12 @@ other bit of ID is the same in both revisions.
      - release 1.3 (ECO level ``dqe_top_eco1``) and release 1.4 (revision B)
      - a write to index 3 or 4 clears the record, so bit 8 and both fields read zero until the next block completes with an error response. The write is acknowledged without error, its data is ignored, and ERROR_RESPONSES is not changed by it
    * - 2
-     - release 1.5 (metal revision B1, level ``dqe_top_eco2``)
+     - release 1.5 (metal revision B1, level ``dqe_top_eco2``) and release 1.6 (revision C)
      - as revision 1, and bit 9 of LAST_ERROR_QUEUE (OVERRUN) tells that the record was overwritten before it was cleared
 
 Revision B gates the register file clocks and changes no register, port or
 timing seen at the ports, so the ID revision stays 1 in release 1.4.
+Revision C changes no register, so the ID revision stays 2 in release 1.6.
 
 OVERRUN
 ~~~~~~~

@@ -55,9 +55,9 @@ specification, are these:
 
    * - structure
      - flip-flops
-   * - receive buffers, 4 x 12 entries of a descriptor and a local queue
+   * - receive buffers, 4 x 20 entries of a descriptor and a local queue
        (134 bits), with their order lists
-     - about 6,900
+     - about 11,200
    * - packet buffer stages, 2 x 576
      - 1,152
    * - consumer output registers, 8 x (valid, queue, descriptor)
@@ -66,18 +66,20 @@ specification, are these:
      - 1,064
    * - fetch buffers, 4 slices x 4 entries of 65 bits
      - 1,040
-   * - outstanding, beat and error flags, 3 x 256
-     - 768
+   * - outstanding, beat and error flags, 3 x 256, and the registered AR
+       handshake with its ID in two one-hot halves
+     - 801
    * - R input and beat registers, AR registers, consumer request registers
      - about 800
    * - register port, counters and error record
      - about 500
    * - total
-     - about 13,300
+     - about 17,600
 
-With about 13,300 flip-flops the top cannot stay near 19,000 cells, and it
-comes close to the ceiling of 32,000. Half of its flip-flops are the receive
-buffers, whose depth is set in Throughput and buffer sizes. The first
+With about 17,600 flip-flops the top cannot stay near 19,000 cells, and it
+passes the ceiling of 32,000 that the locked limits give as its size. Nearly
+two thirds of its flip-flops are the receive buffers, whose depth is set in
+Throughput and buffer sizes. The first
 synthesis gave the top 34,440 cells with 13,609 flip-flops, and the slice
 25,427 cells with 3,356 flip-flops (run record First synthesis of both
 levels).
@@ -110,8 +112,12 @@ register is the slice's ``fch_`` output register (the fast path). Otherwise
 the queue's fetch-pending flag is set, and a fetch-issue event later reads
 the address from the context address memory and sends the request. The top's
 fetch arbiter takes one request a cycle, round-robin over the four slices. A
-grant writes the tag table, sets the queue's bit in the 256-bit outstanding
-vector and loads the AR register.
+grant writes the tag table and loads the AR register, or its second register
+while AR is held. The AR handshake is registered with its ID, and the queue's
+bit in the 256-bit outstanding vector is set one edge later. That is the
+edge at which the read's first beat can reach the R input register at the
+earliest, so a beat counts for a read only once its address has been
+accepted, wherever the read waited before.
 
 Response. A beat is accepted in every cycle in which the AXI read manager is
 out of reset. The manager drops a beat whose ID has no bit set in the outstanding vector and
@@ -181,10 +187,11 @@ is accepted. It passes the slice boundary twice.
      - request captured in the top's fetch buffer
    * - 7
      - top
-     - grant, tag table written, outstanding bit set, AR register loaded
+     - grant, tag table written, AR register loaded
    * - 8
      - top
-     - AR accepted with ``m_axi_arready`` high
+     - AR accepted with ``m_axi_arready`` high (the outstanding bit is set at
+       the next edge)
 
 The chase takes 8 cycles against the limit of 9 without contention. The
 next address reaches the decision from the beat itself, not through a macro
@@ -399,8 +406,8 @@ waits one cycle. In the tag table an entry is written at the grant of its
 queue's read, and the first beat of that read is captured one edge after
 the AR is accepted at the earliest, so its lookup comes three edges after the
 write. A stale beat of the same ID can meet the write. The outstanding bit
-that qualifies it is sampled with the read address, before the grant sets
-it, so the beat is dropped and the undefined data are not used.
+that qualifies it is set only after the AR handshake, which comes after the
+write, so the beat is dropped and the undefined data are not used.
 
 Throughput and buffer sizes
 ---------------------------
@@ -422,7 +429,7 @@ send 4 requests in 5 cycles. The slice needs at most one every second
 cycle. When AR is held back, the credits run out and further decisions wait
 as fetch-pending flags.
 
-Receive buffer. Each slice has a receive buffer of ``RECEIVE_DEPTH`` = 12
+Receive buffer. Each slice has a receive buffer of ``RECEIVE_DEPTH`` = 20
 entries in the top, shared by the eight ports. The slice spends an entry
 credit and a credit of the descriptor's port at every grant. A returned
 credit is captured in the slice's input register and counts as room for the
@@ -450,15 +457,36 @@ therefore still in flight. The slice finds the queue of each returned port
 credit in a small list per port, since descriptors of one port leave the
 slice's buffer in grant order.
 
-``PORT_SHARE`` = 7 equals the port round trip, so one slice can keep a
-single port busy every cycle. The share also bounds what a port that holds
-``cons_ready`` low can take from a slice's buffer: 7 entries, or 6 when its
-output register holds one of the slice's descriptors. The other ports keep
-the remaining 5 or 6 entries, which carry 5 or 6 descriptors over the
-6-cycle entry round trip. A stalled port therefore leaves the slice at least
-5 descriptors in 6 cycles for its other ports. With no port stalled, the 12
-entries carry one descriptor a cycle. Full rate beside a stalled port would
-need a depth of 7 + 6 = 13.
+Port shares. ``PORT_SHARE`` = 7 equals the port round trip, so one slice can
+keep a single port busy every cycle. A port that holds ``cons_ready`` low
+keeps what it holds, and entries cannot be taken back, so the shares must
+leave room for the ports that are still served however many ports stall. A
+port is therefore crowded while two or more other ports each hold
+``PORT_SEVERAL`` = 2 or more descriptors of the slice, and a crowded port may
+hold only ``PORT_SHARE_CROWDED`` = 1. The slice judges the other ports from
+its registered port counts, which lack at most the grant of the previous
+cycle. That grant can let a third port reach 2, but no port that is crowded
+grows beyond that, so at most two ports hold more than 2. Seven stalled
+ports therefore hold at most 7 + 7 + 5 x 1 = 19 entries, and the eighth port
+always finds one. The depth of 20 follows from that bound.
+
+.. list-table:: Rate of one slice to the ports that are served
+   :header-rows: 1
+
+   * - ports holding ``cons_ready`` low
+     - rate
+   * - none
+     - one descriptor a cycle, to a single port too
+   * - one, or any number that each hold at most one descriptor of the slice
+     - one descriptor a cycle, to a single port too, since 13 or more entries
+       and a full share remain
+   * - two or more that each hold 2 or more descriptors of the slice
+     - each served port is crowded and receives one descriptor in each 7-cycle
+       port round trip, so k served ports receive k descriptors in 7 cycles
+
+A stalled port reaches 7 only if it had traffic while it was not crowded.
+A port that becomes crowded while it holds more than one descriptor keeps
+them and is granted no more until it holds none.
 
 Register port crossing
 ----------------------
