@@ -547,11 +547,11 @@ section Results, and the flow runs are recorded in runs/.
        and ``resets``.
    * - R1 to R8, S1 to S5, F1 to F4
      - their runs pass, in the simulator that sign-off uses and in the
-       four-state simulator. For R6 the Interface specification now states
-       that an access opened in the first three reg_clk cycles of a core
-       reset ends with an error acknowledge, because the reg_clk side learns
-       of the reset only through its synchroniser; ``reg_handshake_reset``
-       checks that window.
+       four-state simulator. For R6 the Interface specification, section
+       Resets, gives the reg_clk edges of a core reset at which an access
+       ends with an error acknowledge, either outcome or waits, because the
+       reg_clk side learns of the reset only through its synchroniser;
+       ``reg_handshake_reset`` checks those windows.
    * - R9
      - met. The slice is 100.224 x 111.240 um at a starting utilization of
        52.2% counted with its macros. The four slices and three channels of

@@ -506,10 +506,11 @@ synchroniser, so either reset clears both ends of the handshake. The reg_clk
 side also sees core reset through its synchroniser, which takes it from the
 top's core reset register. It gives no acknowledge while the core side is in
 reset, and it ends an access that was open when core reset began with an error
-acknowledge. It sees the reset up to three reg_clk cycles late (one cycle of
-phase and two flops), so an access that it opens in that time is launched,
-meets the reset and also ends with an error acknowledge. An access opened
-later waits until the core side leaves reset.
+acknowledge. It follows the core reset register, one core_clk cycle ahead of
+the engine, through two flops, so it sees the reset one to three reg_clk
+edges late. An access that it samples in that time is launched and meets
+the reset, or waits, and an acknowledge already on its way can still arrive
+normally. The Interface specification, section Resets, gives the edges.
 
 A slice access can take longer than a reg_clk reset. The core side keeps a
 flag, cleared only by core reset, that a slice access is open. If reg_rst_n

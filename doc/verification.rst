@@ -476,12 +476,13 @@ RTL it failed in every slice in all four cases. ``make xcheck`` passes.
 specification, which carried out every access opened while the core side is
 in reset. Writes sampled at the first and second reg_clk edges of a core reset
 (3.6 to 8.3 core cycles into it) ended with ``cfg_error`` and were not carried
-out. The specification now counts an access opened in the first three reg_clk
-cycles of the reset as open when it began. The run checks that writes sampled
-at the first two reg_clk edges of the reset end with ``cfg_error``, that
-writes sampled at the fourth edge or later are carried out, and takes either
-outcome at the third edge, where it depends on the phase of the reset within
-a reg_clk cycle.
+out. The run checks the windows of the Interface specification, section
+Resets: a write open when core reset begins ends with ``cfg_error`` unless
+its normal acknowledge was raised at one of the first three reg_clk edges of
+the engine's reset, writes sampled at the first two reg_clk edges after the
+pin's first low edge end with ``cfg_error``, writes sampled at the fourth
+edge or later are carried out, and either outcome is taken at the third
+edge, where it depends on the phase of the reset within a reg_clk cycle.
 
 Error record change
 -------------------
@@ -537,14 +538,13 @@ tested.
 Revision 2 of the error record
 ------------------------------
 
-The ECO level ``dqe_top_eco2`` runs this bench with ``eco/tests.patch``
-applied to a copy, beside the RTL copy of ``eco/rtl.patch``. The reference
-model keeps a 10-bit queue word for the record, sets bit 9 on an error while
+The tests of revision 2 are part of the bench (release 1.5 ran them from
+``eco/tests.patch`` on a patched copy). The reference model keeps a 10-bit queue word for the record, sets bit 9 on an error while
 bit 8 is set, clears it with the record on a clearing write and on core
 reset, and expects revision 2 in ID bits 35:32. The collision trials of
 ``error_record_collision`` also check bit 9: a write to index 3 or 4 leaves
 it clear, and a write to ERROR_RESPONSES lets it be set. Six tests join three
-of the twelve runs, which stay twelve:
+of the twelve runs:
 
 .. list-table::
    :header-rows: 1
@@ -569,7 +569,9 @@ of the twelve runs, which stay twelve:
      - a second error between the reads of index 3 and index 4 (the queue
        of the second block with bit 9 set), and an error between the read of
        index 4 and the clearing write (record and bit 9 zero afterwards,
-       ERROR_RESPONSES counting it)
+       ERROR_RESPONSES counting it). These are steps 2 to 4 of software's
+       order (Interface specification, section OVERRUN); the first read of
+       index 4, which finds an empty record, has no case of its own.
      - seed 8
    * - ``overrun_collision``
      - an error in the cycle of a clearing write to index 3 and to index 4,
@@ -587,7 +589,7 @@ of the twelve runs, which stay twelve:
        bit 8 only
      - seed 3
 
-On the patched copy the twelve runs passed in 45.9 s in the simulator's own
+In release 1.5, on the patched copy, the twelve runs passed in 45.9 s in the simulator's own
 run, and sign-off's bench (17 of 17), coverage (99.79% of lines, 99.69% of
 branches) and mutants (30 of 30, 20 of 20) passed on the top with both
 patches applied at ``2003a95``. Only one of sign-off's mutants fell in the
