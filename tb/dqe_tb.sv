@@ -215,6 +215,12 @@ module dqe_tb;
   bit log_deliveries = 0;
   int delivery_log[8][$];
 
+  // descriptors of one queue as delivered, and the address of each queue's
+  // last read on AR
+  int watch_queue = -1;
+  logic [127:0] watch_descriptors[$];
+  logic [63:0] last_read_address[256];
+
   initial begin
     for (int port = 0; port < 8; port++) begin
       delivered_port[port] = 0;
@@ -227,6 +233,7 @@ module dqe_tb;
     for (int q = 0; q < 256; q++) begin
       delivered_queue[q] = 0;
       read_cycle[q] = 0;
+      last_read_address[q] = '0;
       chase_armed[q] = 0;
       chase_complete[q] = 0;
       chase_window[q] = 0;
@@ -364,6 +371,9 @@ module dqe_tb;
             if (log_deliveries) begin
               delivery_log[port].push_back(id);
             end
+            if (id == watch_queue) begin
+              watch_descriptors.push_back(value);
+            end
           end else begin
             cons_waiting[port] = 1;
             cons_held[port] = {cons_queue[8 * port +: 8], value};
@@ -388,6 +398,7 @@ module dqe_tb;
           id = int'(m_axi_arid);
           reads_accepted++;
           read_cycle[id] = core_cycle;
+          last_read_address[id] = m_axi_araddr;
           if (trace) $display("trace %0d AR id %0d %s", core_cycle, id, reference.block_text(m_axi_araddr[63:6]));
           reference.read_address(id, m_axi_araddr, int'(m_axi_arlen), int'(m_axi_arsize), int'(m_axi_arburst));
           if (wait_queue >= 0 && id / 64 == wait_queue / 64) begin
@@ -1281,10 +1292,15 @@ module dqe_tb;
           handshake_check(write_value, 0, 64'd0);
         end
       end else begin
-        // an acknowledge already on its way when the reset began may still be a plain one
-        if (!error && ack_time > reset_time + 4.0 * reg_period) begin
-          fail($sformatf("write open when core reset began (offset %0d) ended without cfg_error %0.1f ns after it",
-                         offset, ack_time - reset_time));
+        int ack_edges;
+        // An acknowledge already on its way when the reset began may still be
+        // a plain one, raised at one of the first three reg_clk edges of the
+        // engine's reset, a core_clk cycle after the pin. register_access
+        // returns two reg_clk edges after the edge that raised cfg_ack.
+        ack_edges = $rtoi($ceil((ack_time - 2.0 * reg_period - (reset_time + core_period)) / reg_period));
+        if (!error && ack_edges > 3) begin
+          fail($sformatf("write open when core reset began (offset %0d) ended without cfg_error, raised at the reg_clk edge %0d of the reset",
+                         offset, ack_edges));
         end
         if (error) begin
           errors_seen++;
@@ -1498,6 +1514,243 @@ module dqe_tb;
     end
 
     u_consumer.ready_mode[2] = READY_ALWAYS;
+    idle_check(queues);
+  endtask
+
+  // R4 with several stalled ports. A port holds up to PORT_SHARE
+  // descriptors of a slice, or PORT_SHARE_CROWDED while two other ports hold
+  // two or more, and its credit returns PORT_ROUND_TRIP cycles after the
+  // grant.
+
+  localparam int PORT_SHARE = 7;
+  localparam int PORT_SHARE_CROWDED = 1;
+  localparam int PORT_ROUND_TRIP = 7;
+
+  // one descriptor per round trip, with one of margin at either end of the
+  // window
+  function automatic bit crowded_rate_ok(longint count, longint cycles);
+    return count >= cycles / PORT_ROUND_TRIP - 1 && count <= cycles / PORT_ROUND_TRIP + 1;
+  endfunction
+
+  function automatic void credit_each(int queues[$], int amount);
+    foreach (queues[i]) begin
+      credit(queues[i], amount);
+    end
+  endfunction
+
+  // IN_FLIGHT summed over the queues of a stalled port. Nothing is accepted
+  // there, so each queue's CREDIT and IN_FLIGHT add up to what was requested.
+  task automatic port_held(input int queues[$], output int held);
+    logic [63:0] status;
+    held = 0;
+    foreach (queues[i]) begin
+      int q;
+      int in_flight;
+      q = queues[i];
+      read_status(q, status);
+      in_flight = int'(status[STATUS_IN_FLIGHT +: 3]);
+      held += in_flight;
+      if (int'(status[STATUS_CREDIT +: 8]) + in_flight != reference.queues[q].credit) begin
+        fail($sformatf("queue %0d on stalled port %0d: %s, credit and in-flight must add up to the %0d requested",
+                       q, reference.queues[q].port, status_text(status), reference.queues[q].credit));
+      end
+    end
+  endtask
+
+  // Slice 3 with ports 0 and 6 stalled, each holding its share, and the six
+  // other ports busy. Every one of them must still be served.
+  task automatic test_two_stalled_ports();
+    int queues[$];
+    int served[6];
+    int stalled[2];
+    int on_port[8][$];
+    longint taken[8];
+    longint cycle_start;
+    longint cycles;
+    longint total;
+    int held;
+    string text;
+
+    served = '{1, 2, 3, 4, 5, 7};
+    stalled = '{0, 6};
+    u_host.latency_min = 3;
+    u_host.latency_max = 3;
+    list_queues(queues, 192, 255);
+    foreach (queues[i]) begin
+      int q;
+      int port;
+      q = queues[i];
+      port = q < 200 ? 0 : q < 208 ? 6 : served[(q - 208) % 6];
+      start_queue(q, port, 40);
+      on_port[port].push_back(q);
+    end
+    wait_core(600);
+
+    // ports 0 and 6 stall with credit, the others follow
+    @(negedge core_clk);
+    foreach (stalled[i]) begin
+      u_consumer.ready_mode[stalled[i]] = READY_NEVER;
+      taken[stalled[i]] = delivered_port[stalled[i]];
+      credit_each(on_port[stalled[i]], 30);
+    end
+    wait_core(200);
+    foreach (served[i]) begin
+      credit_each(on_port[served[i]], 60);
+    end
+
+    // rates once the requests are in
+    wait_core(100);
+    foreach (served[i]) taken[served[i]] = delivered_port[served[i]];
+    cycle_start = core_cycle;
+    wait_core(2900);
+    cycles = core_cycle - cycle_start;
+    text = "";
+    total = 0;
+    foreach (served[i]) begin
+      longint count;
+      count = delivered_port[served[i]] - taken[served[i]];
+      total += count;
+      text = {text, $sformatf(" %0d", count)};
+      if (!crowded_rate_ok(count, cycles)) begin
+        fail($sformatf("port %0d took %0d descriptors of slice 3 in %0d cycles beside stalled ports 0 and 6, expected %0d, one per %0d cycles",
+                       served[i], count, cycles, cycles / PORT_ROUND_TRIP, PORT_ROUND_TRIP));
+      end
+    end
+    note($sformatf("two stalled ports: ports 1 to 5 and 7 took%s descriptors in %0d cycles, %0.2f in %0d cycles together",
+                   text, cycles, PORT_ROUND_TRIP * rate(total, cycles), PORT_ROUND_TRIP));
+
+    // the stalled ports took nothing and hold their share
+    text = "";
+    foreach (stalled[i]) begin
+      if (delivered_port[stalled[i]] != taken[stalled[i]]) begin
+        fail($sformatf("stalled port %0d took %0d descriptors with ready low", stalled[i],
+                       delivered_port[stalled[i]] - taken[stalled[i]]));
+      end
+      port_held(on_port[stalled[i]], held);
+      text = {text, $sformatf(" %0d", held)};
+      if (held != PORT_SHARE) begin
+        fail($sformatf("stalled port %0d shows %0d descriptors in flight over its queues, expected %0d", stalled[i], held,
+                       PORT_SHARE));
+      end
+    end
+    note($sformatf("two stalled ports: IN_FLIGHT of ports 0 and 6 sums to%s", text));
+
+    ready_all(READY_ALWAYS);
+    idle_check(queues);
+  endtask
+
+  // Slice 1 in the worst order. Port A stalls holding its share, port B runs
+  // at one descriptor a cycle beside it and then stalls holding its share as
+  // well, ports C to G take one each and stall, and port H must still be
+  // served.
+  task automatic test_stalled_in_turn();
+    int order[8];
+    int sizes[8];
+    int credits[8];
+    int queues[$];
+    int on_port[8][$];
+    longint taken;
+    longint cycle_start;
+    longint cycles;
+    longint count;
+    int held;
+    string text;
+
+    order = '{2, 5, 7, 0, 3, 6, 1, 4};
+    sizes = '{2, 8, 1, 1, 1, 1, 1, 2};
+    credits = '{15, 40, 3, 3, 3, 3, 3, 45};
+    u_host.latency_min = 3;
+    u_host.latency_max = 3;
+    ready_all(READY_NEVER);
+    for (int k = 0; k < 8; k++) begin
+      for (int j = 0; j < sizes[k]; j++) begin
+        int q;
+        q = 64 + 8 * k + j;
+        start_queue(q, order[k], 16);
+        queues.push_back(q);
+        on_port[k].push_back(q);
+      end
+    end
+    wait_idle();
+
+    // Each port that will stall first holds a descriptor of slice 0 in its
+    // output register, so that all it takes of slice 1 stays in slice 1's
+    // receive buffer.
+    for (int k = 0; k < 7; k++) begin
+      start_queue(8 * k + 3, order[k], 1);
+      queues.push_back(8 * k + 3);
+      credit(8 * k + 3, 1);
+    end
+    wait_core(100);
+    for (int k = 0; k < 7; k++) begin
+      if (cons_valid[order[k]] !== 1'b1 || cons_queue[8 * order[k] +: 8] !== 8'(8 * k + 3)) begin
+        fail($sformatf("bench: port %0d does not hold the descriptor of queue %0d", order[k], 8 * k + 3));
+      end
+    end
+
+    // A stalls with its share
+    credit_each(on_port[0], credits[0]);
+    wait_core(100);
+
+    // B alone beside it
+    @(negedge core_clk);
+    u_consumer.ready_mode[order[1]] = READY_ALWAYS;
+    credit_each(on_port[1], credits[1]);
+    wait_core(40);
+    taken = delivered_port[order[1]];
+    cycle_start = core_cycle;
+    wait_core(200);
+    cycles = core_cycle - cycle_start;
+    count = delivered_port[order[1]] - taken;
+    note($sformatf("stalled in turn: port %0d took %0d descriptors in %0d cycles beside stalled port %0d", order[1], count,
+                   cycles, order[0]));
+    if (count < cycles - 1) begin
+      fail($sformatf("port %0d took %0d descriptors in %0d cycles beside stalled port %0d, expected one a cycle", order[1],
+                     count, cycles, order[0]));
+    end
+
+    // B stalls, then C to G take one each
+    @(negedge core_clk);
+    u_consumer.ready_mode[order[1]] = READY_NEVER;
+    wait_core(40);
+    for (int k = 2; k < 7; k++) begin
+      credit_each(on_port[k], credits[k]);
+      wait_core(30);
+    end
+
+    // H beside seven stalled ports
+    @(negedge core_clk);
+    u_consumer.ready_mode[order[7]] = READY_ALWAYS;
+    credit_each(on_port[7], credits[7]);
+    wait_core(60);
+    taken = delivered_port[order[7]];
+    cycle_start = core_cycle;
+    wait_core(350);
+    cycles = core_cycle - cycle_start;
+    count = delivered_port[order[7]] - taken;
+    note($sformatf("stalled in turn: port %0d took %0d descriptors in %0d cycles beside seven stalled ports", order[7],
+                   count, cycles));
+    if (!crowded_rate_ok(count, cycles)) begin
+      fail($sformatf("port %0d took %0d descriptors in %0d cycles beside seven stalled ports, expected %0d, one per %0d cycles",
+                     order[7], count, cycles, cycles / PORT_ROUND_TRIP, PORT_ROUND_TRIP));
+    end
+
+    // what the stalled ports hold, in the order they stalled
+    text = "";
+    for (int k = 0; k < 7; k++) begin
+      int expected;
+      expected = k < 2 ? PORT_SHARE : PORT_SHARE_CROWDED;
+      port_held(on_port[k], held);
+      text = {text, $sformatf(" %0d", held)};
+      if (held != expected) begin
+        fail($sformatf("stalled port %0d shows %0d descriptors in flight over its queues, expected %0d", order[k], held,
+                       expected));
+      end
+    end
+    note($sformatf("stalled in turn: IN_FLIGHT of ports %0d, %0d, %0d, %0d, %0d, %0d and %0d sums to%s", order[0],
+                   order[1], order[2], order[3], order[4], order[5], order[6], text));
+
+    ready_all(READY_ALWAYS);
     idle_check(queues);
   endtask
 
@@ -1880,6 +2133,169 @@ module dqe_tb;
       end
     end
     u_host.hold = 0;
+    idle_check(queues);
+  endtask
+
+  // stray R beats
+
+  // a disabled queue set up with one block posted, then enabled
+  task automatic enable_one_block(input int queue);
+    new_ring(queue, 1, 16'd0);
+    register_write(queue_register(queue, NEXT_ADDR), ring_head(queue));
+    register_write(queue_register(queue, COUNTS), 64'd1);
+    register_write(queue_register(queue, CONTROL), control_value(1'b1, spread_port(queue)));
+  endtask
+
+  function automatic string stray_place(int ahead);
+    string places[4];
+    places = '{"the AR register", "the AR spare register", "the fetch buffer with two reads ahead",
+               "the fetch buffer with three reads ahead"};
+    return places[ahead];
+  endfunction
+
+  // One beat with the ID of a queue whose read waits in the top with ahead
+  // reads of its slice in front of it, offset cycles after the write that
+  // enables the queue. No read of the queue has been accepted on AR.
+  task automatic stray_trial(input int trial, input int ahead, input int offset, ref int queues[$]);
+    string place;
+    int first;
+    int target;
+    int order[$];
+    int waited;
+    bit seen;
+    bit error;
+    longint trial_start;
+    logic [57:0] block;
+    logic [63:0] stale_before;
+    logic [63:0] stale_after;
+    logic [63:0] expected_address;
+
+    place = $sformatf("stray beat with the read in %s, %0d cycles after the enable", stray_place(ahead), offset);
+    first = 64 * (trial % 4) + 16 * (trial / 4);
+    for (int i = 0; i < ahead; i++) begin
+      order.push_back(first + i);
+    end
+    target = first + 8;
+    order.push_back(target);
+    block = upcoming_block(target, 0);
+    trial_start = core_cycle;
+    register_read(global_register(STALE_BEATS), stale_before, error);
+
+    // AR held while the reads ahead and then the target's are set up
+    @(negedge core_clk);
+    u_host.arready_low = 1;
+    wait_core(2);
+    for (int i = 0; i < ahead; i++) begin
+      enable_one_block(order[i]);
+      waited = 0;
+      while (i == 0 && !(m_axi_arvalid === 1'b1 && m_axi_arid == 8'(order[0])) && waited < 200) begin
+        wait_core(1);
+        waited++;
+      end
+      wait_core(20);
+    end
+    enable_one_block(target);
+    wait_core(offset);
+
+    @(negedge core_clk);
+    u_host.inject_stale(target, 1);
+    seen = 0;
+    waited = 0;
+    while (!seen && waited < 20) begin
+      @(posedge core_clk);
+      waited++;
+      if (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1) begin
+        seen = 1;
+        if (m_axi_arvalid !== 1'b1 || m_axi_arready !== 1'b0 || m_axi_arid !== 8'(order[0])) begin
+          fail($sformatf("bench: %s, AR shows arvalid %b arready %b ID %0d at the beat, expected the read of queue %0d held",
+                         place, m_axi_arvalid, m_axi_arready, m_axi_arid, order[0]));
+        end
+      end
+    end
+    if (!seen) begin
+      fail($sformatf("bench: %s, the beat never went out", place));
+    end
+
+    // AR moves again 12 cycles after the beat
+    wait_core(11);
+    @(negedge core_clk);
+    u_host.arready_low = 0;
+    waited = 0;
+    while ((reference.queues[target].fetched != 1 || reference.queues[target].outstanding) && waited < 400) begin
+      wait_core(1);
+      waited++;
+    end
+    if (read_cycle[order[0]] <= trial_start) begin
+      fail($sformatf("bench: %s, no read of queue %0d on AR", place, order[0]));
+    end
+    for (int i = 1; i < order.size(); i++) begin
+      if (read_cycle[order[i]] <= read_cycle[order[i - 1]]) begin
+        fail($sformatf("bench: %s, queue %0d read at cycle %0d and queue %0d at cycle %0d, expected in that order", place,
+                       order[i - 1], read_cycle[order[i - 1]], order[i], read_cycle[order[i]]));
+      end
+    end
+
+    // the target's block holds its own two beats
+    watch_queue = target;
+    watch_descriptors.delete();
+    foreach (order[i]) begin
+      credit(order[i], 3);
+    end
+    wait_idle(16);
+    watch_queue = -1;
+    if (watch_descriptors.size() != 3) begin
+      fail($sformatf("%s: queue %0d delivered %0d descriptors for a credit of 3", place, target, watch_descriptors.size()));
+    end
+    foreach (watch_descriptors[d]) begin
+      if (watch_descriptors[d] !== memory.descriptor(block, d)) begin
+        fail($sformatf("%s: queue %0d delivered %s as descriptor %0d of %s, expected %s", place, target,
+                       memory.describe(watch_descriptors[d]), d, reference.block_text(block),
+                       memory.describe(memory.descriptor(block, d))));
+      end
+    end
+    register_read(global_register(STALE_BEATS), stale_after, error);
+    if (stale_after !== stale_before + 64'd1) begin
+      fail($sformatf("%s: STALE_BEATS went from %0d to %0d, expected one more", place, stale_before, stale_after));
+    end
+
+    // and its next read goes to the link in word 6
+    expected_address = memory.word(block, 6) & ~64'h3F;
+    post(target, 1);
+    waited = 0;
+    while (reference.queues[target].fetched != 2 && waited < 400) begin
+      wait_core(1);
+      waited++;
+    end
+    if (reference.queues[target].fetched != 2 || last_read_address[target] !== expected_address) begin
+      fail($sformatf("%s: queue %0d read its next block at %s, expected %s from word 6 of its block", place, target,
+                     reference.block_text(last_read_address[target][63:6]), reference.block_text(expected_address[63:6])));
+    end
+    wait_idle(16);
+    foreach (order[i]) begin
+      queues.push_back(order[i]);
+    end
+  endtask
+
+  // the target's read in each place, each offset 32 to 35 cycles after the
+  // enable
+  task automatic test_stray_beat();
+    int queues[$];
+    int trial;
+    u_host.latency_min = 0;
+    u_host.latency_max = 3;
+    trial = 0;
+    for (int ahead = 0; ahead <= 3; ahead++) begin
+      string text;
+      text = "";
+      for (int offset = 32; offset <= 35; offset++) begin
+        int prior;
+        prior = failures;
+        stray_trial(trial, ahead, offset, queues);
+        text = {text, $sformatf(" %0d", failures - prior)};
+        trial++;
+      end
+      note($sformatf("stray beat with the read in %s: failures at offsets 32 to 35:%s", stray_place(ahead), text));
+    end
     idle_check(queues);
   endtask
 
@@ -2376,12 +2792,12 @@ module dqe_tb;
     end
   end
 
-  // One errored block of the queue against one write to a global register.
-  // The beat that completes the block is taken offset core_clk edges after
-  // the first core_clk edge that follows the sampling of cfg_req. kept
-  // tells whether the block outlived the write, in ERROR_RESPONSES for a
-  // write to it and in the record for a write to index 3 or 4.
-  task automatic collision_trial(input int queue, input logic [3:0] index, input int offset, output bit kept);
+  // One errored block of the queue against one access to a global
+  // register. The beat that completes the block is taken offset core_clk
+  // edges after the first core_clk edge that follows the sampling of
+  // cfg_req, and the port times must show that offset.
+  task automatic timed_error(input int queue, input bit write, input logic [3:0] index, input int offset,
+                             output logic [63:0] value, output bit error, output bit acked);
     logic [57:0] block;
     longint edge_ps;
     longint period_ps;
@@ -2392,16 +2808,11 @@ module dqe_tb;
     longint phase;
     int edges;
     int waited;
-    int count;
     int measured;
-    logic [63:0] value;
-    logic [63:0] errors;
-    logic [63:0] last_address;
-    logic [63:0] last_queue;
-    bit error;
-    bit acked;
 
-    kept = 0;
+    value = '0;
+    error = 1;
+    acked = 0;
     block = upcoming_block(queue, 0);
     memory.set_error(block, 1, 2'b10);
     u_host.hold_last = 1;
@@ -2415,7 +2826,6 @@ module dqe_tb;
         return;
       end
     end
-    count = reference.error_responses;
 
     // the core_clk edges, and a reg_clk edge clear of them by 100 ps whose
     // cfg_req sample five reg_clk cycles later is clear of them as well
@@ -2447,7 +2857,7 @@ module dqe_tb;
     fork
       begin
         repeat (4) @(posedge reg_clk);
-        register_access(1'b1, global_register(index), '1, value, error, acked);
+        register_access(write, global_register(index), write ? '1 : '0, value, error, acked);
       end
       begin
         if (edges > 1) begin
@@ -2465,10 +2875,6 @@ module dqe_tb;
     wait_core(16);
     collision_queue = -1;
 
-    if (!acked || error || value !== 64'd0) begin
-      fail($sformatf("collision: write of %s ended with ack %0d cfg_error %0d cfg_rdata %h",
-                     reference.register_name(global_register(index)), acked, error, value));
-    end
     measured = -1000;
     if (collision_request_ps == sample_ps && collision_beat_ps > 0) begin
       measured = int'((collision_beat_ps - first_ps) / period_ps);
@@ -2477,33 +2883,61 @@ module dqe_tb;
       fail($sformatf("bench: collision offset %0d planned, cfg_req sampled at %0d ps (planned %0d), beat at %0d ps",
                      offset, collision_request_ps, sample_ps, collision_beat_ps));
     end
+  endtask
+
+  // One errored block against one write to a global register. kept tells
+  // whether the block outlived the write, in ERROR_RESPONSES for a write to
+  // it and in the record for a write to index 3 or 4. A write to index 3 or
+  // 4 leaves OVERRUN clear in either case, and a write to ERROR_RESPONSES
+  // leaves the record to set it when it already held a block.
+  task automatic collision_trial(input int queue, input logic [3:0] index, input int offset, output bit kept);
+    logic [57:0] block;
+    logic [9:0] prior;
+    int count;
+    logic [63:0] value;
+    logic [63:0] errors;
+    logic [63:0] last_address;
+    logic [63:0] last_queue;
+    bit error;
+    bit acked;
+
+    kept = 0;
+    block = upcoming_block(queue, 0);
+    prior = reference.last_error_queue;
+    count = reference.error_responses;
+    timed_error(queue, 1'b1, index, offset, value, error, acked);
+    if (!acked || error || value !== 64'd0) begin
+      fail($sformatf("collision: write of %s ended with ack %0d cfg_error %0d cfg_rdata %h",
+                     reference.register_name(global_register(index)), acked, error, value));
+    end
 
     register_read(global_register(ERROR_RESPONSES), errors, error);
     register_read(global_register(LAST_ERROR_ADDR), last_address, error);
     register_read(global_register(LAST_ERROR_QUEUE), last_queue, error);
     if (index == ERROR_RESPONSES) begin
       kept = errors == 64'd1;
-      if (errors > 64'd1 || last_queue !== {55'd0, 1'b1, 8'(queue)} || last_address !== {block, 6'd0}) begin
-        fail($sformatf("collision offset %0d: after a write of ERROR_RESPONSES it is %0d, LAST_ERROR_QUEUE %h, LAST_ERROR_ADDR %h",
-                       offset, errors, last_queue, last_address));
+      if (errors > 64'd1 || last_queue !== error_queue_value(prior[ERROR_SEEN], queue) || last_address !== {block, 6'd0}) begin
+        fail($sformatf("collision offset %0d: after a write of ERROR_RESPONSES it is %0d, LAST_ERROR_QUEUE %h (was %h), LAST_ERROR_ADDR %h",
+                       offset, errors, last_queue, prior, last_address));
       end
     end else begin
-      kept = last_queue[8];
+      kept = last_queue[ERROR_SEEN];
       if (errors !== 64'(count + 1)) begin
         fail($sformatf("collision offset %0d: ERROR_RESPONSES is %0d after a write of %s, expected %0d", offset, errors,
                        reference.register_name(global_register(index)), count + 1));
       end
       if (!(last_queue === 64'd0 && last_address === 64'd0)
-          && !(last_queue === {55'd0, 1'b1, 8'(queue)} && last_address === {block, 6'd0})) begin
-        fail($sformatf("collision offset %0d: after a write of %s LAST_ERROR_QUEUE is %h and LAST_ERROR_ADDR %h, neither clear nor queue %0d at %h",
-                       offset, reference.register_name(global_register(index)), last_queue, last_address, queue, {block, 6'd0}));
+          && !(last_queue === error_queue_value(1'b0, queue) && last_address === {block, 6'd0})) begin
+        fail($sformatf("collision offset %0d: after a write of %s LAST_ERROR_QUEUE is %h (was %h) and LAST_ERROR_ADDR %h, neither clear nor queue %0d at %h without OVERRUN",
+                       offset, reference.register_name(global_register(index)), last_queue, prior, last_address, queue,
+                       {block, 6'd0}));
       end
     end
 
     // the model takes the outcome, which the sweep judges
     reference.error_responses = int'(errors);
     reference.last_error_address = last_address[63:6];
-    reference.last_error_queue = last_queue[8:0];
+    reference.last_error_queue = last_queue[9:0];
   endtask
 
   function automatic string kept_word(bit kept);
@@ -2632,6 +3066,354 @@ module dqe_tb;
     idle_check(queues);
   endtask
 
+  // OVERRUN: bit 9 of LAST_ERROR_QUEUE
+
+  task automatic record_expect(input string step, input bit overrun, input int queue, input logic [57:0] block);
+    logic [63:0] address;
+    logic [63:0] record;
+    bit error;
+    register_read(global_register(LAST_ERROR_ADDR), address, error);
+    register_read(global_register(LAST_ERROR_QUEUE), record, error);
+    if (address !== {block, 6'd0} || record !== error_queue_value(overrun, queue)) begin
+      fail($sformatf("%s: LAST_ERROR_ADDR %h and LAST_ERROR_QUEUE %h, expected %h and %h", step, address, record,
+                     {block, 6'd0}, error_queue_value(overrun, queue)));
+    end
+  endtask
+
+  task automatic test_overrun();
+    int queues[$];
+    logic [57:0] blocks[5];
+    logic [63:0] value;
+    bit error;
+
+    queues = '{12, 76, 140, 204, 13};
+    foreach (queues[i]) begin
+      blocks[i] = upcoming_block(queues[i], 0);
+    end
+
+    // ID: the revision, every other field as before
+    register_read(global_register(ID), value, error);
+    if (error || value[35:32] !== REVISION
+        || {value[63:36], value[31:0]} !== {28'd0, 8'd16, 8'd8, 8'd4, 8'(queues_per_slice)}) begin
+      fail($sformatf("ID reads %h (cfg_error %0d), expected revision %0d in bits 35:32 and %h in the others", value, error,
+                     REVISION, {28'd0, 4'd0, 8'd16, 8'd8, 8'd4, 8'(queues_per_slice)}));
+    end
+    register_check(global_register(ID));
+
+    // a second error before the clear
+    error_block(12, 1);
+    error_record_check();
+    record_expect("first error", 1'b0, 12, blocks[0]);
+    error_block(76, 0);
+    error_record_check();
+    record_expect("second error before the clear", 1'b1, 76, blocks[1]);
+
+    // a third keeps it, and a counter's clear leaves it
+    error_block(140, 2);
+    register_write(global_register(ERROR_RESPONSES), 64'd0);
+    error_record_check();
+    record_expect("third error and a write of ERROR_RESPONSES", 1'b1, 140, blocks[2]);
+
+    // a clearing write clears bit 9 too, its data ignored
+    register_write(global_register(LAST_ERROR_QUEUE), 64'h200);
+    error_record_check();
+    error_block(204, 1);
+    error_record_check();
+    record_expect("first error after a clear of index 4", 1'b0, 204, blocks[3]);
+    error_block(13, 1);
+    error_record_check();
+    register_write(global_register(LAST_ERROR_ADDR), '1);
+    error_record_check();
+    idle_check(queues);
+  endtask
+
+  // errored completions seen at the port, in core_clk edges
+  longint completion_edge = 0;
+  longint error_edges[$];
+  int error_ids[$];
+
+  always @(posedge core_clk) begin
+    completion_edge++;
+    if (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1 && m_axi_rlast === 1'b1 && m_axi_rresp[1] === 1'b1) begin
+      error_edges.push_back(completion_edge);
+      error_ids.push_back(int'(m_axi_rid));
+    end
+  end
+
+  // blocks that err on beat 1, whose last beats the host holds and then
+  // sends on consecutive edges
+  task automatic consecutive_errors(input int queues[$]);
+    int waited;
+    bit ready;
+
+    foreach (queues[i]) begin
+      memory.set_error(upcoming_block(queues[i], 0), 1, 2'b10);
+    end
+    u_host.hold_last = 1;
+    foreach (queues[i]) begin
+      start_queue(queues[i], spread_port(queues[i]), 1);
+    end
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      ready = 1;
+      foreach (queues[i]) begin
+        ready &= reference.queues[queues[i]].outstanding && reference.queues[queues[i]].outstanding_beats == 1;
+      end
+    end while (!ready && waited < 2000);
+    if (!ready) begin
+      fail("bench: the first beats of the held blocks never came");
+    end
+    error_edges.delete();
+    error_ids.delete();
+    u_host.hold_last = 0;
+    wait_idle();
+
+    if (error_edges.size() != queues.size()) begin
+      fail($sformatf("bench: %0d errored completions seen, %0d expected", error_edges.size(), queues.size()));
+      return;
+    end
+    for (int i = 1; i < error_edges.size(); i++) begin
+      if (error_edges[i] != error_edges[i - 1] + 1) begin
+        fail($sformatf("bench: queue %0d completed %0d edges after queue %0d, the errors must come on consecutive edges",
+                       error_ids[i], error_edges[i] - error_edges[i - 1], error_ids[i - 1]));
+      end
+    end
+  endtask
+
+  task automatic back_to_back(input int group[$]);
+    logic [57:0] heads[int];
+    int last;
+    foreach (group[i]) begin
+      heads[group[i]] = upcoming_block(group[i], 0);
+    end
+    consecutive_errors(group);
+    error_record_check();
+    if (error_ids.size() > 0) begin
+      last = error_ids[$];
+      record_expect($sformatf("%0d errors on consecutive edges, queue %0d last", group.size(), last), 1'b1, last,
+                    heads[last]);
+    end
+    register_write(global_register(LAST_ERROR_QUEUE), 64'd0);
+    error_record_check();
+  endtask
+
+  // two slices, one slice, then three blocks over two slices
+  task automatic test_overrun_back_to_back();
+    int queues[$];
+    back_to_back('{70, 200});
+    back_to_back('{3, 4});
+    back_to_back('{130, 131, 25});
+    queues = '{70, 200, 3, 4, 130, 131, 25};
+    idle_check(queues);
+  endtask
+
+  // Errored blocks against clearing writes in the write's own cycle. The
+  // counter finds that cycle as in error_record_collision: the first offset
+  // at which a write to ERROR_RESPONSES keeps the count. The record is then
+  // cleared in that cycle with bit 8 set and bit 9 either set or clear, and
+  // at the offset before it, and must keep the block without OVERRUN from
+  // that offset on.
+  task automatic test_overrun_collision();
+    int queues[$];
+    int first;
+    int last;
+    int same_cycle;
+    int trial;
+    bit kept;
+    logic [3:0] kinds[5];
+    bit overrun[5];
+    int shift[5];
+
+    first = -1;
+    last = 4;
+    u_host.latency_min = 16;
+    u_host.latency_max = 16;
+    same_cycle = first - 1;
+    trial = 0;
+    for (int offset = first; offset <= last; offset++) begin
+      int q;
+      q = 64 * (trial % 4) + 30 + trial / 4;
+      trial++;
+      queues.push_back(q);
+      collision_trial(q, ERROR_RESPONSES, offset, kept);
+      if (kept) begin
+        same_cycle = offset;
+        break;
+      end
+    end
+    if (same_cycle <= first) begin
+      fail($sformatf("overrun collision: ERROR_RESPONSES kept from offset %0d, the window %0d to %0d must hold the write's cycle",
+                     same_cycle, first, last));
+      idle_check(queues, 0);
+      return;
+    end
+
+    // index and state before each trial, and its offset from the write's cycle
+    kinds = '{LAST_ERROR_ADDR, LAST_ERROR_QUEUE, LAST_ERROR_QUEUE, LAST_ERROR_ADDR, LAST_ERROR_QUEUE};
+    overrun = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+    shift = '{0, 0, 0, 0, -1};
+    for (int k = 0; k < 5; k++) begin
+      int q;
+      int offset;
+      if (overrun[k] && !reference.last_error_queue[ERROR_OVERRUN]) begin
+        q = 64 * (trial % 4) + 30 + trial / 4;
+        trial++;
+        queues.push_back(q);
+        error_block(q, 0);
+      end
+      register_check(global_register(LAST_ERROR_QUEUE));
+      if (reference.last_error_queue[ERROR_OVERRUN:ERROR_SEEN] !== {overrun[k], 1'b1}) begin
+        fail($sformatf("bench: LAST_ERROR_QUEUE is %h before overrun collision trial %0d", reference.last_error_queue, k));
+      end
+      q = 64 * (trial % 4) + 30 + trial / 4;
+      trial++;
+      queues.push_back(q);
+      offset = same_cycle + shift[k];
+      collision_trial(q, kinds[k], offset, kept);
+      if (kept != (shift[k] >= 0)) begin
+        fail($sformatf("overrun collision offset %0d, the write's cycle at %0d: %s %s the errored block with OVERRUN %0d before",
+                       offset, same_cycle, reference.register_name(global_register(kinds[k])), kept_word(kept),
+                       overrun[k]));
+      end
+    end
+    note($sformatf("overrun collision: the write's cycle at offset %0d, %0d trials", same_cycle, trial));
+    idle_check(queues, 0);
+  endtask
+
+  // A read of LAST_ERROR_QUEUE against an errored block, with the record
+  // holding an earlier block and OVERRUN clear. Each read returns the record
+  // from before the block or from after it, never a mix, and the first
+  // offset at which it returns the earlier one is the read's cycle.
+  task automatic test_overrun_read();
+    int queues[$];
+    int first;
+    int last;
+    int read_cycle;
+    bit newer[int];
+    bit ordered;
+    string text;
+
+    first = -2;
+    last = 3;
+    u_host.latency_min = 16;
+    u_host.latency_max = 16;
+    for (int offset = first; offset <= last; offset++) begin
+      int earlier;
+      int later;
+      logic [63:0] value;
+      bit error;
+      bit acked;
+      earlier = 64 * ((offset - first) % 4) + 40 + (offset - first) / 4;
+      later = earlier + 8;
+      queues.push_back(earlier);
+      queues.push_back(later);
+      register_write(global_register(LAST_ERROR_QUEUE), 64'd0);
+      error_block(earlier, 1);
+      register_check(global_register(LAST_ERROR_QUEUE));
+
+      timed_error(later, 1'b0, LAST_ERROR_QUEUE, offset, value, error, acked);
+      newer[offset] = 0;
+      if (!acked || error) begin
+        fail($sformatf("overrun read offset %0d: read of LAST_ERROR_QUEUE ended with ack %0d cfg_error %0d", offset, acked, error));
+      end else if (value === error_queue_value(1'b1, later)) begin
+        newer[offset] = 1;
+      end else if (value !== error_queue_value(1'b0, earlier)) begin
+        fail($sformatf("overrun read offset %0d: LAST_ERROR_QUEUE read %h, neither %h before the block of queue %0d nor %h after it",
+                       offset, value, error_queue_value(1'b0, earlier), later, error_queue_value(1'b1, later)));
+      end
+      error_record_check();
+    end
+
+    read_cycle = last + 1;
+    ordered = 1;
+    text = "";
+    for (int offset = first; offset <= last; offset++) begin
+      text = {text, newer[offset] ? "1" : "0"};
+      if (!newer[offset] && read_cycle > last) read_cycle = offset;
+      if (newer[offset] && read_cycle <= last) ordered = 0;
+    end
+    if (!ordered || read_cycle <= first || read_cycle > last) begin
+      fail($sformatf("overrun read: the block seen at offsets %s (%0d to %0d), the window must hold the read's cycle once",
+                     text, first, last));
+    end
+    note($sformatf("overrun read: offsets %0d to %0d, block seen %s, the read's cycle at offset %0d", first, last, text,
+                   read_cycle));
+    idle_check(queues);
+  endtask
+
+  task automatic test_overrun_reset();
+    int queues[$];
+    logic [57:0] block;
+
+    queues = '{33, 97, 161};
+    block = upcoming_block(161, 0);
+    error_block(33, 1);
+    error_block(97, 0);
+    error_record_check();
+    if (!reference.last_error_queue[ERROR_OVERRUN]) begin
+      fail("bench: OVERRUN not set before the reset");
+    end
+    core_reset();
+    wait_core(80);
+    error_record_check();
+    error_block(161, 1);
+    error_record_check();
+    record_expect("first error after core reset", 1'b0, 161, block);
+    idle_check(queues);
+  endtask
+
+  // software's order: index 3, index 4, then the clearing write
+  task automatic test_overrun_software_order();
+    int queues[$];
+    logic [57:0] blocks[4];
+    logic [63:0] address;
+    logic [63:0] record;
+    logic [63:0] errors;
+    bit error;
+
+    queues = '{41, 105, 169, 233};
+    foreach (queues[i]) begin
+      blocks[i] = upcoming_block(queues[i], 0);
+    end
+
+    // a second error between the two reads: the pair may be from two blocks
+    error_block(41, 1);
+    register_read(global_register(LAST_ERROR_ADDR), address, error);
+    error_block(105, 0);
+    register_read(global_register(LAST_ERROR_QUEUE), record, error);
+    if (address !== {blocks[0], 6'd0} || record !== error_queue_value(1'b1, 105)) begin
+      fail($sformatf("error between the reads: LAST_ERROR_ADDR %h then LAST_ERROR_QUEUE %h, expected %h then %h",
+                     address, record, {blocks[0], 6'd0}, error_queue_value(1'b1, 105)));
+    end
+    register_write(global_register(LAST_ERROR_QUEUE), 64'd0);
+    error_record_check();
+
+    // an error between the read of index 4 and the write is lost from the
+    // record, and only the counter has it
+    error_block(169, 2);
+    register_read(global_register(LAST_ERROR_ADDR), address, error);
+    register_read(global_register(LAST_ERROR_QUEUE), record, error);
+    if (address !== {blocks[2], 6'd0} || record !== error_queue_value(1'b0, 169)) begin
+      fail($sformatf("one error: LAST_ERROR_ADDR %h then LAST_ERROR_QUEUE %h, expected %h then %h",
+                     address, record, {blocks[2], 6'd0}, error_queue_value(1'b0, 169)));
+    end
+    error_block(233, 1);
+    register_write(global_register(LAST_ERROR_QUEUE), 64'd0);
+    error_record_check();
+    register_read(global_register(LAST_ERROR_QUEUE), record, error);
+    if (record !== 64'd0) begin
+      fail($sformatf("error between the read of index 4 and the clear: LAST_ERROR_QUEUE %h after the clear", record));
+    end
+    register_read(global_register(ERROR_RESPONSES), errors, error);
+    if (errors !== 64'd4) begin
+      fail($sformatf("ERROR_RESPONSES is %0d after two records, one of them overrun, and a block lost to the clear, expected 4",
+                     errors));
+    end
+    idle_check(queues);
+  endtask
+
   // R8: disable, reinitialise and enable with a fetch outstanding
 
   task automatic test_reinit_outstanding();
@@ -2713,19 +3495,36 @@ module dqe_tb;
     idle_check(queues);
   endtask
 
-  // descriptors of two slices reach a port in the same cycle, in the first
-  // arbitration of that port after core reset. Each slice fills its twelve
-  // receive buffer entries on two stalled ports, and one stalled port of
-  // each slice is released in the same cycle, which returns an entry credit
-  // to both slices at once.
+  // Descriptors of two slices reach a port in the same cycle, in the first
+  // arbitration of that port after core reset. The port asks for a credit
+  // for a queue of slice 0 and, one cycle later, for a queue of the other
+  // slice. In the first of these cycles another port asks slice 0 for queue
+  // 10, which the slice grants first because its round robin starts from
+  // queue 0 after reset. Both slices then grant to the port in the same
+  // cycle.
+
+  // The offers are read inside the crossbar, between edges, because at the
+  // ports two offers in one cycle look the same as two offers a cycle apart.
+  function automatic logic [3:0] port_offers(int port);
+    logic [3:0] offers;
+    for (int slice = 0; slice < 4; slice++) begin
+      offers[slice] = dut.u_consumer_xbar.offer[slice][port];
+    end
+    return offers;
+  endfunction
 
   task automatic test_slice_collision();
     int queues[$];
+    int met;
+    met = 0;
     for (int target = 0; target < 8; target++) begin
       int other;
-      int stall_ports[$];
+      int lead;
       int first;
       int second;
+      int waited;
+      logic [3:0] offers;
+      logic [3:0] expected;
       longint taken_before;
 
       if (target > 0) begin
@@ -2734,45 +3533,55 @@ module dqe_tb;
         wait_core(80);
       end
       other = 1 + target % 3;
-      for (int port = 0; port < 8; port++) begin
-        if (port != target && stall_ports.size() < 4) stall_ports.push_back(port);
-      end
-      queues.delete();
-      foreach (stall_ports[i]) begin
-        int q;
-        q = 64 * (i < 2 ? 0 : other) + 10 + i;
-        u_consumer.ready_mode[stall_ports[i]] = READY_NEVER;
-        start_queue(q, stall_ports[i], 3);
-        credit(q, 7);
-        queues.push_back(q);
-      end
+      lead = 10;
       first = 30;
       second = 64 * other + 30;
+      queues = '{lead, first, second};
+      start_queue(lead, (target + 1) % 8, 1);
       start_queue(first, target, 1);
       start_queue(second, target, 1);
-      queues.push_back(first);
-      queues.push_back(second);
-      wait_core(300);
+      waited = 0;
+      while ((reference.queues[lead].staged() < 3 || reference.queues[first].staged() < 3
+              || reference.queues[second].staged() < 3) && waited < 400) begin
+        wait_core(1);
+        waited++;
+      end
+      if (waited >= 400) begin
+        fail($sformatf("port %0d: queues %0d, %0d and %0d not all staged after 400 cycles", target, lead, first,
+                       second));
+      end
+      wait_core(16);
 
+      // queue 10 and queue 30 in one cycle, the other slice one cycle later
       taken_before = delivered_port[target];
       @(negedge core_clk);
+      credit(lead, 1);
       credit(first, 1);
       credit(second, 1);
-      wait_core(40);
-      if (delivered_port[target] != taken_before || cons_valid[target] !== 1'b0) begin
-        fail($sformatf("port %0d took a descriptor while slices 0 and %0d had no receive buffer entry left", target, other));
+
+      // the first cycle in which any slice offers the port
+      offers = '0;
+      waited = 0;
+      while (offers == 4'd0 && waited < 40) begin
+        @(negedge core_clk);
+        offers = port_offers(target);
+        waited++;
       end
-      @(negedge core_clk);
-      u_consumer.ready_mode[stall_ports[0]] = READY_ALWAYS;
-      u_consumer.ready_mode[stall_ports[2]] = READY_ALWAYS;
-      wait_core(40);
-      ready_all(READY_ALWAYS);
+      expected = 4'b0001 | (4'b0001 << other);
+      if (offers == expected) begin
+        met++;
+      end else begin
+        fail($sformatf("port %0d: its first arbitration after core reset had offers of slices %b, expected %b (slices 0 and %0d)",
+                       target, offers, expected, other));
+      end
+
       wait_idle(16);
       if (delivered_port[target] - taken_before != 2) begin
         fail($sformatf("port %0d took %0d descriptors of queues %0d and %0d, expected 2", target,
                        delivered_port[target] - taken_before, first, second));
       end
     end
+    note($sformatf("slice collision: two slices offered together in the first arbitration of %0d of 8 ports", met));
     idle_check(queues);
   endtask
 
@@ -3009,10 +3818,13 @@ module dqe_tb;
         "reg_reset_slice_access": test_reg_reset_slice_access();
         "port_binding": test_port_binding();
         "stalled_port": test_stalled_port();
+        "two_stalled_ports": test_two_stalled_ports();
+        "stalled_in_turn": test_stalled_in_turn();
         "slow_port_fairness": test_slow_port_fairness();
         "ar_backpressure": test_ar_backpressure();
         "pending_disable": test_pending_disable();
         "fetch_wait": test_fetch_wait();
+        "stray_beat": test_stray_beat();
         "count_wrap": test_count_wrap();
         "register_map": test_register_map();
         "all_queues": test_all_queues();
@@ -3025,6 +3837,12 @@ module dqe_tb;
         "error_record_clear": test_error_record_clear();
         "error_record_collision": test_error_record_collision();
         "error_record_reset": test_error_record_reset();
+        "overrun": test_overrun();
+        "overrun_back_to_back": test_overrun_back_to_back();
+        "overrun_collision": test_overrun_collision();
+        "overrun_read": test_overrun_read();
+        "overrun_reset": test_overrun_reset();
+        "overrun_software_order": test_overrun_software_order();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       note($sformatf("register port: %0d accesses, %0.1f reg_clk cycles on average, %0d at most; %0d packet buffer checks",
