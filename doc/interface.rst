@@ -821,7 +821,7 @@ then register access, then slot freed, then fetch issue. The other cases:
    * - credit requests for one queue from several ports in one cycle
      - only the bound port's request counts, the others are dropped
    * - descriptors of several slices for one port in one cycle
-     - one is taken, round-robin over the slices; the order between queues is free
+     - one is taken, round-robin over the slices, whose first turn after core reset is slice 0's; the order between queues is free
    * - fetch requests of several slices in one cycle
      - one is granted, round-robin over the slices
    * - two register accesses

@@ -173,7 +173,7 @@ twelve from the project's root with ``+period_ns=1.111`` added last.
        ready held low, then every port ready. Each slice is measured over 192
        cycles.
      - drain target, R4
-   * - ``+test=resets +seed=3`` with the run-time random reset
+   * - ``+test=resets,error_record_reset,overrun_reset +seed=3`` with the run-time random reset
      - a random start state and all three resets together at their minimum
        lengths, each reset alone in mid-traffic, an access open when core
        reset begins and one opened during it, requests during core reset, a
@@ -192,23 +192,26 @@ twelve from the project's root with ``+period_ns=1.111`` added last.
        core_clk cycle of a write, writes opened at 13 points of a core reset,
        packet buffer reset during a write, and core and register reset together
      - R6
-   * - ``+test=port_binding,stalled_port,slow_port_fairness +seed=6``
+   * - ``+test=port_binding,stalled_port,slow_port_fairness,two_stalled_ports,stalled_in_turn +seed=6``
      - foreign-port and same-cycle requests, a rebind with credit, requests in
        every cycle of a rebind and of a disable, credit overflow and requests
        for a disabled queue, then port 2 stalled beside
        port 5 of the same slice, then two queues on a port that takes one
-       descriptor every 63 cycles beside 62 busy queues
-     - R1, R4, S5
-   * - ``+test=ar_backpressure,pending_disable,fetch_wait +seed=7``
+       descriptor every 63 cycles beside 62 busy queues, then two stalled
+       ports of slice 3 beside six served ones, and seven ports of slice 1
+       stalled one after another
+     - R1, R4, S5, C1
+   * - ``+test=ar_backpressure,pending_disable,fetch_wait,stray_beat +seed=7``
      - 64 queues posted at once, then ``m_axi_arready`` low for 550 cycles,
        then the disable of a queue whose fetch waits for a fetch credit, in
        every slice, then a waiting fetch against one decided as a credit
        comes back, three times in every slice, then a queue that waits
        behind seven busy queues while credits return one at a time, three
        times in every slice, and a held read with two register accesses to
-       its queue
-     - R2, R8, F2, F4
-   * - ``+test=count_wrap,register_map +seed=8``
+       its queue, then a stray beat while a queue's read waits in each place
+       of the AR channel and the fetch buffer
+     - R2, R8, F2, F4, C2
+   * - ``+test=count_wrap,register_map,error_record_clear,error_record_collision,overrun,overrun_back_to_back,overrun_software_order +seed=8``
      - counts across the 16-bit wrap, a backward doorbell and doorbells beyond
        and at half the count range, then every error case of the register
        map, read-only writes, writes that need a disabled queue, window
@@ -222,7 +225,7 @@ twelve from the project's root with ``+period_ns=1.111`` added last.
        errors on beat 0, beat 1 and both in every slice, and
        reinitialisation after an error
      - R5, S5
-   * - ``+test=reinit_outstanding,disable_in_flight,slice_collision +seed=10``
+   * - ``+test=reinit_outstanding,disable_in_flight,slice_collision,overrun_collision,overrun_read +seed=10``
      - disable, new ring and enable with a read outstanding, then a disable
        with descriptors granted to a stalled port, refused enable and rebind,
        and the queue reused on another port, then two slices meeting in the
@@ -327,13 +330,18 @@ STATUS twice. Both reads must show FETCH_OUTSTANDING, and the scoreboard
 fails a second read of the queue.
 
 ``slice_collision`` makes descriptors of two slices reach one port in the
-first arbitration of that port after core reset. Slice 0 and one other slice
-each fill their 12 receive buffer entries with 7 descriptors on each of two
-stalled ports of their own, and then get one credit for a queue on the target
-port, which must wait for an entry. One stalled port of each slice is released
-in the same cycle, which returns an entry credit to both slices at once, so
-both grant in the same cycle. Both descriptors must be delivered. This is
-repeated after a core reset for each of the eight ports.
+first arbitration of that port after core reset. Queue 30 of slice 0 and
+queue 30 of one other slice are bound to the target port, and queue 10 of
+the other slice to the next port, each with one block staged. The target
+port asks for a credit for the other slice's queue and, one cycle later, for
+slice 0's. In the first of these cycles the next port asks for a credit for
+queue 10. The other slice grants queue 10 first, because its round robin
+starts from queue 0 after reset, so both slices grant to the target port in
+the same cycle. The crossbar's first turn after core reset is slice 0's
+(Interface specification, section Where requests meet), so slice 0's
+descriptor must come first and the other slice's next. Had the other slice
+offered a cycle earlier, its descriptor would have come first. Both must be
+delivered. This is repeated after a core reset for each of the eight ports.
 
 Figures
 -------
@@ -627,6 +635,62 @@ The read's cycle can be found only from the read results, so a design that
 reads one cycle later looks the same at the ports. An error one cycle after
 the clearing write is covered by ``error_record_collision`` alone. The
 planted faults were not run in the simulator that sign-off uses.
+
+Revision C
+----------
+
+Three tests cover the faults that revision C mends (Design review, section
+Revision C), and ``slice_collision`` makes its collision in another way,
+since stalled ports can no longer fill a slice's receive buffer. Each new
+test failed on the RTL of release 1.5 and passes on that of release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - test
+     - covers
+     - run
+   * - ``two_stalled_ports``
+     - every queue of slice 3 with 40 blocks posted, queues 192 to 199 on
+       port 0, 200 to 207 on port 6 and the other 48 spread over ports 1 to 5
+       and 7, host latency 3 cycles. After 600 cycles ports 0 and 6 hold
+       ``cons_ready`` low, their queues get 30 credits each, and 200 cycles
+       later the others get 60 each. Over 2,900 cycles each of the six other
+       ports must take one descriptor of slice 3 in 7 cycles, within one
+       descriptor, and ports 0 and 6 none. The IN_FLIGHT sum of each stalled
+       port must be 7, and CREDIT plus IN_FLIGHT of each of its queues the
+       credit given. The stall is then released and the idle check runs.
+     - seed 6
+   * - ``stalled_in_turn``
+     - ports of slice 1 stall one after another once they hold their share
+       (2, 5, 7, 0, 3, 6, 1, then 4 served). Beside stalled port 2, port 5
+       must take at least 199 descriptors in 200 cycles. Once seven ports
+       are stalled, port 4 must take 50 descriptors in 350 cycles, within
+       one. The IN_FLIGHT sums must be 7, 7, 1, 1, 1, 1 and 1. Each port
+       first holds a descriptor of slice 0 at its output, so that its share
+       of slice 1 stays in slice 1's buffer.
+     - seed 6
+   * - ``stray_beat``
+     - 16 trials. With ``m_axi_arready`` low, the read of queue B waits in
+       the AR register, in its second register, or in the slice's fetch
+       buffer with two or three reads ahead of it, and one R beat with B's
+       ID arrives 32, 33, 34 or 35 cycles after B's enabling write is
+       acknowledged. AR is then released and the host answers every read.
+       STALE_BEATS must rise by exactly one, B's three descriptors must be
+       those of its block, and B's next read must go to the address in word
+       6 of the block.
+     - seed 7
+
+On the RTL of release 1.5, in the simulator that sign-off uses, ports 1 to 5
+and 7 took no descriptor of slice 3 in ``two_stalled_ports`` (414 expected),
+port 5 took 167 of 200 beside stalled port 2 and port 4 none in
+``stalled_in_turn``, and ``stray_beat`` failed all eight trials in the AR
+register and in its second register. Its trials in the fetch buffer passed,
+as they should on that RTL, which set the ID's bit when a read entered the
+AR registers.
+
+RELEASE_RESULTS
 
 Mutant check
 ------------

@@ -3497,21 +3497,13 @@ module dqe_tb;
 
   // Descriptors of two slices reach a port in the same cycle, in the first
   // arbitration of that port after core reset. The port asks for a credit
-  // for a queue of slice 0 and, one cycle later, for a queue of the other
-  // slice. In the first of these cycles another port asks slice 0 for queue
-  // 10, which the slice grants first because its round robin starts from
-  // queue 0 after reset. Both slices then grant to the port in the same
-  // cycle.
-
-  // The offers are read inside the crossbar, between edges, because at the
-  // ports two offers in one cycle look the same as two offers a cycle apart.
-  function automatic logic [3:0] port_offers(int port);
-    logic [3:0] offers;
-    for (int slice = 0; slice < 4; slice++) begin
-      offers[slice] = dut.u_consumer_xbar.offer[slice][port];
-    end
-    return offers;
-  endfunction
+  // for a queue of another slice and, one cycle later, for a queue of slice
+  // 0. In the first of these cycles the next port asks the other slice for
+  // its queue 10, which the slice grants first because its round robin
+  // starts from queue 0 after reset. Both slices then grant to the port in
+  // the same cycle, and the crossbar's first turn after reset is slice 0's,
+  // so slice 0's descriptor comes first. Had the other slice offered a cycle
+  // earlier, its descriptor would come first.
 
   task automatic test_slice_collision();
     int queues[$];
@@ -3523,8 +3515,6 @@ module dqe_tb;
       int first;
       int second;
       int waited;
-      logic [3:0] offers;
-      logic [3:0] expected;
       longint taken_before;
 
       if (target > 0) begin
@@ -3533,7 +3523,7 @@ module dqe_tb;
         wait_core(80);
       end
       other = 1 + target % 3;
-      lead = 10;
+      lead = 64 * other + 10;
       first = 30;
       second = 64 * other + 30;
       queues = '{lead, first, second};
@@ -3552,36 +3542,28 @@ module dqe_tb;
       end
       wait_core(16);
 
-      // queue 10 and queue 30 in one cycle, the other slice one cycle later
+      // the lead queue and the other slice's queue in one cycle, slice 0's one cycle later
       taken_before = delivered_port[target];
+      port_trace_port = target;
+      port_trace.delete();
       @(negedge core_clk);
       credit(lead, 1);
-      credit(first, 1);
       credit(second, 1);
-
-      // the first cycle in which any slice offers the port
-      offers = '0;
-      waited = 0;
-      while (offers == 4'd0 && waited < 40) begin
-        @(negedge core_clk);
-        offers = port_offers(target);
-        waited++;
-      end
-      expected = 4'b0001 | (4'b0001 << other);
-      if (offers == expected) begin
-        met++;
-      end else begin
-        fail($sformatf("port %0d: its first arbitration after core reset had offers of slices %b, expected %b (slices 0 and %0d)",
-                       target, offers, expected, other));
-      end
+      credit(first, 1);
 
       wait_idle(16);
       if (delivered_port[target] - taken_before != 2) begin
         fail($sformatf("port %0d took %0d descriptors of queues %0d and %0d, expected 2", target,
                        delivered_port[target] - taken_before, first, second));
+      end else if (port_trace.size() == 2 && port_trace[0] == first && port_trace[1] == second) begin
+        met++;
+      end else begin
+        fail($sformatf("port %0d took queue %0d before queue %0d, expected slice 0's queue %0d first from its first arbitration after core reset",
+                       target, port_trace[0], port_trace[1], first));
       end
+      port_trace_port = -1;
     end
-    note($sformatf("slice collision: two slices offered together in the first arbitration of %0d of 8 ports", met));
+    note($sformatf("slice collision: slice 0 first in the first arbitration of %0d of 8 ports", met));
     idle_check(queues);
   endtask
 
