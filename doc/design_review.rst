@@ -522,6 +522,54 @@ faults below. The trial figures are those of run record Metal revision B1.
        trial build of ``1b56fa5``, and gatesim ran the same runs on the
        routed netlist of the level.
 
+Revision C
+----------
+
+Revision C is release 1.6, a full-layer revision of both levels. Its RTL
+holds revision 2 of the error record, which release 1.5 made in metal, and
+mends the two faults below, found in release 1.5 after its layout. ID bits
+35:32 read 3. The figures are those of run record Revision C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - run and result
+   * - C1
+     - Every queue of slice 3 holds staged descriptors and credit. Ports 0
+       and 6 hold ``cons_ready`` low. Each took 7 descriptors of the slice
+       (its share), so the two hold 12 receive buffer entries, or all of
+       them, and the slice grants nothing more: its other six ports receive
+       none of its descriptors although they are ready. Any two stalled
+       ports with traffic do the same, since the share of 7 was sized for
+       one stalled port.
+     - high
+     - Entries cannot be taken back from a stalled port, so the shares must
+       leave room however many ports stall. A port is crowded while two or
+       more other ports hold 2 or more descriptors of the slice, and a
+       crowded port may hold 1. At most two ports then hold more than 2, so
+       seven stalled ports hold at most 7 + 7 + 5 = 19 entries, and
+       ``RECEIVE_DEPTH`` is 20 (Design specification, section Throughput
+       and buffer sizes).
+     - RESULT_C1
+   * - C2
+     - With AR held, the read of queue B waits in the AR channel's second
+       register, and a stray R beat with ID B arrives. B's outstanding bit
+       was set at the fetch grant, so the beat is taken as beat 0 of B's
+       read. B's real beat 0 becomes beat 1 and its real beat 1 is dropped
+       as stale: B's descriptors are not its block's, and its next read goes
+       to the address in word 2 of the block.
+     - medium
+     - An ID's outstanding bit is set from the registered AR handshake, one
+       edge after it, which is before the read's first beat can be in the R
+       input register. A beat counts for a read only once its address has
+       been accepted, wherever the read waited before.
+     - RESULT_C2
+
 Results
 -------
 
