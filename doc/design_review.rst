@@ -555,7 +555,15 @@ mends the two faults below, found in release 1.5 after its layout. ID bits
        seven stalled ports hold at most 7 + 7 + 5 = 19 entries, and
        ``RECEIVE_DEPTH`` is 20 (Design specification, section Throughput
        and buffer sizes).
-     - RESULT_C1
+     - ``two_stalled_ports`` and ``stalled_in_turn`` in the run of seed 6
+       (Verification, section Revision C). On the RTL of release 1.5 the six
+       served ports took no descriptor of slice 3, and with seven ports
+       stalled the eighth took none. In the whole sign-off run of the top in
+       the release build of ``82fdf2b`` ports 1 to 5 and 7 took 415, 415,
+       414, 414, 414 and 414 descriptors in 2,900 cycles (6.00 in 7 cycles
+       together) beside stalled ports 0 and 6, port 5 took 200 in 200 cycles
+       beside stalled port 2, and port 4 took 50 in 350 cycles beside seven
+       stalled ports.
    * - C2
      - With AR held, the read of queue B waits in the AR channel's second
        register, and a stray R beat with ID B arrives. B's outstanding bit
@@ -568,7 +576,12 @@ mends the two faults below, found in release 1.5 after its layout. ID bits
        edge after it, which is before the read's first beat can be in the R
        input register. A beat counts for a read only once its address has
        been accepted, wherever the read waited before.
-     - RESULT_C2
+     - ``stray_beat`` in the run of seed 7, 16 trials with the read in the AR
+       register, its second register and the fetch buffer. On the RTL of
+       release 1.5 all eight trials in the AR register and its second
+       register failed. In the top's whole sign-off run of the release build
+       none failed, with STALE_BEATS one higher, the queue's descriptors its
+       block's and its next read at word 6's address in every trial.
 
 Results
 -------
@@ -581,6 +594,12 @@ section Results, and the flow runs are recorded in runs/.
 
    * - case
      - result
+   * - C1, C2
+     - their tests failed on the RTL of release 1.5 and pass in sign-off's
+       bench of the release build of release 1.6 at the slice and the top
+       (section Revision C). The bench's figures are unchanged: 1.00 R beats
+       and 1.00 descriptors a cycle, pointer chase 8 and staged dequeue 8
+       cycles.
    * - E1 to E4
      - their tests pass on the patched copy in the function sign-off of the
        level dqe_top_eco1 (design, bench, coverage and mutants, with the

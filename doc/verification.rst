@@ -690,7 +690,29 @@ register and in its second register. Its trials in the fetch buffer passed,
 as they should on that RTL, which set the ID's bit when a read entered the
 AR registers.
 
-RELEASE_RESULTS
+In the whole sign-off run of the top in the release build of ``82fdf2b``,
+sign-off's bench passed all twelve runs (17 of 17 items), with these notes:
+
+.. code-block:: text
+
+   two stalled ports: ports 1 to 5 and 7 took 415 415 414 414 414 414 descriptors in 2900 cycles, 6.00 in 7 cycles together
+   two stalled ports: IN_FLIGHT of ports 0 and 6 sums to 7 7
+   stalled in turn: port 5 took 200 descriptors in 200 cycles beside stalled port 2
+   stalled in turn: port 4 took 50 descriptors in 350 cycles beside seven stalled ports
+   stalled in turn: IN_FLIGHT of ports 2, 5, 7, 0, 3, 6 and 1 sums to 7 7 1 1 1 1 1
+   stray beat with the read in the AR register: failures at offsets 32 to 35: 0 0 0 0
+   stray beat with the read in the AR spare register: failures at offsets 32 to 35: 0 0 0 0
+   stray beat with the read in the fetch buffer with two reads ahead: failures at offsets 32 to 35: 0 0 0 0
+   stray beat with the read in the fetch buffer with three reads ahead: failures at offsets 32 to 35: 0 0 0 0
+   slice collision: slice 0 first in the first arbitration of 8 of 8 ports
+
+With the credit of the other slice's queue 10 left out, so that the two
+slices offer a cycle apart, ``slice_collision`` failed at every port, for
+example ``port 0 took queue 94 before queue 30``, in the simulator that
+sign-off uses on a copy of the bench. The figures of the mutant check and
+coverage of release 1.6 are those of the release record (run record Release
+sign-off runs, section Release 1.6); the survivors' table below is of an
+earlier RTL.
 
 Mutant check
 ------------

@@ -1,0 +1,128 @@
+Revision C
+==========
+
+The change
+----------
+
+Release 1.5 had two faults that only a change of the RTL mends (Design
+review, section Revision C). Two ports of one slice that hold
+``cons_ready`` low took all 12 entries of its receive buffer, and the slice
+stopped for every other port. A stray R beat of a queue whose read still
+waited on AR was taken as that read's beat 0, because the ID's outstanding
+bit was set at the fetch grant. Revision C is a new layout of both levels
+from RTL that holds revision 2 of the error record, which release 1.5 made
+in metal, and the two mends:
+
+- each slice's receive buffer has 20 entries, and a port holds at most one
+  descriptor of a slice while two or more other ports each hold two or more
+  (``dqe_credit_arbiter``, ``dqe_pkg``);
+- the outstanding bit of an ID is set one edge after the AR handshake, from
+  the registered handshake and ID (``dqe_axi_read_manager``), and the fetch
+  arbiter no longer decodes the granted queue for it.
+
+The ID revision stays 2, since no register rule changes. The level
+``dqe_top_eco2`` now has the top's design, and its layout is a copy of the
+routed top's: the metal revision has nothing left to patch.
+
+Synthesis
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.5
+     - release 1.6
+   * - ``dqe_slice``
+     - 25,286 cells
+     - 25,349 cells, 3,365 registers
+   * - ``dqe_top``
+     - 34,461 cells
+     - 42,954 cells, 18,240 registers
+
+The top grows by 8,493 cells, nearly all of them the 32 new receive buffer
+entries of 134 bits and their read multiplexers. Synthesis's own estimate
+of the layout missed the top's clock by 56 ps, on the path from
+``reg_rst_n`` into its reset synchroniser, which the constraints do not
+time against core_clk in the layout.
+
+The slice's ECO stage
+---------------------
+
+The first build of the slice stopped in the flow's ECO stage after eight
+rounds, with setup and hold met and three slew misses left:
+
+.. code-block:: text
+
+   eco: load_slew11534 as BUFx2_ASAP7_75t_L, slew at load_slew11520/A 310.7 and 270.4
+   eco: load_slew11534 as BUFx2_ASAP7_75t_SL, slew at load_slew11520/A 286.8 and 256.2
+   eco: load_slew9940 as BUFx6f_ASAP7_75t_SL, slew at load_slew9980/A 335.3 and 327.9
+   Error: eco.tcl, 676 eco: after 8 rounds of repair: worst setup slack 27.398681,
+   worst hold slack 13.043807, slew or load missed, 0 clock branches off
+
+Both nets join two buffers 20 to 23 um apart in the rows along the slice's
+south edge, under the ``rsp_`` pins. The route of ``net10315`` ran three
+times on M5 from y = 2 um to y = 34 um and back, about 200 um of wire, round
+a crowded stretch of M2 to M4 there. A round of the stage routes again only
+the nets whose pins changed, so these kept their detours through every
+round. The stage now also destroys the routes of the nets that a slew or
+load violation names (``flow/eco.tcl``, ``violating_nets``). With that the
+stage met setup, hold, slew and load after 7 rounds, and the slice's final
+timing was +49.6 ps of setup at SS and +13.0 ps of hold at FF.
+
+Layout
+------
+
+The floorplans, grids, trees and settings are those of release 1.5. The
+trial build of the working tree at ``1d8aa21`` and the commits after it, at
+four threads, and the release build of ``82fdf2b`` wrote the same final
+DEFs (``8415fbbc...`` for the slice, ``ac466353...`` for the top).
+
+.. list-table:: Flow's final timing at SS and FF (``6_1_final.timing.rpt``)
+   :header-rows: 1
+
+   * - level
+     - release 1.5 (release build)
+     - release 1.6
+   * - ``dqe_slice``, setup at SS
+     - +48.4 ps (sign-off)
+     - +49.6 ps
+   * - ``dqe_slice``, hold at FF
+     - +12.6 ps (sign-off)
+     - +13.0 ps
+   * - ``dqe_top``, core_clk setup at SS
+     - +64.5 ps (``dqe_top_eco2``), +70.3 ps (``dqe_top``)
+     - +32.9 ps
+   * - ``dqe_top``, core_clk hold at FF
+     - +12.9 ps (sign-off)
+     - +12.6 ps
+
+The top's worst core_clk path at SS runs from the order list of slice 0's
+receive buffer through its 20-way read multiplexer into the output
+register of port 6:
+
+.. code-block:: text
+
+   Startpoint: u_consumer_xbar.gen_buffer[0].u_receive_buffer.waiting[5]$_DFF_P_
+   Endpoint: u_consumer_xbar.gen_output[6].desc_q[47]$_DFF_P_
+                                 32.9   slack (MET)
+
+The top's ECO stage met setup, hold, slew and load after 3 rounds. The whole
+sign-off runs of the release build are in run record Release sign-off runs,
+section Release 1.6.
+
+What was not checked
+--------------------
+
+- The bound of 19 entries for seven stalled ports is not reached by a test:
+  the worst order of ``stalled_in_turn`` fills 18 of slice 1's 20 entries,
+  since the second stalled port's output holds one of slice 1's own
+  descriptors. The race in which a third port reaches 2 is not provoked,
+  and only one, two and seven stalled ports are tested.
+- A trial sign-off of the top with ID revision 3, before it went back to 2,
+  passed its layout checks (drc, lvs, ir, slack among them) and failed
+  gatesim on the old ``slice_collision``; it served only to see the layout
+  checks early.
+- The first reworked ``slice_collision`` read the crossbar's offers inside
+  the design, which sign-off's design check refuses (``bench/inside``); the
+  test now judges the order at the ports.
