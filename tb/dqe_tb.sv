@@ -1754,6 +1754,153 @@ module dqe_tb;
     idle_check(queues);
   endtask
 
+  // Each slice in turn fills its receive buffer. Every port first holds a
+  // descriptor of the next slice in its output register, so all that the
+  // slice grants to the stalled ports stays in its receive buffer: a full
+  // share for the first two ports (A and B) and one for each of the six
+  // crowded ports C to H, 20 in all. The scoreboard then checks every one of
+  // them as the ports drain.
+  task automatic test_full_receive_buffer();
+    int order[8];
+    int queues[$];
+    int on_port[8][$];
+    int held;
+    int total;
+    string text;
+
+    order = '{2, 5, 7, 0, 3, 6, 1, 4};
+    for (int slice = 0; slice < 4; slice++) begin
+      int other;
+      other = (slice + 1) % 4;
+      if (slice > 0) fresh_start();
+      queues.delete();
+      u_host.latency_min = 3;
+      u_host.latency_max = 3;
+      ready_all(READY_NEVER);
+
+      for (int k = 0; k < 8; k++) begin
+        on_port[k].delete();
+        for (int j = 0; j < (k < 2 ? 2 : 1); j++) begin
+          int q;
+          q = 64 * slice + 8 * k + j;
+          start_queue(q, order[k], 4);
+          queues.push_back(q);
+          on_port[k].push_back(q);
+        end
+      end
+      wait_idle();
+
+      // one descriptor of the next slice in every output register
+      for (int k = 0; k < 8; k++) begin
+        int q;
+        q = 64 * other + 8 * k + 3;
+        start_queue(q, order[k], 1);
+        queues.push_back(q);
+        credit(q, 1);
+      end
+      wait_core(100);
+
+      // A and B take their share, then C to H one each
+      credit_each(on_port[0], 5);
+      wait_core(60);
+      credit_each(on_port[1], 5);
+      wait_core(60);
+      for (int k = 2; k < 8; k++) begin
+        credit_each(on_port[k], 3);
+        wait_core(20);
+      end
+      wait_core(60);
+
+      for (int k = 0; k < 8; k++) begin
+        if (cons_valid[order[k]] !== 1'b1 || cons_queue[8 * order[k] +: 8] !== 8'(64 * other + 8 * k + 3)) begin
+          fail($sformatf("bench: port %0d does not hold the descriptor of queue %0d", order[k], 64 * other + 8 * k + 3));
+        end
+      end
+      text = "";
+      total = 0;
+      for (int k = 0; k < 8; k++) begin
+        int expected;
+        expected = k < 2 ? PORT_SHARE : PORT_SHARE_CROWDED;
+        port_held(on_port[k], held);
+        text = {text, $sformatf(" %0d", held)};
+        total += held;
+        if (held != expected) begin
+          fail($sformatf("stalled port %0d shows %0d descriptors of slice %0d in flight over its queues, expected %0d",
+                         order[k], held, slice, expected));
+        end
+      end
+      note($sformatf("full receive buffer: IN_FLIGHT of slice %0d on ports %0d, %0d, %0d, %0d, %0d, %0d, %0d and %0d sums to%s, %0d in all",
+                     slice, order[0], order[1], order[2], order[3], order[4], order[5], order[6], order[7], text, total));
+      if (total != 20) begin
+        fail($sformatf("slice %0d holds %0d descriptors behind the output registers, expected all 20 entries", slice, total));
+      end
+
+      ready_all(READY_ALWAYS);
+      idle_check(queues);
+    end
+  endtask
+
+  // CONTROL writes in every slice: one that keeps PORT while descriptors are
+  // in flight, and one that changes PORT with credit and nothing in flight
+  task automatic test_control_port_change();
+    int queues[$];
+    logic [63:0] previous;
+    logic [63:0] current;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      int held_queue;
+      int idle_queue;
+      int port;
+      held_queue = 64 * slice + 20;
+      idle_queue = 64 * slice + 21;
+      port = 2 * slice + 1;
+      queues.push_back(held_queue);
+      queues.push_back(idle_queue);
+
+      // same port, three descriptors held by a stalled port
+      u_consumer.ready_mode[port] = READY_NEVER;
+      start_queue(held_queue, port, 1);
+      credit(held_queue, 5);
+      wait_core(300);
+      read_status(held_queue, previous);
+      if (previous[STATUS_IN_FLIGHT +: 3] != 3'd3 || previous[STATUS_CREDIT +: 8] != 8'd2) begin
+        fail($sformatf("bench: queue %0d on stalled port %0d: %s, expected 3 in flight and credit 2", held_queue, port,
+                       status_text(previous)));
+      end
+      register_write(queue_register(held_queue, CONTROL), control_value(1'b1, port), OUTCOME_OK);
+      read_status(held_queue, current);
+      if (current !== previous) begin
+        fail($sformatf("queue %0d after a CONTROL write that keeps port %0d with descriptors in flight: %s, before it %s",
+                       held_queue, port, status_text(current), status_text(previous)));
+      end
+      register_check(queue_register(held_queue, CONTROL));
+      u_consumer.ready_mode[port] = READY_ALWAYS;
+
+      // rebind with credit and nothing in flight
+      start_queue(idle_queue, port, 0);
+      credit(idle_queue, 9);
+      wait_idle();
+      register_check(queue_register(idle_queue, STATUS));
+      register_write(queue_register(idle_queue, CONTROL), control_value(1'b1, 7 - port), OUTCOME_OK);
+      read_status(idle_queue, current);
+      if (current[STATUS_CREDIT +: 8] != 8'd0 || current[STATUS_IN_FLIGHT +: 3] != 3'd0) begin
+        fail($sformatf("queue %0d after its rebind from port %0d to port %0d: %s, expected credit cleared", idle_queue, port,
+                       7 - port, status_text(current)));
+      end
+      register_check(queue_register(idle_queue, STATUS));
+      register_check(queue_register(idle_queue, CONTROL));
+    end
+
+    // the rebound queues serve their new ports
+    foreach (queues[i]) begin
+      if (queues[i] % 2 == 1) begin
+        post(queues[i], 2);
+        credit(queues[i], 6);
+      end
+    end
+    idle_check(queues);
+  endtask
+
   // S5: two queues on a port that takes one descriptor every 63 cycles
 
   task automatic test_slow_port_fairness();
@@ -3802,6 +3949,7 @@ module dqe_tb;
         "stalled_port": test_stalled_port();
         "two_stalled_ports": test_two_stalled_ports();
         "stalled_in_turn": test_stalled_in_turn();
+        "full_receive_buffer": test_full_receive_buffer();
         "slow_port_fairness": test_slow_port_fairness();
         "ar_backpressure": test_ar_backpressure();
         "pending_disable": test_pending_disable();
@@ -3813,6 +3961,7 @@ module dqe_tb;
         "error_response": test_error_response();
         "reinit_outstanding": test_reinit_outstanding();
         "disable_in_flight": test_disable_in_flight();
+        "control_port_change": test_control_port_change();
         "slice_collision": test_slice_collision();
         "event_burst": test_event_burst();
         "late_link": test_late_link();
