@@ -11,17 +11,17 @@ Interface specification, and the structure behind them in the Design
 specification. This document lists what the chip must provide and what it
 must know.
 
-The block delivered is ``dqe_top``, revision B, with revision 1 in ID bits
-35:32. It carries the error record change in its RTL and gates the clocks of
-its register files, and its ports are those of the releases before it.
-Release 1.3 delivered ``dqe_top_eco1`` instead, the routed top of release
-1.2 with the same change made as an ECO (run record ECO of the error
-record).
+The block delivered is ``dqe_top`` of release 1.6 (revision C), with
+revision 2 in ID bits 35:32. Its RTL holds the error record with OVERRUN,
+the clock gates of its register files and receive buffers of 20 entries, and
+its ports are those of the releases before it. The level ``dqe_top_eco2`` is
+signed off on the same layout and hands off the same views under its own
+name.
 
-The figures come from the release build of release 1.4 and its whole
-sign-off runs, a clean ``make signoff`` of commit ``713bad8``, unless a
+The figures come from the release build of release 1.6 and its whole
+sign-off runs, a clean ``make signoff`` of commit ``82fdf2b``, unless a
 table names another run. The outline, pins, grid and bump plan are those of
-releases 1.1 to 1.3.
+releases 1.1 to 1.5.
 
 Outline and pins
 ----------------
@@ -32,7 +32,7 @@ signal pins lie on all four edges, and its supply pins are the M8 and M9
 straps over the whole block (section Power). The top routes signals on M2 to M7 and carries
 only the supply on M8 and M9, so the chip routes no signals over the block.
 
-.. list-table:: Signal pins by edge, release build
+.. list-table:: Signal pins by edge, release build of release 1.6, LEF view
    :header-rows: 1
 
    * - edge
@@ -55,7 +55,7 @@ only the supply on M8 and M9, so the chip routes no signals over the block.
      - M5
      - ``m_axi_*``
      - 356
-     - x = 158.508 to 281.100, over the tag table
+     - x = 158.508 to 281.004, over the tag table
    * - south
      - M5
      - ``core_rst_n``
@@ -94,7 +94,7 @@ fixed by the floorplan (Floorplan, power grid and pin plan, section Top,
 Pins), and the place of each pin within its stretch can move from build to
 build. The LEF view of the delivered build gives the exact positions.
 
-.. list-table:: Consumer port pins on the north edge, release build
+.. list-table:: Consumer port pins on the north edge, release build of release 1.6, LEF view
    :header-rows: 1
 
    * - port
@@ -105,22 +105,22 @@ build. The LEF view of the delivered build gives the exact positions.
      - 40.620 to 55.020
    * - 1
      - 55.026 to 110.052
-     - 89.100 to 110.028
+     - 55.116 to 110.028
    * - 2
      - 110.052 to 165.078
-     - 110.124 to 165.036
+     - 110.508 to 165.036
    * - 3
      - 165.078 to 220.104
-     - 165.132 to 219.660
+     - 165.132 to 220.044
    * - 4
      - 220.104 to 275.130
-     - 220.332 to 268.044
+     - 221.004 to 239.628
    * - 5
      - 275.130 to 330.156
-     - 275.148 to 313.836
+     - 275.148 to 330.156
    * - 6
      - 330.156 to 385.182
-     - 330.252 to 352.428
+     - 330.252 to 346.092
    * - 7
      - 385.182 to 440.208
      - 385.260 to 399.660
@@ -162,7 +162,7 @@ trees against the insertion delay below, which is the mean clock arrival at
 the block's registers, the point from which the port budgets count (section
 Port timing).
 
-.. list-table:: Mean clock arrival at the registers, release build of release 1.4, whole sign-off run of the top (ps)
+.. list-table:: Mean clock arrival at the registers, release build of release 1.6, whole sign-off run of the top at ``82fdf2b`` (ps)
    :header-rows: 1
 
    * - clock
@@ -170,22 +170,22 @@ Port timing).
      - TT
      - FF
    * - ``core_clk``
-     - 477.4
-     - 350.0
-     - 275.7
+     - 562.8
+     - 416.2
+     - 330.3
    * - ``ft_clk``
-     - 318.2
-     - 242.5
-     - 197.0
+     - 333.7
+     - 255.3
+     - 207.8
    * - ``reg_clk``
-     - 156.2
-     - 109.0
-     - 82.9
+     - 151.2
+     - 106.3
+     - 81.3
 
 The clock report of the same build (``make clock-report``) gives the spread
 at the top's flip-flops, spare flip-flops included.
 
-.. list-table:: Insertion delay at the top's flip-flops, release build of release 1.4, clock report (ps)
+.. list-table:: Insertion delay at the top's flip-flops, release build of release 1.6, clock report (ps)
    :header-rows: 1
 
    * - clock
@@ -193,40 +193,50 @@ at the top's flip-flops, spare flip-flops included.
      - SS, range and mean
      - FF, range and mean
    * - ``core_clk``
-     - 12,387
-     - 470.4 to 487.6, 477.1
-     - 262.2 to 283.0, 273.5
+     - 17,013
+     - 546.3 to 578.8, 562.0
+     - 307.2 to 344.7, 327.7
    * - ``ft_clk``
      - 1,152
-     - 307.6 to 312.5, 310.3
-     - 186.0 to 190.6, 188.6
+     - 317.9 to 321.2, 319.7
+     - 192.7 to 195.9, 194.6
    * - ``reg_clk``
      - 155
-     - 152.2 to 160.2, 156.4
-     - 79.5 to 84.8, 83.0
+     - 149.6 to 155.5, 151.8
+     - 80.0 to 83.4, 81.6
+
+The clock report holds the core_clk skew among the flip-flops of a level to
+30 ps. In the release build of release 1.6 the top exceeds it at every
+corner (32.5, 30.5 and 37.5 ps at SS, TT and FF) and the slice at SS
+(35.0 ps), so ``make clock-report`` fails. Sign-off's clocks check passes
+at both levels, with every port register of the top within 18.5 ps of its
+clock's mean.
 
 The core_clk tree of the top is a trunk with band trees trimmed on the
 routes. The flat runs of the same report time the top with the slices' own
 trees and give each slice's flip-flops against the mean of the top's.
 
-.. list-table:: Slices' core_clk flip-flops against the top's mean, release build of release 1.4, flat clock report (ps)
+.. list-table:: Slices' core_clk flip-flops against the top's mean, release build of release 1.6, flat clock report (ps)
    :header-rows: 1
 
    * - slice
      - SS
      - FF
    * - ``u_slice0``
-     - -5.0
-     - +3.2
+     - +6.4
+     - -4.1
    * - ``u_slice1``
-     - -4.6
-     - +2.2
+     - +1.1
+     - -6.8
    * - ``u_slice2``
-     - -5.1
-     - +1.8
+     - +7.4
+     - -5.0
    * - ``u_slice3``
-     - -5.1
-     - +2.0
+     - +6.0
+     - -5.9
+
+The flat runs pass, with the largest skew of a register pair across a
+slice's boundary at 36.4 ps (SS) against their limit of 150 ps.
 
 Resets
 ------
@@ -362,22 +372,25 @@ core_clk logic, at its synchroniser only. That path is bounded at 3,611 ps
 in func and 5,111 ps in shift, without hold, and the chip must give it no
 tighter relation.
 
-.. list-table:: Worst slack with the budgets in place, release build of release 1.4, whole sign-off run of the top (ps)
+.. list-table:: Worst slack with the budgets in place, release build of release 1.6, whole sign-off run of the top at ``82fdf2b`` (ps)
    :header-rows: 1
 
    * - mode
      - setup at SS, estimate
      - hold at FF
    * - func
-     - +74.6
-     - +12.9
+     - +43.5
+     - +12.3
    * - shift
-     - +804.7
-     - +12.9
+     - +762.6
+     - +12.3
 
 The setup figures are estimates, because the register files are timed with
 the kit's typical view derated by 10% (Design specification, section
-Memories).
+Memories). Flat timing of the same build, with the routed slice in each of
+the four instances (``make flat-timing``), gives +32.9 ps of setup slack at
+SS and +12.6 ps of hold slack at FF in func, and +759.3 ps and +12.6 ps in
+shift.
 
 The constraints count the budgets from the mean clock arrival through the
 procedure ``at_mean_arrival`` of the sign-off installation, which their first
@@ -502,29 +515,33 @@ only where a shifting register sets its enable. Shift runs at 100 MHz on all thr
 clocks, with the budgets of the shift mode (section Port timing). The chains
 are stitched in the layout, so their lengths follow the build.
 
-.. list-table:: Scan chains, release build of release 1.4, scan shift simulation of the routed netlists
+.. list-table:: Scan chains, release build of release 1.6, scan shift simulation of the routed netlists
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
      - clock
      - chains
      - flip-flops a chain
-   * - 31:0
+   * - 8s + c, c = 0 to 6
      - core_clk
-     - slice s, chain c at bit 8s + c
-     - 425
+     - slice s, chain c
+     - 427
+   * - 8s + 7
+     - core_clk
+     - slice s, chain 7
+     - 421
    * - 32, 33, 35 to 38
      - core_clk
      - the top's own
-     - 1,549
+     - 2,127
    * - 34
      - core_clk
      - the top's own
-     - 1,551
+     - 2,129
    * - 39
      - core_clk
      - the top's own
-     - 1,542
+     - 2,122
    * - 41:40
      - ft_clk
      - the packet buffer's
@@ -534,12 +551,13 @@ are stitched in the layout, so their lengths follow the build.
      - the register port's
      - 155
 
-The release build of release 1.4 has 27,294 scan flip-flops, 256 of them
-spare (44 in each slice and 80 in the top), and all 43 chains shifted at
-their ports in the simulation of the routed netlists (``make scan-shift``).
+The release build of release 1.6 has 31,960 scan flip-flops, 260 of them
+spare (45 in each slice and 80 in the top). All 43 chains shift at their
+ports in the simulation of the routed netlists of ``dqe_top`` and
+``dqe_top_eco2`` (``make scan-shift``, 2,385 cycles).
 Every scan flip-flop drives only its inverted output, so ``scan_out`` is
 ``scan_in`` delayed by the chain's length and inverted when that length is
-odd. In the release build of release 1.4 chains 0 to 38 and 42 are
+odd. In the release build of release 1.6 chains 0 to 38 and 42 are
 inverted. The test program must take the lengths and polarities from the
 stitching report of the build it receives (``build/flow/dqe_top/scan_chains.txt``).
 
@@ -552,8 +570,8 @@ The block's supply pins are its M8 and M9 straps. M8 carries two straps of
 each net in every 10.88 um, 1.7 um wide and 2.72 um apart (M8 takes at most
 2.0 um), and M9 one strap of each net every 8.64 um, 2.0 um wide. Its M9
 straps are laid out for the bump plan below (Floorplan, power grid and pin
-plan, section Top, Power grid). The release build has 50 M9 straps and 32
-M8 straps of each net.
+plan, section Top, Power grid). The release build of release 1.6 has 50 M9
+straps and 32 M8 straps of each net (LEF view).
 
 .. list-table:: Bump plan over the block
    :header-rows: 1
@@ -579,7 +597,8 @@ M8 straps of each net.
        165.92 um
    * - bumps
      - 44 VDD, 44 VSS
-   * - current of a bump at the block's 192 mW of sign-off power
+   * - current of a bump at the block's sign-off power of about 195 mW
+       (below)
      - about 6 mA
 
 Both rails thus have bumps at both ends of the die. With the rails on two
@@ -607,7 +626,15 @@ slice is fed over its M5 supply pins, the top at the feed points above,
 and in the top each slice draws its own run's power at one node at its
 centre.
 
-.. list-table:: Power and static drop, release build of release 1.4
+In the top's whole sign-off run at ``82fdf2b`` the four slices drew 0 mW
+in the power check's instance table, because the slice's own run at
+``4dc3729`` had not finished when the top's power check ran. The top's
+power and drop below are therefore those of its own cells and tag tables
+alone, and its drop leaves out the slices' current. With four slices at the
+slice's 41.09 mW the block's sign-off power is about 195 mW (30.28 + 4 x
+41.09 mW), of which 68.6 mW is Liberty power.
+
+.. list-table:: Power and static drop, release build of release 1.6, power and ir checks of the slice's run at ``4dc3729`` and the top's at ``82fdf2b``
    :header-rows: 1
 
    * - item
@@ -623,45 +650,41 @@ centre.
      -
      -
    * - slice, with 3 mW added to each register file
-     - 40.81 mW (10.81 mW Liberty)
-     - 0.359%, 0.326%
+     - 41.09 mW (11.09 mW Liberty)
+     - 0.302%, 0.326%
      - 1.0%
-   * - top, with its own cells and tag tables at 22.45 mW, and 3 mW added to each register file
-     - 191.68 mW (65.68 mW Liberty)
-     - 1.124%, 0.855%
+   * - top, its own cells and tag tables with 3 mW added to each tag
+       table, the slices at 0 mW
+     - 30.28 mW (24.28 mW Liberty)
+     - 0.709%, 0.835%
      - 1.5%
    * - both levels added (``make check-ir``)
      -
-     - 1.483%, 1.181%
+     - not judged, the check failed without the top's sign-off report
      - 2.5%
 
-The block drew 250.64 mW in release 1.3, with every register file at about
-5 mW. In the top the worst node of VDD is a port buffer at the west edge
-(2.40, 38.61 um), and that of VSS a cell in the channel between slices 0
-and 1 (103.84, 96.66 um). The port buffers of ``pbuf_out`` at the east
-corners, which held both worst nodes in releases 1.2 and 1.3, are spread by
-placement padding. The tag tables read up to 0.718% and the slices' nodes
-up to 0.324%. The top's report ``build/reports/dqe_top/ir.txt`` gives the
-places, and ``ir_VDD.png`` and ``ir_VSS.png`` beside it map each rail.
-
-.. figure:: images/dqe_top_ir_VSS.png
-   :width: 100%
-
-   Static drop of the top's VSS, release build of release 1.4, drawn by
-   ``scripts/reports.py`` (``make reports``) from sign-off's ir check: the
-   worst node in each 0.54 um square, the feed points in black, each slice
-   and tag table at its single node.
+In the top's run the worst node of VDD is an output buffer near the east
+edge (435.11, 38.61 um), and that of VSS a cell in the channel between
+slices 0 and 1 (103.84, 108.54 um). In the slice's run they are a clock
+tree buffer (13.66, 38.07 um) on VDD and a register file's pins (42.47,
+19.34 um) on VSS. ``make reports`` writes the places of each level to
+``build/reports/LEVEL/ir.txt`` and maps each rail in ``ir_VDD.png`` and
+``ir_VSS.png`` beside it.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the three levels from the routed build
-into ``build/handoff/dqe_top_eco2/``, ``build/handoff/dqe_top/`` and
+into ``build/handoff/dqe_top/``, ``build/handoff/dqe_top_eco2/`` and
 ``build/handoff/dqe_slice/``, each folder with a ``SHA256SUMS`` file that
-sums the others. The chip needs only those of ``dqe_top_eco2``, the
-delivered block of release 1.5. The views of ``dqe_top`` are those of its
-base, release 1.4, rebuilt unchanged, and the slice's serve flat timing and
-reviews of the slice alone.
+sums the others. The chip needs only those of ``dqe_top``, the delivered
+block. The folder of ``dqe_top_eco2`` holds the same views under its own
+file names. In the release build of release 1.6 its GDS, LEF, netlist,
+SPEF, SDC and spare list files have the same sums as the top's
+(``SHA256SUMS`` of both folders), and its Liberty views differ from the
+top's only in the library name (``dqe_top_eco2_SS`` and so on). Inside
+every view of both folders the block is named ``dqe_top``. The slice's
+views serve flat timing and reviews of the slice alone.
 ``make check-handoff-pins`` compares the pins of each LEF and Liberty view
 with the RTL ports.
 
@@ -746,47 +769,47 @@ each spare cell's instance, cell, place and orientation. A change that moves
 a tie's pins must first clear the do-not-touch mark that the flow sets on
 the tie nets.
 
-Metal revision B1 (level ``dqe_top_eco2``) uses ten spare cells of the top,
-nine in cluster 6 near the register port and one NAND2 of cluster 7, and no
-spare of the slices. Its spare list marks them as used.
+No spare cell is used in release 1.6. ``dqe_top_eco2`` is signed off on
+the routed top's own layout, so it has no patch and no mask layer of its own,
+and its spare list is a copy of the top's.
 
-.. list-table:: Spare cells used by metal revision B1
+.. list-table:: Spare cells, release build of release 1.6, spare lists
    :header-rows: 1
 
-   * - spare
-     - cell
-     - centre (um)
-     - use
-   * - ``spare_6_sdfh_2``
-     - SDFHx1
-     - 186.651, 19.845
-     - OVERRUN register, on chain 35 as before
-   * - ``spare_6_nand2_1``, ``spare_6_nand2_2``, ``spare_7_nand2_1``
-     - NAND2xp5
-     - 186.408, 19.035; 186.192, 19.035; 206.118, 19.035
-     - overrun next state, bit 33 of the result
-   * - ``spare_6_nor2_1``, ``spare_6_nor2_2``
-     - NOR2xp67
-     - 187.056, 19.305; 186.246, 19.305
-     - overrun read, bit 32 of the result
-   * - ``spare_6_aoi21_1``, ``spare_6_aoi21_2``
-     - AOI21xp5
-     - 186.651, 20.115; 186.921, 19.035
-     - bit 9 of the result, overrun next state
-   * - ``spare_6_inv_1``, ``spare_6_inv_2``
-     - INVx2
-     - 186.408, 20.115; 186.192, 20.115
-     - bit 9 and bit 33 of the result
+   * - item
+     - ``dqe_slice``, each of four
+     - ``dqe_top`` and ``dqe_top_eco2``
+   * - clusters
+     - 16
+     - 40
+   * - SDFHx1
+     - 45
+     - 80
+   * - NAND2xp5, NOR2xp67
+     - 48, 48
+     - 80, 80
+   * - AOI21xp5, OAI21xp5
+     - 32, 32
+     - 80, 80
+   * - XOR2xp5
+     - 16
+     - 40
+   * - INVx2, BUFx2
+     - 64, 32
+     - 107, 80
+   * - TIELOx1
+     - 80
+     - 160
+   * - spare cells
+     - 397, none used
+     - 787, none used
+   * - farthest standard cell from a cluster
+     - 21.5 um
+     - 29.2 um
 
-After the change the top keeps 493 spare cells free: 79 SDFHx1, 77 NAND2,
-78 NOR2, 61 AOI21, 78 inverters, 40 OAI21, 40 XOR2 and 40 buffers, with 120
-ties. Cluster 6 keeps its OAI21, XOR2 and buffer.
-
-The change alters the wiring of M1 to M6 and of the cuts V1 to V5, on the 26
-nets whose pins changed (comparison of the final DEFs of ``dqe_top`` and
-``dqe_top_eco2`` with ``scripts/layer_diff.py``). The base layers, M7 to M9
-and V6 to V8 are those of release 1.4, so the mask set of revision B1 is that
-of release 1.4 with new masks for M1 to M6 and V1 to V5.
+In the top the farthest standard cell lies 29.2 um from a cluster, beyond
+the grid's 25 um. The spare cell stage reports its farthest row point in the
+channel between slices 0 and 1, at (103.96, 97.34) um.
 
 Cell list
 ---------
@@ -832,20 +855,52 @@ a line, and ``excluded.txt``, each cell with its reasons.
        adder (a cell can have several reasons)
      - 90, 96, 12, 3, 3
 
-These lists are the same as those of the release build. A netlist is checked
+These lists are the same as those of the release build of release 1.6
+(``build/cells/``). A netlist is checked
 against the list with ``tclsh scripts/check_cells.tcl NETLIST.v
 EXCLUDED_LIST``, which fails on every excluded instance.
 
 Sign-off
 --------
 
-The block is signed off at release 1.5 (commit ``77bb8ab``): a clean
-``make signoff`` of ``1ead0af`` ends SIGNOFF PASS at ``dqe_slice``,
-``dqe_top`` and ``dqe_top_eco2`` with every own check passing, and
-``signoff/pending`` is empty. The chip takes ``dqe_top_eco2``; its
-timing, power and drop figures are those of release 1.4's top within
-2 ps and 0.01 mW (run record Release sign-off runs, section Release 1.5).
-What stays open is listed in the README.
+The release build of release 1.6 is a clean ``make signoff
+SIGNOFF_CORES=12 SIGNOFF_ARGS=--record PNR_CPUS=8-11`` of commit
+``82fdf2b``. The slice's whole sign-off ran again on the same build at
+``4dc3729``, whose only change is the slice's list of bench runs, and the
+slice's figures in this document come from that run. ``signoff/pending`` is
+empty. What stays open is listed in the README.
+
+.. list-table:: Verdicts, release build of release 1.6
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``dqe_slice``, whole sign-off at ``82fdf2b``
+     - SIGNOFF PASS, 28 checks passed
+   * - ``dqe_slice``, whole sign-off at ``4dc3729``
+     - SIGNOFF PASS, 28 checks passed
+   * - ``dqe_top``, whole sign-off at ``82fdf2b``
+     - SIGNOFF FAIL, not signed off: 28 checks passed and ``levels`` failed
+       (``dqe_slice: no run of its own has judged this GDS``)
+   * - ``dqe_top_eco2``, whole sign-off
+     - No verdict. The run of ``make signoff`` was stopped, and a separate
+       run into ``build/signoff/dqe_top_eco2_p`` had not ended at 22:53 UTC.
+       Its ``frozen`` check ends in ERROR (``frozen.start is the final
+       layout itself``), and its other finished checks pass.
+   * - own checks (``make signoff-scripts``, ``build/signoff/scripts.txt``)
+     - 23 of 27 ended at 22:53 UTC, 18 PASS and 5 FAIL: ``clock-report``
+       (skew, section Clocks), ``clock-report-bad`` (its case without a
+       register file's clock gate also meets the slice's skew fault),
+       ``check-ir``, ``check-rf-power`` and ``rf-activity`` (no sign-off
+       report of the top or of ``dqe_top_eco2`` to read, although the
+       gating held on all 42 register files)
+
+The top's run at ``82fdf2b`` overlapped the slice's run at ``4dc3729``,
+which rewrote the slice's run folder while the top's checks read it. The
+top's ``levels`` check reports that no run of the slice has judged its GDS,
+and its power and drop checks counted the slices at 0 mW (section Power).
+Every other check of the top passed, its timing and clock checks among
+them.
 
 .. list-table::
    :header-rows: 1
@@ -853,15 +908,18 @@ What stays open is listed in the README.
    * - item
      - state
    * - size of the top
-     - 34,461 cells at synthesis against an estimate of 16,000, mostly in the
-       crossbar's receive buffers, and 178,505 placed cells in the engine
-       in the release build of release 1.4 against about 120,000. This does
+     - 42,948 cells at synthesis (42,916 without buffers and ties, against
+       32,000 planned and at most 48,000 in sign-off's size check), and
+       191,270 placed cells in the engine (62,982 in the top and 32,072 in
+       each slice, sign-off's placed_cells) against about 120,000. This does
        not block the hand-off.
    * - surviving mutants
-     - Slice, one of 30 (fetch fields loaded without ``fch_valid``), not
-       visible at the ports in a simulation without delays (run record
-       Surviving mutants). The top's 30 were all caught.
+     - Slice, two of 30 in the run at ``4dc3729``: bit 9 of
+       ``port_count_next`` inverted in the credit arbiter, and ``send``
+       stuck at 1 in the fetch requester. Top, one of 30 (bit 44 of entry
+       17 of slice 0's receive buffer inverted) and one of 20 control
+       mutants (``port_change`` of slice 2's context pipeline inverted).
+       Both levels' mutant checks pass.
    * - release bars
-     - Pass at the three levels at ``77bb8ab`` on the release build: 29, 30 and 31
-       checks passed at the slice, the top and ``dqe_top_eco2`` (run record
-       Release sign-off runs, section Release 1.5).
+     - Not run for release 1.6 (``signoff run --release``). The build has
+       no ``build/release`` folder.

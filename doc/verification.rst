@@ -706,6 +706,44 @@ sign-off's bench passed all twelve runs (17 of 17 items), with these notes:
    stray beat with the read in the fetch buffer with three reads ahead: failures at offsets 32 to 35: 0 0 0 0
    slice collision: slice 0 first in the first arbitration of 8 of 8 ports
 
+Sign-off's mutant check of the top in the release build left two
+survivors: bit 44 of entry 17 of slice 0's receive buffer inverted, and
+``port_change`` inverted in slice 2's context pipeline. Two tests were then
+added for them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - test
+     - covers
+     - run
+   * - ``full_receive_buffer``
+     - in each slice in turn, every port's output register first holds a
+       descriptor of the next slice, then two stalled ports take their
+       share of 7 and six take 1, so that the IN_FLIGHT sums read 7, 7 and
+       six of 1, 20 in all, with every output register still holding the
+       other slice's descriptor. The stalls are then released and every
+       descriptor is compared in full.
+     - seed 6
+   * - ``control_port_change``
+     - in each slice, a CONTROL write that keeps PORT and ENABLE while three
+       descriptors are in flight must be acknowledged without error with
+       STATUS unchanged, and a rebind of a queue with credit 9 and nothing
+       in flight must clear the credit
+     - seed 10
+
+On copies of the RTL with exactly those mutations, ``full_receive_buffer``
+failed (``queue 40 delivered {... queue 56 ...}, expected {... queue 40
+...}``) and ``control_port_change`` failed four times (the same-port write
+ended with ``cfg_error`` 1, and the rebound queue kept credit 9), while the
+earlier runs passed on both copies. The twelve runs passed on the RTL in
+60.4 s with ``make bench``. Sign-off's mutant check has not been run with
+these tests; CI runs it at every commit. Of the slice's two survivors, one
+inverts bit 0 of a port count only where it is compared with 5, which
+changes no outcome (counts 4 and 5 are both at most 5, 6 and 7 both above),
+and the other is the fetch fields loaded without ``fch_valid``, as before.
+
 With the credit of the other slice's queue 10 left out, so that the two
 slices offer a cycle apart, ``slice_collision`` failed at every port, for
 example ``port 0 took queue 94 before queue 30``, in the simulator that
