@@ -14,9 +14,8 @@ must know.
 The block delivered is ``dqe_top`` of release 1.6 (revision C), with
 revision 2 in ID bits 35:32. Its RTL holds the error record with OVERRUN,
 the clock gates of its register files and receive buffers of 20 entries, and
-its ports are those of the releases before it. The level ``dqe_top_eco2`` is
-signed off on the same layout and hands off the same views under its own
-name.
+its ports are those of the releases before it. The level ``dqe_top_eco2``
+has the same layout and hands off the same views under its own name.
 
 The figures come from the release build of release 1.6 and its whole
 sign-off runs, a clean ``make signoff`` of commit ``82fdf2b``, unless a
@@ -884,16 +883,17 @@ empty. What stays open is listed in the README.
        (``dqe_slice: no run of its own has judged this GDS``)
    * - ``dqe_top_eco2``, whole sign-off
      - No verdict. The run of ``make signoff`` was stopped, and a separate
-       run into ``build/signoff/dqe_top_eco2_p`` had not ended at 22:53 UTC.
-       Its ``frozen`` check ends in ERROR (``frozen.start is the final
-       layout itself``), and its other finished checks pass.
+       run into ``build/signoff/dqe_top_eco2_p`` was still in sign-off's
+       SDC audit at the end of the session. Its ``frozen`` check ends in
+       ERROR (``frozen.start is the final layout itself``), and its other
+       finished checks pass.
    * - own checks (``make signoff-scripts``, ``build/signoff/scripts.txt``)
-     - 23 of 27 ended at 22:53 UTC, 18 PASS and 5 FAIL: ``clock-report``
-       (skew, section Clocks), ``clock-report-bad`` (its case without a
-       register file's clock gate also meets the slice's skew fault),
-       ``check-ir``, ``check-rf-power`` and ``rf-activity`` (no sign-off
-       report of the top or of ``dqe_top_eco2`` to read, although the
-       gating held on all 42 register files)
+     - 27 checks, 22 PASS and 5 FAIL: ``clock-report`` (skew, section
+       Clocks), ``clock-report-bad`` (its case without a register file's
+       clock gate also meets the slice's skew fault), ``check-ir``,
+       ``check-rf-power`` and ``rf-activity`` (no sign-off report of the top
+       or of ``dqe_top_eco2`` to read, although the gating held on all 42
+       register files)
 
 The top's run at ``82fdf2b`` overlapped the slice's run at ``4dc3729``,
 which rewrote the slice's run folder while the top's checks read it. The
@@ -915,10 +915,12 @@ them.
        not block the hand-off.
    * - surviving mutants
      - Slice, two of 30 in the run at ``4dc3729``: bit 9 of
-       ``port_count_next`` inverted in the credit arbiter, and ``send``
-       stuck at 1 in the fetch requester. Top, one of 30 (bit 44 of entry
-       17 of slice 0's receive buffer inverted) and one of 20 control
-       mutants (``port_change`` of slice 2's context pipeline inverted).
+       ``port_count_next`` inverted where it is compared with 5, which
+       changes no outcome, and ``send`` stuck at 1 in the fetch requester,
+       not visible at the ports. Top, one of 30 (bit 44 of entry 17 of slice
+       0's receive buffer inverted) and one of 20 control mutants
+       (``port_change`` of slice 2's context pipeline inverted), each caught
+       by a test added after the build (Verification, section Revision C).
        Both levels' mutant checks pass.
    * - release bars
      - Not run for release 1.6 (``signoff run --release``). The build has

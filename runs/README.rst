@@ -742,17 +742,77 @@ standard-cell area, or the cell count where that is what the run gave.
      - 0 (deck)
      - 10 spares used, 26 nets rerouted, block 191.68 mW
      - signoff_release.rst
+   * - revision C, slice flow, first build (``1d8aa21``)
+     - slice
+     - flow ECO stage, stopped after 8 rounds
+     - +27.4
+     - 0
+     - +13.0 (FF)
+     -
+     - 0 (router)
+     - 3 slew misses on two buffer nets with 200 um detours
+     - flow/revision_c.rst
+   * - revision C, slice flow, slow nets routed again (``cef60fb``)
+     - slice
+     - final
+     - +49.6
+     - 0
+     - +13.0 (FF)
+     -
+     - 0 (router)
+     - 25,349 cells at synthesis
+     - flow/revision_c.rst
+   * - revision C, top flow (``b1c9e9d`` and later, same final DEF)
+     - top
+     - final
+     - +32.9
+     - 0
+     - +12.6 (FF)
+     -
+     - 0 (router)
+     - 42,954 cells at synthesis
+     - flow/revision_c.rst
+   * - release 1.6 build, clean make signoff of ``82fdf2b``
+     - slice
+     - sign-off, PASS (28 passed)
+     - +56.9
+     - 0
+     - +12.8 (FF)
+     -
+     - 0 (deck)
+     - slice 41.09 mW, 32,072 placed cells
+     - signoff_release.rst
+   * - release 1.6 build, clean make signoff of ``82fdf2b``
+     - top
+     - sign-off, FAIL (28 passed, levels failed)
+     - +43.5
+     - 0
+     - +12.3 (FF)
+     -
+     - 0 (deck)
+     - slices drawn at 0 mW, so power and drop not the block's
+     - signoff_release.rst
+   * - release 1.6 build, ``dqe_top_eco2``
+     - ``dqe_top_eco2``
+     - sign-off, frozen check in error, audit unfinished at the stop
+     -
+     -
+     -
+     -
+     - 0 (deck)
+     - a copy of the top's layout
+     - signoff_release.rst
 
 The sign-off runs on earlier builds with the layout, deck and timing groups
-alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. The whole runs
-of the release build of 1.5, with ``--record``, added the ECO level's rows
-to ``signoff.csv``, whose slice and top rows are those of release 1.4,
-against which the record check compares later runs. ``signoff/pending`` is
-empty.
+alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. ``signoff.csv``
+holds the figures that the whole runs with ``--record`` wrote, against
+which the record check compares later runs; section Release 1.6 of
+``signoff_release.rst`` says which rows the release build of 1.6 renewed.
+``signoff/pending`` is empty.
 
 ``release/`` holds excerpts of the timing, IR drop and cell reports of the
 build that it names, written by ``make release-excerpts`` from those of
-``make reports``; they are those of the release build of release 1.4.
+``make reports``.
 
 Release 1.0 is commit ``ff9d1ce``, on the layouts of the release build (a
 clean ``make signoff`` of ``ab3406a``). Its release bars failed at both

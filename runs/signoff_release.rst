@@ -907,3 +907,125 @@ lock check ran too:
 All three release runs pass, with the record check equal to the figures of
 ``runs/signoff.csv``. A CI run of ``3e01a90`` shared the machine for 20
 minutes of the top's run.
+
+Release 1.6
+-----------
+
+Release 1.6 delivers ``dqe_top`` of revision C, a new layout of both levels
+from RTL (run record Revision C). Its release build is ``make signoff
+SIGNOFF_CORES=12 SIGNOFF_ARGS=--record PNR_CPUS=8-11`` in a clean checkout
+of ``82fdf2b`` beside the project's own, with an empty build folder, at the
+flow's four threads. ``make signoff-build`` ran first, alone, and the
+checkout was then moved to ``82fdf2b`` itself, which changes only the bench
+and its run list; the make then found every stage of the layout up to date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+   * - synthesis, slice and top to GDS, the slice's views, the copy of the
+       top for ``dqe_top_eco2``
+     - 25 min 24 s
+   * - whole sign-off of the slice at ``82fdf2b``
+     - 27 min
+   * - whole sign-off of the top
+     - about 82 min, most of it in sign-off's SDC audit of the slow
+       corner's two modes (63 min each, side by side)
+
+.. list-table:: Final layouts
+   :header-rows: 1
+
+   * - level
+     - final DEF (md5)
+   * - ``dqe_slice``
+     - ``8415fbbc8ba814395943382b028338f7``, that of the trial build
+   * - ``dqe_top``
+     - ``ac4663534345790fe8df23112b173e39``, that of the trial build
+   * - ``dqe_top_eco2``
+     - a copy of the top's
+
+The make ran the slice's and the top's whole runs with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS dqe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.056906 hold_slack_ns=0.012751 liberty_power_mw=11.089 register_file_power_mw=5.5731
+   SIGNOFF FAIL dqe_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+           fail dqe_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   figures: ... synth_cells=42948 setup_slack_ns=0.04345 hold_slack_ns=0.012272 power_mw=30.28 liberty_power_mw=-95.72
+
+The slice's run at ``82fdf2b`` used the slice's own list of bench runs,
+which lacked the revision 2 and revision C tests. While the top's run
+went on, the slice's whole run was repeated in the same build at
+``4dc3729``, which gives the slice the top's twelve runs, and passed again
+(28 passed, 55 min 34 s at three threads, bench 54.0 s, mutants 28 of 30
+and 20 of 20, coverage 99.6% and 99.5%). That run emptied the slice's
+folder while it ran, and the top's levels check, which reads it, found no
+run of the slice. Without it the top counted no power for its slices
+(``power_mw`` 30.28 mW), so its power and drop figures are not those of
+the block. Every other check of the top passed, with setup +43.5 ps at SS,
+hold +12.3 ps at FF, drc and lvs clean, and sign-off's SDC audit of the two
+modes at SS taking 63 minutes each. A repeat of the top's run was started
+and stopped unfinished; it had emptied the first run's folder, so these
+log lines are what is left of the top's report.
+
+The CSV rows that these runs wrote were taken back, and the slice's and
+the top's rows of ``runs/signoff.csv`` are still those of release 1.4.
+
+``dqe_top_eco2``'s whole run was started beside the top's, in its own
+folder (``signoff run signoff/dqe_top_eco2.toml -j 9 --record --out
+build/signoff/dqe_top_eco2_p``). Its frozen check ended in error at once:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 36 s
+           error run: frozen.start is the final layout itself
+
+Its bench, coverage, rtl, equiv, lvs, electrical, slack, corners, power,
+macros, gatesim, routing, ir, drc and mutants checks passed; sign-off's SDC
+audit of the slow corner was still running at the stop, so it has no
+verdict line. Its ir check read 0.84% on VDD and 0.97% on VSS.
+
+The make's own process was stopped before ``dqe_top_eco2``'s run, and the
+hand-off folders and the own checks were made by ``make -k handoff -j4``
+and ``make signoff-scripts`` in the same build:
+
+.. code-block:: text
+
+   PASS xcheck                  1 s  build/signoff/script_xcheck.log
+   PASS xcheck-case             1 s  build/signoff/script_xcheck-case.log
+   PASS check-floorplan         3 s  build/signoff/script_check-floorplan.log
+   PASS check-floorplan-top     4 s  build/signoff/script_check-floorplan-top.log
+   PASS check-floorplan-bad     3 s  build/signoff/script_check-floorplan-bad.log
+   PASS check-cells-all        80 s  build/signoff/script_check-cells-all.log
+   PASS check-cells-all-bad     0 s  build/signoff/script_check-cells-all-bad.log
+   PASS check-vt                7 s  build/signoff/script_check-vt.log
+   PASS check-vt-bad            0 s  build/signoff/script_check-vt-bad.log
+   PASS check-feeds             1 s  build/signoff/script_check-feeds.log
+   PASS check-feeds-bad         0 s  build/signoff/script_check-feeds-bad.log
+   PASS scan-shift            241 s  build/signoff/script_scan-shift.log
+   PASS scan-shift-bad         24 s  build/signoff/script_scan-shift-bad.log
+   PASS flat-timing           554 s  build/signoff/script_flat-timing.log
+   PASS flat-timing-bad        64 s  build/signoff/script_flat-timing-bad.log
+   FAIL clock-report          164 s  build/signoff/script_clock-report.log
+   FAIL clock-report-bad       35 s  build/signoff/script_clock-report-bad.log
+   FAIL check-ir                5 s  build/signoff/script_check-ir.log
+   PASS check-ir-bad            3 s  build/signoff/script_check-ir-bad.log
+   FAIL check-rf-power          3 s  build/signoff/script_check-rf-power.log
+   PASS check-rf-power-bad      3 s  build/signoff/script_check-rf-power-bad.log
+   FAIL rf-activity           859 s  build/signoff/script_rf-activity.log
+   PASS rf-activity-bad       819 s  build/signoff/script_rf-activity-bad.log
+   PASS spare-list-bad         16 s  build/signoff/script_spare-list-bad.log
+   PASS check-handoff-pins     57 s  build/signoff/script_check-handoff-pins.log
+   PASS check-handoff-pins-bad    9 s  build/signoff/script_check-handoff-pins-bad.log
+   PASS check-handoff-sdc-bad   22 s  build/signoff/script_check-handoff-sdc-bad.log
+
+The clock report fails on the skew among flip-flops (the slice 35.0 ps at
+SS, the top 32.5, 30.5 and 37.5 ps at SS, TT and FF, against 30 ps), its
+no-gate case then finds two faults at the slice instead of one, and the
+drop, register file power and gating power checks fail for want of the
+top's and ``dqe_top_eco2``'s sign-off reports. The gating checker itself
+held on all 42 register files. ``make reports`` and ``make
+release-excerpts`` were not run, so ``runs/release/`` still holds the
+excerpts of release 1.5's build, which name it.

@@ -22,7 +22,9 @@ in metal, and the two mends:
 
 The ID revision stays 2, since no register rule changes. The level
 ``dqe_top_eco2`` now has the top's design, and its layout is a copy of the
-routed top's: the metal revision has nothing left to patch.
+routed top's: the metal revision has nothing left to patch. Sign-off's
+frozen check refuses that level (``frozen.start is the final layout
+itself``), so it cannot be signed off in this form.
 
 Synthesis
 ---------
