@@ -9,7 +9,7 @@ reduced cell list at 900 MHz, as four hardened slices (`dqe_slice`, 64 queues
 and 10 register files each) and a top (`dqe_top`) with the AXI read manager,
 the consumer crossbar, the register port and the packet buffer pipeline.
 
-The delivered block is `dqe_top`, revision C, release 1.6 (`82fdf2b`). It is
+The block of release 1.6 is `dqe_top`, revision C, built from `82fdf2b`. It is
 a full-layer revision of both levels from RTL. Its RTL holds revision 2 of
 the error record (LAST_ERROR_QUEUE bit 9, OVERRUN, with ID bits 35:32
 reading 2), which release 1.5 had made in metal, and mends two faults of
@@ -122,16 +122,17 @@ patches no longer apply to `rtl/` and `tb/`, which already hold them.
 
 ## Status
 
-Release 1.6 is a clean `make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record
+The release build of release 1.6 is a clean `make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record
 PNR_CPUS=8-11` of `82fdf2b`, whose layouts equal those of the trial build
 (final DEFs `8415fbbc...` for the slice and `ac466353...` for the top). The
 slice's whole sign-off was run again at `4dc3729`, whose only change gives
 the slice the top's bench runs, and `dqe_top_eco2`'s whole sign-off ran
 beside the top's (run record Release sign-off runs, section Release 1.6).
-The release commit `82fdf2b` adds the figures of these runs to
-`runs/signoff.csv`; the commits after `82fdf2b` change documents, records,
-the bench list of the slice and the pictures, none of which the layouts
-read.
+The rows that these runs wrote into `runs/signoff.csv` were not kept, so
+its rows are still those of releases 1.4 and 1.5. The commits after
+`82fdf2b` change documents, records, the bench and its run lists and the
+pictures, none of which the layouts read. Release 1.5 (`77bb8ab`) stays the
+last release signed off at every level.
 
 ```text
 SIGNOFF PASS dqe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record     (82fdf2b, and again at 4dc3729)
