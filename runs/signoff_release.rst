@@ -982,10 +982,20 @@ build/signoff/dqe_top_eco2_p``). Its frozen check ended in error at once:
    ERROR frozen       0 of 1 items passed, 36 s
            error run: frozen.start is the final layout itself
 
-Its bench, coverage, rtl, equiv, lvs, electrical, slack, corners, power,
-macros, gatesim, routing, ir, drc and mutants checks passed; sign-off's SDC
-audit of the slow corner was still running at the stop, so it has no
-verdict line. Its ir check read 0.84% on VDD and 0.97% on VSS.
+The run ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dqe_top_eco2 (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults, record
+   figures: ... power_mw=194.64 setup_slack_ns=0.04345 hold_slack_ns=0.012272 liberty_power_mw=68.638
+
+Its goals check failed only on the frozen figures that the refused check
+did not measure. Its levels check found the slice's run, so its power and
+drop count the four slices: 194.64 mW of ``power_mw`` and 68.64 mW of
+Liberty power for the block, 0.84% of drop on VDD and 0.97% on VSS. The
+project's drop sum, run by hand on its report and the slice's
+(``scripts/check_ir.py``), gave 1.140% on VDD and 1.293% on VSS against
+2.5%.
 
 The make's own process was stopped before ``dqe_top_eco2``'s run, and the
 hand-off folders and the own checks were made by ``make -k handoff -j4``

@@ -52,8 +52,8 @@ build, `dqe_top_eco2` for the top).
 | stray R beat of a read not yet accepted on AR | dropped and counted (Interface specification, section Fetch and response) | 16 of 16 trials in the AR register, its second register and the fetch buffer | 8 of 16 failed | met |
 | error record, revision 2 (OVERRUN, ID revision 2) | Interface specification, section OVERRUN | in the RTL; its six tests pass in sign-off's bench at the slice and the top | made in metal | met |
 | `dqe_top_eco2` against the top (sign-off's frozen check) | no cell added, removed, resized or moved, no net rerouted | refused: the frozen check ends in error, since its start is the final layout itself | 0, 0, 0, 0, 26 nets | open |
-| power in the workload at TT, Liberty (sign-off's `power_mw` less 3 mW a register file) | block at most 125 mW | not judged: the top's run drew its slices at 0 mW (levels failed), and `dqe_top_eco2`'s report was not complete at the stop; slice 11.09 mW | block 65.68 mW, slice 10.81 mW | open |
-| sign-off's `power_mw` (3 mW added to each register file) | reported | slice 41.09 mW; the block's not judged (above) | block 191.68 mW, slice 40.81 mW | reported |
+| power in the workload at TT, Liberty (sign-off's `power_mw` less 3 mW a register file) | block at most 125 mW | block 68.64 mW in `dqe_top_eco2`'s run on the same layout (the top's own run drew its slices at 0 mW), slice 11.09 mW | block 65.68 mW, slice 10.81 mW | met (from `dqe_top_eco2`'s run) |
+| sign-off's `power_mw` (3 mW added to each register file) | reported | block 194.64 mW (`dqe_top_eco2`'s run), slice 41.09 mW | block 191.68 mW, slice 40.81 mW | reported |
 | setup, slice | WNS at least 0 | +56.9 ps (sign-off), +49.6 ps (flow) | +48.4, +29.5 ps | met, estimate (typical-only register file view) |
 | setup, top | WNS at least 0 | +43.5 ps (sign-off, in the run that failed levels), +32.9 ps (flow and flat timing) | +76.3 ps, +64.5 ps | met, estimate (typical-only register file view) |
 | hold, slice | at least 0 | +12.8 ps at FF | +12.6 ps | met |
@@ -62,7 +62,7 @@ build, `dqe_top_eco2` for the top).
 | DRC and LVS, top | no error | 0 DRC violations on the drawn windows, LVS clean (same run) | | met |
 | clock pin slew at TT, slice (sign-off) | at most 60 ps | 49.2 ps | 49.9 ps | met |
 | static IR drop, slice (sign-off) | 1.0% | 0.33% (2.28 mV) | 0.36% | met |
-| static IR drop, top (sign-off) | 1.5% | not judged: the top's run left out the slices' current; `dqe_top_eco2`'s ir check on the same layout passed, 0.84% VDD and 0.97% VSS in its logs | 1.12% | open |
+| static IR drop, top (sign-off) | 1.5% | 0.84% VDD, 0.97% VSS in `dqe_top_eco2`'s run on the same layout; with the slice added (`scripts/check_ir.py` on its and the slice's reports) 1.14% and 1.29% against 2.5% | 1.12% | met (from `dqe_top_eco2`'s run) |
 | own checks | each passes and fails on its broken input | flat timing (setup +32.9 ps at SS, hold +12.6 ps at FF), scan shift (8 of 8 slice chains, 43 of 43 top chains, 31,960 flip-flops), cell list, Vt share (SLVT 18.1% slice, 8.5% top), floorplan, feed points, four-state check pass; clock report fails (skew among flip-flops 35.0 ps at the slice at SS; top 32.5, 30.5, 37.5 ps at SS, TT, FF) and its no-gate broken case finds two faults instead of one; drop sums and register file power fail for want of the top's and `dqe_top_eco2`'s sign-off reports | all 30 passed; skew slice 24.8 ps, top 20.7 ps | clock skew missed |
 | die area | slice 11,149 um2, top 79,515 um2 | 11,148.92 um2, 79,514.77 um2 | | met |
 | slice starting utilization | 52% | 52.2% (with macros) | | met |
@@ -138,7 +138,8 @@ last release signed off at every level.
 SIGNOFF PASS dqe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record     (82fdf2b, and again at 4dc3729)
 SIGNOFF FAIL dqe_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
         fail dqe_slice: no run of its own has judged this GDS; see 'signoff help levels'
-dqe_top_eco2: ERROR frozen (frozen.start is the final layout itself); its other checks were still running at the stop, none failed
+SIGNOFF FAIL dqe_top_eco2 (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults, record
+        error run: frozen.start is the final layout itself   (goals then lack the frozen figures)
 ```
 
 A repeat of the top's whole run was started and stopped unfinished for lack
