@@ -65,9 +65,9 @@ $(foreach level,dqe_slice dqe_top,\
   $(eval $(call pnr_stage,$(level),6_1_final,flow/final.tcl,,$(FLOW_DIR)/$(level)/5_3_eco.odb)))
 
 $(eval $(call pnr_stage,dqe_slice,2_1_floorplan,flow/dqe_slice/floorplan.tcl,constraints/dqe_slice.func.sdc,\
-  build/synth/dqe_slice/synth.v))
+  $(call hashed,build/synth/dqe_slice/synth.v)))
 $(eval $(call pnr_stage,dqe_top,2_1_floorplan,flow/dqe_top/floorplan.tcl,constraints/dqe_top.func.sdc,\
-  build/synth/dqe_top/synth.v $(VIEW_DIR)/dqe_slice/dqe_slice.lef $(foreach corner,$(CORNERS),$(VIEW_DIR)/dqe_slice/dqe_slice_$(corner).lib)))
+  $(call hashed,build/synth/dqe_top/synth.v) $(VIEW_DIR)/dqe_slice/dqe_slice.lef $(foreach corner,$(CORNERS),$(VIEW_DIR)/dqe_slice/dqe_slice_$(corner).lib)))
 
 # GDS: the routed layout merged with the cells' layouts; the top takes the slice's
 # (the final stage writes final.def, final.v and final.spef beside its database)
@@ -153,8 +153,8 @@ $(VIEW_DIR)/dqe_top/dqe_top_%.lib: $(call hashed,flow/dqe_top/views.tcl $(FLOW_C
 	mkdir -p $(@D)
 	LEVEL=dqe_top CORNER=$* $(PNR) -log $(@D)/views_$*.log flow/dqe_top/views.tcl
 
-# hand-off views of dqe_top_eco2, made as the top's on its copy of the
-# top's database
+# hand-off views of the ECO level, made as the top's on the database that
+# the ECO stage writes
 ECO_VIEWS := $(VIEW_DIR)/dqe_top_eco2/dqe_top_eco2.lef \
              $(foreach corner,$(CORNERS),$(VIEW_DIR)/dqe_top_eco2/dqe_top_eco2_$(corner).lib)
 

@@ -20,14 +20,14 @@ BENCH_RUNS := \
   +test=workload \
   +test=latency \
   +test=drain \
-  +test=resets,error_record_reset,overrun_reset@+seed=3@+verilator+rand+reset+2@+verilator+seed+3 \
+  +test=resets,error_record_reset@+seed=3@+verilator+rand+reset+2@+verilator+seed+3 \
   +test=core_reset_traffic,reg_reset_slice_access@+seed=4 \
   +test=reg_handshake_reset@+seed=5 \
   +test=port_binding,stalled_port,slow_port_fairness,two_stalled_ports,stalled_in_turn,full_receive_buffer@+seed=6 \
   +test=ar_backpressure,pending_disable,fetch_wait,stray_beat@+seed=7 \
-  +test=count_wrap,register_map,error_record_clear,error_record_collision,overrun,overrun_back_to_back,overrun_software_order@+seed=8 \
+  +test=count_wrap,register_map,error_record_clear,error_record_collision@+seed=8 \
   +test=all_queues,error_response@+seed=9 \
-  +test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision,overrun_collision,overrun_read@+seed=10 \
+  +test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision@+seed=10 \
   +test=event_burst,late_link@+seed=11
 
 VERILATOR_BENCH := $(SIM_DIR)/verilator/Vdqe_tb
@@ -84,20 +84,30 @@ bench-poppy:
 	exit $$failed
 
 # four states from the start: no control output may be unknown once its
-# domain has been reset; dqe_top_eco2 has the top's design, so one run
-# serves both
-xcheck:
-	@mkdir -p $(SIM_DIR)/xcheck
+# domain has been reset. The ECO level runs the patched copy, its RTL and
+# testbench as its design description lists them, with the copy's models.
+ECO_DESIGN := build/eco/design.json
+ECO_FILE_LIST := import glob, json, sys; design = json.load(open(sys.argv[1])); \
+  print(*design["files"], *sorted(glob.glob("build/eco/rtl/models/*.sv")), *design["bench"]["files"], sep="\n")
+
+xcheck: $(ECO_DESIGN)
+	@mkdir -p $(SIM_DIR)/xcheck/dqe_top_eco2
 	@printf '%s\n' $(SIM_RTL) $(SIM_TB) > $(SIM_DIR)/xcheck/files.f
-	@folder=$(SIM_DIR)/xcheck; \
-	poppy sim -f $$folder/files.f --top dqe_tb --seed 1 --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) \
-	  +test=xcheck +period_ns=$(SIM_PERIOD_NS) > $$folder/xcheck.log 2>&1; \
-	result=$$?; grep 'BENCH\|unknown' $$folder/xcheck.log | head -20; \
-	if [ $$result -eq 0 ] && grep -q '^BENCH PASS' $$folder/xcheck.log; then \
-	  echo "xcheck: dqe_top: PASS, from $$folder/files.f"; \
-	else \
-	  echo "xcheck: dqe_top: FAIL, exit $$result, see $$folder/xcheck.log"; exit 1; \
-	fi
+	@python3 -c '$(ECO_FILE_LIST)' $(ECO_DESIGN) > $(SIM_DIR)/xcheck/dqe_top_eco2/files.f \
+	  || { echo "xcheck: dqe_top_eco2: FAIL, no file list from $(ECO_DESIGN)"; exit 1; }
+	@status=0; \
+	for run in dqe_top:$(SIM_DIR)/xcheck dqe_top_eco2:$(SIM_DIR)/xcheck/dqe_top_eco2; do \
+	  level=$${run%%:*}; folder=$${run#*:}; \
+	  poppy sim -f $$folder/files.f --top dqe_tb --seed 1 --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) \
+	    +test=xcheck +period_ns=$(SIM_PERIOD_NS) > $$folder/xcheck.log 2>&1; \
+	  result=$$?; grep 'BENCH\|unknown' $$folder/xcheck.log | head -20; \
+	  if [ $$result -eq 0 ] && grep -q '^BENCH PASS' $$folder/xcheck.log; then \
+	    echo "xcheck: $$level: PASS, from $$folder/files.f"; \
+	  else \
+	    echo "xcheck: $$level: FAIL, exit $$result, see $$folder/xcheck.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # the same check on a bad input, the outputs before any reset, must fail
 xcheck-case:

@@ -29,7 +29,7 @@ REGFILE_LIBS = $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(ASAP7_LIB_DIR)/fakeregfi
 
 RTL_FILES = rtl/dqe_pkg.sv $(filter-out rtl/dqe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: cells check-cells check-cells-bad synth synth-slice synth-top synth-slice-queues equivalence-slice
+.PHONY: cells check-cells check-cells-bad synth synth-slice synth-top synth-eco synth-slice-queues equivalence-slice
 
 # cell list
 cells: $(CELL_DIR)/excluded.txt
@@ -61,6 +61,20 @@ $(SYNTH_DIR)/%/synth.v: $(call hashed,tools/synth.tcl constraints/%.func.sdc $(R
 	gatesyn tools/synth.tcl $* $(SYNTH_DIR)/$* cells=$(CELL_DIR) threads=$(SYNTH_THREADS) \
 	  > $(SYNTH_DIR)/$*/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/$*/synth.log; exit 1; }
 	grep 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/$*/synth.log
+	tclsh scripts/check_cells.tcl $@ $(CELL_DIR)/excluded.txt
+
+# the ECO level's top from the patched copy, with the top's script and
+# settings, so that its registers keep the names of the routed top's
+ECO_SYNTH := build/eco/synth/dqe_top/synth.v
+
+synth-eco: $(ECO_SYNTH)
+
+$(ECO_SYNTH): $(call hashed,tools/synth.tcl constraints/dqe_top.func.sdc) build/eco/design.json $(CELL_DIR)/excluded.txt
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	gatesyn tools/synth.tcl dqe_top $(@D) cells=$(CELL_DIR) rtl=build/eco/rtl threads=$(SYNTH_THREADS) \
+	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep 'FLOW-040\|PROOF-001' $(@D)/synth.log
 	tclsh scripts/check_cells.tcl $@ $(CELL_DIR)/excluded.txt
 
 # the slice at another QUEUES_PER_SLICE, from a copy of the package in the build folder
