@@ -1,4 +1,4 @@
-# sevan-dqe: build, test and sign-off of dqe_slice, dqe_top and the level dqe_top_eco2
+# sevan-dqe: build, test and sign-off of dqe_slice, dqe_top and its ECO level dqe_top_eco2
 # The commands of the team's tools are in tools/; see tools/README.rst.
 
 SHELL := /bin/bash
@@ -27,24 +27,26 @@ include scripts/scan.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/reports.mk
-include scripts/eco_level.mk
+include scripts/eco.mk
+include scripts/eco_layout.mk
 
-.PHONY: test ci ci-steps function-slice function-top early-slice early-top equivalence-place \
+.PHONY: test ci ci-steps function-slice function-top function-eco early-slice early-top equivalence-place \
         check-cells-place signoff signoff-slice signoff-top signoff-eco signoff-scripts feed-sources
 
 # the continuous-integration suite, which is the project's test command; the
-# function checks of both levels run beside synthesis and the placed slice
+# function checks of both levels and of the ECO level's patched copy run
+# beside synthesis and the placed slice
 CI_JOBS ?= 4
 
 test ci:
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) ci-steps
 	@echo "ci: every step passed"
 
-ci-steps: function-top function-slice check-cells-bad synth-slice synth-top ci-place \
+ci-steps: function-top function-slice function-eco check-cells-bad synth-slice synth-top ci-place \
           check-cells-place equivalence-place early-slice early-top
 
-# sign-off's function checks on the RTL and its bench; the two levels run
-# side by side in CI
+# sign-off's function checks on the RTL and its bench; the three levels run
+# side by side in CI, so each takes a third of the machine
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_CORES ?= 5
 
@@ -53,6 +55,9 @@ function-slice:
 
 function-top:
 	signoff run signoff/dqe_top.toml -j $(FUNCTION_CORES) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function/dqe_top
+
+function-eco: $(ECO_DIR)/design.json
+	signoff run signoff/$(ECO_LEVEL).toml -j $(FUNCTION_CORES) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function/$(ECO_LEVEL)
 
 # the placed slice against the approved cell list and the RTL
 PLACED_SLICE := build/flow/dqe_slice/3_3_detail_place.v
@@ -72,13 +77,14 @@ early-top: build/synth/dqe_top/synth.v
 
 # every level from the RTL to GDS and views, then the whole sign-off of each,
 # the slice first because the top is built and judged on its views and the
-# level dqe_top_eco2 last because its layout is the routed top's, then the hand-off
+# ECO level last because it is made on the routed top, then the hand-off
 # views, the project's own checks and the reports; a failing verdict or check
 # does not stop the others, and the target fails at the end if any failed
 SIGNOFF_SCRIPTS := xcheck xcheck-case check-floorplan check-floorplan-top check-floorplan-bad \
                    check-cells-all check-cells-all-bad check-vt check-vt-bad check-feeds check-feeds-bad \
                    scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report clock-report-bad \
-                   check-ir check-ir-bad check-rf-power check-rf-power-bad rf-activity rf-activity-bad spare-list-bad \
+                   check-ir check-ir-bad check-rf-power check-rf-power-bad rf-activity rf-activity-bad spare-list-bad spare-list-used \
+                   eco-clock-arrivals eco-clock-arrivals-bad \
                    check-handoff-pins check-handoff-pins-bad check-handoff-sdc-bad
 
 # the hand-off SDC reads run four at a time on the flow's cores
@@ -117,7 +123,7 @@ signoff-top: signoff-build
 signoff-eco: signoff-build
 	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_CORES)
 
-# the drop-analysis sources of the top and of dqe_top_eco2, whose grid is
+# the drop-analysis sources of the top and of its ECO level, whose grid is
 # the top's, written into their sign-off configurations from the feed points
 # of the grid stage; check-feeds keeps them equal
 feed-sources: build/flow/dqe_top/2_2_grid.odb

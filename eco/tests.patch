@@ -1,5 +1,3 @@
-diff --git a/design.json b/design.json
-index a52494f..5d801b4 100644
 --- a/design.json
 +++ b/design.json
 @@ -84,14 +84,14 @@
@@ -10,21 +8,19 @@ index a52494f..5d801b4 100644
 +      "+test=resets,error_record_reset,overrun_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
        "+test=core_reset_traffic,reg_reset_slice_access +seed=4",
        "+test=reg_handshake_reset +seed=5",
-       "+test=port_binding,stalled_port,slow_port_fairness +seed=6",
-       "+test=ar_backpressure,pending_disable,fetch_wait +seed=7",
+       "+test=port_binding,stalled_port,slow_port_fairness,two_stalled_ports,stalled_in_turn,full_receive_buffer +seed=6",
+       "+test=ar_backpressure,pending_disable,fetch_wait,stray_beat +seed=7",
 -      "+test=count_wrap,register_map,error_record_clear,error_record_collision +seed=8",
 +      "+test=count_wrap,register_map,error_record_clear,error_record_collision,overrun,overrun_back_to_back,overrun_software_order +seed=8",
        "+test=all_queues,error_response +seed=9",
--      "+test=reinit_outstanding,disable_in_flight,slice_collision +seed=10",
-+      "+test=reinit_outstanding,disable_in_flight,slice_collision,overrun_collision,overrun_read +seed=10",
+-      "+test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision +seed=10",
++      "+test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision,overrun_collision,overrun_read +seed=10",
        "+test=event_burst,late_link +seed=11"
      ]
    },
-diff --git a/tb/dqe_reference.sv b/tb/dqe_reference.sv
-index 6323ff4..407aaed 100644
 --- a/tb/dqe_reference.sv
 +++ b/tb/dqe_reference.sv
-@@ -10,7 +10,7 @@ class dqe_reference;
+@@ -10,7 +10,7 @@
    int stale_beats;
    int error_responses;
    logic [57:0] last_error_address;
@@ -33,7 +29,7 @@ index 6323ff4..407aaed 100644
    int dropped_requests[4];
    int reset_count;
  
-@@ -150,9 +150,7 @@ class dqe_reference;
+@@ -150,9 +150,7 @@
  
      if (position >= 0) begin
        if (entry.outstanding_error) begin
@@ -44,7 +40,7 @@ index 6323ff4..407aaed 100644
          entry.response_error = 1;
          entry.slot_known[entry.window_slot[position]] = 0;
          entry.window_address.delete(position);
-@@ -185,9 +183,7 @@ class dqe_reference;
+@@ -185,9 +183,7 @@
        end
      end
      if (entry.outstanding_error) begin
@@ -55,7 +51,7 @@ index 6323ff4..407aaed 100644
      end
      if (!entry.address_rewritten) begin
        entry.address_known = 0;
-@@ -196,6 +192,13 @@ class dqe_reference;
+@@ -196,6 +192,13 @@
      entry.slot_known[1] = 0;
    endfunction
  
@@ -69,11 +65,9 @@ index 6323ff4..407aaed 100644
    // dequeue request lane
    function void request(int port, int id, int amount);
      dqe_reference_queue entry;
-diff --git a/tb/dqe_tb.sv b/tb/dqe_tb.sv
-index 4a5704e..ae14a96 100644
 --- a/tb/dqe_tb.sv
 +++ b/tb/dqe_tb.sv
-@@ -2376,12 +2376,12 @@ module dqe_tb;
+@@ -2939,12 +2939,12 @@
      end
    end
  
@@ -92,7 +86,7 @@ index 4a5704e..ae14a96 100644
      logic [57:0] block;
      longint edge_ps;
      longint period_ps;
-@@ -2392,16 +2392,11 @@ module dqe_tb;
+@@ -2955,16 +2955,11 @@
      longint phase;
      int edges;
      int waited;
@@ -112,7 +106,7 @@ index 4a5704e..ae14a96 100644
      block = upcoming_block(queue, 0);
      memory.set_error(block, 1, 2'b10);
      u_host.hold_last = 1;
-@@ -2415,7 +2410,6 @@ module dqe_tb;
+@@ -2978,7 +2973,6 @@
          return;
        end
      end
@@ -120,7 +114,7 @@ index 4a5704e..ae14a96 100644
  
      // the core_clk edges, and a reg_clk edge clear of them by 100 ps whose
      // cfg_req sample five reg_clk cycles later is clear of them as well
-@@ -2447,7 +2441,7 @@ module dqe_tb;
+@@ -3010,7 +3004,7 @@
      fork
        begin
          repeat (4) @(posedge reg_clk);
@@ -129,7 +123,7 @@ index 4a5704e..ae14a96 100644
        end
        begin
          if (edges > 1) begin
-@@ -2465,10 +2459,6 @@ module dqe_tb;
+@@ -3028,10 +3022,6 @@
      wait_core(16);
      collision_queue = -1;
  
@@ -140,7 +134,7 @@ index 4a5704e..ae14a96 100644
      measured = -1000;
      if (collision_request_ps == sample_ps && collision_beat_ps > 0) begin
        measured = int'((collision_beat_ps - first_ps) / period_ps);
-@@ -2477,33 +2467,61 @@ module dqe_tb;
+@@ -3040,33 +3030,61 @@
        fail($sformatf("bench: collision offset %0d planned, cfg_req sampled at %0d ps (planned %0d), beat at %0d ps",
                       offset, collision_request_ps, sample_ps, collision_beat_ps));
      end
@@ -210,7 +204,7 @@ index 4a5704e..ae14a96 100644
    endtask
  
    function automatic string kept_word(bit kept);
-@@ -2632,6 +2650,354 @@ module dqe_tb;
+@@ -3195,6 +3213,354 @@
      idle_check(queues);
    endtask
  
@@ -239,12 +233,12 @@ index 4a5704e..ae14a96 100644
 +      blocks[i] = upcoming_block(queues[i], 0);
 +    end
 +
-+    // ID: revision 2, every other field as before
++    // ID: the revision, every other field as before
 +    register_read(global_register(ID), value, error);
-+    if (error || value[35:32] !== 4'd2
++    if (error || value[35:32] !== REVISION
 +        || {value[63:36], value[31:0]} !== {28'd0, 8'd16, 8'd8, 8'd4, 8'(queues_per_slice)}) begin
-+      fail($sformatf("ID reads %h (cfg_error %0d), expected revision 2 in bits 35:32 and %h in the others", value, error,
-+                     {28'd0, 4'd0, 8'd16, 8'd8, 8'd4, 8'(queues_per_slice)}));
++      fail($sformatf("ID reads %h (cfg_error %0d), expected revision %0d in bits 35:32 and %h in the others", value, error,
++                     REVISION, {28'd0, 4'd0, 8'd16, 8'd8, 8'd4, 8'(queues_per_slice)}));
 +    end
 +    register_check(global_register(ID));
 +
@@ -565,7 +559,7 @@ index 4a5704e..ae14a96 100644
    // R8: disable, reinitialise and enable with a fetch outstanding
  
    task automatic test_reinit_outstanding();
-@@ -3025,6 +3391,12 @@ module dqe_tb;
+@@ -3602,6 +3968,12 @@
          "error_record_clear": test_error_record_clear();
          "error_record_collision": test_error_record_collision();
          "error_record_reset": test_error_record_reset();
@@ -578,17 +572,16 @@ index 4a5704e..ae14a96 100644
          default: fail($sformatf("unknown test %s", test_name));
        endcase
        note($sformatf("register port: %0d accesses, %0.1f reg_clk cycles on average, %0d at most; %0d packet buffer checks",
-diff --git a/tb/dqe_tb_pkg.sv b/tb/dqe_tb_pkg.sv
-index f2af153..1094d2f 100644
 --- a/tb/dqe_tb_pkg.sv
 +++ b/tb/dqe_tb_pkg.sv
-@@ -21,8 +21,12 @@ package dqe_tb_pkg;
+@@ -21,8 +21,13 @@
  
    localparam logic [3:0] DROPPED_REQUESTS = 4'd0;
  
--  // ID bits 35:32, 0 in release 1.2
+-  // ID bits 35:32, 0 in release 1.2 and 1 from release 1.3
 -  localparam logic [3:0] REVISION = 4'd1;
-+  // ID bits 35:32, 0 in release 1.2 and 1 in releases 1.3 and 1.4
++  // ID bits 35:32, 0 in release 1.2, 1 in releases 1.3 and 1.4 and 2 from
++  // release 1.5
 +  localparam logic [3:0] REVISION = 4'd2;
 +
 +  // LAST_ERROR_QUEUE flags
@@ -597,7 +590,7 @@ index f2af153..1094d2f 100644
  
    // STATUS fields
    localparam int STATUS_ENABLE = 0;
-@@ -61,6 +65,10 @@ package dqe_tb_pkg;
+@@ -61,6 +66,10 @@
      return {28'd0, REVISION, 8'd16, 8'd8, 8'd4, 8'(queues_per_slice)};
    endfunction
  

@@ -25,8 +25,8 @@ CELL_FILES_dqe_slice := build/synth/dqe_slice/synth.v build/flow/dqe_slice/3_3_d
                         build/flow/dqe_slice/final.v build/flow/dqe_slice/final.def build/views/dqe_slice/dqe_slice.v
 CELL_FILES_dqe_top := build/synth/dqe_top/synth.v build/flow/dqe_top/3_3_detail_place.def \
                       build/flow/dqe_top/final.v build/flow/dqe_top/final.def
-# the layout of dqe_top_eco2 is a copy of the top's final files
-CELL_FILES_dqe_top_eco2 := build/synth/dqe_top/synth.v build/flow/dqe_top_eco2/final.v \
+# the ECO is made on the routed top, so it has no placed stage of its own
+CELL_FILES_dqe_top_eco2 := build/eco/synth/dqe_top/synth.v build/flow/dqe_top_eco2/final.v \
                            build/flow/dqe_top_eco2/final.def
 
 # a DEF's components as a netlist, failing unless all of COMPONENTS were read

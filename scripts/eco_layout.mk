@@ -1,5 +1,5 @@
-# metal revision B1: the patch onto the spare cells of the routed top of
-# release 1.4, and the route of its nets with every other net held
+# metal revision C1: the patch onto the spare cells of the routed top, and
+# the route of its nets with every other net held
 
 ECO_LAYOUT := $(FLOW_DIR)/dqe_top_eco2
 ECO_LAYOUT_SETTINGS := flow/dqe_top_eco2/settings.tcl flow/dqe_top/settings.tcl $(FLOW_COMMON)
@@ -8,10 +8,10 @@ ECO_LAYOUT_LEFS := $(VIEW_DIR)/dqe_slice/dqe_slice.lef
 .PHONY: eco-start eco-patch eco-route
 
 # The patch names nets of the top's netlist, so it applies only to a start
-# equal to the routed top of release 1.4.
+# equal to the routed top that it was made for.
 eco-start: $(FLOW_DIR)/dqe_top/final.def
 	md5sum -c --quiet flow/dqe_top_eco2/start.md5 \
-	  || { echo "eco-start: the rebuilt top differs from release 1.4's, see flow/dqe_top_eco2/start.md5"; exit 1; }
+	  || { echo "eco-start: the rebuilt top differs from the patch's start, see flow/dqe_top_eco2/start.md5"; exit 1; }
 
 $(ECO_LAYOUT)/6_0_patched.def: $(call hashed,flow/eco_metal.tcl flow/dqe_top_eco2/patch.tcl flow/dqe_top_eco2/start.md5 $(ECO_LAYOUT_SETTINGS)) \
   $(FLOW_DIR)/dqe_top/final.odb $(FLOW_DIR)/dqe_top/final.spef $(ECO_LAYOUT_LEFS)

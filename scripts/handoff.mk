@@ -97,12 +97,12 @@ check-handoff-sdc-bad: $(call handoff_views,dqe_slice)
 	grep -q 'sources_helper.sdc TT: FAIL' $(HANDOFF_CHECK_DIR)/bad/sources_helper.out && \
 	grep -q '/opt/missing/sdc.tcl' $(HANDOFF_CHECK_DIR)/bad/sources_helper.log
 
-# pins of each level's abstract and timing views against its RTL ports,
-# dqe_top_eco2's against the top's; the views are read from the hand-off
+# pins of each level's abstract and timing views against its RTL ports, the
+# ECO level's against the patched copy; the views are read from the hand-off
 # folder and never made here
 HANDOFF_PINS = python3 scripts/check_handoff_pins.py --level $(1) --rtl rtl/$(1).sv --package rtl/dqe_pkg.sv
 HANDOFF_PINS_ECO := python3 scripts/check_handoff_pins.py --level dqe_top --name dqe_top_eco2 \
-  --rtl rtl/dqe_top.sv --package rtl/dqe_pkg.sv
+  --rtl build/eco/rtl/dqe_top.sv --package build/eco/rtl/dqe_pkg.sv
 
 check-handoff-pins:
 	@status=0; \

@@ -160,10 +160,33 @@ def cells(reports, commit):
     return lines
 
 
-def eco(reports, commit, signoff):
-    lines = opening("dqe_top_eco2", commit, reports)
-    lines += ["The level's layout is a copy of the routed top's. The frozen check of its sign-off run",
-              "against the top's final DEF of the same build:", ""]
+def eco(reports, commit, layout, signoff):
+    lines = opening("Metal revision C1", commit, reports)
+    lines += ["The patch of ``dqe_top_eco2`` on the spare cells of the routed top, as its ECO stage wrote it",
+              f"(``{layout}/eco_patch.csv``), with each spare's distance along x and y from the register it",
+              "feeds.", ""]
+    path = os.path.join(layout, "eco_patch.csv")
+    if not os.path.isfile(path):
+        raise Missing(f"cannot read {path}")
+    with open(path, newline="") as file:
+        patch = list(csv.DictReader(file))
+    if not patch:
+        raise Missing(f"{path} is empty")
+    lines += table(["gate", "cell", "spare", "place (um)", "inputs", "output", "feeds", "distance (um)"],
+                   [[row["label"], row["cell"].replace("_ASAP7_75t_R", ""), f"``{row['spare']}``",
+                     f"{row['x_um']}, {row['y_um']}", f"``{row['inputs']}``",
+                     f"``{row['output']}``", f"``{row['feeds']}``", row["distance_um"]] for row in patch])
+    path = os.path.join(layout, "eco_nets.txt")
+    if not os.path.isfile(path):
+        raise Missing(f"cannot read {path}")
+    nets = open(path).read().split()
+    lines += [f"The {len(nets)} nets routed again: " + ", ".join(f"``{net}``" for net in nets) + ".", ""]
+    path = os.path.join(layout, "layers.txt")
+    if not os.path.isfile(path):
+        raise Missing(f"cannot read {path}")
+    lines += ["Layers whose wiring differs from the start (``scripts/layer_diff.py`` on the final DEFs of",
+              "``dqe_top`` and ``dqe_top_eco2``):", "", ".. code-block:: text", ""]
+    lines += [f"   {line}" for line in open(path).read().splitlines()] + [""]
     path = os.path.join(signoff, "report.json")
     if not os.path.isfile(path):
         raise Missing(f"cannot read {path}")
@@ -173,6 +196,7 @@ def eco(reports, commit, signoff):
     missing = [name for name in frozen if name not in figures]
     if missing:
         raise Missing(f"{path} has no {', '.join(missing)}")
+    lines += ["The frozen check of the level's sign-off run against the routed top:", ""]
     lines += table(["figure", "value"], [[name, str(figures[name])] for name in frozen])
     return lines
 
@@ -182,7 +206,8 @@ def main():
     parser.add_argument("--reports", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--eco-signoff", default="build/signoff/dqe_top_eco2")
+    parser.add_argument("--eco-layout", required=True)
+    parser.add_argument("--eco-signoff", required=True)
     arguments = parser.parse_args()
 
     try:
@@ -193,7 +218,7 @@ def main():
             "timing.rst": timing(arguments.reports, arguments.commit),
             "ir.rst": drop(arguments.reports, arguments.commit),
             "cells.rst": cells(arguments.reports, arguments.commit),
-            "eco.rst": eco(arguments.reports, arguments.commit, arguments.eco_signoff),
+            "eco.rst": eco(arguments.reports, arguments.commit, arguments.eco_layout, arguments.eco_signoff),
         }
     except (Missing, KeyError, ValueError) as error:
         print(f"release excerpts: FAIL, {error}")

@@ -5,8 +5,8 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 REPORT_LEFS := $(foreach vt,R L SL,--cell-lef $(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(foreach size,128x64 64x64,--macro-lef $(PLATFORM_LEF)/fakeregfile_$(size).lef) \
                --macro-lef build/views/dqe_slice/dqe_slice.lef
-# dqe_top_eco2's synthesis is the top's
-REPORT_NETLIST_dqe_top_eco2 := build/synth/dqe_top/synth.v
+# the ECO level's synthesis is that of the patched copy
+REPORT_NETLIST_dqe_top_eco2 := build/eco/synth/dqe_top/synth.v
 REPORT = python3 scripts/reports.py --level $(1) --out $(REPORT_DIR)/$(1) --signoff $(SIGNOFF_OUT)/$(1) \
            --layout build/flow/$(1)/final.def --netlist $(or $(REPORT_NETLIST_$(1)),build/synth/$(1)/synth.v) \
            --config signoff/$(1).toml --excluded build/cells/excluded.txt $(REPORT_LEFS)
@@ -29,5 +29,6 @@ reports:
 # build, which is HEAD unless BUILD_COMMIT names the one that made build/.
 BUILD_COMMIT ?= $(shell git rev-parse --short HEAD)
 
-release-excerpts:
-	python3 scripts/release_excerpts.py --reports $(REPORT_DIR) --commit $(BUILD_COMMIT) --out runs/release
+release-excerpts: $(FLOW_DIR)/dqe_top_eco2/layers.txt
+	python3 scripts/release_excerpts.py --reports $(REPORT_DIR) --commit $(BUILD_COMMIT) --out runs/release \
+	  --eco-layout $(FLOW_DIR)/dqe_top_eco2 --eco-signoff $(SIGNOFF_OUT)/dqe_top_eco2

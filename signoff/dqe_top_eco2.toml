@@ -1,7 +1,6 @@
 include = "signoff/dqe_top_eco2.limits.toml"
-# revision 2's change is in the RTL of release 1.6, so the level has the
-# top's design and its layout is a copy of the routed top's
-design = "design.json"
+# the patched copy of the RTL and testbench, which make eco-source writes
+design = "build/eco/design.json"
 
 # feed points of the drop analysis, the top's, since the ECO leaves its grid
 # as it is; make feed-sources writes them into both configurations
@@ -1356,36 +1355,48 @@ sources.VSS = [
 ]
 
 [files]
-synth = "build/synth/dqe_top/synth.v"
+synth = "build/eco/synth/dqe_top/synth.v"
 def = "build/flow/dqe_top_eco2/final.def"
 gds = "build/flow/dqe_top_eco2/final.gds"
 
-# The start is the routed top of the same build. The metal revision changes
-# nothing, so every metal and via layer is held as well as the base layers.
+# The start is the routed top of the same build, made from rtl/ by the
+# flow, so its cells, places and fill are those of the masks that the metal
+# change goes onto.
 [frozen]
 start = "build/flow/dqe_top/final.def"
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+# The patch routes its nets on M2 to M6 with pin access on M1, and the nets
+# that gain a pin lose their old wires, which reach M6, so the wires, vias
+# and fill of every layer above stay as they are.
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 
-# goals of a metal revision that changes nothing
+# goals of a metal-only change, whose masks below the first metal are the
+# top's
+# new logic comes from spare cells already placed
 [[goal]]
 figure = "cells_added"
 max = 0
 
+# a cell that the patch leaves without a load stays in place, disconnected
 [[goal]]
 figure = "cells_removed"
 max = 0
 
+# another size is another cell in the base layers
 [[goal]]
 figure = "cells_resized"
 max = 0
 
+# no cell moves, spare cells included
 [[goal]]
 figure = "cells_moved"
 max = 0
 
+# the patch's nets and no other: 9 new outputs, 12 nets that gain a pin,
+# the one that loses its loads, and the 4 tie nets that give up a spare
+# input; every other net is held in the route
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 26
 
 [[mode]]
 name = "func"
@@ -1398,11 +1409,11 @@ sdc = ["constraints/dqe_top.shift.sdc"]
 # register files, with the project's own models; the 64x64 sits in the slices
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.sv"]
+model = ["build/eco/rtl/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.sv"]
+model = ["build/eco/rtl/models/fakeregfile_128x64.sv"]
 
 # the slice, hardened once and placed four times
 [[macro]]

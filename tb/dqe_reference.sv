@@ -10,7 +10,7 @@ class dqe_reference;
   int stale_beats;
   int error_responses;
   logic [57:0] last_error_address;
-  logic [9:0] last_error_queue;
+  logic [8:0] last_error_queue;
   int dropped_requests[4];
   int reset_count;
 
@@ -150,7 +150,9 @@ class dqe_reference;
 
     if (position >= 0) begin
       if (entry.outstanding_error) begin
-        record_error(id, address);
+        error_responses++;
+        last_error_address = address;
+        last_error_queue = {1'b1, 8'(id)};
         entry.response_error = 1;
         entry.slot_known[entry.window_slot[position]] = 0;
         entry.window_address.delete(position);
@@ -183,20 +185,15 @@ class dqe_reference;
       end
     end
     if (entry.outstanding_error) begin
-      record_error(id, address);
+      error_responses++;
+      last_error_address = address;
+      last_error_queue = {1'b1, 8'(id)};
     end
     if (!entry.address_rewritten) begin
       entry.address_known = 0;
     end
     entry.slot_known[0] = 0;
     entry.slot_known[1] = 0;
-  endfunction
-
-  // an error while the record holds one sets OVERRUN
-  function void record_error(int id, logic [57:0] address);
-    error_responses++;
-    last_error_address = address;
-    last_error_queue = {last_error_queue[ERROR_SEEN], 1'b1, 8'(id)};
   endfunction
 
   // dequeue request lane

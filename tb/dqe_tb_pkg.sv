@@ -21,13 +21,8 @@ package dqe_tb_pkg;
 
   localparam logic [3:0] DROPPED_REQUESTS = 4'd0;
 
-  // ID bits 35:32, 0 in release 1.2, 1 in releases 1.3 and 1.4 and 2 from
-  // release 1.5
-  localparam logic [3:0] REVISION = 4'd2;
-
-  // LAST_ERROR_QUEUE flags
-  localparam int ERROR_SEEN = 8;
-  localparam int ERROR_OVERRUN = 9;
+  // ID bits 35:32, 0 in release 1.2 and 1 from release 1.3
+  localparam logic [3:0] REVISION = 4'd1;
 
   // STATUS fields
   localparam int STATUS_ENABLE = 0;
@@ -64,10 +59,6 @@ package dqe_tb_pkg;
 
   function automatic logic [63:0] id_value(int queues_per_slice);
     return {28'd0, REVISION, 8'd16, 8'd8, 8'd4, 8'(queues_per_slice)};
-  endfunction
-
-  function automatic logic [63:0] error_queue_value(bit overrun, int queue);
-    return {54'd0, overrun, 1'b1, 8'(queue)};
   endfunction
 
   function automatic logic [15:0] global_register(logic [3:0] index);
