@@ -525,10 +525,14 @@ faults below. The trial figures are those of run record Metal revision B1.
 Revision C
 ----------
 
-Revision C is release 1.6, a full-layer revision of both levels. Its RTL
-holds revision 2 of the error record, which release 1.5 made in metal, and
-mends the two faults below, found in release 1.5 after its layout. ID bits
-35:32 read 3. The figures are those of run record Revision C.
+Revision C is release 1.6, a full-layer revision of both levels from RTL.
+It mends the two faults below, found in release 1.5 after its layout, and
+keeps revision 1 of the error record in its RTL (ID bits 35:32 read 1).
+Metal revision C1 makes revision 2 on its routed top as level
+``dqe_top_eco2``, with the method of metal revision B1, so cases M1 to M3
+are checked on C1 by the same runs (the patch table, equiv, rtl, frozen,
+the clock arrivals and ``overrun_software_order``). The figures are those of
+run record Revision C.
 
 .. list-table::
    :header-rows: 1

@@ -1044,14 +1044,36 @@ Synthesis maps to RVT and LVT. SLVT is used only where repair needs it, and
 at most 32% of a level's cells are SLVT. The credit arbiter and the context
 bypass are expected to take most of it.
 
-Level dqe_top_eco2
-------------------
+Metal revision C1
+-----------------
 
-Level ``dqe_top_eco2`` was release 1.5's metal revision B1 of the top, which
-made revision 2 of the error record on spare cells. Revision C holds that
-change in the RTL, so the level has the top's design, and its build folder
-holds copies of the routed top's final files. Its configuration holds every
-layer frozen against the top, with goals of no change.
+Level ``dqe_top_eco2`` is the top with revision 2 of the error record
+(Interface specification, section OVERRUN) made in metal only, as metal
+revision B1 made it on the top of release 1.4. Its start is the routed top
+of the same build, whose final DEF must equal the one that the patch was
+made for (``flow/dqe_top_eco2/start.md5``). The RTL and testbench of the
+revision are ``eco/rtl.patch`` and ``eco/tests.patch`` applied to a copy
+under ``build/eco``, and the copy's synthesis with the top's settings is the
+netlist that the level is proved against.
+
+The change is the smallest difference on nets that the start netlist
+already has. The new OVERRUN bit is a spare SDFHx1 that stays on its clock
+leaf and scan chain. It has no reset pin, so its D logic takes the
+registered core reset from the buffer chain that feeds ``error_seen``'s next
+state, ahead of its last inverter pair, whose wire reaches M7, a held layer.
+The old next state of ``result_rdata[9]``, ``[32]`` and ``[33]`` is kept and
+only the difference is added, in nine gates of the spare kinds
+(``flow/dqe_top_eco2/patch.tcl``, with each net's driver, which the stage
+checks). Bit 32 takes the record's term without the ID read, bit 33 adds
+the ID read to the slices' term, and bit 9 adds OVERRUN at index 4. Each
+gate takes the nearest free spare of its kind, the read paths first. A gate
+left without a load keeps its place and its driven inputs.
+
+No cell is added, removed, moved or resized, fillers included. Only the
+nets whose pins changed are routed, on M2 to M6, while every other net is
+held as it is, and clock wires on the clock layers keep one free track
+beside them. Timing and slew would be mended only with spare buffers and by
+rerouting (run record Revision C).
 
 Decisions of the protocol models
 --------------------------------

@@ -173,7 +173,7 @@ twelve from the project's root with ``+period_ns=1.111`` added last.
        ready held low, then every port ready. Each slice is measured over 192
        cycles.
      - drain target, R4
-   * - ``+test=resets,error_record_reset,overrun_reset +seed=3`` with the run-time random reset
+   * - ``+test=resets,error_record_reset +seed=3`` with the run-time random reset
      - a random start state and all three resets together at their minimum
        lengths, each reset alone in mid-traffic, an access open when core
        reset begins and one opened during it, requests during core reset, a
@@ -192,7 +192,7 @@ twelve from the project's root with ``+period_ns=1.111`` added last.
        core_clk cycle of a write, writes opened at 13 points of a core reset,
        packet buffer reset during a write, and core and register reset together
      - R6
-   * - ``+test=port_binding,stalled_port,slow_port_fairness,two_stalled_ports,stalled_in_turn +seed=6``
+   * - ``+test=port_binding,stalled_port,slow_port_fairness,two_stalled_ports,stalled_in_turn,full_receive_buffer +seed=6``
      - foreign-port and same-cycle requests, a rebind with credit, requests in
        every cycle of a rebind and of a disable, credit overflow and requests
        for a disabled queue, then port 2 stalled beside
@@ -211,7 +211,7 @@ twelve from the project's root with ``+period_ns=1.111`` added last.
        its queue, then a stray beat while a queue's read waits in each place
        of the AR channel and the fetch buffer
      - R2, R8, F2, F4, C2
-   * - ``+test=count_wrap,register_map,error_record_clear,error_record_collision,overrun,overrun_back_to_back,overrun_software_order +seed=8``
+   * - ``+test=count_wrap,register_map,error_record_clear,error_record_collision +seed=8``
      - counts across the 16-bit wrap, a backward doorbell and doorbells beyond
        and at half the count range, then every error case of the register
        map, read-only writes, writes that need a disabled queue, window
@@ -225,7 +225,7 @@ twelve from the project's root with ``+period_ns=1.111`` added last.
        errors on beat 0, beat 1 and both in every slice, and
        reinitialisation after an error
      - R5, S5
-   * - ``+test=reinit_outstanding,disable_in_flight,slice_collision,overrun_collision,overrun_read +seed=10``
+   * - ``+test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision +seed=10``
      - disable, new ring and enable with a read outstanding, then a disable
        with descriptors granted to a stalled port, refused enable and rebind,
        and the queue reused on another port, then two slices meeting in the
@@ -546,10 +546,12 @@ tested.
 Revision 2 of the error record
 ------------------------------
 
-The tests of revision 2 are part of the bench (release 1.5 ran them from
-``eco/tests.patch`` on a patched copy). The reference model keeps a 10-bit queue word for the record, sets bit 9 on an error while
-bit 8 is set, clears it with the record on a clearing write and on core
-reset, and expects revision 2 in ID bits 35:32. The collision trials of
+The tests of revision 2 are in ``eco/tests.patch``, which the level
+``dqe_top_eco2`` applies with ``eco/rtl.patch`` to a copy of ``rtl/`` and
+``tb/`` under ``build/eco``. In the copy the reference model keeps a
+10-bit queue word for the record, sets bit 9 on an error while bit 8 is
+set, clears it with the record on a clearing write and on core reset, and
+expects revision 2 in ID bits 35:32. The collision trials of
 ``error_record_collision`` also check bit 9: a write to index 3 or 4 leaves
 it clear, and a write to ERROR_RESPONSES lets it be set. Six tests join three
 of the twelve runs:
@@ -690,8 +692,9 @@ register and in its second register. Its trials in the fetch buffer passed,
 as they should on that RTL, which set the ID's bit when a read entered the
 AR registers.
 
-In the whole sign-off run of the top in the release build of ``82fdf2b``,
-sign-off's bench passed all twelve runs (17 of 17 items), with these notes:
+In the whole sign-off run of the top in the release build of ``4519626``,
+sign-off's bench passed all twelve runs (17 of 17 items, 53 s), with these
+notes:
 
 .. code-block:: text
 
@@ -706,8 +709,8 @@ sign-off's bench passed all twelve runs (17 of 17 items), with these notes:
    stray beat with the read in the fetch buffer with three reads ahead: failures at offsets 32 to 35: 0 0 0 0
    slice collision: slice 0 first in the first arbitration of 8 of 8 ports
 
-Sign-off's mutant check of the top in the release build left two
-survivors: bit 44 of entry 17 of slice 0's receive buffer inverted, and
+Sign-off's mutant check of the top in the first build of release 1.6
+(``82fdf2b``) left two survivors: bit 44 of entry 17 of slice 0's receive buffer inverted, and
 ``port_change`` inverted in slice 2's context pipeline. Two tests were then
 added for them:
 
@@ -738,10 +741,14 @@ failed (``queue 40 delivered {... queue 56 ...}, expected {... queue 40
 ...}``) and ``control_port_change`` failed four times (the same-port write
 ended with ``cfg_error`` 1, and the rebound queue kept credit 9), while the
 earlier runs passed on both copies. The twelve runs passed on the RTL in
-60.4 s with ``make bench``. Sign-off's mutant check has not been run with
-these tests; CI runs it at every commit. Of the slice's two survivors, one
-inverts bit 0 of a port count only where it is compared with 5, which
-changes no outcome (counts 4 and 5 are both at most 5, 6 and 7 both above),
+51.5 s with ``make bench``, after the revision 2 tests had moved back into
+``eco/tests.patch``. With these tests, sign-off's function checks in a CI
+run of ``4519626`` (a clean clone with an empty HOME) caught 30 of 30 and
+20 of 20 mutants at the top and at ``dqe_top_eco2``, with 99.79% of lines
+and 99.70% of branches covered at both, and the top's whole sign-off run in
+the release build of ``4519626`` gave the same. Of the slice's two
+survivors, one inverts bit 0 of a port count only where it is compared
+with 5, which changes no outcome (counts 4 and 5 are both at most 5, 6 and 7 both above),
 and the other is the fetch fields loaded without ``fch_valid``, as before.
 
 With the credit of the other slice's queue 10 left out, so that the two

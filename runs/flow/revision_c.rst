@@ -10,8 +10,7 @@ review, section Revision C). Two ports of one slice that hold
 stopped for every other port. A stray R beat of a queue whose read still
 waited on AR was taken as that read's beat 0, because the ID's outstanding
 bit was set at the fetch grant. Revision C is a new layout of both levels
-from RTL that holds revision 2 of the error record, which release 1.5 made
-in metal, and the two mends:
+from RTL with the two mends:
 
 - each slice's receive buffer has 20 entries, and a port holds at most one
   descriptor of a slice while two or more other ports each hold two or more
@@ -20,11 +19,13 @@ in metal, and the two mends:
   the registered handshake and ID (``dqe_axi_read_manager``), and the fetch
   arbiter no longer decodes the granted queue for it.
 
-The ID revision stays 2, since no register rule changes. The level
-``dqe_top_eco2`` now has the top's design, and its layout is a copy of the
-routed top's: the metal revision has nothing left to patch. Sign-off's
-frozen check refuses that level (``frozen.start is the final layout
-itself``), so it cannot be signed off in this form.
+The first layout of release 1.6 folded revision 2 of the error record into
+the RTL and kept ``dqe_top_eco2`` as a copy of the routed top. Sign-off's
+frozen check refused that level (``frozen.start is the final layout
+itself``), since a metal revision that changes nothing is not one. The RTL
+and testbench were then taken back to revision 1 of the record, and revision
+2 is made again in metal on the new top as metal revision C1, with the
+method of metal revision B1 (section Metal revision C1 below).
 
 Synthesis
 ---------
@@ -40,9 +41,12 @@ Synthesis
      - 25,349 cells, 3,365 registers
    * - ``dqe_top``
      - 34,461 cells
+     - 42,774 cells, 18,239 registers
+   * - patched copy of ``dqe_top_eco2``
+     - not recorded
      - 42,954 cells, 18,240 registers
 
-The top grows by 8,493 cells, nearly all of them the 32 new receive buffer
+The top grows by 8,313 cells, nearly all of them the 32 new receive buffer
 entries of 134 bits and their read multiplexers. Synthesis's own estimate
 of the layout missed the top's clock by 56 ps, on the path from
 ``reg_rst_n`` into its reset synchroniser, which the constraints do not
@@ -113,6 +117,57 @@ The top's ECO stage met setup, hold, slew and load after 3 rounds. The whole
 sign-off runs of the release build are in run record Release sign-off runs,
 section Release 1.6.
 
+Metal revision C1
+-----------------
+
+The patch table of metal revision B1 named nets of release 1.4's netlist, so
+it was made again on the routed top of the trial build of ``ea87cb1``, whose
+final DEF the release build reproduces. The read-back multiplexer of the new
+netlist keeps each global bit's term apart (bit 32: an OAI22 of the record's
+index 3 term and the ID read, bit 33: an OAI21 of the record's term and the
+slices' term, bit 9: an AO221 into the result register), so bit 32 takes a
+NOR2 of the record's term alone, bit 33 an OAI21 and an inverter that add
+the ID read, and bit 9 an AOI21 and an inverter that add OVERRUN at index 4.
+The overrun register and its next state take a spare SDFHx1, two NAND2, an
+AOI21 and a NOR2 for its read.
+
+The first trial took the reset from ``net9291``, the net that
+``error_seen``'s next state reads. Sign-off's frozen check failed on it:
+
+.. code-block:: text
+
+   FAIL  frozen       11 of 13 items passed, 329 s
+           fail layer/M7: 1 changes: net9291 (VIA67 gone from 181.264 16.336)
+           fail layer/V6: 1 changes: net9291 (VIA67 gone from 181.264 16.336)
+
+The net drives twelve loads and its old wire climbed to M7, which the level
+holds, while the patch reroutes a net that gains a pin on M2 to M6 only. The
+reset is now taken from ``net9259``, one inverter pair earlier in the same
+buffer chain, whose wire stays on M1 to M4. The second trial passed frozen
+(13 of 13) and equiv (6 of 6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first trial
+     - second trial
+   * - spares used
+     - 10 from clusters 6, 7 and 15
+     - 10 from clusters 6 and 15
+   * - nets rerouted
+     - 31
+     - 29
+   * - frozen
+     - failed (M7, V6)
+     - passed
+   * - DRC after the route
+     - 0
+     - 0
+   * - flow setup SS, hold FF
+     - +29.2 ps, +12.6 ps
+     - +29.2 ps, +12.6 ps
+
 What was not checked
 --------------------
 
@@ -121,10 +176,10 @@ What was not checked
   since the second stalled port's output holds one of slice 1's own
   descriptors. The race in which a third port reaches 2 is not provoked,
   and only one, two and seven stalled ports are tested.
-- A trial sign-off of the top with ID revision 3, before it went back to 2,
-  passed its layout checks (drc, lvs, ir, slack among them) and failed
-  gatesim on the old ``slice_collision``; it served only to see the layout
-  checks early.
+- A trial sign-off of the top with ID revision 3, before the RTL went back
+  to revision 1 of the record, passed its layout checks (drc, lvs, ir,
+  slack among them) and failed gatesim on the old ``slice_collision``; it
+  served only to see the layout checks early.
 - The first reworked ``slice_collision`` read the crossbar's offers inside
   the design, which sign-off's design check refuses (``bench/inside``); the
   test now judges the order at the ports.
