@@ -41,12 +41,13 @@ Synthesis
      - 25,349 cells, 3,365 registers
    * - ``dqe_top``
      - 34,461 cells
-     - 42,774 cells, 18,239 registers
+     - 42,768 cells, 18,239 registers
    * - patched copy of ``dqe_top_eco2``
-     - not recorded
-     - 42,954 cells, 18,240 registers
+     - 34,363 cells
+     - 42,948 cells, 18,240 registers
 
-The top grows by 8,313 cells, nearly all of them the 32 new receive buffer
+Cells are counted as sign-off's size check counts them. The top grows by
+8,307 cells, nearly all of them the 32 new receive buffer
 entries of 134 bits and their read multiplexers. Synthesis's own estimate
 of the layout missed the top's clock by 56 ps, on the path from
 ``reg_rst_n`` into its reset synchroniser, which the constraints do not
