@@ -563,7 +563,7 @@ run record Revision C.
        (Verification, section Revision C). On the RTL of release 1.5 the six
        served ports took no descriptor of slice 3, and with seven ports
        stalled the eighth took none. In the whole sign-off run of the top in
-       the release build of ``82fdf2b`` ports 1 to 5 and 7 took 415, 415,
+       the release build of ``4519626`` ports 1 to 5 and 7 took 415, 415,
        414, 414, 414 and 414 descriptors in 2,900 cycles (6.00 in 7 cycles
        together) beside stalled ports 0 and 6, port 5 took 200 in 200 cycles
        beside stalled port 2, and port 4 took 50 in 350 cycles beside seven
@@ -600,10 +600,16 @@ section Results, and the flow runs are recorded in runs/.
      - result
    * - C1, C2
      - their tests failed on the RTL of release 1.5 and pass in sign-off's
-       bench of the release build of release 1.6 at the slice and the top
-       (section Revision C). The bench's figures are unchanged: 1.00 R beats
-       and 1.00 descriptors a cycle, pointer chase 8 and staged dequeue 8
-       cycles.
+       bench of the release build of release 1.6 (``4519626``) at the slice,
+       the top and ``dqe_top_eco2`` (section Revision C), all three SIGNOFF
+       PASS. The bench's figures are unchanged: 1.00 R beats and 1.00
+       descriptors a cycle, pointer chase 8 and staged dequeue 8 cycles.
+   * - M1 to M3 on metal revision C1
+     - ten spares from clusters 6 and 15, 1.1 to 35.3 um from the registers
+       they feed; 29 nets rerouted; equiv, rtl, frozen and goals pass in
+       ``dqe_top_eco2``'s whole sign-off run of the release build, and
+       ``overrun_software_order`` passes in its bench (run record Revision
+       C).
    * - E1 to E4
      - their tests pass on the patched copy in the function sign-off of the
        level dqe_top_eco1 (design, bench, coverage and mutants, with the

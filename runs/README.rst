@@ -762,7 +762,7 @@ standard-cell area, or the cell count where that is what the run gave.
      - 0 (router)
      - 25,349 cells at synthesis
      - flow/revision_c.rst
-   * - revision C, top flow (``b1c9e9d`` and later, same final DEF)
+   * - revision C, top flow (``b1c9e9d`` to ``1dee5e3``, same final DEF)
      - top
      - final
      - +32.9
@@ -770,9 +770,9 @@ standard-cell area, or the cell count where that is what the run gave.
      - +12.6 (FF)
      -
      - 0 (router)
-     - 42,954 cells at synthesis
+     - 42,948 cells at synthesis, revision 2 of the record in the RTL
      - flow/revision_c.rst
-   * - release 1.6 build, clean make signoff of ``82fdf2b``
+   * - first release 1.6 build, clean make signoff of ``82fdf2b``
      - slice
      - sign-off, PASS (28 passed)
      - +56.9
@@ -782,7 +782,7 @@ standard-cell area, or the cell count where that is what the run gave.
      - 0 (deck)
      - slice 41.09 mW, 32,072 placed cells
      - signoff_release.rst
-   * - release 1.6 build, clean make signoff of ``82fdf2b``
+   * - first release 1.6 build, clean make signoff of ``82fdf2b``
      - top
      - sign-off, FAIL (28 passed, levels failed)
      - +43.5
@@ -792,23 +792,83 @@ standard-cell area, or the cell count where that is what the run gave.
      - 0 (deck)
      - slices drawn at 0 mW, so power and drop not the block's
      - signoff_release.rst
-   * - release 1.6 build, ``dqe_top_eco2``
+   * - first release 1.6 build, ``dqe_top_eco2``
      - ``dqe_top_eco2``
-     - sign-off, frozen check in error, audit unfinished at the stop
-     -
-     -
-     -
+     - sign-off, FAIL (frozen in error: start is the final layout)
+     - +43.5
+     - 0
+     - +12.3 (FF)
      -
      - 0 (deck)
      - a copy of the top's layout
+     - signoff_release.rst
+   * - revision C, top flow with revision 1 of the record (``ea87cb1``)
+     - top
+     - final
+     - +25.1
+     - 0
+     - +12.6 (FF)
+     -
+     - 0 (router)
+     - 42,768 cells at synthesis
+     - flow/revision_c.rst
+   * - metal revision C1, first patch trial
+     - ``dqe_top_eco2``
+     - frozen and equiv only, frozen failed (M7, V6 of ``net9291``)
+     - +29.2
+     - 0
+     - +12.6 (FF)
+     -
+     - 0 (router)
+     - 10 spares, 31 nets rerouted
+     - flow/revision_c.rst
+   * - metal revision C1, second patch trial (``4519626``)
+     - ``dqe_top_eco2``
+     - frozen and equiv passed, then 11 more checks alone
+     - +29.2
+     - 0
+     - +12.6 (FF)
+     -
+     - 0 (router)
+     - 10 spares, 29 nets rerouted
+     - flow/revision_c.rst
+   * - release 1.6 build, clean make signoff of ``4519626``
+     - slice
+     - sign-off, PASS (28 passed)
+     - +56.9
+     - 0
+     - +12.8 (FF)
+     -
+     - 0 (deck)
+     - slice 41.09 mW, 32,072 placed cells
+     - signoff_release.rst
+   * - release 1.6 build, clean make signoff of ``4519626``
+     - top
+     - sign-off, PASS (29 passed)
+     - +33.4
+     - 0
+     - +12.5 (FF)
+     -
+     - 0 (deck)
+     - 194.74 mW, 62,894 placed cells
+     - signoff_release.rst
+   * - release 1.6 build, clean make signoff of ``4519626``
+     - ``dqe_top_eco2``
+     - sign-off, PASS (30 passed)
+     - +33.4
+     - 0
+     - +12.5 (FF)
+     -
+     - 0 (deck)
+     - 194.74 mW, 29 nets rerouted
      - signoff_release.rst
 
 The sign-off runs on earlier builds with the layout, deck and timing groups
 alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. ``signoff.csv``
 holds the figures that the whole runs with ``--record`` wrote, against
-which the record check compares later runs; section Release 1.6 of
-``signoff_release.rst`` says which rows the release build of 1.6 renewed.
-``signoff/pending`` is empty.
+which the record check compares later runs; its rows are those of the
+release build of 1.6 (``4519626``) at all three levels.
+``signoff/pending`` holds the own clock report and its no-gate broken case.
 
 ``release/`` holds excerpts of the timing, IR drop and cell reports of the
 build that it names, written by ``make release-excerpts`` from those of

@@ -81,9 +81,12 @@ Layout
 ------
 
 The floorplans, grids, trees and settings are those of release 1.5. The
-trial build of the working tree at ``1d8aa21`` and the commits after it, at
-four threads, and the release build of ``82fdf2b`` wrote the same final
-DEFs (``8415fbbc...`` for the slice, ``ac466353...`` for the top).
+trial build of the working tree at ``ea87cb1`` and the commits after it, at
+four threads, and the release build of ``4519626`` wrote the same final
+DEFs (``8415fbbc...`` for the slice, ``a3b738da...`` for the top and
+``bf81547e...`` for ``dqe_top_eco2``). The slice's is also that of the
+first build of release 1.6, whose RTL held revision 2 of the error record
+in the top only.
 
 .. list-table:: Flow's final timing at SS and FF (``6_1_final.timing.rpt``)
    :header-rows: 1
@@ -99,22 +102,27 @@ DEFs (``8415fbbc...`` for the slice, ``ac466353...`` for the top).
      - +13.0 ps
    * - ``dqe_top``, core_clk setup at SS
      - +64.5 ps (``dqe_top_eco2``), +70.3 ps (``dqe_top``)
-     - +32.9 ps
+     - +25.1 ps (``dqe_top``), +29.2 ps (``dqe_top_eco2``)
    * - ``dqe_top``, core_clk hold at FF
      - +12.9 ps (sign-off)
-     - +12.6 ps
+     - +12.6 ps at both
 
-The top's worst core_clk path at SS runs from the order list of slice 0's
-receive buffer through its 20-way read multiplexer into the output
-register of port 6:
+The top's worst core_clk path at SS in the flow runs from ``core_rst_n``,
+whose budget is half the period, through hold buffers into the R valid
+register of the AXI read manager. Sign-off, with its own extraction, gives
+the top +33.4 ps:
 
 .. code-block:: text
 
-   Startpoint: u_consumer_xbar.gen_buffer[0].u_receive_buffer.waiting[5]$_DFF_P_
-   Endpoint: u_consumer_xbar.gen_output[6].desc_q[47]$_DFF_P_
-                                 32.9   slack (MET)
+   Startpoint: core_rst_n (input port clocked by core_clk)
+   Endpoint: u_axi_read_manager.r_valid_q$_SDFF_PP0_
+        1   0.6   32.2  103.6 1501.5 v hold29235/Y (HB4xp67_ASAP7_75t_R)
+                                 25.1   slack (MET)
 
-The top's ECO stage met setup, hold, slew and load after 3 rounds. The whole
+The top's ECO stage met setup, hold, slew and load after 4 rounds. In the
+first build of release 1.6, with revision 2 of the record in the RTL, the
+top's worst path ran from slice 0's receive buffer into port 6's output
+register at +32.9 ps. The whole
 sign-off runs of the release build are in run record Release sign-off runs,
 section Release 1.6.
 
