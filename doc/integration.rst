@@ -11,14 +11,16 @@ Interface specification, and the structure behind them in the Design
 specification. This document lists what the chip must provide and what it
 must know.
 
-The block delivered is ``dqe_top`` of release 1.6 (revision C), with
-revision 2 in ID bits 35:32. Its RTL holds the error record with OVERRUN,
-the clock gates of its register files and receive buffers of 20 entries, and
-its ports are those of the releases before it. The level ``dqe_top_eco2``
-has the same layout and hands off the same views under its own name.
+The block delivered is ``dqe_top_eco2`` of release 1.6, metal revision C1
+on revision C, with revision 2 in ID bits 35:32. Revision C is ``dqe_top``
+built from RTL with the clock gates of its register files and receive
+buffers of 20 entries, and C1 adds the error record's OVERRUN bit in metal
+on its spare cells, as release 1.5 did on revision B. Its ports are those of
+the releases before it, and its views are handed off under its own name
+beside those of its base ``dqe_top``, which reads revision 1.
 
 The figures come from the release build of release 1.6 and its whole
-sign-off runs, a clean ``make signoff`` of commit ``82fdf2b``, unless a
+sign-off runs, a clean ``make signoff`` of commit ``4519626``, unless a
 table names another run. The outline, pins, grid and bump plan are those of
 releases 1.1 to 1.5.
 
@@ -54,7 +56,7 @@ only the supply on M8 and M9, so the chip routes no signals over the block.
      - M5
      - ``m_axi_*``
      - 356
-     - x = 158.508 to 281.004, over the tag table
+     - x = 158.508 to 256.428, over the tag table
    * - south
      - M5
      - ``core_rst_n``
@@ -107,19 +109,19 @@ build. The LEF view of the delivered build gives the exact positions.
      - 55.116 to 110.028
    * - 2
      - 110.052 to 165.078
-     - 110.508 to 165.036
+     - 112.908 to 165.036
    * - 3
      - 165.078 to 220.104
      - 165.132 to 220.044
    * - 4
      - 220.104 to 275.130
-     - 221.004 to 239.628
+     - 222.348 to 241.548
    * - 5
      - 275.130 to 330.156
      - 275.148 to 330.156
    * - 6
      - 330.156 to 385.182
-     - 330.252 to 346.092
+     - 330.252 to 355.020
    * - 7
      - 385.182 to 440.208
      - 385.260 to 399.660
@@ -161,7 +163,7 @@ trees against the insertion delay below, which is the mean clock arrival at
 the block's registers, the point from which the port budgets count (section
 Port timing).
 
-.. list-table:: Mean clock arrival at the registers, release build of release 1.6, whole sign-off run of the top at ``82fdf2b`` (ps)
+.. list-table:: Mean clock arrival at the registers, release build of release 1.6, clocks check of the whole sign-off runs of ``dqe_top_eco2`` and ``dqe_top`` (ps)
    :header-rows: 1
 
    * - clock
@@ -169,22 +171,26 @@ Port timing).
      - TT
      - FF
    * - ``core_clk``
-     - 562.8
-     - 416.2
-     - 330.3
+     - 543.5
+     - 399.9
+     - 316.8
    * - ``ft_clk``
-     - 333.7
-     - 255.3
-     - 207.8
+     - 323.1
+     - 246.1
+     - 199.5
    * - ``reg_clk``
-     - 151.2
-     - 106.3
-     - 81.3
+     - 155.9
+     - 109.3
+     - 83.5
+
+The two levels agree to within 0.001 ps, because the metal change leaves
+the clock tree and every register in place.
 
 The clock report of the same build (``make clock-report``) gives the spread
-at the top's flip-flops, spare flip-flops included.
+at the top's flip-flops, spare flip-flops included. Its runs of
+``dqe_top_eco2`` and ``dqe_top`` give the same figures.
 
-.. list-table:: Insertion delay at the top's flip-flops, release build of release 1.6, clock report (ps)
+.. list-table:: Insertion delay at the top's flip-flops, release build of release 1.6, clock report of ``dqe_top_eco2`` and ``dqe_top`` (ps)
    :header-rows: 1
 
    * - clock
@@ -192,28 +198,30 @@ at the top's flip-flops, spare flip-flops included.
      - SS, range and mean
      - FF, range and mean
    * - ``core_clk``
-     - 17,013
-     - 546.3 to 578.8, 562.0
-     - 307.2 to 344.7, 327.7
+     - 17,012
+     - 530.6 to 583.2, 544.5
+     - 295.9 to 336.9, 315.0
    * - ``ft_clk``
      - 1,152
-     - 317.9 to 321.2, 319.7
-     - 192.7 to 195.9, 194.6
+     - 312.7 to 316.6, 314.3
+     - 188.1 to 191.8, 189.8
    * - ``reg_clk``
      - 155
-     - 149.6 to 155.5, 151.8
-     - 80.0 to 83.4, 81.6
+     - 153.9 to 159.1, 156.5
+     - 82.6 to 85.3, 83.8
 
 The clock report holds the core_clk skew among the flip-flops of a level to
-30 ps. In the release build of release 1.6 the top exceeds it at every
-corner (32.5, 30.5 and 37.5 ps at SS, TT and FF) and the slice at SS
-(35.0 ps), so ``make clock-report`` fails. Sign-off's clocks check passes
-at both levels, with every port register of the top within 18.5 ps of its
-clock's mean.
+30 ps. In the release build of release 1.6 both ``dqe_top_eco2`` and
+``dqe_top`` exceed it at every corner (52.6, 40.6 and 41.0 ps at SS, TT and
+FF) and the slice at SS (35.0 ps), so ``make clock-report`` fails.
+Sign-off's clocks check passes at all three levels, with every port
+register of the top within 36.9 ps of its clock's mean against a limit of
+55.6 ps, and every port register of the slice within 16.4 ps.
 
 The core_clk tree of the top is a trunk with band trees trimmed on the
 routes. The flat runs of the same report time the top with the slices' own
-trees and give each slice's flip-flops against the mean of the top's.
+trees and give each slice's flip-flops against the mean of the top's. The
+flat runs of ``dqe_top_eco2`` and ``dqe_top`` agree.
 
 .. list-table:: Slices' core_clk flip-flops against the top's mean, release build of release 1.6, flat clock report (ps)
    :header-rows: 1
@@ -222,20 +230,20 @@ trees and give each slice's flip-flops against the mean of the top's.
      - SS
      - FF
    * - ``u_slice0``
-     - +6.4
-     - -4.1
+     - -1.7
+     - -0.3
    * - ``u_slice1``
-     - +1.1
-     - -6.8
+     - -4.4
+     - -1.9
    * - ``u_slice2``
-     - +7.4
-     - -5.0
+     - -4.5
+     - -1.9
    * - ``u_slice3``
-     - +6.0
-     - -5.9
+     - -0.2
+     - -0.6
 
 The flat runs pass, with the largest skew of a register pair across a
-slice's boundary at 36.4 ps (SS) against their limit of 150 ps.
+slice's boundary at 32.2 ps (SS) against their limit of 150 ps.
 
 Resets
 ------
@@ -371,25 +379,37 @@ core_clk logic, at its synchroniser only. That path is bounded at 3,611 ps
 in func and 5,111 ps in shift, without hold, and the chip must give it no
 tighter relation.
 
-.. list-table:: Worst slack with the budgets in place, release build of release 1.6, whole sign-off run of the top at ``82fdf2b`` (ps)
+.. list-table:: Worst slack with the budgets in place, release build of release 1.6, slack check of the whole sign-off runs (ps)
    :header-rows: 1
 
-   * - mode
+   * - level
+     - mode
      - setup at SS, estimate
      - hold at FF
-   * - func
-     - +43.5
-     - +12.3
-   * - shift
-     - +762.6
-     - +12.3
+   * - ``dqe_top_eco2``
+     - func
+     - +33.4
+     - +12.5
+   * - ``dqe_top_eco2``
+     - shift
+     - +762.4
+     - +12.5
+   * - ``dqe_top``
+     - func
+     - +33.4
+     - +12.5
+   * - ``dqe_top``
+     - shift
+     - +762.5
+     - +12.5
 
 The setup figures are estimates, because the register files are timed with
 the kit's typical view derated by 10% (Design specification, section
 Memories). Flat timing of the same build, with the routed slice in each of
-the four instances (``make flat-timing``), gives +32.9 ps of setup slack at
-SS and +12.6 ps of hold slack at FF in func, and +759.3 ps and +12.6 ps in
-shift.
+the four instances (``make flat-timing``), gives ``dqe_top_eco2`` a setup
+slack of +27.1 ps at SS and a hold slack of +12.6 ps at FF in func, and
+slacks of +751.2 ps and +12.6 ps in shift. The same runs of ``dqe_top``
+give +26.9 ps and +12.6 ps in func, and +751.3 ps and +12.6 ps in shift.
 
 The constraints count the budgets from the mean clock arrival through the
 procedure ``at_mean_arrival`` of the sign-off installation, which their first
@@ -540,7 +560,7 @@ are stitched in the layout, so their lengths follow the build.
    * - 39
      - core_clk
      - the top's own
-     - 2,122
+     - 2,121
    * - 41:40
      - ft_clk
      - the packet buffer's
@@ -550,15 +570,16 @@ are stitched in the layout, so their lengths follow the build.
      - the register port's
      - 155
 
-The release build of release 1.6 has 31,960 scan flip-flops, 260 of them
+The release build of release 1.6 has 31,959 scan flip-flops, 260 of them
 spare (45 in each slice and 80 in the top). All 43 chains shift at their
 ports in the simulation of the routed netlists of ``dqe_top`` and
 ``dqe_top_eco2`` (``make scan-shift``, 2,385 cycles).
 Every scan flip-flop drives only its inverted output, so ``scan_out`` is
 ``scan_in`` delayed by the chain's length and inverted when that length is
-odd. In the release build of release 1.6 chains 0 to 38 and 42 are
+odd. In the release build of release 1.6 chains 0 to 39 and 42 are
 inverted. The test program must take the lengths and polarities from the
-stitching report of the build it receives (``build/flow/dqe_top/scan_chains.txt``).
+stitching report of the build it receives
+(``build/flow/dqe_top_eco2/scan_chains.txt``, the same as the top's).
 
 Power
 -----
@@ -625,15 +646,11 @@ slice is fed over its M5 supply pins, the top at the feed points above,
 and in the top each slice draws its own run's power at one node at its
 centre.
 
-In the top's whole sign-off run at ``82fdf2b`` the four slices drew 0 mW
-in the power check's instance table, because the slice's own run at
-``4dc3729`` had not finished when the top's power check ran. The top's
-power and drop below are therefore those of its own cells and tag tables
-alone, and its drop leaves out the slices' current. With four slices at the
-slice's 41.09 mW the block's sign-off power is about 195 mW (30.28 + 4 x
-41.09 mW), of which 68.6 mW is Liberty power.
+The block's sign-off power is 194.74 mW, of which 68.74 mW is Liberty
+power. It is made of the top's own cells and tag tables, 30.38 mW with 3 mW
+added to each tag table, and of the four slices at 41.09 mW each.
 
-.. list-table:: Power and static drop, release build of release 1.6, power and ir checks of the slice's run at ``4dc3729`` and the top's at ``82fdf2b``
+.. list-table:: Power and static drop, release build of release 1.6, power and ir checks of the whole sign-off runs, and ``make check-ir``
    :header-rows: 1
 
    * - item
@@ -648,44 +665,59 @@ slice's 41.09 mW the block's sign-off power is about 195 mW (30.28 + 4 x
      - 1.05 and 1.39 mW
      -
      -
-   * - slice, with 3 mW added to each register file
+   * - ``dqe_slice``, with 3 mW added to each register file
      - 41.09 mW (11.09 mW Liberty)
      - 0.302%, 0.326%
      - 1.0%
-   * - top, its own cells and tag tables with 3 mW added to each tag
-       table, the slices at 0 mW
-     - 30.28 mW (24.28 mW Liberty)
-     - 0.709%, 0.835%
+   * - ``dqe_top_eco2``, with 3 mW added to each tag table and each slice
+       at 41.09 mW
+     - 194.74 mW (68.74 mW Liberty)
+     - 1.066%, 0.819%
      - 1.5%
-   * - both levels added (``make check-ir``)
+   * - ``dqe_top``, counted in the same way
+     - 194.74 mW (68.74 mW Liberty)
+     - 1.066%, 0.819%
+     - 1.5%
+   * - ``dqe_slice`` and ``dqe_top_eco2`` added
      -
-     - not judged, the check failed without the top's sign-off report
+     - 1.368%, 1.145%
+     - 2.5%
+   * - ``dqe_slice`` and ``dqe_top`` added
+     -
+     - 1.368%, 1.145%
      - 2.5%
 
-In the top's run the worst node of VDD is an output buffer near the east
-edge (435.11, 38.61 um), and that of VSS a cell in the channel between
-slices 0 and 1 (103.84, 108.54 um). In the slice's run they are a clock
-tree buffer (13.66, 38.07 um) on VDD and a register file's pins (42.47,
-19.34 um) on VSS. ``make reports`` writes the places of each level to
-``build/reports/LEVEL/ir.txt`` and maps each rail in ``ir_VDD.png`` and
-``ir_VSS.png`` beside it.
+In the runs of both ``dqe_top_eco2`` and ``dqe_top`` the worst node of VDD
+is a clock buffer above the tag tables (218.00, 35.91 um), and that of VSS
+a cell in the channel between slices 0 and 1 (103.84, 107.46 um). In the
+slice's run they are a clock tree buffer (13.66, 38.07 um) on VDD and a
+register file's pins (42.47, 19.34 um) on VSS. ``make reports`` writes the
+places of each level to ``build/reports/LEVEL/ir.txt`` and maps each rail
+in ``ir_VDD.png`` and ``ir_VSS.png`` beside it.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the three levels from the routed build
-into ``build/handoff/dqe_top/``, ``build/handoff/dqe_top_eco2/`` and
+into ``build/handoff/dqe_top_eco2/``, ``build/handoff/dqe_top/`` and
 ``build/handoff/dqe_slice/``, each folder with a ``SHA256SUMS`` file that
-sums the others. The chip needs only those of ``dqe_top``, the delivered
-block. The folder of ``dqe_top_eco2`` holds the same views under its own
-file names. In the release build of release 1.6 its GDS, LEF, netlist,
-SPEF, SDC and spare list files have the same sums as the top's
-(``SHA256SUMS`` of both folders), and its Liberty views differ from the
-top's only in the library name (``dqe_top_eco2_SS`` and so on). Inside
-every view of both folders the block is named ``dqe_top``. The slice's
-views serve flat timing and reviews of the slice alone.
+sums the others. The chip needs only those of ``dqe_top_eco2``, the
+delivered block of release 1.6. The views of ``dqe_top`` are those of its
+base, revision C without the metal change, and the slice's serve flat
+timing and reviews of the slice alone.
 ``make check-handoff-pins`` compares the pins of each LEF and Liberty view
 with the RTL ports.
+
+In the release build of release 1.6 every file of the three folders matches
+its ``SHA256SUMS``. The GDS, LEF, netlist, SPEF, Liberty and spare list
+files of ``dqe_top_eco2`` are written from its own routed layout and have
+sums of their own. Its LEF gives the same pins and supply straps as the
+top's, and its Liberty views differ from the top's in timing values, by
+at most 0.59 ps in the SS view. Its two SDC files have the same sums as the
+top's, because the register that each hand-off SDC names is the same in
+both layouts. Inside
+every view the block is named ``dqe_top``, and only the Liberty library
+names carry the level's name (``dqe_top_eco2_SS`` and so on).
 
 .. list-table::
    :header-rows: 1
@@ -768,9 +800,42 @@ each spare cell's instance, cell, place and orientation. A change that moves
 a tie's pins must first clear the do-not-touch mark that the flow sets on
 the tie nets.
 
-No spare cell is used in release 1.6. ``dqe_top_eco2`` is signed off on
-the routed top's own layout, so it has no patch and no mask layer of its own,
-and its spare list is a copy of the top's.
+Metal revision C1 (level ``dqe_top_eco2``) uses ten spare cells of the top,
+eight in cluster 6 near the register port and two in cluster 15 near the
+result register of bit 9, and no spare of the slices. Its spare list marks
+them as used.
+
+.. list-table:: Spare cells used by metal revision C1
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - centre (um)
+     - use
+   * - ``spare_6_sdfh_2``
+     - SDFHx1
+     - 186.651, 19.845
+     - OVERRUN register, which keeps its place on scan chain 35
+   * - ``spare_6_nand2_1``, ``spare_6_nand2_2``
+     - NAND2xp5
+     - 185.976, 19.305; 187.164, 19.035
+     - overrun next state (an error with bit 8 set, a clear or reset)
+   * - ``spare_6_aoi21_2``
+     - AOI21xp5
+     - 186.921, 19.035
+     - overrun next state
+   * - ``spare_6_nor2_1``, ``spare_6_nor2_2``
+     - NOR2xp67
+     - 187.056, 19.305; 186.246, 19.305
+     - OVERRUN read, bit 32 of the result
+   * - ``spare_6_oai21_2``, ``spare_6_inv_3``
+     - OAI21xp5, INVx2
+     - 186.381, 20.115; 186.138, 20.115
+     - bit 33 of the result (the ID read's revision bit)
+   * - ``spare_15_aoi21_2``, ``spare_15_inv_3``
+     - AOI21xp5, INVx2
+     - 153.333, 36.585; 152.874, 36.045
+     - bit 9 of the result (OVERRUN at index 4)
 
 .. list-table:: Spare cells, release build of release 1.6, spare lists
    :header-rows: 1
@@ -795,13 +860,13 @@ and its spare list is a copy of the top's.
      - 40
    * - INVx2, BUFx2
      - 64, 32
-     - 107, 80
+     - 104, 80
    * - TIELOx1
      - 80
      - 160
    * - spare cells
      - 397, none used
-     - 787, none used
+     - 784, none used in ``dqe_top`` and 10 used in ``dqe_top_eco2``
    * - farthest standard cell from a cluster
      - 21.5 um
      - 29.2 um
@@ -863,44 +928,37 @@ Sign-off
 --------
 
 The release build of release 1.6 is a clean ``make signoff
-SIGNOFF_CORES=12 SIGNOFF_ARGS=--record PNR_CPUS=8-11`` of commit
-``82fdf2b``. The slice's whole sign-off ran again on the same build at
-``4dc3729``, whose only change is the slice's list of bench runs, and the
-slice's figures in this document come from that run. ``signoff/pending`` is
-empty. What stays open is listed in the README.
+SIGNOFF_CORES=7 SIGNOFF_ARGS=--record PNR_CPUS=0-3 SYNTH_THREADS=4`` of
+commit ``4519626``. It ran the whole sign-off of the slice, the top and
+``dqe_top_eco2`` in that order, then the hand-off, the project's own checks
+and the reports. ``make signoff`` ended with an error, because two of the
+own checks failed (table below). ``signoff/pending`` lists the two. What stays
+open is listed in the README.
 
-.. list-table:: Verdicts, release build of release 1.6
+.. list-table:: Verdicts, release build of release 1.6, sign-off log
    :header-rows: 1
 
    * - run
      - verdict
-   * - ``dqe_slice``, whole sign-off at ``82fdf2b``
-     - SIGNOFF PASS, 28 checks passed
-   * - ``dqe_slice``, whole sign-off at ``4dc3729``
-     - SIGNOFF PASS, 28 checks passed
-   * - ``dqe_top``, whole sign-off at ``82fdf2b``
-     - SIGNOFF FAIL, not signed off: 28 checks passed and ``levels`` failed
-       (``dqe_slice: no run of its own has judged this GDS``)
+   * - ``dqe_slice``, whole sign-off
+     - SIGNOFF PASS, 28 checks passed, and frozen, antenna, rebuilt,
+       levels, faults and record not applicable
+   * - ``dqe_top``, whole sign-off
+     - SIGNOFF PASS, 29 checks passed, and frozen, antenna, rebuilt,
+       faults and record not applicable
    * - ``dqe_top_eco2``, whole sign-off
-     - No verdict. The run of ``make signoff`` was stopped, and a separate
-       run into ``build/signoff/dqe_top_eco2_p`` was still in sign-off's
-       SDC audit at the end of the session. Its ``frozen`` check ends in
-       ERROR (``frozen.start is the final layout itself``), and its other
-       finished checks pass.
+     - SIGNOFF PASS, 30 checks passed, and antenna, rebuilt, faults and
+       record not applicable
    * - own checks (``make signoff-scripts``, ``build/signoff/scripts.txt``)
-     - 27 checks, 22 PASS and 5 FAIL: ``clock-report`` (skew, section
-       Clocks), ``clock-report-bad`` (its case without a register file's
-       clock gate also meets the slice's skew fault), ``check-ir``,
-       ``check-rf-power`` and ``rf-activity`` (no sign-off report of the top
-       or of ``dqe_top_eco2`` to read, although the gating held on all 42
-       register files)
+     - 30 checks, 28 PASS and 2 FAIL: ``clock-report`` (skew, section
+       Clocks) and ``clock-report-bad``, whose case without a register
+       file's clock gate also meets the slice's skew fault and so ends with
+       two faults where the check expects one
 
-The top's run at ``82fdf2b`` overlapped the slice's run at ``4dc3729``,
-which rewrote the slice's run folder while the top's checks read it. The
-top's ``levels`` check reports that no run of the slice has judged its GDS,
-and its power and drop checks counted the slices at 0 mW (section Power).
-Every other check of the top passed, its timing and clock checks among
-them.
+The frozen check of ``dqe_top_eco2`` passes 13 of 13 items against the
+routed top, with no change to the placement, the pins, the outline, the
+clock tree or the layers M7 to M9 and V6 to V8. Its figures count no cell
+added, removed, resized or moved and 29 nets rerouted.
 
 .. list-table::
    :header-rows: 1
@@ -908,20 +966,20 @@ them.
    * - item
      - state
    * - size of the top
-     - 42,948 cells at synthesis (42,916 without buffers and ties, against
-       32,000 planned and at most 48,000 in sign-off's size check), and
-       191,270 placed cells in the engine (62,982 in the top and 32,072 in
-       each slice, sign-off's placed_cells) against about 120,000. This does
-       not block the hand-off.
+     - 42,768 cells at synthesis in ``dqe_top`` (42,736 without buffers
+       and ties, against 32,000 planned and at most 48,000 in sign-off's
+       size check), and 42,948 (42,916) in the patched copy that the
+       sign-off of ``dqe_top_eco2`` reads. The engine has 191,182 placed
+       cells (62,894 in the top and 32,072 in each slice, sign-off's
+       placed_cells) against about 120,000. This does not block the
+       hand-off.
    * - surviving mutants
-     - Slice, two of 30 in the run at ``4dc3729``: bit 9 of
-       ``port_count_next`` inverted where it is compared with 5, which
-       changes no outcome, and ``send`` stuck at 1 in the fetch requester,
-       not visible at the ports. Top, one of 30 (bit 44 of entry 17 of slice
-       0's receive buffer inverted) and one of 20 control mutants
-       (``port_change`` of slice 2's context pipeline inverted), each caught
-       by a test added after the build (Verification, section Revision C).
-       Both levels' mutant checks pass.
+     - Slice, two of 30: bit 9 of ``port_count_next`` inverted where it is
+       compared with 5, which changes no outcome, and ``send`` stuck at 1
+       in the fetch requester, not visible at the ports. Top and
+       ``dqe_top_eco2``, none of 30 and none of 20 control mutants. The
+       mutant checks of all three levels pass.
    * - release bars
-     - Not run for release 1.6 (``signoff run --release``). The build has
-       no ``build/release`` folder.
+     - Not run for release 1.6 (``signoff run --release``). The sign-off
+       log shows no such run, every level's report reads ``release``
+       false, and the build has no ``build/release`` folder.

@@ -908,30 +908,58 @@ All three release runs pass, with the record check equal to the figures of
 ``runs/signoff.csv``. A CI run of ``3e01a90`` shared the machine for 20
 minutes of the top's run.
 
+Release 1.6, first build
+------------------------
+
+The first build of release 1.6 was ``make signoff SIGNOFF_CORES=12
+SIGNOFF_ARGS=--record PNR_CPUS=8-11`` in a clean checkout of ``82fdf2b``,
+whose RTL held revision 2 of the error record and whose ``dqe_top_eco2`` was
+a copy of the routed top. Layout took 25 min 24 s (final DEFs: slice
+``8415fbbc...``, top ``ac466353...``, both those of the trial build).
+
+.. code-block:: text
+
+   SIGNOFF PASS dqe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL dqe_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+           fail dqe_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   ERROR frozen       0 of 1 items passed, 36 s
+           error run: frozen.start is the final layout itself
+   SIGNOFF FAIL dqe_top_eco2 (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults, record
+
+A second whole run of the slice, started in the same build while the top's
+ran, emptied the slice's folder, so the top's levels check found no run of
+the slice and its power counted the slices at 0 mW. ``dqe_top_eco2``'s frozen
+check refused a level whose final layout is its start, so the level was
+made a metal revision again (run record Revision C). The top's mutant check
+left two survivors, for which ``full_receive_buffer`` and
+``control_port_change`` were added, and the own clock report failed on the
+flip-flops' skew (slice 35.0 ps at SS, top 32.5, 30.5 and 37.5 ps at SS, TT
+and FF). No row of this build was kept in ``runs/signoff.csv``.
+
 Release 1.6
 -----------
 
-Release 1.6 delivers ``dqe_top`` of revision C, a new layout of both levels
-from RTL (run record Revision C). Its release build is ``make signoff
-SIGNOFF_CORES=12 SIGNOFF_ARGS=--record PNR_CPUS=8-11`` in a clean checkout
-of ``82fdf2b`` beside the project's own, with an empty build folder, at the
-flow's four threads. ``make signoff-build`` ran first, alone, and the
-checkout was then moved to ``82fdf2b`` itself, which changes only the bench
-and its run list; the make then found every stage of the layout up to date.
+Release 1.6 delivers ``dqe_top_eco2``, metal revision C1 on ``dqe_top``
+revision C (run record Revision C). Its release build is ``make signoff
+SIGNOFF_CORES=7 SIGNOFF_ARGS=--record PNR_CPUS=0-3 SYNTH_THREADS=4`` in a
+clean checkout of ``4519626`` beside the project's own, with an empty build
+folder, on seven cores at the flow's four threads, and nothing else ran
+whole sign-offs meanwhile.
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - time
-   * - synthesis, slice and top to GDS, the slice's views, the copy of the
-       top for ``dqe_top_eco2``
-     - 25 min 24 s
-   * - whole sign-off of the slice at ``82fdf2b``
-     - 27 min
+   * - synthesis, slice and top to GDS, the slice's views, metal revision C1
+     - about 30 min
+   * - whole sign-off of the slice
+     - about 22 min
    * - whole sign-off of the top
-     - about 82 min, most of it in sign-off's SDC audit of the slow
-       corner's two modes (63 min each, side by side)
+     - 83 min, most of it in sign-off's SDC audit of the slow corner's two
+       modes side by side (sdc passed at 4,954 s of the run)
+   * - whole sign-off of ``dqe_top_eco2``
+     - 83 min (sdc passed at 4,993 s)
 
 .. list-table:: Final layouts
    :header-rows: 1
@@ -939,103 +967,83 @@ and its run list; the make then found every stage of the layout up to date.
    * - level
      - final DEF (md5)
    * - ``dqe_slice``
-     - ``8415fbbc8ba814395943382b028338f7``, that of the trial build
+     - ``8415fbbc8ba814395943382b028338f7``, that of the trial build and of the first build
    * - ``dqe_top``
-     - ``ac4663534345790fe8df23112b173e39``, that of the trial build
+     - ``a3b738da6d6da632c39473bb76783e7c``, that of the trial build
    * - ``dqe_top_eco2``
-     - a copy of the top's
+     - ``bf81547eebc91631d710b3dac722f2f4``, that of the trial build
 
-The make ran the slice's and the top's whole runs with ``--record``:
+The make ran the three whole runs with ``--record``:
 
 .. code-block:: text
 
    SIGNOFF PASS dqe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   figures: ... setup_slack_ns=0.056906 hold_slack_ns=0.012751 liberty_power_mw=11.089 register_file_power_mw=5.5731
-   SIGNOFF FAIL dqe_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
-           fail dqe_slice: no run of its own has judged this GDS; see 'signoff help levels'
-   figures: ... synth_cells=42948 setup_slack_ns=0.04345 hold_slack_ns=0.012272 power_mw=30.28 liberty_power_mw=-95.72
+   figures: ... synth_cells=25339 ... power_mw=41.089 ... setup_slack_ns=0.056906 hold_slack_ns=0.012751 ... liberty_power_mw=11.089
+   SIGNOFF PASS dqe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... synth_cells=42768 ... power_mw=194.74 ... setup_slack_ns=0.033427 hold_slack_ns=0.01248 ... liberty_power_mw=68.739
+   SIGNOFF PASS dqe_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+   figures: ... synth_cells=42948 ... power_mw=194.74 ... setup_slack_ns=0.033426 hold_slack_ns=0.01248 ... liberty_power_mw=68.74
 
-The slice's run at ``82fdf2b`` used the slice's own list of bench runs,
-which lacked the revision 2 and revision C tests. While the top's run
-went on, the slice's whole run was repeated in the same build at
-``4dc3729``, which gives the slice the top's twelve runs, and passed again
-(28 passed, 55 min 34 s at three threads, bench 54.0 s, mutants 28 of 30
-and 20 of 20, coverage 99.6% and 99.5%). That run emptied the slice's
-folder while it ran, and the top's levels check, which reads it, found no
-run of the slice. Without it the top counted no power for its slices
-(``power_mw`` 30.28 mW), so its power and drop figures are not those of
-the block. Every other check of the top passed, with setup +43.5 ps at SS,
-hold +12.3 ps at FF, drc and lvs clean, and sign-off's SDC audit of the two
-modes at SS taking 63 minutes each. A repeat of the top's run was started
-and stopped unfinished; it had emptied the first run's folder, so these
-log lines are what is left of the top's report.
+``dqe_top_eco2``'s frozen check passed with no cell added, removed,
+resized or moved and 29 nets rerouted, M7 to M9 and V6 to V8 unchanged, and
+its goals passed (11 of 11, among them ``nets_rerouted`` 29 against at most
+29 and Liberty power 68.74 mW against at most 125 mW). Its equiv and rtl
+checks proved the patched netlist against the patched copy's synthesis and
+RTL, and its bench, coverage (99.79% of lines, 99.70% of branches) and
+mutants (30 of 30, 20 of 20) ran on the patched copy. Both top levels drop
+1.07% on VDD (7.46 mV at a register file's clock buffer) and 0.82% on VSS
+against 1.5%. The top's and ``dqe_top_eco2``'s mutant checks caught every
+mutant (30 of 30, 20 of 20), and the slice's left the two survivors named in
+Verification, section Revision C.
 
-The CSV rows that these runs wrote were taken back, and the slice's and
-the top's rows of ``runs/signoff.csv`` are still those of release 1.4.
-
-``dqe_top_eco2``'s whole run was started beside the top's, in its own
-folder (``signoff run signoff/dqe_top_eco2.toml -j 9 --record --out
-build/signoff/dqe_top_eco2_p``). Its frozen check ended in error at once:
+The hand-off folders and the own checks followed in the same make:
 
 .. code-block:: text
 
-   ERROR frozen       0 of 1 items passed, 36 s
-           error run: frozen.start is the final layout itself
-
-The run ended:
-
-.. code-block:: text
-
-   SIGNOFF FAIL dqe_top_eco2 (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults, record
-   figures: ... power_mw=194.64 setup_slack_ns=0.04345 hold_slack_ns=0.012272 liberty_power_mw=68.638
-
-Its goals check failed only on the frozen figures that the refused check
-did not measure. Its levels check found the slice's run, so its power and
-drop count the four slices: 194.64 mW of ``power_mw`` and 68.64 mW of
-Liberty power for the block, 0.84% of drop on VDD and 0.97% on VSS. The
-project's drop sum, run by hand on its report and the slice's
-(``scripts/check_ir.py``), gave 1.140% on VDD and 1.293% on VSS against
-2.5%.
-
-The make's own process was stopped before ``dqe_top_eco2``'s run, and the
-hand-off folders and the own checks were made by ``make -k handoff -j4``
-and ``make signoff-scripts`` in the same build:
-
-.. code-block:: text
-
-   PASS xcheck                  1 s  build/signoff/script_xcheck.log
+   PASS xcheck                 48 s  build/signoff/script_xcheck.log
    PASS xcheck-case             1 s  build/signoff/script_xcheck-case.log
-   PASS check-floorplan         3 s  build/signoff/script_check-floorplan.log
-   PASS check-floorplan-top     4 s  build/signoff/script_check-floorplan-top.log
-   PASS check-floorplan-bad     3 s  build/signoff/script_check-floorplan-bad.log
-   PASS check-cells-all        80 s  build/signoff/script_check-cells-all.log
+   PASS check-floorplan         2 s  build/signoff/script_check-floorplan.log
+   PASS check-floorplan-top     2 s  build/signoff/script_check-floorplan-top.log
+   PASS check-floorplan-bad     2 s  build/signoff/script_check-floorplan-bad.log
+   PASS check-cells-all        38 s  build/signoff/script_check-cells-all.log
    PASS check-cells-all-bad     0 s  build/signoff/script_check-cells-all-bad.log
-   PASS check-vt                7 s  build/signoff/script_check-vt.log
+   PASS check-vt                4 s  build/signoff/script_check-vt.log
    PASS check-vt-bad            0 s  build/signoff/script_check-vt-bad.log
-   PASS check-feeds             1 s  build/signoff/script_check-feeds.log
-   PASS check-feeds-bad         0 s  build/signoff/script_check-feeds-bad.log
-   PASS scan-shift            241 s  build/signoff/script_scan-shift.log
-   PASS scan-shift-bad         24 s  build/signoff/script_scan-shift-bad.log
-   PASS flat-timing           554 s  build/signoff/script_flat-timing.log
-   PASS flat-timing-bad        64 s  build/signoff/script_flat-timing-bad.log
-   FAIL clock-report          164 s  build/signoff/script_clock-report.log
-   FAIL clock-report-bad       35 s  build/signoff/script_clock-report-bad.log
-   FAIL check-ir                5 s  build/signoff/script_check-ir.log
-   PASS check-ir-bad            3 s  build/signoff/script_check-ir-bad.log
-   FAIL check-rf-power          3 s  build/signoff/script_check-rf-power.log
-   PASS check-rf-power-bad      3 s  build/signoff/script_check-rf-power-bad.log
-   FAIL rf-activity           859 s  build/signoff/script_rf-activity.log
-   PASS rf-activity-bad       819 s  build/signoff/script_rf-activity-bad.log
-   PASS spare-list-bad         16 s  build/signoff/script_spare-list-bad.log
-   PASS check-handoff-pins     57 s  build/signoff/script_check-handoff-pins.log
-   PASS check-handoff-pins-bad    9 s  build/signoff/script_check-handoff-pins-bad.log
-   PASS check-handoff-sdc-bad   22 s  build/signoff/script_check-handoff-sdc-bad.log
+   PASS check-feeds             0 s  build/signoff/script_check-feeds.log
+   PASS check-feeds-bad         1 s  build/signoff/script_check-feeds-bad.log
+   PASS scan-shift            144 s  build/signoff/script_scan-shift.log
+   PASS scan-shift-bad         19 s  build/signoff/script_scan-shift-bad.log
+   PASS flat-timing            93 s  build/signoff/script_flat-timing.log
+   PASS flat-timing-bad        25 s  build/signoff/script_flat-timing-bad.log
+   FAIL clock-report           90 s  build/signoff/script_clock-report.log
+   FAIL clock-report-bad       17 s  build/signoff/script_clock-report-bad.log
+   PASS check-ir                9 s  build/signoff/script_check-ir.log
+   PASS check-ir-bad            2 s  build/signoff/script_check-ir-bad.log
+   PASS check-rf-power          7 s  build/signoff/script_check-rf-power.log
+   PASS check-rf-power-bad      8 s  build/signoff/script_check-rf-power-bad.log
+   PASS rf-activity           514 s  build/signoff/script_rf-activity.log
+   PASS rf-activity-bad       554 s  build/signoff/script_rf-activity-bad.log
+   PASS spare-list-bad          2 s  build/signoff/script_spare-list-bad.log
+   PASS spare-list-used         2 s  build/signoff/script_spare-list-used.log
+   PASS eco-clock-arrivals     47 s  build/signoff/script_eco-clock-arrivals.log
+   PASS eco-clock-arrivals-bad    1 s  build/signoff/script_eco-clock-arrivals-bad.log
+   PASS check-handoff-pins      6 s  build/signoff/script_check-handoff-pins.log
+   PASS check-handoff-pins-bad    2 s  build/signoff/script_check-handoff-pins-bad.log
+   PASS check-handoff-sdc-bad   16 s  build/signoff/script_check-handoff-sdc-bad.log
 
-The clock report fails on the skew among flip-flops (the slice 35.0 ps at
-SS, the top 32.5, 30.5 and 37.5 ps at SS, TT and FF, against 30 ps), its
-no-gate case then finds two faults at the slice instead of one, and the
-drop, register file power and gating power checks fail for want of the
-top's and ``dqe_top_eco2``'s sign-off reports. The gating checker itself
-held on all 42 register files. ``make reports`` and ``make
-release-excerpts`` were not run, so ``runs/release/`` still holds the
-excerpts of release 1.5's build, which name it.
+The clock report fails on the skew among flip-flops against 30 ps: the
+slice 35.0 ps at SS (25.0 at TT, 23.6 at FF), ``dqe_top`` and
+``dqe_top_eco2`` 52.6, 40.6 and 41.0 ps at SS, TT and FF. Its no-gate
+broken case then finds the slice's skew fault beside its own and counts two
+faults. Both stand in ``signoff/pending``, and the make ended with exit 1
+after 262 min 25 s, as it does while an own check fails. Every other own
+check passed: flat timing (setup +27.1 ps at SS, hold +12.6 ps at FF at
+``dqe_top_eco2``), scan shift (43 of 43 chains, 31,959 flip-flops, at each top
+level), the drop sums (1.368% on VDD and 1.145% on VSS against 2.5%), the
+register files' power (24.72 mW) and gating, the spare lists and the spares
+that metal revision C1 uses, and the clock arrivals of ``dqe_top_eco2``
+against the top's (18,319 clock pins, largest change +0.10 ps at SS). ``make
+release-excerpts BUILD_COMMIT=4519626`` then wrote ``runs/release/`` from
+the build's reports. The release bars (``signoff run --release``) were not
+run.
+

@@ -2,7 +2,7 @@ Cells
 =====
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``1ead0af`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``4519626`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 Placed cells are the standard cells of the routed layout without taps, end caps and fill,
@@ -21,36 +21,36 @@ as sign-off's placed_cells counts them.
      - SLVT, all cells (%)
      - SLVT, logic cells (%)
    * - ``dqe_slice``
-     - 25286
-     - 2752.1
-     - 31810
-     - 3492.8
+     - 25339
+     - 2761.5
+     - 32072
+     - 3541.5
      - 3677
      - 0
-     - 9.2
-     - 10.5
+     - 18.1
+     - 20.6
    * - ``dqe_top``
-     - 34461
-     - 5579.3
-     - 51265
-     - 8169.9
+     - 42768
+     - 7277.3
+     - 62894
+     - 10571.0
      - 5466
      - 0
-     - 2.7
-     - 3.0
+     - 10.2
+     - 11.2
    * - ``dqe_top_eco2``
-     - 34363
-     - 5573.2
-     - 51265
-     - 8169.9
+     - 42948
+     - 7292.6
+     - 62894
+     - 10571.0
      - 5466
      - 0
-     - 2.7
-     - 3.0
+     - 10.2
+     - 11.2
 
-With ``dqe_top``, the engine (4 slices and the top) has 178,505 placed cells against the requirement of about 120,000.
+With ``dqe_top``, the engine (4 slices and the top) has 191,182 placed cells against the requirement of about 120,000.
 
-With ``dqe_top_eco2``, the engine (4 slices and the top) has 178,505 placed cells against the requirement of about 120,000.
+With ``dqe_top_eco2``, the engine (4 slices and the top) has 191,182 placed cells against the requirement of about 120,000.
 
 Growth of ``dqe_slice`` after synthesis
 ---------------------------------------
@@ -62,38 +62,38 @@ Growth of ``dqe_slice`` after synthesis
      - cells
      - area (um2)
    * - scan flops (flip-flops swapped)
-     - 3356
-     - +250.5
+     - 3365
+     - +254.7
    * - hold buffers
-     - 2213
-     - +148.5
-   * - gates remapped by repair
-     - 1549
-     - +135.7
+     - 2609
+     - +168.2
    * - repeaters, timing repair
-     - 2071
-     - +131.7
-   * - port buffers
-     - 728
-     - +48.8
-   * - other added cells
-     - 339
-     - +38.7
+     - 1959
+     - +135.7
    * - cells resized
-     - 7340
-     - +33.7
+     - 10058
+     - +50.6
+   * - port buffers
+     - 729
+     - +47.9
+   * - other added cells
+     - 446
+     - +46.2
+   * - gates remapped by repair
+     - 505
+     - +44.7
    * - tie cells
      - 754
      - +33.0
    * - clock buffers
-     - 187
-     - +29.0
+     - 166
+     - +29.7
    * - repeaters, slew and load repair
-     - 175
-     - +13.2
+     - 278
+     - +22.4
    * - cells removed
-     - 1492
-     - -122.1
+     - 713
+     - -53.0
 
 Growth of ``dqe_top`` after synthesis
 -------------------------------------
@@ -105,38 +105,38 @@ Growth of ``dqe_top`` after synthesis
      - cells
      - area (um2)
    * - scan flops (flip-flops swapped)
-     - 13614
-     - +1012.3
+     - 18239
+     - +1355.2
    * - repeaters, timing repair
-     - 9605
-     - +782.5
+     - 10521
+     - +859.3
    * - clock buffers
-     - 1061
-     - +267.3
-   * - port buffers
-     - 2659
-     - +169.2
+     - 1687
+     - +418.5
    * - hold buffers
-     - 2200
-     - +147.2
+     - 3311
+     - +216.0
+   * - port buffers
+     - 2842
+     - +183.3
    * - gates remapped by repair
-     - 1249
-     - +114.0
+     - 1252
+     - +115.7
    * - cells resized
-     - 5460
-     - +74.4
+     - 8981
+     - +91.7
    * - other added cells
-     - 521
-     - +66.8
+     - 658
+     - +77.9
    * - repeaters, slew and load repair
-     - 364
-     - +31.7
+     - 756
+     - +61.4
    * - tie cells
-     - 260
-     - +11.4
+     - 300
+     - +13.1
    * - cells removed
-     - 1115
-     - -86.0
+     - 1201
+     - -98.3
 
 Growth of ``dqe_top_eco2`` after synthesis
 ------------------------------------------
@@ -148,35 +148,35 @@ Growth of ``dqe_top_eco2`` after synthesis
      - cells
      - area (um2)
    * - scan flops (flip-flops swapped)
-     - 13614
-     - +1012.3
+     - 18239
+     - +1355.2
    * - repeaters, timing repair
-     - 9605
-     - +782.5
+     - 10521
+     - +859.3
    * - clock buffers
-     - 1061
-     - +267.3
-   * - port buffers
-     - 2659
-     - +169.2
+     - 1687
+     - +418.5
    * - hold buffers
-     - 2200
-     - +147.2
+     - 3311
+     - +216.0
+   * - port buffers
+     - 2842
+     - +183.3
    * - gates remapped by repair
-     - 1249
-     - +114.0
-   * - other added cells
-     - 684
-     - +86.2
+     - 1252
+     - +115.7
    * - cells resized
-     - 12703
-     - +66.8
+     - 16189
+     - +100.6
+   * - other added cells
+     - 836
+     - +89.0
    * - repeaters, slew and load repair
-     - 364
-     - +31.7
+     - 756
+     - +61.4
    * - tie cells
-     - 281
-     - +12.3
+     - 300
+     - +13.1
    * - cells removed
-     - 1201
-     - -92.7
+     - 1559
+     - -133.5

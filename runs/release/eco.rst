@@ -1,8 +1,8 @@
-Metal revision B1
+Metal revision C1
 =================
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``1ead0af`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``4519626`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 The patch of ``dqe_top_eco2`` on the spare cells of the routed top, as its ECO stage wrote it
@@ -27,71 +27,71 @@ feeds.
      - ``D=eco2_overrun_next``
      - ``scan_chain_35_32``
      - ``u_register_port.u_core.result_rdata\[9\]$_DFF_P_``
-     - 19.7
+     - 34.3
    * - bit32
      - NOR2xp67
      - ``spare_6_nor2_2``
      - 186.246, 19.305
-     - ``A=_19294_ B=_03327_``
+     - ``A=_24375_ B=_03327_``
      - ``eco2_bit32``
      - ``u_register_port.u_core.result_rdata\[32\]$_DFF_P_``
-     - 20.0
+     - 34.7
    * - bit33_low
-     - INVx2
-     - ``spare_6_inv_2``
-     - 186.192, 20.115
-     - ``A=_19416_``
+     - OAI21xp5
+     - ``spare_6_oai21_2``
+     - 186.381, 20.115
+     - ``A1=_24317_ A2=_21805_ B=_24500_``
      - ``eco2_bit33_low``
      - ``u_register_port.u_core.result_rdata\[33\]$_DFF_P_``
-     - 25.3
-   * - bit33
-     - NAND2xp5
-     - ``spare_6_nand2_2``
-     - 186.192, 19.035
-     - ``A=eco2_bit33_low B=_19300_``
-     - ``eco2_bit33``
+     - 22.6
+   * - bit33_slices
+     - INVx2
+     - ``spare_6_inv_3``
+     - 186.138, 20.115
+     - ``A=eco2_bit33_low``
+     - ``eco2_bit33_slices``
      - ``u_register_port.u_core.result_rdata\[33\]$_DFF_P_``
-     - 24.2
+     - 22.3
    * - overrun_read
      - NOR2xp67
      - ``spare_6_nor2_1``
      - 187.056, 19.305
-     - ``A=_19243_ B=scan_chain_35_32``
+     - ``A=_24317_ B=scan_chain_35_32``
      - ``eco2_overrun_read``
      - ``u_register_port.u_core.result_rdata\[9\]$_DFF_P_``
-     - 20.7
+     - 35.3
    * - bit9_low
      - AOI21xp5
-     - ``spare_6_aoi21_1``
-     - 186.651, 20.115
-     - ``A1=eco2_overrun_read A2=net5615 B=_19296_``
+     - ``spare_15_aoi21_2``
+     - 153.333, 36.585
+     - ``A1=eco2_overrun_read A2=_21794_ B=_24378_``
      - ``eco2_bit9_low``
      - ``u_register_port.u_core.result_rdata\[9\]$_DFF_P_``
-     - 19.4
+     - 15.7
    * - bit9
      - INVx2
-     - ``spare_6_inv_1``
-     - 186.408, 20.115
+     - ``spare_15_inv_3``
+     - 152.874, 36.045
      - ``A=eco2_bit9_low``
      - ``eco2_bit9``
      - ``u_register_port.u_core.result_rdata\[9\]$_DFF_P_``
-     - 19.2
+     - 15.6
    * - seen_error
      - NAND2xp5
      - ``spare_6_nand2_1``
-     - 186.408, 19.035
-     - ``A=_17131_ B=_19246_``
+     - 185.976, 19.305
+     - ``A=_21821_ B=_24321_``
      - ``eco2_seen_error``
      - ``spare_6_sdfh_2``
-     - 1.1
+     - 1.2
    * - clear_or_reset
      - NAND2xp5
-     - ``spare_7_nand2_1``
-     - 206.118, 19.035
-     - ``A=net9806 B=_33331_``
+     - ``spare_6_nand2_2``
+     - 187.164, 19.035
+     - ``A=net9259 B=_41769_``
      - ``eco2_clear_or_reset``
      - ``spare_6_sdfh_2``
-     - 20.3
+     - 1.3
    * - overrun_next
      - AOI21xp5
      - ``spare_6_aoi21_2``
@@ -101,26 +101,26 @@ feeds.
      - ``spare_6_sdfh_2``
      - 1.1
 
-The 26 nets routed again: ``_03327_``, ``_17131_``, ``_19243_``, ``_19246_``, ``_19294_``, ``_19296_``, ``_19300_``, ``_19411_``, ``_19416_``, ``_33331_``, ``eco2_bit32``, ``eco2_bit33``, ``eco2_bit33_low``, ``eco2_bit9``, ``eco2_bit9_low``, ``eco2_clear_or_reset``, ``eco2_overrun_next``, ``eco2_overrun_read``, ``eco2_seen_error``, ``net5615``, ``net9806``, ``scan_chain_35_32``, ``spare_6_tie_1``, ``spare_6_tie_2``, ``spare_6_tie_3``, ``spare_7_tie_3``.
+The 29 nets routed again: ``_03327_``, ``_21794_``, ``_21805_``, ``_21821_``, ``_24317_``, ``_24321_``, ``_24375_``, ``_24378_``, ``_24496_``, ``_24500_``, ``_41769_``, ``eco2_bit32``, ``eco2_bit33_low``, ``eco2_bit33_slices``, ``eco2_bit9``, ``eco2_bit9_low``, ``eco2_clear_or_reset``, ``eco2_overrun_next``, ``eco2_overrun_read``, ``eco2_seen_error``, ``net9259``, ``scan_chain_35_32``, ``spare_15_tie_2``, ``spare_15_tie_3``, ``spare_15_tie_4``, ``spare_6_tie_1``, ``spare_6_tie_2``, ``spare_6_tie_3``, ``spare_6_tie_4``.
 
 Layers whose wiring differs from the start (``scripts/layer_diff.py`` on the final DEFs of
 ``dqe_top`` and ``dqe_top_eco2``):
 
 .. code-block:: text
 
-   M1 26 nets
-   M2 26 nets
-   M3 24 nets
-   M4 15 nets
-   M5 12 nets
-   M6 6 nets
-   V1 26 nets
-   V2 24 nets
-   V3 15 nets
-   V4 12 nets
-   V5 6 nets
+   M1 29 nets
+   M2 29 nets
+   M3 27 nets
+   M4 16 nets
+   M5 14 nets
+   M6 7 nets
+   V1 29 nets
+   V2 27 nets
+   V3 16 nets
+   V4 14 nets
+   V5 7 nets
 
-The frozen check of the level's sign-off run against the routed top of release 1.4:
+The frozen check of the level's sign-off run against the routed top:
 
 .. list-table::
    :header-rows: 1
@@ -136,4 +136,4 @@ The frozen check of the level's sign-off run against the routed top of release 1
    * - cells_moved
      - 0
    * - nets_rerouted
-     - 26
+     - 29

@@ -2,7 +2,7 @@ Timing
 ======
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``1ead0af`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``4519626`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 Each level is timed in its sign-off run on its routed layout at every mode and corner, the top
@@ -23,44 +23,44 @@ with its slices as their Liberty views. TNS adds the negative slack of every end
      - failing hold endpoints
    * - func
      - SS
-     - +48.4
+     - +56.9
      - 0.0
-     - +28.3
+     - +30.0
      - 0
      - 0
    * - func
      - TT
-     - +175.6
+     - +159.9
      - 0.0
-     - +19.9
+     - +19.4
      - 0
      - 0
    * - func
      - FF
-     - +242.2
+     - +215.3
      - 0.0
-     - +12.6
+     - +12.8
      - 0
      - 0
    * - shift
      - SS
-     - +5539.2
+     - +5545.9
      - 0.0
-     - +28.3
+     - +30.0
      - 0
      - 0
    * - shift
      - TT
-     - +5664.6
+     - +5648.9
      - 0.0
-     - +19.9
+     - +19.4
      - 0
      - 0
    * - shift
      - FF
-     - +5731.2
+     - +5704.3
      - 0.0
-     - +12.6
+     - +12.8
      - 0
      - 0
 
@@ -76,34 +76,34 @@ The worst path of each functional corner:
      - to
    * - SS
      - setup
-     - +48.4
-     - ``u_credit_arbiter.g_queue[61].g_present.u_queue.port[0]$_SDFFE_PP0P_/QN``
-     - ``u_credit_arbiter.g_queue[31].g_present.u_queue.waiting$_SDFF_PP0_/D``
+     - +56.9
+     - ``core_rst_n``
+     - ``u_credit_arbiter.g_queue[8].g_present.u_queue.port[2]$_SDFFE_PP0P_/D``
    * - SS
      - hold
-     - +28.3
-     - ``u_context_pipeline.stage_queue[1]$_SDFF_PP0_/QN``
-     - ``u_credit_arbiter.g_queue[38].g_present.u_queue.read_index[1]$_SDFFE_PP0P_/SI``
+     - +30.0
+     - ``u_context_pipeline.freed_last_member[2]$_SDFFE_PP0P_/QN``
+     - ``u_context_pipeline.freed_flag[38]$_SDFF_PP0_/SI``
    * - TT
      - setup
-     - +175.6
+     - +159.9
      - ``core_rst_n``
-     - ``u_credit_arbiter.request_valid[3]$_SDFF_PP0_/D``
+     - ``u_credit_arbiter.g_queue[8].g_present.u_queue.port[2]$_SDFFE_PP0P_/D``
    * - TT
      - hold
-     - +19.9
-     - ``u_context_pipeline.stage_queue[1]$_SDFF_PP0_/QN``
-     - ``u_credit_arbiter.g_queue[38].g_present.u_queue.read_index[1]$_SDFFE_PP0P_/SI``
+     - +19.4
+     - ``u_credit_arbiter.g_queue[1].g_present.u_queue.port[0]$_SDFFE_PP0P_/QN``
+     - ``u_credit_arbiter.g_queue[1].g_present.u_queue.port[2]$_SDFFE_PP0P_/SI``
    * - FF
      - setup
-     - +242.2
+     - +215.3
      - ``core_rst_n``
-     - ``u_credit_arbiter.request_valid[3]$_SDFF_PP0_/D``
+     - ``u_credit_arbiter.g_queue[8].g_present.u_queue.port[2]$_SDFFE_PP0P_/D``
    * - FF
      - hold
-     - +12.6
-     - ``u_context_pipeline.stage_queue[1]$_SDFF_PP0_/QN``
-     - ``u_credit_arbiter.g_queue[38].g_present.u_queue.read_index[1]$_SDFFE_PP0P_/SI``
+     - +12.8
+     - ``u_credit_arbiter.port_pending[3]$_SDFF_PP0_/QN``
+     - ``u_credit_arbiter.g_queue[48].g_present.u_queue.port[2]$_SDFFE_PP0P_/SI``
 
 ``dqe_top``
 -----------
@@ -120,44 +120,44 @@ The worst path of each functional corner:
      - failing hold endpoints
    * - func
      - SS
-     - +74.6
+     - +33.4
      - 0.0
-     - +31.5
+     - +29.6
      - 0
      - 0
    * - func
      - TT
-     - +221.6
+     - +181.6
      - 0.0
-     - +19.4
+     - +19.3
      - 0
      - 0
    * - func
      - FF
-     - +294.1
+     - +251.0
      - 0.0
-     - +12.9
+     - +12.5
      - 0
      - 0
    * - shift
      - SS
-     - +804.7
+     - +762.5
      - 0.0
-     - +31.5
+     - +29.6
      - 0
      - 0
    * - shift
      - TT
-     - +895.9
+     - +872.0
      - 0.0
-     - +19.4
+     - +19.3
      - 0
      - 0
    * - shift
      - FF
-     - +942.8
+     - +930.4
      - 0.0
-     - +12.9
+     - +12.5
      - 0
      - 0
 
@@ -173,34 +173,34 @@ The worst path of each functional corner:
      - to
    * - SS
      - setup
-     - +74.6
-     - ``m_axi_rid[0]``
-     - ``u_axi_read_manager.r_id_low_q[13]$_DFF_P_/D``
+     - +33.4
+     - ``core_rst_n``
+     - ``u_axi_read_manager.r_valid_q$_SDFF_PP0_/D``
    * - SS
      - hold
-     - +31.5
-     - ``u_consumer_xbar.port_open[3]$_DFF_P_/QN``
-     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.waiting[0]$_DFF_P_/SI``
+     - +29.6
+     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.u_port_arbiter.after_last[4]$_DFFE_PP_/QN``
+     - ``u_consumer_xbar.gen_buffer[1].u_receive_buffer.head[29]$_DFFE_PP_/SI``
    * - TT
      - setup
-     - +221.6
+     - +181.6
      - ``core_rst_n``
-     - ``u_axi_read_manager.r_valid_q$_SDFF_PP0_/D``
+     - ``u_slice_reset0.rst_n_out$_DFF_P_/D``
    * - TT
      - hold
-     - +19.4
-     - ``u_consumer_xbar.port_open[3]$_DFF_P_/QN``
-     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.waiting[0]$_DFF_P_/SI``
+     - +19.3
+     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[2]$_DFFE_PP_/QN``
+     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[3]$_DFFE_PP_/SI``
    * - FF
      - setup
-     - +294.1
+     - +251.0
      - ``core_rst_n``
-     - ``u_axi_read_manager.r_valid_q$_SDFF_PP0_/D``
+     - ``u_slice_reset0.rst_n_out$_DFF_P_/D``
    * - FF
      - hold
-     - +12.9
-     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.waiting[3]$_DFF_P_/QN``
-     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.head[6]$_DFFE_PP_/SI``
+     - +12.5
+     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[2]$_DFFE_PP_/QN``
+     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[3]$_DFFE_PP_/SI``
 
 ``dqe_top_eco2``
 ----------------
@@ -217,44 +217,44 @@ The worst path of each functional corner:
      - failing hold endpoints
    * - func
      - SS
-     - +76.3
+     - +33.4
      - 0.0
-     - +31.5
+     - +29.6
      - 0
      - 0
    * - func
      - TT
-     - +222.3
+     - +184.2
      - 0.0
-     - +19.4
+     - +19.3
      - 0
      - 0
    * - func
      - FF
-     - +293.2
+     - +251.0
      - 0.0
-     - +12.9
+     - +12.5
      - 0
      - 0
    * - shift
      - SS
-     - +804.7
+     - +762.4
      - 0.0
-     - +31.5
+     - +29.6
      - 0
      - 0
    * - shift
      - TT
-     - +895.9
+     - +872.0
      - 0.0
-     - +19.4
+     - +19.3
      - 0
      - 0
    * - shift
      - FF
-     - +942.8
+     - +930.3
      - 0.0
-     - +12.9
+     - +12.5
      - 0
      - 0
 
@@ -270,34 +270,34 @@ The worst path of each functional corner:
      - to
    * - SS
      - setup
-     - +76.3
-     - ``m_axi_rid[0]``
-     - ``u_axi_read_manager.r_id_low_q[13]$_DFF_P_/D``
+     - +33.4
+     - ``core_rst_n``
+     - ``u_axi_read_manager.r_valid_q$_SDFF_PP0_/D``
    * - SS
      - hold
-     - +31.5
-     - ``u_consumer_xbar.port_open[3]$_DFF_P_/QN``
-     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.waiting[0]$_DFF_P_/SI``
+     - +29.6
+     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.u_port_arbiter.after_last[4]$_DFFE_PP_/QN``
+     - ``u_consumer_xbar.gen_buffer[1].u_receive_buffer.head[29]$_DFFE_PP_/SI``
    * - TT
      - setup
-     - +222.3
+     - +184.2
      - ``core_rst_n``
-     - ``u_axi_read_manager.r_valid_q$_SDFF_PP0_/D``
+     - ``u_slice_reset0.rst_n_out$_DFF_P_/D``
    * - TT
      - hold
-     - +19.4
-     - ``u_consumer_xbar.port_open[3]$_DFF_P_/QN``
-     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.waiting[0]$_DFF_P_/SI``
+     - +19.3
+     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[2]$_DFFE_PP_/QN``
+     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[3]$_DFFE_PP_/SI``
    * - FF
      - setup
-     - +293.2
+     - +251.0
      - ``core_rst_n``
-     - ``u_axi_read_manager.r_valid_q$_SDFF_PP0_/D``
+     - ``u_slice_reset0.rst_n_out$_DFF_P_/D``
    * - FF
      - hold
-     - +12.9
-     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.waiting[3]$_DFF_P_/QN``
-     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.head[6]$_DFFE_PP_/SI``
+     - +12.5
+     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[2]$_DFFE_PP_/QN``
+     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[3]$_DFFE_PP_/SI``
 
 Across the hierarchy
 --------------------
@@ -319,111 +319,111 @@ parasitics in each of its four instances. Each row is the worst clock group of i
      - SS
      - func
      - setup
-     - +29.5
+     - +26.9
      - 0.0
      - core_clk
    * - ``dqe_top``
      - SS
      - func
      - hold
-     - +28.1
+     - +30.1
      - 0.0
      - core_clk
    * - ``dqe_top``
      - SS
      - shift
      - setup
-     - +802.8
+     - +751.3
      - 0.0
      - path delay
    * - ``dqe_top``
      - SS
      - shift
      - hold
-     - +28.1
+     - +30.1
      - 0.0
      - core_clk
    * - ``dqe_top``
      - FF
      - func
      - setup
-     - +280.2
+     - +246.7
      - 0.0
      - core_clk
    * - ``dqe_top``
      - FF
      - func
      - hold
-     - +12.7
+     - +12.6
      - 0.0
      - core_clk
    * - ``dqe_top``
      - FF
      - shift
      - setup
-     - +941.6
+     - +927.4
      - 0.0
      - path delay
    * - ``dqe_top``
      - FF
      - shift
      - hold
-     - +12.7
+     - +12.6
      - 0.0
      - core_clk
    * - ``dqe_top_eco2``
      - SS
      - func
      - setup
-     - +29.5
+     - +27.1
      - 0.0
      - core_clk
    * - ``dqe_top_eco2``
      - SS
      - func
      - hold
-     - +28.1
+     - +30.3
      - 0.0
      - core_clk
    * - ``dqe_top_eco2``
      - SS
      - shift
      - setup
-     - +802.8
+     - +751.2
      - 0.0
      - path delay
    * - ``dqe_top_eco2``
      - SS
      - shift
      - hold
-     - +28.1
+     - +30.3
      - 0.0
      - core_clk
    * - ``dqe_top_eco2``
      - FF
      - func
      - setup
-     - +280.1
+     - +246.7
      - 0.0
      - core_clk
    * - ``dqe_top_eco2``
      - FF
      - func
      - hold
-     - +12.7
+     - +12.6
      - 0.0
      - core_clk
    * - ``dqe_top_eco2``
      - FF
      - shift
      - setup
-     - +941.6
+     - +927.3
      - 0.0
      - path delay
    * - ``dqe_top_eco2``
      - FF
      - shift
      - hold
-     - +12.7
+     - +12.6
      - 0.0
      - core_clk
