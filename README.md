@@ -75,7 +75,7 @@ block).
 | mutants caught | 85% of 30, 70% of 20 | slice 28 of 30 and 20 of 20, top 30 of 30 and 20 of 20, `dqe_top_eco2` 30 of 30 and 20 of 20 | slice 29 of 30, top 30 of 30 | met |
 | coverage | 90% of lines and branches | slice 99.6% and 99.5%, top 99.8% and 99.7% | | met |
 | bench time, twelve runs together | 40 s, a note | 43 s at the slice and 53 s at the top in sign-off's runs; 51.5 s with `make bench` | 44.0 s | over, a note only |
-| CI run time | toward 20 min | 20.0 min on a clean clone of `4519626` (`.ci/run`, empty HOME, eight cores, beside the release build's sign-off) | 20.0 min | met |
+| CI run time | toward 20 min | 15.9 min on a clean clone of `00a77b0` (`.ci/run`, empty HOME, the whole machine); 20.0 min at `4519626` on eight cores beside the release build's sign-off | 20.0 min | met |
 
 ## Revision C
 
@@ -159,9 +159,9 @@ with the broken input it must fail on, and writes the reports. CI
 patched copy of `dqe_top_eco2` (lock, design, bench, coverage, mutants),
 synthesis, the slice through detailed placement with the floorplan check,
 equivalence of the placed slice with the RTL and the early sign-off run of
-each level, side by side. On a clean clone of `4519626` with an empty HOME
-it passed in 20.0 minutes on eight cores beside the release build's
-sign-off.
+each level, side by side. On a clean clone of `00a77b0` with an empty HOME
+it passed in 15.9 minutes (20.0 minutes at `4519626` on eight cores beside
+the release build's sign-off).
 
 Open:
 
