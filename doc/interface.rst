@@ -735,7 +735,7 @@ so software compares that counter with the number of records it has read.
      - next address valid
    * - 2
      - FETCH_OUTSTANDING
-     - a read of the queue is outstanding
+     - a fetch of the queue is decided and its block has not yet completed
    * - 3
      - FETCH_PENDING
      - a fetch is decided and not yet sent, waiting for a fetch credit or for its turn
