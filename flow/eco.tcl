@@ -50,11 +50,34 @@ proc clock_branches {clock} {
   return $branches
 }
 
-# mean late arrival at the slow corner and early arrival at the fast corner,
-# as a session with both corners gives them
+# The clock report judges each corner on its own, by the rise arrival
+# midway between early and late. With both corners loaded, the pin
+# properties give only the late arrival at the slow corner and the early one
+# at the fast corner. At the slow corner the early arrival at a flip-flop
+# runs 12 to 19% below the late one, not the 10% of the derates, and the
+# spread differs from leaf to leaf, so each corner's pair is read from
+# report_arrival.
+proc corner_arrivals {pin} {
+  set head "($::block_clock ^) r "
+  set arrivals {}
+  foreach corner $::corners {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      error "clock: no arrival of $::block_clock at [get_full_name $pin] at $corner"
+    }
+    lappend arrivals [expr {($early + $late) / 2.0}]
+  }
+  return $arrivals
+}
+
+# mean arrival of the pins at each corner
 proc mean_arrivals {pins} {
-  return [list [mean_of [lmap pin $pins {get_property $pin arrival_max_rise}]] \
-    [mean_of [lmap pin $pins {get_property $pin arrival_min_rise}]]]
+  set sums [lmap corner $::corners {expr {0.0}}]
+  foreach pin $pins {
+    set sums [lmap sum $sums arrival [corner_arrivals $pin] {expr {$sum + $arrival}}]
+  }
+  return [lmap sum $sums {expr {$sum / [llength $pins]}}]
 }
 
 proc worst_slew {pins} {
@@ -68,12 +91,17 @@ proc offset_score {offset} {
 # Resizes a branch's buffer, or pads its input if the branch is early, to the
 # choice that brings the offsets at both corners nearest zero without a
 # slower clock edge than the limit given (the tree's limit unless named) or
-# than the branch has already. Returns the nets it changed.
-proc trim_branch {name offset_script pins {base_limit ""}} {
+# than the branch has already. A branch early at both corners tries only
+# smaller sizes, and one late at both only larger ones. Returns the nets it
+# changed.
+proc trim_branch {name offset_script pins {base_limit ""} {tolerance ""}} {
   set inst [[block] findInst $name]
   set offset [uplevel 1 $offset_script]
   set score [offset_score $offset]
-  if {$score <= $::clock_trim_tolerance} {
+  if {$tolerance eq ""} {
+    set tolerance $::clock_trim_tolerance
+  }
+  if {$score <= $tolerance} {
     return {}
   }
   if {$base_limit eq ""} {
@@ -84,15 +112,40 @@ proc trim_branch {name offset_script pins {base_limit ""}} {
   set input [get_pins $name/[[[clock_input $inst] getMTerm] getName]]
   set xy [lmap value [$inst getLocation] {microns $value}]
   set best [list $score $original ""]
-  foreach cell $::clock_trim_cells {
+  set index [lsearch -exact $::clock_trim_cells $original]
+  set sizes $::clock_trim_cells
+  if {$index >= 0 && [tcl::mathfunc::max {*}$offset] <= 0} {
+    set sizes [lrange $sizes 0 $index-1]
+  } elseif {$index >= 0 && [tcl::mathfunc::min {*}$offset] >= 0} {
+    set sizes [lrange $sizes $index+1 end]
+  }
+  foreach cell $sizes {
     replace_cell $name $cell
     set trial [offset_score [uplevel 1 $offset_script]]
     if {$trial < [lindex $best 0] && [worst_slew $pins] <= $slew_limit} {
       set best [list $trial $cell ""]
     }
   }
+
+  # A faster threshold flavour of the same cell keeps its footprint and pins,
+  # so its wires stay. It is taken where it brings a late branch within the
+  # tolerance or nearer than any size does.
+  set flavoured 0
+  if {[info exists ::clock_trim_flavours] && [tcl::mathfunc::min {*}$offset] >= 0} {
+    foreach flavour $::clock_trim_flavours {
+      if {![regsub {_R$} $original "_$flavour" cell] || [[ord::get_db] findMaster $cell] eq "NULL"} {
+        continue
+      }
+      replace_cell $name $cell
+      set trial [offset_score [uplevel 1 $offset_script]]
+      if {[worst_slew $pins] <= $slew_limit && ($trial < [lindex $best 0] || ($trial <= $tolerance && !$flavoured))} {
+        set best [list $trial $cell ""]
+        set flavoured 1
+      }
+    }
+  }
   replace_cell $name $original
-  if {[lindex $offset 0] < 0} {
+  if {[tcl::mathfunc::min {*}$offset] < 0} {
     foreach cell $::clock_pad_cells {
       set pad [insert_buffer -buffer_cell $cell -load_pins $input -buffer_name clock_trim -net_name clock_trim -location $xy]
       set trial [offset_score [uplevel 1 $offset_script]]
@@ -113,6 +166,9 @@ proc trim_branch {name offset_script pins {base_limit ""}} {
   }
   puts [format "clock: %s from %+.1f and %+.1f ps to %.1f ps, as %s%s" $name {*}$offset $after $cell \
     [expr {$pad eq "" ? "" : " behind $pad"}]]
+  if {$flavoured} {
+    return {}
+  }
   return [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}}]
 }
 
@@ -169,7 +225,8 @@ proc clone_leaf_for_slow_sinks {leaf group means} {
 }
 
 # leaf buffers whose routed edge at a flip-flop is slower than the tree's
-# limit get the smallest larger size that meets it
+# limit get the smallest larger size that meets it; a buffer smaller than
+# any in the list, which the tree builder can leave, may take every size
 proc sharpen_clock_leaves {pins} {
   set means [mean_arrivals $pins]
   set leaves {}
@@ -185,10 +242,11 @@ proc sharpen_clock_leaves {pins} {
     }
     set inst [[block] findInst $name]
     set original [[$inst getMaster] getName]
-    set sizes [lrange $::clock_trim_cells [expr {[lsearch -exact $::clock_trim_cells $original] + 1}] end]
-    if {[lsearch -exact $::clock_trim_cells $original] < 0} {
+    set index [lsearch -exact $::clock_trim_cells $original]
+    if {$index < 0 && ![string match BUF* $original]} {
       continue
     }
+    set sizes [lrange $::clock_trim_cells [expr {$index + 1}] end]
     foreach cell $sizes {
       replace_cell $name $cell
       if {[worst_slew $group] <= $::clock_max_slew} {
@@ -209,70 +267,59 @@ proc sharpen_clock_leaves {pins} {
 # Routed, a branch of a band tree can arrive ten picoseconds or more before
 # or after the tree builder's estimate, so the band roots, the branches below
 # them, the leaves with slow edges and each slice's pin buffer are trimmed on
-# the extracted routes against the mean of the top's flip-flops. The slices'
-# registers count from the pin by the views' mean arrival, late at the slow
-# corner and scaled to early by the derates at the fast one. Returns the nets
-# whose pins changed.
+# the extracted routes against the mean of the top's flip-flops. The views
+# give the slices' mean late arrival at each corner, with the constraints'
+# late derate of 1.05 in it, so a slice's registers count from its pin by
+# that figure over 1.05. Returns the nets whose pins changed.
 proc trim_clock_tree {} {
-  if {![info exists ::clock_trim_tolerance]} {
-    return {}
-  }
   set branches [clock_branches $::block_clock]
   set pins [concat {*}[dict values $branches]]
   set changed {}
+
+  # a band root moves its own band alone, so the other flip-flops' share of
+  # the mean is taken once
   foreach name $::clock_band_roots {
-    set group [registers_below [[[[block] findInst $name] findITerm Y] getNet]]
+    set below [dict create]
+    foreach pin [registers_below [[[[block] findInst $name] findITerm Y] getNet]] {
+      dict set below $pin 1
+    }
+    set group [lmap pin $pins {expr {[dict exists $below $pin] ? $pin : [continue]}}]
+    set others [lmap pin $pins {expr {[dict exists $below $pin] ? [continue] : $pin}}]
+    set share [lmap mean [mean_arrivals $others] {expr {$mean * [llength $others] / [llength $pins]}}]
+    set weight [expr {double([llength $group]) / [llength $pins]}]
     lappend changed {*}[trim_branch $name {
-      lmap value [mean_arrivals $group] mean [mean_arrivals $pins] {expr {$value - $mean}}
+      lmap value [mean_arrivals $group] other $share {expr {(1.0 - $weight) * $value - $other}}
     } $group]
   }
-  lassign [mean_arrivals $pins] late early
+
+  set means [mean_arrivals $pins]
   foreach name [lsort [dict keys $branches]] {
     set group [dict get $branches $name]
     lappend changed {*}[trim_branch $name {
-      lmap value [mean_arrivals $group] mean [list $late $early] {expr {$value - $mean}}
+      lmap value [mean_arrivals $group] mean $means {expr {$value - $mean}}
     } $group]
   }
   lappend changed {*}[sharpen_clock_leaves $pins]
-  lassign [mean_arrivals $pins] late early
+  set means [mean_arrivals $pins]
   set inside {}
-  foreach corner {SS FF} derate [list 1.0 [expr {0.95 / 1.05}]] {
+  foreach corner $::corners {
     set file [open [string map [list _SS. _$corner.] $::block_latency_file]]
-    lappend inside [expr {$derate * [string trim [read $file]]}]
+    lappend inside [expr {[string trim [read $file]] / 1.05}]
     close $file
   }
   foreach slice [find_instances $::block_master *] {
     set pin [get_pins [$slice getName]/$::block_clock_pin]
     set driver [driver_instance [[$slice findITerm $::block_clock_pin] getNet]]
     lappend changed {*}[trim_branch [$driver getName] {
-      lmap value [mean_arrivals [list $pin]] own $inside mean [list $late $early] {expr {$value + $own - $mean}}
+      lmap value [mean_arrivals [list $pin]] own $inside mean $means {expr {$value + $own - $mean}}
     } [list $pin]]
   }
   return [lsort -unique $changed]
 }
 
-# branches of the top's tree whose flip-flops lie more than the tolerance
-# from the mean of all
-proc clock_branches_off {} {
-  if {![info exists ::clock_trim_tolerance]} {
-    return 0
-  }
-  set branches [clock_branches $::block_clock]
-  lassign [mean_arrivals [concat {*}[dict values $branches]]] late early
-  set off 0
-  dict for {name group} $branches {
-    set offset [lmap value [mean_arrivals $group] mean [list $late $early] {expr {$value - $mean}}]
-    if {[offset_score $offset] > $::clock_trim_tolerance} {
-      incr off
-    }
-  }
-  puts "clock: $off of [dict size $branches] branches more than $::clock_trim_tolerance ps from the mean"
-  return $off
-}
-
-# The slice's tree has no bands: its flip-flops are grouped by the leaf
-# buffer that clocks them, the clock gates' own clock pins and the register
-# files left out, as the tree's skew counts them.
+# flip-flops grouped by the leaf buffer that clocks them, with the clock
+# gates' own clock pins, the register files and the slices left out, as the
+# clock report counts them
 proc leaf_groups {clock} {
   set groups {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -289,21 +336,28 @@ proc leaf_groups {clock} {
   return $groups
 }
 
+# earliest and latest arrival of the pins at each corner, the earliest first
 proc arrival_range {pins} {
-  set late [lmap pin $pins {get_property $pin arrival_max_rise}]
-  set early [lmap pin $pins {get_property $pin arrival_min_rise}]
-  return [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::min {*}$early] \
-    [tcl::mathfunc::max {*}$late] [tcl::mathfunc::max {*}$early]]
+  set arrivals [lmap pin $pins {corner_arrivals $pin}]
+  set lows {}
+  set highs {}
+  foreach index [lsearch -all $::corners *] {
+    set column [lmap arrival $arrivals {lindex $arrival $index}]
+    lappend lows [tcl::mathfunc::min {*}$column]
+    lappend highs [tcl::mathfunc::max {*}$column]
+  }
+  return [concat $lows $highs]
 }
 
-# How far a group of flip-flops lies outside a window, late at the slow
-# corner and early at the fast one: below its floor as a negative figure,
-# above its ceiling as a positive one, and 0 within it.
+# How far a group of flip-flops lies outside a window at each corner: below
+# its floor as a negative figure, above its ceiling as a positive one, and 0
+# within it.
 proc window_offsets {pins window} {
-  lassign [arrival_range $pins] low_late low_early high_late high_early
+  set count [llength $::corners]
+  set range [arrival_range $pins]
   set offsets {}
-  foreach low [list $low_late $low_early] high [list $high_late $high_early] \
-      floor [lrange $window 0 1] ceiling [lrange $window 2 3] {
+  foreach low [lrange $range 0 $count-1] high [lrange $range $count end] \
+      floor [lrange $window 0 $count-1] ceiling [lrange $window $count end] {
     lappend offsets [expr {$low < $floor ? $low - $floor : ($high > $ceiling ? $high - $ceiling : 0.0)}]
   }
   return $offsets
@@ -311,15 +365,60 @@ proc window_offsets {pins window} {
 
 # the window that the aim allows below the latest flip-flop at each corner
 proc skew_window {pins} {
-  lassign [arrival_range $pins] - - late early
-  return [list [expr {$late - $::clock_skew_aim}] [expr {$early - $::clock_skew_aim}] $late $early]
+  set latest [lrange [arrival_range $pins] [llength $::corners] end]
+  return [concat [lmap late $latest {expr {$late - $::clock_skew_aim}}] $latest]
+}
+
+# At each corner, the window of the aim's width that the fewest leaves lie
+# outside, by more than the tolerance, and of those the one that leaves the
+# least time outside. Its floor is taken among the leaves' earliest arrivals
+# and their latest less the aim.
+proc centred_window {groups} {
+  set count [llength $::corners]
+  set tolerance [skew_tolerance]
+  set ranges [lmap group [dict values $groups] {arrival_range $group}]
+  set floors {}
+  foreach index [lsearch -all $::corners *] {
+    set lows [lmap range $ranges {lindex $range $index}]
+    set highs [lmap range $ranges {lindex $range $index+$count}]
+    set best {}
+    foreach floor [concat $lows [lmap high $highs {expr {$high - $::clock_skew_aim}}]] {
+      set ceiling [expr {$floor + $::clock_skew_aim}]
+      set outside 0
+      set time 0.0
+      foreach low $lows high $highs {
+        set excess [expr {max(0.0, $floor - $low) + max(0.0, $high - $ceiling)}]
+        if {$excess > $tolerance} {
+          incr outside
+        }
+        set time [expr {$time + $excess}]
+      }
+      if {[llength $best] == 0 || $outside < [lindex $best 0] ||
+          ($outside == [lindex $best 0] && $time < [lindex $best 1])} {
+        set best [list $outside $time $floor]
+      }
+    }
+    lappend floors [lindex $best 2]
+  }
+  return [concat $floors [lmap floor $floors {expr {$floor + $::clock_skew_aim}}]]
+}
+
+proc register_window {groups} {
+  if {[info exists ::clock_window_centred] && $::clock_window_centred} {
+    return [centred_window $groups]
+  }
+  return [skew_window [concat {*}[dict values $groups]]]
+}
+
+proc skew_tolerance {} {
+  return [expr {[info exists ::clock_skew_tolerance] ? $::clock_skew_tolerance : $::clock_trim_tolerance}]
 }
 
 # leaves with a flip-flop outside the window at either corner
 proc leaves_outside {groups window} {
   set outside {}
   dict for {name group} $groups {
-    if {[offset_score [window_offsets $group $window]] > $::clock_trim_tolerance} {
+    if {[offset_score [window_offsets $group $window]] > [skew_tolerance]} {
       lappend outside $name
     }
   }
@@ -333,7 +432,7 @@ proc leaves_outside {groups window} {
 # tree's slew limit is kept, if it gains a picosecond. Returns the nets whose
 # pins changed.
 proc lift_clock_gates {pins} {
-  lassign [mean_arrivals $pins] late early
+  set means [mean_arrivals $pins]
   set changed {}
   foreach gate [[block] getInsts] {
     if {![is_clock_gate $gate]} {
@@ -349,7 +448,7 @@ proc lift_clock_gates {pins} {
     if {[llength $group] == 0} {
       continue
     }
-    set offset [lmap value [mean_arrivals $group] mean [list $late $early] {expr {$value - $mean}}]
+    set offset [lmap value [mean_arrivals $group] mean $means {expr {$value - $mean}}]
     if {[lindex $offset 0] <= $::clock_gate_lift} {
       continue
     }
@@ -363,7 +462,7 @@ proc lift_clock_gates {pins} {
     $input connect $new_net
     foreach cell [concat $::clock_pad_cells $::clock_trim_cells] {
       set pad [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name clock_lift -net_name clock_lift -location $xy]
-      set trial [lmap value [mean_arrivals $group] mean [list $late $early] {expr {$value - $mean}}]
+      set trial [lmap value [mean_arrivals $group] mean $means {expr {$value - $mean}}]
       set slew [worst_slew $group]
       remove_buffers [list [get_full_name $pad]]
       if {[offset_score $trial] < [lindex $best 0] && $slew <= $slew_limit} {
@@ -384,21 +483,28 @@ proc lift_clock_gates {pins} {
   return $changed
 }
 
-# Routed, the gated branches of the slice's tree arrive up to 30 ps after
-# the free ones. The gates that arrive far after the mean move up the tree,
-# and then each leaf whose flip-flops lie outside the window that the aim
-# allows below the latest is resized, or padded at its input, towards it.
-# Returns the nets whose pins changed.
+# Each leaf whose flip-flops lie outside the level's window is resized, or
+# padded at its input, towards it. Returns the nets whose pins changed.
 proc trim_register_skew {} {
   set groups [leaf_groups $::block_clock]
-  set changed [lift_clock_gates [concat {*}[dict values $groups]]]
-  set groups [leaf_groups $::block_clock]
-  set window [skew_window [concat {*}[dict values $groups]]]
-  puts [format "clock: window %.1f to %.1f ps late at the slow corner, %.1f to %.1f ps early at the fast one" \
+  set window [register_window $groups]
+  puts [format "clock: window %.1f to %.1f ps at the slow corner, %.1f to %.1f ps at the fast one" \
     [lindex $window 0] [lindex $window 2] [lindex $window 1] [lindex $window 3]]
+  set changed {}
+  set slew_limit [expr {[info exists ::clock_leaf_slew_limit] ? $::clock_leaf_slew_limit : $::clock_slew_limit_slow}]
   foreach name [leaves_outside $groups $window] {
     set group [dict get $groups $name]
-    lappend changed {*}[trim_branch $name {window_offsets $group $window} $group $::clock_slew_limit_slow]
+    lappend changed {*}[trim_branch $name {window_offsets $group $window} $group $slew_limit [skew_tolerance]]
+  }
+
+  # A resized leaf loads its parent net otherwise, which moves its
+  # neighbours, so on the top the leaves that this pushed out get a second
+  # pass.
+  if {[info exists ::clock_band_roots]} {
+    foreach name [leaves_outside $groups $window] {
+      set group [dict get $groups $name]
+      lappend changed {*}[trim_branch $name {window_offsets $group $window} $group $slew_limit [skew_tolerance]]
+    }
   }
   puts "clock: [llength [leaves_outside [leaf_groups $::block_clock] $window]] leaves still outside the window after the trims"
   return [lsort -unique $changed]
@@ -474,15 +580,29 @@ proc slow_macro_buffers {} {
   return [llength [lmap slew [dict values [macro_clock_buffers]] {expr {$slew > $limit ? $slew : [continue]}}]]
 }
 
-# the level's trims: the top's band trees and pins, or the slice's leaves
 proc clock_trims_off {} {
-  if {[info exists ::clock_skew_aim]} {
-    set groups [leaf_groups $::block_clock]
-    set outside [llength [leaves_outside $groups [skew_window [concat {*}[dict values $groups]]]]]
-    puts "clock: $outside leaves with flip-flops more than $::clock_skew_aim ps before the latest"
-    return $outside
+  set groups [leaf_groups $::block_clock]
+  set window [register_window $groups]
+  set outside [llength [leaves_outside $groups $window]]
+  set range [arrival_range [concat {*}[dict values $groups]]]
+  puts [format "clock: flip-flops at %.1f to %.1f ps at the slow corner and %.1f to %.1f ps at the fast one" \
+    {*}[lmap index {0 2 1 3} {lindex $range $index}]]
+  puts [format "clock: %d leaves with flip-flops outside %.1f to %.1f ps at the slow corner or %.1f to %.1f ps at the fast one" \
+    $outside [lindex $window 0] [lindex $window 2] [lindex $window 1] [lindex $window 3]]
+  return $outside
+}
+
+# corners at which the flip-flops spread over more than the tree's limit
+proc clock_spread_over {} {
+  set count [llength $::corners]
+  set range [arrival_range [concat {*}[dict values [leaf_groups $::block_clock]]]]
+  set over 0
+  foreach low [lrange $range 0 $count-1] high [lrange $range $count end] {
+    if {$high - $low > $::clock_max_skew} {
+      incr over
+    }
   }
-  return [clock_branches_off]
+  return $over
 }
 
 # Each register file clock pin follows the flip-flops as the trims move
@@ -498,7 +618,7 @@ proc trim_macro_pins {} {
       lappend flops $pin
     }
   }
-  lassign [mean_arrivals $flops] late early
+  set means [mean_arrivals $flops]
   set changed {}
   foreach inst [[block] getInsts] {
     if {![[$inst getMaster] isBlock] || ![string match $::macro_clock_masters [[$inst getMaster] getName]]} {
@@ -516,20 +636,37 @@ proc trim_macro_pins {} {
         }
       }
       lappend changed {*}[trim_branch [$buffer getName] {
-        lmap value [mean_arrivals [list $pin]] mean [list $late $early] {expr {$value - $mean}}
+        lmap value [mean_arrivals [list $pin]] mean $means {expr {$value - $mean}}
       } [list $pin [get_pins [$buffer getName]/A]] [expr {0.9 * $::clock_max_slew}]]
     }
   }
   return $changed
 }
 
-proc trim_clock {} {
-  if {[info exists ::clock_skew_aim]} {
-    set changed [trim_register_skew]
-  } else {
-    set changed [trim_clock_tree]
+# The first rounds move whole parts of the tree: the top's band roots,
+# branches and slice pins, or the slice's late clock gates, which arrive up
+# to 30 ps after its free branches. A trimmed branch is routed again and can
+# then land a few picoseconds off the estimate it was trimmed on, so on a
+# level with a skew aim the leaves are trimmed in every later round as well,
+# on the routes that the round before left, until none lies outside the
+# window.
+proc trim_clock {round} {
+  set coarse [expr {$round <= $::clock_trim_rounds}]
+  if {$coarse && [info exists ::clock_band_roots]} {
+    return [lsort -unique [concat [trim_clock_tree] [trim_macro_pins]]]
   }
-  return [lsort -unique [concat $changed [trim_macro_pins]]]
+  set changed {}
+  if {$coarse} {
+    set groups [leaf_groups $::block_clock]
+    set changed [lift_clock_gates [concat {*}[dict values $groups]]]
+  }
+  if {[info exists ::clock_skew_aim]} {
+    lappend changed {*}[trim_register_skew]
+  }
+  if {$coarse} {
+    lappend changed {*}[trim_macro_pins]
+  }
+  return [lsort -unique $changed]
 }
 
 # The last round's routes can leave a net too slow at its load, where the
@@ -625,8 +762,14 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   with_scan_enable_free {
     with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
   }
-  set trim [expr {[info exists clock_trim_rounds] && $round <= $clock_trim_rounds}]
-  set clock_off [expr {$trim ? [clock_trims_off] : 0}]
+  set clock_off [expr {[info exists clock_skew_aim] ? [clock_trims_off] : 0}]
+
+  # The top's trims aim inside the tree's limit, and each round's routes
+  # move a leaf by a picosecond or more, so after the last round its
+  # flip-flops' spread is held to the limit itself.
+  if {$round > $eco_rounds && $clock_off > 0 && [info exists clock_window_centred]} {
+    set clock_off [clock_spread_over]
+  }
   set slow_pins [slow_clock_pins]
   set slow_buffers [slow_macro_buffers]
   puts [format "clock: %d register clock pins slower than %.0f ps and %d register file clock buffers slower than %.0f ps at the slow corner" \
@@ -647,7 +790,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   }
   if {$round > $eco_rounds} {
     save_stage 5_3_eco
-    error [format "eco: after %d rounds of repair: worst setup slack %s, worst hold slack %s, %s, %d clock branches off" \
+    error [format "eco: after %d rounds of repair: worst setup slack %s, worst hold slack %s, %s, %d clock leaves, corners or pins off" \
       $eco_rounds [worst_slack_of max] [worst_slack_of min] \
       [expr {[string match *VIOLATED* $limits] ? "slew or load missed" : "slew and load met"}] $clock_off]
   }
@@ -656,12 +799,15 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   set before [net_pin_places]
   remove_fillers
   global_route -start_incremental
-  set retimed [expr {$trim ? [trim_clock] : {}}]
+  set retimed {}
   if {[llength $slow_pins] > 0} {
     lappend retimed {*}[sharpen_clock_leaves $slow_pins]
   }
   if {$slow_buffers > 0} {
     lappend retimed {*}[sharpen_macro_buffers]
+  }
+  if {[info exists clock_trim_rounds]} {
+    lappend retimed {*}[trim_clock $round]
   }
   with_scan_enable_free {
     repair_design -cap_margin 10

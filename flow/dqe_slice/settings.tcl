@@ -83,20 +83,20 @@ set hold_margin 10
 set eco_rounds 8
 set macro_clock_buffer BUFx8_ASAP7_75t_R
 
-# Trims of the tree on the routed layout, in the first rounds of up to eight
-# rounds of repair. The gated branches arrive last: a clock gate whose
-# flip-flops arrive more than clock_gate_lift after the mean moves up one
-# level of the tree, and then each leaf whose flip-flops arrive more than
-# clock_skew_aim before the latest is resized or padded at its input up to
-# that floor, within the tree's slew limit (late arrivals at SS, early at FF).
+# Trims of the tree on the routed layout. The gated branches arrive last: in
+# the first clock_trim_rounds rounds of repair, a clock gate whose flip-flops
+# arrive more than clock_gate_lift after the mean moves up one level of the
+# tree. In every round, each leaf whose flip-flops arrive more than
+# clock_skew_aim before the latest, at SS or at FF, is resized or padded at
+# its input up to that floor, within the tree's slew limit. Arrivals are
+# taken midway between early and late, as the clock report takes them, and
+# the stage fails if a leaf is still outside after the last round.
 set block_clock core_clk
 set clock_gate_lift 8
 set clock_skew_aim 26
 set clock_trim_cells [lmap size {4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx $size _ASAP7_75t_R}]
 set clock_pad_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set clock_trim_tolerance 1.0
-# Revision B's deeper tree left 15 leaves outside the window after the
-# second round and 30.7 ps of skew at SS, so the trims run a third round.
 set clock_trim_rounds 3
 
 # hand-off views, from the routed layout unless VIEW_STAGE names another

@@ -152,12 +152,28 @@ set clock_tree_options [list -apply_ndr none -buf_list [lmap size {6f 8 10 12 12
 set clock_pad_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set clock_balance_tolerance 5
 
-# trims of the band trees on the routed layout, in the first two of the four
-# rounds of repair; the later rounds repair and check alone
+# Trims of the band trees on the routed layout. In the first round of
+# repair the band roots, the buffers above the leaves and the slice pins move
+# towards the mean of the top's flip-flops. The north band's upper nets are
+# long, so its branches carry about 25 ps more wire delay than the south
+# band's, which its root pads make up in cell delay. Wire delay hardly
+# changes from SS to FF while cell delay halves, so the bands line up at one
+# corner only and no buffer size at the roots mends both. The later rounds
+# therefore trim the leaves towards a window of clock_skew_aim, placed at
+# each corner where the fewest leaves lie outside it. An early leaf is
+# resized or padded. A late one first takes a faster threshold flavour of
+# its cell, which gains more at SS than at FF and moves no wire. Clock gates
+# are not moved up the tree here, since lifted branches came out 7 to 10 ps
+# later than estimated once routed.
 set clock_band_roots {clock_south clock_north}
 set clock_trim_cells [lmap size {4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx $size _ASAP7_75t_R}]
+set clock_trim_flavours {L SL}
 set clock_trim_tolerance 4
-set clock_trim_rounds 2
+set clock_trim_rounds 1
+set clock_window_centred 1
+set clock_skew_aim 25
+set clock_skew_tolerance 0.5
+set clock_leaf_slew_limit $clock_max_slew
 
 # spare cells: the kinds of a cluster and how many of each, the reach of a
 # cluster, and the spares' share of the placed cells. Release 1.3's final
