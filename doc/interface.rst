@@ -41,12 +41,9 @@ below are those of the package ``dqe_pkg``.
    * - ``PORT_SHARE``
      - 7
      - descriptors of one slice that may be granted and not yet accepted on one port
-   * - ``PORT_SHARE_CROWDED``
-     - 1
-     - the same, while the port is crowded
-   * - ``PORT_SEVERAL``
-     - 2
-     - descriptors of one slice that another port must hold to crowd a port
+   * - ``PORT_RESERVE``
+     - 5
+     - entries of each slice's receive buffer that only ports holding none of the slice's descriptors may take
 
 Queue numbers are global (0 to 255). Bits 7:6 select the slice and bits 5:0
 the local queue within it.
@@ -510,11 +507,13 @@ it sets CREDIT_OVERFLOW.
 
 Each cycle a slice grants at most one queue among those that have credit,
 staged descriptors and a free credit for their port and an entry credit. A
-port has a free credit while it holds fewer of the slice's descriptors
-(granted and not yet accepted) than its share, which is ``PORT_SHARE``, or
-``PORT_SHARE_CROWDED`` while the port is crowded. A port is crowded while two
-or more other ports each hold ``PORT_SEVERAL`` or more of the slice's
-descriptors, as the slice counted them one cycle before. A grant takes one
+port holds a descriptor of the slice from its grant until the consumer
+accepts it. A port that holds none of the slice's descriptors always has a
+free credit. A port that holds one or more has a free credit while it holds
+fewer than ``PORT_SHARE`` and the slice's eight ports together held at most
+``RECEIVE_DEPTH`` - ``PORT_RESERVE`` - 2 = 13 in the slice's count one cycle
+before. That count lacks at most the grant of that cycle, so with it and the
+new grant the ports hold at most 15. A grant takes one
 credit, delivers the next descriptor of the queue's read slot,
 and when that is the third descriptor of the slot frees the slot and moves the
 read slot to the other one. Descriptors of one queue leave in block order and
@@ -532,13 +531,33 @@ queues in turn. A queue held back by a waiting queue of its own port waits at
 most until that queue is granted, which can stretch its bound to about 128
 grants.
 
-Ports that hold ``cons_ready`` low never stop the slice's other ports,
-however many they are. While at most one port holds more than one of the
-slice's descriptors, the slice can deliver one descriptor a cycle to its
-other ports, to a single one too. Beside two or more ports that each hold
-``PORT_SEVERAL`` or more, every other port is crowded and receives one of the
-slice's descriptors in each port credit round trip of 7 cycles, so k such
-ports receive k descriptors in 7 cycles.
+While every consumer is ready, a port's credit returns 7 cycles after the
+grant, so the ports hold at most 7 of the slice's descriptors together and no
+limit but ``PORT_SHARE`` applies. The slice then delivers one descriptor a
+cycle for any binding of queues to ports, to a single port too, and the
+bound of 64 grants holds for every queue.
+
+Ports that hold ``cons_ready`` low keep what they hold and never stop the
+slice's other ports, however many they are. Seven stalled ports hold at most
+19 entries, and a port that holds none can always take one. The rate of the
+ports that are served depends on what the stalled ports hold together:
+
+.. list-table:: Rate of one slice to the ports that are served
+   :header-rows: 1
+
+   * - descriptors that the stalled ports hold
+     - rate
+   * - 8 or fewer (one stalled port with its full share, or any number that
+       each hold at most one)
+     - one descriptor a cycle, to a single port too
+   * - 9 to 13
+     - the served ports take further descriptors while all ports hold at
+       most 15 together, and each served port that holds none can take one,
+       so k served ports receive at least k descriptors in 7 cycles
+   * - 14 or more
+     - no served port holds more than one, and each receives one descriptor
+       in each port credit round trip of 7 cycles, so k served ports receive
+       k descriptors in 7 cycles
 
 A descriptor is in flight from its grant until the consumer accepts it. The
 in-flight count of each queue is readable in STATUS.

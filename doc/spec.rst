@@ -458,35 +458,48 @@ credit in a small list per port, since descriptors of one port leave the
 slice's buffer in grant order.
 
 Port shares. ``PORT_SHARE`` = 7 equals the port round trip, so one slice can
-keep a single port busy every cycle. A port that holds ``cons_ready`` low
-keeps what it holds, and entries cannot be taken back, so the shares must
-leave room for the ports that are still served however many ports stall. A
-port is therefore crowded while two or more other ports each hold
-``PORT_SEVERAL`` = 2 or more descriptors of the slice, and a crowded port may
-hold only ``PORT_SHARE_CROWDED`` = 1. The slice judges the other ports from
-its registered port counts, which lack at most the grant of the previous
-cycle. That grant can let a third port reach 2, but no port that is crowded
-grows beyond that, so at most two ports hold more than 2. Seven stalled
-ports therefore hold at most 7 + 7 + 5 x 1 = 19 entries, and the eighth port
-always finds one. The depth of 20 follows from that bound.
+keep a single port busy every cycle. While every consumer is ready, each
+grant's port credit is back 7 cycles later, so the slice's ports hold at most
+7 descriptors together and only the share applies. A port that holds
+``cons_ready`` low keeps what it holds, and entries cannot be taken back, so
+the receive buffer must keep room for the ports that are still served however
+many ports stall. Its last ``PORT_RESERVE`` = 5 entries are therefore kept
+for ports that hold none of the slice's descriptors: a port that holds one or
+more is granted only while the ports hold at most 15 together with the
+grant. The slice judges the total from its port counts of the previous cycle,
+which lack at most the grant of that cycle, and allows the grant while that
+sum is at most 13. The rule looks only at the total, so a port whose
+consumer takes its descriptors is never limited by the number of ports that
+carry traffic.
+
+Consider the stalled ports that hold two or more. The last of them to take
+its second or later descriptor found each of the others holding at least
+what it holds at the end, and that grant left the ports at most 15. These
+ports therefore hold at most 15 together, and at most 14 when they are two,
+since each holds at most 7. Every other stalled port holds at most one, so
+seven stalled ports hold at most 14 + 5 = 19 or 15 + 4 = 19 entries, and the
+eighth port always finds one. The depth of 20 follows from that bound.
 
 .. list-table:: Rate of one slice to the ports that are served
    :header-rows: 1
 
-   * - ports holding ``cons_ready`` low
+   * - descriptors held by ports with ``cons_ready`` low
      - rate
    * - none
-     - one descriptor a cycle, to a single port too
-   * - one, or any number that each hold at most one descriptor of the slice
-     - one descriptor a cycle, to a single port too, since 13 or more entries
-       and a full share remain
-   * - two or more that each hold 2 or more descriptors of the slice
-     - each served port is crowded and receives one descriptor in each 7-cycle
-       port round trip, so k served ports receive k descriptors in 7 cycles
-
-A stalled port reaches 7 only if it had traffic while it was not crowded.
-A port that becomes crowded while it holds more than one descriptor keeps
-them and is granted no more until it holds none.
+     - one descriptor a cycle, to a single port too, for any binding of
+       queues to ports
+   * - 8 or fewer (one port with its full share, or any number that each
+       hold at most one)
+     - one descriptor a cycle, to a single port too, since the 7 descriptors
+       of a full round trip fit within 15
+   * - 9 to 13
+     - the served ports take further descriptors while the total stays
+       within 15, and each served port that holds none can take one, so k
+       served ports receive at least k descriptors in 7 cycles
+   * - 14 or more
+     - no served port holds more than one, and each receives one descriptor
+       in each 7-cycle port round trip, so k served ports receive k
+       descriptors in 7 cycles
 
 Register port crossing
 ----------------------

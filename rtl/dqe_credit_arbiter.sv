@@ -193,14 +193,17 @@ module dqe_credit_arbiter
   logic [ENTRY_BITS-1:0]            entry_count;
   logic                             entry_room;
 
-  // A port is crowded while two or more other ports hold PORT_SEVERAL or
-  // more descriptors, as the registered port counts show them. The counts
-  // lack at most the grant of the previous cycle, which is one grant to one
-  // port, so at most two ports ever hold more than PORT_SEVERAL descriptors
-  // (design specification, section Throughput and buffer sizes).
-  logic [PORTS-1:0]                 several_next;
-  logic [PORTS-1:0]                 crowded;
-  logic [PORTS-1:0]                 crowded_next;
+  // The descriptors that the slice's ports hold together, as the port counts
+  // show them one cycle before. Those counts lack at most the grant of that
+  // cycle, so a port that holds one or more is granted only while the sum is
+  // at most RECEIVE_DEPTH - PORT_RESERVE - 2: with the missing grant and its
+  // own, the ports then hold at most RECEIVE_DEPTH - PORT_RESERVE (design
+  // specification, section Throughput and buffer sizes).
+  localparam int HELD_BITS = $clog2(PORTS * PORT_SHARE + 1);
+  localparam int HELD_ROOM = RECEIVE_DEPTH - PORT_RESERVE - 2;
+
+  logic [HELD_BITS-1:0]             held_next;
+  logic                             held_room;
 
   // true when the port has at least need credits left once the last grant
   // is taken off and a returned credit added; need is a constant
@@ -221,7 +224,6 @@ module dqe_credit_arbiter
 
   for (genvar k = 0; k < PORTS; k++) begin : g_port
     assign port_count_next[k] = port_count[k] - SHARE_BITS'(port_pending[k]) + SHARE_BITS'(port_return[k]);
-    assign several_next[k] = port_count_next[k] <= SHARE_BITS'(PORT_SHARE - PORT_SEVERAL);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -231,31 +233,13 @@ module dqe_credit_arbiter
       end
     end
 
+    // room for one more descriptor: always while the port holds none, and
+    // within its share while the slice's ports hold few enough together
     always_comb begin
-      int others;
-      others = 0;
-      for (int j = 0; j < PORTS; j++) begin
-        if (j != k) begin
-          others = others + int'(several_next[j]);
-        end
-      end
-      crowded_next[k] = others >= 2;
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        crowded[k] <= 1'b0;
-      end else begin
-        crowded[k] <= crowded_next[k];
-      end
-    end
-
-    // room for one more descriptor within the port's share
-    always_comb begin
-      if (crowded[k]) begin
-        port_room[k] = at_least(port_count[k], port_pending[k], port_return[k], 1 + PORT_SHARE - PORT_SHARE_CROWDED);
-      end else begin
+      if (held_room) begin
         port_room[k] = at_least(port_count[k], port_pending[k], port_return[k], 1);
+      end else begin
+        port_room[k] = at_least(port_count[k], port_pending[k], port_return[k], PORT_SHARE);
       end
     end
 
@@ -264,6 +248,21 @@ module dqe_credit_arbiter
       for (int q = 0; q < LOCAL_QUEUES; q++) begin
         port_waiting[k] = port_waiting[k] | (waiting[q] & port_select[q][k]);
       end
+    end
+  end
+
+  always_comb begin
+    held_next = '0;
+    for (int k = 0; k < PORTS; k++) begin
+      held_next = held_next + HELD_BITS'(PORT_SHARE) - HELD_BITS'(port_count_next[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_room <= 1'b1;
+    end else begin
+      held_room <= held_next <= HELD_BITS'(HELD_ROOM);
     end
   end
 

@@ -22,13 +22,13 @@ package dqe_pkg;
   // flow control between slice and top
   localparam int FETCH_CREDITS = 4;
   localparam int RECEIVE_DEPTH = 20;
-  // A port may hold PORT_SHARE descriptors of a slice, or PORT_SHARE_CROWDED
-  // while two or more other ports hold PORT_SEVERAL or more. Seven stalled
-  // ports then hold at most 7 + 7 + 5 x 1 = 19 entries, so the remaining
-  // port always finds one.
+  // A port that holds none of a slice's descriptors may take one. A port
+  // that holds one or more may take another while it holds fewer than
+  // PORT_SHARE and the slice's ports then hold at most RECEIVE_DEPTH -
+  // PORT_RESERVE = 15 together. Seven stalled ports then hold at most 19
+  // entries, so the remaining port always finds one.
   localparam int PORT_SHARE = 7;
-  localparam int PORT_SHARE_CROWDED = 1;
-  localparam int PORT_SEVERAL = 2;
+  localparam int PORT_RESERVE = 5;
 
   // register port
   localparam int CFG_ADDR_BITS = 16;
