@@ -93,11 +93,21 @@ HANDOFF_JOBS ?= 4
 # SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv
 SIGNOFF_ARGS ?=
 
+# The top and its ECO level run side by side once the slice has passed,
+# since most of each run is a single-threaded timing audit. The ECO level
+# starts SIGNOFF_STAGGER seconds later, so that the two runs never write
+# runs/signoff.csv at the same moment.
+SIGNOFF_STAGGER ?= 300
+
 signoff: signoff-build
 	@rc=0; \
 	signoff run signoff/dqe_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || rc=1; \
-	signoff run signoff/dqe_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || rc=1; \
-	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || rc=1; \
+	mkdir -p $(SIGNOFF_OUT); \
+	signoff run signoff/dqe_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/run_dqe_top.log 2>&1 & top=$$!; \
+	sleep $(SIGNOFF_STAGGER); \
+	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/run_$(ECO_LEVEL).log 2>&1 || rc=1; \
+	wait $$top || rc=1; \
+	cat $(SIGNOFF_OUT)/run_dqe_top.log $(SIGNOFF_OUT)/run_$(ECO_LEVEL).log; \
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff || rc=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || rc=1; \
 	$(MAKE) --no-print-directory reports || rc=1; \
