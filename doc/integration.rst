@@ -467,12 +467,16 @@ given and not yet used below that.
 Descriptors leave on ``cons_valid[k]`` with the queue number and the 128-bit
 descriptor, held until ``cons_ready[k]`` is high at a rising edge. Each port
 can take one descriptor a cycle. Descriptors of one queue arrive in order,
-and the order between queues is free. Ports that hold ``cons_ready`` low
-never stop the other ports, however many they are. Beside one of them a
-slice still delivers one descriptor a cycle to the others. Beside two or
-more that hold several of a slice's descriptors, each other port receives
-one of that slice's descriptors in 7 cycles (Interface specification,
-section Credits and dequeue).
+and the order between queues is free. While every consumer is ready, a
+slice delivers one descriptor a cycle for any binding of queues to ports.
+Ports that hold ``cons_ready`` low keep what they hold and never stop the
+other ports, however many they are, since a port that holds none of a
+slice's descriptors can always take one. Beside stalled ports that hold 8 or
+fewer of a slice's descriptors, the slice still delivers one a cycle to the
+others. Beside more, k served ports receive at least k of the slice's
+descriptors in 7 cycles, and each receives one in every 7 cycles once the
+stalled ports hold 14 or more (Interface specification, section Credits and
+dequeue).
 
 Packet buffer bus
 -----------------
