@@ -10,25 +10,26 @@
 set eco_nets {
   _21821_ _46199_/Y
   _24321_ _48699_/Y
-  net9259 rebuffer9259/Y
+  net10697 rebuffer10697/Y
   _41769_ _66147_/Y
   _24317_ _48695_/Y
   _24375_ _48753_/Y
   _03327_ {u_register_port.u_core.u_global_registers.last_addr\[26\]$_DFF_P_/QN}
-  _21805_ remap19713/Y
+  _21805_ remap24261/Y
   _21794_ _46172_/Y
   _24378_ _48756_/Y
-  _24500_ _48878_/Y
+  net21241 remap22690/Y
 }
 
-# error_block, error_seen, the registered core reset of error_seen (net9259,
-# high once the reset ends, taken one inverter pair ahead of the net that
-# error_seen's next state reads, whose wire reaches M7), the record's hold (_41769_, low in the cycle of
-# a write to index 3 or 4), the global read decode (_24317_), the index 3
-# read of the record (_24375_, low on a global read of index 3 with
-# error_seen set), last_addr bit 26 on QN, index 0 (_21805_, low on index
-# 0), index 4 (_21794_), the old next state of result bit 9 and the slices'
-# term of result bit 33 (_24500_, low when a slice gives bit 33)
+# error_block, error_seen, the registered core reset of error_seen (net10697,
+# high once the reset ends, taken one buffer ahead of the net that
+# error_seen's next state reads, whose wire reaches M7), the record's hold
+# (_41769_, low in the cycle of a write to index 3 or 4), the global read
+# decode (_24317_), the index 3 read of the record (_24375_, low on a global
+# read of index 3 with error_seen set), last_addr bit 26 on QN, index 0
+# (_21805_, low on index 0), index 4 (_21794_), the old next state of result
+# bit 9 and the slices' term of result bit 33 (net21241, low when a slice
+# gives bit 33)
 #
 # label, spare kind, inputs as pin and net or {out LABEL}; the register's
 # output is its QN net. Spares are taken in this order, the read paths
@@ -37,13 +38,13 @@ set eco_nets {
 set eco_register {overrun SDFHx1_ASAP7_75t_R {D {out overrun_next}} QN}
 set eco_gates {
   bit32          NOR2xp67_ASAP7_75t_R {A _24375_ B _03327_}
-  bit33_low      OAI21xp5_ASAP7_75t_R {A1 _24317_ A2 _21805_ B _24500_}
+  bit33_low      OAI21xp5_ASAP7_75t_R {A1 _24317_ A2 _21805_ B net21241}
   bit33_slices   INVx2_ASAP7_75t_R    {A {out bit33_low}}
   overrun_read   NOR2xp67_ASAP7_75t_R {A _24317_ B {out overrun}}
   bit9_low       AOI21xp5_ASAP7_75t_R {A1 {out overrun_read} A2 _21794_ B _24378_}
   bit9           INVx2_ASAP7_75t_R    {A {out bit9_low}}
   seen_error     NAND2xp5_ASAP7_75t_R {A _21821_ B _24321_}
-  clear_or_reset NAND2xp5_ASAP7_75t_R {A net9259 B _41769_}
+  clear_or_reset NAND2xp5_ASAP7_75t_R {A net10697 B _41769_}
   overrun_next   AOI21xp5_ASAP7_75t_R {A1 {out overrun} A2 {out seen_error} B {out clear_or_reset}}
 }
 
@@ -53,6 +54,6 @@ set eco_gates {
 set eco_rewires {
   _48876_ A1 _24496_ bit32
   _48876_ A2 _24496_ bit32
-  _48879_ B  _24500_ bit33_slices
+  remap22691 B  net21241 bit33_slices
   {u_register_port.u_core.result_rdata\[9\]$_DFF_P_} D _24378_ bit9
 }
