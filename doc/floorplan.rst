@@ -203,13 +203,23 @@ changed nets are routed again. Detailed routing then runs on M2 to M5 and the
 stage stops on any violation that is left. The technology file of the
 platform has no antenna rules, so the antenna check runs and finds nothing by
 construction. Fill cells of each threshold voltage complete every row. Up to
-three rounds of repair on the extracted routes follow while setup, hold, slew
+eight rounds of repair on the extracted routes follow while setup, hold, slew
 or load is missed, with 15% of the slew limit and a tenth of each load limit
 in hand, since the sign-off extraction reads up to a tenth more slew on long
 nets than the flow's. The functional constraints hold ``scan_en`` at 0, so
 the timer gives the scan enable tree no slew; the rounds check and repair
 that tree's slew and load with the hold lifted. Each round routes again only
 the nets whose pins it changed or moved.
+
+The routed wires move the flip-flops' clock arrivals by several picoseconds
+against the tree's estimate, so the rounds also trim core_clk. In the first
+three rounds a clock gate whose flip-flops arrive more than 8 ps after the
+mean moves up one level of the tree. In every round each leaf whose
+flip-flops arrive more than 26 ps before the latest, at SS or at FF, is
+resized or padded at its input up to that floor, within the slew limit. The
+arrival of a pin is taken midway between its early and late arrival, as the
+clock report takes it, and the stage fails if a leaf is still outside the
+window after the last round.
 
 Top
 ---
@@ -561,23 +571,29 @@ the leaves that drive clock gates alone are clocked about 70 ps before the
 flip-flops.
 
 All of this is balanced on estimated wires. Routed, the top's flip-flops
-moved by -11.2 to +10.6 ps against the estimate at SS, branch by branch, and
-their spread grew from 18.2 to 34.9 ps at SS and from 19.1 to 25.6 ps at FF.
-The first two rounds of
-repair on the extracted routes therefore also trim the tree. Each band root,
-each buffer above a leaf buffer and each slice's pin buffer whose registers
-lie more than 4 ps from the mean of the top's flip-flops, late at SS or early
-at FF, is resized among the RVT buffers from BUFx4 to BUFx24, or padded if it
-is early, to the choice nearest the mean at both corners that keeps the
-edges at its flip-flops within 60 ps. A leaf buffer whose edge is still over
-60 ps gets the smallest larger size that meets it. The last two rounds repair
-and check alone. The slices' registers count from the pin by the views'
-mean arrival, taken as early at FF by the ratio of the derates (0.95 / 1.05).
+move by about -11 to +11 ps against the estimate at SS, branch by branch, so
+the four rounds of repair on the extracted routes also trim the tree. In the
+first round each band root, each buffer above a leaf buffer and each slice's
+pin buffer whose registers lie more than 4 ps from the mean of the top's
+flip-flops, late at SS or early at FF, is resized among the RVT buffers from
+BUFx4 to BUFx24, or padded if it is early, to the choice nearest the mean at
+both corners that keeps the edges at its flip-flops within 60 ps. The slices'
+registers count from the pin by the views' mean arrival, taken as early at FF
+by the ratio of the derates (0.95 / 1.05).
 
-The routed top's core_clk flip-flops then lie within 21.9 ps of each other at
-SS and 20.2 ps at FF, each slice's within 3.5 ps of the top's mean, and the
-slowest clock edge at a flip-flop is 59.3 ps at SS (run record Clock tree of
-the top). The top's setup repair keeps a margin of 25 ps rather than the
+The north band's upper nets are long, so its branches carry about 25 ps more
+wire delay than the south band's, which its root pads make up in cell delay.
+Wire delay hardly changes from SS to FF while cell delay halves, so the bands
+line up at one corner only. The later rounds therefore trim the leaves
+towards a window of 25 ps, placed at each corner where the fewest leaves lie
+outside it. An early leaf is resized or padded. A late leaf first takes the
+LVT and then the SLVT flavour of its cell, which gains more at SS than at FF
+and moves no wire, and is resized only after that. Arrivals are taken midway
+between early and late, as the clock report takes them. Clock gates are not
+moved up the tree here, since lifted branches came out 7 to 10 ps later than
+estimated once routed.
+
+The top's setup repair keeps a margin of 25 ps rather than the
 slice's 10 ps. It was set while the slices' registers lay about 15 ps after
 the mean of the top's, which flat timing counts the port budgets from (run
 record Flat timing and clock report).
