@@ -1392,11 +1392,11 @@ figure = "cells_moved"
 max = 0
 
 # the patch's nets and no other: 9 new outputs, 12 nets that gain a pin,
-# the one that loses its loads, and the 7 tie nets that give up a spare
+# the one that loses its loads, and the 6 tie nets that give up a spare
 # input; every other net is held in the route
 [[goal]]
 figure = "nets_rerouted"
-max = 29
+max = 28
 
 [[mode]]
 name = "func"
