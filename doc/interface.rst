@@ -527,15 +527,21 @@ the pointer whose port has no waiting queue becomes that port's waiting
 queue, one a cycle. While a port has a waiting queue, no other queue of that
 port is granted. The waiting entry is cleared when its queue is granted or no
 longer has both credit and staged descriptors. So a slow port serves its
-queues in turn. A queue held back by a waiting queue of its own port waits at
-most until that queue is granted, which can stretch its bound to about 128
-grants.
+queues in turn. A port whose consumer is ready can lack room too, when its
+queues win ``PORT_SHARE`` grants within a port credit round trip, as
+neighbouring queues bound to one port can. Its queues are then served in
+turn, up to ``PORT_SHARE`` of them in each pass of the round robin, and a
+pass holds at most 64 grants. While stalled ports hold 8 or fewer of the
+slice's descriptors, a queue on a port whose consumer is ready, with n queues
+of the port that have credit and staged descriptors, is therefore granted
+within ceil(n / ``PORT_SHARE``) + 1 passes: 128 grants for up to 7 such
+queues and 192 for up to 14.
 
 While every consumer is ready, a port's credit returns 7 cycles after the
 grant, so the ports hold at most 7 of the slice's descriptors together and no
 limit but ``PORT_SHARE`` applies. The slice then delivers one descriptor a
-cycle for any binding of queues to ports, to a single port too, and the
-bound of 64 grants holds for every queue.
+cycle for any binding of queues to ports, to a single port too, and every
+queue is granted within the bounds above.
 
 Ports that hold ``cons_ready`` low keep what they hold and never stop the
 slice's other ports, however many they are. Seven stalled ports hold at most

@@ -176,9 +176,17 @@ module dqe_tb;
   longint reads_accepted = 0;
   longint delivered_port[8];
   longint delivered_slice[4];
+  longint delivered_slice_port[4][8];
   longint delivered_total = 0;
   longint delivered_queue[256];
   longint read_cycle[256];
+
+  // grants of one slice from each descriptor of a queue to its next
+  int gap_slice = -1;
+  longint gap_serial = 0;
+  longint gap_last[256];
+  longint gap_worst[256];
+
   bit ar_waiting = 0;
   logic [84:0] ar_held = '0;
   bit cons_waiting[8];
@@ -229,9 +237,14 @@ module dqe_tb;
     end
     for (int slice = 0; slice < 4; slice++) begin
       delivered_slice[slice] = 0;
+      for (int port = 0; port < 8; port++) begin
+        delivered_slice_port[slice][port] = 0;
+      end
     end
     for (int q = 0; q < 256; q++) begin
       delivered_queue[q] = 0;
+      gap_last[q] = -1;
+      gap_worst[q] = 0;
       read_cycle[q] = 0;
       last_read_address[q] = '0;
       chase_armed[q] = 0;
@@ -362,6 +375,14 @@ module dqe_tb;
             reference.deliver(port, id, value);
             delivered_port[port]++;
             delivered_slice[id / 64]++;
+            delivered_slice_port[id / 64][port]++;
+            if (id / 64 == gap_slice) begin
+              gap_serial++;
+              if (gap_last[id] >= 0 && gap_serial - gap_last[id] > gap_worst[id]) begin
+                gap_worst[id] = gap_serial - gap_last[id];
+              end
+              gap_last[id] = gap_serial;
+            end
             delivered_queue[id]++;
             delivered_total++;
             cons_waiting[port] = 0;
@@ -1517,18 +1538,29 @@ module dqe_tb;
     idle_check(queues);
   endtask
 
-  // R4 with several stalled ports. A port holds up to PORT_SHARE
-  // descriptors of a slice, or PORT_SHARE_CROWDED while two other ports hold
-  // two or more, and its credit returns PORT_ROUND_TRIP cycles after the
-  // grant.
+  // R4 with several stalled ports. A port that holds none of a slice's
+  // descriptors may always take one. A port that holds some may take more up
+  // to PORT_SHARE while the slice's ports held at most PORTS_HELD_LIMIT
+  // together a cycle before. A port's credit returns PORT_ROUND_TRIP cycles
+  // after the grant.
 
+  localparam int RECEIVE_DEPTH = 20;
   localparam int PORT_SHARE = 7;
-  localparam int PORT_SHARE_CROWDED = 1;
+  localparam int PORT_RESERVE = 5;
+  localparam int PORTS_HELD_LIMIT = RECEIVE_DEPTH - PORT_RESERVE - 2;
   localparam int PORT_ROUND_TRIP = 7;
+
+  // what a port that holds none takes once the others hold more than
+  // PORTS_HELD_LIMIT
+  localparam int FIRST_ONLY = 1;
+
+  // most that the stalled ports may hold while the others still get one
+  // descriptor a cycle
+  localparam int STALLED_FULL_RATE = 8;
 
   // one descriptor per round trip, with one of margin at either end of the
   // window
-  function automatic bit crowded_rate_ok(longint count, longint cycles);
+  function automatic bit round_trip_rate_ok(longint count, longint cycles);
     return count >= cycles / PORT_ROUND_TRIP - 1 && count <= cycles / PORT_ROUND_TRIP + 1;
   endfunction
 
@@ -1558,7 +1590,8 @@ module dqe_tb;
   endtask
 
   // Slice 3 with ports 0 and 6 stalled, each holding its share, and the six
-  // other ports busy. Every one of them must still be served.
+  // other ports busy. The stalled ports hold 14, more than PORTS_HELD_LIMIT,
+  // so each other port holds one at a time and is served once a round trip.
   task automatic test_two_stalled_ports();
     int queues[$];
     int served[6];
@@ -1611,7 +1644,7 @@ module dqe_tb;
       count = delivered_port[served[i]] - taken[served[i]];
       total += count;
       text = {text, $sformatf(" %0d", count)};
-      if (!crowded_rate_ok(count, cycles)) begin
+      if (!round_trip_rate_ok(count, cycles)) begin
         fail($sformatf("port %0d took %0d descriptors of slice 3 in %0d cycles beside stalled ports 0 and 6, expected %0d, one per %0d cycles",
                        served[i], count, cycles, cycles / PORT_ROUND_TRIP, PORT_ROUND_TRIP));
       end
@@ -1641,8 +1674,8 @@ module dqe_tb;
 
   // Slice 1 in the worst order. Port A stalls holding its share, port B runs
   // at one descriptor a cycle beside it and then stalls holding its share as
-  // well, ports C to G take one each and stall, and port H must still be
-  // served.
+  // well. The two hold more than PORTS_HELD_LIMIT, so ports C to G take one
+  // each and stall, and port H must still be served once a round trip.
   task automatic test_stalled_in_turn();
     int order[8];
     int sizes[8];
@@ -1730,7 +1763,7 @@ module dqe_tb;
     count = delivered_port[order[7]] - taken;
     note($sformatf("stalled in turn: port %0d took %0d descriptors in %0d cycles beside seven stalled ports", order[7],
                    count, cycles));
-    if (!crowded_rate_ok(count, cycles)) begin
+    if (!round_trip_rate_ok(count, cycles)) begin
       fail($sformatf("port %0d took %0d descriptors in %0d cycles beside seven stalled ports, expected %0d, one per %0d cycles",
                      order[7], count, cycles, cycles / PORT_ROUND_TRIP, PORT_ROUND_TRIP));
     end
@@ -1739,7 +1772,7 @@ module dqe_tb;
     text = "";
     for (int k = 0; k < 7; k++) begin
       int expected;
-      expected = k < 2 ? PORT_SHARE : PORT_SHARE_CROWDED;
+      expected = k < 2 ? PORT_SHARE : FIRST_ONLY;
       port_held(on_port[k], held);
       text = {text, $sformatf(" %0d", held)};
       if (held != expected) begin
@@ -1757,9 +1790,9 @@ module dqe_tb;
   // Each slice in turn fills its receive buffer. Every port first holds a
   // descriptor of the next slice in its output register, so all that the
   // slice grants to the stalled ports stays in its receive buffer: a full
-  // share for the first two ports (A and B) and one for each of the six
-  // crowded ports C to H, 20 in all. The scoreboard then checks every one of
-  // them as the ports drain.
+  // share for the first two ports (A and B), and one for each of ports C to
+  // H, which hold none when they take it, 20 in all. The scoreboard then
+  // checks every one of them as the ports drain.
   task automatic test_full_receive_buffer();
     int order[8];
     int queues[$];
@@ -1820,7 +1853,7 @@ module dqe_tb;
       total = 0;
       for (int k = 0; k < 8; k++) begin
         int expected;
-        expected = k < 2 ? PORT_SHARE : PORT_SHARE_CROWDED;
+        expected = k < 2 ? PORT_SHARE : FIRST_ONLY;
         port_held(on_port[k], held);
         text = {text, $sformatf(" %0d", held)};
         total += held;
@@ -1831,13 +1864,372 @@ module dqe_tb;
       end
       note($sformatf("full receive buffer: IN_FLIGHT of slice %0d on ports %0d, %0d, %0d, %0d, %0d, %0d, %0d and %0d sums to%s, %0d in all",
                      slice, order[0], order[1], order[2], order[3], order[4], order[5], order[6], order[7], text, total));
-      if (total != 20) begin
-        fail($sformatf("slice %0d holds %0d descriptors behind the output registers, expected all 20 entries", slice, total));
+      if (total != RECEIVE_DEPTH) begin
+        fail($sformatf("slice %0d holds %0d descriptors behind the output registers, expected all %0d entries", slice, total,
+                       RECEIVE_DEPTH));
       end
 
       ready_all(READY_ALWAYS);
       idle_check(queues);
     end
+  endtask
+
+  // shares of ready, slow and stalled ports of one slice
+
+  localparam int FAIR_GRANTS = 64;
+
+  function automatic void gap_start(int slice);
+    gap_slice = slice;
+    gap_serial = 0;
+    for (int q = 0; q < 256; q++) begin
+      gap_last[q] = -1;
+      gap_worst[q] = 0;
+    end
+  endfunction
+
+  // A queue still waiting at the end of the window counts with what it has
+  // waited so far, which is less than its whole gap.
+  function automatic void gap_stop(int queues[$], output longint worst, output int worst_queue);
+    worst = 0;
+    worst_queue = -1;
+    gap_slice = -1;
+    foreach (queues[i]) begin
+      int q;
+      longint open_gap;
+      q = queues[i];
+      if (gap_last[q] < 0) begin
+        fail($sformatf("queue %0d received no descriptor in the window", q));
+        continue;
+      end
+      open_gap = gap_serial - gap_last[q];
+      if (open_gap > gap_worst[q]) gap_worst[q] = open_gap;
+      if (gap_worst[q] > worst) begin
+        worst = gap_worst[q];
+        worst_queue = q;
+      end
+    end
+  endfunction
+
+  // Slice 1 on three ports that are always ready
+  task automatic test_three_ready_ports();
+    int ports[3];
+    int queues[$];
+    longint taken[3];
+    longint cycle_start;
+    longint cycles;
+    longint total;
+    longint worst;
+    int worst_queue;
+    string text;
+
+    ports = '{0, 2, 4};
+    u_host.latency_min = 3;
+    u_host.latency_max = 3;
+    list_queues(queues, 64, 127);
+    foreach (queues[i]) begin
+      start_queue(queues[i], ports[(queues[i] - 64) % 3], 0, 16'd0, 1'b1);
+      post(queues[i], 80);
+    end
+    wait_core(600);
+
+    // eight rounds of 15, one request a lane a cycle
+    for (int round = 0; round < 8; round++) begin
+      credit_each(queues, 15);
+    end
+    wait_core(150);
+
+    foreach (ports[i]) taken[i] = delivered_slice_port[1][ports[i]];
+    gap_start(1);
+    cycle_start = core_cycle;
+    wait_core(3000);
+    cycles = core_cycle - cycle_start;
+    gap_stop(queues, worst, worst_queue);
+
+    text = "";
+    total = 0;
+    foreach (ports[i]) begin
+      longint count;
+      count = delivered_slice_port[1][ports[i]] - taken[i];
+      total += count;
+      text = {text, $sformatf(" %0d", count)};
+    end
+    note($sformatf("three ready ports: ports 0, 2 and 4 took%s descriptors of slice 1 in %0d cycles, %0d in all",
+                   text, cycles, total));
+    note($sformatf("three ready ports: longest wait %0d grants of slice 1, queue %0d", worst, worst_queue));
+    if (total < cycles - 2) begin
+      fail($sformatf("slice 1 delivered %0d descriptors in %0d cycles to three ready ports, expected one a cycle", total,
+                     cycles));
+    end
+    if (worst > FAIR_GRANTS) begin
+      fail($sformatf("queue %0d waited %0d grants of slice 1 for its next descriptor, at most %0d allowed", worst_queue,
+                     worst, FAIR_GRANTS));
+    end
+
+    idle_check(queues);
+  endtask
+
+  // Slice 0 with local queues 0 and 32 on port 3, which takes one descriptor
+  // every SLOW_PERIOD cycles, and the other queues in blocks on busy ports,
+  // so that the round robin grants runs of one port and fills its share.
+  // The rate check alone would pass with seven busy ports even if each took
+  // only one descriptor a round trip, so the case is repeated with the busy
+  // queues on three ports.
+
+  localparam int SLOW_PERIOD = 63;
+
+  task automatic slow_port_case(input int busy_count);
+    int slow_port;
+    int busy_ports[7];
+    int slow_queues[2];
+    int queues[$];
+    int busy[$];
+    int trace_start;
+    int accepts;
+    int repeats;
+    int counts[2];
+    longint taken[8];
+    longint cycle_start;
+    longint cycles;
+    longint total;
+    longint worst;
+    int worst_queue;
+    int busy_port[$];
+    int port_queues[8];
+    int wait_bound[$];
+    int worst_index;
+    int over;
+    string text;
+
+    slow_port = 3;
+    busy_ports = '{0, 1, 2, 4, 5, 6, 7};
+    slow_queues = '{0, 32};
+    u_host.latency_min = 3;
+    u_host.latency_max = 3;
+    u_consumer.ready_mode[slow_port] = READY_PERIOD;
+    u_consumer.ready_period[slow_port] = SLOW_PERIOD;
+    list_queues(queues, 0, 63);
+    foreach (queues[i]) begin
+      if (queues[i] != slow_queues[0] && queues[i] != slow_queues[1]) busy.push_back(queues[i]);
+    end
+    port_queues = '{default: 0};
+    foreach (busy[i]) begin
+      busy_port.push_back(busy_ports[i * busy_count / busy.size()]);
+      start_queue(busy[i], busy_port[i], 40);
+      port_queues[busy_port[i]]++;
+    end
+    foreach (slow_queues[i]) begin
+      start_queue(slow_queues[i], slow_port, 16);
+    end
+    wait_core(600);
+
+    port_trace_port = slow_port;
+    port_trace.delete();
+    foreach (queues[i]) auto_credit(queues[i]);
+    wait_core(300);
+
+    trace_start = port_trace.size();
+    for (int port = 0; port < 8; port++) taken[port] = delivered_slice_port[0][port];
+    gap_start(0);
+    cycle_start = core_cycle;
+    wait_core(24 * SLOW_PERIOD);
+    cycles = core_cycle - cycle_start;
+    gap_stop(busy, worst, worst_queue);
+    accepts = port_trace.size() - trace_start;
+    port_trace_port = -1;
+
+    // the slow port in turn
+    repeats = 0;
+    counts = '{0, 0};
+    for (int i = trace_start; i < port_trace.size(); i++) begin
+      if (port_trace[i] == slow_queues[0]) counts[0]++;
+      if (port_trace[i] == slow_queues[1]) counts[1]++;
+      if (i > 0 && port_trace[i] == port_trace[i - 1]) begin
+        repeats++;
+        if (repeats == 1) begin
+          fail($sformatf("slow port %0d took queue %0d twice running at accept %0d of the window instead of alternating with queue %0d",
+                         slow_port, port_trace[i], i - trace_start,
+                         port_trace[i] == slow_queues[0] ? slow_queues[1] : slow_queues[0]));
+        end
+      end
+    end
+    note($sformatf("slow port turns: %0d busy ports, port %0d took %0d in %0d cycles, %0d of queue %0d and %0d of queue %0d, %0d twice running",
+                   busy_count, slow_port, accepts, cycles, counts[0], slow_queues[0], counts[1], slow_queues[1], repeats));
+    if (accepts < 20 || accepts < cycles / SLOW_PERIOD - 1) begin
+      fail($sformatf("slow port %0d took %0d descriptors in %0d cycles, expected one every %0d cycles", slow_port, accepts,
+                     cycles, SLOW_PERIOD));
+    end
+
+    // the busy ports around it, each queue within ceil(n / PORT_SHARE) + 1
+    // passes for n queues on its port
+    foreach (busy[i]) begin
+      int n;
+      n = port_queues[busy_port[i]];
+      wait_bound.push_back(((n + PORT_SHARE - 1) / PORT_SHARE + 1) * FAIR_GRANTS);
+    end
+
+    text = "";
+    total = 0;
+    for (int port = 0; port < 8; port++) total += delivered_slice_port[0][port] - taken[port];
+    for (int i = 0; i < busy_count; i++) begin
+      text = {text, $sformatf(" %0d:%0d", busy_ports[i], delivered_slice_port[0][busy_ports[i]] - taken[busy_ports[i]])};
+    end
+    worst_index = 0;
+    foreach (busy[i]) if (busy[i] == worst_queue) worst_index = i;
+    note($sformatf("slow port turns: %0d busy ports, busy ports took%s, %0d with the slow port in %0d cycles, longest wait %0d grants (queue %0d on port %0d with %0d queues, at most %0d)",
+                   busy_count, text, total, cycles, worst, worst_queue, busy_port[worst_index],
+                   port_queues[busy_port[worst_index]], wait_bound[worst_index]));
+    if (total < cycles - 2) begin
+      fail($sformatf("slice 0 delivered %0d descriptors in %0d cycles, %0d to %0d busy ports beside slow port %0d, expected one a cycle",
+                     total, cycles, total - accepts, busy_count, slow_port));
+    end
+
+    over = -1;
+    foreach (busy[i]) begin
+      longint excess;
+      excess = gap_worst[busy[i]] - wait_bound[i];
+      if (excess > 0 && (over < 0 || excess > gap_worst[busy[over]] - wait_bound[over])) over = i;
+    end
+    if (over >= 0) begin
+      fail($sformatf("queue %0d on a busy port waited %0d grants of slice 0 for its next descriptor, at most %0d allowed",
+                     busy[over], gap_worst[busy[over]], wait_bound[over]));
+    end
+
+    u_consumer.ready_mode[slow_port] = READY_ALWAYS;
+    idle_check(queues);
+  endtask
+
+  task automatic test_slow_port_turns();
+    slow_port_case(7);
+    fresh_start();
+    slow_port_case(3);
+  endtask
+
+  // Slice 2 in blocks of eight, local queues 8k to 8k + 7 on port k. For
+  // each count n from 2 to 7, every port is served, then n ports stall in
+  // turn STALL_SPACING cycles apart and the others are measured. What the
+  // stalled ports hold together sets the rate of the served ports: one
+  // descriptor a cycle up to STALLED_FULL_RATE, at least k a round trip for
+  // k served ports up to PORTS_HELD_LIMIT, and one a round trip each above it.
+
+  localparam int STALL_SPACING = 30;
+  localparam int STALL_WINDOW = 420;
+
+  task automatic test_stalled_port_rates();
+    int order[8];
+    int queues[$];
+    int on_port[8][$];
+    bit stalled[8];
+    longint taken[8];
+    longint counts[8];
+    longint cycle_start;
+    longint cycles;
+
+    order = '{2, 5, 7, 0, 3, 6, 1, 4};
+    u_host.latency_min = 3;
+    u_host.latency_max = 3;
+    list_queues(queues, 128, 191);
+    foreach (queues[i]) begin
+      int port;
+      port = (queues[i] - 128) / 8;
+      start_queue(queues[i], port, 80);
+      on_port[port].push_back(queues[i]);
+    end
+    wait_core(600);
+    foreach (queues[i]) auto_credit(queues[i]);
+
+    for (int n = 2; n <= 7; n++) begin
+      int served;
+      int held[8];
+      int held_sum;
+      longint most;
+      longint total;
+      string text;
+      string row;
+
+      ready_all(READY_ALWAYS);
+      wait_core(150);
+      for (int port = 0; port < 8; port++) stalled[port] = 0;
+      for (int k = 0; k < n; k++) begin
+        @(negedge core_clk);
+        u_consumer.ready_mode[order[k]] = READY_NEVER;
+        stalled[order[k]] = 1;
+        wait_core(STALL_SPACING);
+      end
+      wait_core(120);
+
+      for (int port = 0; port < 8; port++) taken[port] = delivered_slice_port[2][port];
+      cycle_start = core_cycle;
+      wait_core(STALL_WINDOW);
+      cycles = core_cycle - cycle_start;
+
+      // served ports
+      served = 8 - n;
+      total = 0;
+      most = 0;
+      for (int port = 0; port < 8; port++) begin
+        counts[port] = delivered_slice_port[2][port] - taken[port];
+        if (stalled[port]) begin
+          if (counts[port] != 0) begin
+            fail($sformatf("stalled port %0d took %0d descriptors of slice 2 with ready low", port, counts[port]));
+          end
+          continue;
+        end
+        total += counts[port];
+        if (counts[port] > most) most = counts[port];
+        if (counts[port] < cycles / PORT_ROUND_TRIP - 1) begin
+          fail($sformatf("port %0d took %0d descriptors of slice 2 in %0d cycles beside %0d stalled ports, expected %0d or more, one per %0d cycles",
+                         port, counts[port], cycles, n, cycles / PORT_ROUND_TRIP - 1, PORT_ROUND_TRIP));
+        end
+      end
+
+      // what the stalled ports hold, after the window so that the reads
+      // stay out of it
+      held_sum = 0;
+      for (int k = 0; k < n; k++) begin
+        port_held(on_port[order[k]], held[k]);
+        held_sum += held[k];
+        if (held[k] > PORT_SHARE) begin
+          fail($sformatf("stalled port %0d holds %0d descriptors of slice 2, more than its share of %0d", order[k], held[k],
+                         PORT_SHARE));
+        end
+      end
+      if (held_sum > RECEIVE_DEPTH - 1) begin
+        fail($sformatf("%0d stalled ports hold %0d descriptors of slice 2, at most %0d allowed", n, held_sum,
+                       RECEIVE_DEPTH - 1));
+      end
+
+      // the row of the rate table
+      if (held_sum <= STALLED_FULL_RATE) begin
+        row = "one a cycle";
+        if (total < cycles - 2) begin
+          fail($sformatf("%0d served ports took %0d descriptors of slice 2 in %0d cycles beside %0d stalled ports holding %0d, expected one a cycle",
+                         served, total, cycles, n, held_sum));
+        end
+      end else if (held_sum <= PORTS_HELD_LIMIT) begin
+        row = "at least k in 7";
+        if (total < served * (cycles / PORT_ROUND_TRIP - 1)) begin
+          fail($sformatf("%0d served ports took %0d descriptors of slice 2 in %0d cycles beside %0d stalled ports holding %0d, expected %0d or more",
+                         served, total, cycles, n, held_sum, served * (cycles / PORT_ROUND_TRIP - 1)));
+        end
+      end else begin
+        row = "k in 7";
+        if (most > cycles / PORT_ROUND_TRIP + 1) begin
+          fail($sformatf("a served port took %0d descriptors of slice 2 in %0d cycles beside %0d stalled ports holding %0d, expected %0d, one per %0d cycles",
+                         most, cycles, n, held_sum, cycles / PORT_ROUND_TRIP, PORT_ROUND_TRIP));
+        end
+      end
+
+      text = "";
+      for (int k = 0; k < n; k++) text = {text, $sformatf(" %0d:%0d", order[k], held[k])};
+      text = {text, $sformatf(", sum %0d (%s), served", held_sum, row)};
+      for (int port = 0; port < 8; port++) begin
+        if (!stalled[port]) text = {text, $sformatf(" %0d:%0d", port, counts[port])};
+      end
+      note($sformatf("stalled port rates: n %0d, held%s, %0d in all in %0d cycles", n, text, total, cycles));
+    end
+
+    ready_all(READY_ALWAYS);
+    idle_check(queues);
   endtask
 
   // CONTROL writes in every slice: one that keeps PORT while descriptors are
@@ -3584,6 +3976,9 @@ module dqe_tb;
         "two_stalled_ports": test_two_stalled_ports();
         "stalled_in_turn": test_stalled_in_turn();
         "full_receive_buffer": test_full_receive_buffer();
+        "three_ready_ports": test_three_ready_ports();
+        "slow_port_turns": test_slow_port_turns();
+        "stalled_port_rates": test_stalled_port_rates();
         "slow_port_fairness": test_slow_port_fairness();
         "ar_backpressure": test_ar_backpressure();
         "pending_disable": test_pending_disable();
