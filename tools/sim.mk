@@ -28,7 +28,8 @@ BENCH_RUNS := \
   +test=count_wrap,register_map,error_record_clear,error_record_collision@+seed=8 \
   +test=all_queues,error_response@+seed=9 \
   +test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision@+seed=10 \
-  +test=event_burst,late_link@+seed=11
+  +test=event_burst,late_link@+seed=11 \
+  +test=three_ready_ports,slow_port_turns,stalled_port_rates@+seed=6
 
 VERILATOR_BENCH := $(SIM_DIR)/verilator/Vdqe_tb
 
