@@ -15,9 +15,9 @@
        "+test=all_queues,error_response +seed=9",
 -      "+test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision +seed=10",
 +      "+test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision,overrun_collision,overrun_read +seed=10",
-       "+test=event_burst,late_link +seed=11"
+       "+test=event_burst,late_link +seed=11",
+       "+test=three_ready_ports,slow_port_turns,stalled_port_rates +seed=6"
      ]
-   },
 --- a/tb/dqe_reference.sv
 +++ b/tb/dqe_reference.sv
 @@ -10,7 +10,7 @@
@@ -67,7 +67,7 @@
      dqe_reference_queue entry;
 --- a/tb/dqe_tb.sv
 +++ b/tb/dqe_tb.sv
-@@ -2939,12 +2939,12 @@
+@@ -3331,12 +3331,12 @@
      end
    end
  
@@ -86,7 +86,7 @@
      logic [57:0] block;
      longint edge_ps;
      longint period_ps;
-@@ -2955,16 +2955,11 @@
+@@ -3347,16 +3347,11 @@
      longint phase;
      int edges;
      int waited;
@@ -106,7 +106,7 @@
      block = upcoming_block(queue, 0);
      memory.set_error(block, 1, 2'b10);
      u_host.hold_last = 1;
-@@ -2978,7 +2973,6 @@
+@@ -3370,7 +3365,6 @@
          return;
        end
      end
@@ -114,7 +114,7 @@
  
      // the core_clk edges, and a reg_clk edge clear of them by 100 ps whose
      // cfg_req sample five reg_clk cycles later is clear of them as well
-@@ -3010,7 +3004,7 @@
+@@ -3402,7 +3396,7 @@
      fork
        begin
          repeat (4) @(posedge reg_clk);
@@ -123,7 +123,7 @@
        end
        begin
          if (edges > 1) begin
-@@ -3028,10 +3022,6 @@
+@@ -3420,10 +3414,6 @@
      wait_core(16);
      collision_queue = -1;
  
@@ -134,7 +134,7 @@
      measured = -1000;
      if (collision_request_ps == sample_ps && collision_beat_ps > 0) begin
        measured = int'((collision_beat_ps - first_ps) / period_ps);
-@@ -3040,33 +3030,61 @@
+@@ -3432,33 +3422,61 @@
        fail($sformatf("bench: collision offset %0d planned, cfg_req sampled at %0d ps (planned %0d), beat at %0d ps",
                       offset, collision_request_ps, sample_ps, collision_beat_ps));
      end
@@ -204,7 +204,7 @@
    endtask
  
    function automatic string kept_word(bit kept);
-@@ -3195,6 +3213,354 @@
+@@ -3587,6 +3605,354 @@
      idle_check(queues);
    endtask
  
@@ -559,7 +559,7 @@
    // R8: disable, reinitialise and enable with a fetch outstanding
  
    task automatic test_reinit_outstanding();
-@@ -3602,6 +3968,12 @@
+@@ -3997,6 +4363,12 @@
          "error_record_clear": test_error_record_clear();
          "error_record_collision": test_error_record_collision();
          "error_record_reset": test_error_record_reset();
