@@ -8,16 +8,16 @@
 +      "+test=resets,error_record_reset,overrun_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
        "+test=core_reset_traffic,reg_reset_slice_access +seed=4",
        "+test=reg_handshake_reset +seed=5",
-       "+test=port_binding,stalled_port,slow_port_fairness,two_stalled_ports,stalled_in_turn,full_receive_buffer +seed=6",
+       "+test=port_binding,stalled_port,slow_port_fairness,two_stalled_ports,stalled_in_turn,full_receive_buffer,three_ready_ports,slow_port_turns,stalled_port_rates +seed=6",
        "+test=ar_backpressure,pending_disable,fetch_wait,stray_beat +seed=7",
 -      "+test=count_wrap,register_map,error_record_clear,error_record_collision +seed=8",
 +      "+test=count_wrap,register_map,error_record_clear,error_record_collision,overrun,overrun_back_to_back,overrun_software_order +seed=8",
        "+test=all_queues,error_response +seed=9",
 -      "+test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision +seed=10",
 +      "+test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision,overrun_collision,overrun_read +seed=10",
-       "+test=event_burst,late_link +seed=11",
-       "+test=three_ready_ports,slow_port_turns,stalled_port_rates +seed=6"
+       "+test=event_burst,late_link +seed=11"
      ]
+   },
 --- a/tb/dqe_reference.sv
 +++ b/tb/dqe_reference.sv
 @@ -10,7 +10,7 @@
