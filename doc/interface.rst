@@ -527,7 +527,9 @@ the pointer whose port has no waiting queue becomes that port's waiting
 queue, one a cycle. While a port has a waiting queue, no other queue of that
 port is granted. The waiting entry is cleared when its queue is granted or no
 longer has both credit and staged descriptors. So a slow port serves its
-queues in turn. A port whose consumer is ready can lack room too, when its
+queues in turn while the ports that hold ``cons_ready`` low hold 8 or fewer
+of the slice's descriptors together. A port whose consumer is ready can lack
+room too, when its
 queues win ``PORT_SHARE`` grants within a port credit round trip, as
 neighbouring queues bound to one port can. Its queues are then served in
 turn, up to ``PORT_SHARE`` of them in each pass of the round robin, and a

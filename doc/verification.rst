@@ -192,15 +192,18 @@ twelve from the project's root with ``+period_ns=1.111`` added last.
        core_clk cycle of a write, writes opened at 13 points of a core reset,
        packet buffer reset during a write, and core and register reset together
      - R6
-   * - ``+test=port_binding,stalled_port,slow_port_fairness,two_stalled_ports,stalled_in_turn,full_receive_buffer +seed=6``
+   * - ``+test=port_binding,stalled_port,slow_port_fairness,two_stalled_ports,stalled_in_turn,full_receive_buffer,three_ready_ports,slow_port_turns,stalled_port_rates +seed=6``
      - foreign-port and same-cycle requests, a rebind with credit, requests in
        every cycle of a rebind and of a disable, credit overflow and requests
        for a disabled queue, then port 2 stalled beside
        port 5 of the same slice, then two queues on a port that takes one
        descriptor every 63 cycles beside 62 busy queues, then two stalled
        ports of slice 3 beside six served ones, and seven ports of slice 1
-       stalled one after another
-     - R1, R4, S5, C1
+       stalled one after another, then each slice's receive buffer filled,
+       then slice 1's 64 queues on three ready ports, a slow port's two
+       queues beside seven and beside three busy ports, and two to seven
+       ports of slice 2 stalled in turn
+     - R1, R4, S5, C1, D1
    * - ``+test=ar_backpressure,pending_disable,fetch_wait,stray_beat +seed=7``
      - 64 queues posted at once, then ``m_axi_arready`` low for 550 cycles,
        then the disable of a queue whose fetch waits for a fetch credit, in
@@ -758,6 +761,86 @@ sign-off uses on a copy of the bench. The figures of the mutant check and
 coverage of release 1.6 are those of the release record (run record Release
 sign-off runs, section Release 1.6); the survivors' table below is of an
 earlier RTL.
+
+Revision D
+----------
+
+Three tests cover the port rule that revision D mends (Design review,
+section Revision D). They join the run of seed 6, since sign-off allows
+twelve runs. Each failed on the RTL of release 1.6 and passes on that of
+revision D, in the simulator that sign-off uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - test
+     - covers
+     - run
+   * - ``three_ready_ports``
+     - slice 1's 64 queues bound to ports 0, 2 and 4 in turn, 80 blocks
+       posted each, host latency 3 cycles, every consumer ready. After 600
+       cycles eight rounds of 15 credits go to every queue on its port's
+       lane. Over 3,000 cycles the slice must deliver a descriptor a cycle
+       (within 2), and no queue may wait more than 64 of the slice's
+       descriptors between two of its own.
+     - seed 6
+   * - ``slow_port_turns``
+     - port 3 takes one descriptor in 63 cycles and carries slice 0's queues
+       0 and 32. The other 62 queues are bound in blocks to seven busy
+       ports, then to three. Over 1,512 cycles the slow port's descriptors
+       must alternate between its two queues, at least 20 of them, the slice
+       must deliver a descriptor a cycle (within 2), and each busy queue must
+       be granted within the fairness bound of its port, ceil(n / 7) + 1
+       passes of 64 for n queues on the port (192 and 256 grants).
+     - seed 6
+   * - ``stalled_port_rates``
+     - slice 2's queues bound in blocks of eight, all ports ready, then ports
+       2, 5, 7, 0, 3, 6 and 1 stall 30 cycles apart, two to seven of them.
+       Over 420 cycles after each, the stalled ports must take nothing, hold
+       at most 7 each and 19 together, the served ports must receive what
+       the rate table states for that sum, and every served port at least
+       59. The table states a rate for each served port only from 14 held
+       descriptors up, so the last check goes beyond it where the stalled
+       ports hold less.
+     - seed 6
+
+On the RTL of release 1.6, ``three_ready_ports`` saw ports 0, 2 and 4 take
+1,501, 66 and 1,433 descriptors and queue 65 wait 967 grants.
+``slow_port_turns`` gave 1,501 descriptors in 1,512 cycles with three busy
+ports, and a busy queue waited 405 grants. In ``stalled_port_rates`` the two
+stalled ports held 7 and 1, and the six served ports took 416 descriptors in
+420 cycles, port 6 only 38. On revision D, run alone at seed 6, the figures
+were these:
+
+.. code-block:: text
+
+   three ready ports: ports 0, 2 and 4 took 1031 985 984 descriptors of slice 1 in 3000 cycles, 3000 in all
+   three ready ports: longest wait 64 grants of slice 1, queue 64
+   slow port turns: 7 busy ports, port 3 took 24 in 1512 cycles, 12 of queue 0 and 12 of queue 32, 0 twice running
+   slow port turns: 3 busy ports, port 3 took 24 in 1512 cycles, 12 of queue 0 and 12 of queue 32, 0 twice running
+   stalled port rates: two to seven stalled ports held 9, 13, 14, 14, 18 and 18; every served port took 60 in 420 cycles
+
+The fairness paragraph of the Interface specification said before that a
+queue held back by a waiting queue of its port waits up to about 128
+grants. A first version of ``slow_port_turns`` checked 128 and failed at 5
+of 18 seeds, with up to 179 grants on busy ports whose 8 or 9 queues lie
+next to each other. The same waits came with the port reserve taken out of
+the RTL, so they come from the share of 7, which such a port reaches within
+one pass. The paragraph now states the bound in passes, and the check
+follows it. At seeds 1 to 18 the longest busy wait was 116 to 179 of 192
+grants with seven busy ports and 91 of 256 with three. The bound is derived
+by reasoning about the round robin, not proven. Each of the new checks was
+seen to fail on a copy of the bench with a fault planted: a queue never
+served, a slow queue without credit, a slower slow port, a stalled port that
+accepts 2% of the time, a served port that accepts one descriptor in 10
+cycles, a doubled served-port count, the share and sum limits one lower, and
+the fairness bound forced to 116 (seed 3, 154 grants). In a copy with a
+second port as slow as port 3, so that two slow ports held up to 14, port 3
+took the same queue twice running 12 times in 24. The Interface
+specification therefore states the turns only while the ports that hold
+``cons_ready`` low hold 8 or fewer of the slice's descriptors, as port 3
+does beside busy ports.
 
 Mutant check
 ------------
