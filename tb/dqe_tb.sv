@@ -1792,8 +1792,11 @@ module dqe_tb;
   // slice grants to the stalled ports stays in its receive buffer: a full
   // share for the first two ports (A and B), and one for each of ports C to
   // H, which hold none when they take it, 20 in all. The scoreboard then
-  // checks every one of them as the ports drain.
+  // checks every one of them as the ports drain. The port order turns by two
+  // places each slice, so every port is one of C to H in three slices, in at
+  // least two of them after the other ports already hold 15.
   task automatic test_full_receive_buffer();
+    int ring[8];
     int order[8];
     int queues[$];
     int on_port[8][$];
@@ -1801,10 +1804,11 @@ module dqe_tb;
     int total;
     string text;
 
-    order = '{2, 5, 7, 0, 3, 6, 1, 4};
+    ring = '{2, 5, 7, 0, 3, 6, 1, 4};
     for (int slice = 0; slice < 4; slice++) begin
       int other;
       other = (slice + 1) % 4;
+      for (int k = 0; k < 8; k++) order[k] = ring[(k + 2 * slice) % 8];
       if (slice > 0) fresh_start();
       queues.delete();
       u_host.latency_min = 3;
