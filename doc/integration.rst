@@ -11,11 +11,12 @@ Interface specification, and the structure behind them in the Design
 specification. This document lists what the chip must provide and what it
 must know.
 
-The block delivered is ``dqe_top_eco2`` of release 1.6, metal revision C1
-on revision C, with revision 2 in ID bits 35:32. Revision C is ``dqe_top``
-built from RTL with the clock gates of its register files and receive
-buffers of 20 entries, and C1 adds the error record's OVERRUN bit in metal
-on its spare cells, as release 1.5 did on revision B. Its ports are those of
+The block delivered is ``dqe_top_eco2`` of release 1.7, metal revision D1
+on revision D, with revision 2 in ID bits 35:32. Revision D is ``dqe_top``
+built from RTL with the clock gates of its register files, receive buffers
+of 20 entries and a reserve of 5 of them for ports that hold none of a
+slice's descriptors, and D1 adds the error record's OVERRUN bit in metal on
+its spare cells, as releases 1.5 and 1.6 did on revisions B and C. Its ports are those of
 the releases before it, and its views are handed off under its own name
 beside those of its base ``dqe_top``, which reads revision 1.
 
@@ -804,12 +805,12 @@ each spare cell's instance, cell, place and orientation. A change that moves
 a tie's pins must first clear the do-not-touch mark that the flow sets on
 the tie nets.
 
-Metal revision C1 (level ``dqe_top_eco2``) uses ten spare cells of the top,
-eight in cluster 6 near the register port and two in cluster 15 near the
+Metal revision D1 (level ``dqe_top_eco2``) uses ten spare cells of the top,
+eight in cluster 6 near the register port and two in cluster 5 near the
 result register of bit 9, and no spare of the slices. Its spare list marks
 them as used.
 
-.. list-table:: Spare cells used by metal revision C1
+.. list-table:: Spare cells used by metal revision D1
    :header-rows: 1
 
    * - spare
@@ -836,12 +837,12 @@ them as used.
      - OAI21xp5, INVx2
      - 186.381, 20.115; 186.138, 20.115
      - bit 33 of the result (the ID read's revision bit)
-   * - ``spare_15_aoi21_2``, ``spare_15_inv_3``
+   * - ``spare_5_aoi21_1``, ``spare_5_inv_3``
      - AOI21xp5, INVx2
-     - 153.333, 36.585; 152.874, 36.045
+     - 152.631, 20.115; 152.118, 20.115
      - bit 9 of the result (OVERRUN at index 4)
 
-.. list-table:: Spare cells, release build of release 1.6, spare lists
+.. list-table:: Spare cells, release build of release 1.7, spare lists
    :header-rows: 1
 
    * - item

@@ -1057,7 +1057,7 @@ Synthesis maps to RVT and LVT. SLVT is used only where repair needs it, and
 at most 32% of a level's cells are SLVT. The credit arbiter and the context
 bypass are expected to take most of it.
 
-Metal revision C1
+Metal revision D1
 -----------------
 
 Level ``dqe_top_eco2`` is the top with revision 2 of the error record
@@ -1073,7 +1073,7 @@ The change is the smallest difference on nets that the start netlist
 already has. The new OVERRUN bit is a spare SDFHx1 that stays on its clock
 leaf and scan chain. It has no reset pin, so its D logic takes the
 registered core reset from the buffer chain that feeds ``error_seen``'s next
-state, ahead of its last inverter pair, whose wire reaches M7, a held layer.
+state, ahead of its last buffer, whose wire reaches M7, a held layer.
 The old next state of ``result_rdata[9]``, ``[32]`` and ``[33]`` is kept and
 only the difference is added, in nine gates of the spare kinds
 (``flow/dqe_top_eco2/patch.tcl``, with each net's driver, which the stage
@@ -1086,7 +1086,7 @@ No cell is added, removed, moved or resized, fillers included. Only the
 nets whose pins changed are routed, on M2 to M6, while every other net is
 held as it is, and clock wires on the clock layers keep one free track
 beside them. Timing and slew would be mended only with spare buffers and by
-rerouting (run record Revision C).
+rerouting (run record Revision D).
 
 Decisions of the protocol models
 --------------------------------

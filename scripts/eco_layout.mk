@@ -1,4 +1,4 @@
-# metal revision C1: the patch onto the spare cells of the routed top, and
+# metal revision D1: the patch onto the spare cells of the routed top, and
 # the route of its nets with every other net held
 
 ECO_LAYOUT := $(FLOW_DIR)/dqe_top_eco2
