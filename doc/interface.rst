@@ -676,16 +676,17 @@ other bit of ID is the same in both revisions.
      - release 1.2
      - read-only. A write to index 3 or 4 ends with an error acknowledge, and only core reset clears the record
    * - 1
-     - release 1.3 (ECO level ``dqe_top_eco1``), release 1.4 (revision B) and the level ``dqe_top`` of releases 1.5 and 1.6
+     - release 1.3 (ECO level ``dqe_top_eco1``), release 1.4 (revision B) and the level ``dqe_top`` of releases 1.5, 1.6 and 1.7
      - a write to index 3 or 4 clears the record, so bit 8 and both fields read zero until the next block completes with an error response. The write is acknowledged without error, its data is ignored, and ERROR_RESPONSES is not changed by it
    * - 2
-     - release 1.5 (metal revision B1) and release 1.6 (metal revision C1), both at the level ``dqe_top_eco2``
+     - release 1.5 (metal revision B1), release 1.6 (metal revision C1) and release 1.7 (metal revision D1), all at the level ``dqe_top_eco2``
      - as revision 1, and bit 9 of LAST_ERROR_QUEUE (OVERRUN) tells that the record was overwritten before it was cleared
 
 Revision B gates the register file clocks and changes no register, port or
 timing seen at the ports, so the ID revision stays 1 in release 1.4.
-Revision C changes no register, so its top reads revision 1 as revision B
-does, and metal revision C1 makes revision 2 on it, as B1 did on revision B.
+Revisions C and D change no register, so their tops read revision 1 as
+revision B does, and metal revisions C1 and D1 make revision 2 on them, as
+B1 did on revision B.
 
 OVERRUN
 ~~~~~~~
