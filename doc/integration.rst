@@ -34,7 +34,7 @@ signal pins lie on all four edges, and its supply pins are the M8 and M9
 straps over the whole block (section Power). The top routes signals on M2 to M7 and carries
 only the supply on M8 and M9, so the chip routes no signals over the block.
 
-.. list-table:: Signal pins by edge, release build of release 1.6, LEF view
+.. list-table:: Signal pins by edge, release build of release 1.7, routed layout
    :header-rows: 1
 
    * - edge
@@ -57,7 +57,7 @@ only the supply on M8 and M9, so the chip routes no signals over the block.
      - M5
      - ``m_axi_*``
      - 356
-     - x = 158.508 to 256.428, over the tag table
+     - x = 158.508 to 257.196, over the tag table
    * - south
      - M5
      - ``core_rst_n``
@@ -96,7 +96,7 @@ fixed by the floorplan (Floorplan, power grid and pin plan, section Top,
 Pins), and the place of each pin within its stretch can move from build to
 build. The LEF view of the delivered build gives the exact positions.
 
-.. list-table:: Consumer port pins on the north edge, release build of release 1.6, LEF view
+.. list-table:: Consumer port pins on the north edge, release build of release 1.7, routed layout
    :header-rows: 1
 
    * - port
@@ -110,19 +110,19 @@ build. The LEF view of the delivered build gives the exact positions.
      - 55.116 to 110.028
    * - 2
      - 110.052 to 165.078
-     - 112.908 to 165.036
+     - 112.332 to 165.036
    * - 3
      - 165.078 to 220.104
      - 165.132 to 220.044
    * - 4
      - 220.104 to 275.130
-     - 222.348 to 241.548
+     - 221.772 to 241.548
    * - 5
      - 275.130 to 330.156
      - 275.148 to 330.156
    * - 6
      - 330.156 to 385.182
-     - 330.252 to 355.020
+     - 330.252 to 356.652
    * - 7
      - 385.182 to 440.208
      - 385.260 to 399.660
@@ -539,7 +539,7 @@ only where a shifting register sets its enable. Shift runs at 100 MHz on all thr
 clocks, with the budgets of the shift mode (section Port timing). The chains
 are stitched in the layout, so their lengths follow the build.
 
-.. list-table:: Scan chains, release build of release 1.6, scan shift simulation of the routed netlists
+.. list-table:: Scan chains, release build of release 1.7, stitching reports of the layouts
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
@@ -549,11 +549,11 @@ are stitched in the layout, so their lengths follow the build.
    * - 8s + c, c = 0 to 6
      - core_clk
      - slice s, chain c
-     - 427
+     - 426
    * - 8s + 7
      - core_clk
      - slice s, chain 7
-     - 421
+     - 424
    * - 32, 33, 35 to 38
      - core_clk
      - the top's own
@@ -575,13 +575,14 @@ are stitched in the layout, so their lengths follow the build.
      - the register port's
      - 155
 
-The release build of release 1.6 has 31,959 scan flip-flops, 260 of them
-spare (45 in each slice and 80 in the top). All 43 chains shift at their
-ports in the simulation of the routed netlists of ``dqe_top`` and
-``dqe_top_eco2`` (``make scan-shift``, 2,385 cycles).
+The release build of release 1.7 has 31,943 scan flip-flops, 272 of them
+spare (48 in each slice and 80 in the top). In the release build of
+release 1.6 all 43 chains shift at their ports in the simulation of the
+routed netlists of ``dqe_top`` and ``dqe_top_eco2`` (``make scan-shift``,
+2,385 cycles).
 Every scan flip-flop drives only its inverted output, so ``scan_out`` is
 ``scan_in`` delayed by the chain's length and inverted when that length is
-odd. In the release build of release 1.6 chains 0 to 39 and 42 are
+odd. In the release build of release 1.7 chains 32 to 39 and 42 are
 inverted. The test program must take the lengths and polarities from the
 stitching report of the build it receives
 (``build/flow/dqe_top_eco2/scan_chains.txt``, the same as the top's).
@@ -595,8 +596,8 @@ The block's supply pins are its M8 and M9 straps. M8 carries two straps of
 each net in every 10.88 um, 1.7 um wide and 2.72 um apart (M8 takes at most
 2.0 um), and M9 one strap of each net every 8.64 um, 2.0 um wide. Its M9
 straps are laid out for the bump plan below (Floorplan, power grid and pin
-plan, section Top, Power grid). The release build of release 1.6 has 50 M9
-straps and 32 M8 straps of each net (LEF view).
+plan, section Top, Power grid). The release build of release 1.7 has 50 M9
+straps and 32 M8 straps of each net (routed layout).
 
 .. list-table:: Bump plan over the block
    :header-rows: 1
@@ -655,7 +656,7 @@ The block's sign-off power is 194.74 mW, of which 68.74 mW is Liberty
 power. It is made of the top's own cells and tag tables, 30.38 mW with 3 mW
 added to each tag table, and of the four slices at 41.09 mW each.
 
-.. list-table:: Power and static drop, release build of release 1.6, power and ir checks of the whole sign-off runs, and ``make check-ir``
+.. list-table:: Power and static drop, power and ir checks of the whole sign-off runs and ``make check-ir``, release build of release 1.7 for the register files and ``dqe_slice``, of release 1.6 for the others
    :header-rows: 1
 
    * - item
@@ -671,8 +672,8 @@ added to each tag table, and of the four slices at 41.09 mW each.
      -
      -
    * - ``dqe_slice``, with 3 mW added to each register file
-     - 41.09 mW (11.09 mW Liberty)
-     - 0.302%, 0.326%
+     - 40.81 mW (10.81 mW Liberty)
+     - 0.329%, 0.326%
      - 1.0%
    * - ``dqe_top_eco2``, with 3 mW added to each tag table and each slice
        at 41.09 mW
@@ -692,11 +693,12 @@ added to each tag table, and of the four slices at 41.09 mW each.
      - 1.368%, 1.145%
      - 2.5%
 
-In the runs of both ``dqe_top_eco2`` and ``dqe_top`` the worst node of VDD
-is a clock buffer above the tag tables (218.00, 35.91 um), and that of VSS
-a cell in the channel between slices 0 and 1 (103.84, 107.46 um). In the
-slice's run they are a clock tree buffer (13.66, 38.07 um) on VDD and a
-register file's pins (42.47, 19.34 um) on VSS. ``make reports`` writes the
+In the runs of both ``dqe_top_eco2`` and ``dqe_top`` of release 1.6 the
+worst node of VDD is a clock buffer above the tag tables (218.00, 35.91 um),
+and that of VSS a cell in the channel between slices 0 and 1 (103.84,
+107.46 um). In the slice's run of release 1.7 they are a clock tree leaf
+buffer (36.23, 29.43 um) on VDD and a register file's pins (42.47,
+19.34 um) on VSS. ``make reports`` writes the
 places of each level to ``build/reports/LEVEL/ir.txt`` and maps each rail
 in ``ir_VDD.png`` and ``ir_VSS.png`` beside it.
 
@@ -707,8 +709,8 @@ Hand-off views
 into ``build/handoff/dqe_top_eco2/``, ``build/handoff/dqe_top/`` and
 ``build/handoff/dqe_slice/``, each folder with a ``SHA256SUMS`` file that
 sums the others. The chip needs only those of ``dqe_top_eco2``, the
-delivered block of release 1.6. The views of ``dqe_top`` are those of its
-base, revision C without the metal change, and the slice's serve flat
+delivered block of release 1.7. The views of ``dqe_top`` are those of its
+base, revision D without the metal change, and the slice's serve flat
 timing and reviews of the slice alone.
 ``make check-handoff-pins`` compares the pins of each LEF and Liberty view
 with the RTL ports.
@@ -842,7 +844,7 @@ them as used.
      - 152.631, 20.115; 152.118, 20.115
      - bit 9 of the result (OVERRUN at index 4)
 
-.. list-table:: Spare cells, release build of release 1.7, spare lists
+.. list-table:: Spare cells, release build of release 1.7, layouts
    :header-rows: 1
 
    * - item
@@ -852,7 +854,7 @@ them as used.
      - 16
      - 40
    * - SDFHx1
-     - 45
+     - 48
      - 80
    * - NAND2xp5, NOR2xp67
      - 48, 48
@@ -870,10 +872,10 @@ them as used.
      - 80
      - 160
    * - spare cells
-     - 397, none used
+     - 400, none used
      - 784, none used in ``dqe_top`` and 10 used in ``dqe_top_eco2``
    * - farthest standard cell from a cluster
-     - 21.5 um
+     - 21.1 um
      - 29.2 um
 
 In the top the farthest standard cell lies 29.2 um from a cluster, beyond
@@ -924,7 +926,7 @@ a line, and ``excluded.txt``, each cell with its reasons.
        adder (a cell can have several reasons)
      - 90, 96, 12, 3, 3
 
-These lists are the same as those of the release build of release 1.6
+These lists are the same as those of the release build of release 1.7
 (``build/cells/``). A netlist is checked
 against the list with ``tclsh scripts/check_cells.tcl NETLIST.v
 EXCLUDED_LIST``, which fails on every excluded instance.
