@@ -553,12 +553,11 @@ run record Revision C.
        one stalled port.
      - high
      - Entries cannot be taken back from a stalled port, so the shares must
-       leave room however many ports stall. A port is crowded while two or
-       more other ports hold 2 or more descriptors of the slice, and a
-       crowded port may hold 1. At most two ports then hold more than 2, so
-       seven stalled ports hold at most 7 + 7 + 5 = 19 entries, and
-       ``RECEIVE_DEPTH`` is 20 (Design specification, section Throughput
-       and buffer sizes).
+       leave room however many ports stall. Revision C crowded a port to a
+       share of 1 while two other ports held 2 or more, which limited ready
+       ports too (D1). Revision D keeps the last 5 of the 20 entries for
+       ports that hold none, which bounds seven stalled ports to 19 entries
+       (Design specification, section Throughput and buffer sizes).
      - ``two_stalled_ports`` and ``stalled_in_turn`` in the run of seed 6
        (Verification, section Revision C). On the RTL of release 1.5 the six
        served ports took no descriptor of slice 3, and with seven ports
@@ -587,6 +586,70 @@ run record Revision C.
        none failed, with STALE_BEATS one higher, the queue's descriptors its
        block's and its next read at word 6's address in every trial.
 
+Revision D
+----------
+
+Revision D is release 1.7, a full-layer revision of both levels from RTL.
+It mends the fault D1 below, found in release 1.6 after its layout, and
+meets the project's clock report that the layout of release 1.6 missed
+(D2). Its RTL keeps revision 1 of the error record, and metal revision D1
+makes revision 2 on its routed top as level ``dqe_top_eco2``, as C1 did on
+revision C, so cases M1 to M3 are checked on D1 by the same runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - run and result
+   * - D1
+     - Slice 1's 64 queues are bound to ports 0, 2 and 4 in turn, every
+       consumer is ready and every queue has credit and staged descriptors.
+       Each port holds two or more of the slice's descriptors in its round
+       trip, so every port is crowded by the other two and may hold only
+       one. The round robin reaches a crowded port's waiting queue only when
+       its pointer passes it, so port 2 received 66 descriptors in 3,000
+       cycles against 1,501 and 1,433, and a queue waited 967 grants. Slow
+       ports lost their turns, and ports beside stalled ones were served
+       less often than the stated one in 7 cycles.
+     - high
+     - The port rule looks only at the total that the slice's ports hold. A
+       port that holds none can always take a descriptor, and one that
+       holds one or more takes another while the ports hold at most 15
+       together with the grant (``PORT_RESERVE`` = 5). With ready consumers
+       the ports hold at most 7, so only the share of 7 applies, and seven
+       stalled ports still hold at most 19 entries (Design specification,
+       section Throughput and buffer sizes).
+     - ``three_ready_ports``, ``slow_port_turns`` and
+       ``stalled_port_rates`` in the run of seed 6 (Verification, section
+       Revision D) failed on the RTL of release 1.6 and pass on revision D,
+       with ports 0, 2 and 4 at 1,031, 985 and 984 descriptors and no queue
+       over 64 grants. In the release build of ``6fe3905`` all three whole
+       sign-off runs passed with the bench's figures unchanged (1.00 R
+       beats and 1.00 descriptors a cycle, pointer chase 8 and staged
+       dequeue 8 cycles) and the stall tests' figures those of release
+       1.6.
+   * - D2
+     - The release build of release 1.6 missed the project's clock report:
+       skew among core_clk flip-flops 35.0 ps at the slice (SS) and 52.6,
+       40.6 and 41.0 ps at the top (SS, TT, FF), against 30 ps. The routed
+       wires move the leaves by several picoseconds against the tree's
+       estimate. The flow trimmed only in its first rounds, took arrivals
+       otherwise than the report, and at the top moved the band roots
+       towards the mean, which lines the two bands up at one corner only.
+     - medium
+     - The rounds of repair on the routed layout trim the leaves towards
+       the report's window, with each pin's arrival taken midway between
+       early and late as the report takes it. The slice's leaves are
+       trimmed in every round. The top's are trimmed from round 2 towards a
+       25 ps window placed where the fewest leaves lie outside, late leaves
+       taking LVT and then SLVT first (Floorplan, section Clock trees).
+     - the own clock report of the release build of ``6fe3905``
+       (run record Release sign-off runs, section Release 1.7).
+
 Results
 -------
 
@@ -598,6 +661,16 @@ section Results, and the flow runs are recorded in runs/.
 
    * - case
      - result
+   * - D1, D2
+     - D1's tests failed on the RTL of release 1.6 and pass in sign-off's
+       bench of the release build of release 1.7 (``6fe3905``) at the slice,
+       the top and ``dqe_top_eco2``, all three SIGNOFF PASS. D2 is met
+       there by the own clock report (section Revision D).
+   * - M1 to M3 on metal revision D1
+     - ten spares from clusters 6 and 5; 28 nets rerouted; equiv, rtl,
+       frozen and goals pass in ``dqe_top_eco2``'s whole sign-off run of the
+       release build, and ``overrun_software_order`` passes in its bench
+       (run record Revision D).
    * - C1, C2
      - their tests failed on the RTL of release 1.5 and pass in sign-off's
        bench of the release build of release 1.6 (``4519626``) at the slice,
