@@ -73,13 +73,13 @@ and FF.
      - release 1.7
    * - ``dqe_slice``, SS / TT / FF
      - 35.0 / 25.0 / 23.6 ps
-     - SKEW_SLICE
+     - 26.5 / 24.4 / 23.1 ps
    * - ``dqe_top``, SS / TT / FF
      - 52.6 / 40.6 / 41.0 ps
-     - SKEW_TOP
+     - 28.8 / 23.7 / 29.3 ps
    * - ``dqe_top_eco2``, SS / TT / FF
      - 52.6 / 40.6 / 41.0 ps
-     - SKEW_ECO
+     - 28.8 / 23.7 / 29.3 ps
 
 The leaves' padding costs the slice setup margin. The flow's final timing at
 SS fell from +49.6 to +16.5 ps at the slice, and at the top from +25.1 to
@@ -116,7 +116,44 @@ sign-off run of ``dqe_top_eco2`` with frozen, equiv and rtl alone passed
 them (13 of 13, 6 of 6, 6 of 6). C1's table stays in the tree as
 ``flow/dqe_top_eco2/patch_c1.tcl`` with ``start_c1.md5``, run by no target.
 
-RELEASE_RESULTS
+Release build
+-------------
+
+The release build (run record Release sign-off runs, section Release 1.7)
+wrote the same final DEFs as the trial build of ``025cd96`` and
+``9a00d9f``, whose layout inputs are the release commit's: ``f5a6cdc9...``
+for the slice, ``9a9077a9...`` for the top and ``5b32fd20...`` for
+``dqe_top_eco2``. Its three whole sign-off runs passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``dqe_slice``
+     - ``dqe_top``
+     - ``dqe_top_eco2``
+   * - setup at SS, hold at FF
+     - +32.4 ps, +14.0 ps
+     - +41.2 ps, +12.1 ps
+     - +41.2 ps, +12.1 ps
+   * - power, Liberty power
+     - 40.81 mW, 10.81 mW
+     - 194.00 mW, 68.00 mW
+     - 194.00 mW, 68.00 mW
+   * - drop VDD, VSS
+     - 0.33%, 0.33%
+     - 1.01%, 0.92%
+     - 1.01%, 0.92%
+   * - mutants caught
+     - 28 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+The slice's two survivors are the fetch fields loaded without
+``fch_valid``, as before, and port 2's room check under the reserve with
+the pending grant miscounted (Verification, section Revision D, and the
+commit after the release build that kills it).
+
 
 What was not checked
 --------------------
