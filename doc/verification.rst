@@ -842,6 +842,22 @@ specification therefore states the turns only while the ports that hold
 ``cons_ready`` low hold 8 or fewer of the slice's descriptors, as port 3
 does beside busy ports.
 
+Sign-off's mutant check of the slice in the release build of release 1.7
+(``6fe3905``) caught 28 of 30 and 20 of 20. One survivor is the fetch
+fields loaded without ``fch_valid``, as before. The other inverted
+``!returned`` in port 2's room check under the port reserve, so that port 2
+took a second descriptor in consecutive cycles. Every stall test had
+stalled port 2 first, with its full share, never as a port that may hold
+one. ``full_receive_buffer`` now turns its stall order by two places from
+slice to slice, so that every port is one of the six that hold one in
+three slices. A bench on a copy of the RTL with that mutation failed the run
+of seed 6 (``stalled port 2 shows 2 descriptors of slice 1 in flight over
+its queues, expected 1``, and the same in slices 2 and 3) and passed on the
+RTL, and CI's mutant check of the slice at ``49e122a`` caught 29 of 30. The
+top and ``dqe_top_eco2`` caught 30 of 30 and 20 of 20 in both, with
+coverage of 99.64% and 99.53% at the slice and 99.79% and 99.70% at the
+top.
+
 Mutant check
 ------------
 
