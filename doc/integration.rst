@@ -20,8 +20,8 @@ its spare cells, as releases 1.5 and 1.6 did on revisions B and C. Its ports are
 the releases before it, and its views are handed off under its own name
 beside those of its base ``dqe_top``, which reads revision 1.
 
-The figures come from the release build of release 1.6 and its whole
-sign-off runs, a clean ``make signoff`` of commit ``4519626``, unless a
+The figures come from the release build of release 1.7 and its whole
+sign-off runs, a clean ``make signoff`` of commit ``6fe3905``, unless a
 table names another run. The outline, pins, grid and bump plan are those of
 releases 1.1 to 1.5.
 
@@ -164,7 +164,7 @@ trees against the insertion delay below, which is the mean clock arrival at
 the block's registers, the point from which the port budgets count (section
 Port timing).
 
-.. list-table:: Mean clock arrival at the registers, release build of release 1.6, clocks check of the whole sign-off runs of ``dqe_top_eco2`` and ``dqe_top`` (ps)
+.. list-table:: Mean clock arrival at the registers, release build of release 1.7, clocks check of the whole sign-off runs of ``dqe_top_eco2`` and ``dqe_top`` (ps)
    :header-rows: 1
 
    * - clock
@@ -172,26 +172,26 @@ Port timing).
      - TT
      - FF
    * - ``core_clk``
-     - 543.5
-     - 399.9
-     - 316.8
+     - 555.1
+     - 411.1
+     - 326.9
    * - ``ft_clk``
-     - 323.1
-     - 246.1
-     - 199.5
+     - 322.5
+     - 247.0
+     - 201.0
    * - ``reg_clk``
-     - 155.9
-     - 109.3
-     - 83.5
+     - 160.0
+     - 112.4
+     - 86.1
 
-The two levels agree to within 0.001 ps, because the metal change leaves
+The two levels agree to within 0.03 ps, because the metal change leaves
 the clock tree and every register in place.
 
 The clock report of the same build (``make clock-report``) gives the spread
 at the top's flip-flops, spare flip-flops included. Its runs of
 ``dqe_top_eco2`` and ``dqe_top`` give the same figures.
 
-.. list-table:: Insertion delay at the top's flip-flops, release build of release 1.6, clock report of ``dqe_top_eco2`` and ``dqe_top`` (ps)
+.. list-table:: Insertion delay at the top's flip-flops, release build of release 1.7, clock report of ``dqe_top_eco2`` and ``dqe_top`` (ps)
    :header-rows: 1
 
    * - clock
@@ -200,51 +200,51 @@ at the top's flip-flops, spare flip-flops included. Its runs of
      - FF, range and mean
    * - ``core_clk``
      - 17,012
-     - 530.6 to 583.2, 544.5
-     - 295.9 to 336.9, 315.0
+     - 539.8 to 568.5, 554.0
+     - 309.5 to 338.8, 323.7
    * - ``ft_clk``
      - 1,152
-     - 312.7 to 316.6, 314.3
-     - 188.1 to 191.8, 189.8
+     - 308.4 to 312.3, 310.6
+     - 186.9 to 191.0, 189.3
    * - ``reg_clk``
      - 155
-     - 153.9 to 159.1, 156.5
-     - 82.6 to 85.3, 83.8
+     - 159.7 to 163.1, 160.5
+     - 84.9 to 87.5, 86.2
 
 The clock report holds the core_clk skew among the flip-flops of a level to
-30 ps. In the release build of release 1.6 both ``dqe_top_eco2`` and
-``dqe_top`` exceed it at every corner (52.6, 40.6 and 41.0 ps at SS, TT and
-FF) and the slice at SS (35.0 ps), so ``make clock-report`` fails.
+30 ps. In the release build of release 1.7 ``make clock-report`` passes at
+every level and corner, with ``dqe_top_eco2`` and ``dqe_top`` at 28.8, 23.7
+and 29.3 ps at SS, TT and FF, and the slice at 26.5, 24.4 and 23.1 ps.
 Sign-off's clocks check passes at all three levels, with every port
-register of the top within 36.9 ps of its clock's mean against a limit of
-55.6 ps, and every port register of the slice within 16.4 ps.
+register of the top within 14.3 ps of its clock's mean against a limit of
+55.6 ps, and every port register of the slice within 15.7 ps.
 
 The core_clk tree of the top is a trunk with band trees trimmed on the
 routes. The flat runs of the same report time the top with the slices' own
 trees and give each slice's flip-flops against the mean of the top's. The
 flat runs of ``dqe_top_eco2`` and ``dqe_top`` agree.
 
-.. list-table:: Slices' core_clk flip-flops against the top's mean, release build of release 1.6, flat clock report (ps)
+.. list-table:: Slices' core_clk flip-flops against the top's mean, release build of release 1.7, flat clock report (ps)
    :header-rows: 1
 
    * - slice
      - SS
      - FF
    * - ``u_slice0``
-     - -1.7
-     - -0.3
+     - -1.6
+     - -8.4
    * - ``u_slice1``
-     - -4.4
-     - -1.9
+     - -3.1
+     - -9.6
    * - ``u_slice2``
-     - -4.5
      - -1.9
+     - -10.0
    * - ``u_slice3``
-     - -0.2
-     - -0.6
+     - -3.9
+     - -11.3
 
 The flat runs pass, with the largest skew of a register pair across a
-slice's boundary at 32.2 ps (SS) against their limit of 150 ps.
+slice's boundary at 27.7 ps (SS) against their limit of 150 ps.
 
 Resets
 ------
@@ -380,7 +380,7 @@ core_clk logic, at its synchroniser only. That path is bounded at 3,611 ps
 in func and 5,111 ps in shift, without hold, and the chip must give it no
 tighter relation.
 
-.. list-table:: Worst slack with the budgets in place, release build of release 1.6, slack check of the whole sign-off runs (ps)
+.. list-table:: Worst slack with the budgets in place, release build of release 1.7, slack check of the whole sign-off runs (ps)
    :header-rows: 1
 
    * - level
@@ -389,28 +389,28 @@ tighter relation.
      - hold at FF
    * - ``dqe_top_eco2``
      - func
-     - +33.4
-     - +12.5
+     - +41.2
+     - +12.1
    * - ``dqe_top_eco2``
      - shift
-     - +762.4
-     - +12.5
+     - +760.5
+     - +12.1
    * - ``dqe_top``
      - func
-     - +33.4
-     - +12.5
+     - +41.2
+     - +12.1
    * - ``dqe_top``
      - shift
-     - +762.5
-     - +12.5
+     - +760.5
+     - +12.1
 
 The setup figures are estimates, because the register files are timed with
 the kit's typical view derated by 10% (Design specification, section
 Memories). Flat timing of the same build, with the routed slice in each of
 the four instances (``make flat-timing``), gives ``dqe_top_eco2`` a setup
-slack of +27.1 ps at SS and a hold slack of +12.6 ps at FF in func, and
-slacks of +751.2 ps and +12.6 ps in shift. The same runs of ``dqe_top``
-give +26.9 ps and +12.6 ps in func, and +751.3 ps and +12.6 ps in shift.
+slack of +16.5 ps at SS and a hold slack of +12.7 ps at FF in func, and
+slacks of +750.4 ps and +12.7 ps in shift, over 212,057 cells. The same
+runs of ``dqe_top`` give the same slacks.
 
 The constraints count the budgets from the mean clock arrival through the
 procedure ``at_mean_arrival`` of the sign-off installation, which their first
@@ -576,10 +576,9 @@ are stitched in the layout, so their lengths follow the build.
      - 155
 
 The release build of release 1.7 has 31,943 scan flip-flops, 272 of them
-spare (48 in each slice and 80 in the top). In the release build of
-release 1.6 all 43 chains shift at their ports in the simulation of the
-routed netlists of ``dqe_top`` and ``dqe_top_eco2`` (``make scan-shift``,
-2,385 cycles).
+spare (48 in each slice and 80 in the top), and all 43 chains shift at
+their ports in the simulation of the routed netlists of ``dqe_top`` and
+``dqe_top_eco2`` (``make scan-shift``, 2,385 cycles).
 Every scan flip-flop drives only its inverted output, so ``scan_out`` is
 ``scan_in`` delayed by the chain's length and inverted when that length is
 odd. In the release build of release 1.7 chains 32 to 39 and 42 are
@@ -623,7 +622,7 @@ straps and 32 M8 straps of each net (routed layout).
        165.92 um
    * - bumps
      - 44 VDD, 44 VSS
-   * - current of a bump at the block's sign-off power of about 195 mW
+   * - current of a bump at the block's sign-off power of about 194 mW
        (below)
      - about 6 mA
 
@@ -652,11 +651,11 @@ slice is fed over its M5 supply pins, the top at the feed points above,
 and in the top each slice draws its own run's power at one node at its
 centre.
 
-The block's sign-off power is 194.74 mW, of which 68.74 mW is Liberty
-power. It is made of the top's own cells and tag tables, 30.38 mW with 3 mW
-added to each tag table, and of the four slices at 41.09 mW each.
+The block's sign-off power is 194.00 mW, of which 68.00 mW is Liberty
+power. It is made of the top's own cells and tag tables, 30.74 mW with 3 mW
+added to each tag table, and of the four slices at 40.81 mW each.
 
-.. list-table:: Power and static drop, power and ir checks of the whole sign-off runs and ``make check-ir``, release build of release 1.7 for the register files and ``dqe_slice``, of release 1.6 for the others
+.. list-table:: Power and static drop, power and ir checks of the whole sign-off runs and ``make check-ir``, release build of release 1.7
    :header-rows: 1
 
    * - item
@@ -676,29 +675,28 @@ added to each tag table, and of the four slices at 41.09 mW each.
      - 0.329%, 0.326%
      - 1.0%
    * - ``dqe_top_eco2``, with 3 mW added to each tag table and each slice
-       at 41.09 mW
-     - 194.74 mW (68.74 mW Liberty)
-     - 1.066%, 0.819%
+       at 40.81 mW
+     - 194.00 mW (68.00 mW Liberty)
+     - 1.012%, 0.918%
      - 1.5%
    * - ``dqe_top``, counted in the same way
-     - 194.74 mW (68.74 mW Liberty)
-     - 1.066%, 0.819%
+     - 194.00 mW (68.00 mW Liberty)
+     - 1.012%, 0.918%
      - 1.5%
    * - ``dqe_slice`` and ``dqe_top_eco2`` added
      -
-     - 1.368%, 1.145%
+     - 1.341%, 1.244%
      - 2.5%
    * - ``dqe_slice`` and ``dqe_top`` added
      -
-     - 1.368%, 1.145%
+     - 1.341%, 1.244%
      - 2.5%
 
-In the runs of both ``dqe_top_eco2`` and ``dqe_top`` of release 1.6 the
-worst node of VDD is a clock buffer above the tag tables (218.00, 35.91 um),
-and that of VSS a cell in the channel between slices 0 and 1 (103.84,
-107.46 um). In the slice's run of release 1.7 they are a clock tree leaf
-buffer (36.23, 29.43 um) on VDD and a register file's pins (42.47,
-19.34 um) on VSS. ``make reports`` writes the
+In the runs of both ``dqe_top_eco2`` and ``dqe_top`` the worst node of VDD
+is a repair inverter (112.62, 124.47 um) and that of VSS a cell (103.84,
+118.26 um), both in the channel between slices 0 and 1. In the slice's run
+they are a clock tree leaf buffer (36.23, 29.43 um) on VDD and a register
+file's pins (42.47, 19.34 um) on VSS. ``make reports`` writes the
 places of each level to ``build/reports/LEVEL/ir.txt`` and maps each rail
 in ``ir_VDD.png`` and ``ir_VSS.png`` beside it.
 
@@ -715,16 +713,17 @@ timing and reviews of the slice alone.
 ``make check-handoff-pins`` compares the pins of each LEF and Liberty view
 with the RTL ports.
 
-In the release build of release 1.6 every file of the three folders matches
+In the release build of release 1.7 every file of the three folders matches
 its ``SHA256SUMS``. The GDS, LEF, netlist, SPEF, Liberty and spare list
 files of ``dqe_top_eco2`` are written from its own routed layout and have
 sums of their own. Its LEF gives the same pins and supply straps as the
 top's, and its Liberty views differ from the top's in timing values, by
-at most 0.59 ps in the SS view. Its two SDC files have the same sums as the
-top's, because the register that each hand-off SDC names is the same in
-both layouts. Inside
-every view the block is named ``dqe_top``, and only the Liberty library
-names carry the level's name (``dqe_top_eco2_SS`` and so on).
+at most 2.79 ps in the SS view (at ``cfg_rdata[12]``), and in the
+capacitance of ``reg_clk`` by 0.0002 fF. Its two SDC files have the same
+sums as the top's, because the register that each hand-off SDC names is the
+same in both layouts. Inside every view the block is named ``dqe_top``,
+and only the Liberty library names carry the level's name
+(``dqe_top_eco2_SS`` and so on).
 
 .. list-table::
    :header-rows: 1
@@ -934,15 +933,15 @@ EXCLUDED_LIST``, which fails on every excluded instance.
 Sign-off
 --------
 
-The release build of release 1.6 is a clean ``make signoff
+The release build of release 1.7 is a clean ``make signoff
 SIGNOFF_CORES=7 SIGNOFF_ARGS=--record PNR_CPUS=0-3 SYNTH_THREADS=4`` of
-commit ``4519626``. It ran the whole sign-off of the slice, the top and
-``dqe_top_eco2`` in that order, then the hand-off, the project's own checks
-and the reports. ``make signoff`` ended with an error, because two of the
-own checks failed (table below). ``signoff/pending`` lists the two. What stays
-open is listed in the README.
+commit ``6fe3905``. It ran the whole sign-off of the slice, then of the top
+and ``dqe_top_eco2`` side by side, then the hand-off, the project's own
+checks and the reports. ``make signoff`` ended with exit status 0 after
+200 min, and every own check passed with its broken case, so
+``signoff/pending`` is now empty. What stays open is listed in the README.
 
-.. list-table:: Verdicts, release build of release 1.6, sign-off log
+.. list-table:: Verdicts, release build of release 1.7, sign-off log
    :header-rows: 1
 
    * - run
@@ -957,15 +956,14 @@ open is listed in the README.
      - SIGNOFF PASS, 30 checks passed, and antenna, rebuilt, faults and
        record not applicable
    * - own checks (``make signoff-scripts``, ``build/signoff/scripts.txt``)
-     - 30 checks, 28 PASS and 2 FAIL: ``clock-report`` (skew, section
-       Clocks) and ``clock-report-bad``, whose case without a register
-       file's clock gate also meets the slice's skew fault and so ends with
-       two faults where the check expects one
+     - 30 checks, 30 PASS, among them ``clock-report`` (skew, section
+       Clocks) and its no-gate broken case ``clock-report-bad``
 
 The frozen check of ``dqe_top_eco2`` passes 13 of 13 items against the
 routed top, with no change to the placement, the pins, the outline, the
 clock tree or the layers M7 to M9 and V6 to V8. Its figures count no cell
-added, removed, resized or moved and 29 nets rerouted.
+added, removed, resized or moved and 28 nets rerouted, and its goals pass
+(11 of 11).
 
 .. list-table::
    :header-rows: 1
@@ -976,17 +974,17 @@ added, removed, resized or moved and 29 nets rerouted.
      - 42,768 cells at synthesis in ``dqe_top`` (42,736 without buffers
        and ties, against 32,000 planned and at most 48,000 in sign-off's
        size check), and 42,948 (42,916) in the patched copy that the
-       sign-off of ``dqe_top_eco2`` reads. The engine has 191,182 placed
-       cells (62,894 in the top and 32,072 in each slice, sign-off's
+       sign-off of ``dqe_top_eco2`` reads. The engine has 191,841 placed
+       cells (62,201 in the top and 32,410 in each slice, sign-off's
        placed_cells) against about 120,000. This does not block the
        hand-off.
    * - surviving mutants
-     - Slice, two of 30: bit 9 of ``port_count_next`` inverted where it is
-       compared with 5, which changes no outcome, and ``send`` stuck at 1
-       in the fetch requester, not visible at the ports. Top and
-       ``dqe_top_eco2``, none of 30 and none of 20 control mutants. The
-       mutant checks of all three levels pass.
+     - Slice, two of 30: ``send`` stuck at 1 in the fetch requester, not
+       visible at the ports, and ``!returned`` inverted in port 2's room
+       check under the port reserve (Verification, section Revision D).
+       Top and ``dqe_top_eco2``, none of 30 and none of 20 control
+       mutants. The mutant checks of all three levels pass.
    * - release bars
-     - Not run for release 1.6 (``signoff run --release``). The sign-off
+     - Not run for release 1.7 (``signoff run --release``). The sign-off
        log shows no such run, every level's report reads ``release``
        false, and the build has no ``build/release`` folder.

@@ -2,7 +2,7 @@ Cells
 =====
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``4519626`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``6fe3905`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 Placed cells are the standard cells of the routed layout without taps, end caps and fill,
@@ -21,36 +21,36 @@ as sign-off's placed_cells counts them.
      - SLVT, all cells (%)
      - SLVT, logic cells (%)
    * - ``dqe_slice``
-     - 25339
-     - 2761.5
-     - 32072
-     - 3541.5
+     - 25587
+     - 2777.8
+     - 32410
+     - 3549.2
      - 3677
      - 0
-     - 18.1
-     - 20.6
+     - 5.2
+     - 5.9
    * - ``dqe_top``
      - 42768
      - 7277.3
-     - 62894
-     - 10571.0
+     - 62201
+     - 10675.7
      - 5466
      - 0
-     - 10.2
-     - 11.2
+     - 8.8
+     - 9.7
    * - ``dqe_top_eco2``
      - 42948
      - 7292.6
-     - 62894
-     - 10571.0
+     - 62201
+     - 10675.7
      - 5466
      - 0
-     - 10.2
-     - 11.2
+     - 8.8
+     - 9.7
 
-With ``dqe_top``, the engine (4 slices and the top) has 191,182 placed cells against the requirement of about 120,000.
+With ``dqe_top``, the engine (4 slices and the top) has 191,841 placed cells against the requirement of about 120,000.
 
-With ``dqe_top_eco2``, the engine (4 slices and the top) has 191,182 placed cells against the requirement of about 120,000.
+With ``dqe_top_eco2``, the engine (4 slices and the top) has 191,841 placed cells against the requirement of about 120,000.
 
 Growth of ``dqe_slice`` after synthesis
 ---------------------------------------
@@ -62,38 +62,38 @@ Growth of ``dqe_slice`` after synthesis
      - cells
      - area (um2)
    * - scan flops (flip-flops swapped)
-     - 3365
-     - +254.7
+     - 3358
+     - +252.0
    * - hold buffers
-     - 2609
-     - +168.2
+     - 2464
+     - +157.0
    * - repeaters, timing repair
-     - 1959
-     - +135.7
-   * - cells resized
-     - 10058
-     - +50.6
+     - 2111
+     - +139.8
+   * - gates remapped by repair
+     - 1333
+     - +115.7
    * - port buffers
      - 729
      - +47.9
+   * - cells resized
+     - 6646
+     - +42.4
    * - other added cells
-     - 446
-     - +46.2
-   * - gates remapped by repair
-     - 505
-     - +44.7
+     - 347
+     - +40.1
    * - tie cells
      - 754
      - +33.0
    * - clock buffers
-     - 166
-     - +29.7
+     - 148
+     - +28.6
    * - repeaters, slew and load repair
-     - 278
-     - +22.4
+     - 231
+     - +19.3
    * - cells removed
-     - 713
-     - -53.0
+     - 1294
+     - -104.3
 
 Growth of ``dqe_top`` after synthesis
 -------------------------------------
@@ -106,37 +106,37 @@ Growth of ``dqe_top`` after synthesis
      - area (um2)
    * - scan flops (flip-flops swapped)
      - 18239
-     - +1355.2
+     - +1358.4
    * - repeaters, timing repair
-     - 10521
-     - +859.3
+     - 10012
+     - +929.8
    * - clock buffers
-     - 1687
-     - +418.5
-   * - hold buffers
-     - 3311
-     - +216.0
+     - 1648
+     - +425.9
    * - port buffers
-     - 2842
-     - +183.3
+     - 2912
+     - +190.1
+   * - hold buffers
+     - 2823
+     - +186.3
    * - gates remapped by repair
-     - 1252
-     - +115.7
+     - 1680
+     - +159.2
    * - cells resized
-     - 8981
-     - +91.7
-   * - other added cells
-     - 658
-     - +77.9
+     - 8001
+     - +104.7
    * - repeaters, slew and load repair
-     - 756
-     - +61.4
+     - 991
+     - +81.8
+   * - other added cells
+     - 652
+     - +77.7
    * - tie cells
      - 300
      - +13.1
    * - cells removed
-     - 1201
-     - -98.3
+     - 1585
+     - -128.7
 
 Growth of ``dqe_top_eco2`` after synthesis
 ------------------------------------------
@@ -149,34 +149,34 @@ Growth of ``dqe_top_eco2`` after synthesis
      - area (um2)
    * - scan flops (flip-flops swapped)
      - 18239
-     - +1355.2
+     - +1358.4
    * - repeaters, timing repair
-     - 10521
-     - +859.3
+     - 10012
+     - +929.8
    * - clock buffers
-     - 1687
-     - +418.5
-   * - hold buffers
-     - 3311
-     - +216.0
+     - 1648
+     - +425.9
    * - port buffers
-     - 2842
-     - +183.3
+     - 2912
+     - +190.1
+   * - hold buffers
+     - 2823
+     - +186.3
    * - gates remapped by repair
-     - 1252
-     - +115.7
+     - 1680
+     - +159.2
    * - cells resized
-     - 16189
-     - +100.6
+     - 15446
+     - +118.1
    * - other added cells
-     - 836
-     - +89.0
+     - 830
+     - +88.9
    * - repeaters, slew and load repair
-     - 756
-     - +61.4
+     - 991
+     - +81.8
    * - tie cells
      - 300
      - +13.1
    * - cells removed
-     - 1559
-     - -133.5
+     - 1943
+     - -168.4

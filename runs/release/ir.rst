@@ -2,7 +2,7 @@ Static IR drop
 ==============
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``4519626`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``6fe3905`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 The drop is that of sign-off's ir check of each level, at the power of its power check. The
@@ -23,11 +23,11 @@ file and each slice draws its power at a single node.
      - verdict
    * - ``dqe_slice``
      - VDD
-     - 2.12
-     - 0.30
-     - ``clock_trim9251`` (13.662, 38.070)
-     - 2.12 (0.30%)
-     - 41.1
+     - 2.30
+     - 0.33
+     - ``clkbuf_leaf_61_core_clk`` (36.234, 29.430)
+     - 2.30 (0.33%)
+     - 40.8
      - 1
      - PASS
    * - ``dqe_slice``
@@ -35,50 +35,50 @@ file and each slice draws its power at a single node.
      - 2.28
      - 0.33
      - ``u_context_address.u_macro`` (42.466, 19.344)
-     - 2.21 (0.32%)
-     - 41.1
+     - 2.08 (0.30%)
+     - 40.8
      - 1
      - PASS
    * - ``dqe_top``
      - VDD
-     - 7.46
-     - 1.07
-     - ``clkmacro23937`` (217.998, 35.910)
-     - 7.46 (1.07%)
-     - 195.0
+     - 7.09
+     - 1.01
+     - ``rebuffer12020`` (112.617, 124.470)
+     - 7.09 (1.01%)
+     - 194.0
      - 1.5
      - PASS
    * - ``dqe_top``
      - VSS
-     - 5.73
-     - 0.82
-     - ``_61678_`` (103.842, 107.460)
-     - 5.73 (0.82%)
-     - 195.0
+     - 6.43
+     - 0.92
+     - ``_61704_`` (103.842, 118.260)
+     - 6.43 (0.92%)
+     - 194.0
      - 1.5
      - PASS
    * - ``dqe_top_eco2``
      - VDD
-     - 7.46
-     - 1.07
-     - ``clkmacro23937`` (217.998, 35.910)
-     - 7.46 (1.07%)
-     - 195.0
+     - 7.09
+     - 1.01
+     - ``rebuffer12020`` (112.617, 124.470)
+     - 7.09 (1.01%)
+     - 194.0
      - 1.5
      - PASS
    * - ``dqe_top_eco2``
      - VSS
-     - 5.73
-     - 0.82
-     - ``_61678_`` (103.842, 107.460)
-     - 5.73 (0.82%)
-     - 195.0
+     - 6.43
+     - 0.92
+     - ``_61704_`` (103.842, 118.260)
+     - 6.43 (0.92%)
+     - 194.0
      - 1.5
      - PASS
    * - slice and ``dqe_top`` added
      - VDD
      -
-     - 1.37
+     - 1.34
      -
      -
      -
@@ -87,7 +87,7 @@ file and each slice draws its power at a single node.
    * - slice and ``dqe_top`` added
      - VSS
      -
-     - 1.15
+     - 1.24
      -
      -
      -
@@ -96,7 +96,7 @@ file and each slice draws its power at a single node.
    * - slice and ``dqe_top_eco2`` added
      - VDD
      -
-     - 1.37
+     - 1.34
      -
      -
      -
@@ -105,7 +105,7 @@ file and each slice draws its power at a single node.
    * - slice and ``dqe_top_eco2`` added
      - VSS
      -
-     - 1.15
+     - 1.24
      -
      -
      -

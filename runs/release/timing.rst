@@ -2,7 +2,7 @@ Timing
 ======
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``4519626`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``6fe3905`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 Each level is timed in its sign-off run on its routed layout at every mode and corner, the top
@@ -23,44 +23,44 @@ with its slices as their Liberty views. TNS adds the negative slack of every end
      - failing hold endpoints
    * - func
      - SS
-     - +56.9
+     - +32.4
      - 0.0
-     - +30.0
+     - +31.6
      - 0
      - 0
    * - func
      - TT
-     - +159.9
+     - +168.0
      - 0.0
-     - +19.4
+     - +19.7
      - 0
      - 0
    * - func
      - FF
-     - +215.3
+     - +235.5
      - 0.0
-     - +12.8
+     - +14.0
      - 0
      - 0
    * - shift
      - SS
-     - +5545.9
+     - +5521.4
      - 0.0
-     - +30.0
+     - +31.6
      - 0
      - 0
    * - shift
      - TT
-     - +5648.9
+     - +5657.0
      - 0.0
-     - +19.4
+     - +19.7
      - 0
      - 0
    * - shift
      - FF
-     - +5704.3
+     - +5724.5
      - 0.0
-     - +12.8
+     - +14.0
      - 0
      - 0
 
@@ -76,34 +76,34 @@ The worst path of each functional corner:
      - to
    * - SS
      - setup
-     - +56.9
+     - +32.4
      - ``core_rst_n``
-     - ``u_credit_arbiter.g_queue[8].g_present.u_queue.port[2]$_SDFFE_PP0P_/D``
+     - ``u_credit_arbiter.g_queue[14].g_present.u_queue.slot_state[3]$_SDFFE_PP0P_/D``
    * - SS
      - hold
-     - +30.0
-     - ``u_context_pipeline.freed_last_member[2]$_SDFFE_PP0P_/QN``
-     - ``u_context_pipeline.freed_flag[38]$_SDFF_PP0_/SI``
+     - +31.6
+     - ``u_context_pipeline.stage_queue[4]$_SDFF_PP0_/QN``
+     - ``u_context_pipeline.stage_queue[5]$_SDFF_PP0_/SI``
    * - TT
      - setup
-     - +159.9
+     - +168.0
      - ``core_rst_n``
-     - ``u_credit_arbiter.g_queue[8].g_present.u_queue.port[2]$_SDFFE_PP0P_/D``
+     - ``u_credit_arbiter.g_queue[4].g_present.u_queue.port[0]$_SDFFE_PP0P_/D``
    * - TT
      - hold
-     - +19.4
-     - ``u_credit_arbiter.g_queue[1].g_present.u_queue.port[0]$_SDFFE_PP0P_/QN``
-     - ``u_credit_arbiter.g_queue[1].g_present.u_queue.port[2]$_SDFFE_PP0P_/SI``
+     - +19.7
+     - ``u_context_pipeline.stage_queue[4]$_SDFF_PP0_/QN``
+     - ``u_context_pipeline.stage_queue[5]$_SDFF_PP0_/SI``
    * - FF
      - setup
-     - +215.3
+     - +235.5
      - ``core_rst_n``
-     - ``u_credit_arbiter.g_queue[8].g_present.u_queue.port[2]$_SDFFE_PP0P_/D``
+     - ``u_credit_arbiter.g_queue[4].g_present.u_queue.port[0]$_SDFFE_PP0P_/D``
    * - FF
      - hold
-     - +12.8
-     - ``u_credit_arbiter.port_pending[3]$_SDFF_PP0_/QN``
-     - ``u_credit_arbiter.g_queue[48].g_present.u_queue.port[2]$_SDFFE_PP0P_/SI``
+     - +14.0
+     - ``u_fetch_requester.credit_return$_SDFF_PP0_/QN``
+     - ``u_context_pipeline.write_queue[2]$_SDFF_PP0_/SI``
 
 ``dqe_top``
 -----------
@@ -120,44 +120,44 @@ The worst path of each functional corner:
      - failing hold endpoints
    * - func
      - SS
-     - +33.4
+     - +41.2
      - 0.0
-     - +29.6
+     - +32.6
      - 0
      - 0
    * - func
      - TT
-     - +181.6
+     - +184.2
      - 0.0
-     - +19.3
+     - +19.4
      - 0
      - 0
    * - func
      - FF
-     - +251.0
+     - +258.0
      - 0.0
-     - +12.5
+     - +12.1
      - 0
      - 0
    * - shift
      - SS
-     - +762.5
+     - +760.5
      - 0.0
-     - +29.6
+     - +32.6
      - 0
      - 0
    * - shift
      - TT
-     - +872.0
+     - +881.2
      - 0.0
-     - +19.3
+     - +19.4
      - 0
      - 0
    * - shift
      - FF
-     - +930.4
+     - +937.8
      - 0.0
-     - +12.5
+     - +12.1
      - 0
      - 0
 
@@ -173,34 +173,34 @@ The worst path of each functional corner:
      - to
    * - SS
      - setup
-     - +33.4
+     - +41.2
      - ``core_rst_n``
-     - ``u_axi_read_manager.r_valid_q$_SDFF_PP0_/D``
+     - ``u_axi_read_manager.u_ar_clock_gate.u_icg/ENA``
    * - SS
      - hold
-     - +29.6
-     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.u_port_arbiter.after_last[4]$_DFFE_PP_/QN``
-     - ``u_consumer_xbar.gen_buffer[1].u_receive_buffer.head[29]$_DFFE_PP_/SI``
+     - +32.6
+     - ``u_consumer_xbar.port_open[31]$_DFF_P_/QN``
+     - ``u_consumer_xbar.gen_buffer[3].u_receive_buffer.u_port_arbiter.after_last[7]$_DFFE_PP_/SI``
    * - TT
      - setup
-     - +181.6
+     - +184.2
      - ``core_rst_n``
-     - ``u_slice_reset0.rst_n_out$_DFF_P_/D``
+     - ``u_axi_read_manager.u_ar_clock_gate.u_icg/ENA``
    * - TT
      - hold
-     - +19.3
-     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[2]$_DFFE_PP_/QN``
-     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[3]$_DFFE_PP_/SI``
+     - +19.4
+     - ``u_consumer_xbar.port_open[31]$_DFF_P_/QN``
+     - ``u_consumer_xbar.gen_buffer[3].u_receive_buffer.u_port_arbiter.after_last[7]$_DFFE_PP_/SI``
    * - FF
      - setup
-     - +251.0
+     - +258.0
      - ``core_rst_n``
-     - ``u_slice_reset0.rst_n_out$_DFF_P_/D``
+     - ``u_axi_read_manager.ar_request_q[31]$_SDFF_PP0_/D``
    * - FF
      - hold
-     - +12.5
-     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[2]$_DFFE_PP_/QN``
-     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[3]$_DFFE_PP_/SI``
+     - +12.1
+     - ``u_consumer_xbar.port_open[31]$_DFF_P_/QN``
+     - ``u_consumer_xbar.gen_buffer[3].u_receive_buffer.u_port_arbiter.after_last[7]$_DFFE_PP_/SI``
 
 ``dqe_top_eco2``
 ----------------
@@ -217,44 +217,44 @@ The worst path of each functional corner:
      - failing hold endpoints
    * - func
      - SS
-     - +33.4
+     - +41.2
      - 0.0
-     - +29.6
+     - +32.6
      - 0
      - 0
    * - func
      - TT
-     - +184.2
+     - +185.2
      - 0.0
-     - +19.3
+     - +19.4
      - 0
      - 0
    * - func
      - FF
-     - +251.0
+     - +258.4
      - 0.0
-     - +12.5
+     - +12.1
      - 0
      - 0
    * - shift
      - SS
-     - +762.4
+     - +760.5
      - 0.0
-     - +29.6
+     - +32.6
      - 0
      - 0
    * - shift
      - TT
-     - +872.0
+     - +881.2
      - 0.0
-     - +19.3
+     - +19.4
      - 0
      - 0
    * - shift
      - FF
-     - +930.3
+     - +937.8
      - 0.0
-     - +12.5
+     - +12.1
      - 0
      - 0
 
@@ -270,34 +270,34 @@ The worst path of each functional corner:
      - to
    * - SS
      - setup
-     - +33.4
+     - +41.2
      - ``core_rst_n``
-     - ``u_axi_read_manager.r_valid_q$_SDFF_PP0_/D``
+     - ``u_axi_read_manager.u_ar_clock_gate.u_icg/ENA``
    * - SS
      - hold
-     - +29.6
-     - ``u_consumer_xbar.gen_buffer[0].u_receive_buffer.u_port_arbiter.after_last[4]$_DFFE_PP_/QN``
-     - ``u_consumer_xbar.gen_buffer[1].u_receive_buffer.head[29]$_DFFE_PP_/SI``
+     - +32.6
+     - ``u_consumer_xbar.port_open[31]$_DFF_P_/QN``
+     - ``u_consumer_xbar.gen_buffer[3].u_receive_buffer.u_port_arbiter.after_last[7]$_DFFE_PP_/SI``
    * - TT
      - setup
-     - +184.2
+     - +185.2
      - ``core_rst_n``
-     - ``u_slice_reset0.rst_n_out$_DFF_P_/D``
+     - ``u_axi_read_manager.u_ar_clock_gate.u_icg/ENA``
    * - TT
      - hold
-     - +19.3
-     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[2]$_DFFE_PP_/QN``
-     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[3]$_DFFE_PP_/SI``
+     - +19.4
+     - ``u_consumer_xbar.port_open[31]$_DFF_P_/QN``
+     - ``u_consumer_xbar.gen_buffer[3].u_receive_buffer.u_port_arbiter.after_last[7]$_DFFE_PP_/SI``
    * - FF
      - setup
-     - +251.0
+     - +258.4
      - ``core_rst_n``
-     - ``u_slice_reset0.rst_n_out$_DFF_P_/D``
+     - ``u_axi_read_manager.ar_request_q[31]$_SDFF_PP0_/D``
    * - FF
      - hold
-     - +12.5
-     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[2]$_DFFE_PP_/QN``
-     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[3]$_DFFE_PP_/SI``
+     - +12.1
+     - ``u_consumer_xbar.port_open[31]$_DFF_P_/QN``
+     - ``u_consumer_xbar.gen_buffer[3].u_receive_buffer.u_port_arbiter.after_last[7]$_DFFE_PP_/SI``
 
 Across the hierarchy
 --------------------
@@ -319,111 +319,111 @@ parasitics in each of its four instances. Each row is the worst clock group of i
      - SS
      - func
      - setup
-     - +26.9
+     - +16.5
      - 0.0
      - core_clk
    * - ``dqe_top``
      - SS
      - func
      - hold
-     - +30.1
+     - +31.6
      - 0.0
      - core_clk
    * - ``dqe_top``
      - SS
      - shift
      - setup
-     - +751.3
+     - +750.4
      - 0.0
      - path delay
    * - ``dqe_top``
      - SS
      - shift
      - hold
-     - +30.1
+     - +31.6
      - 0.0
      - core_clk
    * - ``dqe_top``
      - FF
      - func
      - setup
-     - +246.7
+     - +259.9
      - 0.0
-     - core_clk
+     - ft_clk
    * - ``dqe_top``
      - FF
      - func
      - hold
-     - +12.6
+     - +12.7
      - 0.0
      - core_clk
    * - ``dqe_top``
      - FF
      - shift
      - setup
-     - +927.4
+     - +934.4
      - 0.0
      - path delay
    * - ``dqe_top``
      - FF
      - shift
      - hold
-     - +12.6
+     - +12.7
      - 0.0
      - core_clk
    * - ``dqe_top_eco2``
      - SS
      - func
      - setup
-     - +27.1
+     - +16.5
      - 0.0
      - core_clk
    * - ``dqe_top_eco2``
      - SS
      - func
      - hold
-     - +30.3
+     - +31.6
      - 0.0
      - core_clk
    * - ``dqe_top_eco2``
      - SS
      - shift
      - setup
-     - +751.2
+     - +750.4
      - 0.0
      - path delay
    * - ``dqe_top_eco2``
      - SS
      - shift
      - hold
-     - +30.3
+     - +31.6
      - 0.0
      - core_clk
    * - ``dqe_top_eco2``
      - FF
      - func
      - setup
-     - +246.7
+     - +259.9
      - 0.0
-     - core_clk
+     - ft_clk
    * - ``dqe_top_eco2``
      - FF
      - func
      - hold
-     - +12.6
+     - +12.7
      - 0.0
      - core_clk
    * - ``dqe_top_eco2``
      - FF
      - shift
      - setup
-     - +927.3
+     - +934.4
      - 0.0
      - path delay
    * - ``dqe_top_eco2``
      - FF
      - shift
      - hold
-     - +12.6
+     - +12.7
      - 0.0
      - core_clk
