@@ -164,10 +164,13 @@ twelve from the project's root with ``+period_ns=1.111`` added last.
        interleaved, and rings appended while they run. R is measured over a
        steady window of 3,000 cycles. The run gives the activity for power.
      - throughput target, S2
-   * - ``+test=latency``
+   * - ``+test=latency,stalled_port_holdings``
      - one queue at a time in each slice with a fixed host latency of 30
        cycles. Every uncontended pointer chase and staged dequeue is measured.
-     - latency targets
+       Then ports of slice 0 stall holding set amounts, and the served ports
+       must receive a descriptor a cycle, or one in 7 cycles each beside two
+       stalled ports that hold 7 each.
+     - latency targets, R4
    * - ``+test=drain``
      - 40 queues of each slice on the slice's own two ports, all staged with
        ready held low, then every port ready. Each slice is measured over 192
@@ -228,18 +231,22 @@ twelve from the project's root with ``+period_ns=1.111`` added last.
        errors on beat 0, beat 1 and both in every slice, and
        reinitialisation after an error
      - R5, S5
-   * - ``+test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision +seed=10``
+   * - ``+test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision,slow_port_neighbours +seed=10``
      - disable, new ring and enable with a read outstanding, then a disable
        with descriptors granted to a stalled port, refused enable and rebind,
        and the queue reused on another port, then two slices meeting in the
-       first arbitration of every port after core reset
-     - R8, S1, R4
-   * - ``+test=event_burst,late_link +seed=11``
+       first arbitration of every port after core reset. Then a slow port of
+       slice 0 must serve its two queues in turn while the slice delivers a
+       descriptor a cycle and every busy queue beside it is granted within 64
+       grants.
+     - R8, S1, R4, S5
+   * - ``+test=event_burst,late_link,slow_ports_turns +seed=11``
      - 64 queues of slice 2 with one descriptor left and a read held each,
        then 64 grants while 64 blocks arrive, then two slots freed behind a
        block arrival, three times in every slice, and two queues appended
-       one block at a time as the engine catches up
-     - S3, S2
+       one block at a time as the engine catches up. Then two slow ports of
+       slice 0 must each serve their two queues in turn beside six busy ports.
+     - S3, S2, S5
 
 The random start state is made in the sign-off simulator by its run-time
 random reset of every variable (``+verilator+rand+reset+2`` with a seed in

@@ -80,14 +80,21 @@ module dqe_credit_arbiter
   logic [LOCAL_QUEUES-1:0][3:0]            slot_state;
   logic [LOCAL_QUEUES-1:0]                 read_slot;
   logic [LOCAL_QUEUES-1:0][1:0]            read_index;
+  logic [LOCAL_QUEUES-1:0]                 eligible;
   logic [LOCAL_QUEUES-1:0]                 ready;
   logic [LOCAL_QUEUES-1:0]                 wait_candidate;
   logic [LOCAL_QUEUES-1:0]                 waiting;
+  logic [LOCAL_QUEUES-1:0]                 urgent;
   logic [LOCAL_QUEUES-1:0]                 granted;
   logic [LOCAL_QUEUES-1:0]                 grant_pending;
   logic [LOCAL_QUEUES-1:0]                 set_waiting;
   logic [PORTS-1:0]                        port_room;
   logic [PORTS-1:0]                        port_waiting;
+  logic [PORTS-1:0]                        port_blocked;
+  logic [PORTS-1:0]                        port_slow;
+  logic [LOCAL_QUEUES-1:0]                 owed;
+  logic [LOCAL_QUEUES-1:0]                 owed_kept;
+  logic [LOCAL_QUEUES-1:0]                 short_claim;
 
   for (genvar k = 0; k < PORTS; k++) begin : g_lane
     for (genvar q = 0; q < LOCAL_QUEUES; q++) begin : g_queue
@@ -125,6 +132,9 @@ module dqe_credit_arbiter
         .grant_pending          (grant_pending[q]),
         .port_room              (port_room),
         .port_waiting           (port_waiting),
+        .port_blocked           (port_blocked),
+        .port_slow              (port_slow),
+        .owed                   (owed[q]),
         .set_waiting            (set_waiting[q]),
         .enable                 (enable[q]),
         .port                   (port[q]),
@@ -134,9 +144,11 @@ module dqe_credit_arbiter
         .slot_state             (slot_state[q]),
         .read_slot              (read_slot[q]),
         .read_index             (read_index[q]),
+        .eligible               (eligible[q]),
         .ready                  (ready[q]),
         .wait_candidate         (wait_candidate[q]),
         .waiting                (waiting[q]),
+        .urgent                 (urgent[q]),
         .frees_slot             (slot_freed[q])
       );
     end else begin : g_absent
@@ -148,9 +160,11 @@ module dqe_credit_arbiter
       assign slot_state[q] = '0;
       assign read_slot[q] = 1'b0;
       assign read_index[q] = '0;
+      assign eligible[q] = 1'b0;
       assign ready[q] = 1'b0;
       assign wait_candidate[q] = 1'b0;
       assign waiting[q] = 1'b0;
+      assign urgent[q] = 1'b0;
       assign slot_freed[q] = 1'b0;
     end
   end
@@ -193,17 +207,22 @@ module dqe_credit_arbiter
   logic [ENTRY_BITS-1:0]            entry_count;
   logic                             entry_room;
 
-  // The descriptors that the slice's ports hold together, as the port counts
-  // show them one cycle before. Those counts lack at most the grant of that
-  // cycle, so a port that holds one or more is granted only while the sum is
-  // at most RECEIVE_DEPTH - PORT_RESERVE - 2: with the missing grant and its
-  // own, the ports then hold at most RECEIVE_DEPTH - PORT_RESERVE (design
-  // specification, section Throughput and buffer sizes).
-  localparam int HELD_BITS = $clog2(PORTS * PORT_SHARE + 1);
-  localparam int HELD_ROOM = RECEIVE_DEPTH - PORT_RESERVE - 2;
+  // What the slice's ports hold together, with each port that holds none
+  // counted as one. The registered fill lacks the grant of the cycle before
+  // and the returns of this one, so both are added back from registered
+  // inputs here, and a port that holds one or more is granted only while the
+  // fill stays within RECEIVE_DEPTH with the new grant (design specification,
+  // section Throughput and buffer sizes).
+  localparam int FILL_BITS = $clog2(PORTS * PORT_SHARE + 1);
 
-  logic [HELD_BITS-1:0]             held_next;
-  logic                             held_room;
+  logic [FILL_BITS-1:0]             fill_next;
+  logic                             fill_low;
+  logic                             fill_high;
+  logic                             fill_added;
+  logic                             fill_returned;
+  logic                             fill_room;
+  logic [PORTS-1:0]                 port_empty;
+  logic [PORTS-1:0]                 port_several;
 
   // true when the port has at least need credits left once the last grant
   // is taken off and a returned credit added; need is a constant
@@ -235,8 +254,11 @@ module dqe_credit_arbiter
 
     // room for one more descriptor: always while the port holds none, and
     // within its share while the slice's ports hold few enough together
+    assign port_empty[k] = port_count[k] == SHARE_BITS'(PORT_SHARE);
+    assign port_several[k] = port_count[k] <= SHARE_BITS'(PORT_SHARE - 2);
+
     always_comb begin
-      if (held_room) begin
+      if (fill_room) begin
         port_room[k] = at_least(port_count[k], port_pending[k], port_return[k], 1);
       end else begin
         port_room[k] = at_least(port_count[k], port_pending[k], port_return[k], PORT_SHARE);
@@ -252,17 +274,38 @@ module dqe_credit_arbiter
   end
 
   always_comb begin
-    held_next = '0;
+    fill_next = '0;
     for (int k = 0; k < PORTS; k++) begin
-      held_next = held_next + HELD_BITS'(PORT_SHARE) - HELD_BITS'(port_count_next[k]);
+      if (port_count_next[k] == SHARE_BITS'(PORT_SHARE)) begin
+        fill_next = fill_next + FILL_BITS'(1);
+      end else begin
+        fill_next = fill_next + FILL_BITS'(PORT_SHARE) - FILL_BITS'(port_count_next[k]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_room <= 1'b1;
+      fill_low <= 1'b1;
+      fill_high <= 1'b1;
     end else begin
-      held_room <= held_next <= HELD_BITS'(HELD_ROOM);
+      fill_low <= fill_next <= FILL_BITS'(RECEIVE_DEPTH - 2);
+      fill_high <= fill_next <= FILL_BITS'(RECEIVE_DEPTH - 1);
+    end
+  end
+
+  // the last grant adds one unless its port held none; a return takes one
+  // off a port that holds two or more
+  assign fill_added = |(port_pending & ~port_empty);
+  assign fill_returned = |(port_return & port_several);
+
+  always_comb begin
+    if (fill_returned) begin
+      fill_room = ~fill_added | fill_high;
+    end else if (fill_added) begin
+      fill_room = fill_low;
+    end else begin
+      fill_room = fill_high;
     end
   end
 
@@ -286,8 +329,17 @@ module dqe_credit_arbiter
 
   // round robin over eight groups of eight
   logic [LOCAL_QUEUES-1:0] request;
+  logic [LOCAL_QUEUES-1:0] claim_request;
+  logic [LOCAL_QUEUES-1:0] claim;
+  logic [7:0]              claim_group;
+  logic [7:0]              claim_member;
+  logic                    claim_any;
+  logic [LOCAL_QUEUES-1:0] turn_grant;
   logic [7:0]              last_group;
   logic [7:0]              last_member;
+  logic [7:0]              turn_group;
+  logic [7:0]              turn_member;
+  logic                    turn_any;
   logic [7:0]              win_group;
   logic [7:0]              win_member;
   logic                    win_any;
@@ -298,32 +350,197 @@ module dqe_credit_arbiter
     .request      (request),
     .last_group   (last_group),
     .last_member  (last_member),
-    .grant        (granted),
-    .grant_group  (win_group),
-    .grant_member (win_member),
-    .any          (win_any)
+    .grant        (turn_grant),
+    .grant_group  (turn_group),
+    .grant_member (turn_member),
+    .any          (turn_any)
   );
 
-  // first queue past the pointer that lacks room and whose port has no waiting queue
-  dqe_grouped_picker u_wait_picker (
-    .request      (wait_candidate),
+  // A waiting queue whose port has room goes ahead of the round robin and
+  // leaves its pointer alone, so the queues after the pointer keep their
+  // place in the pass. Waiting queues are taken in pointer order too, so no
+  // port's claims go first every time.
+  dqe_grouped_picker u_claim_picker (
+    .request      (claim_request),
     .last_group   (last_group),
     .last_member  (last_member),
-    .grant        (set_waiting),
-    .grant_group  (),
-    .grant_member (),
-    .any          ()
+    .grant        (claim),
+    .grant_group  (claim_group),
+    .grant_member (claim_member),
+    .any          (claim_any)
   );
+
+  function automatic logic [LOCAL_QUEUES-1:0] lowest(input logic [LOCAL_QUEUES-1:0] bits);
+    logic [LOCAL_QUEUES-1:0] below;
+    below[0] = 1'b0;
+    for (int i = 1; i < LOCAL_QUEUES; i++) begin
+      below[i] = below[i-1] | bits[i-1];
+    end
+    return bits & ~below;
+  endfunction
+
+  assign claim_request = request & waiting & (urgent | short_claim);
+  assign granted = claim_any ? claim : turn_grant;
+  assign win_group = claim_any ? claim_group : turn_group;
+  assign win_member = claim_any ? claim_member : turn_member;
+  assign win_any = claim_any | turn_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_group <= '0;
       last_member <= '0;
-    end else if (win_any) begin
-      last_group <= win_group;
-      last_member <= win_member;
+    end else if (turn_any && !claim_any) begin
+      last_group <= turn_group;
+      last_member <= turn_member;
     end
   end
+
+  // queues passed over by the round robin, those strictly between the
+  // pointer before a grant and its winner, keep a claim until granted
+  logic [LOCAL_QUEUES-1:0] pointer;
+  logic [LOCAL_QUEUES-1:0] pointer_before;
+  logic [LOCAL_QUEUES-1:0] after_before;
+  logic [LOCAL_QUEUES-1:0] after_pointer;
+  logic [LOCAL_QUEUES-1:0] passed;
+  logic                    turn_pending;
+
+  function automatic logic [LOCAL_QUEUES-1:0] above(input logic [LOCAL_QUEUES-1:0] onehot);
+    logic [LOCAL_QUEUES-1:0] result;
+    result[0] = 1'b0;
+    for (int i = 1; i < LOCAL_QUEUES; i++) begin
+      result[i] = result[i-1] | onehot[i-1];
+    end
+    return result;
+  endfunction
+
+  for (genvar q = 0; q < LOCAL_QUEUES; q++) begin : g_pointer
+    assign pointer[q] = last_group[q / 8] & last_member[q % 8];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_pending <= 1'b0;
+      pointer_before <= '0;
+    end else begin
+      turn_pending <= turn_any && !claim_any;
+      pointer_before <= pointer;
+    end
+  end
+
+  assign after_before = above(pointer_before);
+  assign after_pointer = above(pointer) | pointer;
+
+  always_comb begin
+    if ((pointer & after_before) != '0) begin
+      passed = after_before & ~after_pointer;
+    end else begin
+      passed = after_before | ~after_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= '0;
+    end else begin
+      owed <= (owed | (passed & {LOCAL_QUEUES{turn_pending}})) & eligible & ~granted & owed_kept;
+    end
+  end
+
+  // A port that holds descriptors of the slice and returns none for
+  // SLOW_LIMIT cycles running is slow or stalled until it holds none or
+  // returns two within FAST_LIMIT cycles. Its queues drop their claims, it
+  // always has a waiting queue, the next in turn, and none of its queues is
+  // granted in the cycle after its grant, before that queue is set, so that
+  // it never serves a queue twice running.
+  localparam int SLOW_LIMIT = 31;
+  localparam int FAST_LIMIT = 8;
+  localparam int SLOW_BITS = $clog2(SLOW_LIMIT + 1);
+
+  logic [PORTS-1:0][SLOW_BITS-1:0] outage;
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_slow
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        outage[k] <= '0;
+      end else if (port_return[k] || port_empty[k]) begin
+        outage[k] <= '0;
+      end else if (outage[k] != SLOW_BITS'(SLOW_LIMIT)) begin
+        outage[k] <= outage[k] + SLOW_BITS'(1);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        port_slow[k] <= 1'b0;
+      end else if (port_empty[k] || (port_return[k] && outage[k] < SLOW_BITS'(FAST_LIMIT))) begin
+        port_slow[k] <= 1'b0;
+      end else if (outage[k] == SLOW_BITS'(SLOW_LIMIT)) begin
+        port_slow[k] <= 1'b1;
+      end
+    end
+  end
+
+  assign port_blocked = port_slow & port_pending;
+
+  // a slow port's waiting queue also goes ahead while the port holds one or
+  // none, so that the port is not left without a descriptor
+  logic [PORTS-1:0]        port_short;
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_short
+    assign port_short[k] = port_slow[k] & (port_count[k] >= SHARE_BITS'(PORT_SHARE - 1));
+  end
+
+  for (genvar q = 0; q < LOCAL_QUEUES; q++) begin : g_short_claim
+    assign short_claim[q] = |(port_short & port_select[q]);
+  end
+
+  for (genvar q = 0; q < LOCAL_QUEUES; q++) begin : g_kept
+    assign owed_kept[q] = ~|(port_slow & port_select[q]);
+  end
+
+  // each port's queues in turn: a queue after the last one of its port to be
+  // granted goes before those at or below it
+  logic [LOCAL_QUEUES-1:0] after_last;
+  logic [LOCAL_QUEUES-1:0] after_grant;
+  logic [LOCAL_QUEUES-1:0] after_turn;
+  logic [LOCAL_QUEUES-1:0] port_granted;
+  logic [LOCAL_QUEUES-1:0] wait_turn;
+  logic [PORTS-1:0]        port_turn;
+  logic [LOCAL_QUEUES-1:0] wait_pick;
+
+  assign after_grant = above(grant_pending);
+
+  for (genvar q = 0; q < LOCAL_QUEUES; q++) begin : g_turn
+    assign port_granted[q] = |(port_pending & port_select[q]);
+    assign after_turn[q] = port_granted[q] ? after_grant[q] : after_last[q];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_last <= '0;
+    end else begin
+      after_last <= after_turn;
+    end
+  end
+
+  // A port's waiting queue is the first of its candidates after the last
+  // queue of the port to be granted, or the first of them when none lies
+  // after it. A slow port's candidates are all its queues with credit and
+  // staged descriptors, so it serves them in turn. One is set a cycle.
+  assign wait_turn = wait_candidate & after_turn;
+
+  always_comb begin
+    port_turn = '0;
+    for (int q = 0; q < LOCAL_QUEUES; q++) begin
+      port_turn = port_turn | ({PORTS{wait_turn[q]}} & port_select[q]);
+    end
+  end
+
+  for (genvar q = 0; q < LOCAL_QUEUES; q++) begin : g_pick
+    assign wait_pick[q] = wait_candidate[q] & (after_turn[q] | ~|(port_turn & port_select[q]));
+  end
+
+  assign set_waiting = lowest(wait_pick);
 
   // grant register
   function automatic logic [2:0] encode(input logic [7:0] onehot);

@@ -22,6 +22,9 @@ module dqe_credit_queue
   input  logic                                 grant_pending,
   input  logic [PORTS-1:0]                     port_room,
   input  logic [PORTS-1:0]                     port_waiting,
+  input  logic [PORTS-1:0]                     port_blocked,
+  input  logic [PORTS-1:0]                     port_slow,
+  input  logic                                 owed,
   input  logic                                 set_waiting,
 
   output logic                                 enable,
@@ -33,8 +36,10 @@ module dqe_credit_queue
   output logic                                 read_slot,
   output logic [1:0]                           read_index,
   output logic                                 ready,
+  output logic                                 eligible,
   output logic                                 wait_candidate,
   output logic                                 waiting,
+  output logic                                 urgent,
   output logic                                 frees_slot
 );
 
@@ -47,7 +52,6 @@ module dqe_credit_queue
   logic                           credit_several;
   logic                           credit_ok;
   logic                           staged;
-  logic                           eligible;
   logic                           room;
   logic                           port_busy;
   logic                           last_descriptor;
@@ -137,15 +141,25 @@ module dqe_credit_queue
   assign staged = (read_slot ? slot_state[3:2] : slot_state[1:0]) == SLOT_FULL;
   assign eligible = credit_ok & staged;
   assign room = port_room[port];
-  assign port_busy = port_waiting[port];
+  assign port_busy = port_waiting[port] | port_blocked[port];
   assign ready = eligible & room & (~port_busy | waiting) & ~(command_hit & command_hold);
-  assign wait_candidate = eligible & ~room & ~port_busy;
+  assign wait_candidate = eligible & (~room | owed | port_slow[port]) & ~port_waiting[port];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting <= 1'b0;
     end else begin
       waiting <= (waiting | set_waiting) & eligible & ~granted;
+    end
+  end
+
+  // a waiting queue set while its port lacked room, or for a claim, goes
+  // ahead of the round robin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      urgent <= 1'b0;
+    end else if (set_waiting) begin
+      urgent <= owed | (port_slow[port] & ~room);
     end
   end
 

@@ -24,11 +24,10 @@ package dqe_pkg;
   localparam int RECEIVE_DEPTH = 20;
   // A port that holds none of a slice's descriptors may take one. A port
   // that holds one or more may take another while it holds fewer than
-  // PORT_SHARE and the slice's ports then hold at most RECEIVE_DEPTH -
-  // PORT_RESERVE = 15 together. Seven stalled ports then hold at most 19
-  // entries, so the remaining port always finds one.
+  // PORT_SHARE and, with each port that holds none counted as one, the
+  // slice's ports then hold at most RECEIVE_DEPTH. Seven stalled ports then
+  // hold at most 19 entries, so the remaining port always finds one.
   localparam int PORT_SHARE = 7;
-  localparam int PORT_RESERVE = 5;
 
   // register port
   localparam int CFG_ADDR_BITS = 16;

@@ -7,12 +7,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/dqe_slice.sv" -match "*'scan_in'*"
 lint_off -rule UNUSEDPARAM -file "*rtl/dqe_pkg.sv"
 
 // pickers whose group, member or one-hot outputs the user does not need
-lint_off -rule PINCONNECTEMPTY -file "*rtl/dqe_credit_arbiter.sv" -match "*empty reference*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/dqe_fetch_requester.sv" -match "*empty reference*"
 
 // the upper bits of the context words are written as zero and never read
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dqe_context_pipeline.sv" -match "*'state_read_data'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dqe_context_pipeline.sv" -match "*'address_read_data'*"
-
-// with fewer than 64 queues the waiting picker's upper outputs have no queue
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dqe_credit_arbiter.sv" -match "*'set_waiting'*"
