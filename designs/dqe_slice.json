@@ -61,7 +61,7 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,stalled_port_holdings",
       "+test=drain",
       "+test=resets,error_record_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=core_reset_traffic,reg_reset_slice_access +seed=4",
@@ -70,8 +70,8 @@
       "+test=ar_backpressure,pending_disable,fetch_wait,stray_beat +seed=7",
       "+test=count_wrap,register_map,error_record_clear,error_record_collision +seed=8",
       "+test=all_queues,error_response +seed=9",
-      "+test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision +seed=10",
-      "+test=event_burst,late_link +seed=11"
+      "+test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision,slow_port_neighbours +seed=10",
+      "+test=event_burst,late_link,slow_ports_turns +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2,7 +2,7 @@
 +++ b/design.json
 @@ -84,14 +84,14 @@
        "+test=workload",
-       "+test=latency",
+       "+test=latency,stalled_port_holdings",
        "+test=drain",
 -      "+test=resets,error_record_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
 +      "+test=resets,error_record_reset,overrun_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
@@ -13,9 +13,9 @@
 -      "+test=count_wrap,register_map,error_record_clear,error_record_collision +seed=8",
 +      "+test=count_wrap,register_map,error_record_clear,error_record_collision,overrun,overrun_back_to_back,overrun_software_order +seed=8",
        "+test=all_queues,error_response +seed=9",
--      "+test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision +seed=10",
-+      "+test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision,overrun_collision,overrun_read +seed=10",
-       "+test=event_burst,late_link +seed=11"
+-      "+test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision,slow_port_neighbours +seed=10",
++      "+test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision,slow_port_neighbours,overrun_collision,overrun_read +seed=10",
+       "+test=event_burst,late_link,slow_ports_turns +seed=11"
      ]
    },
 --- a/tb/dqe_reference.sv
@@ -67,7 +67,7 @@
      dqe_reference_queue entry;
 --- a/tb/dqe_tb.sv
 +++ b/tb/dqe_tb.sv
-@@ -3331,12 +3331,12 @@
+@@ -3697,12 +3697,12 @@
      end
    end
  
@@ -86,7 +86,7 @@
      logic [57:0] block;
      longint edge_ps;
      longint period_ps;
-@@ -3347,16 +3347,11 @@
+@@ -3713,16 +3713,11 @@
      longint phase;
      int edges;
      int waited;
@@ -106,7 +106,7 @@
      block = upcoming_block(queue, 0);
      memory.set_error(block, 1, 2'b10);
      u_host.hold_last = 1;
-@@ -3370,7 +3365,6 @@
+@@ -3736,7 +3731,6 @@
          return;
        end
      end
@@ -114,7 +114,7 @@
  
      // the core_clk edges, and a reg_clk edge clear of them by 100 ps whose
      // cfg_req sample five reg_clk cycles later is clear of them as well
-@@ -3402,7 +3396,7 @@
+@@ -3768,7 +3762,7 @@
      fork
        begin
          repeat (4) @(posedge reg_clk);
@@ -123,7 +123,7 @@
        end
        begin
          if (edges > 1) begin
-@@ -3420,10 +3414,6 @@
+@@ -3786,10 +3780,6 @@
      wait_core(16);
      collision_queue = -1;
  
@@ -134,7 +134,7 @@
      measured = -1000;
      if (collision_request_ps == sample_ps && collision_beat_ps > 0) begin
        measured = int'((collision_beat_ps - first_ps) / period_ps);
-@@ -3432,33 +3422,61 @@
+@@ -3798,33 +3788,61 @@
        fail($sformatf("bench: collision offset %0d planned, cfg_req sampled at %0d ps (planned %0d), beat at %0d ps",
                       offset, collision_request_ps, sample_ps, collision_beat_ps));
      end
@@ -204,7 +204,7 @@
    endtask
  
    function automatic string kept_word(bit kept);
-@@ -3587,6 +3605,354 @@
+@@ -3953,6 +3971,354 @@
      idle_check(queues);
    endtask
  
@@ -559,7 +559,7 @@
    // R8: disable, reinitialise and enable with a fetch outstanding
  
    task automatic test_reinit_outstanding();
-@@ -3997,6 +4363,12 @@
+@@ -4366,6 +4732,12 @@
          "error_record_clear": test_error_record_clear();
          "error_record_collision": test_error_record_collision();
          "error_record_reset": test_error_record_reset();
@@ -590,7 +590,7 @@
  
    // STATUS fields
    localparam int STATUS_ENABLE = 0;
-@@ -61,6 +66,10 @@
+@@ -62,6 +67,10 @@
      return {28'd0, REVISION, 8'd16, 8'd8, 8'd4, 8'(queues_per_slice)};
    endfunction
  

@@ -1539,24 +1539,22 @@ module dqe_tb;
   endtask
 
   // R4 with several stalled ports. A port that holds none of a slice's
-  // descriptors may always take one. A port that holds some may take more up
-  // to PORT_SHARE while the slice's ports held at most PORTS_HELD_LIMIT
-  // together a cycle before. A port's credit returns PORT_ROUND_TRIP cycles
-  // after the grant.
+  // descriptors can always take one. A port that holds one or more can take
+  // another while it holds fewer than PORT_SHARE and the slice's ports, each
+  // port that holds none counted as one, hold at most RECEIVE_DEPTH with it.
+  // A port's credit returns PORT_ROUND_TRIP cycles after the grant.
 
   localparam int RECEIVE_DEPTH = 20;
   localparam int PORT_SHARE = 7;
-  localparam int PORT_RESERVE = 5;
-  localparam int PORTS_HELD_LIMIT = RECEIVE_DEPTH - PORT_RESERVE - 2;
   localparam int PORT_ROUND_TRIP = 7;
 
-  // what a port that holds none takes once the others hold more than
-  // PORTS_HELD_LIMIT
+  // what a port that holds none takes once the ports hold RECEIVE_DEPTH,
+  // counted as above
   localparam int FIRST_ONLY = 1;
 
-  // most that the stalled ports may hold while the others still get one
-  // descriptor a cycle
-  localparam int STALLED_FULL_RATE = 8;
+  // most that the stalled ports may hold beyond one each while the served
+  // ports still get one descriptor a cycle
+  localparam int FULL_RATE_EXTRA = 6;
 
   // one descriptor per round trip, with one of margin at either end of the
   // window
@@ -1590,8 +1588,8 @@ module dqe_tb;
   endtask
 
   // Slice 3 with ports 0 and 6 stalled, each holding its share, and the six
-  // other ports busy. The stalled ports hold 14, more than PORTS_HELD_LIMIT,
-  // so each other port holds one at a time and is served once a round trip.
+  // other ports busy. The stalled ports hold 14, which leaves one for each
+  // other port, so each is served once a round trip.
   task automatic test_two_stalled_ports();
     int queues[$];
     int served[6];
@@ -1674,8 +1672,8 @@ module dqe_tb;
 
   // Slice 1 in the worst order. Port A stalls holding its share, port B runs
   // at one descriptor a cycle beside it and then stalls holding its share as
-  // well. The two hold more than PORTS_HELD_LIMIT, so ports C to G take one
-  // each and stall, and port H must still be served once a round trip.
+  // well. The two hold 14, so ports C to G take one each and stall, and port
+  // H must still be served once a round trip.
   task automatic test_stalled_in_turn();
     int order[8];
     int sizes[8];
@@ -1793,8 +1791,8 @@ module dqe_tb;
   // share for the first two ports (A and B), and one for each of ports C to
   // H, which hold none when they take it, 20 in all. The scoreboard then
   // checks every one of them as the ports drain. The port order turns by two
-  // places each slice, so every port is one of C to H in three slices, in at
-  // least two of them after the other ports already hold 15.
+  // places each slice, so every port is one of C to H in three slices, where
+  // the 14 that A and B hold leave it room for one.
   task automatic test_full_receive_buffer();
     int ring[8];
     int order[8];
@@ -1999,7 +1997,6 @@ module dqe_tb;
     int worst_queue;
     int busy_port[$];
     int port_queues[8];
-    int wait_bound[$];
     int worst_index;
     int over;
     string text;
@@ -2063,14 +2060,7 @@ module dqe_tb;
                      cycles, SLOW_PERIOD));
     end
 
-    // the busy ports around it, each queue within ceil(n / PORT_SHARE) + 1
-    // passes for n queues on its port
-    foreach (busy[i]) begin
-      int n;
-      n = port_queues[busy_port[i]];
-      wait_bound.push_back(((n + PORT_SHARE - 1) / PORT_SHARE + 1) * FAIR_GRANTS);
-    end
-
+    // busy ports, every queue within FAIR_GRANTS
     text = "";
     total = 0;
     for (int port = 0; port < 8; port++) total += delivered_slice_port[0][port] - taken[port];
@@ -2081,21 +2071,17 @@ module dqe_tb;
     foreach (busy[i]) if (busy[i] == worst_queue) worst_index = i;
     note($sformatf("slow port turns: %0d busy ports, busy ports took%s, %0d with the slow port in %0d cycles, longest wait %0d grants (queue %0d on port %0d with %0d queues, at most %0d)",
                    busy_count, text, total, cycles, worst, worst_queue, busy_port[worst_index],
-                   port_queues[busy_port[worst_index]], wait_bound[worst_index]));
+                   port_queues[busy_port[worst_index]], FAIR_GRANTS));
     if (total < cycles - 2) begin
       fail($sformatf("slice 0 delivered %0d descriptors in %0d cycles, %0d to %0d busy ports beside slow port %0d, expected one a cycle",
                      total, cycles, total - accepts, busy_count, slow_port));
     end
 
-    over = -1;
-    foreach (busy[i]) begin
-      longint excess;
-      excess = gap_worst[busy[i]] - wait_bound[i];
-      if (excess > 0 && (over < 0 || excess > gap_worst[busy[over]] - wait_bound[over])) over = i;
-    end
-    if (over >= 0) begin
-      fail($sformatf("queue %0d on a busy port waited %0d grants of slice 0 for its next descriptor, at most %0d allowed",
-                     busy[over], gap_worst[busy[over]], wait_bound[over]));
+    over = 0;
+    foreach (busy[i]) if (gap_worst[busy[i]] > FAIR_GRANTS) over++;
+    if (worst > FAIR_GRANTS) begin
+      fail($sformatf("queue %0d on busy port %0d waited %0d grants of slice 0 for its next descriptor, at most %0d allowed (%0d queues over)",
+                     worst_queue, busy_port[worst_index], worst, FAIR_GRANTS, over));
     end
 
     u_consumer.ready_mode[slow_port] = READY_ALWAYS;
@@ -2110,13 +2096,21 @@ module dqe_tb;
 
   // Slice 2 in blocks of eight, local queues 8k to 8k + 7 on port k. For
   // each count n from 2 to 7, every port is served, then n ports stall in
-  // turn STALL_SPACING cycles apart and the others are measured. What the
-  // stalled ports hold together sets the rate of the served ports: one
-  // descriptor a cycle up to STALLED_FULL_RATE, at least k a round trip for
-  // k served ports up to PORTS_HELD_LIMIT, and one a round trip each above it.
+  // turn STALL_SPACING cycles apart and the other k = 8 - n are measured.
+  // What the stalled ports hold, each that holds none counted as one, sets
+  // the rate: one descriptor a cycle while it is at most n + FULL_RATE_EXTRA,
+  // at least k a round trip above that, and one a round trip for each served
+  // port once it is RECEIVE_DEPTH - k.
 
   localparam int STALL_SPACING = 30;
   localparam int STALL_WINDOW = 420;
+
+  function automatic int stalled_count(int held[8], int n);
+    int count;
+    count = 0;
+    for (int k = 0; k < n; k++) count += held[k] > 0 ? held[k] : 1;
+    return count;
+  endfunction
 
   task automatic test_stalled_port_rates();
     int order[8];
@@ -2135,7 +2129,7 @@ module dqe_tb;
     foreach (queues[i]) begin
       int port;
       port = (queues[i] - 128) / 8;
-      start_queue(queues[i], port, 80);
+      start_queue(queues[i], port, 160);
       on_port[port].push_back(queues[i]);
     end
     wait_core(600);
@@ -2144,8 +2138,8 @@ module dqe_tb;
     for (int n = 2; n <= 7; n++) begin
       int served;
       int held[8];
-      int held_sum;
-      longint most;
+      int count;
+      longint round_trips;
       longint total;
       string text;
       string row;
@@ -2165,13 +2159,19 @@ module dqe_tb;
       cycle_start = core_cycle;
       wait_core(STALL_WINDOW);
       cycles = core_cycle - cycle_start;
+      for (int port = 0; port < 8; port++) counts[port] = delivered_slice_port[2][port] - taken[port];
+      round_trips = cycles / PORT_ROUND_TRIP;
+
+      // Stalled ports can still take descriptors in the window, so what they
+      // hold is read after it, where it is largest. The lower bounds below
+      // are weakest there, so a late grant cannot fail them.
+      for (int k = 0; k < n; k++) port_held(on_port[order[k]], held[k]);
+      count = stalled_count(held, n);
 
       // served ports
       served = 8 - n;
       total = 0;
-      most = 0;
       for (int port = 0; port < 8; port++) begin
-        counts[port] = delivered_slice_port[2][port] - taken[port];
         if (stalled[port]) begin
           if (counts[port] != 0) begin
             fail($sformatf("stalled port %0d took %0d descriptors of slice 2 with ready low", port, counts[port]));
@@ -2179,57 +2179,66 @@ module dqe_tb;
           continue;
         end
         total += counts[port];
-        if (counts[port] > most) most = counts[port];
-        if (counts[port] < cycles / PORT_ROUND_TRIP - 1) begin
+        if (counts[port] < round_trips - 1) begin
           fail($sformatf("port %0d took %0d descriptors of slice 2 in %0d cycles beside %0d stalled ports, expected %0d or more, one per %0d cycles",
-                         port, counts[port], cycles, n, cycles / PORT_ROUND_TRIP - 1, PORT_ROUND_TRIP));
+                         port, counts[port], cycles, n, round_trips - 1, PORT_ROUND_TRIP));
         end
       end
 
-      // what the stalled ports hold, after the window so that the reads
-      // stay out of it
-      held_sum = 0;
+      // stalled ports
       for (int k = 0; k < n; k++) begin
-        port_held(on_port[order[k]], held[k]);
-        held_sum += held[k];
         if (held[k] > PORT_SHARE) begin
           fail($sformatf("stalled port %0d holds %0d descriptors of slice 2, more than its share of %0d", order[k], held[k],
                          PORT_SHARE));
         end
       end
-      if (held_sum > RECEIVE_DEPTH - 1) begin
-        fail($sformatf("%0d stalled ports hold %0d descriptors of slice 2, at most %0d allowed", n, held_sum,
-                       RECEIVE_DEPTH - 1));
+      if (count > RECEIVE_DEPTH - served) begin
+        fail($sformatf("%0d stalled ports hold %0d descriptors of slice 2, each that holds none counted as one, at most %0d allowed beside %0d served ports",
+                       n, count, RECEIVE_DEPTH - served, served));
       end
 
-      // the row of the rate table
-      if (held_sum <= STALLED_FULL_RATE) begin
+      // rate row
+      if (count - n <= FULL_RATE_EXTRA) begin
         row = "one a cycle";
         if (total < cycles - 2) begin
           fail($sformatf("%0d served ports took %0d descriptors of slice 2 in %0d cycles beside %0d stalled ports holding %0d, expected one a cycle",
-                         served, total, cycles, n, held_sum));
-        end
-      end else if (held_sum <= PORTS_HELD_LIMIT) begin
-        row = "at least k in 7";
-        if (total < served * (cycles / PORT_ROUND_TRIP - 1)) begin
-          fail($sformatf("%0d served ports took %0d descriptors of slice 2 in %0d cycles beside %0d stalled ports holding %0d, expected %0d or more",
-                         served, total, cycles, n, held_sum, served * (cycles / PORT_ROUND_TRIP - 1)));
+                         served, total, cycles, n, count));
         end
       end else begin
-        row = "k in 7";
-        if (most > cycles / PORT_ROUND_TRIP + 1) begin
-          fail($sformatf("a served port took %0d descriptors of slice 2 in %0d cycles beside %0d stalled ports holding %0d, expected %0d, one per %0d cycles",
-                         most, cycles, n, held_sum, cycles / PORT_ROUND_TRIP, PORT_ROUND_TRIP));
+        row = "at least k in 7";
+        if (total < served * (round_trips - 1)) begin
+          fail($sformatf("%0d served ports took %0d descriptors of slice 2 in %0d cycles beside %0d stalled ports holding %0d, expected %0d or more",
+                         served, total, cycles, n, count, served * (round_trips - 1)));
         end
       end
 
       text = "";
       for (int k = 0; k < n; k++) text = {text, $sformatf(" %0d:%0d", order[k], held[k])};
-      text = {text, $sformatf(", sum %0d (%s), served", held_sum, row)};
+      text = {text, $sformatf(", count %0d (%s), served", count, row)};
       for (int port = 0; port < 8; port++) begin
         if (!stalled[port]) text = {text, $sformatf(" %0d:%0d", port, counts[port])};
       end
       note($sformatf("stalled port rates: n %0d, held%s, %0d in all in %0d cycles", n, text, total, cycles));
+
+      // At RECEIVE_DEPTH - k the count can grow no further, so a second
+      // window that starts after the read sees it all along.
+      if (count == RECEIVE_DEPTH - served) begin
+        for (int port = 0; port < 8; port++) taken[port] = delivered_slice_port[2][port];
+        cycle_start = core_cycle;
+        wait_core(STALL_WINDOW);
+        cycles = core_cycle - cycle_start;
+        text = "";
+        for (int port = 0; port < 8; port++) begin
+          if (stalled[port]) continue;
+          counts[port] = delivered_slice_port[2][port] - taken[port];
+          text = {text, $sformatf(" %0d:%0d", port, counts[port])};
+          if (!round_trip_rate_ok(counts[port], cycles)) begin
+            fail($sformatf("port %0d took %0d descriptors of slice 2 in %0d cycles beside %0d stalled ports holding %0d, expected %0d, one per %0d cycles",
+                           port, counts[port], cycles, n, count, cycles / PORT_ROUND_TRIP, PORT_ROUND_TRIP));
+          end
+        end
+        note($sformatf("stalled port rates: n %0d, count %0d (one in 7 each), served%s in %0d cycles", n, count, text, cycles));
+      end
     end
 
     ready_all(READY_ALWAYS);
@@ -2364,6 +2373,359 @@ module dqe_tb;
     port_trace_port = -1;
     u_consumer.ready_mode[7] = READY_ALWAYS;
     idle_check(queues, 0);
+  endtask
+
+  // Request lanes that keep every listed queue of their port at LANE_CREDIT,
+  // one request of 15 a cycle while a queue is below it. The lane counts
+  // credit as given and not yet accepted, so what the port holds of the
+  // queue is part of it.
+
+  localparam int LANE_CREDIT = 200;
+
+  function automatic void lane_credit(int queues[$]);
+    u_consumer.auto_low = LANE_CREDIT;
+    foreach (queues[i]) auto_credit(queues[i]);
+  endfunction
+
+  // The lanes stop first, or the drain would run until every posted block
+  // of slice 0 has been taken.
+  task automatic drain_after_lanes();
+    int queues[$];
+    u_consumer.auto_stop();
+    ready_all(READY_ALWAYS);
+    list_queues(queues, 0, 63);
+    idle_check(queues);
+  endtask
+
+  // cons_ready high one cycle in every period, phase counted from now
+  function automatic void ready_pulse(int port, int period, int phase);
+    u_consumer.ready_mode[port] = READY_PULSE;
+    u_consumer.ready_period[port] = period;
+    u_consumer.ready_phase[port] = int'((period - u_consumer.pulse_cycle % period + phase) % period);
+  endfunction
+
+  // Reads are answered oldest first, so that each read's two beats follow its
+  // AR by the host latency whatever the seed.
+  function automatic void prompt_host();
+    u_host.latency_min = 3;
+    u_host.latency_max = 3;
+    u_host.in_order = 1;
+  endfunction
+
+  // a slow port's own queues in turn, one accept a pulse
+  function automatic void slow_order_check(string label, int port, int first, int second, longint cycles);
+    int order[$];
+    int counts[2];
+    int repeats;
+    int first_repeat;
+    int expected;
+
+    order = delivery_log[port];
+    counts = '{0, 0};
+    repeats = 0;
+    first_repeat = -1;
+    foreach (order[i]) begin
+      if (order[i] == first) counts[0]++;
+      if (order[i] == second) counts[1]++;
+      if (i > 0 && order[i] == order[i - 1]) begin
+        repeats++;
+        if (first_repeat < 0) first_repeat = i;
+      end
+    end
+    expected = int'(cycles / SLOW_PERIOD);
+    note($sformatf("%s: slow port %0d took %0d in %0d cycles, %0d of queue %0d and %0d of queue %0d, %0d twice running",
+                   label, port, order.size(), cycles, counts[0], first, counts[1], second, repeats));
+    if (repeats > 0) begin
+      fail($sformatf("%s: slow port %0d took one queue twice running %0d times in %0d accepts, first queue %0d at accept %0d, expected queues %0d and %0d in turn",
+                     label, port, repeats, order.size(), order[first_repeat], first_repeat, first, second));
+    end
+    if (order.size() < expected - 1) begin
+      fail($sformatf("%s: slow port %0d took %0d descriptors in %0d cycles, expected %0d, one every %0d cycles", label,
+                     port, order.size(), cycles, expected, SLOW_PERIOD));
+    end
+  endfunction
+
+  // Slice 0 with local queue i on port i mod 8, every queue staged. The
+  // stalled ports take the credit of their row on their first queue and
+  // keep it, and the ports without credit in the row are served.
+
+  localparam int HOLDING_WINDOW = 2100;
+
+  task automatic holdings_case(input int row, input int holds[8], input bit round_trip);
+    int queues[$];
+    int on_port[8][$];
+    int stalled[$];
+    int served[$];
+    int held;
+    longint start_count[8];
+    longint taken[8];
+    longint counts[8];
+    longint cycle_start;
+    longint cycles;
+    longint total;
+    string held_text;
+    string served_text;
+
+    prompt_host();
+    list_queues(queues, 0, 63);
+    foreach (queues[i]) begin
+      start_queue(queues[i], queues[i] % 8, 250);
+      on_port[queues[i] % 8].push_back(queues[i]);
+    end
+    wait_core(600);
+
+    // stall with credit
+    @(negedge core_clk);
+    for (int port = 0; port < 8; port++) begin
+      start_count[port] = delivered_slice_port[0][port];
+      if (holds[port] > 0) begin
+        u_consumer.ready_mode[port] = READY_NEVER;
+        credit(on_port[port][0], holds[port]);
+        stalled.push_back(port);
+      end else begin
+        served.push_back(port);
+      end
+    end
+    wait_core(100);
+    foreach (served[i]) lane_credit(on_port[served[i]]);
+    wait_core(200);
+
+    for (int port = 0; port < 8; port++) taken[port] = delivered_slice_port[0][port];
+    cycle_start = core_cycle;
+    wait_core(HOLDING_WINDOW);
+    cycles = core_cycle - cycle_start;
+
+    // served ports
+    total = 0;
+    served_text = "";
+    foreach (served[i]) begin
+      int port;
+      port = served[i];
+      counts[port] = delivered_slice_port[0][port] - taken[port];
+      total += counts[port];
+      served_text = {served_text, $sformatf(" %0d:%0d", port, counts[port])};
+    end
+
+    // stalled ports, read after the window
+    held_text = "";
+    foreach (stalled[i]) begin
+      int port;
+      port = stalled[i];
+      if (delivered_slice_port[0][port] != start_count[port]) begin
+        fail($sformatf("row %0d: stalled port %0d took %0d descriptors with ready low", row, port,
+                       delivered_slice_port[0][port] - start_count[port]));
+      end
+      port_held(on_port[port], held);
+      held_text = {held_text, $sformatf(" %0d:%0d", port, held)};
+      if (held != holds[port]) begin
+        fail($sformatf("row %0d: stalled port %0d holds %0d descriptors of slice 0, expected the %0d of its credit", row,
+                       port, held, holds[port]));
+      end
+    end
+    note($sformatf("stalled port holdings: row %0d, stalled ports hold%s, served ports took%s, %0d in all in %0d cycles",
+                   row, held_text, served_text, total, cycles));
+
+    if (round_trip) begin
+      foreach (served[i]) begin
+        if (!round_trip_rate_ok(counts[served[i]], cycles)) begin
+          fail($sformatf("row %0d: served port %0d took %0d descriptors of slice 0 in %0d cycles beside stalled ports holding%s, expected %0d, one per %0d cycles",
+                         row, served[i], counts[served[i]], cycles, held_text, cycles / PORT_ROUND_TRIP,
+                         PORT_ROUND_TRIP));
+        end
+      end
+    end else if (total < cycles - 2) begin
+      fail($sformatf("row %0d: %0d served ports took %0d descriptors of slice 0 in %0d cycles beside stalled ports holding%s, expected %0d, one a cycle",
+                     row, served.size(), total, cycles, held_text, cycles));
+    end
+  endtask
+
+  task automatic test_stalled_port_holdings();
+    int rows[10][8];
+    bit round_trip[10];
+
+    rows = '{'{7, 1, 0, 0, 0, 0, 0, 0},
+             '{4, 4, 0, 0, 0, 0, 0, 0},
+             '{7, 1, 1, 0, 0, 0, 0, 0},
+             '{7, 1, 1, 1, 0, 0, 0, 0},
+             '{3, 1, 1, 1, 1, 1, 1, 0},
+             '{7, 1, 1, 1, 1, 1, 1, 0},
+             '{7, 0, 0, 0, 0, 0, 0, 0},
+             '{2, 2, 0, 0, 0, 0, 0, 0},
+             '{1, 1, 1, 1, 1, 1, 1, 0},
+             '{7, 7, 0, 0, 0, 0, 0, 0}};
+    round_trip = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1};
+    foreach (rows[row]) begin
+      if (row > 0) fresh_start();
+      holdings_case(row + 1, rows[row], round_trip[row]);
+    end
+    drain_after_lanes();
+  endtask
+
+  // Slice 0 with two slow ports, each pulsing cons_ready once every
+  // SLOW_PERIOD cycles at its own phase and holding two queues, beside six
+  // busy ports with ten queues each, bound in blocks or in turn
+
+  task automatic slow_ports_case(input bit in_turn);
+    int slow_ports[2];
+    int slow_queues[2][2];
+    int phases[2];
+    int queues[$];
+    int busy[$];
+    longint taken[8];
+    longint cycle_start;
+    longint cycles;
+    longint total;
+    string label;
+    string text;
+
+    slow_ports = '{0, 1};
+    slow_queues = '{'{0, 32}, '{16, 48}};
+    phases = '{0, SLOW_PERIOD / 2};
+    label = in_turn ? "slow ports turns, busy queues in turn" : "slow ports turns, busy queues in blocks";
+    prompt_host();
+    for (int q = 0; q < 64; q++) begin
+      if (q % 16 == 0) continue;
+      busy.push_back(q);
+    end
+    foreach (slow_queues[k, j]) begin
+      start_queue(slow_queues[k][j], slow_ports[k], 30);
+      queues.push_back(slow_queues[k][j]);
+    end
+    foreach (busy[j]) begin
+      start_queue(busy[j], in_turn ? 2 + j % 6 : 2 + j / 10, 60);
+      queues.push_back(busy[j]);
+    end
+    wait_core(600);
+
+    @(negedge core_clk);
+    foreach (slow_ports[k]) ready_pulse(slow_ports[k], SLOW_PERIOD, phases[k]);
+    lane_credit(queues);
+    wait_core(400);
+
+    foreach (slow_ports[k]) delivery_log[slow_ports[k]].delete();
+    log_deliveries = 1;
+    for (int port = 0; port < 8; port++) taken[port] = delivered_slice_port[0][port];
+    cycle_start = core_cycle;
+    wait_core(48 * SLOW_PERIOD);
+    cycles = core_cycle - cycle_start;
+    log_deliveries = 0;
+
+    foreach (slow_ports[k]) begin
+      slow_order_check(label, slow_ports[k], slow_queues[k][0], slow_queues[k][1], cycles);
+    end
+
+    total = 0;
+    text = "";
+    for (int port = 0; port < 8; port++) begin
+      total += delivered_slice_port[0][port] - taken[port];
+      text = {text, $sformatf(" %0d:%0d", port, delivered_slice_port[0][port] - taken[port])};
+    end
+    // no rate is stated beside two slow ports, so the total is only noted
+    note($sformatf("%s: ports took%s, %0d in %0d cycles", label, text, total, cycles));
+  endtask
+
+  task automatic test_slow_ports_turns();
+    slow_ports_case(1'b0);
+    fresh_start();
+    slow_ports_case(1'b1);
+    drain_after_lanes();
+  endtask
+
+  // Slice 0 with local queues 0 and 32 on a slow port and the other 62, in
+  // the order of their numbers, in blocks of neighbours over busy_count
+  // ports from first_busy on
+
+  task automatic neighbours_case(input int slow_port, input int first_busy, input int busy_count);
+    int slow_queues[2];
+    int queues[$];
+    int busy[$];
+    int busy_port[$];
+    longint taken[8];
+    longint port_worst[8];
+    longint cycle_start;
+    longint cycles;
+    longint total;
+    longint worst;
+    longint shortest;
+    int worst_queue;
+    int worst_index;
+    int over;
+    string label;
+    string text;
+
+    slow_queues = '{0, 32};
+    label = $sformatf("slow port neighbours, slow port %0d, busy ports %0d to %0d", slow_port, first_busy,
+                      first_busy + busy_count - 1);
+    prompt_host();
+    foreach (slow_queues[i]) begin
+      start_queue(slow_queues[i], slow_port, 30);
+      queues.push_back(slow_queues[i]);
+    end
+    for (int q = 0; q < 64; q++) begin
+      if (q % 32 != 0) busy.push_back(q);
+    end
+    foreach (busy[j]) begin
+      busy_port.push_back(first_busy + busy_count * j / busy.size());
+      start_queue(busy[j], busy_port[j], 60);
+      queues.push_back(busy[j]);
+    end
+    wait_core(600);
+
+    @(negedge core_clk);
+    ready_pulse(slow_port, SLOW_PERIOD, 0);
+    lane_credit(queues);
+    wait_core(400);
+
+    delivery_log[slow_port].delete();
+    log_deliveries = 1;
+    for (int port = 0; port < 8; port++) taken[port] = delivered_slice_port[0][port];
+    gap_start(0);
+    cycle_start = core_cycle;
+    wait_core(96 * SLOW_PERIOD);
+    cycles = core_cycle - cycle_start;
+    gap_stop(busy, worst, worst_queue);
+    log_deliveries = 0;
+
+    slow_order_check(label, slow_port, slow_queues[0], slow_queues[1], cycles);
+
+    // longest wait on each busy port
+    port_worst = '{default: 0};
+    over = 0;
+    worst_index = 0;
+    shortest = worst;
+    foreach (busy[j]) begin
+      if (gap_worst[busy[j]] < shortest) shortest = gap_worst[busy[j]];
+      if (gap_worst[busy[j]] > port_worst[busy_port[j]]) port_worst[busy_port[j]] = gap_worst[busy[j]];
+      if (gap_worst[busy[j]] > FAIR_GRANTS) over++;
+      if (busy[j] == worst_queue) worst_index = j;
+    end
+    total = 0;
+    text = "";
+    for (int port = 0; port < 8; port++) total += delivered_slice_port[0][port] - taken[port];
+    for (int port = first_busy; port < first_busy + busy_count; port++) begin
+      text = {text, $sformatf(" %0d:%0d", port, port_worst[port])};
+    end
+    note($sformatf("%s: slice 0 delivered %0d in %0d cycles, longest waits of the queues %0d to %0d grants, by port%s, %0d of %0d queues over %0d",
+                   label, total, cycles, shortest, worst, text, over, busy.size(), FAIR_GRANTS));
+    if (total < cycles - 2) begin
+      fail($sformatf("%s: slice 0 delivered %0d descriptors in %0d cycles, expected %0d, one a cycle", label, total,
+                     cycles, cycles));
+    end
+    if (worst > FAIR_GRANTS) begin
+      fail($sformatf("%s: queue %0d on port %0d waited %0d grants of slice 0 for its next descriptor, at most %0d allowed (%0d queues over)",
+                     label, worst_queue, busy_port[worst_index], worst, FAIR_GRANTS, over));
+    end
+  endtask
+
+  task automatic test_slow_port_neighbours();
+    neighbours_case(0, 1, 7);
+    fresh_start();
+    neighbours_case(0, 1, 5);
+    fresh_start();
+    neighbours_case(0, 1, 3);
+    fresh_start();
+    neighbours_case(7, 0, 7);
+    drain_after_lanes();
   endtask
 
   // R2: AR held off for several hundred cycles under full load
@@ -3984,6 +4346,9 @@ module dqe_tb;
         "slow_port_turns": test_slow_port_turns();
         "stalled_port_rates": test_stalled_port_rates();
         "slow_port_fairness": test_slow_port_fairness();
+        "stalled_port_holdings": test_stalled_port_holdings();
+        "slow_ports_turns": test_slow_ports_turns();
+        "slow_port_neighbours": test_slow_port_neighbours();
         "ar_backpressure": test_ar_backpressure();
         "pending_disable": test_pending_disable();
         "fetch_wait": test_fetch_wait();

@@ -17,6 +17,8 @@ module dqe_tb_consumer
   int ready_period[8];
   int ready_wait[8];
   int ready_budget[8];
+  int ready_phase[8];
+  longint pulse_cycle = 0;
 
   // requests to send, {queue, credit}
   logic [11:0] requests[8][$];
@@ -40,6 +42,7 @@ module dqe_tb_consumer
       ready_period[port] = 1;
       ready_wait[port] = 0;
       ready_budget[port] = 0;
+      ready_phase[port] = 0;
       auto_credit[port] = 0;
       auto_next[port] = 0;
     end
@@ -108,6 +111,7 @@ module dqe_tb_consumer
           end
           ready[port] <= ready_budget[port] > 0;
         end
+        READY_PULSE: ready[port] <= (pulse_cycle + ready_phase[port]) % ready_period[port] == 0;
         default: ready[port] <= 1'b1;
       endcase
 
@@ -133,6 +137,7 @@ module dqe_tb_consumer
         end
       end
     end
+    pulse_cycle++;
   end
 
 endmodule

@@ -54,6 +54,7 @@ package dqe_tb_pkg;
   localparam int READY_RANDOM = 2;
   localparam int READY_PERIOD = 3;
   localparam int READY_COUNT = 4;
+  localparam int READY_PULSE = 5;
 
   localparam int COUNT_HALF = 32768;
 
