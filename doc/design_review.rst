@@ -650,6 +650,69 @@ revision C, so cases M1 to M3 are checked on D1 by the same runs.
      - the own clock report of the release build of ``6fe3905``
        (run record Release sign-off runs, section Release 1.7).
 
+Release 1.8 port rule
+---------------------
+
+Release 1.8 changes the slice's credit arbiter again. Its RTL mends the
+three faults P1 to P3 below, found in release 1.7 after its layout, and P4
+brings the integration notes to release 1.7's sign-off. Its layout is not
+made yet: the slice does not route in its outline (run record Release 1.8
+port rule), so the block delivered is still release 1.7's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - run and result
+   * - P1
+     - Slice 0's queue i on port i mod 8, ports 0 and 1 stalled holding 7
+       and 1. The reserve let a port that holds one or more take another
+       only while all ports held at most 13 in the registered count, which
+       counts the served ports' own round trip, so the six served ports took
+       1,837 descriptors in 2,100 cycles, and 526 for one port beside seven
+       stalled ports holding 13, against the stated one a cycle.
+     - high
+     - The fill, what the ports hold with a port that holds none counted as
+       one, is kept within 20. The grant of the cycle before and the returns
+       of the current one are added back from registers, so the check is
+       exact (Design specification, section Throughput and buffer sizes).
+     - ``stalled_port_holdings`` (Verification, section Release 1.8 port
+       rule)
+   * - P2
+     - Two slow ports, each taking one descriptor in 63 cycles with two
+       queues, beside busy ports in blocks of ten. Their room followed the
+       total that the other ports' traffic turned on and off, and the
+       waiting queue was the first past the global pointer, so 20 to 37 of
+       48 descriptors repeated the queue before.
+     - high
+     - A port's waiting queue is its next queue in turn after its last
+       granted one. A port that returns nothing for 32 cycles while holding
+       descriptors is slow, always has a waiting queue and takes no grant in
+       the cycle after its grant.
+     - ``slow_ports_turns``
+   * - P3
+     - One slow port beside 62 queues in blocks of neighbours on ready
+       ports. A block used up its port's share in seven grants, the rest
+       was passed over, and the pointer went back to each waiting queue
+       that it granted, so queues waited 152 to 187 grants.
+     - high
+     - Queues passed over for want of room keep a claim. A waiting queue
+       that holds one is granted ahead of the round robin without moving
+       its pointer, and a slow port's queues drop their claims, so that a
+       port that recovers takes no run of grants ahead of the pointer.
+     - ``slow_port_neighbours``, ``slow_port_turns`` at 64 grants
+   * - P4
+     - The integration notes of release 1.7 quoted the sign-off, power and
+       scan of release 1.6.
+     - medium
+     - Their figures are release 1.7's release build's.
+     - Integration notes, run record Release sign-off runs, section
+       Release 1.7
+
 Results
 -------
 
@@ -661,6 +724,10 @@ section Results, and the flow runs are recorded in runs/.
 
    * - case
      - result
+   * - P1 to P3
+     - their tests fail on the RTL of release 1.7 and pass on that of
+       release 1.8 (Verification, section Release 1.8 port rule). Sign-off
+       of release 1.8 has not run, since its slice does not yet route.
    * - D1, D2
      - D1's tests failed on the RTL of release 1.6 and pass in sign-off's
        bench of the release build of release 1.7 (``6fe3905``) at the slice,

@@ -469,15 +469,27 @@ Descriptors leave on ``cons_valid[k]`` with the queue number and the 128-bit
 descriptor, held until ``cons_ready[k]`` is high at a rising edge. Each port
 can take one descriptor a cycle. Descriptors of one queue arrive in order,
 and the order between queues is free. While every consumer is ready, a
-slice delivers one descriptor a cycle for any binding of queues to ports.
-Ports that hold ``cons_ready`` low keep what they hold and never stop the
-other ports, however many they are, since a port that holds none of a
-slice's descriptors can always take one. Beside stalled ports that hold 8 or
-fewer of a slice's descriptors, the slice still delivers one a cycle to the
-others. Beside more, k served ports receive at least k of the slice's
-descriptors in 7 cycles, and each receives one in every 7 cycles once the
-stalled ports hold 14 or more (Interface specification, section Credits and
-dequeue).
+slice delivers one descriptor a cycle for any binding of queues to ports,
+and no queue waits more than 64 of its slice's grants. Ports that hold
+``cons_ready`` low keep what they hold and never stop the other ports,
+however many they are, since a port that holds none of a slice's
+descriptors can always take one.
+
+In the block delivered, release 1.7, a port that holds one or more of a
+slice's descriptors takes another only while the slice's ports hold at most
+15 together, the served ports' own descriptors in flight included. Beside
+stalled ports that hold 8 of a slice's descriptors, six served ports
+therefore receive about 0.875 descriptors a cycle (1,837 in 2,100 cycles)
+rather than one, and a single served port beside seven stalled ports
+holding 13 receives 526 in 2,100. Beside a port that takes one descriptor
+in 63 cycles, queues of ready ports bound next to each other can wait up to
+about 190 grants, and two such slow ports can each serve one queue twice
+running. These figures come from the tests ``stalled_port_holdings``,
+``slow_port_neighbours`` and ``slow_ports_turns`` on release 1.7's RTL
+(Verification, section Release 1.8 port rule). The RTL of release 1.8 mends
+these three (Interface
+specification, section Credits and dequeue), but its block has not been
+laid out yet.
 
 Packet buffer bus
 -----------------

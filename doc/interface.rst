@@ -41,9 +41,6 @@ below are those of the package ``dqe_pkg``.
    * - ``PORT_SHARE``
      - 7
      - descriptors of one slice that may be granted and not yet accepted on one port
-   * - ``PORT_RESERVE``
-     - 5
-     - entries of each slice's receive buffer that only ports holding none of the slice's descriptors may take
 
 Queue numbers are global (0 to 255). Bits 7:6 select the slice and bits 5:0
 the local queue within it.
@@ -508,64 +505,67 @@ it sets CREDIT_OVERFLOW.
 Each cycle a slice grants at most one queue among those that have credit,
 staged descriptors and a free credit for their port and an entry credit. A
 port holds a descriptor of the slice from its grant until the consumer
-accepts it. A port that holds none of the slice's descriptors always has a
-free credit. A port that holds one or more has a free credit while it holds
-fewer than ``PORT_SHARE`` and the slice's eight ports together held at most
-``RECEIVE_DEPTH`` - ``PORT_RESERVE`` - 2 = 13 in the slice's count one cycle
-before. That count lacks at most the grant of that cycle, so with it and the
-new grant the ports hold at most 15. A grant takes one
-credit, delivers the next descriptor of the queue's read slot,
-and when that is the third descriptor of the slot frees the slot and moves the
-read slot to the other one. Descriptors of one queue leave in block order and
-in descriptor order within a block.
+accepts it. The slice's fill is what its eight ports hold together, with each
+port that holds none counted as one. A port that holds none of the slice's
+descriptors always has a free credit. A port that holds one or more has a
+free credit while it holds fewer than ``PORT_SHARE`` and the fill stays
+within ``RECEIVE_DEPTH`` with the new grant. A grant takes one credit,
+delivers the next descriptor of the queue's read slot, and when that is the
+third descriptor of the slot frees the slot and moves the read slot to the
+other one. Descriptors of one queue leave in block order and in descriptor
+order within a block.
 
-Fairness. The arbiter is round-robin. A queue that has credit, staged
-descriptors and room at its port in every cycle, on a port with no waiting
-queue, is granted within 64 grants of its slice. When the round-robin search
-passes over queues for want of room at their port, the first of them after
-the pointer whose port has no waiting queue becomes that port's waiting
-queue, one a cycle. While a port has a waiting queue, no other queue of that
-port is granted. The waiting entry is cleared when its queue is granted or no
-longer has both credit and staged descriptors. So a slow port serves its
-queues in turn while the ports that hold ``cons_ready`` low hold 8 or fewer
-of the slice's descriptors together. A port whose consumer is ready can lack
-room too, when its
-queues win ``PORT_SHARE`` grants within a port credit round trip, as
-neighbouring queues bound to one port can. Its queues are then served in
-turn, up to ``PORT_SHARE`` of them in each pass of the round robin, and a
-pass holds at most 64 grants. While stalled ports hold 8 or fewer of the
-slice's descriptors, a queue on a port whose consumer is ready, with n queues
-of the port that have credit and staged descriptors, is therefore granted
-within ceil(n / ``PORT_SHARE``) + 1 passes: 128 grants for up to 7 such
-queues and 192 for up to 14.
+Fairness. The arbiter is round-robin over the slice's 64 queues. A queue
+with credit and staged descriptors that the round robin passes over for want
+of room at its port keeps a claim until it is granted or loses its credit or
+its staged descriptors. Each port has at most one waiting queue, the next of
+its queues in turn, that is the first with credit and staged descriptors
+after the port's last granted queue, or the first of them when none lies
+after it. It is set while the port lacks room, while that queue holds a
+claim, or while the port is slow. While a port has a waiting queue, no other
+queue of that port is granted. A waiting queue that holds a claim goes ahead
+of the round robin as soon as its port has room and leaves the round-robin
+pointer in place. A port is slow from the point where it holds descriptors of
+the slice and has returned none for 32 cycles until it holds none or returns
+two within 8 cycles. A slow port's queues hold no claims, none of them is
+granted in the cycle after the port's grant, and its waiting queue goes ahead
+of the round robin when it was set while the port lacked room or while the
+port holds one descriptor or none. Other waiting queues are granted when the
+pointer reaches them.
+
+So every queue that has credit and staged descriptors on a port whose
+consumer is ready is granted within 64 grants of its slice, for any binding of
+queues to ports and beside any number of slow or stalled ports, and a slow or
+stalled port serves its queues in turn.
 
 While every consumer is ready, a port's credit returns 7 cycles after the
-grant, so the ports hold at most 7 of the slice's descriptors together and no
-limit but ``PORT_SHARE`` applies. The slice then delivers one descriptor a
-cycle for any binding of queues to ports, to a single port too, and every
-queue is granted within the bounds above.
+grant, so the ports hold at most 7 of the slice's descriptors together, the
+fill is at most 14 and no limit but ``PORT_SHARE`` applies. The slice then
+delivers one descriptor a cycle for any binding of queues to ports, to a
+single port too.
 
 Ports that hold ``cons_ready`` low keep what they hold and never stop the
 slice's other ports, however many they are. Seven stalled ports hold at most
-19 entries, and a port that holds none can always take one. The rate of the
-ports that are served depends on what the stalled ports hold together:
+19 entries, since the eighth port counts as one, and a port that holds none
+can always take one. The rate of the k ports that are served depends on the
+stalled ports' part of the fill, C, that is what they hold with each stalled
+port that holds none counted as one:
 
-.. list-table:: Rate of one slice to the ports that are served
+.. list-table:: Rate of one slice to the k ports that are served
    :header-rows: 1
 
-   * - descriptors that the stalled ports hold
+   * - stalled ports' part of the fill
      - rate
-   * - 8 or fewer (one stalled port with its full share, or any number that
-       each hold at most one)
+   * - C <= 14 - k, which holds while the stalled ports hold 8 or fewer
+       descriptors, or while at most one of them holds more than one
      - one descriptor a cycle, to a single port too
-   * - 9 to 13
-     - the served ports take further descriptors while all ports hold at
-       most 15 together, and each served port that holds none can take one,
-       so k served ports receive at least k descriptors in 7 cycles
-   * - 14 or more
+   * - 14 - k < C < 20 - k
+     - the served ports hold at most 20 - C together and each can take one
+       whenever it holds none, so k served ports receive at least k
+       descriptors in 7 cycles
+   * - C = 20 - k
      - no served port holds more than one, and each receives one descriptor
-       in each port credit round trip of 7 cycles, so k served ports receive
-       k descriptors in 7 cycles
+       in each port credit round trip of 7 cycles
 
 A descriptor is in flight from its grant until the consumer accepts it. The
 in-flight count of each queue is readable in STATUS.

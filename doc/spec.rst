@@ -343,16 +343,38 @@ grant edge, and the flags for the next cycle are derived from the new
 counts. The round-robin search first picks a group and then a queue within
 it.
 
-Round-robin alone, with a mask for port room, can starve a queue. With two
-queues on a port that accepts one descriptor in 63 cycles, the pointer
-reaches the same queue first each time room returns. The arbiter therefore
-keeps one waiting queue per port. A queue that the search passes over for
-want of room at its port becomes the waiting queue of that port, if the port
-has none. While a port has a waiting queue, no other queue of that port is
-granted. The entry is cleared when its queue is granted or loses its credit
-or its staged descriptors. The exact rule and the fairness bound of 64
-grants, which holds for a queue whose port has room in every cycle, are in
-the Interface specification, section Credits and dequeue.
+Round-robin alone, with a mask for port room, can starve a queue and can
+let a port serve one queue twice running. With two queues on a port that
+accepts one descriptor in 63 cycles, the pointer reaches the same queue first
+each time room returns, and a queue passed over for want of room waits until
+the pointer comes round again. The arbiter therefore keeps three kinds of
+state beside the pointer:
+
+- A claim for each queue that the round robin passes over while it has credit
+  and staged descriptors. The slice registers the pointer before each grant
+  and marks the queues strictly between it and the winner one cycle later.
+- The last granted queue of each port, kept as one bit a queue that tells
+  whether the queue lies after it. A port's next queue in turn is its first
+  queue with credit and staged descriptors after that one, or its first such
+  queue when none lies after it.
+- One waiting queue per port, the next in turn, set while the port lacks
+  room, while that queue holds a claim, or while the port is slow, one a
+  cycle. While a port has a waiting queue, no other queue of that port is
+  granted.
+
+A waiting queue that holds a claim is granted ahead of the round robin as
+soon as its port has room, by a second picker that searches from the same
+pointer, and the pointer stays where it is, so the queues after it keep their
+place in the pass. A port that holds descriptors of the slice and returns
+none for 32 cycles is slow until it holds none or returns two within 8
+cycles. Its queues drop their claims, so that a port which recovers takes no
+run of grants ahead of the pointer, and it always has a waiting queue, so its
+queues go in turn. None of its queues is granted in the cycle after its
+grant, before the next waiting queue is set. Its waiting queue goes ahead of
+the round robin when it was set while the port lacked room or while the port
+holds one descriptor or none, so a port whose consumer takes one descriptor
+in 63 cycles is never left empty. The rule and its bounds are in the
+Interface specification, section Credits and dequeue.
 
 Memories
 --------
@@ -463,43 +485,47 @@ grant's port credit is back 7 cycles later, so the slice's ports hold at most
 7 descriptors together and only the share applies. A port that holds
 ``cons_ready`` low keeps what it holds, and entries cannot be taken back, so
 the receive buffer must keep room for the ports that are still served however
-many ports stall. Its last ``PORT_RESERVE`` = 5 entries are therefore kept
-for ports that hold none of the slice's descriptors: a port that holds one or
-more is granted only while the ports hold at most 15 together with the
-grant. The slice judges the total from its port counts of the previous cycle,
-which lack at most the grant of that cycle, and allows the grant while that
-sum is at most 13. The rule looks only at the total, so a port whose
-consumer takes its descriptors is never limited by the number of ports that
-carry traffic.
+many ports stall. The slice therefore keeps the fill, what its ports hold
+with each port that holds none counted as one, within ``RECEIVE_DEPTH`` = 20.
+A grant to a port that holds none leaves the fill unchanged and is always
+allowed. A grant to a port that holds one or more adds one and is allowed
+only while the fill stays within 20.
 
-Consider the stalled ports that hold two or more. The last of them to take
-its second or later descriptor found each of the others holding at least
-what it holds at the end, and that grant left the ports at most 15. These
-ports therefore hold at most 15 together, and at most 14 when they are two,
-since each holds at most 7. Every other stalled port holds at most one, so
-seven stalled ports hold at most 14 + 5 = 19 or 15 + 4 = 19 entries, and the
-eighth port always finds one. The depth of 20 follows from that bound.
+The slice registers the fill of its port counts once a cycle. That figure
+lacks the grant of the cycle before and the returns of the current cycle. The
+slice adds the grant back when its port held one or more, which it knows from
+its registered counts, and takes a return off when the port held two or more.
+Both come from registers, so the fill check adds only a few gates to the
+grant loop and is exact but for a second return in one cycle, which it
+ignores.
 
-.. list-table:: Rate of one slice to the ports that are served
+With seven ports stalled and the eighth holding none, the eighth counts as
+one, so the seven hold at most 19 entries and the eighth always finds one.
+The depth of 20 follows from that bound. Served ports need 7 descriptors in
+flight for one a cycle, and k served ports count as at most 7 + (k - 1) then,
+so the served ports keep one a cycle while the stalled ports' part of the
+fill, C, is at most 20 - 7 - (k - 1) = 14 - k. With s = 8 - k stalled ports
+that is C - s <= 6, six beyond one each, which one port with its full share
+or 8 descriptors in all never exceeds.
+
+.. list-table:: Rate of one slice to the k ports that are served
    :header-rows: 1
 
-   * - descriptors held by ports with ``cons_ready`` low
+   * - stalled ports' part of the fill C
      - rate
-   * - none
+   * - none stalled
      - one descriptor a cycle, to a single port too, for any binding of
        queues to ports
-   * - 8 or fewer (one port with its full share, or any number that each
-       hold at most one)
-     - one descriptor a cycle, to a single port too, since the 7 descriptors
-       of a full round trip fit within 15
-   * - 9 to 13
-     - the served ports take further descriptors while the total stays
-       within 15, and each served port that holds none can take one, so k
-       served ports receive at least k descriptors in 7 cycles
-   * - 14 or more
-     - no served port holds more than one, and each receives one descriptor
-       in each 7-cycle port round trip, so k served ports receive k
+   * - C <= 14 - k (8 or fewer held, or one port with its full share and
+       the others with one or none)
+     - one descriptor a cycle, to a single port too
+   * - 14 - k < C < 20 - k
+     - the served ports hold at most 20 - C together, and each served port
+       that holds none can take one, so k served ports receive at least k
        descriptors in 7 cycles
+   * - C = 20 - k
+     - no served port holds more than one, and each receives one descriptor
+       in each 7-cycle port round trip
 
 Register port crossing
 ----------------------
@@ -1160,6 +1186,7 @@ of this specification and of the Interface specification.
        open and discards its reply before it takes a new request
      - Register port crossing
    * - S5
-     - each port has a waiting queue, and the fairness bound applies to a
-       queue whose port has room
+     - each port has a waiting queue, the next in turn, queues passed over
+       for want of room keep a claim, and the fairness bound applies to every
+       queue on a ready port
      - Credit arbiter

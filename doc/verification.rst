@@ -798,7 +798,7 @@ revision D, in the simulator that sign-off uses.
        ports, then to three. Over 1,512 cycles the slow port's descriptors
        must alternate between its two queues, at least 20 of them, the slice
        must deliver a descriptor a cycle (within 2), and each busy queue must
-       be granted within the fairness bound of its port, ceil(n / 7) + 1
+       be granted within 64 grants. Revision D checked ceil(n / 7) + 1
        passes of 64 for n queues on the port (192 and 256 grants).
      - seed 6
    * - ``stalled_port_rates``
@@ -844,10 +844,11 @@ accepts 2% of the time, a served port that accepts one descriptor in 10
 cycles, a doubled served-port count, the share and sum limits one lower, and
 the fairness bound forced to 116 (seed 3, 154 grants). In a copy with a
 second port as slow as port 3, so that two slow ports held up to 14, port 3
-took the same queue twice running 12 times in 24. The Interface
-specification therefore states the turns only while the ports that hold
-``cons_ready`` low hold 8 or fewer of the slice's descriptors, as port 3
-does beside busy ports.
+took the same queue twice running 12 times in 24. Release 1.7's Interface
+specification therefore stated the turns only while the ports that hold
+``cons_ready`` low hold 8 or fewer of the slice's descriptors. Release 1.8
+drops that condition and the bound in passes (section Release 1.8 port
+rule).
 
 Sign-off's mutant check of the slice in the release build of release 1.7
 (``6fe3905``) caught 28 of 30 and 20 of 20. One survivor is the fetch
@@ -864,6 +865,111 @@ RTL, and CI's mutant check of the slice at ``49e122a`` caught 29 of 30. The
 top and ``dqe_top_eco2`` caught 30 of 30 and 20 of 20 in both, with
 coverage of 99.64% and 99.53% at the slice and 99.79% and 99.70% at the
 top.
+
+Release 1.8 port rule
+---------------------
+
+Three tests carry the inputs of the issue raised against release 1.7's port
+reserve (Design review, section Release 1.8 port rule). Sign-off allows
+twelve runs, so each joins an existing run. In all three the host answers
+every read 3 cycles after its AR, and each port's lane keeps the credit of
+its queues at 200 or more, so no queue runs out of credit or staged blocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - test
+     - covers
+     - run
+   * - ``stalled_port_holdings``
+     - slice 0, local queue i on port i mod 8 with 250 blocks. After 600
+       cycles the stalled ports hold ``cons_ready`` low and their first
+       queues get exactly the credit that they are to hold. Ten rows from
+       7 and 1 to 7 and 7 held, two to seven stalled ports. Over 2,100
+       cycles the served ports must take 2,100 (within 2), or 300 each
+       (within 1) beside 7 and 7, and each stalled port must hold exactly
+       its credit.
+     - latency run
+   * - ``slow_ports_turns``
+     - slice 0, queues 0 and 32 on port 0, 16 and 48 on port 1, both
+       ready one cycle in 63 at phases 0 and 31, the other 60 queues in
+       blocks of ten on ports 2 to 7, then in turn. Over 3,024 cycles no
+       slow port may take one queue twice running, and each must accept 47
+       or more. The slice's total is noted only, since the rule states no
+       rate beside two slow ports that hold up to 7 each.
+     - seed 11
+   * - ``slow_port_neighbours``
+     - slice 0, queues 0 and 32 on a port ready one cycle in 63, the other
+       62 in blocks of neighbours over seven, five and three ready ports,
+       and the slow port at port 7 once. Over 6,048 cycles every queue of
+       the ready ports must be granted within 64 of the slice's
+       descriptors, the slice must deliver 6,046 or more, and the slow port
+       must serve its queues in turn and accept 95 or more.
+     - seed 10
+
+``slow_port_turns`` now holds every busy queue to 64 grants, and
+``stalled_port_rates`` follows the rate table of the Interface
+specification, section Credits and dequeue. It counts each stalled port that
+holds none as one, checks one descriptor a cycle while the stalled ports'
+part of the fill exceeds their number by at most 6, and at least one a round
+trip for every served port otherwise, and when that part is full it checks,
+in a second window of 420 cycles, that no served port takes more than one a
+round trip. Its rings are 160 blocks, so that no queue runs dry in that
+window. Each new check was seen to fail on a copy with a fault planted: one
+more credit on a stalled port, served ports that accept one descriptor in 9
+cycles (233 against 300), a slow port ready one cycle in 70 (43 against
+48), the fill limit one higher (at most 16 held, 17 seen) and the fill rule
+switched off (61 to 76 taken in a window where 59 was the most).
+
+.. list-table:: The port-rule tests on the RTL of release 1.7 and of release 1.8, simulator that sign-off uses
+   :header-rows: 1
+
+   * - test
+     - release 1.7
+     - release 1.8
+   * - ``stalled_port_holdings``
+     - fails: 1,837, 1,837, 1,575, 1,313, 1,401 and 526 of 2,100 in the
+       first six rows
+     - passes: 2,100 of 2,100 in rows 1 to 9, 300 on each served port in
+       row 10
+   * - ``slow_ports_turns``
+     - fails: one queue twice running 6 and 32 times in 48
+     - passes: no repeat, 48 accepts on each slow port, 3,023 and 2,640
+       descriptors in 3,024 cycles
+   * - ``slow_port_neighbours``
+     - fails: longest waits 115, 191, 187 and 115 grants
+     - passes: 6,048 in 6,048 cycles, longest wait 63 in all four cases
+   * - ``slow_port_turns``
+     - fails: longest waits 116 and 91 grants
+     - passes: longest wait 64 and 64, 1,510 in 1,512 cycles
+   * - ``stalled_port_rates``
+     - passes
+     - passes, the stalled ports' part of the fill 11, 15, 16, 17, 18 and
+       19 for two to seven stalled ports, 60 a served port in 420 cycles
+   * - ``three_ready_ports``
+     - passes
+     - passes: 1,031, 985 and 984 of 3,000, longest wait 64
+
+The slice's unit bench passes its three tests on release 1.8, with the
+longest wait of a queue that is ready in every cycle at 64 grants. Sign-off's
+function checks of the slice (lock, design, bench, coverage, mutants) passed
+on the RTL of release 1.8 with release 1.7's bench, in a run of the build
+folder of the layout trial; the mutant check caught 29 of 30 and 19 of 20.
+Its survivors were the fetch fields loaded without ``fch_valid``, as before,
+and control mutant 107, the constant 0 of the read slot after a disabling
+CONTROL write in the context pipeline inverted, which no test tells apart.
+That survivor has no better test yet. The whole bench of release 1.8 took
+143 s on a loaded machine against 69 s before.
+
+No proof covers the fairness bound of 64 grants beside slow ports or the
+turns of slow ports. Both rest on the tests above and on reasoning about the
+claims and waiting queues (Design specification, section Credit arbiter).
+With two slow ports that hold up to 7 each, the six busy ports took 2,640
+descriptors in 3,024 cycles with their queues bound in turn, against 2,683
+on release 1.7. The rule states no rate for slow ports. Counted as stalled
+ports with full shares, the table's lower bound for six served ports is
+2,592 descriptors in 3,024 cycles.
 
 Mutant check
 ------------

@@ -862,13 +862,33 @@ standard-cell area, or the cell count where that is what the run gave.
      - 0 (deck)
      - 194.74 mW, 29 nets rerouted
      - signoff_release.rst
+   * - release 1.7 build, clean make signoff of ``6fe3905``
+     - ``dqe_top_eco2``
+     - sign-off, PASS (30 passed)
+     - +41.2
+     - 0
+     - +12.1 (FF)
+     -
+     - 0 (deck)
+     - 194.00 mW, 28 nets rerouted
+     - signoff_release.rst
+   * - release 1.8 RTL, slice layout trial
+     - slice
+     - global route, failed
+     - +49.9 (placed)
+     - 0
+     -
+     - 39% of the die over capacity, up to 227%
+     -
+     - 3,269.9 um2, 31,041 cells at synthesis
+     - flow/release_1_8_port_rule.rst
 
 The sign-off runs on earlier builds with the layout, deck and timing groups
 alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. ``signoff.csv``
 holds the figures that the whole runs with ``--record`` wrote, against
 which the record check compares later runs; its rows are those of the
-release build of 1.6 (``4519626``) at all three levels.
-``signoff/pending`` holds the own clock report and its no-gate broken case.
+release build of 1.7 (``6fe3905``) at all three levels.
+``signoff/pending`` is empty.
 
 ``release/`` holds excerpts of the timing, IR drop and cell reports of the
 build that it names, written by ``make release-excerpts`` from those of

@@ -29,6 +29,12 @@ of `6fe3905`, gave SIGNOFF PASS at `dqe_slice`, `dqe_top` and
 `signoff/pending` is empty, so release 1.7 is signed off. The section
 Status lists what is open.
 
+The RTL at the head of `main` is release 1.8's, which mends the port rule of
+release 1.7 (section Release 1.8 below). Its slice does not yet route in the
+slice outline, so it has no layout and no sign-off, `make signoff` stops at
+the slice's global route, and the block delivered remains release 1.7's,
+built from `6fe3905`.
+
 ## Targets and results
 
 Figures come from the release build of release 1.7, `make signoff` from a
@@ -46,8 +52,9 @@ block).
 | R beats a cycle, workload | at least 1.0 | 1.00 | | met |
 | descriptors a cycle, slowest slice | at least 1.0 | 1.00 | | met |
 | a queue with credit and staged descriptors, every consumer ready | granted within 64 grants of its slice, one descriptor a cycle for any binding | `three_ready_ports`: ports 0, 2, 4 took 1,031, 985 and 984 of 3,000, longest wait 64 grants | 1,501, 66 and 1,433, 967 grants | met, no margin |
-| a slow port's queues | served in turn (Interface specification, section Credits and dequeue) | `slow_port_turns`: 12 and 12 of 24 accepts, never one queue twice running, beside seven and beside three busy ports | rate 1,501 of 1,512, a busy queue 405 grants | met |
-| ports served beside ports that hold `cons_ready` low | the rate table of the Interface specification, section Credits and dequeue | `stalled_port_rates`: two to seven stalled ports holding 9 to 18, every served port 60 in 420 cycles; beside one stalled port one a cycle (200 in 200); beside seven, the eighth 50 in 350 | beside two stalled ports holding 8, 416 in 420 cycles, one port 38 | met |
+| a queue of a ready port beside a slow port | granted within 64 grants of its slice | `slow_port_neighbours`: longest waits 115, 191, 187 and 115 grants; `slow_port_turns`: 116 and 91 | | missed; release 1.8 RTL 63 and 64 in the bench |
+| a slow port's queues | served in turn beside any number of slow or stalled ports | `slow_ports_turns`: one queue twice running 6 and 32 times in 48 with two slow ports; `slow_port_turns`: never, beside one | | missed with two slow ports; release 1.8 RTL never in the bench |
+| ports served beside ports that hold `cons_ready` low | the rate table of the Interface specification, section Credits and dequeue, and one a cycle while at most one stalled port holds more than one | `stalled_port_holdings`: 1,837, 1,837, 1,575, 1,313, 1,401 and 526 of 2,100 beside stalled ports holding 7+1, 4+4, 7+1+1, 7+1+1+1, 3+six 1s, 7+six 1s; 2,100 beside 7, 2+2 and seven 1s; 300 each beside 7+7 | | missed; release 1.8 RTL 2,100 in every row that states it, 300 each beside 7+7, in the bench |
 | fetch wait of a waiting queue | stated bound, 63 fetches of its slice | at most 5 reads of its slice in `fetch_wait` | | met |
 | stray R beat of a read not yet accepted on AR | dropped and counted (Interface specification, section Fetch and response) | 16 of 16 trials in the AR register, its second register and the fetch buffer | | met |
 | error record, revision 2 (OVERRUN, ID revision 2) | Interface specification, section OVERRUN | metal revision D1 on ten spare cells; its six tests pass in sign-off's bench at `dqe_top_eco2` | C1 on release 1.6's top | met |
@@ -76,6 +83,36 @@ block).
 | coverage | 90% of lines and branches | slice 99.6% and 99.5%, top 99.8% and 99.7% | | met |
 | bench time, twelve runs together | 40 s, a note | 69 s at each level in sign-off's runs | 43 and 53 s | over, a note only |
 | CI run time | toward 20 min | 26.2 min on a clean clone of `49e122a` (`.ci/run`, empty HOME) beside the release build's sign-off runs | 15.9 min on the whole machine | over while sharing the machine |
+
+## Release 1.8
+
+- A slice's fill is what its eight ports hold, with a port that holds none
+  counted as one. A port that holds none can always be granted a
+  descriptor; one that holds one or more is granted another while it holds
+  fewer than 7 and the fill stays within the 20 entries of the receive
+  buffer. The fill is kept exactly, from registered counts with the last
+  grant and the current returns added back. The rule replaces release 1.7's
+  reserve of 5 entries, which counted the served ports' own round trip.
+- Queues that the round robin passes over for want of room keep a claim,
+  and a port's waiting queue, its next queue in turn, goes ahead of the
+  round robin when it holds one, without moving the pointer. A port that
+  returns nothing for 32 cycles while holding descriptors is slow: it always
+  has a waiting queue and drops its claims (Interface specification, section
+  Credits and dequeue; Design specification, sections Credit arbiter and
+  Throughput and buffer sizes).
+- Design review cases P1 to P3 give the faults. `stalled_port_holdings`,
+  `slow_ports_turns`, `slow_port_neighbours` and `slow_port_turns` (now held
+  to 64 grants) fail on the RTL of release 1.7 and pass on release 1.8
+  (`doc/verification.rst`, section Release 1.8 port rule). The slice's unit
+  bench passes, and sign-off's function checks of the slice passed on the
+  new RTL.
+- The new arbiter takes the slice from 25,587 cells (2,777.8 um2) to 31,041
+  (3,269.9 um2) at synthesis, 57.0% of the core with the macros. Placement
+  meets timing, but global routing leaves 39% of the die over capacity, up
+  to 227%, where release 1.7's closed at 19% and 135% (run record Release
+  1.8 port rule). The slice's floorplan accepts up to 58% so that CI's
+  placement runs. No layout, sign-off or metal revision of release 1.8 has
+  been made.
 
 ## Revision D
 
@@ -160,6 +197,23 @@ side by side. On a clean clone of `49e122a` with an empty HOME it passed in
 
 Open:
 
+- Release 1.8's RTL has no layout: its slice fails global routing in the
+  slice outline (39% of the die over capacity), so there is no sign-off,
+  hand-off or metal revision of it, `make signoff` stops at the slice's
+  global route, and the integration notes describe release 1.7. The
+  arbiter must shrink, chiefly its per-port turn search and its claim
+  picker, or the slice needs a larger outline, which moves the top and
+  needs a new metal revision. The slice's floorplan plan was widened from
+  55% to 58% for it.
+- The fairness bound of 64 grants beside slow ports and the turns of slow
+  ports in release 1.8 rest on the bench and on reasoning, with no proof.
+  With two slow ports holding up to 7 each, six busy ports took 2,640
+  descriptors in 3,024 cycles with their queues bound in turn (2,683 on
+  release 1.7); the rule states no rate there.
+- Sign-off's mutant check of the slice on release 1.8's RTL left control
+  mutant 107 alive, the constant 0 of the read slot after a disabling
+  CONTROL write inverted in the context pipeline; no test tells it apart yet.
+- The bench took 143 s on release 1.8 on a loaded machine, against 69 s.
 - The slice's mutant check in the release build left two survivors: the
   fetch fields loaded without `fch_valid`, which are not visible at the
   ports in a simulation without delays (run record Surviving mutants), and
@@ -169,16 +223,10 @@ Open:
   to slice, which fails on a copy of the RTL with that mutation, and CI's
   mutant check at `49e122a` caught 29 of 30 at the slice; the release
   build's bench predates it.
-- The fairness bound in passes of the round robin (Interface
-  specification, section Credits and dequeue) is derived by reasoning, not
-  proven; `slow_port_turns` reached 179 of 192 grants over 18 seeds.
-- A slow port's turns are stated and tested only while the stalled ports
-  hold 8 or fewer of its slice's descriptors; in a modified bench with two
-  slow ports holding 14, one took the same queue twice running 12 times in
-  24.
-- `stalled_port_rates` checks every served port at one descriptor in 7
-  cycles in every row of the rate table, beyond the per-port rate that the
-  table states only from 14 held descriptors up, with eight queues a port.
+- In release 1.7 (the block delivered) a queue of a ready port beside a
+  slow port waits up to about 190 grants, a slow port beside a second one
+  repeats queues, and served ports beside stalled ports holding 8 get 0.875
+  descriptors a cycle; the rows above give the figures.
 - The top's clock skew meets 30 ps with 0.7 ps to spare at FF (29.3 ps),
   and the slice's setup margin fell with the leaves' trims (+32.4 ps in
   sign-off, +16.5 ps in the flow and flat, against +56.9 and +49.6 ps).
