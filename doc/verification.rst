@@ -958,8 +958,10 @@ on the RTL of release 1.8 with release 1.7's bench, in a run of the build
 folder of the layout trial; the mutant check caught 29 of 30 and 19 of 20.
 Its survivors were the fetch fields loaded without ``fch_valid``, as before,
 and control mutant 107, the constant 0 of the read slot after a disabling
-CONTROL write in the context pipeline inverted, which no test tells apart.
-That survivor has no better test yet. The whole bench of release 1.8 took
+CONTROL write in the context pipeline inverted. Read in the RTL, that read
+slot only chooses the slot of a fetch decided in the same cycle, and a
+disabling write leaves the queue disabled, so no fetch is decided and the
+mutant is equivalent to the design; no test can tell it apart. The whole bench of release 1.8 took
 143 s on a loaded machine against 69 s before.
 
 No proof covers the fairness bound of 64 grants beside slow ports or the

@@ -211,8 +211,10 @@ Open:
   descriptors in 3,024 cycles with their queues bound in turn (2,683 on
   release 1.7); the rule states no rate there.
 - Sign-off's mutant check of the slice on release 1.8's RTL left control
-  mutant 107 alive, the constant 0 of the read slot after a disabling
-  CONTROL write inverted in the context pipeline; no test tells it apart yet.
+  mutant 107 alive, the read slot after a disabling CONTROL write. That
+  slot is used only by a fetch decided in the same cycle, which a disabling
+  write never allows, so the mutant is equivalent to the design (read in the
+  RTL, not proven).
 - The bench took 143 s on release 1.8 on a loaded machine, against 69 s.
 - The slice's mutant check in the release build left two survivors: the
   fetch fields loaded without `fch_valid`, which are not visible at the
