@@ -52,7 +52,7 @@ issue's inputs or the slice's unit bench:
      - waits of 66 to 71 grants beside the slow port; the slow port's room
        lasts until the pointer comes, so the slow flag toggled
    * - slow ports found by 32 cycles without room rather than without a
-     return
+       return
      - one repeat in 48 with two slow ports, whose room the fill turns on
        and off
    * - slow ports' waiting queues always ahead
