@@ -116,8 +116,11 @@ clock tree). Global routing failed:
 
 Release 1.7's slice had 19% of the die over capacity, up to 135%, with 624
 tracks over 115% and no gcell edge short, and it closed. The router names
-the west strip, 0 to 28.5 um, beside the macros of windows 0, 1 and 4. Where
-the added cells were placed was not examined.
+the west strip, 0 to 28.5 um, beside the macros of windows 0, 1 and 4. The
+congestion report's worst gcells lie along the north edge at x = 21 to 28
+um, under the ``deq_`` pins, with 32 and 33 tracks asked of 22, and along
+the south edge at x = 57 to 76 um, with 25 to 28 asked of 16 to 19. Where
+the added cells were placed was not examined, and no picture was drawn.
 
 What is open
 ------------
@@ -127,5 +130,4 @@ hand-off and no metal revision were made for it, and ``make signoff``
 stops at the slice's global route. Either the arbiter must shrink (the per-port turn
 search and the claim picker are the largest parts) or the slice needs a
 larger outline, which moves the top's floorplan and needs a new metal
-revision for the error record. The picture and congestion map of the trial
-were not looked at before the session ended.
+revision for the error record.
