@@ -2389,11 +2389,11 @@ module dqe_tb;
 
   // The lanes stop first, or the drain would run until every posted block
   // of slice 0 has been taken.
-  task automatic drain_after_lanes();
+  task automatic drain_after_lanes(input int slice = 0);
     int queues[$];
     u_consumer.auto_stop();
     ready_all(READY_ALWAYS);
-    list_queues(queues, 0, 63);
+    list_queues(queues, 64 * slice, 64 * slice + 63);
     idle_check(queues);
   endtask
 
@@ -2561,11 +2561,11 @@ module dqe_tb;
     drain_after_lanes();
   endtask
 
-  // Slice 0 with two slow ports, each pulsing cons_ready once every
+  // One slice with two slow ports, each pulsing cons_ready once every
   // SLOW_PERIOD cycles at its own phase and holding two queues, beside six
   // busy ports with ten queues each, bound in blocks or in turn
 
-  task automatic slow_ports_case(input bit in_turn);
+  task automatic slow_ports_case(input int slice, input bit in_turn, input int local_queues[2][2]);
     int slow_ports[2];
     int slow_queues[2][2];
     int phases[2];
@@ -2579,12 +2579,12 @@ module dqe_tb;
     string text;
 
     slow_ports = '{0, 1};
-    slow_queues = '{'{0, 32}, '{16, 48}};
+    foreach (local_queues[k, j]) slow_queues[k][j] = 64 * slice + local_queues[k][j];
     phases = '{0, SLOW_PERIOD / 2};
-    label = in_turn ? "slow ports turns, busy queues in turn" : "slow ports turns, busy queues in blocks";
+    label = $sformatf("slow ports turns, slice %0d, busy queues %s", slice, in_turn ? "in turn" : "in blocks");
     prompt_host();
-    for (int q = 0; q < 64; q++) begin
-      if (q % 16 == 0) continue;
+    for (int q = 64 * slice; q < 64 * slice + 64; q++) begin
+      if (q inside {slow_queues[0][0], slow_queues[0][1], slow_queues[1][0], slow_queues[1][1]}) continue;
       busy.push_back(q);
     end
     foreach (slow_queues[k, j]) begin
@@ -2604,7 +2604,7 @@ module dqe_tb;
 
     foreach (slow_ports[k]) delivery_log[slow_ports[k]].delete();
     log_deliveries = 1;
-    for (int port = 0; port < 8; port++) taken[port] = delivered_slice_port[0][port];
+    for (int port = 0; port < 8; port++) taken[port] = delivered_slice_port[slice][port];
     cycle_start = core_cycle;
     wait_core(48 * SLOW_PERIOD);
     cycles = core_cycle - cycle_start;
@@ -2617,18 +2617,22 @@ module dqe_tb;
     total = 0;
     text = "";
     for (int port = 0; port < 8; port++) begin
-      total += delivered_slice_port[0][port] - taken[port];
-      text = {text, $sformatf(" %0d:%0d", port, delivered_slice_port[0][port] - taken[port])};
+      total += delivered_slice_port[slice][port] - taken[port];
+      text = {text, $sformatf(" %0d:%0d", port, delivered_slice_port[slice][port] - taken[port])};
     end
     // no rate is stated beside two slow ports, so the total is only noted
     note($sformatf("%s: ports took%s, %0d in %0d cycles", label, text, total, cycles));
   endtask
 
+  // The slice 1 case puts local queue 58 on a slow port with a queue below
+  // it, so that it comes after that port's last granted queue only in turn.
   task automatic test_slow_ports_turns();
-    slow_ports_case(1'b0);
+    slow_ports_case(0, 1'b0, '{'{0, 32}, '{16, 48}});
     fresh_start();
-    slow_ports_case(1'b1);
-    drain_after_lanes();
+    slow_ports_case(0, 1'b1, '{'{0, 32}, '{16, 48}});
+    fresh_start();
+    slow_ports_case(1, 1'b0, '{'{26, 58}, '{16, 48}});
+    drain_after_lanes(1);
   endtask
 
   // Slice 0 with local queues 0 and 32 on a slow port and the other 62, in
