@@ -961,7 +961,21 @@ and control mutant 107, the constant 0 of the read slot after a disabling
 CONTROL write in the context pipeline inverted. Read in the RTL, that read
 slot only chooses the slot of a fetch decided in the same cycle, and a
 disabling write leaves the queue disabled, so no fetch is decided and the
-mutant is equivalent to the design; no test can tell it apart. The whole bench of release 1.8 took
+mutant is equivalent to the design; no test can tell it apart.
+
+In CI's run of sign-off's function checks on ``4e1beac`` the mutant checks of
+the top and of ``dqe_top_eco2``, whose draws hold the four slices as separate
+instances, passed with three survivors in the new arbiter: ``~room``
+inverted in the urgency of slice 0's queue 34 (a slow port's waiting queue
+set without room then waits for the pointer), port 0 of slice 1 always
+judged to hold none (mutant 100), and queue 58 of slice 1 always taken to
+lie after its port's last grant (mutant 105). ``slow_ports_turns`` now has a
+third case in slice 1 with local queues 26 and 58 on slow port 0. On copies
+of the RTL with mutant 100 or 105 applied in slice 1 alone it fails, queue
+58 taken twice running 2 and 1 times in 48, and on the design it passes at
+seeds 3, 7 and 11. The first survivor has no test yet: it only delays a slow
+port's refill until the pointer comes, and a check of what a slow port holds
+through STATUS reads did not get samples between its accepts. The whole bench of release 1.8 took
 143 s on a loaded machine against 69 s before.
 
 No proof covers the fairness bound of 64 grants beside slow ports or the

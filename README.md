@@ -215,6 +215,11 @@ Open:
   slot is used only by a fetch decided in the same cycle, which a disabling
   write never allows, so the mutant is equivalent to the design (read in the
   RTL, not proven).
+- The top's mutant check on release 1.8 left three survivors in the new
+  arbiter. `slow_ports_turns`' slice 1 case now kills two of them (slice 1's
+  port 0 judged empty, queue 58 taken out of turn); the third, the urgency
+  of a slow port's waiting queue set without room inverted for slice 0's
+  queue 34, only delays the slow port's refill and has no test yet.
 - The bench took 143 s on release 1.8 on a loaded machine, against 69 s.
 - The slice's mutant check in the release build left two survivors: the
   fetch fields loaded without `fch_valid`, which are not visible at the
