@@ -894,7 +894,8 @@ its queues at 200 or more, so no queue runs out of credit or staged blocks.
    * - ``slow_ports_turns``
      - slice 0, queues 0 and 32 on port 0, 16 and 48 on port 1, both
        ready one cycle in 63 at phases 0 and 31, the other 60 queues in
-       blocks of ten on ports 2 to 7, then in turn. Over 3,024 cycles no
+       blocks of ten on ports 2 to 7, then in turn, and once more in slice 1
+       with local queues 26 and 58 on port 0. Over 3,024 cycles no
        slow port may take one queue twice running, and each must accept 47
        or more. The slice's total is noted only, since the rule states no
        rate beside two slow ports that hold up to 7 each.
