@@ -974,7 +974,8 @@ lie after its port's last grant (mutant 105). ``slow_ports_turns`` now has a
 third case in slice 1 with local queues 26 and 58 on slow port 0. On copies
 of the RTL with mutant 100 or 105 applied in slice 1 alone it fails, queue
 58 taken twice running 2 and 1 times in 48, and on the design it passes at
-seeds 3, 7 and 11. The first survivor has no test yet: it only delays a slow
+seeds 3, 7 and 11, and CI's run on ``f9609c2`` caught 29 of 30 and 20 of 20
+at the top and at ``dqe_top_eco2``. The first survivor has no test yet: it only delays a slow
 port's refill until the pointer comes, and a check of what a slow port holds
 through STATUS reads did not get samples between its accepts. The whole bench of release 1.8 took
 143 s on a loaded machine against 69 s before.

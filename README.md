@@ -192,8 +192,12 @@ sign-off's function checks on both levels and on the patched copy of
 `dqe_top_eco2` (lock, design, bench, coverage, mutants), synthesis, the
 slice through detailed placement with the floorplan check, equivalence of
 the placed slice with the RTL and the early sign-off run of each level,
-side by side. On a clean clone of `49e122a` with an empty HOME it passed in
-26.2 minutes beside the release build's sign-off runs.
+side by side. On a clean clone of `f9609c2` (release 1.8's RTL and bench)
+with an empty HOME it passed in 1,243 s (20.7 minutes) on the whole
+machine; its mutant checks caught 29 of 30 and 19 of 20 at the slice and
+29 of 30 and 20 of 20 at the top and at `dqe_top_eco2`, with pointer chase
+8, staged dequeue 8, 1.00 R beats and 1.00 descriptors a cycle in the
+bench. The later commits change documents only.
 
 Open:
 
@@ -216,10 +220,11 @@ Open:
   write never allows, so the mutant is equivalent to the design (read in the
   RTL, not proven).
 - The top's mutant check on release 1.8 left three survivors in the new
-  arbiter. `slow_ports_turns`' slice 1 case now kills two of them (slice 1's
-  port 0 judged empty, queue 58 taken out of turn); the third, the urgency
-  of a slow port's waiting queue set without room inverted for slice 0's
-  queue 34, only delays the slow port's refill and has no test yet.
+  arbiter. `slow_ports_turns`' slice 1 case kills two of them (slice 1's
+  port 0 judged empty, queue 58 taken out of turn), and CI at `f9609c2`
+  left only the third, the urgency of a slow port's waiting queue set
+  without room inverted for slice 0's queue 34, which only delays the slow
+  port's refill and has no test yet.
 - The bench took 143 s on release 1.8 on a loaded machine, against 69 s.
 - The slice's mutant check in the release build left two survivors: the
   fetch fields loaded without `fch_valid`, which are not visible at the
