@@ -207,7 +207,7 @@ twelve from the project's root with ``+period_ns=1.111`` added last.
        queues beside seven and beside three busy ports, and two to seven
        ports of slice 2 stalled in turn
      - R1, R4, S5, C1, D1
-   * - ``+test=ar_backpressure,pending_disable,fetch_wait,stray_beat +seed=7``
+   * - ``+test=ar_backpressure,pending_disable,fetch_wait,stray_beat,fetch_neighbour_turns +seed=7``
      - 64 queues posted at once, then ``m_axi_arready`` low for 550 cycles,
        then the disable of a queue whose fetch waits for a fetch credit, in
        every slice, then a waiting fetch against one decided as a credit
@@ -215,7 +215,8 @@ twelve from the project's root with ``+period_ns=1.111`` added last.
        behind seven busy queues while credits return one at a time, three
        times in every slice, and a held read with two register accesses to
        its queue, then a stray beat while a queue's read waits in each place
-       of the AR channel and the fetch buffer
+       of the AR channel and the fetch buffer, then two waiting queues of
+       one group on either side of the one sent last, in every slice
      - R2, R8, F2, F4, C2
    * - ``+test=count_wrap,register_map,error_record_clear,error_record_collision +seed=8``
      - counts across the 16-bit wrap, a backward doorbell and doorbells beyond
@@ -338,6 +339,17 @@ queues and is not checked. The test then holds the read of queue 49 of each
 slice at the host with a second block posted and a slot free, and reads its
 STATUS twice. Both reads must show FETCH_OUTSTANDING, and the scoreboard
 fails a second read of the queue.
+
+``fetch_neighbour_turns`` checks the round robin of waiting queues
+(Interface specification, section Fetch and response) between neighbouring
+local queue numbers, in every slice s. With ``m_axi_arready`` low, six busy
+queues fill the AR channel and the fetch buffer and spend the slice's fetch
+credits, so that local queue 8s+3 waits. ``m_axi_arready`` is then high at
+one edge, which returns one credit, and queue 8s+3 must be sent and leave
+FETCH_PENDING. Queues 8s+1 and 8s+5 are then posted and wait. Once AR is
+released, 8s+5, the next after 8s+3, must be read before 8s+1. A copy of the
+RTL whose fetch round robin keeps its member pointer at 0 reads 8s+1 first
+in all four slices and fails the run.
 
 ``slice_collision`` makes descriptors of two slices reach one port in the
 first arbitration of that port after core reset. Queue 30 of slice 0 and

@@ -3045,6 +3045,99 @@ module dqe_tb;
     idle_check(queues);
   endtask
 
+  // Waiting queues take their turns by local queue number after the one sent
+  // last, also among neighbouring numbers. Six reads fill the top with AR
+  // held, queue 8s+3 then waits alone and leaves with a single AR handshake,
+  // and 8s+1 and 8s+5 wait behind it in that order. Queue 8s+5 must be read
+  // first, in every slice.
+
+  task automatic test_fetch_neighbour_turns();
+    int queues[$];
+    int in_turn;
+
+    u_host.latency_min = 4;
+    u_host.latency_max = 4;
+    in_turn = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      int last;
+      int early;
+      int late;
+      int slice_queues[$];
+      int waited;
+      longint reads_before;
+      logic [63:0] status;
+
+      last = 64 * slice + 8 * slice + 3;
+      early = last - 2;
+      late = last + 2;
+      for (int k = 0; k < 6; k++) begin
+        slice_queues.push_back(last + 5 + k);
+      end
+      slice_queues.push_back(last);
+      slice_queues.push_back(early);
+      slice_queues.push_back(late);
+      foreach (slice_queues[i]) begin
+        start_queue(slice_queues[i], spread_port(slice_queues[i]), 0);
+        queues.push_back(slice_queues[i]);
+      end
+
+      // AR, its spare register and the four fetch credits taken
+      @(negedge core_clk);
+      u_host.arready_low = 1;
+      wait_core(4);
+      for (int k = 0; k < 6; k++) begin
+        post(slice_queues[k], 1);
+      end
+      post(last, 1);
+      read_status(last, status);
+      if (!status[STATUS_FETCH_PENDING]) begin
+        fail($sformatf("bench: queue %0d does not show FETCH_PENDING with the fetch credits of its slice spent: %s",
+                       last, status_text(status)));
+      end
+
+      // arready high at one edge returns one credit
+      reads_before = reads_accepted;
+      @(negedge core_clk);
+      u_host.arready_low = 0;
+      @(negedge core_clk);
+      u_host.arready_low = 1;
+      wait_core(16);
+      if (reads_accepted != reads_before + 1) begin
+        fail($sformatf("bench: %0d reads accepted while AR was open for one edge", reads_accepted - reads_before));
+      end
+      read_status(last, status);
+      if (status[STATUS_FETCH_PENDING]) begin
+        fail($sformatf("bench: queue %0d still shows FETCH_PENDING after one read of its slice left AR: %s", last,
+                       status_text(status)));
+      end
+
+      post(early, 1);
+      post(late, 1);
+      @(negedge core_clk);
+      u_host.arready_low = 0;
+      waited = 0;
+      while ((reference.queues[early].fetched != 1 || reference.queues[late].fetched != 1) && waited < 400) begin
+        wait_core(1);
+        waited++;
+      end
+      if (reference.queues[early].fetched != 1 || reference.queues[late].fetched != 1) begin
+        fail($sformatf("fetch turns: queues %0d and %0d not read 400 cycles after AR was released", early, late));
+      end else if (read_cycle[early] < read_cycle[late]) begin
+        fail($sformatf("fetch turns: queue %0d read %0d cycles before queue %0d, which follows queue %0d, the waiting queue sent last",
+                       early, read_cycle[late] - read_cycle[early], late, last));
+      end else begin
+        in_turn++;
+      end
+
+      foreach (slice_queues[i]) begin
+        credit(slice_queues[i], 3);
+      end
+      wait_idle(16);
+    end
+    note($sformatf("fetch turns: queue 8s+5 read before queue 8s+1 in %0d of 4 slices", in_turn));
+    idle_check(queues, 0);
+  endtask
+
   // stray R beats
 
   // a disabled queue set up with one block posted, then enabled
@@ -4356,6 +4449,7 @@ module dqe_tb;
         "ar_backpressure": test_ar_backpressure();
         "pending_disable": test_pending_disable();
         "fetch_wait": test_fetch_wait();
+        "fetch_neighbour_turns": test_fetch_neighbour_turns();
         "stray_beat": test_stray_beat();
         "count_wrap": test_count_wrap();
         "register_map": test_register_map();
