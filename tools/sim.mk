@@ -24,7 +24,7 @@ BENCH_RUNS := \
   +test=core_reset_traffic,reg_reset_slice_access@+seed=4 \
   +test=reg_handshake_reset@+seed=5 \
   +test=port_binding,stalled_port,slow_port_fairness,two_stalled_ports,stalled_in_turn,full_receive_buffer,three_ready_ports,slow_port_turns,stalled_port_rates@+seed=6 \
-  +test=ar_backpressure,pending_disable,fetch_wait,stray_beat@+seed=7 \
+  +test=ar_backpressure,pending_disable,fetch_wait,stray_beat,fetch_neighbour_turns@+seed=7 \
   +test=count_wrap,register_map,error_record_clear,error_record_collision@+seed=8 \
   +test=all_queues,error_response@+seed=9 \
   +test=reinit_outstanding,disable_in_flight,control_port_change,slice_collision,slow_port_neighbours@+seed=10 \
