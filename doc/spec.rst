@@ -363,9 +363,9 @@ state beside the pointer:
   granted.
 
 A waiting queue that holds a claim is granted ahead of the round robin as
-soon as its port has room, by a second picker that searches from the same
-pointer, and the pointer stays where it is, so the queues after it keep their
-place in the pass. A port that holds descriptors of the slice and returns
+soon as its port has room: while any such queue requests, the picker sees
+only those, searching from the same pointer, and the pointer stays where it
+is, so the queues after it keep their place in the pass. A port that holds descriptors of the slice and returns
 none for 32 cycles is slow until it holds none or returns two within 8
 cycles. Its queues drop their claims, so that a port which recovers takes no
 run of grants ahead of the pointer, and it always has a waiting queue, so its

@@ -330,15 +330,9 @@ module dqe_credit_arbiter
   // round robin over eight groups of eight
   logic [LOCAL_QUEUES-1:0] request;
   logic [LOCAL_QUEUES-1:0] claim_request;
-  logic [LOCAL_QUEUES-1:0] claim;
-  logic [7:0]              claim_group;
-  logic [7:0]              claim_member;
   logic                    claim_any;
-  logic [LOCAL_QUEUES-1:0] turn_grant;
   logic [7:0]              last_group;
   logic [7:0]              last_member;
-  logic [7:0]              turn_group;
-  logic [7:0]              turn_member;
   logic                    turn_any;
   logic [7:0]              win_group;
   logic [7:0]              win_member;
@@ -346,29 +340,40 @@ module dqe_credit_arbiter
 
   assign request = ready & {LOCAL_QUEUES{entry_room & ~grant_block}};
 
+  // A waiting queue that holds a claim goes ahead of the round robin and
+  // leaves its pointer alone, so the queues after the pointer keep their
+  // place in the pass. Claims are taken in pointer order too, so no port's
+  // claims go first every time: while any queue with a claim requests, the
+  // picker sees only those.
+  logic [LOCAL_QUEUES-1:0] claim_bit;
+  logic [LOCAL_QUEUES-1:0] pick_request;
+
+  assign claim_bit = waiting & (urgent | short_claim);
+  assign claim_request = request & claim_bit;
+  assign claim_any = |claim_request;
+  assign pick_request = request & (claim_bit | {LOCAL_QUEUES{~claim_any}});
+
   dqe_grouped_picker u_grant_picker (
-    .request      (request),
+    .request      (pick_request),
     .last_group   (last_group),
     .last_member  (last_member),
-    .grant        (turn_grant),
-    .grant_group  (turn_group),
-    .grant_member (turn_member),
-    .any          (turn_any)
+    .grant        (granted),
+    .grant_group  (win_group),
+    .grant_member (win_member),
+    .any          (win_any)
   );
 
-  // A waiting queue whose port has room goes ahead of the round robin and
-  // leaves its pointer alone, so the queues after the pointer keep their
-  // place in the pass. Waiting queues are taken in pointer order too, so no
-  // port's claims go first every time.
-  dqe_grouped_picker u_claim_picker (
-    .request      (claim_request),
-    .last_group   (last_group),
-    .last_member  (last_member),
-    .grant        (claim),
-    .grant_group  (claim_group),
-    .grant_member (claim_member),
-    .any          (claim_any)
-  );
+  assign turn_any = win_any & ~claim_any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_group <= '0;
+      last_member <= '0;
+    end else if (turn_any) begin
+      last_group <= win_group;
+      last_member <= win_member;
+    end
+  end
 
   function automatic logic [LOCAL_QUEUES-1:0] lowest(input logic [LOCAL_QUEUES-1:0] bits);
     logic [LOCAL_QUEUES-1:0] below;
@@ -379,56 +384,56 @@ module dqe_credit_arbiter
     return bits & ~below;
   endfunction
 
-  assign claim_request = request & waiting & (urgent | short_claim);
-  assign granted = claim_any ? claim : turn_grant;
-  assign win_group = claim_any ? claim_group : turn_group;
-  assign win_member = claim_any ? claim_member : turn_member;
-  assign win_any = claim_any | turn_any;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_group <= '0;
-      last_member <= '0;
-    end else if (turn_any && !claim_any) begin
-      last_group <= turn_group;
-      last_member <= turn_member;
-    end
-  end
-
   // queues passed over by the round robin, those strictly between the
   // pointer before a grant and its winner, keep a claim until granted
-  logic [LOCAL_QUEUES-1:0] pointer;
-  logic [LOCAL_QUEUES-1:0] pointer_before;
+  logic [7:0]              group_before;
+  logic [7:0]              member_before;
   logic [LOCAL_QUEUES-1:0] after_before;
   logic [LOCAL_QUEUES-1:0] after_pointer;
   logic [LOCAL_QUEUES-1:0] passed;
   logic                    turn_pending;
+  logic [LOCAL_QUEUES-1:0] pointer;
 
-  function automatic logic [LOCAL_QUEUES-1:0] above(input logic [LOCAL_QUEUES-1:0] onehot);
-    logic [LOCAL_QUEUES-1:0] result;
+  function automatic logic [7:0] above8(input logic [7:0] onehot);
+    logic [7:0] result;
     result[0] = 1'b0;
-    for (int i = 1; i < LOCAL_QUEUES; i++) begin
+    for (int i = 1; i < 8; i++) begin
       result[i] = result[i-1] | onehot[i-1];
     end
     return result;
   endfunction
 
-  for (genvar q = 0; q < LOCAL_QUEUES; q++) begin : g_pointer
-    assign pointer[q] = last_group[q / 8] & last_member[q % 8];
-  end
+  // the queues after the pointer given by its group and member
+  function automatic logic [LOCAL_QUEUES-1:0] after(input logic [7:0] group, input logic [7:0] member);
+    logic [7:0]              group_after;
+    logic [7:0]              member_after;
+    logic [LOCAL_QUEUES-1:0] result;
+    group_after = above8(group);
+    member_after = above8(member);
+    for (int q = 0; q < LOCAL_QUEUES; q++) begin
+      result[q] = group_after[q / 8] | (group[q / 8] & member_after[q % 8]);
+    end
+    return result;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_pending <= 1'b0;
-      pointer_before <= '0;
+      group_before <= '0;
+      member_before <= '0;
     end else begin
-      turn_pending <= turn_any && !claim_any;
-      pointer_before <= pointer;
+      turn_pending <= turn_any;
+      group_before <= last_group;
+      member_before <= last_member;
     end
   end
 
-  assign after_before = above(pointer_before);
-  assign after_pointer = above(pointer) | pointer;
+  for (genvar q = 0; q < LOCAL_QUEUES; q++) begin : g_pointer
+    assign pointer[q] = last_group[q / 8] & last_member[q % 8];
+  end
+
+  assign after_before = after(group_before, member_before);
+  assign after_pointer = after(last_group, last_member) | pointer;
 
   always_comb begin
     if ((pointer & after_before) != '0) begin
@@ -508,7 +513,10 @@ module dqe_credit_arbiter
   logic [PORTS-1:0]        port_turn;
   logic [LOCAL_QUEUES-1:0] wait_pick;
 
-  assign after_grant = above(grant_pending);
+  // the queues after the one granted in the cycle before, from its number
+  for (genvar q = 0; q < LOCAL_QUEUES; q++) begin : g_after_grant
+    assign after_grant[q] = grant_valid && LOCAL_QUEUE_BITS'(q) > grant_queue;
+  end
 
   for (genvar q = 0; q < LOCAL_QUEUES; q++) begin : g_turn
     assign port_granted[q] = |(port_pending & port_select[q]);
@@ -561,13 +569,15 @@ module dqe_credit_arbiter
     win_slot = 1'b0;
     win_index = '0;
     win_port = '0;
-    win_port_select = '0;
     for (int q = 0; q < LOCAL_QUEUES; q++) begin
       win_slot = win_slot | (granted[q] & read_slot[q]);
       win_index = win_index | ({2{granted[q]}} & read_index[q]);
       win_port = win_port | ({PORT_BITS{granted[q]}} & port[q]);
-      win_port_select = win_port_select | ({PORTS{granted[q]}} & port_select[q]);
     end
+  end
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_win_port
+    assign win_port_select[k] = win_any && win_port == PORT_BITS'(k);
   end
 
   always_ff @(posedge clk) begin
