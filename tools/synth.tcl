@@ -82,7 +82,14 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
-synthesize -stages $out_dir/stages
+# The slice is built at high effort, which took about 1,000 cells (3%) off
+# it against medium (run record Release 1.8 port rule); the top keeps medium
+# effort, on which its layout and the metal revision's patch table are built.
+if {$level eq "dqe_slice"} {
+  synthesize -effort high -stages $out_dir/stages
+} else {
+  synthesize -stages $out_dir/stages
+}
 
 report_results > $out_dir/results.txt
 report_estimate > $out_dir/estimate.txt
