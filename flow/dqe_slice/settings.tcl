@@ -14,9 +14,8 @@ set context_pin_channel 8.92
 set pin_rows 1.62
 set pin_strip 4.32
 set utilization_measure core
-# the outline stays that of the 52% plan, on which the top is built; the
-# credit arbiter of release 1.8 fills it to 57%
-set starting_utilization {0.49 0.58}
+# the outline of the 52% plan, on which the top is built
+set starting_utilization {0.49 0.55}
 set placed_utilization_max 0.70
 set pin_channel_min 5.0
 
