@@ -1,3 +1,6 @@
+# Patch table of metal revision D1 on the routed top of release 1.7 (start
+# 9a9077a9...). It runs as patch.tcl at commit 6fe3905 and is kept for that
+# layout only; no target of this tree runs it.
 # Revision 2 of the error record on the routed top, as spare gates on nets
 # that the top's netlist already has. The top's synthesis keeps each
 # register's state as the complement on QN, so error_seen is read through its

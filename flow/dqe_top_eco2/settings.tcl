@@ -1,4 +1,4 @@
-# the routed top with metal revision C1, made on its routed database with
+# the routed top with its metal revision, made on its routed database with
 # its spare cells; floorplan, grid, chains and margins are the top's
 source flow/dqe_top/settings.tcl
 
