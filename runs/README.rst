@@ -882,12 +882,68 @@ standard-cell area, or the cell count where that is what the run gave.
      -
      - 3,269.9 um2, 31,041 cells at synthesis
      - flow/release_1_8_port_rule.rst
+   * - release 1.8 RTL, clean checkout of ``f75189a`` and seven trials of the
+       flow's settings
+     - slice
+     - global route, failed; routed in three trials
+     - -257.8 to -214.8 after repair in the routed trials
+     - -75,038.6 to -32,172.2
+     -
+     - 39% of the die over capacity, up to 227%; 31% to 34% in the routed
+       trials
+     -
+     - 3,159.6 um2, 29,313 cells at synthesis of high effort
+     - flow/release_1_8_port_rule.rst
+   * - smaller credit arbiter, six trials of effort and pins to global
+       route
+     - slice
+     - global route; routed in two trials
+     - -90.7 after repair in the trial of maximum effort
+     - -17,159.3
+     -
+     - 23% to 41% of the die over capacity, up to 138% to 277%
+     -
+     - 27,710 to 29,510 cells at synthesis
+     - flow/release_1_8_port_rule.rst
+   * - revision E, smaller arbiter at high effort, trial build
+     - slice
+     - final
+     - +25.2
+     - 0
+     - +28.4 SS, +11.2 FF
+     - 25% of the die over capacity, up to 133%, no edge short
+     - 0 (router)
+     - 27,981 cells at synthesis
+     - flow/release_1_8_port_rule.rst
+   * - revision E, trial build
+     - top
+     - final
+     - +27.3
+     - 0
+     - +32.2 SS, +12.7 FF
+     -
+     - 0 (router)
+     -
+     - flow/release_1_8_port_rule.rst
+   * - metal revision E1, trial build
+     - ``dqe_top_eco2``
+     - final
+     - +27.3
+     - 0
+     - +12.7 FF
+     -
+     - 0 (router)
+     - 10 spares, 30 nets routed again
+     - flow/release_1_8_port_rule.rst
 
 The sign-off runs on earlier builds with the layout, deck and timing groups
 alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. ``signoff.csv``
 holds the figures that the whole runs with ``--record`` wrote, against
-which the record check compares later runs; its rows are those of the
-release build of 1.7 (``6fe3905``) at all three levels.
+which the record check compares later runs; its rows for the three levels
+are those of the release build of 1.7 (``6fe3905``), and those of
+``dqe_top_eco1`` come from release 1.3's build (``4061006``). No row comes
+from release 1.8's RTL, on which ``make signoff`` stops at the slice's
+global route.
 ``signoff/pending`` is empty.
 
 ``release/`` holds excerpts of the timing, IR drop and cell reports of the
