@@ -1391,12 +1391,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the patch's nets and no other: 9 new outputs, 12 nets that gain a pin,
-# the one that loses its loads, and the 6 tie nets that give up a spare
-# input; every other net is held in the route
+# the patch's nets and no other, those of metal revision E1: 9 new outputs,
+# 12 nets that gain a pin, the one that loses its loads, and the 8 tie nets
+# of the three spare clusters that give up a spare input; every other net
+# is held in the route
 [[goal]]
 figure = "nets_rerouted"
-max = 28
+max = 30
 
 [[mode]]
 name = "func"
