@@ -655,9 +655,10 @@ Release 1.8 port rule
 
 Release 1.8 changes the slice's credit arbiter again. Its RTL mends the
 three faults P1 to P3 below, found in release 1.7 after its layout, and P4
-brings the integration notes to release 1.7's sign-off. Its layout is not
-made yet: the slice does not route in its outline (run record Release 1.8
-port rule), so the block delivered is still release 1.7's.
+brings the integration notes to release 1.7's sign-off. Its first arbiter
+did not route in the slice's outline; revision E grants the same queues
+with fewer cells and is laid out at both levels, with metal revision E1 for
+the error record (run record Release 1.8 port rule).
 
 .. list-table::
    :header-rows: 1
@@ -726,8 +727,18 @@ section Results, and the flow runs are recorded in runs/.
      - result
    * - P1 to P3
      - their tests fail on the RTL of release 1.7 and pass on that of
-       release 1.8 (Verification, section Release 1.8 port rule). Sign-off
-       of release 1.8 has not run, since its slice does not yet route.
+       release 1.8 (Verification, section Release 1.8 port rule), and in
+       sign-off's bench of the release build of release 1.8 at the slice,
+       the top and ``dqe_top_eco2``; the slice and the top give SIGNOFF PASS,
+       and ``dqe_top_eco2``'s first run failed only its goal of nets
+       rerouted and its second, on E1's 30, gives SIGNOFF PASS (README,
+       section Status).
+   * - M1 to M3 on metal revision E1
+     - ten spares from clusters 5, 6 and 15; 30 nets rerouted; equiv, rtl and
+       frozen pass, and the goal of 28 nets, D1's, failed, in ``dqe_top_eco2``'s
+       whole sign-off run of the release build of release 1.8, and
+       ``overrun_software_order`` passes in its bench (run record Release
+       1.8 port rule).
    * - D1, D2
      - D1's tests failed on the RTL of release 1.6 and pass in sign-off's
        bench of the release build of release 1.7 (``6fe3905``) at the slice,

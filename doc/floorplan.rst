@@ -29,8 +29,10 @@ must be about 10,736 um². The width follows from the top, which must stay
 near 2.5:1 with the four slices in one row (see Top). The outline is
 100.224 x 111.240 um (1,856 sites by 412 rows), with a margin of 1.08 um
 between the die and the core. The core is 98.064 x 109.080 um (10,697 um²),
-which puts the netlist at 52.2%. The floorplan stage stops if the starting
-utilization leaves 49% to 55%, since the outline must then be redone.
+which puts that netlist at 52.2%. The floorplan stage stops if the starting
+utilization leaves 49% to 55%, since the outline must then be redone. The
+slice of release 1.8, whose credit arbiter is larger, starts at 54.8% in the
+same outline, inside that range and over the 52% of the plan.
 
 An earlier reading of the plan took the cells' share of the rows that the
 macros and their keep-outs leave free. It gave a core of 8,828 um², on which

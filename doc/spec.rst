@@ -1002,8 +1002,9 @@ macros and their pin channel) with their keep-outs of 1.0 um, 82.9 um in
 all, and leaves gaps of 8.92 um and 6.76 um between the pairs. With its
 margins the slice is 100.224 x 111.240 um (11,148.918 um²). The core of
 10,696.8 um² puts the first synthesis at 52.3% and the netlist of the final
-build (2,760.4 um² of standard cells) at 52.2%, the figure that the
-floorplan stage reports. The stage stops when that figure leaves 49% to 55%.
+build of release 1.7 (2,760.4 um² of standard cells) at 52.2%, the figure
+that the floorplan stage reports; release 1.8's larger credit arbiter puts
+the slice at 54.8%. The stage stops when that figure leaves 49% to 55%.
 
 The die holds the four slices in one row with three channels between them,
 the two bands and a margin on every side:

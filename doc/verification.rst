@@ -992,6 +992,18 @@ port's refill until the pointer comes, and a check of what a slow port holds
 through STATUS reads did not get samples between its accepts. The whole bench of release 1.8 took
 143 s on a loaded machine against 69 s before.
 
+Revision E rewrites the arbiter so that it grants the same queue in every
+cycle with fewer cells (Design specification, section Credit arbiter). The
+twelve runs of the bench and the slice's unit bench write the same logs on
+it as on the first arbiter of release 1.8, line for line apart from the
+simulator's wall times, so every figure in the table above holds for
+revision E. In the release build of release 1.8 sign-off's mutant check of
+the slice caught 29 of 30 and 20 of 20, with the fetch fields loaded
+without ``fch_valid`` as its survivor, as before. CI's run of the function
+checks on ``fa68575`` caught 29 of 30 and 20 of 20 at the slice, the top and
+``dqe_top_eco2``; the survivor at the top levels is the urgency of slice 0's
+queue 34 with ``~room`` inverted, described above.
+
 No proof covers the fairness bound of 64 grants beside slow ports or the
 turns of slow ports. Both rest on the tests above and on reasoning about the
 claims and waiting queues (Design specification, section Credit arbiter).

@@ -935,15 +935,26 @@ standard-cell area, or the cell count where that is what the run gave.
      - 0 (router)
      - 10 spares, 30 nets routed again
      - flow/release_1_8_port_rule.rst
+   * - release build of release 1.8, ``make signoff`` at ``8c65dae``
+     - all three
+     - whole sign-off; PASS at the slice and the top, FAIL at
+       ``dqe_top_eco2`` on its goal of nets rerouted (30 against 28); PASS
+       in its second run on the goal of 30
+     - +35.5 slice, +43.2 top, +42.7 ``dqe_top_eco2``
+     - 0
+     - +9.5 slice, +12.3 top levels, at FF
+     -
+     - 0 (deck)
+     - 27,971 and 42,768 cells at synthesis
+     - signoff_release.rst
 
 The sign-off runs on earlier builds with the layout, deck and timing groups
 alone are in ``flow/signoff_runs.rst`` and ``signoff.rst``. ``signoff.csv``
 holds the figures that the whole runs with ``--record`` wrote, against
 which the record check compares later runs; its rows for the three levels
-are those of the release build of 1.7 (``6fe3905``), and those of
-``dqe_top_eco1`` come from release 1.3's build (``4061006``). No row comes
-from release 1.8's RTL, on which ``make signoff`` stops at the slice's
-global route.
+are those of the release build of 1.8 (``8c65dae``), ``dqe_top_eco2``'s
+from its second run, on the goal of 30 nets, and those of
+``dqe_top_eco1`` come from release 1.3's build (``4061006``).
 ``signoff/pending`` is empty.
 
 ``release/`` holds excerpts of the timing, IR drop and cell reports of the

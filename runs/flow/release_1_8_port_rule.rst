@@ -230,7 +230,10 @@ arbiter alone, but the unit bench's ``slow_port`` test then saw ready
 queues passed over for 65 grants, so it was dropped.
 
 Each trial below ran from a copy of the tree with the changes named, the
-layout on 4 threads; the cell counts are synthesis's.
+layout on 4 threads; the cell counts are synthesis's, and the starting
+utilization is the floorplan stage's, cells, taps and macros over the core,
+which the plan check reads (its effective utilization without the taps is
+1.0 point lower, 53.8% for revision E).
 
 .. list-table:: Slice with the smaller arbiter, to global routing
    :header-rows: 1
@@ -240,32 +243,32 @@ layout on 4 threads; the cell counts are synthesis's.
      - first global route
      - result
    * - the first three rewrites, medium effort
-     - 29,510, 55.0%
+     - 29,510, 56.0%
      - 41%, up to 277%, 14,740 tracks over 115%, 2,608 edges short
      - fails
    * - the same at high effort
-     - 28,512, 54.1%
+     - 28,512, 55.1%
      - 30%, up to 147%, 3,035 tracks, 3 edges short
      - fails
    * - the same with the north pins over the middle (``deq_`` 0.30 to
        0.45, ``out_`` 0.45 to 0.70)
-     - 28,512, 54.1%
+     - 28,512, 55.1%
      - 37%, up to 203%, 10,702 tracks, 1,554 edges short
      - fails
    * - the same with a layer adjustment of 0.15
-     - 28,512, 54.1%
+     - 28,512, 55.1%
      - 36%, up to 214%, 12,560 tracks, 911 edges short
      - fails
    * - all four rewrites, high effort, area goal
-     - 28,581, 54.1%
+     - 28,581, 55.1%
      - 23%, up to 139%, 2,405 tracks, 2 edges short
      - fails
    * - all four rewrites, maximum effort
-     - 27,710, 53.6%
+     - 27,710, 54.6%
      - 24%, up to 138%, 879 tracks, no edge short
      - routes; setup -249.6 ps before repair, -90.7 ps after
    * - all four rewrites, high effort (revision E)
-     - 27,981, 53.8%
+     - 27,981, 54.8%
      - 25%, up to 133%, 995 tracks, no edge short
      - routes; setup -190.9 ps before repair, +2.4 ps after
 
@@ -303,8 +306,9 @@ hold +12.7 ps.
 What is open
 ------------
 
-The slice of release 1.8 has no routed layout, so no sign-off run, no
-hand-off and no metal revision were made for it, and ``make signoff`` exits
-with 2 at the slice's global route. The slice outline is a limit of the
-specification (die area at most 11,149 um2), so the fix lies in the
-arbiter's RTL or in the slice's floorplan, as above.
+The release build of release 1.8 (run record Release sign-off runs,
+section Release 1.8) gave SIGNOFF PASS at the slice and the top and failed
+``dqe_top_eco2``'s goal of at most 28 nets rerouted, D1's count, where E1
+routes its own 30. On the goal of 30 a second whole run of the level gave
+SIGNOFF PASS; ``make signoff`` has not been run again on it. The slice starts at 54.8%
+of its core against the required 52%, inside the plan of 49 to 55%.

@@ -2,7 +2,7 @@ Cells
 =====
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``6fe3905`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``8c65dae`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 Placed cells are the standard cells of the routed layout without taps, end caps and fill,
@@ -21,36 +21,36 @@ as sign-off's placed_cells counts them.
      - SLVT, all cells (%)
      - SLVT, logic cells (%)
    * - ``dqe_slice``
-     - 25587
-     - 2777.8
-     - 32410
-     - 3549.2
+     - 27971
+     - 3043.9
+     - 34136
+     - 3817.2
      - 3677
      - 0
-     - 5.2
-     - 5.9
+     - 9.3
+     - 10.5
    * - ``dqe_top``
      - 42768
      - 7277.3
-     - 62201
-     - 10675.7
+     - 62150
+     - 10572.1
      - 5466
      - 0
-     - 8.8
-     - 9.7
+     - 8.7
+     - 9.5
    * - ``dqe_top_eco2``
      - 42948
      - 7292.6
-     - 62201
-     - 10675.7
+     - 62150
+     - 10572.1
      - 5466
      - 0
-     - 8.8
-     - 9.7
+     - 8.7
+     - 9.5
 
-With ``dqe_top``, the engine (4 slices and the top) has 191,841 placed cells against the requirement of about 120,000.
+With ``dqe_top``, the engine (4 slices and the top) has 198,694 placed cells against the requirement of about 120,000.
 
-With ``dqe_top_eco2``, the engine (4 slices and the top) has 191,841 placed cells against the requirement of about 120,000.
+With ``dqe_top_eco2``, the engine (4 slices and the top) has 198,694 placed cells against the requirement of about 120,000.
 
 Growth of ``dqe_slice`` after synthesis
 ---------------------------------------
@@ -62,38 +62,38 @@ Growth of ``dqe_slice`` after synthesis
      - cells
      - area (um2)
    * - scan flops (flip-flops swapped)
-     - 3358
-     - +252.0
-   * - hold buffers
-     - 2464
-     - +157.0
-   * - repeaters, timing repair
-     - 2111
-     - +139.8
+     - 3616
+     - +272.0
    * - gates remapped by repair
-     - 1333
-     - +115.7
+     - 1981
+     - +175.4
+   * - repeaters, timing repair
+     - 2030
+     - +151.4
+   * - hold buffers
+     - 1757
+     - +118.7
    * - port buffers
      - 729
-     - +47.9
-   * - cells resized
-     - 6646
-     - +42.4
+     - +48.4
    * - other added cells
-     - 347
-     - +40.1
+     - 353
+     - +40.2
+   * - cells resized
+     - 7645
+     - +39.7
    * - tie cells
-     - 754
-     - +33.0
+     - 768
+     - +33.6
    * - clock buffers
-     - 148
-     - +28.6
+     - 137
+     - +29.5
    * - repeaters, slew and load repair
-     - 231
-     - +19.3
+     - 258
+     - +21.4
    * - cells removed
-     - 1294
-     - -104.3
+     - 1848
+     - -157.0
 
 Growth of ``dqe_top`` after synthesis
 -------------------------------------
@@ -106,37 +106,37 @@ Growth of ``dqe_top`` after synthesis
      - area (um2)
    * - scan flops (flip-flops swapped)
      - 18239
-     - +1358.4
+     - +1347.0
    * - repeaters, timing repair
-     - 10012
-     - +929.8
+     - 9566
+     - +805.9
    * - clock buffers
-     - 1648
-     - +425.9
-   * - port buffers
-     - 2912
-     - +190.1
+     - 1774
+     - +455.6
    * - hold buffers
-     - 2823
-     - +186.3
+     - 3291
+     - +217.6
+   * - port buffers
+     - 2911
+     - +193.9
    * - gates remapped by repair
-     - 1680
-     - +159.2
+     - 1559
+     - +137.9
    * - cells resized
-     - 8001
-     - +104.7
-   * - repeaters, slew and load repair
-     - 991
-     - +81.8
+     - 8138
+     - +99.4
    * - other added cells
-     - 652
-     - +77.7
+     - 649
+     - +76.8
+   * - repeaters, slew and load repair
+     - 717
+     - +62.5
    * - tie cells
      - 300
      - +13.1
    * - cells removed
-     - 1585
-     - -128.7
+     - 1385
+     - -114.9
 
 Growth of ``dqe_top_eco2`` after synthesis
 ------------------------------------------
@@ -149,34 +149,34 @@ Growth of ``dqe_top_eco2`` after synthesis
      - area (um2)
    * - scan flops (flip-flops swapped)
      - 18239
-     - +1358.4
+     - +1347.0
    * - repeaters, timing repair
-     - 10012
-     - +929.8
+     - 9566
+     - +805.9
    * - clock buffers
-     - 1648
-     - +425.9
-   * - port buffers
-     - 2912
-     - +190.1
+     - 1774
+     - +455.6
    * - hold buffers
-     - 2823
-     - +186.3
+     - 3291
+     - +217.6
+   * - port buffers
+     - 2911
+     - +193.9
    * - gates remapped by repair
-     - 1680
-     - +159.2
+     - 1559
+     - +137.9
    * - cells resized
-     - 15446
-     - +118.1
+     - 15796
+     - +108.2
    * - other added cells
-     - 830
-     - +88.9
+     - 827
+     - +87.8
    * - repeaters, slew and load repair
-     - 991
-     - +81.8
+     - 717
+     - +62.5
    * - tie cells
      - 300
      - +13.1
    * - cells removed
-     - 1943
-     - -168.4
+     - 1743
+     - -150.0

@@ -2,7 +2,7 @@ Static IR drop
 ==============
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``6fe3905`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``8c65dae`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 The drop is that of sign-off's ir check of each level, at the power of its power check. The
@@ -23,62 +23,62 @@ file and each slice draws its power at a single node.
      - verdict
    * - ``dqe_slice``
      - VDD
-     - 2.30
-     - 0.33
-     - ``clkbuf_leaf_61_core_clk`` (36.234, 29.430)
-     - 2.30 (0.33%)
-     - 40.8
+     - 2.83
+     - 0.40
+     - ``clkbuf_leaf_39_core_clk`` (13.716, 4.590)
+     - 2.83 (0.40%)
+     - 41.3
      - 1
      - PASS
    * - ``dqe_slice``
      - VSS
-     - 2.28
-     - 0.33
-     - ``u_context_address.u_macro`` (42.466, 19.344)
-     - 2.08 (0.30%)
-     - 40.8
+     - 2.97
+     - 0.42
+     - ``clkbuf_leaf_6_core_clk`` (80.784, 82.620)
+     - 2.97 (0.42%)
+     - 41.3
      - 1
      - PASS
    * - ``dqe_top``
      - VDD
-     - 7.09
-     - 1.01
-     - ``rebuffer12020`` (112.617, 124.470)
-     - 7.09 (1.01%)
-     - 194.0
+     - 6.18
+     - 0.88
+     - ``input14089`` (2.376, 38.070)
+     - 6.18 (0.88%)
+     - 195.0
      - 1.5
      - PASS
    * - ``dqe_top``
      - VSS
-     - 6.43
-     - 0.92
-     - ``_61704_`` (103.842, 118.260)
-     - 6.43 (0.92%)
-     - 194.0
+     - 6.29
+     - 0.90
+     - ``_61668_`` (103.842, 108.540)
+     - 6.29 (0.90%)
+     - 195.0
      - 1.5
      - PASS
    * - ``dqe_top_eco2``
      - VDD
-     - 7.09
-     - 1.01
-     - ``rebuffer12020`` (112.617, 124.470)
-     - 7.09 (1.01%)
-     - 194.0
+     - 6.18
+     - 0.88
+     - ``input14089`` (2.376, 38.070)
+     - 6.18 (0.88%)
+     - 195.0
      - 1.5
      - PASS
    * - ``dqe_top_eco2``
      - VSS
-     - 6.43
-     - 0.92
-     - ``_61704_`` (103.842, 118.260)
-     - 6.43 (0.92%)
-     - 194.0
+     - 6.29
+     - 0.90
+     - ``_61668_`` (103.842, 108.540)
+     - 6.29 (0.90%)
+     - 195.0
      - 1.5
      - PASS
    * - slice and ``dqe_top`` added
      - VDD
      -
-     - 1.34
+     - 1.29
      -
      -
      -
@@ -87,7 +87,7 @@ file and each slice draws its power at a single node.
    * - slice and ``dqe_top`` added
      - VSS
      -
-     - 1.24
+     - 1.32
      -
      -
      -
@@ -96,7 +96,7 @@ file and each slice draws its power at a single node.
    * - slice and ``dqe_top_eco2`` added
      - VDD
      -
-     - 1.34
+     - 1.29
      -
      -
      -
@@ -105,7 +105,7 @@ file and each slice draws its power at a single node.
    * - slice and ``dqe_top_eco2`` added
      - VSS
      -
-     - 1.24
+     - 1.32
      -
      -
      -

@@ -2,7 +2,7 @@ Timing
 ======
 
 Written by ``make release-excerpts`` (``scripts/release_excerpts.py``) from the reports of
-``make reports`` in ``build/reports``, made from the build of commit ``6fe3905`` and its sign-off
+``make reports`` in ``build/reports``, made from the build of commit ``8c65dae`` and its sign-off
 runs. It is regenerated from each build, never edited by hand.
 
 Each level is timed in its sign-off run on its routed layout at every mode and corner, the top
@@ -23,44 +23,44 @@ with its slices as their Liberty views. TNS adds the negative slack of every end
      - failing hold endpoints
    * - func
      - SS
-     - +32.4
+     - +35.5
      - 0.0
-     - +31.6
+     - +24.9
      - 0
      - 0
    * - func
      - TT
-     - +168.0
+     - +175.4
      - 0.0
-     - +19.7
+     - +16.3
      - 0
      - 0
    * - func
      - FF
-     - +235.5
+     - +215.9
      - 0.0
-     - +14.0
+     - +9.5
      - 0
      - 0
    * - shift
      - SS
-     - +5521.4
+     - +5552.4
      - 0.0
-     - +31.6
+     - +24.9
      - 0
      - 0
    * - shift
      - TT
-     - +5657.0
+     - +5674.9
      - 0.0
-     - +19.7
+     - +16.3
      - 0
      - 0
    * - shift
      - FF
-     - +5724.5
+     - +5737.2
      - 0.0
-     - +14.0
+     - +9.5
      - 0
      - 0
 
@@ -76,34 +76,34 @@ The worst path of each functional corner:
      - to
    * - SS
      - setup
-     - +32.4
-     - ``core_rst_n``
-     - ``u_credit_arbiter.g_queue[14].g_present.u_queue.slot_state[3]$_SDFFE_PP0P_/D``
+     - +35.5
+     - ``u_credit_arbiter.g_queue[2].g_present.u_queue.port[2]$_SDFFE_PP0P_/QN``
+     - ``u_credit_arbiter.g_queue[2].g_present.u_queue.overflow$_SDFFE_PP0P_/D``
    * - SS
      - hold
-     - +31.6
-     - ``u_context_pipeline.stage_queue[4]$_SDFF_PP0_/QN``
-     - ``u_context_pipeline.stage_queue[5]$_SDFF_PP0_/SI``
+     - +24.9
+     - ``rsp_data[205]``
+     - ``u_response_writer.beat_data[205]$_DFF_P_/D``
    * - TT
      - setup
-     - +168.0
-     - ``core_rst_n``
-     - ``u_credit_arbiter.g_queue[4].g_present.u_queue.port[0]$_SDFFE_PP0P_/D``
+     - +175.4
+     - ``spare_1_sdfh_1/QN``
+     - ``scan_out[7]``
    * - TT
      - hold
-     - +19.7
-     - ``u_context_pipeline.stage_queue[4]$_SDFF_PP0_/QN``
-     - ``u_context_pipeline.stage_queue[5]$_SDFF_PP0_/SI``
+     - +16.3
+     - ``rsp_data[205]``
+     - ``u_response_writer.beat_data[205]$_DFF_P_/D``
    * - FF
      - setup
-     - +235.5
-     - ``core_rst_n``
-     - ``u_credit_arbiter.g_queue[4].g_present.u_queue.port[0]$_SDFFE_PP0P_/D``
+     - +215.9
+     - ``spare_1_sdfh_1/QN``
+     - ``scan_out[7]``
    * - FF
      - hold
-     - +14.0
-     - ``u_fetch_requester.credit_return$_SDFF_PP0_/QN``
-     - ``u_context_pipeline.write_queue[2]$_SDFF_PP0_/SI``
+     - +9.5
+     - ``rsp_data[205]``
+     - ``u_response_writer.beat_data[205]$_DFF_P_/D``
 
 ``dqe_top``
 -----------
@@ -120,44 +120,44 @@ The worst path of each functional corner:
      - failing hold endpoints
    * - func
      - SS
-     - +41.2
+     - +43.2
      - 0.0
-     - +32.6
+     - +31.8
      - 0
      - 0
    * - func
      - TT
-     - +184.2
+     - +190.4
      - 0.0
-     - +19.4
+     - +19.9
      - 0
      - 0
    * - func
      - FF
-     - +258.0
+     - +258.6
      - 0.0
-     - +12.1
+     - +12.3
      - 0
      - 0
    * - shift
      - SS
-     - +760.5
+     - +523.5
      - 0.0
-     - +32.6
+     - +31.8
      - 0
      - 0
    * - shift
      - TT
-     - +881.2
+     - +701.6
      - 0.0
-     - +19.4
+     - +19.9
      - 0
      - 0
    * - shift
      - FF
-     - +937.8
+     - +804.4
      - 0.0
-     - +12.1
+     - +12.3
      - 0
      - 0
 
@@ -173,34 +173,34 @@ The worst path of each functional corner:
      - to
    * - SS
      - setup
-     - +41.2
-     - ``core_rst_n``
-     - ``u_axi_read_manager.u_ar_clock_gate.u_icg/ENA``
+     - +43.2
+     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[0]$_DFFE_PP_/QN``
+     - ``u_consumer_xbar.gen_output[2].desc_q[49]$_DFF_P_/D``
    * - SS
      - hold
-     - +32.6
-     - ``u_consumer_xbar.port_open[31]$_DFF_P_/QN``
-     - ``u_consumer_xbar.gen_buffer[3].u_receive_buffer.u_port_arbiter.after_last[7]$_DFFE_PP_/SI``
+     - +31.8
+     - ``u_fetch_arbiter.gen_slice[2].u_fetch_buffer.entry_valid_q[3]$_DFF_P_/QN``
+     - ``u_fetch_arbiter.gen_slice[2].u_fetch_buffer.entry_valid_q[2]$_DFF_P_/SI``
    * - TT
      - setup
-     - +184.2
+     - +190.4
      - ``core_rst_n``
-     - ``u_axi_read_manager.u_ar_clock_gate.u_icg/ENA``
+     - ``u_axi_read_manager.ar_request_q[56]$_SDFF_PP0_/D``
    * - TT
      - hold
-     - +19.4
-     - ``u_consumer_xbar.port_open[31]$_DFF_P_/QN``
-     - ``u_consumer_xbar.gen_buffer[3].u_receive_buffer.u_port_arbiter.after_last[7]$_DFFE_PP_/SI``
+     - +19.9
+     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[5]$_DFFE_PP_/QN``
+     - ``u_consumer_xbar.port_open[21]$_DFF_P_/SI``
    * - FF
      - setup
-     - +258.0
-     - ``core_rst_n``
-     - ``u_axi_read_manager.ar_request_q[31]$_SDFF_PP0_/D``
+     - +258.6
+     - ``ft_rst_n``
+     - ``u_pbuf_stage1.data_out[351]$_SDFF_PP0_/D``
    * - FF
      - hold
-     - +12.1
-     - ``u_consumer_xbar.port_open[31]$_DFF_P_/QN``
-     - ``u_consumer_xbar.gen_buffer[3].u_receive_buffer.u_port_arbiter.after_last[7]$_DFFE_PP_/SI``
+     - +12.3
+     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[5]$_DFFE_PP_/QN``
+     - ``u_consumer_xbar.port_open[21]$_DFF_P_/SI``
 
 ``dqe_top_eco2``
 ----------------
@@ -217,44 +217,44 @@ The worst path of each functional corner:
      - failing hold endpoints
    * - func
      - SS
-     - +41.2
+     - +42.7
      - 0.0
-     - +32.6
+     - +31.8
      - 0
      - 0
    * - func
      - TT
-     - +185.2
+     - +189.1
      - 0.0
-     - +19.4
+     - +19.9
      - 0
      - 0
    * - func
      - FF
-     - +258.4
+     - +258.6
      - 0.0
-     - +12.1
+     - +12.3
      - 0
      - 0
    * - shift
      - SS
-     - +760.5
+     - +523.4
      - 0.0
-     - +32.6
+     - +31.8
      - 0
      - 0
    * - shift
      - TT
-     - +881.2
+     - +701.6
      - 0.0
-     - +19.4
+     - +19.9
      - 0
      - 0
    * - shift
      - FF
-     - +937.8
+     - +804.4
      - 0.0
-     - +12.1
+     - +12.3
      - 0
      - 0
 
@@ -270,34 +270,34 @@ The worst path of each functional corner:
      - to
    * - SS
      - setup
-     - +41.2
+     - +42.7
      - ``core_rst_n``
-     - ``u_axi_read_manager.u_ar_clock_gate.u_icg/ENA``
+     - ``u_axi_read_manager.ar_request_q[56]$_SDFF_PP0_/D``
    * - SS
      - hold
-     - +32.6
-     - ``u_consumer_xbar.port_open[31]$_DFF_P_/QN``
-     - ``u_consumer_xbar.gen_buffer[3].u_receive_buffer.u_port_arbiter.after_last[7]$_DFFE_PP_/SI``
+     - +31.8
+     - ``u_fetch_arbiter.gen_slice[2].u_fetch_buffer.entry_valid_q[3]$_DFF_P_/QN``
+     - ``u_fetch_arbiter.gen_slice[2].u_fetch_buffer.entry_valid_q[2]$_DFF_P_/SI``
    * - TT
      - setup
-     - +185.2
+     - +189.1
      - ``core_rst_n``
-     - ``u_axi_read_manager.u_ar_clock_gate.u_icg/ENA``
+     - ``u_axi_read_manager.ar_request_q[56]$_SDFF_PP0_/D``
    * - TT
      - hold
-     - +19.4
-     - ``u_consumer_xbar.port_open[31]$_DFF_P_/QN``
-     - ``u_consumer_xbar.gen_buffer[3].u_receive_buffer.u_port_arbiter.after_last[7]$_DFFE_PP_/SI``
+     - +19.9
+     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[5]$_DFFE_PP_/QN``
+     - ``u_consumer_xbar.port_open[21]$_DFF_P_/SI``
    * - FF
      - setup
-     - +258.4
-     - ``core_rst_n``
-     - ``u_axi_read_manager.ar_request_q[31]$_SDFF_PP0_/D``
+     - +258.6
+     - ``ft_rst_n``
+     - ``u_pbuf_stage1.data_out[351]$_SDFF_PP0_/D``
    * - FF
      - hold
-     - +12.1
-     - ``u_consumer_xbar.port_open[31]$_DFF_P_/QN``
-     - ``u_consumer_xbar.gen_buffer[3].u_receive_buffer.u_port_arbiter.after_last[7]$_DFFE_PP_/SI``
+     - +12.3
+     - ``u_consumer_xbar.gen_buffer[2].u_receive_buffer.u_port_arbiter.after_last[5]$_DFFE_PP_/QN``
+     - ``u_consumer_xbar.port_open[21]$_DFF_P_/SI``
 
 Across the hierarchy
 --------------------
@@ -319,37 +319,37 @@ parasitics in each of its four instances. Each row is the worst clock group of i
      - SS
      - func
      - setup
-     - +16.5
+     - +25.2
      - 0.0
      - core_clk
    * - ``dqe_top``
      - SS
      - func
      - hold
-     - +31.6
+     - +30.7
      - 0.0
      - core_clk
    * - ``dqe_top``
      - SS
      - shift
      - setup
-     - +750.4
+     - +510.6
      - 0.0
      - path delay
    * - ``dqe_top``
      - SS
      - shift
      - hold
-     - +31.6
+     - +30.7
      - 0.0
      - core_clk
    * - ``dqe_top``
      - FF
      - func
      - setup
-     - +259.9
+     - +236.6
      - 0.0
-     - ft_clk
+     - core_clk
    * - ``dqe_top``
      - FF
      - func
@@ -361,7 +361,7 @@ parasitics in each of its four instances. Each row is the worst clock group of i
      - FF
      - shift
      - setup
-     - +934.4
+     - +799.3
      - 0.0
      - path delay
    * - ``dqe_top``
@@ -375,37 +375,37 @@ parasitics in each of its four instances. Each row is the worst clock group of i
      - SS
      - func
      - setup
-     - +16.5
+     - +25.2
      - 0.0
      - core_clk
    * - ``dqe_top_eco2``
      - SS
      - func
      - hold
-     - +31.6
+     - +30.7
      - 0.0
      - core_clk
    * - ``dqe_top_eco2``
      - SS
      - shift
      - setup
-     - +750.4
+     - +510.6
      - 0.0
      - path delay
    * - ``dqe_top_eco2``
      - SS
      - shift
      - hold
-     - +31.6
+     - +30.7
      - 0.0
      - core_clk
    * - ``dqe_top_eco2``
      - FF
      - func
      - setup
-     - +259.9
+     - +236.5
      - 0.0
-     - ft_clk
+     - core_clk
    * - ``dqe_top_eco2``
      - FF
      - func
@@ -417,7 +417,7 @@ parasitics in each of its four instances. Each row is the worst clock group of i
      - FF
      - shift
      - setup
-     - +934.4
+     - +799.3
      - 0.0
      - path delay
    * - ``dqe_top_eco2``

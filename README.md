@@ -9,80 +9,81 @@ reduced cell list at 900 MHz, as four hardened slices (`dqe_slice`, 64 queues
 and 10 register files each) and a top (`dqe_top`) with the AXI read manager,
 the consumer crossbar, the register port and the packet buffer pipeline.
 
-The block of release 1.7 is `dqe_top_eco2`, metal revision D1 on
-`dqe_top` revision D, built from `6fe3905`. Revision D is a full-layer
-revision of both levels from RTL. It mends the port rule of release 1.6,
-which crowded ports whose consumers were ready (each slice now keeps the
-last 5 entries of its receive buffer for ports that hold none of its
-descriptors), and its flow trims the clock leaves on the routed layout to
-the project's clock report, which release 1.6 missed (section Revision D
-below). Its RTL keeps revision 1 of the error record, and metal revision D1
-makes revision 2 (LAST_ERROR_QUEUE bit 9, OVERRUN, with ID bits 35:32
-reading 2) on ten spare cells of the routed top, as releases 1.5 and 1.6
-did on theirs.
+The block of release 1.8 is `dqe_top_eco2`, metal revision E1 on
+`dqe_top` revision E, built at `8c65dae`. Revision E is a full-layer
+revision of both levels from RTL. It mends the port rule of release 1.7:
+a slice's fill is counted exactly, queues passed over for want of room keep
+a claim, each port's queues go in turn, and slow ports are found by their
+returns, with a smaller credit arbiter than release 1.8's first one so that
+the slice routes in its outline (section Release 1.8 below). Its RTL keeps
+revision 1 of the error record, and metal revision E1 makes revision 2
+(LAST_ERROR_QUEUE bit 9, OVERRUN, with ID bits 35:32 reading 2) on ten
+spare cells of the routed top, as releases 1.5 to 1.7 did on theirs.
 
-![dqe_top of release 1.7, routed](doc/images/dqe_top.png)
+![dqe_top of release 1.8, routed](doc/images/dqe_top.png)
 
-Sign-off passes at every level: the release build, a clean `make signoff`
-of `6fe3905`, gave SIGNOFF PASS at `dqe_slice`, `dqe_top` and
-`dqe_top_eco2`, every own check passed with its broken case, and
-`signoff/pending` is empty, so release 1.7 is signed off. The section
-Status lists what is open.
-
-The RTL at the head of `main` is release 1.8's, which mends the port rule of
-release 1.7 (section Release 1.8 below). Its slice does not yet route in the
-slice outline, so it has no layout and no sign-off, `make signoff` stops at
-the slice's global route, and the block delivered remains release 1.7's,
-built from `6fe3905`.
+The release build, `make signoff` in the working tree at `8c65dae`, gave
+SIGNOFF PASS at `dqe_slice` and `dqe_top`, and SIGNOFF FAIL at
+`dqe_top_eco2` on one goal of its configuration alone: at most 28 nets
+rerouted, metal revision D1's count, where E1 routes its own 30, with the
+level's frozen, equivalence and rtl checks passing. With the goal set to
+E1's 30 nets (`8dbacba`), a second whole run of `dqe_top_eco2` with
+`--record` on the same layout gave SIGNOFF PASS (30 passed). All 30 own
+checks passed with their broken cases, `signoff/pending` is empty, and so
+release 1.8 is signed off at every level; `make signoff` itself exited
+with status 2 on the failed goal of its first run, after 142 minutes, and
+has not been run again on the new goal. The
+section Status lists what is open.
 
 ## Targets and results
 
-Figures come from the release build of release 1.7, `make signoff` from a
-clean checkout of `6fe3905` with an empty build folder, its whole sign-off
-runs and the project's own checks on its layouts (run record Release
-sign-off runs, section Release 1.7). Timing is at SS with 5% OCV, hold at
-FF. The block's figures are `dqe_top_eco2`'s. Release 1.6's figure stands
-beside each one that moved (its release build, `dqe_top_eco2` for the
-block).
+Figures come from the release build of release 1.8, `make signoff
+SIGNOFF_ARGS=--record PNR_CPUS=0-3` in the working tree at `8c65dae`, its
+whole sign-off runs and the project's own checks on its layouts (run record
+Release sign-off runs, section Release 1.8), and the bench figures from the
+simulator's logs, which are the same line for line as those of release
+1.8's first arbiter. Timing is at SS with 5% OCV, hold at FF. The block's
+figures are `dqe_top_eco2`'s. Release 1.7's figure stands beside each one
+that moved (its release build, `dqe_top_eco2` for the block).
 
-| target | limit | release 1.7 | release 1.6, where it moved | state |
+| target | limit | release 1.8 | release 1.7, where it moved | state |
 |---|---|---|---|---|
 | pointer chase, R beat to next AR | at most 9 core cycles | 8 | | met |
 | staged dequeue, request to descriptor | at most 8 core cycles | 8 | | met, no margin |
 | R beats a cycle, workload | at least 1.0 | 1.00 | | met |
 | descriptors a cycle, slowest slice | at least 1.0 | 1.00 | | met |
-| a queue with credit and staged descriptors, every consumer ready | granted within 64 grants of its slice, one descriptor a cycle for any binding | `three_ready_ports`: ports 0, 2, 4 took 1,031, 985 and 984 of 3,000, longest wait 64 grants | 1,501, 66 and 1,433, 967 grants | met, no margin |
-| a queue of a ready port beside a slow port | granted within 64 grants of its slice | `slow_port_neighbours`: longest waits 115, 191, 187 and 115 grants; `slow_port_turns`: 116 and 91 | | missed; release 1.8 RTL 63 and 64 in the bench |
-| a slow port's queues | served in turn beside any number of slow or stalled ports | `slow_ports_turns`: one queue twice running 6 and 32 times in 48 with two slow ports; `slow_port_turns`: never, beside one | | missed with two slow ports; release 1.8 RTL never in the bench |
-| ports served beside ports that hold `cons_ready` low | the rate table of the Interface specification, section Credits and dequeue, and one a cycle while at most one stalled port holds more than one | `stalled_port_holdings`: 1,837, 1,837, 1,575, 1,313, 1,401 and 526 of 2,100 beside stalled ports holding 7+1, 4+4, 7+1+1, 7+1+1+1, 3+six 1s, 7+six 1s; 2,100 beside 7, 2+2 and seven 1s; 300 each beside 7+7 | | missed; release 1.8 RTL 2,100 in every row that states it, 300 each beside 7+7, in the bench |
-| fetch wait of a waiting queue | stated bound, 63 fetches of its slice | at most 5 reads of its slice in `fetch_wait` | | met |
+| a queue with credit and staged descriptors, every consumer ready | granted within 64 grants of its slice, one descriptor a cycle for any binding | `three_ready_ports`: ports 0, 2, 4 took 1,031, 985 and 984 of 3,000, longest wait 64 grants | | met, no margin |
+| a queue of a ready port beside a slow port | granted within 64 grants of its slice | `slow_port_neighbours`: 6,048 in 6,048 cycles, longest wait 63 in all four cases; `slow_port_turns`: 64 and 64 | 115, 191, 187 and 115; 116 and 91 | met, no margin |
+| a slow port's queues | served in turn beside any number of slow or stalled ports | `slow_ports_turns`: no queue twice running in 48 on either slow port, and none in slice 1's case; `slow_port_turns`: never, beside one | 6 and 32 times in 48 with two slow ports | met |
+| ports served beside ports that hold `cons_ready` low | the rate table of the Interface specification, section Credits and dequeue, and one a cycle while at most one stalled port holds more than one | `stalled_port_holdings`: 2,100 of 2,100 in rows 1 to 9, 300 on each served port beside 7+7 | 1,837, 1,837, 1,575, 1,313, 1,401 and 526 of 2,100 in the first six rows | met |
+| fetch wait of a waiting queue | stated bound, 63 fetches of its slice | at most 5 reads of its slice in `fetch_wait`; the turn of waiting queues in `fetch_neighbour_turns`, 4 of 4 slices | | met |
 | stray R beat of a read not yet accepted on AR | dropped and counted (Interface specification, section Fetch and response) | 16 of 16 trials in the AR register, its second register and the fetch buffer | | met |
-| error record, revision 2 (OVERRUN, ID revision 2) | Interface specification, section OVERRUN | metal revision D1 on ten spare cells; its six tests pass in sign-off's bench at `dqe_top_eco2` | C1 on release 1.6's top | met |
-| metal revision against its start (sign-off's frozen check) | no cell added, removed, resized or moved; at most the patch's nets rerouted | no cell added, removed, resized or moved, 28 nets rerouted (at most 28), M7 to M9 and V6 to V8 unchanged | 29 nets | met |
-| power in the workload at TT, Liberty (sign-off's `power_mw` less 3 mW a register file) | block at most 125 mW | block 68.00 mW, slice 10.81 mW | block 68.74 mW, slice 11.09 mW | met |
-| sign-off's `power_mw` (3 mW added to each register file) | reported | block 194.00 mW, slice 40.81 mW | block 194.74 mW, slice 41.09 mW | reported |
-| setup, slice | WNS at least 0 | +32.4 ps (sign-off), +16.5 ps (flow) | +56.9, +49.6 ps | met, estimate (typical-only register file view) |
-| setup, block | WNS at least 0 | +41.2 ps (sign-off; `dqe_top` +41.2 ps), +16.5 ps (flat timing, the slice's paths inside) | +33.4 ps, +27.1 ps | met, estimate (typical-only register file view) |
-| hold, slice | at least 0 | +14.0 ps at FF | +12.8 ps | met |
-| hold, block | at least 0 | +12.1 ps at FF (`dqe_top` +12.1 ps), +12.7 ps flat | +12.5 ps, +12.6 ps | met |
-| clock skew among core_clk flip-flops (own clock report) | at most 30 ps at SS, TT and FF | slice 26.5, 24.4, 23.1 ps; `dqe_top` and `dqe_top_eco2` 28.8, 23.7, 29.3 ps at SS, TT, FF | slice 35.0 ps, top 52.6, 40.6, 41.0 ps | met, 0.7 ps of margin at the top's FF |
+| error record, revision 2 (OVERRUN, ID revision 2) | Interface specification, section OVERRUN | metal revision E1 on ten spare cells; its six tests pass in sign-off's bench at `dqe_top_eco2` | D1 on release 1.7's top | met |
+| metal revision against its start (sign-off's frozen check) | no cell added, removed, resized or moved; at most the patch's nets rerouted | no cell added, removed, resized or moved, 30 nets rerouted, the clock tree, M7 to M9 and V6 to V8 unchanged | 28 nets | met (the first run's goal still held D1's 28 and failed, Status) |
+| power in the workload at TT, Liberty (sign-off's `power_mw` less 3 mW a register file) | block at most 125 mW | block 69.17 mW, slice 11.25 mW | block 68.00 mW, slice 10.81 mW | met |
+| sign-off's `power_mw` (3 mW added to each register file) | reported | block 195.17 mW, slice 41.25 mW | block 194.00 mW, slice 40.81 mW | reported |
+| setup, slice | WNS at least 0 | +35.5 ps (sign-off), +25.2 ps (flow) | +32.4, +16.5 ps | met, estimate (typical-only register file view) |
+| setup, block | WNS at least 0 | +42.7 ps (sign-off; `dqe_top` +43.2 ps), +25.2 ps (flat timing, the slice's paths inside) | +41.2 ps, +16.5 ps | met, estimate (typical-only register file view) |
+| hold, slice | at least 0 | +9.5 ps at FF | +14.0 ps | met |
+| hold, block | at least 0 | +12.3 ps at FF (`dqe_top` +12.3 ps), +12.7 ps flat | +12.1 ps, +12.7 ps | met |
+| clock skew among core_clk flip-flops (own clock report) | at most 30 ps at SS, TT and FF | slice 26.5, 24.2, 24.1 ps; `dqe_top` and `dqe_top_eco2` 25.8, 21.9, 26.0 ps at SS, TT, FF | slice 26.5, 24.4, 23.1 ps; top 28.8, 23.7, 29.3 ps | met |
 | DRC and LVS, slice | no error | 0 DRC violations on the drawn windows, LVS clean | | met |
 | DRC and LVS, block | no error | 0 DRC violations on the drawn windows, LVS clean, at `dqe_top_eco2` and at `dqe_top` | | met |
-| clock pin slew at TT, slice (sign-off) | at most 60 ps | 50.0 ps | 49.2 ps | met |
-| static IR drop, slice (sign-off) | 1.0% | 0.33% (2.30 mV) | | met |
-| static IR drop, block (sign-off) | 1.5% | 1.01% VDD (7.09 mV), 0.92% VSS; with the slice added (`scripts/check_ir.py`) 1.34% VDD and 1.24% VSS against 2.5% | 1.07% VDD, 0.82% VSS | met |
-| own checks | each passes and fails on its broken input | all 30 pass: clock report, flat timing (+16.5 ps SS, +12.7 ps FF), scan shift (43 of 43 chains, 31,943 flip-flops), drop sums, register file power (24.72 mW), gating, spares, clock arrivals, hand-off pins and SDC, each with its broken case | 28 of 30, the clock report and its no-gate case failing | met |
+| clock pin slew at TT, slice (sign-off) | at most 60 ps | 46.5 ps | 50.0 ps | met |
+| static IR drop, slice (sign-off) | 1.0% | 0.42% (2.97 mV) | 0.33% (2.30 mV) | met |
+| static IR drop, block (sign-off) | 1.5% | 0.88% VDD (6.18 mV), 0.90% VSS; with the slice added (`scripts/check_ir.py`) 1.29% VDD and 1.32% VSS against 2.5% | 1.01% VDD, 0.92% VSS; 1.34% and 1.24% with the slice | met |
+| own checks | each passes and fails on its broken input | all 30 pass: clock report, flat timing (+25.2 ps SS, +12.7 ps FF), scan shift (43 of 43 chains, 32,975 flip-flops), drop sums, register file power (24.72 mW), gating, spares, clock arrivals, hand-off pins and SDC, each with its broken case | | met |
 | die area | slice 11,149 um2, top 79,515 um2 | 11,148.92 um2, 79,514.77 um2 | | met |
-| slice starting utilization | 52% | 52.2% (with macros) | | met |
+| slice starting utilization | 52% | 54.8% (cells, taps and macros over the core, floorplan stage) | 52.2% | missed by 2.8 points, inside the plan's 49 to 55% |
 | channels between slices | at most 12 um | 11.664 um | | met |
-| two builds of the same inputs | identical | the trial build and the release build wrote the same final DEFs for the three levels | | met |
-| slice size | about 26,000 cells | 25,587 at synthesis (sign-off's count), 64 queues | 25,339 | met |
+| two builds of the same inputs | identical | a trial build and the working tree's build wrote the same final DEFs for the three levels | | met |
+| slice size | about 26,000 cells | 27,971 at synthesis (sign-off's count), 64 queues | 25,587 | over by 7.6% |
 | top size | about 16,000 cells (32,000 planned in the limits) | 42,768 at synthesis (sign-off's count) | | missed, see run records First synthesis and Revision C |
-| placed cells | reported | slice 32,410, top 62,201 (sign-off); engine about 191,800 | slice 32,072, top 62,894 | over the requirement's 120,000 for the engine |
-| mutants caught | 85% of 30, 70% of 20 | slice 28 of 30 and 20 of 20 (29 of 30 in CI at `49e122a`), top 30 of 30 and 20 of 20, `dqe_top_eco2` 30 of 30 and 20 of 20 | | met |
-| coverage | 90% of lines and branches | slice 99.6% and 99.5%, top 99.8% and 99.7% | | met |
-| bench time, twelve runs together | 40 s, a note | 69 s at each level in sign-off's runs | 43 and 53 s | over, a note only |
-| CI run time | toward 20 min | 26.2 min on a clean clone of `49e122a` (`.ci/run`, empty HOME) beside the release build's sign-off runs | 15.9 min on the whole machine | over while sharing the machine |
+| placed cells | reported | slice 34,136, top 62,150 (sign-off); engine about 198,700 | slice 32,410, top 62,201 | over the requirement's 120,000 for the engine |
+| mutants caught | 85% of 30, 70% of 20 | slice 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20, `dqe_top_eco2` 29 of 30 and 20 of 20 | slice 28 of 30 | met |
+| coverage | 90% of lines and branches | slice 99.7% and 99.6%, top 99.8% and 99.7% | slice 99.6% and 99.5% | met |
+| bench time, twelve runs together | 40 s, a note | 99 s at the slice, 102 s at the top and 100 s at `dqe_top_eco2` in sign-off's runs | 69 s | over, a note only |
+| CI run time | toward 20 min | 18.9 min on a clean clone of `fa68575` (`.ci/run`, empty HOME) beside the release build's sign-off runs | 26.2 min | met |
 
 ## Release 1.8
 
@@ -106,13 +107,26 @@ block).
   (`doc/verification.rst`, section Release 1.8 port rule). The slice's unit
   bench passes, and sign-off's function checks of the slice passed on the
   new RTL.
-- The new arbiter takes the slice from 25,587 cells (2,777.8 um2) to 31,041
-  (3,269.9 um2) at synthesis, 57.0% of the core with the macros. Placement
-  meets timing, but global routing leaves 39% of the die over capacity, up
-  to 227%, where release 1.7's closed at 19% and 135% (run record Release
-  1.8 port rule). The slice's floorplan accepts up to 58% so that CI's
-  placement runs. No layout, sign-off or metal revision of release 1.8 has
-  been made.
+- The first arbiter of release 1.8 took the slice from 25,587 cells to
+  31,041 at synthesis, 57.0% of the core with the macros, and its global
+  route overflowed (39% of the die over capacity, up to 227%). Revision E
+  grants the same queue in every cycle with fewer cells: one picker for
+  claims and the round robin, the pointer before a grant kept as group and
+  member, the queues after the last grant taken from its number, and the
+  grant's port decoded from its number. With the slice synthesized at high
+  effort it is 27,981 cells at synthesis, 54.8% of the core, inside the
+  plan of 49 to 55% again, and routes with 25% of the die over capacity, up
+  to 133%, and no gcell edge short (run record Release 1.8 port rule,
+  section Smaller arbiter and revision E). The bench's FIGURE lines and the
+  unit bench's figures equal the first arbiter's.
+- Metal revision E1 makes revision 2 of the error record on ten spare
+  cells of revision E's top, with the patch table of D1 mapped onto the new
+  layout's names; the slices' term of result bit 33 now takes the ID read's
+  term one gate earlier, since the net after it reaches M7, which the
+  revision keeps (`flow/dqe_top_eco2/patch.tcl`).
+  `make doc/images/dqe_top_eco2_patch.png` draws it:
+
+![metal revision E1, the spares used and the nets rerouted](doc/images/dqe_top_eco2_patch.png)
 
 ## Revision D
 
@@ -137,15 +151,13 @@ block).
 - Metal revision D1 makes revision 2 of the error record on ten spare cells
   of the new top, with 28 nets rerouted on M2 to M6 and every other wire
   held, by the scripts of metal revision B1 and a patch table made for this
-  netlist (run record Revision D). `make doc/images/dqe_top_eco2_patch.png`
-  draws it:
-
-![metal revision D1, the spares used and the nets rerouted](doc/images/dqe_top_eco2_patch.png)
+  netlist (run record Revision D).
 
 ## Earlier revisions and their scripts
 
 | release | commit | block | change |
 |---|---|---|---|
+| 1.7 | `6fe3905` | `dqe_top_eco2`, metal revision D1 on revision D | the port reserve of 5 entries, the clock leaves trimmed to the clock report; revision 2 of the error record in metal |
 | 1.6 | `4519626` | `dqe_top_eco2`, metal revision C1 on revision C | receive buffer of 20 entries with the crowding rule, an ID outstanding from its AR handshake; revision 2 of the error record in metal |
 | 1.5 | `77bb8ab` | `dqe_top_eco2`, metal revision B1 | revision 2 of the error record in metal on ten spare cells of the routed top of release 1.4 |
 | 1.4 | `c685c25` | `dqe_top`, revision B | register file clock gating for power, spare cells, the error record change in the RTL |
@@ -153,10 +165,11 @@ block).
 | 1.2 | `6f8f67e` | `dqe_top` | area recovery of the top |
 | 1.1 | `dc48a98` | `dqe_top` | the first signed-off release |
 
-Metal revision D1 is made by the scripts of metal revision B1 with a new
-patch table. C1's table and start sum stay in the tree as
-`flow/dqe_top_eco2/patch_c1.tcl` and `start_c1.md5`, run by no target; as
-`patch.tcl` and `start.md5` they run at `4519626` on release 1.6's top.
+Metal revision E1 is made by the scripts of metal revision B1 with a new
+patch table. D1's and C1's tables and start sums stay in the tree as
+`flow/dqe_top_eco2/patch_d1.tcl`, `start_d1.md5`, `patch_c1.tcl` and
+`start_c1.md5`, run by no target; as `patch.tcl` and `start.md5` they run
+at `6fe3905` on release 1.7's top and at `4519626` on release 1.6's top.
 B1's own table and start sum (of release 1.4's top) run at `9e2c9fb`, the
 head of release 1.5. Release 1.3's cone-copying ECO (`flow/eco_function.tcl`,
 `scripts/eco_cones.py` and the register comparison script under `tools/`)
@@ -164,86 +177,72 @@ stays in the tree outside the build and CI, and runs at `ddfce9f`.
 
 ## Status
 
-The release build of release 1.7 is a clean `make signoff SIGNOFF_CORES=7
-SIGNOFF_ARGS=--record PNR_CPUS=0-3 SYNTH_THREADS=4` of `6fe3905` (run
-record Release sign-off runs, section Release 1.7). Its final DEFs equal
-those of the trial build of the same flow (`f5a6cdc9...` for the slice,
-`9a9077a9...` for the top, `5b32fd20...` for `dqe_top_eco2`), and
-`runs/signoff.csv` holds the rows that its three whole runs wrote. The
-commits after `6fe3905` change documents, records, pictures and those rows,
-none of which the layouts read, and one stimulus of the bench
-(`49e122a`, the order of `full_receive_buffer` turned from slice to slice),
-which the release build's bench did not yet have; CI's function checks
-passed on it.
+The block delivered is release 1.8. Its release build is `make signoff
+SIGNOFF_ARGS=--record PNR_CPUS=0-3` in the working tree at `8c65dae` (run
+record Release sign-off runs, section Release 1.8). It was not a clean
+checkout: the layouts came from the same tree's make before the run, with
+final DEFs equal to those of a separate trial build of the same flow
+(`8d414f6c...` for the slice, `1540139c...` for the top, `1b0ce86f...` for
+`dqe_top_eco2`), and the run rebuilt nothing of them. The commits after
+`8c65dae` change documents and `tools/README.rst` only. `runs/signoff.csv`
+holds the rows that its three whole runs wrote for `dqe_slice`, `dqe_top`
+and `dqe_top_eco2` (the last from its second run), and the rows that release 1.3's build (`4061006`)
+wrote for `dqe_top_eco1`, a level that the head no longer builds (its
+scripts run at `ddfce9f`). These were the verdicts:
 
 ```text
 SIGNOFF PASS dqe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS dqe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+SIGNOFF FAIL dqe_top_eco2 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, faults, record
+then, on the goal of 30 nets (signoff run signoff/dqe_top_eco2.toml -j 6 --record):
 SIGNOFF PASS dqe_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
 ```
 
 `make signoff` rebuilds the slice and the top from a clean checkout to GDS
-and views, makes metal revision D1 on the routed top for `dqe_top_eco2`,
+and views, makes metal revision E1 on the routed top for `dqe_top_eco2`,
 runs the whole sign-off of the slice and then of the top and
 `dqe_top_eco2` side by side, writes the hand-off folders and reads their
 SDC back, runs the project's own checks on every level, each with the
-broken input it must fail on, and writes the reports. CI (`.ci/run`) runs
-sign-off's function checks on both levels and on the patched copy of
+broken input it must fail on, and writes the reports. E1's patch table and
+start sum are those of revision E's routed top, so a top built otherwise
+needs a new patch table before `dqe_top_eco2` can be made. CI (`.ci/run`)
+runs sign-off's function checks on both levels and on the patched copy of
 `dqe_top_eco2` (lock, design, bench, coverage, mutants), synthesis, the
 slice through detailed placement with the floorplan check, equivalence of
 the placed slice with the RTL and the early sign-off run of each level,
-side by side. On a clean clone of `f9609c2` (release 1.8's RTL and bench)
-with an empty HOME it passed in 1,243 s (20.7 minutes) on the whole
-machine; its mutant checks caught 29 of 30 and 19 of 20 at the slice and
-29 of 30 and 20 of 20 at the top and at `dqe_top_eco2`, with pointer chase
-8, staged dequeue 8, 1.00 R beats and 1.00 descriptors a cycle in the
-bench. The later commits change documents only.
+side by side. On a clean clone of `fa68575` with an empty HOME it passed in
+1,135 s (18.9 minutes) beside the release build's sign-off runs; its
+mutant checks caught 29 of 30 and 20 of 20 at the slice, the top and
+`dqe_top_eco2`, with pointer chase 8, staged dequeue 8, 1.00 R beats and
+1.00 descriptors a cycle in the bench.
 
 Open:
 
-- Release 1.8's RTL has no layout: its slice fails global routing in the
-  slice outline (39% of the die over capacity), so there is no sign-off,
-  hand-off or metal revision of it, `make signoff` stops at the slice's
-  global route, and the integration notes describe release 1.7. The
-  arbiter must shrink, chiefly its per-port turn search and its claim
-  picker, or the slice needs a larger outline, which moves the top and
-  needs a new metal revision. The slice's floorplan plan was widened from
-  55% to 58% for it.
+- Missed: the slice starts at 54.8% of its core (cells, taps and macros,
+  floorplan stage) against the required 52%, inside the plan's 49 to 55%.
+  Its die area is a locked limit, so the outline stayed that of the 52%
+  plan; the arbiter of release 1.8 adds about 2,400 cells to release 1.7's
+  slice (27,971 against 25,587 at synthesis), against the slice estimate
+  of 26,000.
 - The fairness bound of 64 grants beside slow ports and the turns of slow
-  ports in release 1.8 rest on the bench and on reasoning, with no proof.
-  With two slow ports holding up to 7 each, six busy ports took 2,640
-  descriptors in 3,024 cycles with their queues bound in turn (2,683 on
-  release 1.7); the rule states no rate there.
-- Sign-off's mutant check of the slice on release 1.8's RTL left control
-  mutant 107 alive, the read slot after a disabling CONTROL write. That
-  slot is used only by a fetch decided in the same cycle, which a disabling
-  write never allows, so the mutant is equivalent to the design (read in the
-  RTL, not proven).
-- The top's mutant check on release 1.8 left three survivors in the new
-  arbiter. `slow_ports_turns`' slice 1 case kills two of them (slice 1's
-  port 0 judged empty, queue 58 taken out of turn), and CI at `f9609c2`
-  left only the third, the urgency of a slow port's waiting queue set
-  without room inverted for slice 0's queue 34, which only delays the slow
-  port's refill and has no test yet.
-- The bench took 143 s on release 1.8 on a loaded machine, against 69 s.
-- The slice's mutant check in the release build left two survivors: the
-  fetch fields loaded without `fch_valid`, which are not visible at the
-  ports in a simulation without delays (run record Surviving mutants), and
-  port 2's room check under the port reserve with the pending grant
-  miscounted, since every stall test stalled port 2 first with its full
-  share. `49e122a` turns the stall order of `full_receive_buffer` from slice
-  to slice, which fails on a copy of the RTL with that mutation, and CI's
-  mutant check at `49e122a` caught 29 of 30 at the slice; the release
-  build's bench predates it.
-- In release 1.7 (the block delivered) a queue of a ready port beside a
-  slow port waits up to about 190 grants, a slow port beside a second one
-  repeats queues, and served ports beside stalled ports holding 8 get 0.875
-  descriptors a cycle; the rows above give the figures.
-- The top's clock skew meets 30 ps with 0.7 ps to spare at FF (29.3 ps),
-  and the slice's setup margin fell with the leaves' trims (+32.4 ps in
-  sign-off, +16.5 ps in the flow and flat, against +56.9 and +49.6 ps).
-- The bench's twelve runs take 69 s in sign-off's runs, over its 40 s note;
-  the three new tests added about 25 s.
+  ports rest on the bench and on reasoning, with no proof, and
+  `slow_port_neighbours` and `slow_port_turns` meet 64 grants with at most
+  one to spare. With two slow ports holding up to 7 each, six busy ports
+  took 2,640 descriptors in 3,024 cycles with their queues bound in turn
+  (2,683 on release 1.7); the rule states no rate there.
+- The mutant checks leave one survivor at each level. At the slice it is
+  the fetch fields loaded without `fch_valid`, which are not visible at the
+  ports in a simulation without delays (run record Surviving mutants). At
+  the top and at `dqe_top_eco2` it is the urgency of a slow port's waiting
+  queue set without room inverted for slice 0's queue 34, which only
+  delays the slow port's refill until the pointer comes and has no test
+  yet (Verification, section Release 1.8 port rule).
+- Metal revision E1 takes one of its ten spares from cluster 15, 50.5 um
+  from the register it feeds, where D1's came from clusters 5 and 6.
+- The slice's hold margin at FF fell to +9.5 ps in sign-off (+14.0 ps in
+  release 1.7), at a response data input register.
+- The bench's twelve runs take 99 to 102 s in sign-off's runs, over its 40 s
+  note.
 - Software's first read of index 4 in the error record's order (an empty
   record) has no test case of its own; `overrun_software_order` covers
   steps 2 to 4.
@@ -253,21 +252,26 @@ Open:
   only the slow-corner setup figures are marked as estimates.
 - The top is 42,768 cells at synthesis against its estimate of 16,000,
   mostly in the 80 receive buffer entries, and the engine's placed cells
-  (about 191,800) are far over about 120,000.
+  (about 198,700) are far over about 120,000.
 - Each top-level sign-off run takes 80 to 90 minutes, most of it in
   sign-off's SDC audit of the slow corner's two modes; `make signoff` runs
   the two top levels side by side.
 - The staged dequeue latency meets its 8 cycles with no margin, and
   `three_ready_ports` meets its 64 grants with none.
 - One standard cell of the top lies more than 25 um from its nearest spare
-  cluster (29.2 um).
+  cluster (29.0 um).
 - Synthesis of each level depends on every RTL file, so a change to a file
   of the top alone also synthesizes the slice again; the layout waits on
   the netlist's content and is not redone when the netlist is the same.
 - Sign-off's drop check draws each slice's power at a single node in the
   top, and the top's Liberty view leaves out the `-through` and `-to`
   exceptions. DRC is judged on the drawn windows only.
-- The release bars (`signoff run --release`) were not run for release 1.7.
+- The integration notes' tables of clock arrivals, slacks with the budgets,
+  power and drop, scan chains, spare cells used and verdicts give release
+  1.8's figures; the pin tables, the Liberty differences between the two top
+  levels and the M9 strap count are release 1.7's, from the same pin, grid
+  and view scripts, and were not read again.
+- The release bars (`signoff run --release`) were not run for release 1.8.
 - `signoff/pending` is empty.
 
 ## Documents
@@ -295,9 +299,9 @@ the machine's sign-off command `signoff`, which is the project's sign-off.
 | command | what it does |
 |---|---|
 | `make test` | the CI suite (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks on both levels and on the patched copy of `dqe_top_eco2`, the cell list and its check, synthesis of both levels, the slice through detailed placement with the floorplan check, the placed slice against the cell list and by equivalence against the RTL, and the early sign-off run of each level |
-| `make signoff` | both levels from the RTL to GDS and views, metal revision D1 on the routed top for `dqe_top_eco2`, the whole sign-off run of the slice, the top and `dqe_top_eco2`, the hand-off folders, then the project's own checks and the reports |
+| `make signoff` | both levels from the RTL to GDS and views, metal revision E1 on the routed top for `dqe_top_eco2`, the whole sign-off run of the slice, the top and `dqe_top_eco2`, the hand-off folders, then the project's own checks and the reports |
 | `make handoff` | the hand-off views of the three levels (GDS, LEF, Liberty at SS, TT and FF, one SPEF, netlist, a stand-alone SDC of each mode with its reference pins named) and the flow's spare cell list in `build/handoff/LEVEL/`, each SDC read back at each corner with the hand-off views alone, as the integration notes describe |
-| `make signoff-scripts` | the project's own checks alone on the last build: scan shift, flat timing, clock report (skew, and slew at the register files' clock pins and the buffers and clock gates before them), cell list, Vt share, floorplan, feed points, sign-off's drop of both levels added with each level's power checked for 3 mW added to every register file, four-state reset check, the register files' gating on the workload and their power in the block, the spare cell lists and the spares that metal revision D1 uses, its clock arrivals against the top's, the hand-off views' pins against the RTL and the hand-off SDC's read, each with its broken case |
+| `make signoff-scripts` | the project's own checks alone on the last build: scan shift, flat timing, clock report (skew, and slew at the register files' clock pins and the buffers and clock gates before them), cell list, Vt share, floorplan, feed points, sign-off's drop of both levels added with each level's power checked for 3 mW added to every register file, four-state reset check, the register files' gating on the workload and their power in the block, the spare cell lists and the spares that metal revision E1 uses, its clock arrivals against the top's, the hand-off views' pins against the RTL and the hand-off SDC's read, each with its broken case |
 | `make reports` | plain-text and CSV reports of each level in `build/reports/LEVEL/` from the last build, its sign-off runs and the flat runs: timing of every mode and corner with the ten worst paths, IR drop of sign-off's ir check with its power and maps of each rail, cell usage by type and Vt, and where the cells grew after synthesis |
 | `make release-excerpts` | rewrites the excerpts in `runs/release/` from the reports, naming the build's commit (`BUILD_COMMIT=`, HEAD by default) |
 | `make feed-sources` | rewrites the top's feed points of sign-off's drop check in its sign-off configuration from the grid stage |
