@@ -22,8 +22,9 @@ D. Its ports are those of the releases before it, and its views are handed
 off under its own name beside those of its base ``dqe_top``, which reads
 revision 1.
 
-The release build of release 1.8 is a clean ``make signoff`` of the commit
-that the README names; its verdicts and the figures of its sign-off runs
+The release build of release 1.8 is ``make signoff`` in the working tree
+at the commit that the README names, on layouts that the same tree had
+built (section Sign-off); its verdicts and the figures of its sign-off runs
 are in the README and in ``runs/release``. Tables whose title names the
 release build of release 1.7 give that build's figures (``6fe3905``) and
 were not measured again on release 1.8's layout; the pins, outline, grid
